@@ -1,0 +1,475 @@
+Bhujang-ER interface
+====================
+
+The Bhujang-ER router (``spike_router``) moves 32-bit address events between
+four link ports, one local port to the neuron arrays and its own lookup
+tables. This document gives what you can see at its ports and registers, in
+enough detail to build a checker from it. Each link port is served by one
+instance of ``link_partition`` (``u_link0`` to ``u_link3``), and the local
+port by the top level itself.
+
+Events
+------
+
+An event is one 32-bit word.
+
+========  ==========  =====================================================
+Bits      Field       Meaning
+========  ==========  =====================================================
+31        parity      even parity of the whole word (XOR of bits 31 to 0 is 0)
+30:16     timestamp   15-bit time, wrapping at 2^15
+15:10     reticle     source reticle of the event
+9:0       neuron      neuron within the reticle, and the lookup index
+========  ==========  =====================================================
+
+Timestamp order
+~~~~~~~~~~~~~~~
+
+Timestamp ``a`` is *earlier* than ``b`` when ``(b - a) mod 2^15`` lies in
+1 to 2^14 - 1. Equal timestamps, and timestamps exactly 2^14 apart, are
+neither earlier nor later than each other.
+
+The router releases events in timestamp order only while every event held by
+one output merge lies inside one window shorter than 2^14 (16,384) ticks.
+You must keep the spread of timestamps in flight inside that window. Outside
+it the comparison can be cyclic (for example heads at 0, 10,923 and 21,846,
+each earlier than the next). The router then still issues exactly one event
+per cycle and loses none, but the order is the one given by the fallback
+rules below.
+
+Ports of spike_router
+---------------------
+
+Every port except the clocks, resets and ``test_mode`` is synchronous to the
+clock named in the table.
+
+==========================  =====  =====  ============  ===========================================
+Port                        Dir    Width  Clock         Function
+==========================  =====  =====  ============  ===========================================
+``clk_router``              in     1                    router clock, 118 MHz
+``rst_router_n``            in     1      async         router reset, active low
+``clk_fabric``              in     1                    fabric clock, 50 MHz, asynchronous
+``rst_fabric_n``            in     1      async         fabric reset, active low
+``linkK_rx_data``           in     32     clk_router    event from the neighbor on link K (K = 0 to 3)
+``linkK_rx_valid``          in     1      clk_router    event valid
+``linkK_rx_ready``          out    1      clk_router    router accepts the event
+``linkK_tx_data``           out    32     clk_router    event to the neighbor on link K
+``linkK_tx_valid``          out    1      clk_router    event valid
+``linkK_tx_ready``          in     1      clk_router    neighbor accepts the event
+``local_rx_data``           in     32     clk_router    event from the neuron arrays
+``local_rx_valid``          in     1      clk_router
+``local_rx_ready``          out    1      clk_router
+``local_tx_data``           out    32     clk_router    event to the neuron arrays
+``local_tx_valid``          out    1      clk_router
+``local_tx_ready``          in     1      clk_router
+``ahb_hsel``                in     1      clk_fabric    AHB-Lite slave select
+``ahb_haddr``               in     16     clk_fabric    byte address
+``ahb_htrans``              in     2      clk_fabric    transfer type
+``ahb_hwrite``              in     1      clk_fabric    write
+``ahb_hsize``               in     3      clk_fabric    transfer size, only 3'b010 is accepted
+``ahb_hwdata``              in     32     clk_fabric    write data
+``ahb_hready``              in     1      clk_fabric    previous transfer done
+``ahb_hreadyout``           out    1      clk_fabric    this slave is ready
+``ahb_hresp``               out    1      clk_fabric    1 for ERROR
+``ahb_hrdata``              out    32     clk_fabric    read data
+``test_mode``               in     1      static        1 during scan test, 0 in functional mode
+``scan_en``                 in     1      both          1 while scan chains shift
+``scan_in``                 in     9      both          chain inputs, chain 8 on clk_fabric
+``scan_out``                out    9      both          chain outputs
+==========================  =====  =====  ============  ===========================================
+
+An input port accepts an event at a rising edge of ``clk_router`` at which
+both ``_rx_valid`` and ``_rx_ready`` are high, and an output port issues an
+event at an edge at which ``_tx_valid`` and ``_tx_ready`` are high. Once
+``_tx_valid`` is high it stays high, with ``_tx_data`` unchanged, until the
+event is taken, unless the port is disabled or reset. ``_rx_ready`` and
+``_tx_valid`` come straight from registers, so neither depends on an input
+in the same cycle. A port accepts and issues at most one event per cycle.
+
+HBURST, HPROT and HMASTLOCK are not used, so you leave them unconnected.
+Burst transfers are served as a sequence of single transfers.
+
+Ports of link_partition
+-----------------------
+
+All ports are synchronous to ``clk_router``. Every output comes straight from
+a register, and every input goes to registers inside the partition, with no
+path from an input port to an output port.
+
+==========================  =====  =====  ===================================================
+Port                        Dir    Width  Function
+==========================  =====  =====  ===================================================
+``clk_router``              in     1      router clock
+``rst_router_n``            in     1      reset from the top's retiming register, active low
+``test_mode``               in     1      scan test, bypasses the reset retiming register
+``scan_en``                 in     1      scan shift enable
+``scan_in``                 in     8      chain inputs
+``scan_out``                out    8      chain outputs
+``partition_index``         in     2      strap, the link number K of this partition
+``port_enable``             in     5      enable of each port (link0 to link3, local)
+``link_rx_data``            in     32     link K input
+``link_rx_valid``           in     1
+``link_rx_ready``           out    1
+``link_tx_data``            out    32     link K output
+``link_tx_valid``           out    1
+``link_tx_ready``           in     1
+``bus_out_data``            out    32     launched event
+``bus_out_valid``           out    5      one bit per destination (link0 to link3, local); own bit is 0
+``bus_in_data``             in     128    events arriving at the four merge slots, slot s in bits 32s+31 to 32s
+``bus_in_valid``            in     4      one bit per merge slot
+``credit_out``              out    4      one-cycle pulse per event popped from each merge slot
+``credit_in``               in     5      credit pulses returned by each destination; own bit tied low
+``cfg_req``                 in     1      one-cycle configuration request
+``cfg_write``               in     1      1 for a write
+``cfg_addr``                in     12     word address within the partition
+``cfg_wdata``               in     32     write data
+``cfg_ack``                 out    1      one-cycle acknowledge
+``cfg_rdata``               out    32     read data, valid with ``cfg_ack`` and held after it
+==========================  =====  =====  ===================================================
+
+The merge slots of partition K hold, in order, the three other links in
+increasing number and then the local port. For link 1 the slots are link0,
+link2, link3 and local. The local merge in the top has four slots, link0 to
+link3. The top connects source ``i``'s ``bus_out_valid[j]`` and
+``bus_out_data`` to the slot of destination ``j`` that serves ``i``, and that
+slot's ``credit_out`` bit to source ``i``'s ``credit_in[j]``.
+
+``cfg_req`` is high for exactly one cycle; ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` are stable from that cycle until the cycle after ``cfg_ack``.
+The partition answers every request with exactly one ``cfg_ack`` pulse, and
+the top issues no new request to a partition before the previous one has
+been answered.
+
+Routing an event
+----------------
+
+Lookup table
+~~~~~~~~~~~~
+
+Each port has its own table of 1,024 entries, indexed by the event's neuron
+field. A table is two 512x64 SRAM banks: bank = ``neuron[9]``, row =
+``neuron[8:0]``. An entry is stored as a 64-bit word under a (64,57) SEC-DED
+code.
+
+=========  ================  ================================================
+Bits       Field             Meaning
+=========  ================  ================================================
+15:0       target            address that replaces the event's address
+20:16      mask              destinations: bit 16 link0 to bit 19 link3, bit 20 local
+28:21      delay             axonal delay in timestamp ticks
+56:29      reserved          written as zero, ignored
+62:57      hamming           check bits c0 to c5
+63         overall           even parity of the whole 64-bit word
+=========  ================  ================================================
+
+The code numbers the positions of a 63-bit Hamming word from 1 to 63. Check
+bit ``c_k`` sits at position 2^k, and data bits 0 to 56 fill the other
+positions in increasing order (data bit 0 at position 3, bit 1 at 5, bit 2
+at 6, bit 3 at 7, bit 4 at 9, and so on). ``c_k`` is the XOR of the data
+bits whose position has bit ``k`` set. The overall bit makes the XOR of all
+64 stored bits zero.
+
+A read computes the syndrome ``s`` (the XOR of the positions of all set bits
+of the Hamming word) and the overall parity ``p`` of the 64 stored bits.
+
+=====  =====  ===================================================================
+s      p      Outcome
+=====  =====  ===================================================================
+0      0      no error
+any    1      single error: the bit at position ``s`` is inverted (none when s = 0); counted in SINGLE_ERRORS
+not 0  0      double error: the event is dropped; counted in DOUBLE_ERRORS, its index held in ECC_STATUS
+=====  =====  ===================================================================
+
+Tables are not initialized by any reset. You must write every entry that an
+event can look up before you enable the port that looks it up.
+
+Defective-reticle map
+~~~~~~~~~~~~~~~~~~~~~
+
+Each link partition holds a map of 64 entries, one for each source reticle,
+and a DEAD_MASK register that names the destinations that are out of
+service. A map entry is ``{steer, steer_mask[4:0]}`` and resets to zero. The
+local port has no map.
+
+When ``steer`` is set for the event's reticle and the table's mask names at
+least one destination in DEAD_MASK, the mask becomes ``(mask & ~DEAD_MASK) |
+steer_mask``. Otherwise the table's mask is used unchanged. Only copies bound
+for a dead destination are moved, so one map entry serves every table entry
+of the reticle.
+
+Forming the copies
+~~~~~~~~~~~~~~~~~~
+
+For each accepted event the router, in this order:
+
+1. drops the event if its parity is wrong (PARITY_ERRORS);
+2. reads the table entry, correcting a single error and dropping the event
+   on a double error;
+3. applies the map (link ports only);
+4. clears the mask bit of the port the event came in on, since an event is
+   never returned to its sender;
+5. drops the event if the mask is now zero (ZERO_MASK_DROPS);
+6. clears the mask bits of disabled destinations, adding one to
+   DISABLED_DROPS for each cleared bit;
+7. sends one copy to each remaining destination. Every copy carries the
+   entry's target address, the timestamp plus the delay modulo 2^15, and new
+   even parity.
+
+The copies of one event are launched in the same cycle, only when every
+destination has room for it, so a multicast is never split or partly
+delivered.
+
+Output merge
+------------
+
+Each output (four links and local) has a merge with one slot per source.
+Each slot holds up to ``MERGE_DEPTH`` events (16 in this release) and keeps
+them sorted, so its earliest event is at its head.
+
+Insertion
+~~~~~~~~~
+
+An arriving event is placed before the first held event that it is earlier
+than, or behind the last event if there is none. That event and every event
+behind it move back by one place, whatever their own order. Events with
+equal timestamps therefore leave a slot in arrival order. The event that the
+merge pops in the same cycle is taken out first, so an event that is earlier
+than everything left in the slot becomes its head in the cycle it arrives.
+
+Choice
+~~~~~~
+
+In each cycle in which the merge releases an event, it takes one head:
+
+1. the head of slot ``i`` is taken if, for every other occupied slot ``j``,
+   head ``j`` is not earlier than head ``i`` when ``j > i``, and head ``i``
+   is earlier than head ``j`` when ``j < i`` (the earliest head, the lowest
+   slot among equal ones);
+2. if no head satisfies rule 1 (cyclic timestamps), the lowest occupied slot
+   is taken.
+
+Exactly one head is taken whenever any slot is occupied.
+
+Wait bound
+~~~~~~~~~~
+
+A merge releases an event in a cycle only when the output register can take
+it and, for every source named in SOURCE_MASK, that source's slot is
+occupied or its wait count has reached WAIT_BOUND. The wait count of a slot
+is set to zero in the cycle an event arrives in it. It counts up by one in
+every other cycle in which the slot is empty and some slot of the merge is
+occupied, and stops at 255. The count is not cleared by a release, so a
+source that stays silent is waited for once, not once per event.
+
+With WAIT_BOUND at zero, or SOURCE_MASK at zero (the reset state), the merge
+never waits. An event that arrives after a later event has already been
+released is not put back in order: it is issued in its turn among the
+current heads.
+
+Disabled output
+~~~~~~~~~~~~~~~
+
+While a port is disabled, its merge pops the head of every occupied slot in
+every cycle and discards it (DRAINED counts them), returns the credits, and
+clears its output register, so ``_tx_valid`` is low. Sources keep sending to
+an enabled destination while another is disabled. An output held back by
+``_tx_ready`` low is ordinary back pressure: its slots fill, and the sources
+that feed it stop launching events that need it.
+
+Credits
+~~~~~~~
+
+Each source keeps one credit count per destination, set to ``MERGE_DEPTH``
+by a router reset. A launch takes one credit of every destination it sends
+to, and each ``credit_in`` pulse gives one back. A launch in a cycle uses
+the count from before that cycle, so a credit returned in the cycle of a
+launch can serve the next launch, not that one.
+
+Latency and throughput
+----------------------
+
+Every port accepts one event per cycle and every output issues one per cycle
+when there is no contention. An event accepted at edge E0 is issued at edge
+E7 when its output is free, every slot of its merge that SOURCE_MASK names
+is occupied or WAIT_BOUND is zero, and ``_tx_ready`` is high. That is 7
+cycles from input handshake to output handshake. A stream of one event per
+cycle from one input to one output keeps that latency for every event.
+
+=====  ===========================================================================
+Edge   Stage
+=====  ===========================================================================
+E0     event taken into the receive skid buffer
+E1     parity checked, map read, SRAM address and enable taken by the macro
+E2     SRAM data captured, both banks
+E3     bank selected, SEC-DED corrected
+E4     mask formed, timestamp plus delay, parity, credits checked; event launched
+E5     event inserted in each destination's merge slot
+E6     merge choice; output register loaded
+E7     output handshake
+=====  ===========================================================================
+
+Registers
+---------
+
+The AHB-Lite port on ``clk_fabric`` reaches every table and register. Only
+32-bit transfers to word-aligned addresses are accepted.
+
+Address map
+~~~~~~~~~~~
+
+==================  =========================================  ============
+Byte address        Target                                     Domain
+==================  =========================================  ============
+0x0000 - 0x1FFF     local port table                           router
+0x2000 - 0x3FFF     link0 table                                router
+0x4000 - 0x5FFF     link1 table                                router
+0x6000 - 0x7FFF     link2 table                                router
+0x8000 - 0x9FFF     link3 table                                router
+0xA000 - 0xA0FF     local port registers, PORT_ENABLE           router
+0xA100 - 0xA1FF     block status                               fabric
+0xC000 - 0xC3FF     link0 registers and map                    router
+0xC400 - 0xC7FF     link1 registers and map                    router
+0xC800 - 0xCBFF     link2 registers and map                    router
+0xCC00 - 0xCFFF     link3 registers and map                    router
+others              none: ERROR
+==================  =========================================  ============
+
+Inside a register window, an offset that names no register reads as zero
+and ignores writes.
+
+Table entries
+~~~~~~~~~~~~~
+
+Entry ``n`` of a table occupies two words: the lower word at ``8n`` and the
+upper word at ``8n + 4`` from the table's base.
+
+============  ======  ==============================================================================
+Word          Access  Function
+============  ======  ==============================================================================
+upper (+4)    write   stages bits 63:32; nothing is written to the table
+lower (+0)    write   commits the entry: stored bits 31:0 from this write, 56:32 from the staged word
+                      bits 24:0, and check bits from the encoder
+lower (+0)    read    stored bits 31:0, as held, with no correction
+upper (+4)    read    stored bits 63:32, as held, check bits included
+============  ======  ==============================================================================
+
+With CONTROL.raw set, a commit stores all 64 bits as written (stored bits
+63:32 equal the staged word) so that you can plant single and double errors.
+The staged word is cleared by a router reset, so after a router reset you
+write the upper word again before the lower one.
+
+A table access takes the SRAM for one cycle, and no lookup issues in that
+cycle. A lookup of the same entry that issued before that cycle reads the
+old entry, and one that issues after it reads the new one.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The register windows of the four links and of the local port have the same
+layout. Every register resets to zero on a router reset. The counters are
+16 bits, wrap, and are cleared by a write of any value.
+
+======  ===============  ======  =======================================================
+Offset  Register         Access  Bits
+======  ===============  ======  =======================================================
+0x00    CONTROL          rw      [0] raw: table commits store the check bits as written
+0x04    WAIT_BOUND       rw      [7:0] merge wait bound in cycles
+0x08    SOURCE_MASK      rw      [3:0] sources, by slot, that the merge waits for
+0x0C    DEAD_MASK        rw      [4:0] destinations out of service (link windows only)
+0x10    ECC_STATUS       rw      [9:0] index of the last double error, [16] a double error
+                                 has been seen; a write clears both
+0x20    PARITY_ERRORS    rw      [15:0] events dropped for bad parity
+0x24    SINGLE_ERRORS    rw      [15:0] single errors corrected
+0x28    DOUBLE_ERRORS    rw      [15:0] events dropped for a double error
+0x2C    DISABLED_DROPS   rw      [15:0] copies dropped for a disabled destination
+0x30    ZERO_MASK_DROPS  rw      [15:0] events dropped with an empty mask
+0x34    DRAINED          rw      [15:0] events discarded by this port's disabled merge
+0x100   MAP[r]           rw      at 0x100 + 4r, r = 0 to 63: [4:0] steer_mask, [5] steer
+                                 (link windows only)
+======  ===============  ======  =======================================================
+
+The local window holds one more register.
+
+======  ===============  ======  =======================================================
+Offset  Register         Access  Bits
+======  ===============  ======  =======================================================
+0x80    PORT_ENABLE      rw      [3:0] link0 to link3, [4] local
+======  ===============  ======  =======================================================
+
+A disabled port holds ``_rx_ready`` and ``_tx_valid`` low. Events already
+accepted when a port is disabled are still routed.
+
+The block status window holds one register on the fabric clock.
+
+======  ===============  ======  =======================================================
+Offset  Register         Access  Bits
+======  ===============  ======  =======================================================
+0x00    BLOCK_STATUS     ro      [0] the router domain is out of reset
+======  ===============  ======  =======================================================
+
+Transfers
+~~~~~~~~~
+
+An IDLE or BUSY transfer gets a zero-wait OKAY. A NONSEQ or SEQ transfer
+with HSIZE other than 3'b010, with HADDR[1:0] not zero, or to an address
+outside the map gets the two-cycle ERROR response. A transfer to a router
+target while the router domain is in reset also gets ERROR.
+
+Every other transfer is carried into the router domain by a four-phase
+request and acknowledge, and ``ahb_hreadyout`` is low until it is done. A
+transfer to the block status window takes one wait state. A router-domain
+transfer takes about 6 fabric cycles.
+
+Resets
+------
+
+=================  ==========================================================================
+Reset              Effect
+=================  ==========================================================================
+``rst_router_n``   Every event in flight is dropped. Maps, registers, counters, credits,
+                   merge slots, buffers and PORT_ENABLE are cleared. Tables keep their
+                   contents. Every port holds ``_rx_ready`` and ``_tx_valid`` low. AHB
+                   transfers to router targets get ERROR until the router domain is out of
+                   reset and BLOCK_STATUS[0] reads 1.
+``rst_fabric_n``   The AHB slave and its side of the crossing return to idle.
+                   ``ahb_hreadyout`` is low while the slave is in reset, so a transfer
+                   started then waits. Tables, registers and traffic are not touched.
+=================  ==========================================================================
+
+Each reset is asserted asynchronously and released synchronously inside the
+block, and both clocks must run while either reset is low. Each reset must
+be held low for at least 320 ns (16 fabric clock cycles). That covers the
+two-stage synchronizers, the reset retiming registers, the router's longest
+configuration access and the four-phase handshake in both directions.
+
+The router domain leaves reset 4 ``clk_router`` cycles after
+``rst_router_n`` rises (5 with synchronizer uncertainty), every partition in
+the same cycle. The fabric domain leaves reset 2 to 3 ``clk_fabric`` cycles
+after ``rst_fabric_n`` rises, and BLOCK_STATUS[0] follows the router domain
+2 to 3 fabric cycles late.
+
+A transfer in flight when a reset asserts ends as follows.
+
+===============================  ============================================================
+Case                             Outcome
+===============================  ============================================================
+router reset, acknowledge had    OKAY; read data is the value read before the reset
+reached the fabric side
+router reset, acknowledge had    ERROR
+not reached the fabric side
+fabric reset                     the transfer is abandoned with the slave; the router side
+                                 completes or ignores it
+===============================  ============================================================
+
+A write in flight is performed exactly as issued or not at all. It is never
+performed twice, and never with other data or at another address.
+
+Scan test
+---------
+
+With ``test_mode`` high the reset synchronizers and retiming registers are
+bypassed, so each reset input drives its flops directly and you hold both
+resets high while shifting. With ``scan_en`` high both clocks shift the
+chains, each at up to 25 MHz, and the SRAMs are disabled. Chains 0 to 7 run
+on ``clk_router`` through the top and then ``u_link0`` to ``u_link3``, and
+chain 8 runs on ``clk_fabric``.
