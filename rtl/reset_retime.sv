@@ -10,17 +10,19 @@ module reset_retime #(
 );
 
   // Retime through plain registers, so that assertion is synchronous too
-  logic [STAGES:0] stage_n;
+  logic [STAGES-1:0] stage_n;
 
-  assign stage_n[0] = rst_in_n;
+  always_ff @(posedge clk) begin
+    stage_n[0] <= rst_in_n;
+  end
 
-  for (genvar index = 0; index < STAGES; index++) begin : g_stage
+  for (genvar index = 1; index < STAGES; index++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage_n[index+1] <= stage_n[index];
+      stage_n[index] <= stage_n[index-1];
     end
   end
 
   // Bypass in test mode so that a zero shifted through a stage resets nothing
-  assign rst_out_n = test_mode ? rst_bypass_n : stage_n[STAGES];
+  assign rst_out_n = test_mode ? rst_bypass_n : stage_n[STAGES-1];
 
 endmodule

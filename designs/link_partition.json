@@ -1,0 +1,39 @@
+{
+  "top": "link_partition",
+  "files": [
+    "rtl/router_pkg.sv",
+    "rtl/secded_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_retime.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/config_register.sv",
+    "rtl/event_counter.sv",
+    "rtl/secded_encoder.sv",
+    "rtl/secded_decoder.sv",
+    "rtl/receive_skid.sv",
+    "rtl/reticle_map.sv",
+    "rtl/lookup_table.sv",
+    "rtl/launch_queue.sv",
+    "rtl/launch_stage.sv",
+    "rtl/port_registers.sv",
+    "rtl/lookup_path.sv",
+    "rtl/merge_choice.sv",
+    "rtl/merge_slot.sv",
+    "rtl/output_stage.sv",
+    "rtl/output_merge.sv",
+    "rtl/link_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_router", "period_ns": 8.474, "target_ns": 8.474}
+  ],
+  "reset": {"port": "rst_router_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/router_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/link_partition/config.mk", "sdc": ["constraints/link_partition.func.sdc"]},
+  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

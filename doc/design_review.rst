@@ -1,0 +1,165 @@
+Design review
+=============
+
+Each row is a fault found in the plan, first those of the design review (R1
+to R13) and then the project's own findings (P1 to P4), with the fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A one-per-cycle stream from link1 to link3 reaches an empty slot while
+       the previous event is still its head and pops in that cycle. Placed
+       behind it, every event spends two cycles in the slot, and with a spine
+       stage and a closure stage the latency becomes 10.
+     - serious
+     - An arriving event goes straight to the head when it is the slot's
+       earliest event after this cycle's pop.
+     - Murphi cycle model, no bubble; bench run workload, latency figure
+       (planned)
+   * - R2
+     - Heads at 0 and 16,384, or at 0, 10,923 and 21,846, have no head earlier
+       than all the others. The grant is zero, the merge never pops, its
+       credits run out and every source that feeds it stalls.
+     - serious
+     - The window is stated as shorter than 2^14, and with no earliest head
+       the lowest occupied slot is taken.
+     - Murphi cycle model, grant in the cyclic case; bench run merge_order,
+       both cases (planned)
+   * - R3
+     - After a router reset link2 is disabled while local table entries still
+       name it. Local's slot in link2 fills, the all-at-once launch waits, and
+       ``local_rx_ready`` stays low for every destination until the next
+       reset.
+     - serious
+     - Disabled destinations are cleared from the mask at E4 and counted, and
+       a disabled output's merge drains its heads and returns the credits.
+     - bench run disabled_output; Murphi cycle model, disabled output
+       (planned)
+   * - R4
+     - In shift the reset retiming registers are scan flops, so the first 0
+       shifted through one clears a whole partition and the chains lose their
+       contents.
+     - serious
+     - ``test_mode`` bypasses the synchronizers and retiming registers where
+       each reset enters its flops, in the top and in every partition.
+     - scan shift simulation through every chain, with zeros held in the
+       retiming registers (planned)
+   * - R5
+     - A fabric reset after the router has caught a request clears the held
+       address and data, and the router writes zero at address 0. A router
+       reset after the acknowledge crossed clears the read data, and the AHB
+       side returns OKAY with wrong data.
+     - serious
+     - The held address, data and write registers and the read-data register
+       have no reset. An access in flight ends with OKAY or ERROR as
+       specified, and a write is performed as issued or not at all.
+     - bench runs reset_fabric, reset_router and reset_both, each reset in
+       every cycle of a table write and a table read (planned)
+   * - R6
+     - Local sends A (timestamp 100, delay 20, so 120) and then B (101,
+       delay 0) to link0. A first-in first-out slot releases 120 before 101
+       although both are present and no wait applies.
+     - serious
+     - Each slot is kept sorted by insertion, so its head is its earliest
+       event.
+     - bench run merge_order, mixed delays from one source against the
+       model; Murphi cycle model, release order (planned)
+   * - R7
+     - A partition of 1,570 x 750 um at 52% leaves 312,100 um\ :sup:`2` for
+       cells after the two SRAMs. The plan's 3,500 scan flops take
+       222,300 um\ :sup:`2`, which leaves 7.2 um\ :sup:`2` for each of the
+       other 12,500 cells, less than a ``sg13g2_nand2_1`` (7.26 um\ :sup:`2`).
+     - serious
+     - Partitions of about 1,615 x 780 um and a block of about
+       6,580 x 1,100 um, derived again from the first synthesis.
+     - floorplan check in CI, utilization and outline (planned); cell counts
+       of the first synthesis (not yet run)
+   * - R8
+     - The SRAM input hold at slow is 0.85 to 1.07 ns against about 0.45 ns
+       of flop clock to output, so about 140 inputs on each of ten macros
+       miss hold at slow by 0.45 to 0.75 ns.
+     - serious
+     - Every macro is clocked about 1 ns early by planned useful skew, which
+       also lengthens the read path.
+     - signoff timing, hold at slow and fast on placed and routed layout at
+       both levels; flat timing run (planned)
+   * - R9
+     - Counted handshake to handshake the latency is 7 cycles, not 6, so only
+       2 cycles are in reserve.
+     - minor
+     - The plan states 7 cycles and a reserve of 2.
+     - bench run workload, latency figure (planned)
+   * - R10
+     - The local path was drawn with a map stage, although only the
+       partitions have a map.
+     - minor
+     - The local path has no map, and its table mask passes unchanged.
+     - bench run steering, map writes in the local window have no effect
+       (planned)
+   * - R11
+     - Metal3 is blocked over the whole SRAM, and repeated Metal3 costs about
+       0.55 ns a mm, too slow for 5 mm buses.
+     - minor
+     - Long buses run on Metal5, and Metal3 only beside and below the top's
+       SRAMs.
+     - flat timing run on the routed bus paths (planned)
+   * - R12
+     - The top's grid had no horizontal layer to cross its SRAMs' Metal4
+       supply pins, so the macros were not connected.
+     - minor
+     - Metal5 straps are added over the top's SRAMs.
+     - signoff power grid and IR checks at the top (planned)
+   * - R13
+     - The size breakdowns did not add up to 16,000 a level and left out the
+       local skid, launch queue, credits and spine repeaters.
+     - minor
+     - The lists are corrected, and ``MERGE_DEPTH`` is set from the first
+       synthesis.
+     - cell counts recorded in the plan with their run (not yet run)
+   * - P1
+     - A map entry with ``steer`` set replaced the whole table mask. An event
+       from a steered reticle whose table mask named link1 and local, with
+       only link2 dead, lost its link1 and local copies to the steer mask.
+     - serious
+     - DEAD_MASK names the dead destinations. Only when the table mask names
+       one of them does the mask become ``(mask & ~DEAD_MASK) | steer_mask``,
+       so only copies bound for a dead destination move.
+     - bench run steering (planned)
+   * - P2
+     - An asynchronous router reset that lands just after a macro's clock
+       edge clears the registers behind its address and data inside the
+       macro's hold window, and a table entry is corrupted although tables
+       must survive a router reset.
+     - serious
+     - The registers that drive SRAM inputs are cleared synchronously, from a
+       retimed reset whose assertion is itself synchronous, so the paths are
+       timed.
+     - bench run reset_router, table contents after a reset in every cycle
+       of a table write; signoff timing, setup and hold at the SRAM pins at
+       slow and fast (planned)
+   * - P3
+     - A slot holds 0 and 10,923 when 21,846 arrives. With cyclic timestamps
+       the new event has no place both after every earlier entry and before
+       every later one, and the insertion overwrote an entry.
+     - serious
+     - An event is inserted before the first entry that it is earlier than,
+       or at the tail, and that entry and every one behind it shift back.
+     - Murphi cycle model, cyclic insertion; bench run merge_order, the same
+       case (planned)
+   * - P4
+     - It was undefined whether the merge wait restarts after each release.
+       If it does, a silent source named in SOURCE_MASK throttles the output
+       to one event per wait bound.
+     - serious
+     - Each slot has its own wait count, which persists across releases and
+       clears only when that source delivers an event.
+     - Murphi cycle model, wait bound; bench run merge_order, a silent source
+       with WAIT_BOUND set (planned)

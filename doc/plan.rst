@@ -1,0 +1,812 @@
+Spike router plan
+=================
+
+The Bhujang-ER router (``spike_router``) is built on IHP SG13G2 as four copies
+of one hardened partition, ``link_partition`` (``u_link0`` to ``u_link3``),
+inside a top level that serves the local port, carries the event buses between
+the partitions and holds the AHB-Lite configuration port. It runs at 118 MHz,
+holds ten 512x64 SRAMs and about 80,000 placed cells, and fills a 6:1 strip
+between the neuron-array macro to the north and the link PHY row to the south.
+
+The ports, registers, event and table formats, merge rules and pipeline stages
+are specified in *Bhujang-ER interface* (doc/interface.rst). This plan does not
+repeat them. It places the units, fixes the clocking, and derives the sizes and
+margins, so that you can see what moves when you change one of them.
+
+Partitioning
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``link_partition``
+     - ``u_link0`` to ``u_link3``, one for each link port
+     - Receive skid buffer, lookup table of two banks with SEC-DED, the
+       defective-reticle map with DEAD_MASK, launch queue, launch register and
+       credit counters, the link's output merge with four sorted slots, the
+       port registers and counters, and the partition's end of the
+       configuration bus.
+   * - ``spike_router``
+     - the top level
+     - Local receive skid, the local lookup table of two banks, launch queue
+       and credits, the local merge (slots link0 to link3), PORT_ENABLE, the
+       spine with its repeaters, the AHB-Lite slave and its crossing into
+       ``clk_router``, and the reset synchronizers and retiming registers.
+
+A partition knows only its own link number, from the strap
+``partition_index``, which the top ties. Between the partitions the top holds
+wires and repeaters only, so a bus or credit path between two partitions
+starts at a register in one and ends at a register in the other.
+
+Pipeline and throughput
+-----------------------
+
+The stage table is in the interface specification (Latency and throughput).
+The table below places the registers of each edge in the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Registers loaded
+     - Place in the partition
+   * - E0
+     - receive skid buffer, two entries
+     - south-east, beside the link pins
+   * - E1
+     - SRAM address and enable, taken by both banks; map entry
+     - lookup channel, at the bank pins
+   * - E2
+     - 128 capture flops for both banks
+     - first rows of the lookup channel, beside the pins
+   * - E3
+     - corrected entry, with the launch queue behind it
+     - east end of the lookup channel
+   * - E4
+     - launch register, drives ``bus_out``
+     - under the ``bus_out`` pins on the north edge
+   * - E5
+     - merge slot entries of each destination
+     - north half and above the bank stack
+   * - E6
+     - output register and its two-entry skid
+     - beside the link transmit pins
+   * - E7
+     - output handshake
+     - link pins
+
+Latency
+~~~~~~~
+
+An event taken at E0 is issued at E7 when its output is free, so the
+uncontended latency from input handshake to output handshake is 7 cycles. The
+requirement allows 9, which leaves 2 cycles in reserve: one for a register
+stage on the spine and one for closure. This release has no spine stage. The
+bus runs from the launch register to the slot entries within one cycle, as the
+budget under Timing budgets shows.
+
+Launch queue
+~~~~~~~~~~~~
+
+The lookup pipeline never stalls between E1 and E4, so the launch queue must
+have room for every lookup already past the skid buffer when a launch is held
+back by credits. A lookup issued at edge ``e`` sits in the E1, E2 and E3
+registers until ``e + 2`` and launches at ``e + 3``, straight from the E3
+register when the queue is empty, or later from the queue. The skid buffer
+issues only when the lookups in E1 to E3, the entries in the queue and the new
+lookup come to at most 4. In a steady stream the three stage registers hold
+the three previous lookups and the queue is empty, so 4 places are in use.
+Each lookup is counted in 4 consecutive issue decisions, so a limit of ``Q``
+allows ``Q / 4`` events per cycle. A queue of 4 gives one event per cycle and
+holds every lookup in flight when a launch stops, and a queue of 3 would cap a
+port at three events in four cycles.
+
+Credit loop
+~~~~~~~~~~~
+
+A credit is out of use from the launch that takes it to the first launch that
+can use it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - ``t``
+     - The source launches and takes one credit of each destination.
+   * - ``t + 1``
+     - The event is inserted into the destination slot, at its head if it is
+       the earliest event there.
+   * - ``t + 2``
+     - The merge pops it and loads ``credit_out`` from the same grant.
+   * - ``t + 3``
+     - The source counts the returned credit.
+   * - ``t + 4``
+     - The next launch can use it, because a launch uses the count from
+       before its own cycle.
+
+The loop is 4 cycles in this release, and 6 with a spine stage in each
+direction. A source sending one event per cycle to one destination therefore
+needs 4 credits (6 with spine stages) in flight, and any ``MERGE_DEPTH`` from
+8 upward covers that with at least 2 to spare. Depth sets how much contention a
+merge can absorb, not the uncontended rate.
+
+With the queue at 4, the credit loop covered, a one-cycle merge choice and a
+head that an arriving event can enter directly, each port takes one event per
+cycle. The only cycles lost are those in which a configuration access takes the
+SRAM.
+
+Memory plan
+-----------
+
+The memory release withdraws ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The
+technology set-up of the flow removes it from the kit's macro list at build
+time, and no netlist or DEF at any level may instantiate it. Each 1,024-entry
+table is built from two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks behind the
+wrapper ``sram_512x64``, with bank = ``index[9]`` and row = ``index[8:0]``, so
+capacity stays at 1,024 x 64 bits. The block holds ten macros: two in each
+partition and two in the top.
+
+Both banks are read on every lookup and the bank is selected at E3. The macro
+outputs then go straight to capture flops with no logic between, and the bank
+multiplexer joins the SEC-DED correction in a stage that has time for it.
+
+The figures below are read from the kit's LEF abstract and from the macro's
+slow (1.08 V, 125 °C) and fast (1.32 V, -55 °C) timing views. None of them
+rests on a typical view alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Value
+     - Source
+   * - Size
+     - 784.48 x 191.34 um, 150,102.4 um\ :sup:`2`
+     - LEF, Liberty area
+   * - Signal pins
+     - 348, on Metal2, all on the lower edge (y = 0) in R0
+     - LEF
+   * - Supply pins
+     - ``VDD!``, ``VDDARRAY!``, ``VSS!`` as vertical Metal4 stripes
+     - LEF
+   * - Obstructions
+     - Metal1 and Metal3 over the whole macro, Metal2 and Metal4 in part,
+       nothing from Metal5 up
+     - LEF
+   * - Clock to ``A_DOUT``, slow
+     - 6.42 to 6.59 ns (rise, 0.8 fF, clock slew 8 to 595 ps); 6.31 to
+       6.73 ns over the whole table
+     - slow view
+   * - Input hold, slow
+     - ``A_ADDR`` 0.85 ns and ``A_DIN`` 1.05 ns at 8 ps slews; 0.92 and
+       1.06 ns at 107 ps clock and 29 ps data slew
+     - slow view
+   * - ``A_MEN`` setup, slow
+     - 0.32 ns rising, 0.46 ns falling, at 8 ps slews
+     - slow view
+   * - Input hold, fast
+     - ``A_ADDR`` 0.34 ns, ``A_DIN`` 0.41 ns at 8 ps slews
+     - fast view
+   * - Clock to ``A_DOUT``, fast
+     - 2.35 to 2.48 ns
+     - fast view
+
+Read path
+~~~~~~~~~
+
+The read path runs from the macro's clock pin to the E2 capture flop. Signoff
+times it at the slow corner with 250 ps of setup uncertainty and a 5% late
+derate on the macro. The capture flop is the scan flop ``sg13g2_sdfrbpq_1``,
+whose setup in the kit's slow view is 0.32 to 0.34 ns at 19 ps slews and
+about 0.35 ns at the macro's 56 ps output slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - Clock period
+     - 8.474
+   * - Setup uncertainty
+     - -0.250
+   * - Clock to ``A_DOUT``, 6.59 x 1.05
+     - -6.920
+   * - Capture flop setup
+     - -0.350
+   * - Left for the wire from pin to flop, macro and flops clocked alike
+     - 0.954
+   * - Left with the macro clocked 1.0 ns early
+     - 1.954
+
+About 1.0 ns is too little for anything but a short wire, so the capture flops
+stand in the first rows at the pins and no gate sits in between.
+
+Input hold and useful skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that drive ``A_ADDR``, ``A_DIN`` and the enables are scan flops.
+In the kit's slow view their clock to output is 0.39 to 0.47 ns at a 23 fF
+load for clock slews of 19 to 174 ps, about 0.45 ns, and 0.37 to 0.45 ns with
+the 5% early derate. Against the macro's hold of 0.85 to 1.07 ns and 50 ps of
+hold uncertainty, about 140 inputs on each macro would miss hold at the slow
+corner by 0.45 to 0.75 ns (0.37 - 1.07 - 0.05 at worst, 0.45 - 0.85 - 0.05 at
+best).
+
+Every macro is therefore clocked about 1.0 ns ahead of the flops around it, by
+planned useful skew. At the slow corner this turns the hold slack into +0.25
+to +0.55 ns before the derate on the clock paths, and it adds the same 1.0 ns
+to the read path. The early clock is made of cell delay, so it shrinks at the
+fast corner roughly as the cells do. The scan flop's clock to output is
+0.435 ns at slow and 0.197 ns at fast, a ratio of 2.2, so the skew is about
+0.45 ns at fast, and fast hold keeps about 0.15 ns
+(0.16 + 0.45 - 0.41 - 0.05). The fast figure is an estimate until the tree is
+built.
+
+The address side pays for the skew. From the address register to the macro
+there are 8.474 - 1.0 - 0.25 = 7.22 ns, less 0.46 ns of ``A_MEN`` setup and
+0.49 ns of derated clock to output, which leaves about 6.3 ns for the address
+select and the wire. Those are expected to take about 1 ns, so about 5 ns is
+spare.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Reaches
+   * - ``clk_router``
+     - 8.474 ns (118 MHz)
+     - 250 ps, 50 ps
+     - the top and every partition
+   * - ``clk_fabric``
+     - 20 ns (50 MHz)
+     - 600 ps, 50 ps
+     - the top's AHB-Lite side only
+   * - both, in ``shift``
+     - 40 ns (25 MHz)
+     - as in ``func``
+     - every scan chain
+
+``clk_fabric`` is asynchronous to ``clk_router``. Router-domain accesses cross
+by the four-phase request and acknowledge that the interface specification
+describes, through ``synchronizer``. The held address, data and write
+registers and the read-data register are qualified by the handshake. Each path
+from them into the other domain, and each path into a synchronizer's first
+stage, gets ``set_max_delay -ignore_clock_latency`` of one ``clk_router``
+period (8.474 ns) with ``set_false_path -hold``. The bound is one period
+because the other side does not sample the held values until two of its own
+edges after the request or acknowledge has reached its first stage.
+
+Reset path
+~~~~~~~~~~
+
+``rst_router_n`` passes through a two-stage ``reset_synchronizer`` in the top
+and then one ``reset_retime`` register in the top, which drives every
+partition's ``rst_router_n``. Each partition retimes it once more where it
+enters its flops. The top's own router-domain flops take their reset from a
+second retiming register of the top, so they too see it one register after the
+partitions' feed. After the pin rises the two synchronizer stages load 1 at
+the first and second edges, the top's register at the third and the
+partitions' registers at the fourth, so every part of the router domain leaves
+reset together, 4 cycles after the pin rises (5 when the rise misses the first
+edge). ``rst_fabric_n`` has its own two-stage synchronizer and releases the
+fabric side 2 to 3 ``clk_fabric`` cycles after it rises.
+
+The retiming registers are plain registers, so they also make the assertion
+synchronous. The registers that drive SRAM inputs are cleared synchronously
+from the retimed reset. An asynchronous clear could change the address or data
+within the macro's hold window just after its clock edge and corrupt a table,
+whereas a synchronous clear is a timed path that signoff checks for setup and
+hold like any other. The tables are not cleared by any reset.
+
+Each synchronizer and retiming register has a ``test_mode`` bypass at the point
+where its reset enters the flops it clears, in the top and in every partition.
+With ``test_mode`` high the reset pin drives those flops directly, so shifting
+a 0 through a retiming register resets nothing.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low long enough for the handshake on both sides of the
+crossing to return to idle before either side leaves reset. The table adds the
+worst case of each step in series, as if both resets had to clear both sides
+of one table read in turn, so it also covers either reset alone. The longest
+configuration access is a budget for the RTL: a table read through a partition
+takes the top's request register, the partition's request register, the SRAM
+edge, the capture, ``cfg_ack`` with ``cfg_rdata``, and the top's read-data
+register, 6 ``clk_router`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Cycles
+     - ns
+   * - Assertion passes both retiming registers and clears the SRAM input
+       registers
+     - 3 router
+     - 25.4
+   * - The router side finishes the longest configuration access
+     - 6 router
+     - 50.8
+   * - The fabric's request falls and crosses two synchronizer stages, plus
+       one cycle of alignment
+     - 3 router
+     - 25.4
+   * - The router drops its acknowledge
+     - 1 router
+     - 8.5
+   * - The falling acknowledge crosses into the fabric domain
+     - 3 fabric
+     - 60.0
+   * - The router's reset state crosses into the fabric domain
+     - 3 fabric
+     - 60.0
+   * - Two-cycle ERROR response and the request register clears
+     - 3 fabric
+     - 60.0
+   * - Total
+     -
+     - 290.1
+
+Rounded up to whole fabric cycles this is 15 cycles (300 ns). One more cycle
+covers the asynchronous alignment of the reset pin itself, which gives the
+specified minimum of 16 ``clk_fabric`` cycles, 320 ns, with both clocks
+running.
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and notes
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_router`` 8.474 ns, ``clk_fabric`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both clocks 40 ns, SRAMs disabled, both resets held high
+
+Every flop is a scan flop. Each partition has eight chains of equal length on
+``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain ends in a lockup latch
+(``sg13g2_dllrq_1`` with ``RESET_B`` tied high), which gives half a shift
+cycle of hold margin where the chain leaves the partition for a clock tree
+with another insertion delay. The block has nine chains. Chain ``k`` (0 to 7)
+runs through segment ``k`` of the top's router-domain flops and then through
+chain ``k`` of ``u_link0`` to ``u_link3``. Chain 8 holds the fabric domain
+alone, so no chain crosses a clock domain. No chain ends on a synchronizer's
+first stage.
+
+The chain lengths below are estimates. A partition holds about 3,500 flops
+(see Partition outline). The top's router domain holds about 3,200, which is
+the local path of a partition without its map plus the router side of the
+crossing, and its fabric domain about 100. The stitched netlist replaces these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chain
+     - Flops, estimate
+     - One load at 40 ns
+   * - partition chain
+     - about 440 (3,500 / 8)
+     - 17.6 us
+   * - block chain 0 to 7
+     - about 2,160 (400 + 4 x 440)
+     - 86.4 us
+   * - block chain 8
+     - about 100
+     - 4.0 us
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the
+test enable (``SCE``) on ``scan_en`` so that every gated register shifts. The
+kit's Liberty marks this cell dont_use and dont_touch, so synthesis never
+infers it and it enters the netlist only through ``clock_gate``. Gates serve
+the merge slot entries, the map, the launch queue and the configuration
+registers, one gate for each group of registers that loads together.
+
+Floorplan
+---------
+
+The block outline is about 6,580 x 1,100 um and is fixed at RTL freeze. The
+width is four partitions of 1,615 um, three channels of 20 um and 30 um at
+each end, 6,580 um. The height is 780 um of partition, 290 um of spine and
+30 um along the south edge for the link port buffers, 1,100 um, which gives an
+aspect of 5.98.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Place
+   * - partitions
+     - a row along the south edge, ``u_link0`` at the west, 1,615 x 780 um
+       each, 20 um channels between them
+   * - spine
+     - the full width along the north edge, 290 um tall
+   * - top's SRAMs
+     - side by side at the centre of the north edge, R0 with pins facing
+       south, 2 x 784.48 = 1,569 um wide, leaving 98.7 um of spine beneath
+   * - top's logic
+     - beneath and beside its SRAMs, the local merge west of them, AHB and
+       crossing east of them
+
+Partition interior
+~~~~~~~~~~~~~~~~~~
+
+The two banks are stacked at the south-west corner. Bank 0 is mirrored (MX)
+with its pins up, and bank 1 is in R0 above it with its pins down, so both
+face one lookup channel of 80 to 100 um that opens to the east. The stack is
+784.48 um wide and 2 x 191.34 + 80 to 100 = 462.7 to 482.7 um tall. That
+leaves an 830.5 um wide strip east of it over the full height and 297 to
+317 um above it.
+
+The channel holds the SRAM input registers, the capture flops and the SEC-DED
+logic, about 1,500 cells. Of those, 204 are flops (12,955 um\ :sup:`2`) and the
+rest take about 13,740 um\ :sup:`2` at the average cell area derived below,
+26,700 um\ :sup:`2` in all. In a channel of 62,760 to 78,450 um\ :sup:`2` that
+is 34% to 43%, which leaves room for pin access along both banks' 348 pins.
+
+The link pins are on the south edge east of the stack, so the receive and
+transmit stages sit at the south-east. The merge slots fill the north half and
+the area above the stack, and the merge choice and output stage sit near the
+transmit pins.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline follows from 52% starting utilization, counted as standard cells
+and macros over the core. Every flop is counted at the area of the scan flop
+``sg13g2_sdfrbpq_1``, 63.504 um\ :sup:`2` in the kit's typical Liberty. The
+flop count is an estimate from the register widths that the interface
+specification gives, at ``MERGE_DEPTH`` 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers
+     - Flops
+   * - merge slot entries, 4 x 16 x 32
+     - 2,048
+   * - slot valid bits and wait counts, 4 x (16 + 8)
+     - 96
+   * - receive skid and output skid, 2 x 2 x 33
+     - 132
+   * - SRAM input registers (address 9, data 64, enables 3)
+     - 76
+   * - E1 to E3 (event, map entry, 128 capture flops, corrected entry)
+     - 308
+   * - launch queue, 4 x 50
+     - 200
+   * - launch register and credit counters, 37 + 4 x 5
+     - 57
+   * - map, 64 x 6
+     - 384
+   * - port registers and counters
+     - 125
+   * - configuration interface and reset retiming
+     - 71
+   * - Total
+     - about 3,500
+
+The other 12,500 cells are gates. The kit's typical Liberty gives
+``sg13g2_inv_1`` 5.44, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` 7.26,
+``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1`` 9.07, ``sg13g2_xor2_1``
+14.52 and ``sg13g2_mux2_1`` 18.14 um\ :sup:`2`. About three tenths of the
+gates are shift multiplexers and comparator XORs (about 16.5 um\ :sup:`2` on
+average) and the rest are simple gates (about 8.0 um\ :sup:`2`), which gives
+an average of about 10.6 um\ :sup:`2` a gate. That average is an assumption
+until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - um\ :sup:`2`
+   * - 3,500 flops x 63.504
+     - 222,264
+   * - 12,500 gates x 10.6
+     - 132,500
+   * - 2 SRAMs x 150,102.4
+     - 300,205
+   * - Cells and macros
+     - 654,969
+   * - Core at 52%, 654,969 / 0.52
+     - 1,259,556
+   * - Height at 1,615 um width
+     - 779.9 um
+
+Each 1 um\ :sup:`2` on the average gate adds 12,500 um\ :sup:`2` of cells,
+24,000 um\ :sup:`2` of core at 52% and about 15 um of partition height. The
+first synthesis replaces the flop count and the average, and the outline is
+derived again from them before RTL freeze. The clock tree and timing repair add
+area after placement, and the remaining 48% must hold it.
+
+Spine
+~~~~~
+
+About 390 nets run in the spine: 160 bus data bits, 20 bus valids, 20 credits,
+49 configuration requests and broadcast bits, 132 configuration acknowledges
+and read data, and a few enables, resets and scan lines. About 310 of them
+cross the middle of the block, where the top's SRAMs stand. Metal5 has
+690 tracks over the 290 um spine at its 0.42 um pitch, and Metal3 has
+234 more in the 98.7 um beneath the SRAMs, so the middle is about a third full,
+or about 40% if the Metal5 power straps over the SRAMs take a fifth of its
+tracks there.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Block edge
+     - Pins
+   * - north, west of the top's SRAMs
+     - ``local_rx_*``, ``local_tx_*``
+   * - north, beside the SRAMs
+     - ``clk_router``, ``rst_router_n``, so that the clock root is central and
+       no trunk is longer than half the strip
+   * - north, east of the SRAMs
+     - ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
+   * - north, at the west end
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - south, under partition ``k``
+     - ``linkK_rx_*``, ``linkK_tx_*``, each under that partition's own link
+       pins
+   * - east and west
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Partition edge
+     - Pins
+   * - south, east of the bank stack
+     - ``link_rx_*``, ``link_tx_*``
+   * - north, above the slots they feed
+     - ``bus_in_data``, ``bus_in_valid``, ``credit_out``
+   * - north, above the launch stage
+     - ``bus_out_data``, ``bus_out_valid``, ``credit_in``
+   * - north
+     - ``cfg_*``, ``port_enable``, ``partition_index``, ``clk_router``,
+       ``rst_router_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+The north edge of a partition carries about 285 pins over 1,615 um and the
+south edge 68 over the 830 um east of the stack.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Signals
+     - Grid
+   * - partition
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and
+       TopMetal1 straps that are also the supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - Metal1 rails, TopMetal1 straps, Metal5 straps across its SRAMs'
+       Metal4 supply pins, and TopMetal2 straps that carry the reticle's power
+       and are the top's power sources
+
+The buses run east to west on Metal5, and on Metal3 only beside and below the
+top's SRAMs, because the macro LEF blocks Metal1 and Metal3 over the whole
+macro. The top joins each partition from TopMetal2 down to its TopMetal1 pins.
+TopMetal2 carries no signal.
+
+The grid meets the DC current limits of the technology LEF. TopMetal2 lines
+keep 5 um apart wherever one of them is wider than 5 um and they run side by
+side for more than 50 um (TM2.bR). The kit's deck runs that rule only among
+its recommended rules, and the project keeps and measures it anyway. The
+static drop limit of 3% per rail is split between the levels, because their
+drops add: 1.5% for the top, from its TopMetal2 sources to the partitions'
+TopMetal1 pins and its own cells, and 1.5% for a partition, from its pins to
+its cells.
+
+Timing budgets
+--------------
+
+Bus
+~~~
+
+A bus or credit path runs register to register, from a launch register in one
+partition to a slot entry in another. The centres of ``u_link0`` and
+``u_link3`` are 3 x 1,635 = 4,905 um apart, so the long buses are about 5 mm,
+and 6,520 um from the west edge of ``u_link0`` to the east edge of
+``u_link3`` is the limit.
+
+The repeated-wire figures below are estimates. They come from Elmore delay
+with the platform's layer RC (Metal5 0.684 ohm and 0.0857 fF a um, Metal3
+1.543 ohm and 0.183 fF a um) and repeater delay from the kit's slow Liberty,
+with each segment length chosen for least delay. Extraction after routing
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 20 22
+
+   * - Repeater
+     - Layer
+     - Segment
+     - ns a mm
+     - 5 mm
+   * - ``sg13g2_buf_4``
+     - Metal5
+     - 2,500 um
+     - 0.26
+     - 1.28 ns
+   * - ``sg13g2_buf_8``
+     - Metal5
+     - 1,850 um
+     - 0.19
+     - 0.96 ns
+   * - ``sg13g2_buf_4``
+     - Metal3
+     - 1,150 um
+     - 0.56
+     - 2.78 ns
+
+Metal5 has about a fifth of Metal3's RC product in the platform's figures, so
+a repeated Metal5 line is about 2.2 times as fast. That is why long buses go
+on Metal5. At about 1.2 ns for 5 mm, or 1.7 ns for the full 6.5 mm, a bus fits
+the 2.3 ns of spine wire below with no register stage on the spine. The
+repeaters come to about 1,000 cells, two to three on each of the 390 spine
+nets.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's port budgets split one ``clk_router`` period between the
+source partition, the top's spine wire and the destination partition. The
+uncertainty is taken once, in the source's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``bus_out_data``, ``bus_out_valid``, ``credit_out``, ``cfg_ack``,
+       ``cfg_rdata``
+     - output delay 6.5 ns
+     - 8.474 - 6.5 - 0.25 = 1.72 ns inside the source partition, from clock
+       pin to output pin
+   * - ``bus_in_data``, ``bus_in_valid``, ``credit_in``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``port_enable``,
+       ``rst_router_n``, ``partition_index``
+     - input delay 4.0 ns
+     - 1.72 ns in the source plus 2.28 ns of spine wire in the top, leaving
+       8.474 - 0.25 - 4.0 = 4.22 ns inside the destination
+   * - ``link_rx_data``, ``link_rx_valid``, ``link_tx_ready`` in;
+       ``link_tx_data``, ``link_tx_valid``, ``link_rx_ready`` out
+     - input and output delay 3.5 ns
+     - the link's 3.0 ns outside the block plus 0.5 ns for the top's port
+       buffer and the 30 um wire, leaving 4.72 ns inside
+
+The destination keeps the larger share because ``bus_in`` feeds the E5
+insertion logic directly: the comparison with every entry, the choice of
+position, and the shift multiplexers. The 2.28 ns of spine covers the 1.2 ns
+estimate for 5 mm with about 1 ns to spare. Every partition output comes from
+a register and every input goes to registers, so no path crosses a partition
+from input to output.
+
+Block ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``linkK_*``
+     - 3.0 ns
+     - into and out of registers only, 8.474 - 3.0 - 0.25 = 5.22 ns
+   * - ``local_*``
+     - 3.8 ns
+     - 8.474 - 3.8 - 0.25 = 4.42 ns
+   * - ``ahb_*``
+     - 10.0 ns
+     - 20 - 10 - 0.6 = 9.4 ns, every AHB output registered
+
+In ``shift`` both clocks run at 40 ns. The scan ports get their own delays in
+the shift constraints, and the lockup latches give each hop between partitions
+half a shift cycle of hold margin.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Level
+     - Planned cells
+     - Sum
+   * - partition
+     - sorted merge 11,500 (2,048 storage flops, insertion comparators, shift
+       multiplexers), lookup and SEC-DED 1,500, map 800, skid, launch queue,
+       credits and configuration 1,700, plus 2 SRAMs
+     - 15,500, planned as 16,000
+   * - top, own logic
+     - local merge 11,500, local skid, lookup, launch queue and credits 2,000,
+       AHB, crossing and configuration 2,000, spine repeaters about 1,000,
+       plus 2 SRAMs
+     - 16,500, planned as 16,000
+
+The block then holds 4 x 16,000 + 16,000 = 80,000 placed cells, of which
+about 32,000 are unique logic, and ten SRAMs. ``MERGE_DEPTH`` moves size most.
+It is planned at 16 and is set within 8 to 24 after the first synthesis, to
+the value that brings a partition nearest 16,000 cells. Each step of depth
+adds 128 storage flops to each merge. If the whole merge scales with depth,
+that is about 720 cells a step (11,500 / 16). Throughput does not depend on depth, because the
+credit loop needs only 4.
+
+Record the counts with their run in the table below. No synthesis has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 18 20
+
+   * - Level
+     - ``MERGE_DEPTH``
+     - Cells
+     - Flops
+     - Cell area, um\ :sup:`2`
+     - Run
+   * - ``link_partition``
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+   * - ``spike_router``, own logic
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+
+Until that run, the flop counts, the average gate area, the outlines derived
+from them, the chain lengths and the bus delays above are estimates. Every
+timing figure in this plan is a budget, and the signed-off run gives the
+measured values.

@@ -1,0 +1,157 @@
+// AHB-Lite configuration slave
+module ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  input  logic        router_ready,
+  output logic        request,
+  output logic [13:0] address,
+  output logic        write,
+  output logic [31:0] wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    STATUS,
+    ERROR_FIRST,
+    ERROR_LAST,
+    DATA,
+    START,
+    WAIT
+  } state_t;
+
+  state_t state;
+  logic   router_up;
+  logic   acknowledged;
+  logic   transfer;
+  logic   router_target;
+  logic   status_target;
+  logic   refused;
+  logic   status_offset_zero;
+  logic   status_write;
+
+  // Synchronize the router's state and acknowledge
+  // Both are left out of the fabric reset, so that the slave sees the router's true state in
+  // its first cycle after a fabric reset and never starts a request while an old acknowledge is up.
+  synchronizer #(
+    .RESET_VALUE(1'b0)
+  ) u_router_ready_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (router_ready),
+    .data_out(router_up)
+  );
+
+  synchronizer #(
+    .RESET_VALUE(1'b0)
+  ) u_acknowledge_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (acknowledge),
+    .data_out(acknowledged)
+  );
+
+  // Decode the address phase
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
+  assign router_target = (ahb_haddr[15:13] <= 3'd4) || (ahb_haddr[15:8] == 8'hA0) || (ahb_haddr[15:12] == 4'hC);
+  assign status_target = (ahb_haddr[15:8] == 8'hA1);
+  assign refused = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || !(router_target || status_target) || (router_target && !router_up);
+
+  // Hold the address and write flag of a router access
+  // No reset here, so a fabric reset never changes what the router side may be sampling.
+  always_ff @(posedge clk) begin
+    if (transfer && !refused && router_target) begin
+      address <= ahb_haddr[15:2];
+      write <= ahb_hwrite;
+    end
+    if (state == DATA) begin
+      wdata <= ahb_hwdata;
+    end
+  end
+
+  // Step the transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= 32'd0;
+      status_offset_zero <= 1'b0;
+      status_write <= 1'b0;
+    end else begin
+      case (state)
+        IDLE, ERROR_LAST: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
+          state <= IDLE;
+          if (transfer) begin
+            ahb_hreadyout <= 1'b0;
+            if (refused) begin
+              ahb_hresp <= 1'b1;
+              state <= ERROR_FIRST;
+            end else if (status_target) begin
+              status_offset_zero <= (ahb_haddr[7:2] == 6'd0);
+              status_write <= ahb_hwrite;
+              state <= STATUS;
+            end else begin
+              state <= DATA;
+            end
+          end
+        end
+        STATUS: begin
+          ahb_hreadyout <= 1'b1;
+          if (!status_write) begin
+            ahb_hrdata <= {31'd0, status_offset_zero && router_up};
+          end
+          state <= IDLE;
+        end
+        ERROR_FIRST: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b1;
+          state <= ERROR_LAST;
+        end
+        DATA, START: begin
+          if (!router_up) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else if (!acknowledged) begin
+            request <= 1'b1;
+            state <= WAIT;
+          end else begin
+            state <= START;
+          end
+        end
+        WAIT: begin
+          if (acknowledged) begin
+            request <= 1'b0;
+            ahb_hreadyout <= 1'b1;
+            if (!write) begin
+              ahb_hrdata <= rdata;
+            end
+            state <= IDLE;
+          end else if (!router_up) begin
+            request <= 1'b0;
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

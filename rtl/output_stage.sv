@@ -1,0 +1,54 @@
+// Output skid stage
+module output_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [31:0] in_data,
+  input  logic        in_valid,
+  output logic        accept,
+  output logic [31:0] tx_data,
+  output logic        tx_valid,
+  input  logic        tx_ready
+);
+
+  logic [31:0] skid_data;
+  logic        skid_valid;
+  logic        output_free;
+
+  // Take a new event only while the skid entry is empty
+  // The skid entry catches the event that was granted in the cycle in which
+  // tx_ready fell, so accept never has to depend on tx_ready.
+  assign accept = !skid_valid;
+  assign output_free = !tx_valid || tx_ready;
+
+  // Load the output and skid registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+      tx_valid <= 1'b0;
+      skid_data <= '0;
+      skid_valid <= 1'b0;
+    end else if (!enable) begin
+      tx_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        tx_data <= skid_data;
+        tx_valid <= 1'b1;
+        skid_valid <= 1'b0;
+      end else begin
+        if (in_valid) begin
+          tx_data <= in_data;
+        end
+        tx_valid <= in_valid;
+      end
+    end else if (in_valid) begin
+      skid_data <= in_data;
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // Check the accept rule
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && skid_valid));
+
+endmodule
