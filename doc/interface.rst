@@ -134,11 +134,20 @@ link3. The top connects source ``i``'s ``bus_out_valid[j]`` and
 ``bus_out_data`` to the slot of destination ``j`` that serves ``i``, and that
 slot's ``credit_out`` bit to source ``i``'s ``credit_in[j]``.
 
-``cfg_req`` is high for exactly one cycle; ``cfg_write``, ``cfg_addr`` and
+``cfg_req`` is high for exactly one cycle. ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` are stable from that cycle until the cycle after ``cfg_ack``.
 The partition answers every request with exactly one ``cfg_ack`` pulse, and
 the top issues no new request to a partition before the previous one has
-been answered.
+been answered. The answer to a write carries no defined ``cfg_rdata``.
+
+``cfg_addr`` is a word address inside the partition. With ``cfg_addr[11]``
+set it selects the table, with ``cfg_addr[10:1]`` the entry index and
+``cfg_addr[0]`` the upper word. With ``cfg_addr[11]`` clear,
+``cfg_addr[7:0]`` is the word offset in the partition's register window
+(registers at words 0x00 to 0x3F, MAP at 0x40 to 0x7F). The top forms it
+from HADDR as ``{1, HADDR[12:2]}`` for a table and ``HADDR[9:2]`` for a link
+register window. PORT_ENABLE and the local port's registers are answered in
+the top and never appear on the configuration bus.
 
 Routing an event
 ----------------
@@ -261,8 +270,13 @@ every other cycle in which the slot is empty and some slot of the merge is
 occupied, and stops at 255. The count is not cleared by a release, so a
 source that stays silent is waited for once, not once per event.
 
-With WAIT_BOUND at zero, or SOURCE_MASK at zero (the reset state), the merge
-never waits. An event that arrives after a later event has already been
+The wait counts and the release rule read the state from before the edge, so
+the first event after a silence waits exactly WAIT_BOUND cycles. With
+WAIT_BOUND at zero, or SOURCE_MASK at zero (the reset state), the merge
+never waits. SOURCE_MASK protects the order only against an empty source.
+Copies from one source carry different axonal delays, so an event with an
+earlier timestamp can arrive after a later one has been released, and no
+global order holds on a port across such arrivals. An event that arrives after a later event has already been
 released is not put back in order: it is issued in its turn among the
 current heads.
 
@@ -270,11 +284,27 @@ Disabled output
 ~~~~~~~~~~~~~~~
 
 While a port is disabled, its merge pops the head of every occupied slot in
-every cycle and discards it (DRAINED counts them), returns the credits, and
-clears its output register, so ``_tx_valid`` is low. Sources keep sending to
-an enabled destination while another is disabled. An output held back by
+every cycle and discards it, returns the credits, and empties its output
+stage, so ``_tx_valid`` is low. An event that arrives at a disabled merge is
+placed in its slot and discarded at the next edge. DRAINED counts every
+discarded event, the heads popped from the slots and the at most two events
+taken from the output stage, except an output event whose handshake happens
+at that edge, which is issued. Every copy formed at E4 is therefore issued,
+counted in DISABLED_DROPS at its source or counted in DRAINED at its
+destination, exactly once. Sources keep sending to an enabled destination
+while another is disabled. The merge takes PORT_ENABLE through a register, so
+draining starts one cycle after the bit is cleared. An output held back by
 ``_tx_ready`` low is ordinary back pressure: its slots fill, and the sources
 that feed it stop launching events that need it.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage holds two events, the output register and one skid entry.
+The merge releases into it only when the skid entry is empty at the start of
+the cycle, so ``_tx_ready`` loads only registers. After back pressure has
+filled both entries, the first edge with ``_tx_ready`` high issues an event
+but releases none, and the port still issues an event at every edge.
 
 Credits
 ~~~~~~~
@@ -358,8 +388,9 @@ With CONTROL.raw set, a commit stores all 64 bits as written (stored bits
 The staged word is cleared by a router reset, so after a router reset you
 write the upper word again before the lower one.
 
-A table access takes the SRAM for one cycle, and no lookup issues in that
-cycle. A lookup of the same entry that issued before that cycle reads the
+A commit or a table read takes the SRAM for one cycle, and no lookup issues
+in that cycle. A write of the upper word only stages it and does not take
+the SRAM. A lookup of the same entry that issued before that cycle reads the
 old entry, and one that issues after it reads the new one.
 
 Port registers
@@ -367,7 +398,10 @@ Port registers
 
 The register windows of the four links and of the local port have the same
 layout. Every register resets to zero on a router reset. The counters are
-16 bits, wrap, and are cleared by a write of any value.
+16 bits, wrap, and are cleared by a write of any value. A write that clears
+a counter or ECC_STATUS in the cycle in which it would record an event wins,
+and that event is not recorded. An event dropped for bad parity is not
+looked at further, so it never counts as an ECC error.
 
 ======  ===============  ======  =======================================================
 Offset  Register         Access  Bits
@@ -397,7 +431,8 @@ Offset  Register         Access  Bits
 ======  ===============  ======  =======================================================
 
 A disabled port holds ``_rx_ready`` and ``_tx_valid`` low. Events already
-accepted when a port is disabled are still routed.
+accepted when a port is disabled are still routed. A PORT_ENABLE write has
+taken effect at every port when its AHB transfer completes.
 
 The block status window holds one register on the fabric clock.
 
@@ -418,7 +453,10 @@ target while the router domain is in reset also gets ERROR.
 Every other transfer is carried into the router domain by a four-phase
 request and acknowledge, and ``ahb_hreadyout`` is low until it is done. A
 transfer to the block status window takes one wait state. A router-domain
-transfer takes about 6 fabric cycles.
+transfer takes 5 to 7 wait states: 5 for PORT_ENABLE, 6 for a register and
+7 for a table read or commit. A transfer to a router target gets ERROR if
+the slave sees the router domain in reset at its address phase or while it
+waits for the acknowledge.
 
 Resets
 ------
@@ -436,8 +474,11 @@ Reset              Effect
                    started then waits. Tables, registers and traffic are not touched.
 =================  ==========================================================================
 
-Each reset is asserted asynchronously and released synchronously inside the
-block, and both clocks must run while either reset is low. Each reset must
+Each reset is taken asynchronously by its synchronizer and released
+synchronously. The router domain then passes the reset through retiming
+registers, so the partitions and the top's own router logic enter reset two
+``clk_router`` edges after ``rst_router_n`` falls, all at the same edge. Both
+clocks must run while either reset is low. Each reset must
 be held low for at least 320 ns (16 fabric clock cycles). That covers the
 two-stage synchronizers, the reset retiming registers, the router's longest
 configuration access and the four-phase handshake in both directions.

@@ -810,3 +810,200 @@ Until that run, the flop counts, the average gate area, the outlines derived
 from them, the chain lengths and the bus delays above are estimates. Every
 timing figure in this plan is a budget, and the signed-off run gives the
 measured values.
+
+Protocol models
+---------------
+
+The rules of the event buses, the credits and the output merge are checked by
+two Murphi models in ``model/murphi/``. You run them with ``make model``, which
+installs the Debian package ``rumur`` when it is missing, compiles each
+verifier with ``-O2 -mcx16`` and runs it on two threads with a limit of five
+minutes. The models are not part of CI.
+
+===============  ==========  =========  ===========  ========  ========
+Model            State bits  States     Rules fired  Run time  Result
+===============  ==========  =========  ===========  ========  ========
+bus_credit.m     82          882,756    6,247,647    22 s      no error
+merge_cycle.m    72          622,486    12,266,238   72 s      no error
+===============  ==========  =========  ===========  ========  ========
+
+Message model
+~~~~~~~~~~~~~
+
+``bus_credit.m`` has two sources and one merge (D) of depth 2, with one slot
+for each source. Source 0 also sends to a second destination (E), which is
+kept as a count of depth 1, so that a multicast can launch only when it holds
+a credit of both destinations, and then launches both copies together.
+Timestamps are 0 or 1. Events, credit pulses and changes of PORT_ENABLE travel
+as messages that can take any time, so the model covers any number of spine
+stages and any skew between the launch stage and the merge. D releases its
+earliest head into a one-entry output stage at any moment, which stands for
+every wait bound and every pattern of ``tx_ready``. The model starts twice
+from reset, once with D always enabled and once with the enable of D free to
+change.
+
+A message that the receiving state does not expect is an error: an event at a
+full slot, a credit at a full count, an event that was never sent, and an
+event that is issued or drained twice. The invariants check credit
+conservation (credits at the source, events in flight, events held and
+credits in flight add up to the depth) and that every copy that D owes is
+held in exactly one place. The liveness property states that everything in
+flight can still leave from every reachable state. With D always enabled
+nothing is discarded, so every event is delivered. Rumur's deadlock check is
+on.
+
+Cycle model
+~~~~~~~~~~~
+
+``merge_cycle.m`` steps one merge edge by edge with three slots of depth 2, a
+two-entry output stage, the wait counts, SOURCE_MASK, PORT_ENABLE and
+``tx_ready``. Each source keeps its own credit count, launches onto a bus with
+one register stage and gets one credit pulse for each pop one edge later.
+Sources may launch at any edge at which they hold a credit, also towards a
+disabled merge, which covers the delay of PORT_ENABLE to the launch stage. The
+timestamps are 0, 2 and 4 out of six values compared with the rule of the
+15-bit comparison, so any two of them lie inside one window while all three
+are cyclic, as 0, 10,923 and 21,846 are. The model starts in three
+configurations: no wait, WAIT_BOUND 2 with every source named, and WAIT_BOUND
+2 with slot 1 left out of SOURCE_MASK.
+
+At every edge the model checks that:
+
+* exactly one head is granted whenever a slot is occupied;
+* inside one window, no held event is earlier than the event released;
+* each slot loses exactly its popped head and gains exactly its arrival;
+* an arrival that is earlier than the rest of its slot is its head after the
+  edge;
+* the output stage is not empty after an edge at which ``tx_ready`` was high
+  and the merge could release (no bubble at the port);
+* an enabled merge that holds an event, with ``tx_ready`` high, releases one
+  within WAIT_BOUND edges, or within one edge when back pressure has just
+  filled the output stage.
+
+The last check also shows freedom from deadlock, because a disabled merge
+drains every slot one entry per edge. An event at a full slot or a credit at
+a full count is an error, and an invariant checks credit conservation.
+
+Limits
+~~~~~~
+
+The models leave out:
+
+* four slots and depth 16, and the six-cycle credit loop (throughput at depth
+  16 is measured by the testbench);
+* timestamps exactly 2^14 apart, which the reference model tests;
+* wait counts above the bound (the cycle model stops a count at WAIT_BOUND,
+  which behaves as the count of 255 does while WAIT_BOUND is fixed), and
+  changes of WAIT_BOUND or SOURCE_MASK in traffic;
+* the router reset, configuration accesses and table lookups.
+
+A first cycle model with every SOURCE_MASK value, WAIT_BOUND 0 to 2 and a
+liveness property ran past five minutes. It was cut to the three
+configurations above, and the liveness property was replaced by the release
+bound.
+
+Findings
+~~~~~~~~
+
+Neither model found a violation of the rules of this specification. Each
+property was also run in a form stronger than the specification promises,
+and each counterexample is kept in the models as a cover that every run must
+reach, and as a testbench case (see the table below).
+
+Cyclic heads
+   With heads 0, 2 and 4 in slots 0, 1 and 2, the fallback releases slot 0,
+   although 4 is earlier than 0. Without the fallback no head meets rule 1 and
+   the merge never releases again. The two rules of the choice stand.
+
+Late arrival
+   With WAIT_BOUND 2, every source named and every slot occupied, the merge
+   released timestamp 0 while an event with timestamp 4 (earlier than 0 among
+   the six values) arrived in slot 2, and that event left after it.
+   SOURCE_MASK protects the order only against an empty source, not against a
+   source whose later copies carry earlier timestamps because their axonal
+   delays differ. A testbench must therefore not check
+   one global order on a port.
+
+Output stage on disable
+   An event that has moved into the output stage while ``tx_ready`` is low is
+   discarded when the port is disabled. The output stage holds up to two
+   events, and DRAINED counts the events cleared from it as well as the heads
+   popped from the slots.
+
+First edge after back pressure
+   When the output stage is full, the first edge with ``tx_ready`` high issues
+   an event but releases none, because the merge releases only when the
+   output stage holds fewer than two events at the start of the cycle. The
+   port still issues an event at every edge.
+
+Overtaking in a slot
+   An event stays in its slot as long as its own source keeps sending copies
+   with earlier timestamps. No bound on the time in a slot is given beyond the
+   window rule.
+
+The models also fix these points, which the rules above leave open:
+
+* A wait count is updated from the state before the edge, so a slot emptied
+  by a pop counts as empty from the next cycle on, and the first event after a
+  silence waits exactly WAIT_BOUND cycles.
+* An event that arrives at a disabled merge is placed in its slot and drained
+  at the next edge, with its credit.
+* Every copy formed at E4 is issued, counted in DISABLED_DROPS by its source,
+  or counted in DRAINED by its destination, exactly once. A copy launched
+  just before its destination is disabled is counted in DRAINED.
+* Credit conservation holds for any delay of the buses and of the credit
+  pulses. Only the throughput depends on the length of the credit loop.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Every case runs at the merge of link0 (slot 0 link1, slot 1 link2, slot 2
+link3, slot 3 local) right after a router reset, with every port enabled and
+every entry naming link0 alone with a delay of zero. Each event hits its own
+entry, whose target address is the address given below. Edges are counted
+from the edge at which the first event is accepted, and an issued event is
+given as (edge of the handshake on link0, timestamp, address). The reference
+model replays each case in ``model/test_router_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Inputs
+     - Expected on link0
+   * - Cyclic heads
+     - link1, link2 and link3 accept timestamps 0, 10,923 and 21,846 (addresses
+       1, 2, 3) at edge 0.
+     - (7, 0, 1), (8, 10923, 2), (9, 21846, 3).
+   * - Late arrival
+     - SOURCE_MASK 0xF and WAIT_BOUND 3. At edge 0 link1, link2, link3 and
+       local accept timestamp 100 (addresses 1 to 4). At edge 1 link1, link2
+       and local accept 101 (addresses 5, 6, 8) and link3 accepts 90
+       (address 7).
+     - (7, 100, 1), (8, 90, 7), (9, 100, 2), (10, 100, 3), (14, 100, 4),
+       (15, 101, 5), (19, 101, 6), (23, 101, 8).
+   * - Output stage on disable
+     - ``link0_tx_ready`` low. Local accepts timestamps 10 to 14 at edges 0 to
+       4. After edge 20 PORT_ENABLE is written to 0x1E. Later
+       ``link0_tx_ready`` is raised, PORT_ENABLE is written to 0x1F and local
+       sends one more event.
+     - Nothing issued before the second write, ``link0_tx_valid`` low while
+       disabled, DRAINED of link0 is 5 and DISABLED_DROPS of local is 0. The
+       last event is issued 7 edges after it is accepted, and DRAINED stays 5.
+   * - Back pressure
+     - ``link0_tx_ready`` low until edge 20 and high from then on. Local
+       accepts timestamps 10 to 13 at edges 0 to 3 (addresses 0 to 3).
+     - (20, 10, 0), (21, 11, 1), (22, 12, 2), (23, 13, 3), with
+       ``link0_tx_valid`` high from edge 7 to edge 23.
+   * - Overtaking in a slot
+     - SOURCE_MASK 0x1 and WAIT_BOUND 50, link1 silent. Local accepts
+       timestamps 200, 150, 160 and 170 at edges 0 to 3 (addresses 1 to 4).
+     - (57, 150, 2), (58, 160, 3), (59, 170, 4), (60, 200, 1).
+   * - Equal timestamps
+     - SOURCE_MASK 0x1 and WAIT_BOUND 50. Local accepts timestamp 300 at
+       edges 0, 1 and 2 (addresses 1, 2, 3), and link1 accepts 300 at edge 10
+       (address 4).
+     - (17, 300, 4), then (68, 300, 1), (69, 300, 2), (70, 300, 3). The
+       link1 event wins the tie as the lower slot, and the merge waits again
+       once the link1 slot is empty.

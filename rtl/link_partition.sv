@@ -32,7 +32,7 @@ module link_partition (
   logic [4:0] own_port;
   logic [7:0] wait_bound;
   logic [3:0] source_mask;
-  logic [3:0] drained;
+  logic [5:0] drained;
 
   // Retime the reset, bypassed in test mode
   reset_retime #(

@@ -22,7 +22,7 @@ module lookup_path #(
   output logic [31:0] cfg_rdata,
   output logic [7:0]  wait_bound,
   output logic [3:0]  source_mask,
-  input  logic [3:0]  drained
+  input  logic [5:0]  drained
 );
 
   logic [4:0]  enabled;

@@ -11,7 +11,7 @@ module output_merge #(
   input  logic [3:0][31:0]  in_data,
   input  logic [3:0]        in_valid,
   output logic [3:0]        credit,
-  output logic [3:0]        drained,
+  output logic [5:0]        drained,
   output logic [31:0]       tx_data,
   output logic              tx_valid,
   input  logic              tx_ready
@@ -35,6 +35,7 @@ module output_merge #(
   logic             release_allowed;
   logic [31:0]      chosen_event;
   logic             chosen_valid;
+  logic [1:0]       stage_discard;
 
   // Register the port enable
   // The enable comes from a distant configuration register and would
@@ -108,14 +109,14 @@ module output_merge #(
   // Pop the granted head, or every head while disabled
   assign pop = port_enabled ? (grant & {4{release_allowed}}) : occupied;
 
-  // Return credits and count drained heads
+  // Return credits and count drained events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
       drained <= '0;
     end else begin
       credit <= pop;
-      drained <= pop & {4{!port_enabled}};
+      drained <= {stage_discard, pop & {4{!port_enabled}}};
     end
   end
 
@@ -137,6 +138,7 @@ module output_merge #(
     .in_data (chosen_event),
     .in_valid(chosen_valid),
     .accept  (stage_accept),
+    .discard (stage_discard),
     .tx_data (tx_data),
     .tx_valid(tx_valid),
     .tx_ready(tx_ready)

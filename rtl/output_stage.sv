@@ -6,6 +6,7 @@ module output_stage (
   input  logic [31:0] in_data,
   input  logic        in_valid,
   output logic        accept,
+  output logic [1:0]  discard,
   output logic [31:0] tx_data,
   output logic        tx_valid,
   input  logic        tx_ready
@@ -20,6 +21,10 @@ module output_stage (
   // tx_ready fell, so accept never has to depend on tx_ready.
   assign accept = !skid_valid;
   assign output_free = !tx_valid || tx_ready;
+
+  // Report the entries that a disable throws away
+  // An output event that is taken at the same edge is issued, not discarded.
+  assign discard = enable ? 2'b00 : {skid_valid, tx_valid && !tx_ready};
 
   // Load the output and skid registers
   always_ff @(posedge clk or negedge rst_n) begin

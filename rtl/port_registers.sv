@@ -22,7 +22,7 @@ module port_registers #(
   input  logic [9:0]  double_index,
   input  logic        zero_drop,
   input  logic [2:0]  disabled_drops,
-  input  logic [3:0]  drained
+  input  logic [5:0]  drained
 );
 
   // Word offsets
@@ -127,7 +127,7 @@ module port_registers #(
 
   // Register the events before counting them
   // This keeps the launch stage's mask logic out of the 16-bit adders.
-  assign drained_amount = 3'(drained[0]) + 3'(drained[1]) + 3'(drained[2]) + 3'(drained[3]);
+  assign drained_amount = 3'(drained[0]) + 3'(drained[1]) + 3'(drained[2]) + 3'(drained[3]) + 3'(drained[4]) + 3'(drained[5]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

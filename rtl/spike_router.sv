@@ -81,7 +81,7 @@ module spike_router (
   logic [3:0][31:0]  local_in_data;
   logic [3:0]        local_in_valid;
   logic [3:0]        local_credit_out;
-  logic [3:0]        local_drained;
+  logic [5:0]        local_drained;
   logic [7:0]        local_wait_bound;
   logic [3:0]        local_source_mask;
   logic [4:0][7:0]   chain;
