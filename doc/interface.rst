@@ -232,7 +232,7 @@ Output merge
 ------------
 
 Each output (four links and local) has a merge with one slot per source.
-Each slot holds up to ``MERGE_DEPTH`` events (16 in this release) and keeps
+Each slot holds up to ``MERGE_DEPTH`` events (8 in this release) and keeps
 them sorted, so its earliest event is at its head.
 
 Insertion

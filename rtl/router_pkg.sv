@@ -2,7 +2,7 @@
 package router_pkg;
 
   // Merge slot depth
-  localparam int MERGE_DEPTH = 16;
+  localparam int MERGE_DEPTH = 8;
 
   // Port numbering of masks and enables
   localparam int PORTS = 5;

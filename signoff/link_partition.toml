@@ -7,9 +7,43 @@ odb = "build/link_partition/final/final.odb"
 gds = "build/link_partition/final/final.gds"
 
 [[mode]]
-name = "func"
 sdc = ["constraints/link_partition.func.sdc"]
 
 [[mode]]
-name = "shift"
 sdc = ["constraints/link_partition.shift.sdc"]
+
+# Port budgets of the partition on the router clock
+[[timing.port]]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+# Spine side: registered on both sides, the top's wire outside
+[[timing.port]]
+name = ["bus_in_*", "credit_in*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "port_enable*", "rst_router_n", "partition_index*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["bus_out_*", "credit_out*", "cfg_ack", "cfg_rdata*"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]

@@ -7,15 +7,49 @@ odb = "build/spike_router/final/final.odb"
 gds = "build/spike_router/final/final.gds"
 
 [[mode]]
-name = "func"
 sdc = ["constraints/spike_router.func.sdc"]
 
 [[mode]]
-name = "shift"
 sdc = ["constraints/spike_router.shift.sdc"]
 
 [[macro]]
-name = "link_partition"
 lef = "build/link_partition/views/link_partition.lef"
 gds = "build/link_partition/views/link_partition.gds"
 lib = { slow = "build/link_partition/views/link_partition_slow.lib", typical = "build/link_partition/views/link_partition_typ.lib", fast = "build/link_partition/views/link_partition_fast.lib" }
+
+# Drivers and loads of every port
+[[timing.port]]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+# Scan chains
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional ports in scan shift, at their functional budgets
+[[timing.port]]
+name = ["link*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["local_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -1,0 +1,54 @@
+# Spike router top level
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = spike_router
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+
+# Sources
+# The partitions are synthesized as black boxes and read back as their placed views.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/spike_router.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = link_partition
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spike_router.func.sdc
+
+# Memories and partition views
+MEMORY = RM_IHPSG13_1P_512x64_c2_bm_bist
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/link_partition/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MEMORY).lef $(PARTITION_VIEWS)/link_partition.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(MEMORY).gds
+
+# Corners
+# Synthesis maps against the slow corner and needs no partition view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib \
+                        $(PARTITION_VIEWS)/link_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(MEMORY)_fast_1p32V_m55C.lib \
+                        $(PARTITION_VIEWS)/link_partition_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib \
+                       $(PARTITION_VIEWS)/link_partition_typ.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Routing layers
+# The top routes signals up to TopMetal1, and TopMetal2 carries only the reticle's power.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+
+# Placement
+# Stages read the functional constraints with scan_en and test_mode left free.
+export SCAN_FREE = 1
+export PLACE_DENSITY = 0.60
