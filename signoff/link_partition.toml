@@ -6,14 +6,29 @@ synth = "build/link_partition/synth/1_synth.v"
 odb = "build/link_partition/final/final.odb"
 gds = "build/link_partition/final/final.gds"
 
+# Scan chains stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that is open while the clock is low, so the next chain segment gets half a cycle of hold margin"
+
 [[mode]]
+name = "func"
 sdc = ["constraints/link_partition.func.sdc"]
 
 [[mode]]
+name = "shift"
 sdc = ["constraints/link_partition.shift.sdc"]
 
 # Port budgets of the partition on the router clock
 [[timing.port]]
+name = "*"
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
