@@ -36,7 +36,35 @@
   ],
   "reset": {"port": "rst_router_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "spike_router_tb",
+    "files": [
+      "tb/router_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/event_source.sv",
+      "tb/event_sink.sv",
+      "tb/route_scoreboard.sv",
+      "tb/spike_router_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/routing"],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=multicast",
+      "+test=vectors",
+      "+test=merge_order",
+      "+test=errors",
+      "+test=steering",
+      "+test=table_access",
+      "+test=disable",
+      "+test=router_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=ahb"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/router_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "link_partition"],

@@ -453,8 +453,9 @@ target while the router domain is in reset also gets ERROR.
 Every other transfer is carried into the router domain by a four-phase
 request and acknowledge, and ``ahb_hreadyout`` is low until it is done. A
 transfer to the block status window takes one wait state. A router-domain
-transfer takes 5 to 7 wait states: 5 for PORT_ENABLE, 6 for a register and
-7 for a table read or commit. A transfer to a router target gets ERROR if
+transfer takes at most 5 wait states for PORT_ENABLE, 6 for a register and 7
+for a table read or commit. Because the clocks are asynchronous, a transfer
+can take one wait state less at some phases of the two clocks. A transfer to a router target gets ERROR if
 the slave sees the router domain in reset at its address phase or while it
 waits for the acknowledge.
 
