@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13) and then the project's own findings (P1 to P4), with the fix and the
+to R13) and then the project's own findings (P1 to P8), with the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -22,8 +22,8 @@ test or run that covers it.
      - serious
      - An arriving event goes straight to the head when it is the slot's
        earliest event after this cycle's pop.
-     - Murphi cycle model, no bubble; bench run workload, latency figure
-       (planned)
+     - Murphi cycle model, no bubble (passes); bench run workload, latency
+       7 cycles at one event per cycle (passes)
    * - R2
      - Heads at 0 and 16,384, or at 0, 10,923 and 21,846, have no head earlier
        than all the others. The grant is zero, the merge never pops, its
@@ -31,8 +31,8 @@ test or run that covers it.
      - serious
      - The window is stated as shorter than 2^14, and with no earliest head
        the lowest occupied slot is taken.
-     - Murphi cycle model, grant in the cyclic case; bench run merge_order,
-       both cases (planned)
+     - Murphi cycle model, grant in the cyclic case (passes); bench run
+       merge_order, both cases (passes)
    * - R3
      - After a router reset link2 is disabled while local table entries still
        name it. Local's slot in link2 fills, the all-at-once launch waits, and
@@ -41,8 +41,8 @@ test or run that covers it.
      - serious
      - Disabled destinations are cleared from the mask at E4 and counted, and
        a disabled output's merge drains its heads and returns the credits.
-     - bench run disabled_output; Murphi cycle model, disabled output
-       (planned)
+     - bench run disable, each output disabled in mid-traffic with exact
+       counts (passes); Murphi cycle model, disabled output (passes)
    * - R4
      - In shift the reset retiming registers are scan flops, so the first 0
        shifted through one clears a whole partition and the chains lose their
@@ -61,8 +61,8 @@ test or run that covers it.
      - The held address, data and write registers and the read-data register
        have no reset. An access in flight ends with OKAY or ERROR as
        specified, and a write is performed as issued or not at all.
-     - bench runs reset_fabric, reset_router and reset_both, each reset in
-       every cycle of a table write and a table read (planned)
+     - bench runs router_reset, fabric_reset and both_resets, each reset in
+       every cycle of a table write and a table read (pass)
    * - R6
      - Local sends A (timestamp 100, delay 20, so 120) and then B (101,
        delay 0) to link0. A first-in first-out slot releases 120 before 101
@@ -70,8 +70,8 @@ test or run that covers it.
      - serious
      - Each slot is kept sorted by insertion, so its head is its earliest
        event.
-     - bench run merge_order, mixed delays from one source against the
-       model; Murphi cycle model, release order (planned)
+     - bench run merge_order, mixed delays from one source (passes); Murphi
+       cycle model, release order (passes)
    * - R7
      - A partition of 1,570 x 750 um at 52% leaves 312,100 um\ :sup:`2` for
        cells after the two SRAMs. The plan's 3,500 scan flops take
@@ -80,8 +80,8 @@ test or run that covers it.
      - serious
      - Partitions of about 1,615 x 780 um and a block of about
        6,580 x 1,100 um, derived again from the first synthesis.
-     - floorplan check in CI, utilization and outline (planned); cell counts
-       of the first synthesis (not yet run)
+     - floorplan check in CI, utilization 51.9% (passes); cell counts of the
+       first synthesis, recorded in the plan
    * - R8
      - The SRAM input hold at slow is 0.85 to 1.07 ns against about 0.45 ns
        of flop clock to output, so about 140 inputs on each of ten macros
@@ -96,14 +96,14 @@ test or run that covers it.
        2 cycles are in reserve.
      - minor
      - The plan states 7 cycles and a reserve of 2.
-     - bench run workload, latency figure (planned)
+     - bench run workload, latency 7 cycles (passes)
    * - R10
      - The local path was drawn with a map stage, although only the
        partitions have a map.
      - minor
      - The local path has no map, and its table mask passes unchanged.
-     - bench run steering, map writes in the local window have no effect
-       (planned)
+     - bench runs steering and ahb, the local window has no map or DEAD_MASK
+       (pass)
    * - R11
      - Metal3 is blocked over the whole SRAM, and repeated Metal3 costs about
        0.55 ns a mm, too slow for 5 mm buses.
@@ -132,7 +132,7 @@ test or run that covers it.
      - DEAD_MASK names the dead destinations. Only when the table mask names
        one of them does the mask become ``(mask & ~DEAD_MASK) | steer_mask``,
        so only copies bound for a dead destination move.
-     - bench run steering (planned)
+     - bench run steering (passes)
    * - P2
      - An asynchronous router reset that lands just after a macro's clock
        edge clears the registers behind its address and data inside the
@@ -142,9 +142,9 @@ test or run that covers it.
      - The registers that drive SRAM inputs are cleared synchronously, from a
        retimed reset whose assertion is itself synchronous, so the paths are
        timed.
-     - bench run reset_router, table contents after a reset in every cycle
-       of a table write; signoff timing, setup and hold at the SRAM pins at
-       slow and fast (planned)
+     - bench run router_reset, table contents after a reset in every cycle
+       of a table write (passes); signoff timing, setup and hold at the SRAM
+       pins at slow and fast (planned)
    * - P3
      - A slot holds 0 and 10,923 when 21,846 arrives. With cyclic timestamps
        the new event has no place both after every earlier entry and before
@@ -152,8 +152,8 @@ test or run that covers it.
      - serious
      - An event is inserted before the first entry that it is earlier than,
        or at the tail, and that entry and every one behind it shift back.
-     - Murphi cycle model, cyclic insertion; bench run merge_order, the same
-       case (planned)
+     - Murphi cycle model, cyclic insertion (passes); bench run merge_order
+       (passes)
    * - P4
      - It was undefined whether the merge wait restarts after each release.
        If it does, a silent source named in SOURCE_MASK throttles the output
@@ -161,5 +161,40 @@ test or run that covers it.
      - serious
      - Each slot has its own wait count, which persists across releases and
        clears only when that source delivers an event.
-     - Murphi cycle model, wait bound; bench run merge_order, a silent source
-       with WAIT_BOUND set (planned)
+     - Murphi cycle model, wait bound (passes); bench run merge_order, a
+       silent source with WAIT_BOUND set (passes)
+   * - P5
+     - When a port is disabled, up to two events already in its output stage
+       were discarded without being counted, so software could not account
+       for every copy (found by the Murphi cycle model).
+     - minor
+     - DRAINED counts the events taken from the output stage as well as the
+       popped heads, so every copy is issued, in DISABLED_DROPS or in
+       DRAINED exactly once.
+     - bench run disable, issued plus DRAINED plus DISABLED_DROPS equals the
+       copies formed (passes); reference model test
+   * - P6
+     - At ``MERGE_DEPTH`` 16 the first synthesis gave 24,632 cells a
+       partition and 23,487 for the top, 50% over the plan, which would have
+       widened each partition to about 1,873 um.
+     - serious
+     - ``MERGE_DEPTH`` is set to 8, the nearest to 16,000 cells (16,578 and
+       15,568). The credit loop of 4 cycles still gives one event per cycle.
+     - bench run workload at depth 8 (passes); flow target synth-partition
+   * - P7
+     - The specification gave exact wait-state counts for router-domain
+       transfers, but a table commit took 6 instead of 7 wait states at some
+       phases of the two asynchronous clocks.
+     - minor
+     - The specification gives upper bounds and allows one wait state less,
+       since the crossing's latency depends on the clocks' phase.
+     - bench run ahb (passes)
+   * - P8
+     - With ``scan_en`` and ``test_mode`` held by case analysis in the flow,
+       the scan enable of 3,629 flops was never buffered and reached 43.7 ns
+       of slew.
+     - serious
+     - The implementation flow reads the functional SDC with both inputs
+       free, so they are buffered and repaired; signoff's SDC still holds
+       them by case analysis.
+     - partition placement, slew and fanout clean (passes)

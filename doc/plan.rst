@@ -780,8 +780,11 @@ adds 128 storage flops to each merge. If the whole merge scales with depth,
 that is about 720 cells a step (11,500 / 16). Throughput does not depend on depth, because the
 credit loop needs only 4.
 
-Record the counts with their run in the table below. No synthesis has been run
-yet.
+The counts below come from the flow target ``synth-partition`` and
+``synth-top`` (ORFS synthesis with ``ABC_AREA`` and ``REMOVE_ABC_BUFFERS``),
+counted without buffers and ties by ``scripts/synth_cells.py``. The top's count
+is its own logic, with the partitions as black boxes. Cell area counts every
+flop at the scan flop's area.
 
 .. list-table::
    :header-rows: 1
@@ -794,20 +797,48 @@ yet.
      - Cell area, um\ :sup:`2`
      - Run
    * - ``link_partition``
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 16
+     - 24,632
+     - 3,631
+     - 452,470
+     - first synthesis
+   * - ``link_partition``
+     - 12
+     - 21,395
+     - 
+     - 
+     - trial synthesis
+   * - ``link_partition``
+     - 8
+     - 16,578
+     - 2,570
+     - 305,228
+     - synthesis at commit 4442f54
    * - ``spike_router``, own logic
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 16
+     - 23,487
+     - 3,410
+     - 426,696
+     - first synthesis
+   * - ``spike_router``, own logic
+     - 8
+     - 15,568
+     - 
+     - 283,290
+     - synthesis at commit 4442f54
 
-Until that run, the flop counts, the average gate area, the outlines derived
-from them, the chain lengths and the bus delays above are estimates. Every
+The sorted merge came out at about 19,600 cells at depth 16, against the
+11,500 planned, because each of its 64 insertion comparators and 24 choice
+comparators takes about 60 cells and the four-way shift costs about three cells
+a stored bit. ``MERGE_DEPTH`` is therefore set to 8, which brings both levels
+nearest 16,000 cells. The credit loop needs 4 credits, so one event per cycle
+still holds. At depth 8 the partition's outline is about 1,532 by 780 um
+instead of the 1,615 by 780 um planned.
+
+The flop counts, average gate area and outline derived earlier in this plan
+were estimates made before that synthesis, and the synthesized figures above
+replace them. The chain lengths and the bus delays are estimates until the
+routed runs. Every
 timing figure in this plan is a budget, and the signed-off run gives the
 measured values.
 
