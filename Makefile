@@ -9,6 +9,7 @@ export THREADS
 -include flow/flow.mk
 -include flow/spike_router/top.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 .PHONY: help ci lock bench mutants signoff
 

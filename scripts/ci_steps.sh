@@ -31,7 +31,9 @@ step() {
 
 step lock signoff lock
 step model-test make model-test
-step own-check-faults make check-faults
+step flow-check-faults make check-faults
+step own-check-faults make own-check-faults
+step four-state-rtl make four-state-rtl
 step bench-partition signoff run signoff/link_partition.toml --only lock,design,bench -j "$THREADS_CI" --out build/ci/bench_link_partition
 step bench-top signoff run signoff/spike_router.toml --only lock,design,bench,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router
 step place-partition make ci-partition

@@ -1,0 +1,174 @@
+# Own checks beyond signoff
+
+CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(abspath $(dir $(CHECKS_MK))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
+CHECKS_THREADS ?= 3
+CHECKS_PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+EXPECT = bash $(CHECKS_ROOT)/scripts/expect_failure.sh
+PLATFORM_DIR_CHECKS := $(CHECKS_ROOT)/build/platform/ihp-sg13g2
+
+# Inputs of each level
+LP_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/link_partition/synth/1_synth.v
+TOP_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/spike_router/synth/1_synth.v
+LP_FINAL_DIR ?= $(CHECKS_ROOT)/build/link_partition/final
+TOP_FINAL_DIR ?= $(CHECKS_ROOT)/build/spike_router/final
+LP_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/link_partition/signoff_full
+TOP_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/spike_router/signoff_full
+PIN_ORDER_DIR ?= $(CHECKS_ROOT)/handoff
+SPEF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+
+OWN_CHECKS := check-four-state check-scan-chains check-ir-sum check-current-density check-tm2-spacing \
+  check-clock-slew check-pin-order check-flat-timing
+
+.PHONY: own-checks own-check-faults pin-order $(OWN_CHECKS) four-state-rtl four-state-synth four-state-partition \
+  four-state-final scan-chains-partition scan-chains-top current-density-partition current-density-top \
+  clock-slew-partition clock-slew-top pin-order-partition pin-order-top
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=0; passed=0; \
+	for target in $(OWN_CHECKS); do \
+	  echo "own checks: $$target"; \
+	  if $(MAKE) -k --no-print-directory -f $(CHECKS_MK) $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own checks: $$target FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state simulation from power-up: RTL, synthesized netlists, and final netlists
+check-four-state: four-state-rtl four-state-synth four-state-partition four-state-final
+
+four-state-rtl:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(CHECKS_ROOT)/designs/spike_router.json --name rtl
+
+four-state-synth:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(TOP_SYNTH_NETLIST) $(LP_SYNTH_NETLIST) --name synth
+
+# The top's synthesized netlist around the partition's final one, until the top has a layout
+four-state-partition:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(TOP_SYNTH_NETLIST) $(LP_FINAL_DIR)/final.v \
+	  --name partition_final
+
+four-state-final:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(TOP_FINAL_DIR)/final.v $(LP_FINAL_DIR)/final.v \
+	  --name final
+
+# Scan shift through every chain of the stitched netlists
+check-scan-chains: scan-chains-partition scan-chains-top
+
+scan-chains-partition:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(LP_FINAL_DIR)/final.v --top link_partition \
+	  --chains 8 --name link_partition --threads $(CHECKS_THREADS)
+
+scan-chains-top:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(TOP_FINAL_DIR)/final.v $(LP_FINAL_DIR)/final.v \
+	  --top spike_router --chains 9 --name spike_router --threads $(CHECKS_THREADS)
+
+# Static drop of both levels together
+check-ir-sum:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_ir_sum.py --partition $(LP_SIGNOFF_OUT)/report.json \
+	  --top $(TOP_SIGNOFF_OUT)/report.json
+
+# Current density of every supply segment against the technology LEF
+CURRENT_DENSITY = openroad -python -exit $(CHECKS_ROOT)/scripts/check_current_density.py \
+  --tech-lef $(PLATFORM_DIR_CHECKS)/lef/sg13g2_tech.lef
+
+check-current-density: current-density-partition current-density-top
+
+current-density-partition:
+	$(CURRENT_DENSITY) --ir $(LP_SIGNOFF_OUT)/ir --odb $(LP_SIGNOFF_OUT)/layout/final.odb
+
+current-density-top:
+	$(CURRENT_DENSITY) --ir $(TOP_SIGNOFF_OUT)/ir --odb $(TOP_SIGNOFF_OUT)/layout/final.odb
+
+# Wide TopMetal2 spacing, at the top, the only level with TopMetal2
+check-tm2-spacing:
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_tm2_spacing.py $(TOP_FINAL_DIR)/final.gds --expect-shapes
+
+# Clock path slew, where a constraint limits it
+CLOCK_SLEW = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py --constraints $(CHECKS_ROOT)/constraints
+
+check-clock-slew: clock-slew-partition clock-slew-top
+
+clock-slew-partition:
+	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/link_partition.toml --top link_partition \
+	  --netlist $(LP_SIGNOFF_OUT)/layout/final.v \
+	  $(foreach corner,$(SPEF_CORNERS),--spef $(word 1,$(subst =, ,$(corner)))=$(LP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef) \
+	  --out $(CHECKS_BUILD)/clock_slew/link_partition
+
+clock-slew-top:
+	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/spike_router.toml --top spike_router \
+	  --netlist $(TOP_SIGNOFF_OUT)/layout/final.v \
+	  $(foreach corner,slow typ fast,--liberty $(corner)=$(CHECKS_ROOT)/build/link_partition/views/link_partition_$(corner).lib) \
+	  $(foreach corner,$(SPEF_CORNERS),--spef $(word 1,$(subst =, ,$(corner)))=$(TOP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef) \
+	  --out $(CHECKS_BUILD)/clock_slew/spike_router
+
+# Pin order of each level: write the hand-off files from the final layouts, or compare them with it
+pin-order:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py $(LP_FINAL_DIR)/final.def --emit $(PIN_ORDER_DIR)/link_partition.pins
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py $(TOP_FINAL_DIR)/final.def --emit $(PIN_ORDER_DIR)/spike_router.pins
+
+check-pin-order: pin-order-partition pin-order-top
+
+pin-order-partition:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py $(LP_FINAL_DIR)/final.def --check $(PIN_ORDER_DIR)/link_partition.pins
+
+pin-order-top:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py $(TOP_FINAL_DIR)/final.def --check $(PIN_ORDER_DIR)/spike_router.pins
+
+# Flat timing of the top with the four partitions, from each level's signoff layout and parasitics
+check-flat-timing:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_flat_timing.py \
+	  --top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v --block-netlist $(LP_SIGNOFF_OUT)/layout/final.v \
+	  --top-spef $(TOP_SIGNOFF_OUT)/parasitics/CORNER.spef --block-spef $(LP_SIGNOFF_OUT)/parasitics/CORNER.spef \
+	  --corner-names "$(filter-out typ=%,$(SPEF_CORNERS))" \
+	  --mode func=$(CHECKS_ROOT)/constraints/spike_router.func.sdc \
+	  --mode shift=$(CHECKS_ROOT)/constraints/spike_router.shift.sdc
+
+# Each check on its bad input must fail for the planted reason
+FAULTS := $(CHECKS_BUILD)/faults
+
+own-check-faults:
+	@echo "faults: four-state, a valid flop without reset and a floating scan output"
+	$(EXPECT) 'FAIL after reset' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py \
+	  $(CHECKS_CASES)/four_state/unreset_valid.v --name unreset_valid --out $(FAULTS)/four_state
+	@echo "faults: scan shift, reset retiming without its test_mode bypass"
+	$(EXPECT) 'FAIL chain 0: 3 flops, pattern never comes out whole' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_scan_chains.py $(CHECKS_CASES)/scan_chains/no_bypass.v --top small_block \
+	  --chains 2 --name no_bypass --out $(FAULTS)/scan_chains
+	@echo "faults: scan shift passes with the bypass, and through two block instances"
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(CHECKS_CASES)/scan_chains/bypass.v \
+	  --top small_block --chains 2 --name bypass --out $(FAULTS)/scan_chains
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(CHECKS_CASES)/scan_chains/small_top.v \
+	  $(CHECKS_CASES)/scan_chains/bypass.v --top small_top --chains 2 --name small_top --out $(FAULTS)/scan_chains
+	@echo "faults: static drop, two levels that pass alone and exceed 3% together"
+	$(EXPECT) 'FAIL sum 1.4200% \+ 1.6100% = 3.0300%' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_ir_sum.py \
+	  --partition $(CHECKS_CASES)/ir_sum/partition.json --top $(CHECKS_CASES)/ir_sum/top.json
+	@echo "faults: current density, a Metal5 strap and a TopVia1 pair over their limits"
+	$(EXPECT) 'FAIL VDD: no wire or via over its layer.s limit \(2 over\)' $(CURRENT_DENSITY) \
+	  --ir $(CHECKS_CASES)/current_density/over --def $(CHECKS_CASES)/current_density/grid.def
+	@echo "faults: TopMetal2, two wide straps 4 um apart over 100 um"
+	$(EXPECT) 'FAIL a line wider than 5.0 um is closer than 5.0 um .* at 1 places' $(KLAYOUT_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_spacing/close_straps.txt --expect-shapes
+	@echo "faults: clock path slew, a slow clock edge against a tight limit"
+	$(EXPECT) 'FAIL func slow: clock pin slew within the limit, 2 pins over' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_clock_slew.py --constraints $(CHECKS_CASES)/clock_slew \
+	  --mode func=$(CHECKS_CASES)/clock_slew/slow_clock.sdc --netlist $(CHECKS_CASES)/clock_slew/tree.v --top tree \
+	  --no-parasitics --out $(FAULTS)/clock_slew
+	@echo "faults: pin order, two pins swapped in the committed file"
+	$(EXPECT) 'FAIL .*swapped.pins differs from the final layout' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/pin_order.py $(CHECKS_CASES)/pin_order/block.def --check $(CHECKS_CASES)/pin_order/swapped.pins
+	@echo "faults: flat timing, a clock too fast for a path across two block instances"
+	$(EXPECT) 'FAIL func slow: setup worst slack -' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_flat_timing.py \
+	  --top-netlist $(CHECKS_CASES)/flat_timing/top.v --block-netlist $(CHECKS_CASES)/flat_timing/block.v \
+	  --top-spef $(CHECKS_CASES)/flat_timing/top.spef --block-spef $(CHECKS_CASES)/flat_timing/block.spef \
+	  --top small_top --instances "u_block0 u_block1" --mode func=$(CHECKS_CASES)/flat_timing/too_fast.sdc \
+	  --out $(FAULTS)/flat_timing
+	@echo "faults: flat timing, both levels' layouts missing"
+	$(EXPECT) 'FAIL cannot run until both levels have final netlists and SPEF' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_flat_timing.py --top-netlist $(FAULTS)/none/top.v --block-netlist $(FAULTS)/none/block.v \
+	  --top-spef $(FAULTS)/none/CORNER.spef --block-spef $(FAULTS)/none/CORNER.spef --mode func=$(CHECKS_CASES)/flat_timing/too_fast.sdc
+	@echo "faults: every own check failed on its bad input"
