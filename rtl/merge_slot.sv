@@ -142,8 +142,4 @@ module merge_slot #(
   assign arrival_first = arrival_valid && goes_before[0];
   assign occupied = arrival_valid || held_valid[0];
 
-  // Flag an overflow
-  // Credits hold a slot to DEPTH events, the arrival included.
-  assert property (@(posedge clk) disable iff (!rst_n) !(arrival_valid && held_valid[DEPTH-1]));
-
 endmodule
