@@ -16,7 +16,8 @@ export THREADS
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (rumur, outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff"
+	@echo "make signoff   every level from a clean checkout as far as the flow goes, signoff and own checks"
+	@echo "make place-partition views-partition place-top    the flow stages by level"
 
 # Landing checks
 ci:
@@ -31,3 +32,14 @@ bench:
 
 mutants:
 	signoff run signoff/spike_router.toml --only mutants --out build/signoff/spike_router.mutants
+
+# Every level, signoff and the project's own checks
+# Each step runs even when an earlier one fails, so that one run shows every miss.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) place-top || status=1; \
+	signoff run signoff/spike_router.toml -j $(THREADS) --out build/spike_router/signoff_full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status

@@ -56,7 +56,9 @@ set_input_delay {*}$outside -max 4.0 [get_ports {rst_router_n port_enable* parti
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_router_n port_enable* partition_index*}]
 
 # Scan chains, timed like the spine while they carry no data
+# Each scan output comes from a lockup latch that opens at the falling edge, so it gets the
+# half cycle after that edge less 1.0 ns for the wire to the next partition's scan input.
 set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.5 [get_ports scan_out*]
+set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -12,9 +12,12 @@ module config_register #(
 
   logic gated_clk;
 
+  // Run the clock during reset
+  // The clear pin alone does not reach a register whose reset was already low
+  // when a simulation starts, so the gate also opens while rst_n is low.
   clock_gate u_gate (
     .clk      (clk),
-    .enable   (load),
+    .enable   (load || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );

@@ -10,9 +10,10 @@ module event_counter (
 
   logic gated_clk;
 
+  // Run the clock during reset, as config_register does
   clock_gate u_gate (
     .clk      (clk),
-    .enable   (clear || (amount != 3'd0)),
+    .enable   (clear || (amount != 3'd0) || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );

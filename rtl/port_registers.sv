@@ -154,9 +154,10 @@ module port_registers #(
   // Hold the index of the last double error
   assign status_clear = write_request && (offset == ECC_STATUS);
 
+  // Run the clock during reset, as config_register does
   clock_gate u_status_gate (
     .clk      (clk),
-    .enable   (status_clear || double_event),
+    .enable   (status_clear || double_event || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(status_clk)
   );

@@ -35,7 +35,7 @@ step flow-check-faults make check-faults
 step own-check-faults make own-check-faults
 step four-state-rtl make four-state-rtl
 step bench-partition signoff run signoff/link_partition.toml --only lock,design,bench -j "$THREADS_CI" --out build/ci/bench_link_partition
-step bench-top signoff run signoff/spike_router.toml --only lock,design,bench,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router
+step bench-top signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router
 step place-partition make ci-partition
 step floorplan-partition make check-floorplan
 step early-partition make early-partition

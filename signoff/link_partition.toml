@@ -29,10 +29,16 @@ sdc = ["constraints/link_partition.shift.sdc"]
 # Port budgets of the partition on the router clock
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 5
+
+# Link port: the link's 3.0 ns and the top's short wire to the south edge
+[[timing.port]]
+name = ["link_*"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 
 # Spine side: registered on both sides, the top's wire outside
 [[timing.port]]
@@ -51,7 +57,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 6.5]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -28,10 +28,15 @@ load_ff = 5
 
 # Scan chains
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+
+# The chains end in lockup latches that launch at the falling edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

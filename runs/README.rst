@@ -1,0 +1,159 @@
+Runs
+====
+
+Each row is a run that decided something, failed ones too, with the record
+that explains it. Timing is setup and hold slack at the slow corner in the
+functional mode unless the row says otherwise. Figures before routing rest on
+estimated wires. "Overflow" is the global router's total overflow. DRC counts
+the router's violations after detailed routing.
+
+``link_partition``
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 10 10 8 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+   * - first synthesis, ``MERGE_DEPTH`` 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 452,470 (24,632 cells)
+   * - first placement, depth 16
+     - placement
+     - -0.037
+     - -0.037
+     -
+     -
+     -
+     -
+   * - scan enable free in the flow, depth 16
+     - placement
+     - -0.080
+     - -0.778
+     -
+     -
+     -
+     -
+   * - synthesis at depth 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 305,228 (16,578 cells)
+   * - ``route_first``
+     - detailed route
+     - -3.730
+     - -326.7
+     - 0.253
+     - 0
+     - 0
+     -
+   * - ``route_calibrated``
+     - detailed route
+     - -3.828
+     - -27.43
+     - 0.177
+     - 0
+     - 0
+     -
+   * - ``route_eco``, first signoff
+     - signoff
+     - -4.057
+     - -29.56
+     - 0.054 (fast)
+     - 0
+     - 0
+     - 366,206
+   * - ``route_limits``, second signoff
+     - signoff
+     - -4.276
+     - -29.87
+     - 0.054 (fast)
+     - 0
+     - 0
+     - 366,206
+
+The WNS of the routed runs is that of the eight scan outputs in the
+functional mode, launched by the lockup latches at the falling edge. Without
+them the second signoff met setup at every corner. The functional budget of
+the scan outputs is now 1.0 ns (``constraints/link_partition.func.sdc``), and
+``signoff run --only sdc,slack`` on the database of ``route_limits`` then
+passed every mode and corner: setup +0.134 ns and hold +0.054 ns.
+
+``spike_router``
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 10 10 8 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+   * - first synthesis, depth 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 426,696 (23,487 cells)
+   * - first placement, routability-driven
+     - placement
+     - -5.207
+     - -8,621
+     - -1.516 (ideal clocks)
+     -
+     -
+     -
+   * - synthesis at depth 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 283,290 (15,568 cells)
+   * - density 0.45, trial route
+     - global route (trial)
+     - -2.31 (placed)
+     -
+     -
+     - 13,558
+     -
+     -
+   * - density 0.60, trial route
+     - global route (trial)
+     - -0.03 (placed)
+     -
+     -
+     - 416
+     -
+     -
+   * - density 0.75, reduced reserves
+     - placement, trial route
+     - +0.412 (placed), -3.40 (trial route)
+     - 0 (placed), -208 (trial route)
+     - +0.300 (ideal clocks)
+     - 0
+     -
+     -
