@@ -9,7 +9,8 @@ PLATFORM_LIB := $(FLOW_BUILD)/platform/ihp-sg13g2/lib
 design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/designs/$(1).json"))["files"]))'))
 
 .PHONY: platform synth-partition floorplan-partition place-partition timing-partition views-partition \
-  ci-partition check-floorplan early-partition synth-top early-top check-faults FORCE
+  cts-partition route-partition final-partition picture-partition signoff-partition ci-partition check-floorplan \
+  early-partition synth-top early-top check-faults FORCE
 
 FORCE:
 
@@ -80,25 +81,111 @@ $(eval $(call partition_stage,2_1_floorplan,floorplan.tcl,$(LP_NETLIST),$(LP_BUI
 $(eval $(call partition_stage,2_2_scan,scan.tcl,$(LP_BUILD)/2_1_floorplan.odb,$(LP_BUILD)/2_2_scan.odb))
 $(eval $(call partition_stage,2_3_grid,grid.tcl,$(LP_BUILD)/2_2_scan.odb,$(LP_BUILD)/2_3_grid.odb))
 $(eval $(call partition_stage,3_1_global_place,global_place.tcl,$(LP_BUILD)/2_3_grid.odb,$(LP_BUILD)/3_1_global_place.odb))
-$(eval $(call partition_stage,3_2_detail_place,detail_place.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_2_detail_place.odb))
-$(eval $(call partition_stage,3_3_timing,timing.tcl,$(LP_BUILD)/3_2_detail_place.odb,$(LP_BUILD)/reports/3_3_timing.rpt,CORNERS=slow SCAN_FREE=0))
-$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_2_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner))))
+$(eval $(call partition_stage,3_2_scan_chains,scan_chains.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_2_scan_chains.odb))
+$(eval $(call partition_stage,3_3_port_buffers,port_buffers.tcl,$(LP_BUILD)/3_2_scan_chains.odb,$(LP_BUILD)/3_3_port_buffers.odb))
+$(eval $(call partition_stage,3_4_detail_place,detail_place.tcl,$(LP_BUILD)/3_3_port_buffers.odb,$(LP_BUILD)/3_4_detail_place.odb))
+$(eval $(call partition_stage,3_5_timing,timing.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/reports/3_5_timing.rpt,CORNERS=slow SCAN_FREE=0))
 $(foreach mode,func shift,$(eval $(call partition_stage,3_1_gate_$(mode),ci_check.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/reports/3_1_gate_$(mode).txt,FLOW_SDC=$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc SCAN_FREE=0,$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc)))
+
+# Clock tree, routing and the routed database
+# These stages keep their own thread count whatever THREADS says, so that a rerun routes alike.
+LP_THREADS := 8
+LP_FINAL := $(LP_BUILD)/final
+LP_MODES := func shift
+LP_CORNERS := slow typ fast
+$(eval $(call partition_stage,4_1_clock_tree,clock_tree.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/4_1_clock_tree.odb,NUM_CORES=$(LP_THREADS)))
+$(eval $(call partition_stage,5_1_global_route,global_route.tcl,$(LP_BUILD)/4_1_clock_tree.odb,$(LP_BUILD)/5_1_global_route.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/wire_rc.tcl $(LP_FLOW)/slack.tcl $(LP_FLOW)/split_nets.tcl))
+$(eval $(call partition_stage,5_2_detail_route,detail_route.tcl,$(LP_BUILD)/5_1_global_route.odb,$(LP_BUILD)/5_2_detail_route.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/antennas.tcl $(LP_FLOW)/extract.tcl $(LP_FLOW)/slack.tcl))
+$(eval $(call partition_stage,5_3_eco,eco.tcl,$(LP_BUILD)/5_2_detail_route.odb,$(LP_BUILD)/5_3_eco.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/extract.tcl $(LP_FLOW)/antennas.tcl $(LP_FLOW)/slack.tcl $(LP_FLOW)/split_nets.tcl $(LP_BUILD)/reports/5_2_route_slow.spef $(LP_BUILD)/reports/5_2_route_fast.spef))
+$(eval $(call partition_stage,6_1_final,final.tcl,$(LP_BUILD)/5_3_eco.odb,$(LP_FINAL)/final.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/extract.tcl))
+$(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(eval $(call partition_stage,6_3_timing_$(mode)_$(corner),final_timing.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc,$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc $(LP_FINAL)/final_$(corner).spef))))
+
+$(LP_BUILD)/reports/5_2_route_slow.spef $(LP_BUILD)/reports/5_2_route_fast.spef: $(LP_BUILD)/5_2_detail_route.odb
+
+$(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL)/final_typ.spef \
+  $(LP_FINAL)/final_fast.spef: $(LP_FINAL)/final.odb
+
+# Stream the GDS from the final DEF
+# The technology file names its LEF files relative to the DEF's folder, because KLayout looks for
+# them there and otherwise streams the layout without its vias, with only a warning.
+LP_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
+LP_GDS_INPUTS := $(LP_PLATFORM)/gds/sg13g2_stdcell.gds $(LP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+LP_LEFS := $(LP_PLATFORM)/lef/sg13g2_tech.lef $(LP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(LP_BUILD)/stamps/6_2_gds.sha256: $(LP_FINAL)/final.def FORCE
+	@$(STAMP) $@ $(LP_FINAL)/final.def $(LP_GDS_INPUTS) $(LP_LEFS) $(LP_PLATFORM)/sg13g2.lyt
+
+$(LP_FINAL)/final.gds: $(LP_BUILD)/stamps/6_2_gds.sha256
+	@rm -f $@
+	@echo "stage: stream $@"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LP_PLATFORM)/sg13g2.lyt \
+	  --output $(LP_FINAL)/klayout.lyt --lef-files $(LP_LEFS) --reference-dir $(LP_FINAL) \
+	  --map-files $(LP_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(LP_PLATFORM)/config.mk)' \
+	  klayout -zz -rd design_name=link_partition -rd in_def=$(LP_FINAL)/final.def \
+	  -rd in_files="$(LP_GDS_INPUTS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(LP_FINAL)/final.partial.gds \
+	  -rd tech_file=$(LP_FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LP_BUILD)/logs/6_2_gds.log 2>&1 || (tail -20 $(LP_BUILD)/logs/6_2_gds.log; exit 1)
+	@if grep -iE 'warning|error' $(LP_BUILD)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
+	@mv $(LP_FINAL)/final.partial.gds $@
+	@echo "stage: wrote $@"
+
+# Timing views and abstract for the top
+# Views come from the final database once it exists, and from the placed one until then. Each
+# corner is written in a session of its own, so that every view keeps its own clock to output.
+LP_VIEWS_FROM ?= $(if $(wildcard $(LP_FINAL)/final.odb),final,placed)
+LP_VIEWS := $(foreach corner,slow typ fast,$(LP_BUILD)/views/link_partition_$(corner).lib) \
+  $(LP_BUILD)/views/link_partition.lef
+ifeq ($(LP_VIEWS_FROM),final)
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,7_views_$(corner),final_views.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(LP_FINAL)/final_$(corner).spef)))
+
+$(LP_BUILD)/views/link_partition.gds: $(LP_FINAL)/final.gds
+	cp $< $@
+
+LP_VIEWS += $(LP_BUILD)/views/link_partition.gds
+else
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner))))
+endif
 
 $(LP_BUILD)/views/link_partition.lef: $(LP_BUILD)/views/link_partition_slow.lib
 
-# Withdrawn memory in the placed partition
+# Layout picture of the routed partition
+$(LP_BUILD)/stamps/6_4_picture.sha256: $(LP_FINAL)/final.odb FORCE
+	@$(STAMP) $@ $(LP_INPUTS) $(LP_FLOW)/picture.tcl $(LP_FINAL)/final.odb
+
+$(LP_BUILD)/pictures/link_partition.png: $(LP_BUILD)/stamps/6_4_picture.sha256
+	@rm -f $@
+	@xvfb-run -a $(LP_STAGE) STAGE_SCRIPT=$(LP_FLOW)/picture.tcl STAGE_INPUT=$(LP_FINAL)/final.odb \
+	  STAGE_OUTPUT=$@ STAGE_LOG=$(LP_BUILD)/logs/6_4_picture.log
+
+# Withdrawn memory in the placed and the final partition
 $(LP_BUILD)/reports/%_withdrawn.txt: $(LP_BUILD)/%_place.odb
 	@mkdir -p $(dir $@)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(LP_BUILD)/$*_place.def > $@.partial
 	@cat $@.partial
 	@mv $@.partial $@
 
+$(LP_BUILD)/reports/6_1_final_withdrawn.txt: $(LP_FINAL)/final.odb
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(LP_FINAL)/final.v $(LP_FINAL)/final.def > $@.partial
+	@cat $@.partial
+	@mv $@.partial $@
+
 floorplan-partition: $(LP_BUILD)/2_3_grid.odb
-place-partition: $(LP_BUILD)/3_2_detail_place.odb $(LP_BUILD)/reports/3_2_detail_withdrawn.txt $(LP_BUILD)/reports/3_3_timing.rpt
-timing-partition: $(LP_BUILD)/reports/3_3_timing.rpt
-views-partition: $(LP_BUILD)/views/link_partition_slow.lib $(LP_BUILD)/views/link_partition_typ.lib \
-  $(LP_BUILD)/views/link_partition_fast.lib $(LP_BUILD)/views/link_partition.lef
+place-partition: $(LP_BUILD)/3_4_detail_place.odb $(LP_BUILD)/reports/3_4_detail_withdrawn.txt $(LP_BUILD)/reports/3_5_timing.rpt
+timing-partition: $(LP_BUILD)/reports/3_5_timing.rpt
+cts-partition: $(LP_BUILD)/4_1_clock_tree.odb
+route-partition: $(LP_BUILD)/5_2_detail_route.odb
+final-partition: $(LP_FINAL)/final.odb $(LP_FINAL)/final.gds $(LP_BUILD)/reports/6_1_final_withdrawn.txt \
+  $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(LP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt))
+views-partition: $(LP_VIEWS)
+picture-partition: $(LP_BUILD)/pictures/link_partition.png
+
+# Whole signoff run of the routed partition
+signoff-partition: final-partition
+	cd $(FLOW_ROOT) && signoff run signoff/link_partition.toml -j $(LP_THREADS) --out $(LP_BUILD)/signoff_full
 
 # Landing checks of the partition, through global placement
 ci-partition: $(LP_BUILD)/reports/3_1_gate_func.txt $(LP_BUILD)/reports/3_1_gate_shift.txt \

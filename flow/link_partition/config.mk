@@ -59,9 +59,65 @@ export STRAP_WIDTH = 2.2
 export STRAP_PITCH = 75.6
 export BANK_STRAP_WIDTH = 2.0
 
+# Scan chains
+# Each chain ends in a latch that is open while the clock is low. The band is the height of one
+# pass of a chain across its half strip.
+export SCAN_CHAINS = 8
+export SCAN_BAND = 30
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_NO_END = *first_stage*
+
 # Placement
 # Stages read the functional constraints with scan_en and test_mode left free.
 export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well. The early branch to the banks takes a
+# repeater every 400 um, which puts them about 1 ns ahead of the flops at the slow corner.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export BANK_CLOCK_CELL = sg13g2_buf_16
+export BANK_CLOCK_SPACING = 400
+
+# Timing repair after the tree
+# Setup keeps a margin for the loss between placement and global routing. A register clock pin
+# whose slew at the slow corner passes the limit gets a buffer of its own, which keeps it within
+# 150 ps at the typical corner.
+export TREE_SETUP_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+export CLOCK_SLEW_LIMIT = 0.2
+
+# Routing
+# Fill cells go in before detailed routing, and without decap cells, which break Metal1 spacing
+# on this kit. Repair at global routing keeps setup, capacitance and slew margins (ns and %) for
+# what its estimates miss against extraction.
+export ROUTE_SETUP_MARGIN = 0.3
+export ROUTE_CAP_MARGIN = 20
+export ROUTE_SLEW_MARGIN = 20
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export ANTENNA_ROUNDS = 3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Routed repair
+# The ECO stage works on extracted wires. It splits signal nets over 90% of Liberty's capacitance
+# and slew limits (0.3 pF and 2.507 ns), upsizes cells a step at a time until every endpoint has
+# the setup margin, and delays the data into endpoints within the hold margin.
+export ECO_CAP_LIMIT = 0.27
+export ECO_SLEW_LIMIT = 2.25
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.03
+export ECO_STEPS = 20
+export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export SPLIT_BUFFER = sg13g2_buf_4
+
+# Routed parasitics
+# The extraction rules are nominal only. The slow corner takes 1.12 times their capacitance and
+# the fast corner 0.88 times, as the signoff extraction does.
+export RC_FACTORS = slow 1.12 typ 1.0 fast 0.88

@@ -1,0 +1,123 @@
+# Partition clock tree
+
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_COMMON)/open.tcl
+set db [ord::get_db]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Take the banks off the clock net, so that the tree builder leaves them to the early branch
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
+    lappend banks $inst
+    [$inst findITerm A_CLK] disconnect
+  }
+}
+puts "clock: [llength $banks] banks taken off the tree"
+
+# Build the tree from the clock port
+# Liberty's fanout limit of 8 holds for clock nets too, so leaf clusters take at most 8 sinks.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+puts "clock: tree built"
+
+# Feed the banks from an early branch off the clock port
+# The branch runs down from the port and then west along the lookup channel to a buffer between
+# the two clock pins, with a repeater at every spacing, so the banks see the clock ahead of the
+# flops by about the delay of the tree.
+set port [$block findBTerm clk_router]
+set root_net [$port getNet]
+set port_box [$port getBBox]
+set branch_master [$db findMaster $::env(BANK_CLOCK_CELL)]
+set pins [lmap bank $banks {[$bank findITerm A_CLK] getBBox}]
+set pin_x [expr {([[lindex $pins 0] xMin] + [[lindex $pins 1] xMax]) / 2}]
+set pin_y [expr {([[lindex $pins 0] yMin] + [[lindex $pins 1] yMax]) / 2}]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [expr {[$port_box yMin] - int(10 * $dbu)}]
+set spacing [expr {int($::env(BANK_CLOCK_SPACING) * $dbu)}]
+set down [expr {$start_y - $pin_y}]
+set across [expr {abs($start_x - $pin_x)}]
+set stages [expr {max(1, ($down + $across) / $spacing)}]
+set points {}
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set distance [expr {($down + $across) * $stage / $stages}]
+  if {$distance <= $down} {
+    lappend points [list $start_x [expr {$start_y - $distance}]]
+  } else {
+    set step [expr {$distance - $down}]
+    lappend points [list [expr {$start_x + ($pin_x > $start_x ? $step : -$step)}] $pin_y]
+  }
+}
+set previous $root_net
+set index 0
+foreach point $points {
+  set name [expr {$index == $stages ? "bank_clock_leaf" : "bank_clock_$index"}]
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  set previous $net
+  incr index
+}
+foreach bank $banks {
+  [$bank findITerm A_CLK] connect $previous
+}
+global_connect
+puts "clock: early branch of [llength $points] buffers to the banks"
+
+# Time the tree with the port budgets that follow it
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree at each corner
+set report [open [file dirname $::env(STAGE_OUTPUT)]/reports/4_1_clock_tree.rpt w]
+proc tree_line {handle text} {
+  puts $handle $text
+  puts "clock: $text"
+}
+set bank_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(BANK_MASTER)"] \
+  -filter "name == A_CLK"]
+set registers [get_cells [all_registers] -filter "ref_name != $::env(BANK_MASTER)"]
+set register_pins [get_pins -of_objects $registers -filter "is_clock"]
+# Late arrivals come from the slow corner and early ones from the fast corner.
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set arrivals [lsort -real [lmap pin $register_pins {get_property $pin $property}]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set bank_arrivals [lmap pin $bank_pins {format %.3f [get_property $pin $property]}]
+  tree_line $report [format "%s: %d register clock pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  tree_line $report [format "%s: banks clocked at %s ns, %.3f ns ahead of the mean" $corner \
+    [join $bank_arrivals " and "] [expr {$mean - [tcl::mathfunc::max {*}$bank_arrivals]}]]
+}
+close $report
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns 100
+puts "clock: setup repaired"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(TREE_SETUP_MARGIN)
+puts "clock: hold repaired"
+
+# Legalize what repair added
+global_connect
+detailed_placement
+check_placement
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  puts [format "clock: %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 3] [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+}
+
+write_db $::env(STAGE_OUTPUT)
+puts "clock: wrote $::env(STAGE_OUTPUT)"

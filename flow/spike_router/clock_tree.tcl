@@ -1,0 +1,237 @@
+# Top-level clock tree
+
+set stage clock
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_COMMON)/open.tcl
+source [file join [file dirname [info script]] helpers.tcl]
+set_top_wire_rc
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Take the memories off the clock net
+# The tree builder would put them on one macro tree with the partitions and balance them to the
+# flops. They get an early branch of their own once the tree stands.
+set memories [instances_of $memory_master]
+foreach memory $memories {
+  [$memory findITerm A_CLK] disconnect
+}
+puts "clock: [llength $memories] memories taken off the tree"
+
+# Build both clocks' trees
+# The partitions' clk_router pins stay on as macro sinks, so the builder counts the insertion
+# delay that their views give (max_clock_tree_path) against the top's flops.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+puts "clock: tree built"
+
+# Find where the memories' branch leaves the tree
+# The top's flops are balanced to the partitions' inner insertion and sit far down the tree, so
+# the branch starts from the register tree's buffer near the memories whose slow arrival lies
+# closest below the flops' mean less the advance. Without such a buffer it starts at the port.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set db [ord::get_db]
+set pins [lmap memory $memories {[$memory findITerm A_CLK] getBBox}]
+set pin_x [expr {([[lindex $pins 0] xMin] + [[lindex $pins end] xMax]) / 2}]
+set pin_y [expr {[[lindex $pins 0] yMin] - [dbu 10]}]
+set register_pins [get_pins -of_objects [get_cells [all_registers -clock clk_router] \
+  -filter "ref_name != $memory_master && ref_name != link_partition"] -filter "is_clock"]
+set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $memory_clock_advance \
+  - $::env(MEMORY_CLOCK_LEAF_DELAY)}]
+set tap ""
+set tap_arrival 0.0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_.*_clk_router(_regs)?$} [$net getName]]} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > [dbu $::env(MEMORY_TAP_RANGE)]} {
+    continue
+  }
+  set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+  if {$arrival <= $target && $arrival > $tap_arrival} {
+    set tap $driver
+    set tap_arrival $arrival
+  }
+}
+if {$tap eq ""} {
+  set port [$block findBTerm clk_router]
+  set box [$port getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set start_y [expr {[$box yMin] - [dbu 10]}]
+  set previous [$port getNet]
+  puts "clock: memory branch starts at the port"
+} else {
+  lassign [$tap getLocation] start_x start_y
+  set previous [[$tap findITerm X] getNet]
+  puts [format "clock: memory branch starts at %s, slow arrival %.3f ns for a target of %.3f ns" \
+    [$tap getName] $tap_arrival $target]
+}
+
+# Run the branch to a buffer between the two clock pins, with a repeater at every spacing
+set down [expr {abs($start_y - $pin_y)}]
+set across [expr {abs($start_x - $pin_x)}]
+set stages [expr {max(0, ($down + $across) / [dbu $::env(MEMORY_CLOCK_SPACING)])}]
+set branch_master [$db findMaster $::env(MEMORY_CLOCK_CELL)]
+for {set index 0} {$index <= $stages} {incr index} {
+  set distance [expr {$stages == 0 ? 0 : ($down + $across) * $index / $stages}]
+  if {$stages == 0} {
+    set point [list $pin_x $pin_y]
+  } elseif {$distance <= $down} {
+    set point [list $start_x [expr {$start_y + ($pin_y > $start_y ? $distance : -$distance)}]]
+  } else {
+    set step [expr {$distance - $down}]
+    set point [list [expr {$start_x + ($pin_x > $start_x ? $step : -$step)}] $pin_y]
+  }
+  set name [expr {$index == $stages ? "memory_clock_leaf" : "memory_clock_$index"}]
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  set previous $net
+}
+foreach memory $memories {
+  [$memory findITerm A_CLK] connect $previous
+}
+
+# Delay the branch until the memories lead the flops by the advance
+# The tree has no buffer near the memories that is late enough, so delay cells go in ahead of
+# the branch's leaf, one at a time, until the next would pass the target.
+set leaf [$block findInst memory_clock_leaf]
+set delay_master [$db findMaster $::env(MEMORY_CLOCK_DELAY_CELL)]
+set memory_pin [get_pins [[lindex $memories 0] getName]/A_CLK]
+set target [expr {$target + $::env(MEMORY_CLOCK_LEAF_DELAY)}]
+estimate_parasitics -placement
+set arrival [get_property $memory_pin arrival_max_rise]
+set step 0.0
+set count 0
+while {$target - $arrival > $step / 2 && $count < 40} {
+  set input [[$leaf findITerm A] getNet]
+  set delay [odb::dbInst_create $block $delay_master memory_clock_delay_$count]
+  set net [odb::dbNet_create $block memory_clock_delay_${count}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm A] disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm X] connect $net
+  [$leaf findITerm A] connect $net
+  $delay setLocation {*}[$leaf getLocation]
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set previous_arrival $arrival
+  set arrival [get_property $memory_pin arrival_max_rise]
+  set step [expr {$arrival - $previous_arrival}]
+  incr count
+}
+puts [format "clock: %d delay cells in the memory branch, slow arrival %.3f ns for a target of %.3f ns" \
+  $count $arrival $target]
+global_connect
+puts "clock: early branch of [expr {$stages + 1}] buffers to the memories"
+
+# Time the tree with the port budgets that follow it
+# The memories' placement latency of -1.0 ns is not set again: the branch now builds the lead.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the partitions' insertion delay from their views
+proc view_insertion {library} {
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
+  return $value
+}
+
+# Report the tree at each corner
+set reports [file dirname $::env(STAGE_OUTPUT)]/reports
+file mkdir $reports
+set report [open $reports/4_1_clock_tree.rpt w]
+proc tree_line {handle text} {
+  puts $handle $text
+  puts "clock: $text"
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set memory_pins [get_pins -of_objects [get_cells -filter "ref_name == $memory_master"] -filter "name == A_CLK"]
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == link_partition"] -filter "name == clk_router"]
+set registers [get_cells [all_registers -clock clk_router] -filter "ref_name != $memory_master && ref_name != link_partition"]
+set register_pins [get_pins -of_objects $registers -filter "is_clock"]
+set fabric_registers [get_cells [all_registers -clock clk_fabric]]
+set fabric_pins [get_pins -of_objects $fabric_registers -filter "is_clock"]
+# Late arrivals come from the slow corner and early ones from the fast corner.
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set library [lindex $::env([string toupper $corner]_LIB_FILES) end]
+  set inside [view_insertion $library]
+  set arrivals [lsort -real [lmap pin $register_pins {get_property $pin $property}]]
+  set register_mean [mean $arrivals]
+  tree_line $report [format "%s: clk_router, %d register clock pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $register_mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  set memory_arrivals [lmap pin $memory_pins {format %.3f [get_property $pin $property]}]
+  tree_line $report [format "%s: memories clocked at %s ns, %.3f ns ahead of the mean" $corner \
+    [join $memory_arrivals " and "] [expr {$register_mean - [tcl::mathfunc::max {*}$memory_arrivals]}]]
+  set partition_arrivals [lmap pin $partition_pins {format %.3f [get_property $pin $property]}]
+  set partition_mean [expr {[mean $partition_arrivals] + $inside}]
+  tree_line $report [format "%s: partition clock pins at %s ns, flops inside at %.3f ns mean (view %.3f ns), %.3f ns from the top's mean" \
+    $corner [join $partition_arrivals " "] $partition_mean $inside [expr {$partition_mean - $register_mean}]]
+  set arrivals [lsort -real [lmap pin $fabric_pins {get_property $pin $property}]]
+  tree_line $report [format "%s: clk_fabric, %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
+    $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
+
+# Report slack before repair
+proc slack_lines {handle label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    tree_line $handle [format "%s: %s, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $corner $label \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 3]]
+  }
+}
+slack_lines $report "tree built"
+
+# Repair setup, then hold, at both corners
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+puts "clock: setup repaired"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(TREE_SETUP_MARGIN)
+puts "clock: hold repaired"
+
+# Legalize what repair added
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+slack_lines $report "repaired and legalized"
+
+# List the worst setup paths
+# A path from a scan lockup latch launches on the falling edge and is a shift path, which the
+# shift mode times at its own period.
+foreach path [lrange [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] 0 9] {
+  tree_line $report [format "slow: %8.3f ns from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+tree_line $report [format "all: %d instances, area %.0f um2 with macros" [llength [$block getInsts]] $area]
+close $report
+
+write_stage

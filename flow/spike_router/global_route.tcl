@@ -1,0 +1,111 @@
+# Top-level global route
+
+set stage route
+set clock_tree_built 1
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_COMMON)/open.tcl
+source [file join [file dirname [info script]] helpers.tcl]
+set_propagated_clock [all_clocks]
+set_top_wire_rc
+set_dont_use $::env(DONT_USE_CELLS)
+set reports [file dirname $::env(STAGE_OUTPUT)]/reports
+file mkdir $reports
+set report [open $reports/5_1_global_route.rpt w]
+
+# Print a line to the report and the terminal
+proc route_line {text} {
+  puts $::report $text
+  puts "route: $text"
+}
+
+# Report slack and overflow
+proc route_summary {label messages} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    route_line [format "%s: %s, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $corner $label \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 3]]
+  }
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s} $line] || [regexp {GRT-0018|GRT-0115|GRT-0116} $line]} {
+      route_line "$label: $line"
+    }
+  }
+}
+
+# Print the load and slack of the nets that the trial route found long
+proc long_nets {label} {
+  foreach pin [get_pins $::env(LONG_NET_DRIVERS)] {
+    set net [get_nets -of_objects $pin]
+    set capacitance [sta::format_capacitance [$net capacitance [sta::cmd_scene] max] 3]
+    set slack [get_property $pin slack_max]
+    route_line [format "%s: %s drives %s, %s pF, slack %.3f ns" $label [get_full_name $pin] \
+      [get_full_name $net] $capacitance $slack]
+  }
+}
+
+# Route with the top's layer reserves
+# Overflow is allowed, so that a congested route still reports its figures. With 50 extra
+# iterations the route had not converged after 20 minutes.
+set_top_routing_layers
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_congestion.rpt
+set messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+route_summary "routed globally" $messages
+long_nets "routed globally"
+
+# Stop before repair while the route overflows
+# Repair and the incremental route on an overflowing route take long and settle nothing.
+set overflow 0
+foreach line [split $messages "\n"] {
+  regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
+}
+if {$overflow > 0} {
+  route_line "all: overflow $overflow, repair skipped"
+  close $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    >> $reports/5_1_global_route.rpt
+  write_guides $reports/5_1_route.guide
+  write_stage
+  exit
+}
+
+# Repair what the routed wires broke, then route the changed nets again
+# The long nets from the memory capture flops and the partitions' read data are left to
+# repair_design, which buffers them by their load.
+global_route -start_incremental
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
+puts "route: design repaired"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+puts "route: setup repaired"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+puts "route: hold repaired"
+global_connect
+detailed_placement
+check_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+set messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+route_summary "repaired" $messages
+long_nets "repaired"
+
+# Report the area
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+route_line [format "all: %d instances, area %.0f um2 with macros" [llength [$block getInsts]] $area]
+close $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  >> $reports/5_1_global_route.rpt
+
+write_guides $reports/5_1_route.guide
+write_stage

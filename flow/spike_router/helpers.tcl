@@ -1,0 +1,71 @@
+# Top-level flow helpers
+
+set memory_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Print one figure of the stage, for the log and the terminal
+proc figure {name value {unit um}} {
+  puts [format "%s: %-28s %12.3f %s" $::stage $name $value $unit]
+}
+
+# Convert between microns and database units
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / $::dbu}]
+}
+
+# Round to a grid
+proc snap_down {value grid {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid {origin 0.0}} {
+  return [expr {$origin + ceil(($value - $origin) / $grid - 1e-6) * $grid}]
+}
+
+# Find instances by master name, in order of their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Estimate wires as the layer plan routes them: east-west on Metal5 and Metal3, north-south on Metal4
+proc set_top_wire_rc {} {
+  set_wire_rc -signal -layers {Metal3 Metal4 Metal5}
+  set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+}
+
+# Write the stage's database
+proc write_stage {} {
+  write_db $::env(STAGE_OUTPUT)
+  puts "$::stage: wrote $::env(STAGE_OUTPUT)"
+}
+
+# Clock the memories early by planned useful skew
+# Before the clock tree the clock is ideal, so the advance stands as a negative latency at the
+# memories' clock pins. The tree later builds it with delay on the register branches.
+set memory_clock_advance 1.0
+proc advance_memory_clocks {} {
+  foreach inst [instances_of $::memory_master] {
+    set_clock_latency [expr {-$::memory_clock_advance}] [get_pins [$inst getName]/A_CLK]
+  }
+}
+
+# Set the top's routing layers
+# The spine is the top's only east-west corridor, and across the memories only Metal5 runs over
+# them, beside Metal3 and Metal5 in the 100 um below. With the kit's reserves (0.65, 0.5 and 0.15)
+# the memories' span overflowed by 25,800 gcell edges in a trial route, so the top keeps a
+# smaller reserve for detailed routing.
+proc set_top_routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} {Metal2 0.5 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

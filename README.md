@@ -7,35 +7,57 @@ arrays (local), looks each event up in a 1,024-entry multicast table under
 SEC-DED, steers it around dead reticles, and merges each output in timestamp
 order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
-512x64 SRAMs (the 1024x64 macro is withdrawn in this memory release).
+512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Placed link_partition](runs/link_partition/placed.png)
+![Placed spike_router: four partitions along the south edge, the top's SRAMs and local merge in the spine](runs/spike_router/spike_router_placed.png)
+
+**The design is not signed off.** The partition is routed to GDS and its whole
+signoff run fails only on items listed in `signoff/pending`; the top is placed
+but not yet routed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `COMMIT`.
-Placed figures are before the clock tree and rest on estimated wires.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, slow corner setup | 8.474 ns, WNS >= 0 | partition WNS_LP (placed); top WNS_TOP (placed) | runs/link_partition/placement.rst, runs/spike_router/placement.rst |
-| Fabric clock | 20 ns | not yet timed after placement | |
-| Throughput, sustained workload | 5.0 events/cycle, 590 M events/s | BENCH_EPC events/cycle | bench run workload |
-| Port-to-port latency, uncontended | at most 9 cycles | BENCH_LAT cycles | bench run workload |
-| Cells, partition | about 16,000 | 16,578 at synthesis | flow `synth-partition` |
-| Cells, top's own logic | about 16,000 | 15,568 at synthesis | flow `synth-top` |
-| Starting utilization, partition | 52% | UTIL_LP | `make check-floorplan` |
-| Static IR drop | 1.5% a level, 3% total | not yet run | |
-| Withdrawn 1024x64 macro | absent | absent from both netlists and the placed DEF | `scripts/check_withdrawn_macro.py` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.134 ns, hold +0.054 ns (extracted, every mode and corner) | `signoff --only sdc,slack` on the routed partition of `runs/link_partition/route_limits.rst` |
+| Router clock, top | 8.474 ns | placed +0.412 ns (estimated wires); trial global route -3.40 ns | `runs/spike_router/placement.rst` |
+| Fabric clock, top | 20 ns | placed, no negative slack (estimated wires) | `runs/spike_router/placement.rst` |
+| Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle, 590 M events/s | bench run `workload` |
+| Latency, uncontended, wait bound 0 | at most 9 cycles | 7 cycles | bench run `workload` |
+| Cells, partition | about 16,000 | 16,578 at synthesis, 23,068 placed with buffers and tree | `synth-partition`, partition signoff |
+| Cells, top's own logic | about 16,000 | 15,568 at synthesis | `synth-top` |
+| Starting utilization, partition | 52% | 51.9% | `make check-floorplan` |
+| Channels between partitions | at most 30 um | 20.16 um | `runs/spike_router/placement.rst` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.08%; top not yet run | partition signoff |
+| Routing, DRC, LVS, antennas | clean | partition clean; top not routed | partition signoff |
+| Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% and 99.5%; 27 of 30, 19 of 20 | `signoff --only coverage,mutants` at the top |
+
+Figures come from runs of the commit that adds this README's last revision,
+except where the row names an earlier record. Figures before routing rest on
+estimated wires.
 
 ## Status
 
-Closed: STATUS_CLOSED
+Closed:
+- specification (`doc/interface.rst`, `doc/plan.rst`), review table, reference
+  model and the two Murphi protocol models;
+- RTL of both levels at full size, `MERGE_DEPTH` 8 from the first synthesis;
+- the self-checking testbench: 12 runs pass at both levels, with coverage and
+  mutants above their bars;
+- constraints per mode and level, synthesis, and placement of both levels
+  within 5% of the period;
+- the partition's clock tree, routing, ECO, GDS and views, with a whole signoff
+  run.
 
-Open: STATUS_OPEN
-
-The design is not signed off. Every known miss stands in `signoff/pending` with
-its figure.
+Open:
+- the top's clock tree, routing and GDS, so the top's signoff, the flat timing
+  across the hierarchy, the summed IR drop and the TopMetal2 spacing check
+  cannot run yet;
+- the partition's last signoff items (`signoff/pending`);
+- the partition's scan outputs are unknown after reset in the four-state run,
+  because seven chains end on flops without reset;
+- RTL freeze is not declared, and the hand-off package is not built.
 
 ## Using the repository
 
@@ -44,17 +66,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock comparison, the reference model's tests, the project's own
-checks against their bad inputs, `signoff run --only lock,design,bench` at both
-levels with the mutants at the top, the partition flow through global
-placement with its gate and floorplan check, and `signoff run --early` at both
-levels. Other targets:
+checks against their bad inputs, a four-state RTL simulation, `signoff run
+--only lock,design,bench` at both levels with coverage and mutants at the top,
+the partition flow through global placement with its gate and floorplan check,
+and `signoff run --early` at both levels.
 
 | Target | What it does |
 |---|---|
 | `make model` | runs the two Murphi protocol models (installs rumur) |
-| `make place-partition` | synthesis, floorplan, scan, grid and placement of `link_partition` |
+| `make place-partition`, `make final-partition` | the partition through placement, and through routing to GDS |
 | `make views-partition` | the partition's LEF abstract and Liberty views for the top |
-| `make place-top` | the same stages for `spike_router` |
+| `make signoff-partition` | the partition's whole signoff run |
+| `make place-top` | the top through placement |
+| `make own-checks` | the project's own checks on the built layouts |
+| `make signoff` | every level as far as the flow goes, both signoff runs and the own checks |
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang,
@@ -71,4 +96,6 @@ with pytest, and rumur for `make model`.
 | `flow/` | technology set-up, synthesis settings and the Tcl stages of each level |
 | `signoff/` | signoff configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
+| `tests/` | test inputs, and the bad inputs each own check is seen failing on |
+| `handoff/` | the committed pin order of each level |
 | `runs/` | the table of runs, run records and layout pictures |
