@@ -157,3 +157,24 @@ passed every mode and corner: setup +0.134 ns and hold +0.054 ns.
      - 0
      -
      -
+   * - ``clock_tree`` (placement parasitics)
+     - clock tree
+     - -0.638 (two shift paths; functional +0.158)
+     - -0.964
+     - +0.073 (fast +0.027)
+     -
+     -
+     -
+   * - ``global_route``, two attempts
+     - stopped in global route
+     -
+     -
+     -
+     - not reached
+     -
+     -
+
+The top's global route was stopped twice while the router was still clearing
+congestion, after 24 and 22 minutes (``runs/spike_router/global_route.rst``).
+The trial route after placement had converged with no overflow, and the tree
+added 628 clock nets with non-default rules, which is the likely cause.
