@@ -8,6 +8,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_tally import Tally  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "clock slew"
 SHOWN = 10
@@ -108,20 +111,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
-    passed = 0
-    failed = 0
-
-    def verdict(ok, text):
-        nonlocal passed, failed
-        print(f"{NAME}: {'pass' if ok else 'FAIL'} {text}", flush=True)
-        if ok:
-            passed += 1
-        else:
-            failed += 1
-
-    def finish():
-        print(f"{NAME}: {passed} passed, {failed} failed")
-        return 1 if failed else 0
+    tally = Tally(NAME)
+    verdict = tally.verdict
+    finish = tally.finish
 
     # Decide whether any constraint limits clock path slew
     if not Path(arguments.constraints).is_dir():

@@ -10,6 +10,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_tally import Tally  # noqa: E402
+
 import odb
 
 NAME = "current density"
@@ -158,16 +161,8 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     arguments = parser.parse_args()
 
-    passed = 0
-    failed = 0
-
-    def verdict(ok, text):
-        nonlocal passed, failed
-        print(f"{NAME}: {'pass' if ok else 'FAIL'} {text}", flush=True)
-        if ok:
-            passed += 1
-        else:
-            failed += 1
+    tally = Tally(NAME)
+    verdict = tally.verdict
 
     # Read the limits and the layout
     try:
@@ -191,8 +186,7 @@ def main():
         tech = db.getTech()
     except (OSError, ValueError, AttributeError) as error:
         verdict(False, f"cannot read the limits or the layout: {error}")
-        print(f"{NAME}: {passed} passed, {failed} failed")
-        return 1
+        return tally.finish()
 
     # Every supply net needs its currents
     supplies = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
@@ -269,8 +263,7 @@ def main():
                 f"{net.getName()}: no wire or via over its layer's limit"
                 + (f" ({len(over)} over)" if over else ""))
 
-    print(f"{NAME}: {passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.finish()
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_tally import Tally  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "flat timing"
 
@@ -60,20 +63,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
-    passed = 0
-    failed = 0
-
-    def verdict(ok, text):
-        nonlocal passed, failed
-        print(f"{NAME}: {'pass' if ok else 'FAIL'} {text}", flush=True)
-        if ok:
-            passed += 1
-        else:
-            failed += 1
-
-    def finish():
-        print(f"{NAME}: {passed} passed, {failed} failed")
-        return 1 if failed else 0
+    tally = Tally(NAME)
+    verdict = tally.verdict
+    finish = tally.finish
 
     # Every level needs its final netlist and each corner's SPEF
     try:

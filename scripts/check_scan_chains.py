@@ -10,6 +10,9 @@ import sys
 from collections import defaultdict, deque
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_tally import Tally  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "scan chains"
 SHOWN = 8
@@ -539,20 +542,9 @@ def main():
     libraries = arguments.liberty or [str(ROOT / f"build/platform/ihp-sg13g2/lib/{name}_typ_1p20V_25C.lib")
                                       for name in ("sg13g2_stdcell", "RM_IHPSG13_1P_512x64_c2_bm_bist")]
 
-    passed = 0
-    failed = 0
-
-    def verdict(ok, text):
-        nonlocal passed, failed
-        print(f"{NAME}: {'pass' if ok else 'FAIL'} {text}", flush=True)
-        if ok:
-            passed += 1
-        else:
-            failed += 1
-
-    def finish():
-        print(f"{NAME}: {passed} passed, {failed} failed")
-        return 1 if failed else 0
+    tally = Tally(NAME)
+    verdict = tally.verdict
+    finish = tally.finish
 
     # Read the netlists and trace the chains
     missing = [path for path in arguments.netlists + libraries if not Path(path).is_file()]
