@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13) and then the project's own findings (P1 to P8), with the fix and the
+to R13) and then the project's own findings (P1 to P12), with the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -198,3 +198,32 @@ test or run that covers it.
        free, so they are buffered and repaired; signoff's SDC still holds
        them by case analysis.
      - partition placement, slew and fanout clean (passes)
+   * - P9
+     - In gate simulation from a random start, registers behind a closed
+       clock gate were never cleared when their reset was already low at time
+       zero, and partition registers read non-zero after reset.
+     - serious
+     - The clock gates of reset registers open while ``rst_n`` is low.
+     - signoff gatesim at the top (to be rerun on the new netlists)
+   * - P10
+     - The slot overflow assertion fired in gate simulation from random
+       power-up state before reset, since credits bound the occupancy only
+       from reset.
+     - minor
+     - The assertion is removed; overflow is ruled out by the credit
+       protocol.
+     - Murphi message model, no overflow and credit conservation (passes)
+   * - P11
+     - The scan outputs come from lockup latches that open at the falling
+       edge, so with the spine budget of 6.5 ns they missed functional setup
+       by about 4 ns.
+     - minor
+     - The functional budget of the scan outputs is 1.0 ns at both levels.
+     - signoff slack on the routed partition, every mode and corner (passes)
+   * - P12
+     - Seven of the partition's eight scan chains end on flops without reset,
+       so their scan outputs are unknown after reset in the four-state run.
+     - minor
+     - Open: the stitching script must end each chain on a flop with reset.
+     - own check four-state on the final partition netlist (fails, listed in
+       signoff/pending)

@@ -456,6 +456,35 @@ aspect of 5.98.
      - beneath and beside its SRAMs, the local merge west of them, AHB and
        crossing east of them
 
+Floorplan as placed
+~~~~~~~~~~~~~~~~~~~
+
+At ``MERGE_DEPTH`` 8 the partition came out at 1,532.16 x 780 um (51.9%
+starting utilization), so the block keeps its outline of 6,580 x 1,100 um
+with wider margins at the ends. The top's floorplan script places the parts
+by query from the partition's LEF and the SRAM's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - As placed
+   * - partitions
+     - R0 at x = 195.36, 1,747.68, 3,300.00 and 4,852.32 um, y = 18.90 um
+   * - channels
+     - 20.16 um, with 195.36 and 195.52 um at the ends
+   * - south gap
+     - 18.90 um, two rows for the link port buffers
+   * - spine
+     - 301.10 um tall
+   * - top's SRAMs
+     - R0 (pins south) at (2,495.52, 901.08) and (3,300.00, 901.08), 20 um
+       apart, 102.18 um of spine beneath them
+   * - ``scan_out[0:7]``
+     - on the north edge above ``u_link3``, where the router chains end,
+       rather than at the west end
+
 Partition interior
 ~~~~~~~~~~~~~~~~~~
 
