@@ -86,13 +86,23 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 366,206
+   * - ``route_drivers``, third signoff
+     - signoff
+     - +0.175
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 370,301
 
-The WNS of the routed runs is that of the eight scan outputs in the
-functional mode, launched by the lockup latches at the falling edge. Without
-them the second signoff met setup at every corner. The functional budget of
-the scan outputs is now 1.0 ns (``constraints/link_partition.func.sdc``), and
-``signoff run --only sdc,slack`` on the database of ``route_limits`` then
-passed every mode and corner: setup +0.134 ns and hold +0.054 ns.
+Up to the second signoff the WNS is that of the eight scan outputs in the
+functional mode, launched by the lockup latches at the falling edge. With
+their functional budget at 1.0 ns (``constraints/link_partition.func.sdc``),
+the third signoff met setup and hold in every mode and corner, and failed only
+on one register clock pin's slew at the typical corner (229.78 ps against
+150 ps) and on the record check. A run with the slow clock leaves split by
+groups of rows was under way when this table was written and is not
+recorded.
 
 ``spike_router``
 ----------------

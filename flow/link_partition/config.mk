@@ -86,12 +86,14 @@ export BANK_CLOCK_CELL = sg13g2_buf_16
 export BANK_CLOCK_SPACING = 400
 
 # Timing repair after the tree
-# Setup keeps a margin for the loss between placement and global routing. A register clock pin
-# whose slew at the slow corner passes the limit gets a buffer of its own, which keeps it within
-# 150 ps at the typical corner.
+# Setup keeps a margin for the loss between placement and global routing. Register clock pins
+# whose slew at the slow corner passes the limit get a buffer for each group of rows (a gap of
+# over 100 um, such as a bank, starts a new group), which keeps them within 150 ps at the typical
+# corner.
 export TREE_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_SLEW_LIMIT = 0.2
+export CLOCK_GROUP_GAP = 100
 
 # Routing
 # Fill cells go in before detailed routing, and without decap cells, which break Metal1 spacing
@@ -106,9 +108,10 @@ export ANTENNA_ROUNDS = 3
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Routed repair
-# The ECO stage works on extracted wires. It splits signal nets over 90% of Liberty's capacitance
-# and slew limits (0.3 pF and 2.507 ns), upsizes cells a step at a time until every endpoint has
-# the setup margin, and delays the data into endpoints within the hold margin.
+# The ECO stage works on extracted wires. It gives a stronger driver to each signal net over 90%
+# of Liberty's capacitance and slew limits (0.3 pF and 2.507 ns), upsizes cells a step at a time
+# until every endpoint has the setup margin, and delays the data into endpoints within the hold
+# margin.
 export ECO_CAP_LIMIT = 0.27
 export ECO_SLEW_LIMIT = 2.25
 export ECO_SETUP_MARGIN = 0.1

@@ -4,6 +4,7 @@ set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_DIR)/slack.tcl
+source $::env(FLOW_DIR)/split_nets.tcl
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 
@@ -11,18 +12,6 @@ file mkdir $reports
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $reports/5_2_route_$corner.spef
 }
-
-# Split the clock nets whose registers see a slow edge, and the nets near Liberty's limits
-# The limits are tightened for this session only, because signoff's extraction reads a few fF
-# more than the flow's on the longest nets.
-set_max_capacitance $::env(ECO_CAP_LIMIT) [current_design]
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-source $::env(FLOW_DIR)/split_nets.tcl
-set added [concat [split_slow_clock_nets $::env(CLOCK_SLEW_LIMIT) eco_clock_split] [split_heavy_nets eco_split]]
-
-# List the endpoints within the margin of a miss
-set misses [slack_misses $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-puts "eco: [llength $misses] endpoints to repair"
 
 # Find the next drive strength of a cell, if the library has one that may be used
 proc next_size {master} {
@@ -46,9 +35,54 @@ proc endpoint_slack {pin delay} {
   return [get_property [lindex [find_timing_paths -to $pin -path_delay $delay] 0] slack]
 }
 
+# Relieve each signal net near Liberty's capacitance or slew limit at its driver
+# The driver takes its next drive strength, whose limit is higher, or else a buffer beside it
+# takes the net. The limits are tightened for this session only, because signoff's extraction
+# reads a few fF more than the flow's on the longest nets. Clock nets are left to the tree.
+set_max_capacitance $::env(ECO_CAP_LIMIT) [current_design]
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set heavy_report [utl::teeStringEnd]
+set heavy_nets {}
+foreach line [split $heavy_report "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name] && [llength [get_pins -quiet $name]] == 1} {
+    lappend heavy_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+  }
+}
+set resized {}
+set added {}
+foreach net [lsort -unique $heavy_nets] {
+  if {[[$block findNet [string map {[ \\[ ] \\]} $net]] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set larger [next_size [get_property $cell ref_name]]
+  if {$larger ne ""} {
+    replace_cell $cell $larger
+    lappend resized [get_full_name $cell]
+    puts "eco: $net driver [get_full_name $cell] now $larger"
+  } else {
+    set box [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -load_pins $loads -location $location \
+      -buffer_name eco_drive_[llength $added] -net_name eco_drive_[llength $added]_net
+    lappend added [new_driver [lindex $loads 0]]
+    puts "eco: $net driven through a buffer beside [get_full_name $cell]"
+  }
+}
+
+# List the endpoints within the margin of a miss
+set misses [slack_misses $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+puts "eco: [llength $misses] endpoints to repair"
+
 # Upsize cells on the worst path to each endpoint that misses setup, one cell a step
 # Each step keeps the single change that gains most at that endpoint, and stops at the margin.
-set resized {}
 foreach endpoint $misses {
   set pin [get_pins $endpoint]
   for {set step 0} {$step < $::env(ECO_STEPS)} {incr step} {

@@ -1,4 +1,4 @@
-# Net splitting on routed wires
+# Clock net splitting
 
 # Mark the cell that now drives a pin as placed, and return its name
 # insert_buffer may add a number to the name that it is given.
@@ -30,6 +30,32 @@ proc split_loads {pins cell name} {
   return [new_driver [lindex $pins 0]]
 }
 
+# Group pins by height, starting a new group at every gap of more than the limit
+# Registers on the two sides of a bank stand at least its height apart, and each side needs its
+# own buffer.
+proc row_groups {pins} {
+  set block [ord::get_db_block]
+  set gap [expr {int($::env(CLOCK_GROUP_GAP) * [$block getDbUnitsPerMicron])}]
+  set keyed [lsort -integer -index 1 [lmap pin $pins {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    list $pin [lindex [$inst getLocation] 1]
+  }]]
+  set groups {}
+  set group {}
+  set last ""
+  foreach item $keyed {
+    lassign $item pin y
+    if {$last ne "" && $y - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+    set last $y
+  }
+  lappend groups $group
+  return $groups
+}
+
 # Split each clock net whose registers see more than the limit
 # A leaf net that the tree builder clustered across a bank is routed around it, and its far
 # registers see a slow edge. A buffer of the tree's kind among those registers takes them over.
@@ -42,39 +68,11 @@ proc split_slow_clock_nets {limit prefix} {
   }
   set buffers {}
   dict for {net pins} $nets {
-    set name [split_loads $pins [lindex $::env(CTS_BUF_LIST) 0] ${prefix}_[llength $buffers]]
-    lappend buffers $name
-    puts [format "clock: %s split, %d registers over %.3f ns moved to %s" $net [llength $pins] $limit $name]
-  }
-  return $buffers
-}
-
-# Split each signal net whose driver or loads break the capacitance or slew limit
-# The loads move to a buffer among them, which halves the wire that the driver sees. Clock nets
-# are left alone, since a buffer there moves the arrival of a whole branch.
-proc split_heavy_nets {prefix} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [utl::teeStringEnd]
-  set nets {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 1} {
-        lappend nets [get_full_name [get_nets -of_objects $pin]]
-      }
+    foreach group [row_groups $pins] {
+      set name [split_loads $group [lindex $::env(CTS_BUF_LIST) 0] ${prefix}_[llength $buffers]]
+      lappend buffers $name
+      puts [format "clock: %s split, %d registers over %.3f ns moved to %s" $net [llength $group] $limit $name]
     }
-  }
-  set block [ord::get_db_block]
-  set buffers {}
-  foreach net [lsort -unique $nets] {
-    if {[[$block findNet [string map {[ \\[ ] \\]} $net]] getSigType] eq "CLOCK"} {
-      continue
-    }
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    set name [split_loads $loads $::env(SPLIT_BUFFER) ${prefix}_[llength $buffers]]
-    lappend buffers $name
-    puts "eco: $net split, [llength $loads] loads moved to $name"
   }
   return $buffers
 }

@@ -45,8 +45,9 @@ Fix
   margin, keeping the change that gains most, legalizes only the changed
   cells, strips their nets and routes them again.
 - A clock net whose registers see more than 0.2 ns at the slow corner gets a
-  buffer among those registers, at global routing and again in the ECO stage
-  (``split_nets.tcl``).
+  buffer among those registers at global routing (``split_nets.tcl``). The
+  next runs did the same in the ECO stage, until the record of the ECO that
+  split a clock trunk.
 - The stream writes ``final.partial.gds`` and passes the platform's
   ``GDS_ALLOW_EMPTY``.
 

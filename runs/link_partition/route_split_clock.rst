@@ -34,10 +34,18 @@ up to 1.4 ns, which broke setup and hold on every path that crosses it.
 Fix
 ---
 
-The splitting leaves every net of type CLOCK alone, since only the tree's own
-splitting of slow leaf nets, with a buffer of the tree's kind, may change the
-clock. The ECO stage also delays the data into every endpoint within 30 ps of
-a hold miss, because the estimate before routing can be a few ps optimistic.
+A second run that left every net of type CLOCK alone still failed in the same
+way (setup WNS -2.178 ns, hold WNS -0.461 ns after the ECO). Splitting put
+the new buffer among the far loads, so the weak driver still saw the whole
+detour around the banks (``_25976_``, an ``sg13g2_o21ai_1``, drove 0.296 pF
+at a 4.4 ns slew), and the ECO's own split of the access clock left five
+registers at 0.40 ns of slew and 2.88 ns of insertion.
+
+The ECO stage now gives each net near the limits a stronger driver in place:
+the driver's next drive strength, whose Liberty limit is higher, or else a
+buffer beside the driver. It no longer touches clock nets, which the split at
+global routing keeps within the slew limit. It also delays the data into
+every endpoint within 30 ps of a hold miss.
 
 .. list-table::
    :header-rows: 1
