@@ -94,15 +94,31 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 370,301
+   * - ``route_split_rows``, fourth signoff
+     - signoff
+     - +0.029
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 370,087
+   * - ``route_reset_ends``, fifth signoff, PASS
+     - signoff
+     - +0.053
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 370,827 (23,512 cells)
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
 their functional budget at 1.0 ns (``constraints/link_partition.func.sdc``),
 the third signoff met setup and hold in every mode and corner, and failed only
 on one register clock pin's slew at the typical corner (229.78 ps against
-150 ps) and on the record check. A run with the slow clock leaves split by
-groups of rows was under way when this table was written and is not
-recorded.
+150 ps) and on the record check. The slow clock leaves were then split by groups of rows, and the chains
+made to end on flops with reset; the fifth signoff gave SIGNOFF PASS and was
+recorded with --record.
 
 ``spike_router``
 ----------------

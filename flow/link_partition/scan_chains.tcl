@@ -49,15 +49,33 @@ proc band_order {members direction} {
   return [lmap member $keyed {lindex $member 2}]
 }
 
-# Keep a synchronizer's first stage away from the end of a chain
+# End each chain on a flop that a reset clears, and never on a synchronizer's first stage
+# The lockup latch passes the last flop to scan_out, which is then known after a reset. The flop
+# nearest the end that qualifies moves to the end.
 set first_stage_pattern $::env(SCAN_NO_END)
-proc move_first_stage {order} {
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc chain_end {order} {
   global first_stage_pattern
   set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match $first_stage_pattern [[lindex $order $index] getName]]} {
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![string match $first_stage_pattern [$inst getName]] && [has_reset $inst]} {
       break
     }
+  }
+  if {$index < 0} {
+    error "scan: no flop with a reset can end the chain"
   }
   if {$index != $last} {
     set moved [lindex $order $index]
@@ -85,10 +103,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [band_order [lrange $strip 0 [expr {$half - 1}]] south] \
     [band_order [lrange $strip $half end] north]]
-  set order [move_first_stage $order]
-  if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
-    error "scan: chain $chain can only end on a synchronizer's first stage"
-  }
+  set order [chain_end $order]
 
   # Join the scan input port to the first flop, and each flop's output to the next scan input
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -52,8 +52,8 @@ Early branch to the banks
 Both bank clock pins are taken off the clock net before the tree is built and
 fed afterwards from a branch of its own off the clock port, down the east
 side of the bank stack and west along the lookup channel to a buffer between
-the two pins. The branch needs about 1 ns of lead over the mean arrival at the
-flops at the slow corner.
+the two pins. The banks need their clock about 1 ns ahead of the mean arrival
+at the flops at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,8 @@ flops at the slow corner.
 
    * - Branch
      - Banks, slow (ns)
-     - Lead, slow (ns)
-     - Lead, fast (ns)
+     - Ahead, slow (ns)
+     - Ahead, fast (ns)
    * - ``buf_8`` every 250 um (5 buffers)
      - 0.944
      - 0.77
@@ -81,9 +81,9 @@ flops at the slow corner.
      - 0.31
 
 The third row is kept. Most of the branch's delay is the 1 mm of wire from
-the clock port, so fewer or larger buffers gain little. On the routed and
-extracted layout the lead became 1.06 ns at the slow corner and 0.40 ns at the
-fast corner (``reports/6_3_timing_func_*.rpt``).
+the clock port, so fewer or larger buffers gain little. On the signed-off
+routed layout the banks are clocked 0.94 ns ahead at the slow corner and
+0.37 ns at the fast corner (``reports/6_3_timing_func_*.rpt``).
 
 Not checked here
 ----------------

@@ -12,33 +12,30 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 ![Placed spike_router: four partitions along the south edge, the top's SRAMs and local merge in the spine](runs/spike_router/spike_router_placed.png)
 
 **The design is not signed off.** The partition is routed to GDS and its whole
-signoff run fails only on one clock pin's slew and the missing record, both in
-`signoff/pending`; the top has its clock tree but is not yet routed.
+signoff run gives SIGNOFF PASS (recorded in `runs/signoff.csv`); the top has
+its clock tree but is not yet routed, and its misses stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.175 ns, hold +0.036 ns (extracted, every mode and corner) | partition signoff, `runs/link_partition/route_drivers.rst` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS, `runs/link_partition/route_reset_ends.rst` |
 | Router clock, top | 8.474 ns | placed +0.412 ns (estimated wires); trial global route -3.40 ns | `runs/spike_router/placement.rst` |
 | Fabric clock, top | 20 ns | placed, no negative slack (estimated wires) | `runs/spike_router/placement.rst` |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle, 590 M events/s | bench run `workload` |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 7 cycles | bench run `workload` |
-| Cells, partition | about 16,000 | 16,578 at synthesis, 23,480 placed with buffers and tree | `synth-partition`, partition signoff |
+| Cells, partition | about 16,000 | 16,578 at synthesis, 23,512 placed with buffers and tree | `synth-partition`, partition signoff |
 | Cells, top's own logic | about 16,000 | 15,568 at synthesis | `synth-top` |
 | Starting utilization, partition | 52% | 51.9% | `make check-floorplan` |
 | Channels between partitions | at most 30 um | 20.16 um | `runs/spike_router/placement.rst` |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top not yet run | partition signoff |
 | Routing, DRC, LVS, antennas | clean | partition clean; top not routed | partition signoff |
-| Clock-pin slew at typical | at most 150 ps | partition: one pin at 229.78 ps, the rest within | partition signoff |
+| Clock-pin slew at typical | at most 150 ps | partition at most 102 ps | partition signoff |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% and 99.5%; 27 of 30, 19 of 20 | `signoff --only coverage,mutants` at the top |
 
 Figures come from runs of the flow and RTL at the commit that adds this
-README's last revision, except where the row names an earlier record. One
-flow change was still under test then (the split of slow clock leaves by
-groups of rows, in `flow/link_partition/split_nets.tcl`), and the partition
-figures come from the run before it. Figures before routing rest on estimated
+README's last revision, except where the row names an earlier record. Figures before routing rest on estimated
 wires.
 
 ## Status
@@ -58,10 +55,8 @@ Open:
 - the top's clock tree, routing and GDS, so the top's signoff, the flat timing
   across the hierarchy, the summed IR drop and the TopMetal2 spacing check
   cannot run yet;
-- the partition's clock-pin slew at one register and its recorded run
-  (`signoff/pending`);
-- the partition's scan outputs are unknown after reset in the four-state run,
-  because seven chains end on flops without reset;
+- the four-state run has not been repeated since the partition's chains were
+  made to end on flops with reset;
 - RTL freeze is not declared, and the hand-off package is not built.
 
 ## Using the repository
