@@ -16,8 +16,9 @@ export THREADS
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (rumur, outside CI)"
-	@echo "make signoff   every level from a clean checkout as far as the flow goes, signoff and own checks"
-	@echo "make place-partition views-partition place-top    the flow stages by level"
+	@echo "make signoff   every level from a clean checkout to GDS, signoff, own checks and hand-off views"
+	@echo "make handoff   the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
+	@echo "make place-partition views-partition place-top final-top    the flow stages by level"
 
 # Landing checks
 ci:
@@ -38,8 +39,8 @@ mutants:
 signoff:
 	@status=0; \
 	$(MAKE) signoff-partition || status=1; \
-	$(MAKE) place-top || status=1; \
-	signoff run signoff/spike_router.toml -j $(THREADS) --out build/spike_router/signoff_full || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status

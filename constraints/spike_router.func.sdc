@@ -25,9 +25,13 @@ if {![info exists ::scan_free]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_router clk_fabric}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_router_n rst_fabric_n scan_in* link*_rx_data*
-  link*_rx_valid link*_tx_ready local_rx_data* local_rx_valid local_tx_ready ahb_h*}]
+# The hand-off timing views are written without driving cells, because write_timing_model would
+# add the clock port's driver to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_router clk_fabric}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_router_n rst_fabric_n scan_in* link*_rx_data*
+    link*_rx_valid link*_tx_ready local_rx_data* local_rx_valid local_tx_ready ahb_h*}]
+}
 set_load 0.005 [all_outputs]
 
 set router [at_mean_arrival clk_router]

@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13) and then the project's own findings (P1 to P12), with the fix and the
+to R13) and then the project's own findings (P1 to P14), with the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -79,7 +79,8 @@ test or run that covers it.
        other 12,500 cells, less than a ``sg13g2_nand2_1`` (7.26 um\ :sup:`2`).
      - serious
      - Partitions of about 1,615 x 780 um and a block of about
-       6,580 x 1,100 um, derived again from the first synthesis.
+       6,580 x 1,100 um, derived again from the first synthesis; frozen at
+       1,536.96 x 780 um and 7,020 x 1,170 um (plan, RTL freeze).
      - floorplan check in CI, utilization 51.9% (passes); cell counts of the
        first synthesis, recorded in the plan
    * - R8
@@ -224,6 +225,24 @@ test or run that covers it.
      - Seven of the partition's eight scan chains end on flops without reset,
        so their scan outputs are unknown after reset in the four-state run.
      - minor
-     - Open: the stitching script must end each chain on a flop with reset.
-     - own check four-state on the final partition netlist (fails, listed in
-       signoff/pending)
+     - The stitching script ends each chain on a flop with reset.
+     - own check four-state on the final partition netlist inside the top's
+       synthesized netlist (``make -f scripts/checks.mk four-state-partition``:
+       3 passed, 0 failed)
+   * - P13
+     - The top's global route did not converge after the clock tree: the tree
+       builder gave its 661 nets double width and spacing, and the router took
+       the rule off one net per ten rounds of rip-up.
+     - serious
+     - The top's tree is built with ``-apply_ndr none``; the route then ends
+       in about five minutes.
+     - top stage ``5_1_global_route`` (ends; its overflow is recorded in
+       runs/spike_router/global_route.rst)
+   * - P14
+     - The top's lockup latches stood at the end of each top segment, in the
+       spine, and drove the long wire to ``u_link0``'s scan inputs in the half
+       cycle after the falling edge: -0.53 ns of setup after the clock tree.
+     - serious
+     - Each latch stands beside ``u_link0``'s scan input, so that the long
+       wire runs ahead of it, where the path has a whole cycle.
+     - top clock-tree report and signoff slack in both modes

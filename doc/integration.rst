@@ -4,7 +4,7 @@ Integration notes
 ``spike_router`` is a hard macro for the digital strip of each reticle. It
 moves spike events between the reticle's neuron arrays and its four neighbor
 reticles, and you configure it over a 32-bit AHB-Lite slave port. The block is
-a strip of about 6,580 x 1,100 um on IHP SG13G2, with the neuron-array macro
+a 6:1 strip of 7,020 x 1,170 um on IHP SG13G2, with the neuron-array macro
 to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface* (doc/interface.rst), and its
 floorplan and budgets in *Spike router plan* (doc/plan.rst).

@@ -432,11 +432,12 @@ registers, one gate for each group of registers that loads together.
 Floorplan
 ---------
 
-The block outline is about 6,580 x 1,100 um and is fixed at RTL freeze. The
-width is four partitions of 1,615 um, three channels of 20 um and 30 um at
-each end, 6,580 um. The height is 780 um of partition, 290 um of spine and
-30 um along the south edge for the link port buffers, 1,100 um, which gives an
-aspect of 5.98.
+The block outline was planned at about 6,580 x 1,100 um. The width is four
+partitions of 1,615 um, three channels of 20 um and 30 um at each end,
+6,580 um. The height is 780 um of partition, 290 um of spine and 30 um along
+the south edge for the link port buffers, 1,100 um, which gives an aspect of
+5.98. The outline frozen at RTL freeze is 7,020 x 1,170 um, with a taller
+spine (see Floorplan as placed).
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +460,22 @@ aspect of 5.98.
 Floorplan as placed
 ~~~~~~~~~~~~~~~~~~~
 
-At ``MERGE_DEPTH`` 8 the partition came out at 1,532.16 x 780 um (51.9%
-starting utilization), so the block keeps its outline of 6,580 x 1,100 um
-with wider margins at the ends. The top's floorplan script places the parts
-by query from the partition's LEF and the SRAM's LEF.
+At ``MERGE_DEPTH`` 8, with the clock gates held open during reset, the
+partition came out at 1,536.96 x 780 um (51.8% starting utilization).
+
+The planned spine of 290 um left about 100 um of bus tracks beneath the top's
+SRAMs, and every east-west wire across their 1,589 um span runs in that band
+or on Metal5 over the SRAMs. After the clock tree the top's global route
+overflowed along the whole span (1,128 gcell edges after ten rounds, 377
+after fifty, with detours that cost 7 ns). Trial floorplans judged at global
+route after the clock tree gave 79 gcell edges of overflow with a band of
+140 um and 2 with 170 um, and a band of 100 um with the logic kept out of its
+middle gave 334 at the trial route after placement (these trial runs are in
+``runs/spike_router/global_route.rst``). The band is therefore 170 um, the
+spine 371.1 um and the block 1,170 um tall, and the width stays at six times
+the height, 7,020 um. The top's floorplan script places the parts by query
+from the partition's LEF and the SRAM's LEF. The figures are those of the top's
+floorplan stage (``build/spike_router/logs/2_1_floorplan.log``).
 
 .. list-table::
    :header-rows: 1
@@ -470,20 +483,54 @@ by query from the partition's LEF and the SRAM's LEF.
 
    * - Item
      - As placed
+   * - outline
+     - 7,020 x 1,170 um (6:1), core inset by two rows
    * - partitions
-     - R0 at x = 195.36, 1,747.68, 3,300.00 and 4,852.32 um, y = 18.90 um
+     - R0 at x = 405.60, 1,962.72, 3,519.84 and 5,076.96 um, y = 18.90 um
    * - channels
-     - 20.16 um, with 195.36 and 195.52 um at the ends
+     - 20.16 um, with 405.60 and 406.08 um at the ends
    * - south gap
      - 18.90 um, two rows for the link port buffers
    * - spine
-     - 301.10 um tall
+     - 371.10 um tall
    * - top's SRAMs
-     - R0 (pins south) at (2,495.52, 901.08) and (3,300.00, 901.08), 20 um
-       apart, 102.18 um of spine beneath them
+     - R0 (pins south) at (2,715.36, 969.12) and (3,519.84, 969.12), 20 um
+       apart, 170.22 um of spine beneath them
    * - ``scan_out[0:7]``
      - on the north edge above ``u_link3``, where the router chains end,
        rather than at the west end
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. It last changed in commit 1171492 (clock gates open during
+reset), and the partition's signed-off layout and the top's layout are built
+from it. A later change to ``rtl/`` is an ECO: a patch in ``eco/`` on a copy,
+with its own sign-off configuration, as the requirements set out.
+
+The outline of each level is frozen with it, so that it can join the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Die (um)
+     - Derived from
+   * - ``link_partition``
+     - 1,536.96 x 780.00
+     - Height held by the strip. Core 1,526.40 x 763.56 um inside two rows of
+       margin: 304,017 um\ :sup:`2` of standard cells (every flop at the scan
+       flop's area) and 300,205 um\ :sup:`2` of two banks over the core give
+       51.8%, the 52% start rounded to the site grid (partition floorplan
+       stage).
+   * - ``spike_router``
+     - 7,020.00 x 1,170.00
+     - Height: 18.90 um of south gap, 780 um of partition and a spine of the
+       SRAMs (191.34 um) over a 170 um bus band, rounded up. Width: six times
+       the height. Four partitions of 1,536.96 um and three channels of
+       20.16 um (at most 30 um) make 6,208.32 um, which leaves 405.60 and
+       406.08 um at the ends.
 
 Partition interior
 ~~~~~~~~~~~~~~~~~~
@@ -861,8 +908,8 @@ The sorted merge came out at about 19,600 cells at depth 16, against the
 comparators takes about 60 cells and the four-way shift costs about three cells
 a stored bit. ``MERGE_DEPTH`` is therefore set to 8, which brings both levels
 nearest 16,000 cells. The credit loop needs 4 credits, so one event per cycle
-still holds. At depth 8 the partition's outline is about 1,532 by 780 um
-instead of the 1,615 by 780 um planned.
+still holds. At depth 8 the partition's outline is 1,536.96 by 780 um
+instead of the 1,615 by 780 um planned (see RTL freeze).
 
 The flop counts, average gate area and outline derived earlier in this plan
 were estimates made before that synthesis, and the synthesized figures above

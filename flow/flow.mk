@@ -105,32 +105,36 @@ $(LP_BUILD)/reports/5_2_route_slow.spef $(LP_BUILD)/reports/5_2_route_fast.spef:
 $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL)/final_typ.spef \
   $(LP_FINAL)/final_fast.spef: $(LP_FINAL)/final.odb
 
-# Stream the GDS from the final DEF
+# Stream the GDS from the final DEF: level, build folder, GDS inputs and LEF files
 # The technology file names its LEF files relative to the DEF's folder, because KLayout looks for
 # them there and otherwise streams the layout without its vias, with only a warning.
-LP_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
+GDS_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
+define stream_gds
+$(2)/stamps/6_2_gds.sha256: $(2)/final/final.def FORCE
+	@$$(STAMP) $$@ $(2)/final/final.def $(3) $(4) $(GDS_PLATFORM)/sg13g2.lyt
+
+$(2)/final/final.gds: $(2)/stamps/6_2_gds.sha256
+	@rm -f $$@
+	@echo "stage: stream $$@"
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $(GDS_PLATFORM)/sg13g2.lyt \
+	  --output $(2)/final/klayout.lyt --lef-files $(4) --reference-dir $(2)/final \
+	  --map-files $(GDS_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$$(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(GDS_PLATFORM)/config.mk)' \
+	  klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final/final.def \
+	  -rd in_files="$(3)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2)/final/final.partial.gds \
+	  -rd tech_file=$(2)/final/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py \
+	  > $(2)/logs/6_2_gds.log 2>&1 || (tail -20 $(2)/logs/6_2_gds.log; exit 1)
+	@if grep -iE 'warning|error' $(2)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
+	@mv $(2)/final/final.partial.gds $$@
+	@echo "stage: wrote $$@"
+endef
+
+LP_PLATFORM := $(GDS_PLATFORM)
 LP_GDS_INPUTS := $(LP_PLATFORM)/gds/sg13g2_stdcell.gds $(LP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 LP_LEFS := $(LP_PLATFORM)/lef/sg13g2_tech.lef $(LP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(LP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-
-$(LP_BUILD)/stamps/6_2_gds.sha256: $(LP_FINAL)/final.def FORCE
-	@$(STAMP) $@ $(LP_FINAL)/final.def $(LP_GDS_INPUTS) $(LP_LEFS) $(LP_PLATFORM)/sg13g2.lyt
-
-$(LP_FINAL)/final.gds: $(LP_BUILD)/stamps/6_2_gds.sha256
-	@rm -f $@
-	@echo "stage: stream $@"
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LP_PLATFORM)/sg13g2.lyt \
-	  --output $(LP_FINAL)/klayout.lyt --lef-files $(LP_LEFS) --reference-dir $(LP_FINAL) \
-	  --map-files $(LP_PLATFORM)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(LP_PLATFORM)/config.mk)' \
-	  klayout -zz -rd design_name=link_partition -rd in_def=$(LP_FINAL)/final.def \
-	  -rd in_files="$(LP_GDS_INPUTS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(LP_FINAL)/final.partial.gds \
-	  -rd tech_file=$(LP_FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(LP_BUILD)/logs/6_2_gds.log 2>&1 || (tail -20 $(LP_BUILD)/logs/6_2_gds.log; exit 1)
-	@if grep -iE 'warning|error' $(LP_BUILD)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
-	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
-	@mv $(LP_FINAL)/final.partial.gds $@
-	@echo "stage: wrote $@"
+$(eval $(call stream_gds,link_partition,$(LP_BUILD),$(LP_GDS_INPUTS),$(LP_LEFS)))
 
 # Timing views and abstract for the top
 # Views come from the final database once it exists, and from the placed one until then. Each

@@ -6,6 +6,17 @@ synth = "build/spike_router/synth/1_synth.v"
 odb = "build/spike_router/final/final.odb"
 gds = "build/spike_router/final/final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chain segments are stitched after global placement; the RTL runs the partitions' chains straight through and ties scan_out[8] low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of chains 0 to 7 passes from the top's segment to u_link0 through a lockup latch that is open while the clock is low, so that the partition's first flop gets half a cycle of hold margin"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spike_router.func.sdc"]

@@ -14,6 +14,10 @@ for input in "$@"; do
   fi
 done
 sha256sum "$@" >"$stamp.new"
+# Stage settings given on make's command line count as an input too
+if [[ -n ${STAMP_TEXT:-} ]]; then
+  printf '%s  (settings)\n' "$(printf '%s' "$STAMP_TEXT" | sha256sum | cut -d' ' -f1)" >>"$stamp.new"
+fi
 if [[ -f $stamp ]] && cmp -s "$stamp" "$stamp.new"; then
   rm "$stamp.new"
 else

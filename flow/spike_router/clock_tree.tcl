@@ -19,8 +19,10 @@ puts "clock: [llength $memories] memories taken off the tree"
 
 # Build both clocks' trees
 # The partitions' clk_router pins stay on as macro sinks, so the builder counts the insertion
-# delay that their views give (max_clock_tree_path) against the top's flops.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# delay that their views give (max_clock_tree_path) against the top's flops. The tree's nets
+# take no non-default rule: with double width and spacing on its 661 nets, global routing
+# overflowed and took the rule off one net per ten rounds, and had not converged after 24 minutes.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

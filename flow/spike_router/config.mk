@@ -46,9 +46,34 @@ export SYNTH_REPEATABLE_BUILD = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
-export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/spike_router/routing_layers.tcl
 
 # Placement
 # Stages read the functional constraints with scan_en and test_mode left free.
 export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
+
+# Routing
+# The routed stages are the partition's own scripts (flow/link_partition), run with these
+# settings. Fill goes in before detailed routing, without decap cells.
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export ANTENNA_ROUNDS = 3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export BANK_MASTER = $(MEMORY)
+
+# Routed repair
+# As in the partition: drivers over 90% of Liberty's capacitance and slew limits get a stronger
+# cell, and endpoints within the margins are upsized or delayed on extracted wires.
+export ECO_CAP_LIMIT = 0.27
+export ECO_SLEW_LIMIT = 2.25
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.03
+export ECO_STEPS = 20
+export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export SPLIT_BUFFER = sg13g2_buf_4
+
+# Routed parasitics
+# The slow corner takes 1.12 times the nominal rules' capacitance and the fast corner 0.88 times,
+# as the signoff extraction does.
+export RC_FACTORS = slow 1.12 typ 1.0 fast 0.88

@@ -18,9 +18,11 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
-# Take the outline fixed at RTL freeze
-set die_width 6580.0
-set die_height 1100.0
+# Take the outline fixed at RTL freeze, a 6:1 strip
+# The height is the partition (780 um), the spine of memories and bus band (191.34 + 170 um)
+# and two rows under the partitions, rounded up to 1,170 um; the width is six times that.
+set die_height 1170.0
+set die_width [expr {6 * $die_height}]
 
 # Set the core on the row grid
 set site [[[ord::get_db] findLib sg13g2_stdcell] findSite $::env(PLACE_SITE)]
@@ -84,9 +86,12 @@ if {$memory_pin_low > $memory_pin_high} {
 puts "floorplan: memory signal pins on the bottom edge $memory_pin_low, top edge $memory_pin_high, so $memory_orient"
 
 # Place the memories at the centre of the north edge
-# The spine holds the memories and about 100 um of bus tracks beneath them.
+# The spine holds the memories and 170 um of bus tracks beneath them. Every east-west wire
+# across the memories' span runs in that band or on Metal5 over them. With a band of 100 um
+# the global route after the clock tree overflowed by 1,128 gcell edges along the whole span,
+# with 140 um by 79 and with 170 um by 2, each after ten rounds.
 set memory_halo 10.0
-set bus_space 100.0
+set bus_space 170.0
 set memory_gap [expr {2 * $memory_halo}]
 set memory_row_width [expr {2 * $memory_width + $memory_gap}]
 set memory_left [snap_down [expr {($die_width - $memory_row_width) / 2}] $site_width]

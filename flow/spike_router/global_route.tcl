@@ -47,9 +47,58 @@ proc long_nets {label} {
   }
 }
 
+# Protect the partitions' edges with diodes
+# The partitions' abstracts carry no antenna areas, so a top wire into a partition's input or
+# out of its output looks harmless to the antenna checker while the gate inside, or the top
+# gate that the partition drives, sees the whole wire. A diode goes beside each partition input
+# pin and beside each top gate that a partition output drives, before any wire is laid.
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+proc place_diode {net x y} {
+  set name partition_diode_$::diodes
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach partition [instances_of link_partition] {
+  set partition_box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT"} {
+      # Just outside the partition's edge, beside the pin
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] >= [$partition_box yMax] - [dbu 1]} {
+        set y [expr {[$partition_box yMax] + [dbu 1]}]
+      } else {
+        set y [expr {[$partition_box yMin] - [dbu 5]}]
+      }
+      place_diode $net $x $y
+    } elseif {$direction eq "OUTPUT"} {
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock] || [[$sink getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        place_diode $net {*}[$inst getLocation]
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+route_line "all: $diodes diodes beside the partitions' pins and the gates that they drive"
+
 # Route with the top's layer reserves
-# Overflow is allowed, so that a congested route still reports its figures. With 50 extra
-# iterations the route had not converged after 20 minutes.
+# Overflow is allowed, so that a congested route still reports its figures. The rounds are
+# bounded, so that a route that does not converge stops with its overflow on record.
 set_top_routing_layers
 pin_access
 utl::teeStringBegin
@@ -95,6 +144,14 @@ set messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 route_summary "repaired" $messages
 long_nets "repaired"
+
+# Protect long wires into gates with diodes
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement
+route_line "all: [check_antennas -report_file $reports/5_1_antennas.rpt] nets break antenna rules after repair"
+estimate_parasitics -global_routing
+route_summary "antennas repaired" ""
 
 # Report the area
 set area 0

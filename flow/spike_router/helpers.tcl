@@ -37,7 +37,12 @@ proc instances_of {master_name} {
 }
 
 # Estimate wires as the layer plan routes them: east-west on Metal5 and Metal3, north-south on Metal4
+# Each layer takes the resistance and capacitance that extraction gives, from the partition's
+# table, because the platform's values give Metal5 half its extracted capacitance. With the
+# platform's values the top's repair after global routing read -0.19 ns where its extracted
+# wires then gave -1.88 ns.
 proc set_top_wire_rc {} {
+  source [file join $::env(FLOW_COMMON) .. link_partition wire_rc.tcl]
   set_wire_rc -signal -layers {Metal3 Metal4 Metal5}
   set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 }
@@ -58,14 +63,7 @@ proc advance_memory_clocks {} {
   }
 }
 
-# Set the top's routing layers
-# The spine is the top's only east-west corridor, and across the memories only Metal5 runs over
-# them, beside Metal3 and Metal5 in the 100 um below. With the kit's reserves (0.65, 0.5 and 0.15)
-# the memories' span overflowed by 25,800 gcell edges in a trial route, so the top keeps a
-# smaller reserve for detailed routing.
+# Set the top's routing layers and their reserves
 proc set_top_routing_layers {} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  foreach {layer adjustment} {Metal2 0.5 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  source $::env(FASTROUTE_TCL)
 }

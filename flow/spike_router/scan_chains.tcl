@@ -123,6 +123,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Stitch chains 0 to 7 between the scan inputs and u_link0, each through a lockup latch
 # The latch is open while the clock is low, so u_link0 sees the segment's last bit half a
 # cycle late, and skew between the top's tree and the partition's cannot break its hold.
+# The latch stands beside u_link0's scan input, so that the long wire from the segment runs
+# ahead of it, where the path has a whole cycle. Placed at the segment's end, a latch drove
+# that wire itself in the half cycle and missed setup by 0.53 ns after the clock tree.
 set first_partition [lindex [instances_of link_partition] 0]
 set clock_net [[$block findBTerm clk_router] getNet]
 set latch_master [$db findMaster sg13g2_dllrq_1]
@@ -142,8 +145,10 @@ foreach order $segments {
   set last [lindex $order end]
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
   set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
+  set pin_box [$partition_input getBBox]
+  set partition_top [[$first_partition getBBox] yMax]
   foreach inst [list $latch $tie] {
-    $inst setLocation {*}[$last getLocation]
+    $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {$partition_top + [dbu 2]}]
     $inst setPlacementStatus PLACED
   }
   set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]

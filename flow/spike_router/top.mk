@@ -13,20 +13,23 @@ TOP_THREADS := 4
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
   $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_fast.lib
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
-  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl
+  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_ROOT)/flow/link_partition/wire_rc.tcl
 
 TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)
 
-# One stage: name, script, input, output, command prefix and extra stage arguments
-# A stage reruns when the content of one of its inputs changes, never for a date alone.
+# One stage: name, script, input, output, command prefix, extra stage arguments and extra inputs
+# A stage reruns when the content of one of its inputs or its arguments changes, never for a
+# date alone. A script named without a folder is the top's own; the routed stages run the
+# partition's scripts, named by their path under flow/.
+top_script = $(if $(findstring /,$(1)),$(TOP_ROOT)/flow/$(1),$(TOP_FLOW)/$(1))
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha256: $(3) $(TOP_BUILT_INPUTS) FORCE
-	@bash $(TOP_ROOT)/flow/common/stamp.sh $$@ $(TOP_INPUTS) $(TOP_FLOW)/$(2) $(3)
+	@STAMP_TEXT='$(6)' bash $(TOP_ROOT)/flow/common/stamp.sh $$@ $(TOP_INPUTS) $(call top_script,$(2)) $(3) $(7)
 
 $(4): $(TOP_BUILD)/stamps/$(1).sha256
 	@rm -f $$@
-	@$(5) $(TOP_STAGE) STAGE_SCRIPT=$(TOP_FLOW)/$(2) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
+	@$(5) $(TOP_STAGE) STAGE_SCRIPT=$(call top_script,$(2)) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
 	  STAGE_LOG=$(TOP_BUILD)/logs/$(1).log $(6)
 endef
 
@@ -52,15 +55,78 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_pl
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0
 # into the crossing, and a memory capture flop into the error correction.
-TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=10 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 \
+TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 \
   LONG_NET_DRIVERS="u_link0/cfg_rdata?25? u_local_lookup.u_table.captured?57?*/Q"
 $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS)))
 
-.PHONY: floorplan-top place-top congestion-top picture-top cts-top groute-top FORCE
+# Detailed route, routed repair and the final database
+# These are the partition's scripts with the top's settings; the repair is the top's own copy,
+# which also takes port endpoints. They keep eight threads whatever
+# THREADS says, so that a rerun routes alike.
+TOP_ROUTE_THREADS := NUM_CORES=8
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
+TOP_MODES := func shift
+TOP_CORNERS := slow typ fast
+$(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_PARTITION_FLOW)/split_nets.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
+$(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))
+
+$(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef: $(TOP_BUILD)/5_2_detail_route.odb
+$(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_FINAL)/final_typ.spef \
+  $(TOP_FINAL)/final_fast.spef: $(TOP_FINAL)/final.odb
+
+# The top's GDS holds the partitions' GDS as well as the cells' and memories'
+$(eval $(call stream_gds,spike_router,$(TOP_BUILD),$(LP_GDS_INPUTS) $(TOP_VIEWS)/link_partition.gds,$(LP_LEFS) $(TOP_VIEWS)/link_partition.lef))
+
+$(TOP_BUILD)/reports/6_1_final_withdrawn.txt: $(TOP_FINAL)/final.odb
+	@mkdir -p $(dir $@)
+	python3 $(TOP_ROOT)/scripts/check_withdrawn_macro.py $(TOP_FINAL)/final.v $(TOP_FINAL)/final.def > $@.partial
+	@cat $@.partial
+	@mv $@.partial $@
+
+# Hand-off views of the block
+# Each corner's timing view is written in a session of its own, from the functional constraints
+# without driving cells; the abstract comes with the slow one.
+TOP_HANDOFF := $(TOP_ROOT)/build/handoff
+TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/spike_router_$(corner).lib)
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0,$(TOP_FINAL)/final_$(corner).spef)))
+$(TOP_BUILD)/views/spike_router.lef: $(TOP_BUILD)/views/spike_router_slow.lib
+
+# Gather the views into one folder with a list of their checksums
+# The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
+handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS)
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)/gds $(TOP_HANDOFF)/lef $(TOP_HANDOFF)/lib $(TOP_HANDOFF)/netlist \
+	  $(TOP_HANDOFF)/spef $(TOP_HANDOFF)/sdc
+	cp $(TOP_FINAL)/final.gds $(TOP_HANDOFF)/gds/spike_router.gds
+	cp $(TOP_BUILD)/views/spike_router.lef $(TOP_HANDOFF)/lef/
+	cp $(TOP_VIEW_LIBS) $(TOP_HANDOFF)/lib/
+	cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/netlist/spike_router.v
+	cp $(LP_FINAL)/final.v $(TOP_HANDOFF)/netlist/link_partition.v
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP_FINAL)/final_$(corner).spef $(TOP_HANDOFF)/spef/spike_router_$(corner).spef;)
+	$(foreach corner,$(TOP_CORNERS),cp $(LP_FINAL)/final_$(corner).spef $(TOP_HANDOFF)/spef/link_partition_$(corner).spef;)
+	cp $(TOP_ROOT)/constraints/spike_router.func.sdc $(TOP_ROOT)/constraints/spike_router.shift.sdc $(TOP_HANDOFF)/sdc/
+	cp $(TOP_ROOT)/handoff/spike_router.pins $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(TOP_HANDOFF)/MANIFEST) files in $(TOP_HANDOFF)"
+
+.PHONY: handoff floorplan-top place-top congestion-top picture-top cts-top groute-top route-top final-top \
+  picture-final-top signoff-top FORCE
 floorplan-top: $(TOP_BUILD)/2_3_grid.odb
 place-top: $(TOP_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/reports/3_4_timing.rpt
 congestion-top: $(TOP_BUILD)/reports/3_5_congestion.rpt
 picture-top: $(TOP_BUILD)/pictures/spike_router_placed.png
 cts-top: $(TOP_BUILD)/4_1_clock_tree.odb
 groute-top: $(TOP_BUILD)/5_1_global_route.odb
+route-top: $(TOP_BUILD)/5_2_detail_route.odb
+final-top: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds $(TOP_BUILD)/reports/6_1_final_withdrawn.txt \
+  $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt))
+picture-final-top: $(TOP_BUILD)/pictures/spike_router.png
+
+# Whole signoff run of the routed top
+signoff-top: final-top
+	cd $(TOP_ROOT) && signoff run signoff/spike_router.toml -j 8 --out $(TOP_BUILD)/signoff_full
 FORCE:
