@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13) and then the project's own findings (P1 to P14), with the fix and the
+to R13) and then the project's own findings (P1 to P17), with the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -246,3 +246,31 @@ test or run that covers it.
      - Each latch stands beside ``u_link0``'s scan input, so that the long
        wire runs ahead of it, where the path has a whole cycle.
      - top clock-tree report and signoff slack in both modes
+   * - P15
+     - The top's chain 8 (the fabric domain) ends on a flop without reset, so
+       ``scan_out[8]`` is unknown for about 40 ns after the resets rise in
+       the four-state run on the final netlists (23 samples).
+     - minor
+     - Open: the top's stitching script must end chain 8 on a flop with
+       reset, as the partition's does. The layout was not rebuilt for it.
+     - own check four-state on the final netlists (fails, listed in
+       signoff/pending)
+   * - P16
+     - The two rows under the partitions are fed only from the TopMetal1
+       straps in the channels, 1,557 um apart, since the partitions' own
+       TopMetal1 keeps the top's straps out of the gap. The routed top drops
+       2.82% on VDD and 1.96% on VSS there, against 1.5%.
+     - serious
+     - Open: feed the gap from the channel straps with Metal3 or Metal5
+       stripes along the rows, or keep the top's cells out of the gap's middle.
+     - signoff ir on the routed top (fails, listed in signoff/pending)
+   * - P17
+     - The routes in the top's bus band run side by side for hundreds of
+       microns, so extraction finds far more coupling than global routing's
+       estimate: the local merge's slot compares miss setup by 1.136 ns at
+       slow after three repair attempts.
+     - serious
+     - Open: keep the local merge's slots in a region beside the local port,
+       and estimate the band's wires from this layout's own extraction.
+     - signoff slack and own check flat-timing on the routed top (fail,
+       listed in signoff/pending)

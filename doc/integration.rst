@@ -12,9 +12,11 @@ floorplan and budgets in *Spike router plan* (doc/plan.rst).
 Hand-off package
 ----------------
 
-Every view in the package comes from the one signed-off database. Where a
-figure below depends on that run, it reads "to be filled from the signed-off
-run".
+Every view in the package comes from one routed database, which ``make
+handoff`` gathers into ``build/handoff`` with a list of checksums. The block is
+not yet signed off: the figures below come from the routed top's first whole
+signoff run and its flow reports (``runs/spike_router/route.rst``), and change
+when the open items in ``signoff/pending`` are closed.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +77,7 @@ link pins line up with the PHY row, so no other orientation can be used.
    * - east, west
      - no pins
 
-The exact outline is the LEF's SIZE, to be filled from the signed-off run.
+The outline is 7,020 x 1,170 um, the LEF's SIZE.
 Pin positions are in the pin order file. The block obstructs every signal
 layer up to TopMetal1 over its whole area, and its TopMetal2 carries only
 power, so no reticle signal can cross the block. Route around it through the
@@ -103,7 +105,9 @@ above with the reticle's bumps.
    * - Item
      - Value
    * - Strap width, pitch and offsets
-     - to be filled from the signed-off run
+     - 18.5 um wide, VDD and VSS 5 um apart, 8 pairs at a pitch of
+       144.11 um; the exact positions are the LEF's ``VDD`` and ``VSS`` pin
+       shapes
    * - Current per rail, workload activity
      - to be filled from the signed-off run
    * - Static drop inside the block
@@ -172,7 +176,10 @@ input may change at the clock edge and an output does not change before it.
 The link budgets assume that the PHY abuts the block. Every output of the
 link, local and AHB-Lite interfaces comes from a register, and no input
 reaches an output in the same cycle. Clock insertion delay from the pins to the
-registers is to be filled from the signed-off run.
+registers is in the Liberty views (``max_clock_tree_path``); on the routed top
+the router clock reaches the top's registers 3.5 to 4.8 ns after its pin at the
+slow corner, and the SRAMs about 0.86 ns ahead of the registers' mean
+(``reports/6_3_timing_func_slow.rpt``).
 
 Both resets are asynchronous and active low. Hold each one low for at least
 320 ns (16 ``clk_fabric`` cycles) with both clocks running, and drive it
@@ -213,8 +220,10 @@ Connect the nine chains to the reticle's test controller, with chain 8 shifted
 by ``clk_fabric`` and the others by ``clk_router``. During the test, hold
 ``test_mode`` high, and hold both resets high while the chains shift. ``test_mode`` bypasses the block's
 reset synchronizers, so each reset pin then drives its flops directly. The
-SRAMs are disabled while ``scan_en`` is high. Chain lengths and the
-shift-mode port delays are to be filled from the signed-off run.
+SRAMs are disabled while ``scan_en`` is high. The chains hold 1,565 to 1,570 flops (chains 0
+to 7, through the four partitions, with 5 lockup latches each) and 97 flops
+(chain 8), as the own scan check counts them on the final netlists. The
+shift-mode port budgets are 10 ns at ``scan_in`` and ``scan_out``.
 
 AHB-Lite
 --------

@@ -107,7 +107,9 @@ $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL
 
 # Stream the GDS from the final DEF: level, build folder, GDS inputs and LEF files
 # The technology file names its LEF files relative to the DEF's folder, because KLayout looks for
-# them there and otherwise streams the layout without its vias, with only a warning.
+# them there and otherwise streams the layout without its vias, with only a warning. Any other
+# warning stops the stage, except the SRAM's empty bit cells and the DEF's placement blockages
+# (the top's SRAM halos), which have no drawn layer.
 GDS_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
 define stream_gds
 $(2)/stamps/6_2_gds.sha256: $(2)/final/final.def FORCE
@@ -124,7 +126,8 @@ $(2)/final/final.gds: $(2)/stamps/6_2_gds.sha256
 	  -rd in_files="$(3)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2)/final/final.partial.gds \
 	  -rd tech_file=$(2)/final/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py \
 	  > $(2)/logs/6_2_gds.log 2>&1 || (tail -20 $(2)/logs/6_2_gds.log; exit 1)
-	@if grep -iE 'warning|error' $(2)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+	@if grep -iE 'warning|error' $(2)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' \
+	  | grep -v "No mapping for purpose 'BLOCKAGE'"; then \
 	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
 	@mv $(2)/final/final.partial.gds $$@
 	@echo "stage: wrote $$@"

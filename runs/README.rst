@@ -200,7 +200,67 @@ recorded with --record.
      -
      -
 
-The top's global route was stopped twice while the router was still clearing
-congestion, after 24 and 22 minutes (``runs/spike_router/global_route.rst``).
-The trial route after placement had converged with no overflow, and the tree
-added 628 clock nets with non-default rules, which is the likely cause.
+   * - global route without clock NDRs, band 100 um
+     - global route
+     - -1.018 (unrepaired)
+     - -419
+     - -0.040
+     - 1,128
+     -
+     -
+   * - trial outlines, bands 140 and 170 um (scratch copies)
+     - global route
+     -
+     -
+     -
+     - 79 and 2
+     -
+     -
+   * - frozen outline 7,020 x 1,170 um, placement
+     - placement
+     - +0.090 (placed)
+     - 0
+     -
+     - 0 (trial route)
+     -
+     -
+   * - frozen outline, clock tree
+     - clock tree
+     - +0.078
+     - 0
+     - +0.073 (fast +0.043)
+     -
+     -
+     -
+   * - frozen outline, platform layer RC
+     - detailed route, extracted
+     - -1.880
+     - -803
+     - -0.064
+     - 0
+     - 0
+     -
+   * - frozen outline, extracted layer RC at global route
+     - detailed route, extracted
+     - -1.115
+     - -534
+     - -0.109
+     - 0
+     - 0
+     -
+
+   * - frozen outline, routed repair on extracted wires, final
+     - GDS, whole signoff run
+     - -1.136
+     - -175.6
+     - -0.022 (typ -0.080, fast -0.031)
+     - 0
+     - 0
+     - 5,463,116 with macros (24,593 cells)
+
+The top's global route was first stopped twice while the router was still
+clearing congestion: the tree's non-default rules on 661 clock nets. Without
+them the route ended but overflowed along the SRAMs' span, which set the
+frozen outline's 170 um bus band (``runs/spike_router/global_route.rst``).
+After detailed routing the extracted wires in the band read far slower than
+global routing's estimates (``runs/spike_router/route.rst``).

@@ -35,7 +35,36 @@ set ::clock_tree_built 1
 read_sdc @SDC@
 set_propagated_clock [all_clocks]
 
+# Count the unannotated drivers that have loads; a driver of a net without loads (the clock
+# tree's dummy loads, an unread input port) has no wire to annotate
+sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+set loaded 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set object [get_pins -quiet $name]
+  if {[llength $object] > 0} {
+    set net [get_nets -quiet -of_objects $object]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  set loads 0
+  if {[llength $net] > 0} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads > 0} {
+    incr loaded
+  } else {
+    incr unloaded
+  }
+}
+puts "unannotated drivers with loads $loaded, without $unloaded"
 foreach delay {max min} {
   puts "worst $delay [sta::format_time [sta::worst_slack_cmd $delay] 4]"
   puts "total $delay [sta::format_time [sta::total_negative_slack_cmd $delay] 4]"
@@ -117,17 +146,18 @@ def main():
             (out / f"{mode}_{corner}.log").write_text(log)
             worst = dict(re.findall(r"^worst (max|min) (\S+)$", log, re.M))
             total = dict(re.findall(r"^total (max|min) (\S+)$", log, re.M))
-            annotation = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", log, re.M)
-            if result.returncode != 0 or "session done" not in log or len(worst) != 2 or len(annotation) != 2:
+            annotation = re.findall(r"^unannotated drivers with loads (\d+), without (\d+)$", log, re.M)
+            if result.returncode != 0 or "session done" not in log or len(worst) != 2 or len(annotation) != 1:
                 errors = [line for line in log.splitlines() if line.startswith("Error")]
                 verdict(False, f"{label}: the session stopped ({' '.join(errors[:3]) or result.returncode})")
                 continue
 
             # Wires of both levels annotated, then setup and hold
             spef_warnings = len(re.findall(r"^Warning.*spef", log, re.M | re.I))
-            unannotated = sum(int(count) for count in annotation)
-            verdict(unannotated == 0, f"{label}: every driver annotated from the SPEF of its level"
+            unannotated, unloaded = (int(count) for count in annotation[0])
+            verdict(unannotated == 0, f"{label}: every driver with loads annotated from the SPEF of its level"
                     + (f", {unannotated} not" if unannotated else "")
+                    + (f" ({unloaded} drivers without loads left out)" if unloaded else "")
                     + (f" ({spef_warnings} SPEF warnings in {out / f'{mode}_{corner}.log'})" if spef_warnings else ""))
             for delay, check in (("max", "setup"), ("min", "hold")):
                 try:

@@ -1,13 +1,18 @@
 # Top-level routed timing repair
-# The partition's ECO stage, with endpoints that may be ports as well as pins. The helpers are
-# the partition's.
+
+# The top's routes in the bus band run side by side for hundreds of microns, so extraction finds
+# much more coupling than the estimates of global routing: repair there read -0.98 ns (TNS -1 ns)
+# and the extracted route -1.12 ns (TNS -534 ns, 1,197 endpoints), mostly the local merge's slot
+# compares driving long wires from single-strength cells. The partition's stage, which upsizes
+# one cell at a time for each endpoint, is too slow for that many endpoints, so this stage runs
+# the resizer on the extracted wires instead, then legalizes and routes again only what it changed.
 
 set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
 set partition_flow [file normalize [file join $::env(FLOW_DIR) .. link_partition]]
 source $partition_flow/slack.tcl
-source $partition_flow/split_nets.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 
@@ -15,207 +20,119 @@ file mkdir $reports
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $reports/5_2_route_$corner.spef
 }
+slack_summary eco "extracted"
 
-# Find the next drive strength of a cell, if the library has one that may be used
-proc next_size {master} {
-  if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
-    return ""
-  }
-  set sizes {}
-  foreach cell [get_lib_cells */${base}_*] {
-    set name [get_name $cell]
-    if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $size &&
-        [lsearch $::env(DONT_USE_CELLS) $name] < 0} {
-      lappend sizes $other
-    }
-  }
-  if {[llength $sizes] == 0} {
-    return ""
-  }
-  return ${base}_[lindex [lsort -integer $sizes] 0]
+# Record every cell's master and every net's pins, to find what the repair changes
+# A net's pins are keyed by instance and pin name, and a port by its own name.
+proc net_signature {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  return [list [lsort $pins] [lsort $ports]]
 }
-proc endpoint_object {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports $name]
-  }
-  return $pin
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-proc endpoint_slack {pin delay} {
-  return [get_property [lindex [find_timing_paths -to $pin -path_delay $delay] 0] slack]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_signature $net]
+  }
 }
 
-# Relieve each signal net near Liberty's capacitance or slew limit at its driver
-# The driver takes its next drive strength, whose limit is higher, or else a buffer beside it
-# takes the net. The limits are tightened for this session only, because signoff's extraction
-# reads a few fF more than the flow's on the longest nets. Clock nets are left to the tree.
-set_max_capacitance $::env(ECO_CAP_LIMIT) [current_design]
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set heavy_report [utl::teeStringEnd]
-set heavy_nets {}
-foreach line [split $heavy_report "\n"] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name] && [llength [get_pins -quiet $name]] == 1} {
-    lappend heavy_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+# Route globally once more, as the routing stage did, so that only changed nets route again
+# A full global route after the repair, without the access points, overflowed after 50 rounds.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
+  -congestion_report_file $reports/5_3_congestion.rpt
+global_route -start_incremental
+
+# Repair drive, then setup with a margin, then hold, on the extracted wires
+# Nets that a change touches are estimated from their placement until they are routed again.
+remove_fillers
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+puts "eco: design repaired"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+puts "eco: setup repaired"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+puts "eco: hold repaired"
+slack_summary eco "repaired, changed nets estimated"
+
+# Find the changed cells and nets
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $name
   }
 }
-set resized {}
-set added {}
-foreach net [lsort -unique $heavy_nets] {
-  if {[[$block findNet [string map {[ \\[ ] \\]} $net]] getSigType] eq "CLOCK"} {
+set changed [lsort $changed]
+puts "eco: [llength $changed] cells added or resized"
+
+# Legalize only the changed cells, holding every other cell in place
+set before [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Strip the wires of every net whose pins changed, and of every net on a cell that moved
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  set larger [next_size [get_property $cell ref_name]]
-  if {$larger ne ""} {
-    replace_cell $cell $larger
-    lappend resized [get_full_name $cell]
-    puts "eco: $net driver [get_full_name $cell] now $larger"
-  } else {
-    set box [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]] getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -load_pins $loads -location $location \
-      -buffer_name eco_drive_[llength $added] -net_name eco_drive_[llength $added]_net
-    lappend added [new_driver [lindex $loads 0]]
-    puts "eco: $net driven through a buffer beside [get_full_name $cell]"
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched $name $net
   }
 }
-
-# List the endpoints within the margin of a miss
-set misses [slack_misses $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-puts "eco: [llength $misses] endpoints to repair"
-
-# Upsize cells on the worst path to each endpoint that misses setup, one cell a step
-# Each step keeps the single change that gains most at that endpoint, and stops at the margin.
-foreach endpoint $misses {
-  set pin [endpoint_object $endpoint]
-  for {set step 0} {$step < $::env(ECO_STEPS)} {incr step} {
-    set slack [endpoint_slack $pin max]
-    if {$slack >= $::env(ECO_SETUP_MARGIN)} {
-      break
-    }
-    # Take the path's cells before any trial, because a change of cell ends the path object
-    set cells {}
-    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-    foreach point [get_property $path points] {
-      set driver [get_property $point pin]
-      if {[get_property $driver direction] eq "output"} {
-        lappend cells [get_cells -of_objects $driver]
-      }
-    }
-    set best ""
-    set best_slack $slack
-    foreach cell $cells {
-      set master [get_property $cell ref_name]
-      set larger [next_size $master]
-      if {$larger eq "" || [string match scan_lockup_* [get_full_name $cell]]} {
-        continue
-      }
-      replace_cell $cell $larger
-      set trial [endpoint_slack $pin max]
-      replace_cell $cell $master
-      if {$trial > $best_slack} {
-        set best [list $cell $larger]
-        set best_slack $trial
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    replace_cell {*}$best
-    lappend resized [get_full_name [lindex $best 0]]
-  }
-  puts [format "eco: %s setup slack %.3f ns" $endpoint [endpoint_slack $pin max]]
-}
-
-# Delay the data into each endpoint within the hold margin, one delay cell at a time
-# An output port's hold is left to its budget, since no cell can go after the port itself.
-foreach endpoint $misses {
-  set pin [get_pins -quiet $endpoint]
-  if {[llength $pin] == 0} {
-    continue
-  }
-  for {set step 0} {$step < 3 && [endpoint_slack $pin min] < $::env(ECO_HOLD_MARGIN)} {incr step} {
-    set name eco_hold_[llength $added]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name $name -net_name ${name}_net
-    lappend added [new_driver $pin]
-  }
-  if {$step > 0} {
-    puts [format "eco: %s hold slack %.3f ns" $endpoint [endpoint_slack $pin min]]
-  }
-}
-set resized [lsort -unique $resized]
-puts "eco: [llength $resized] cells resized, [llength $added] cells added"
-slack_summary eco "repaired on extracted wires"
-
-if {[llength $resized] + [llength $added] > 0} {
-  # Legalize only the changed cells, holding every other cell in place
-  # The database escapes the brackets in instance names, and the timer does not.
-  remove_fillers
-  set changed [lmap name [concat $resized $added] {string map {[ \\[ ] \\]} $name}]
-  set before [dict create]
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  global_connect
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Strip the wires of every net on a changed or moved cell, so that the router lays them again
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed [$inst getName]] >= 0 || [dict get $before [$inst getName]] ne [$inst getLocation]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend touched $net
-        }
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  set touched [lsort -unique $touched]
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $touched] nets to route again"
-
-  # Route the stripped nets, repair their antennas and fill the rows again
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_congestion.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  set antenna_report $reports/5_3_antennas.rpt
-  source $partition_flow/antennas.tcl
 }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the stripped nets, repair their antennas and fill the rows again
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_report $reports/5_3_antennas.rpt
+source $partition_flow/antennas.tcl
 
 # Write the database, then time it on freshly extracted wires
+# Extraction drops the router's patches from the session, so the database is written first.
 write_db $::env(STAGE_OUTPUT).partial
-if {[llength $resized] + [llength $added] > 0} {
-  set spef_prefix $reports/5_3_eco_
-  source $partition_flow/extract.tcl
-  slack_summary eco "routed again and extracted"
-  puts "eco: [llength [slack_misses]] endpoints still miss"
-}
+set spef_prefix $reports/5_3_eco_
+source $partition_flow/extract.tcl
+slack_summary eco "routed again and extracted"
+puts "eco: [llength [slack_misses]] endpoints still miss"
 
 file rename -force $::env(STAGE_OUTPUT).partial $::env(STAGE_OUTPUT)
 puts "eco: wrote $::env(STAGE_OUTPUT)"

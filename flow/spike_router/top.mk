@@ -60,8 +60,8 @@ TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=
 $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS)))
 
 # Detailed route, routed repair and the final database
-# These are the partition's scripts with the top's settings; the repair is the top's own copy,
-# which also takes port endpoints. They keep eight threads whatever
+# These are the partition's scripts with the top's settings, except the routed repair, which is
+# the top's own (flow/spike_router/eco.tcl). They keep eight threads whatever
 # THREADS says, so that a rerun routes alike.
 TOP_ROUTE_THREADS := NUM_CORES=8
 TOP_FINAL := $(TOP_BUILD)/final
@@ -69,7 +69,7 @@ TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
 TOP_MODES := func shift
 TOP_CORNERS := slow typ fast
 $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_PARTITION_FLOW)/split_nets.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
 $(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))

@@ -2,7 +2,9 @@ Top-level clock tree
 ====================
 
 These runs built the clock trees of ``spike_router`` on its placed database
-(``3_3_detail_place.odb``, 21,352 cells) with ``flow/spike_router/clock_tree.tcl``.
+(``3_3_detail_place.odb``) with ``flow/spike_router/clock_tree.tcl``. The
+sections up to Open items record the runs on the first outline
+(6,580 x 1,100 um); the last section records the run on the frozen outline.
 The settings are those of the partition: clusters of at most 8 sinks within
 100 um, 200 um between trunk buffers, ``sg13g2_buf_8`` with a ``sg13g2_buf_16``
 root. The two SRAMs are taken off the clock net before the tree is built and
@@ -134,3 +136,25 @@ Open items
 - The shift paths from the lockup latches into ``u_link0`` were not timed in
   the shift mode in this run.
 - All figures rest on placement parasitics. Clock slew was not measured.
+
+Run on the frozen outline
+-------------------------
+
+On the 7,020 x 1,170 um outline the tree is built without non-default rules
+(finding P13), and the top's lockup latches stand beside ``u_link0``'s scan
+inputs (finding P14). The stage's report (``reports/4_1_clock_tree.rpt``)::
+
+   slow: clk_router, 2261 register clock pins, insertion 3.470 to 4.146 ns, mean 3.667 ns, skew 0.676 ns
+   slow: memories clocked at 2.632 and 2.631 ns, 1.035 ns ahead of the mean
+   slow: partition clock pins at 1.561 1.621 1.622 1.537 ns, flops inside at 3.534 ns mean (view 1.949 ns), -0.133 ns from the top's mean
+   fast: partition clock pins at 0.696 0.657 0.658 0.770 ns, flops inside at 1.616 ns mean (view 0.921 ns), 0.146 ns from the top's mean
+   slow: repaired and legalized, setup WNS 0.078 ns TNS 0.000 ns, hold WNS 0.073 ns TNS 0.000 ns
+   fast: repaired and legalized, setup WNS 2.356 ns TNS 0.000 ns, hold WNS 0.043 ns TNS 0.000 ns
+
+No path from a lockup latch is among the worst ten any more; the worst are
+the local merge's slot compares (+0.078 ns) and the scan paths between
+neighbouring partitions (+0.112 ns from ``u_link1/scan_out[6]``). The view's
+insertion is 1.949 ns at slow and 0.921 ns at fast, from the routed
+partition's views, each written in a session of its own. The skew among the
+top's own flops (0.676 ns at slow) is still the builder's coarse balance of
+gated against free branches.

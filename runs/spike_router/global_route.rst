@@ -4,93 +4,91 @@ Top-level global route
 These runs routed ``spike_router`` globally from its clock tree database
 (``4_1_clock_tree.odb``) with ``flow/spike_router/global_route.tcl``. Signals
 use Metal2 to TopMetal1 with the top's reserves (Metal2 0.5, Metal3 0.15 and
-0.05 above), as in the trial route after placement.
+0.05 above, ``flow/spike_router/routing_layers.tcl``), as in the trial route
+after placement. Overflow is allowed so that a congested route still reports
+its figures, and the stage skips repair while the route overflows.
 
-First run
----------
+Clock nets with non-default rules
+---------------------------------
 
-The first run routed with 50 extra congestion iterations and no overflow
-allowed. The trial route after placement had cleared its overflow in 28 such
-iterations. After the tree it did not converge. The router used all 50, then
-dropped the non-default rules of the clock roots and started again::
+The first two runs, on the 6,580 x 1,100 um outline, were stopped after 24 and
+22 minutes while the router was still clearing congestion. After each round of
+extra iterations it took the tree's double width and spacing off one more clock
+net and started again::
 
    [INFO GRT-0019] Found 661 clock nets.
-   [INFO GRT-0102] Start extra iteration 48/50
-   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_router_regs
-   [INFO GRT-0102] Start extra iteration 1/50
-
-The run was stopped after 24 minutes, still in maze routing, to keep the
-stage's time in bounds. Against the trial route, the design now has 661 clock
-nets instead of 33, 208 hold buffers and 6 delay cells in the SRAM branch.
-
-Second run
-----------
-
-The route now allows overflow and stops after 10 extra iterations, so that a
-congested route still reports its overflow and timing. When the route
-overflows, the stage writes its database and stops before repair, because
-repair and the incremental route on an overflowing route settle nothing.
-
-Each extra iteration took about 1.5 minutes. After the tenth the router again
-dropped the clock nets' non-default rules (22 nets) and kept routing::
-
    [INFO GRT-0102] Start extra iteration 9/10
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_local_lookup.u_table.g_bank\[0\].u_capture_gate.gat...
 
-This run was also stopped, after 22 minutes, before the route ended. Neither
-run wrote a database, an overflow figure or a routed slack.
+The tree is now built with ``clock_tree_synthesis -apply_ndr none``. The
+route then ended in about five minutes (finding P13).
+
+Bus band under the top's SRAMs
+------------------------------
+
+Without the rules the route ended, but it overflowed along the whole span of
+the top's two SRAMs. On that outline the spine held the SRAMs and a band of
+about 100 um beneath them, and every east-west wire across their 1,589 um
+span (the event buses between the partitions, the configuration bus, and the
+SRAMs' own data to and from the error correction) runs in that band or on
+Metal5 over the SRAMs. The router's congestion map showed the band full from
+end to end, and the overflow lay along it, most of all near the SEC-DED logic
+under the east SRAM.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 14 12 34
 
-   * - Run
-     - Extra iterations
-     - Time to stop (min)
-     - Result
-   * - trial route after placement
-     - 28 of 50
-     - not recorded
-     - overflow 0, WNS -3.404 ns
-   * - first, after the tree
-     - 50, then again
-     - 24
-     - stopped in maze routing
-   * - second, overflow allowed
-     - 10, then again
-     - 22
-     - stopped in maze routing
+   * - Run (trial runs in a scratch copy of the flow)
+     - Overflow
+     - Rounds
+     - Note
+   * - 6,580 x 1,100, band 100 um, trial route after placement
+     - 69
+     - default
+     - WNS -5.02 ns on unrepaired long nets
+   * - 6,580 x 1,100, band 100 um, after the tree
+     - 1,128
+     - 10
+     - WNS -1.02 ns, repair skipped
+   * - same database, 50 rounds
+     - 377
+     - 50
+     - detours, WNS -7.45 ns
+   * - same outline, routability-driven placement with the global router
+     - not reached
+     -
+     - placer stopped with a floating-point exception after 11 rounds of
+       inflation, its overflow rising
+   * - same outline, XOR cells padded by two sites
+     - 69
+     - default
+     - the global placer ignores set_placement_padding: the same placement
+   * - same outline, placement blockage over the middle of the band
+     - 334
+     - default
+     - trial route after placement; logic pushed beside the SRAMs
+   * - 6,840 x 1,140, band 140 um, after the tree
+     - 79
+     - 10
+     - trial route after placement 0
+   * - 7,020 x 1,170, band 170 um, after the tree
+     - 2
+     - 10
+     - trial route after placement 0
 
-Diagnosis so far
-----------------
+The band is therefore 170 um and the outline 7,020 x 1,170 um, still a 6:1
+strip (*Spike router plan*, Floorplan as placed and RTL freeze).
 
-The route after the tree is much harder than the trial route on the same
-placement. The likely cause is the non-default rules that the tree builder put on the
-clock nets, which the trial route did not have, together with the 661 clock
-nets that now cross the spine. This is not yet confirmed. The next run should
-build the tree with ``-apply_ndr none``, or clear the rules before the route
-(``$net setNonDefaultRule NULL``), and judge the route again.
+Route on the frozen outline
+---------------------------
 
-The two long nets of the trial route were measured on the clock tree database
-with placement parasitics. Both were already buffered at placement:
+The route stage on the frozen outline (``make groute-top``, 30 rounds at
+most) ended with no overflow after 14 rounds::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+   Total          3119981        381397           12.22%             0 /  0 /  0
 
-   * - Driver
-     - Load (pF)
-     - Setup slack (ns)
-   * - ``u_link0/cfg_rdata[25]``
-     - 0.135
-     - 3.433
-   * - ``u_local_lookup.u_table.captured[57]$_DFF_P_/Q``
-     - 0.083
-     - 3.957
-
-Not run
--------
-
-Repair after global route, the incremental route, antenna repair and detailed
-routing did not run. No routed overflow, WNS, TNS or hold figure exists for
-this stage.
+Setup before repair was -1.261 ns (TNS -656 ns) at the slow corner, mostly
+on nets that placement had estimated short; hold was +0.024 ns. The stage
+put 1,510 diodes beside the partitions' pins and the top gates that they drive
+before routing, because the partitions' abstracts carry no antenna areas.

@@ -2,8 +2,11 @@ Top-level placement
 ===================
 
 These runs took ``spike_router`` from its synthesized netlist, with the four
-partitions as blocks of 1,532.16 by 780 um and the two top SRAMs at the centre
-of the north edge, through placement and a trial global route.
+partitions as blocks and the two top SRAMs at the centre of the north edge,
+through placement and a trial global route. The sections up to What went
+unchecked record the runs on the first outline (6,580 x 1,100 um, partitions
+of 1,532.16 x 780 um); the last section records the run on the frozen
+outline.
 
 What the tools reported
 -----------------------
@@ -73,3 +76,18 @@ read-data register, and the SRAM capture register ``captured[57]`` into the
 SEC-DED decoder, each driving about 0.75 pF. Neither was repaired, since no
 repair runs after the trial route. The clock tree, routing, IR drop, DRC and
 shift-mode timing of the top were not run in these runs.
+
+Run on the frozen outline
+-------------------------
+
+The frozen outline is 7,020 x 1,170 um with partitions of 1,536.96 x 780 um
+and a 170 um bus band under the SRAMs (``runs/spike_router/global_route.rst``
+gives the reason). The same scripts and density (0.75) gave::
+
+   place: worst setup slack -0.073 ns after global placement
+   place: worst setup slack 0.090 ns after repair
+   timing: worst setup slack 0.038 ns, 0.4% of the 8.474 ns period
+
+and the trial global route after placement had no overflow (WNS -1.43 ns on
+unrepaired long nets), against 69 gcell edges and -5.02 ns on the first
+outline with this netlist.
