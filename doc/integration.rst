@@ -109,7 +109,9 @@ above with the reticle's bumps.
        144.11 um; the exact positions are the LEF's ``VDD`` and ``VSS`` pin
        shapes
    * - Current per rail, workload activity
-     - to be filled from the signed-off run
+     - about 77 mA at 1.20 V, typical corner, the bench's workload: 53.9 mW
+       for the top's cells and SRAMs (top signoff run, whose partition views
+       carry no power) and 9.6 mW for each partition (partition signoff run)
    * - Static drop inside the block
      - at most 3% per rail, 1.5% in the top and 1.5% in a partition,
        measured from the block's TopMetal2 pins

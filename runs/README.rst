@@ -253,14 +253,15 @@ recorded with --record.
      - GDS, whole signoff run
      - -1.136
      - -175.6
-     - -0.022 (typ -0.080, fast -0.031)
+     - -0.022 (typ -0.080, fast -0.031; signoff output hold -0.024 at typ)
      - 0
      - 0
-     - 5,463,116 with macros (24,593 cells)
+     - 367,596 (24,587 cells)
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without
 them the route ended but overflowed along the SRAMs' span, which set the
 frozen outline's 170 um bus band (``runs/spike_router/global_route.rst``).
 After detailed routing the extracted wires in the band read far slower than
-global routing's estimates (``runs/spike_router/route.rst``).
+global routing's estimates (``runs/spike_router/route.rst``). The top's whole
+signoff run is in ``runs/spike_router/signoff.rst``.

@@ -17,7 +17,8 @@ def level_drop(label, path):
     except (OSError, ValueError) as error:
         return None, f"{label}: cannot read {path} ({error})"
     check = report.get("checks", {}).get("ir")
-    if not isinstance(check, dict) or check.get("status") not in ("pass", "fail"):
+    # "open" is a check that ran and failed under a row of signoff/pending: its figure stands
+    if not isinstance(check, dict) or check.get("status") not in ("pass", "fail", "open"):
         status = check.get("status") if isinstance(check, dict) else "absent"
         return None, f"{label}: the ir check in {path} did not run ({status})"
     figure = report.get("figures", {}).get("ir_drop_pct")

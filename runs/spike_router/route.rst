@@ -122,6 +122,19 @@ The stream stage first stopped on a warning that the DEF's placement
 blockages (the SRAM halos) have no drawn layer; that warning is now accepted
 by name, and any other still stops the stage.
 
+Antennas across the partitions' edges
+-------------------------------------
+
+The partitions' abstracts carry no antenna areas, so signoff's antenna check
+cannot see a top wire into a partition's gates. The global-route stage put
+1,510 diodes beside the partitions' pins and the top gates that they drive.
+The final GDS was then run by hand through a stricter copy of the kit's
+antenna deck, in which a diode counts for a layer only where the layers up to
+that one already join it to the gate (the kit's ``antenna.drc`` with the diode
+term moved into each layer's ratio, KLayout in batch mode, 14 minutes): it
+reported no violation.
+This run is not part of ``make signoff``.
+
 What is open
 ------------
 
@@ -134,6 +147,9 @@ What is open
   coupling, from this layout's own extraction, rather than a layer average.
 - Hold misses of up to 0.080 ns at typical and 0.031 ns at fast, which the
   flow's repair margins (0.05 and 0.03 ns) did not cover on the rerouted nets.
-- Register clock-pin slew is 0.457 ns at typical, against 150 ps; the partition
-  meets it (102 ps). The top's tree has leaves of 16 sinks behind clock gates,
-  over Liberty's fanout limit of 8.
+- Two clock roots drive 16 sinks, over Liberty's fanout limit of 8
+  (``clkbuf_0_clk_fabric`` and the bank 0 capture gate's root). Signoff's
+  clock check reads 145 ps of clock slew at typical, within its 150 ps, while
+  the flow's own report above gives 0.457 ns as the largest slew at a register
+  clock pin at typical; the difference in what the two measure was not
+  looked into.
