@@ -77,3 +77,14 @@ Figures of the run: 24,587 placed cells, 367,596 um\ :sup:`2` of cells,
 utilization 67.6%, 2,838,377 um of wire, 0 DRC and 0 router violations,
 clock slew 145 ps and port skew 0.214 ns. DRC and LVS take the partitions as
 black boxes, signed off by their own run, and the SRAMs as the kit's.
+
+Own checks
+----------
+
+``make own-checks`` on the same final layouts and signoff outputs ended with 6
+passed and 2 failed: four-state fails at the top (``scan_out[8]``, finding
+P15) and flat timing fails (setup -1.468 ns at slow; hold -0.172 ns at slow
+and -0.094 ns at fast). Scan shift through all nine chains, the summed static
+drop (0.06% + 2.82% = 2.88%), current density (top worst 25% of Metal1's
+limit), TopMetal2 spacing, clock-path slew (no SDC limits it) and pin order
+pass. Both failures stand in ``signoff/pending``.
