@@ -24,7 +24,7 @@ its figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS, `runs/link_partition/route_reset_ends.rst` |
-| Router clock, top, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup -1.136 ns at slow in func (926 endpoints), +2.42 ns at fast; output hold -0.010 ns at slow | top signoff run, `runs/spike_router/route.rst` |
+| Router clock, top, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup -1.136 ns at slow in func (926 endpoints), +2.42 ns at fast; output hold -0.010 ns at slow, -0.024 ns at typical | top signoff run, `runs/spike_router/route.rst` |
 | Flat timing, top with four partitions | as above | setup -1.468 ns at slow; hold -0.172 ns at slow, -0.094 ns at fast | own check `flat-timing` |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle, 590.04 M events/s at 8.474 ns (the top's setup at that period is not yet met) | bench run `workload`, top signoff goals |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 7 cycles | bench run `workload` |
@@ -83,8 +83,10 @@ Open:
   `scan_out[8]` unknown for about 40 ns after reset (finding P15);
 - the top's record in `runs/signoff.csv`, which waits for a whole run that
   passes;
-- not run: the kit's density rules at either level, and the stricter antenna
-  deck on the partition's GDS (on the top's GDS it found nothing).
+- not run: `make signoff` end to end from a clean checkout (its stages ran one
+  by one on the cached build), the kit's density rules at either level, and the
+  stricter antenna deck on the partition's GDS (on the top's GDS it found
+  nothing).
 
 ## Using the repository
 
