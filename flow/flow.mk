@@ -174,11 +174,16 @@ $(LP_BUILD)/reports/%_withdrawn.txt: $(LP_BUILD)/%_place.odb
 	@cat $@.partial
 	@mv $@.partial $@
 
-$(LP_BUILD)/reports/6_1_final_withdrawn.txt: $(LP_FINAL)/final.odb
-	@mkdir -p $(dir $@)
-	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(LP_FINAL)/final.v $(LP_FINAL)/final.def > $@.partial
-	@cat $@.partial
-	@mv $@.partial $@
+# Withdrawn memory in a level's final netlist and DEF: build folder
+define final_withdrawn
+$(1)/reports/6_1_final_withdrawn.txt: $(1)/final/final.odb
+	@mkdir -p $$(dir $$@)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(1)/final/final.v $(1)/final/final.def > $$@.partial
+	@cat $$@.partial
+	@mv $$@.partial $$@
+endef
+
+$(eval $(call final_withdrawn,$(LP_BUILD)))
 
 floorplan-partition: $(LP_BUILD)/2_3_grid.odb
 place-partition: $(LP_BUILD)/3_4_detail_place.odb $(LP_BUILD)/reports/3_4_detail_withdrawn.txt $(LP_BUILD)/reports/3_5_timing.rpt

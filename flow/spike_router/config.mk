@@ -54,8 +54,8 @@ export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
 
 # Routing
-# The routed stages are the partition's own scripts (flow/link_partition), run with these
-# settings. Fill goes in before detailed routing, without decap cells.
+# Detailed routing, the final database and its timing are the partition's own scripts
+# (flow/link_partition), run with these settings. Fill goes in before detailed routing, without decap cells.
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export ANTENNA_ROUNDS = 3
@@ -63,15 +63,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export BANK_MASTER = $(MEMORY)
 
 # Routed repair
-# As in the partition: drivers over 90% of Liberty's capacitance and slew limits get a stronger
-# cell, and endpoints within the margins are upsized or delayed on extracted wires.
-export ECO_CAP_LIMIT = 0.27
-export ECO_SLEW_LIMIT = 2.25
+# The top's own stage (flow/spike_router/eco.tcl) runs the resizer on extracted wires, to these
+# setup and hold margins (ns); its drive margins are those of the global route stage.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.03
-export ECO_STEPS = 20
-export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
-export SPLIT_BUFFER = sg13g2_buf_4
 
 # Routed parasitics
 # The slow corner takes 1.12 times the nominal rules' capacitance and the fast corner 0.88 times,

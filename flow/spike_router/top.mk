@@ -81,11 +81,7 @@ $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_F
 # The top's GDS holds the partitions' GDS as well as the cells' and memories'
 $(eval $(call stream_gds,spike_router,$(TOP_BUILD),$(LP_GDS_INPUTS) $(TOP_VIEWS)/link_partition.gds,$(LP_LEFS) $(TOP_VIEWS)/link_partition.lef))
 
-$(TOP_BUILD)/reports/6_1_final_withdrawn.txt: $(TOP_FINAL)/final.odb
-	@mkdir -p $(dir $@)
-	python3 $(TOP_ROOT)/scripts/check_withdrawn_macro.py $(TOP_FINAL)/final.v $(TOP_FINAL)/final.def > $@.partial
-	@cat $@.partial
-	@mv $@.partial $@
+$(eval $(call final_withdrawn,$(TOP_BUILD)))
 
 # Hand-off views of the block
 # Each corner's timing view is written in a session of its own, from the functional constraints
