@@ -27,6 +27,7 @@
     "rtl/ahb_slave.sv",
     "rtl/config_crossing.sv",
     "rtl/config_bus.sv",
+    "rtl/spine_stage.sv",
     "rtl/spike_router.sv"
   ],
   "inc": [],

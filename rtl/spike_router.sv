@@ -75,6 +75,9 @@ module spike_router (
   logic [4:0][31:0]  source_data;
   logic [4:0][4:0]   source_valid;
   logic [4:0][4:0]   source_credit;
+  logic [4:0][4:0]   credit_return;
+  logic [3:0][3:0][31:0] spine_bus_data;
+  logic [3:0][3:0]   spine_bus_valid;
   logic [3:0][127:0] link_bus_in_data;
   logic [3:0][3:0]   link_bus_in_valid;
   logic [3:0][3:0]   link_credit_out;
@@ -86,6 +89,14 @@ module spike_router (
   logic [3:0]        local_source_mask;
   logic [4:0][7:0]   chain;
   logic [4:0]        port_enable;
+  logic [4:0]        local_port_enable;
+  logic [3:0]        partition_cfg_req;
+  logic [3:0]        partition_cfg_write;
+  logic [3:0][11:0]  partition_cfg_addr;
+  logic [3:0][31:0]  partition_cfg_wdata;
+  logic [3:0][4:0]   partition_port_enable;
+  logic [3:0]        partition_cfg_ack;
+  logic [3:0][31:0]  partition_cfg_rdata;
   logic [4:0]        cfg_req;
   logic              cfg_write;
   logic [11:0]       cfg_addr;
@@ -175,7 +186,7 @@ module spike_router (
     .scan_in        (chain[0]),
     .scan_out       (chain[1]),
     .partition_index(2'd0),
-    .port_enable    (port_enable),
+    .port_enable    (partition_port_enable[0]),
     .link_rx_data   (link_rx_data[0]),
     .link_rx_valid  (link_rx_valid[0]),
     .link_rx_ready  (link_rx_ready[0]),
@@ -188,12 +199,12 @@ module spike_router (
     .bus_in_valid   (link_bus_in_valid[0]),
     .credit_out     (link_credit_out[0]),
     .credit_in      (source_credit[0]),
-    .cfg_req        (cfg_req[0]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack[0]),
-    .cfg_rdata      (cfg_rdata[0])
+    .cfg_req        (partition_cfg_req[0]),
+    .cfg_write      (partition_cfg_write[0]),
+    .cfg_addr       (partition_cfg_addr[0]),
+    .cfg_wdata      (partition_cfg_wdata[0]),
+    .cfg_ack        (partition_cfg_ack[0]),
+    .cfg_rdata      (partition_cfg_rdata[0])
   );
   link_partition u_link1 (
     .clk_router     (clk_router),
@@ -203,7 +214,7 @@ module spike_router (
     .scan_in        (chain[1]),
     .scan_out       (chain[2]),
     .partition_index(2'd1),
-    .port_enable    (port_enable),
+    .port_enable    (partition_port_enable[1]),
     .link_rx_data   (link_rx_data[1]),
     .link_rx_valid  (link_rx_valid[1]),
     .link_rx_ready  (link_rx_ready[1]),
@@ -216,12 +227,12 @@ module spike_router (
     .bus_in_valid   (link_bus_in_valid[1]),
     .credit_out     (link_credit_out[1]),
     .credit_in      (source_credit[1]),
-    .cfg_req        (cfg_req[1]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack[1]),
-    .cfg_rdata      (cfg_rdata[1])
+    .cfg_req        (partition_cfg_req[1]),
+    .cfg_write      (partition_cfg_write[1]),
+    .cfg_addr       (partition_cfg_addr[1]),
+    .cfg_wdata      (partition_cfg_wdata[1]),
+    .cfg_ack        (partition_cfg_ack[1]),
+    .cfg_rdata      (partition_cfg_rdata[1])
   );
   link_partition u_link2 (
     .clk_router     (clk_router),
@@ -231,7 +242,7 @@ module spike_router (
     .scan_in        (chain[2]),
     .scan_out       (chain[3]),
     .partition_index(2'd2),
-    .port_enable    (port_enable),
+    .port_enable    (partition_port_enable[2]),
     .link_rx_data   (link_rx_data[2]),
     .link_rx_valid  (link_rx_valid[2]),
     .link_rx_ready  (link_rx_ready[2]),
@@ -244,12 +255,12 @@ module spike_router (
     .bus_in_valid   (link_bus_in_valid[2]),
     .credit_out     (link_credit_out[2]),
     .credit_in      (source_credit[2]),
-    .cfg_req        (cfg_req[2]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack[2]),
-    .cfg_rdata      (cfg_rdata[2])
+    .cfg_req        (partition_cfg_req[2]),
+    .cfg_write      (partition_cfg_write[2]),
+    .cfg_addr       (partition_cfg_addr[2]),
+    .cfg_wdata      (partition_cfg_wdata[2]),
+    .cfg_ack        (partition_cfg_ack[2]),
+    .cfg_rdata      (partition_cfg_rdata[2])
   );
   link_partition u_link3 (
     .clk_router     (clk_router),
@@ -259,7 +270,7 @@ module spike_router (
     .scan_in        (chain[3]),
     .scan_out       (chain[4]),
     .partition_index(2'd3),
-    .port_enable    (port_enable),
+    .port_enable    (partition_port_enable[3]),
     .link_rx_data   (link_rx_data[3]),
     .link_rx_valid  (link_rx_valid[3]),
     .link_rx_ready  (link_rx_ready[3]),
@@ -272,12 +283,12 @@ module spike_router (
     .bus_in_valid   (link_bus_in_valid[3]),
     .credit_out     (link_credit_out[3]),
     .credit_in      (source_credit[3]),
-    .cfg_req        (cfg_req[3]),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack[3]),
-    .cfg_rdata      (cfg_rdata[3])
+    .cfg_req        (partition_cfg_req[3]),
+    .cfg_write      (partition_cfg_write[3]),
+    .cfg_addr       (partition_cfg_addr[3]),
+    .cfg_wdata      (partition_cfg_wdata[3]),
+    .cfg_ack        (partition_cfg_ack[3]),
+    .cfg_rdata      (partition_cfg_rdata[3])
   );
 
   // Local lookup, without a map
@@ -289,7 +300,7 @@ module spike_router (
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .own_port     (5'b10000),
-    .port_enable  (port_enable),
+    .port_enable  (local_port_enable),
     .rx_data      (local_rx_data),
     .rx_valid     (local_rx_valid),
     .rx_ready     (local_rx_ready),
@@ -312,7 +323,7 @@ module spike_router (
     .clk        (clk_router),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .enable     (port_enable[router_pkg::LOCAL_PORT]),
+    .enable     (local_port_enable[router_pkg::LOCAL_PORT]),
     .wait_bound (local_wait_bound),
     .source_mask(local_source_mask),
     .in_data    (local_in_data),
@@ -324,16 +335,16 @@ module spike_router (
     .tx_ready   (local_tx_ready)
   );
 
-  // Wire every source to its slot at each destination, and the credits back
+  // Gather every source's events and credits for each destination partition
   for (genvar j = 0; j < 4; j++) begin : g_link_slot
     for (genvar i = 0; i < 5; i++) begin : g_source
       if (i != j) begin : g_wire
         localparam int SLOT = slot_of(j, i);
-        assign link_bus_in_data[j][32*SLOT +: 32] = source_data[i];
-        assign link_bus_in_valid[j][SLOT] = source_valid[i][j];
-        assign source_credit[i][j] = link_credit_out[j][SLOT];
+        assign spine_bus_data[j][SLOT] = source_data[i];
+        assign spine_bus_valid[j][SLOT] = source_valid[i][j];
+        assign credit_return[i][j] = link_credit_out[j][SLOT];
       end else begin : g_own
-        assign source_credit[i][j] = 1'b0;
+        assign credit_return[i][j] = 1'b0;
       end
     end
   end
@@ -341,10 +352,123 @@ module spike_router (
   for (genvar i = 0; i < 4; i++) begin : g_local_slot
     assign local_in_data[i] = source_data[i];
     assign local_in_valid[i] = source_valid[i][router_pkg::LOCAL_PORT];
-    assign source_credit[i][router_pkg::LOCAL_PORT] = local_credit_out[i];
+    assign credit_return[i][router_pkg::LOCAL_PORT] = local_credit_out[i];
   end
 
-  assign source_credit[router_pkg::LOCAL_PORT][router_pkg::LOCAL_PORT] = 1'b0;
+  assign credit_return[router_pkg::LOCAL_PORT][router_pkg::LOCAL_PORT] = 1'b0;
+
+  // Register buses, credits and configuration once in the spine, above each partition
+  spine_stage u_spine0 (
+    .clk                  (clk_router),
+    .rst_n                (rst_n),
+    .bus_data             (spine_bus_data[0]),
+    .bus_valid            (spine_bus_valid[0]),
+    .bus_in_data          (link_bus_in_data[0]),
+    .bus_in_valid         (link_bus_in_valid[0]),
+    .credit               (credit_return[0]),
+    .credit_in            (source_credit[0]),
+    .cfg_req              (cfg_req[0]),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .port_enable          (port_enable),
+    .partition_cfg_req    (partition_cfg_req[0]),
+    .partition_cfg_write  (partition_cfg_write[0]),
+    .partition_cfg_addr   (partition_cfg_addr[0]),
+    .partition_cfg_wdata  (partition_cfg_wdata[0]),
+    .partition_port_enable(partition_port_enable[0]),
+    .partition_cfg_ack    (partition_cfg_ack[0]),
+    .partition_cfg_rdata  (partition_cfg_rdata[0]),
+    .cfg_ack              (cfg_ack[0]),
+    .cfg_rdata            (cfg_rdata[0])
+  );
+
+  spine_stage u_spine1 (
+    .clk                  (clk_router),
+    .rst_n                (rst_n),
+    .bus_data             (spine_bus_data[1]),
+    .bus_valid            (spine_bus_valid[1]),
+    .bus_in_data          (link_bus_in_data[1]),
+    .bus_in_valid         (link_bus_in_valid[1]),
+    .credit               (credit_return[1]),
+    .credit_in            (source_credit[1]),
+    .cfg_req              (cfg_req[1]),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .port_enable          (port_enable),
+    .partition_cfg_req    (partition_cfg_req[1]),
+    .partition_cfg_write  (partition_cfg_write[1]),
+    .partition_cfg_addr   (partition_cfg_addr[1]),
+    .partition_cfg_wdata  (partition_cfg_wdata[1]),
+    .partition_port_enable(partition_port_enable[1]),
+    .partition_cfg_ack    (partition_cfg_ack[1]),
+    .partition_cfg_rdata  (partition_cfg_rdata[1]),
+    .cfg_ack              (cfg_ack[1]),
+    .cfg_rdata            (cfg_rdata[1])
+  );
+
+  spine_stage u_spine2 (
+    .clk                  (clk_router),
+    .rst_n                (rst_n),
+    .bus_data             (spine_bus_data[2]),
+    .bus_valid            (spine_bus_valid[2]),
+    .bus_in_data          (link_bus_in_data[2]),
+    .bus_in_valid         (link_bus_in_valid[2]),
+    .credit               (credit_return[2]),
+    .credit_in            (source_credit[2]),
+    .cfg_req              (cfg_req[2]),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .port_enable          (port_enable),
+    .partition_cfg_req    (partition_cfg_req[2]),
+    .partition_cfg_write  (partition_cfg_write[2]),
+    .partition_cfg_addr   (partition_cfg_addr[2]),
+    .partition_cfg_wdata  (partition_cfg_wdata[2]),
+    .partition_port_enable(partition_port_enable[2]),
+    .partition_cfg_ack    (partition_cfg_ack[2]),
+    .partition_cfg_rdata  (partition_cfg_rdata[2]),
+    .cfg_ack              (cfg_ack[2]),
+    .cfg_rdata            (cfg_rdata[2])
+  );
+
+  spine_stage u_spine3 (
+    .clk                  (clk_router),
+    .rst_n                (rst_n),
+    .bus_data             (spine_bus_data[3]),
+    .bus_valid            (spine_bus_valid[3]),
+    .bus_in_data          (link_bus_in_data[3]),
+    .bus_in_valid         (link_bus_in_valid[3]),
+    .credit               (credit_return[3]),
+    .credit_in            (source_credit[3]),
+    .cfg_req              (cfg_req[3]),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .port_enable          (port_enable),
+    .partition_cfg_req    (partition_cfg_req[3]),
+    .partition_cfg_write  (partition_cfg_write[3]),
+    .partition_cfg_addr   (partition_cfg_addr[3]),
+    .partition_cfg_wdata  (partition_cfg_wdata[3]),
+    .partition_port_enable(partition_port_enable[3]),
+    .partition_cfg_ack    (partition_cfg_ack[3]),
+    .partition_cfg_rdata  (partition_cfg_rdata[3]),
+    .cfg_ack              (cfg_ack[3]),
+    .cfg_rdata            (cfg_rdata[3])
+  );
+
+  // Register the local port's credits and the enables that the top itself uses
+  // Every port then takes a PORT_ENABLE write in the same cycle.
+  always_ff @(posedge clk_router or negedge rst_n) begin
+    if (!rst_n) begin
+      source_credit[router_pkg::LOCAL_PORT] <= '0;
+      local_port_enable <= '0;
+    end else begin
+      source_credit[router_pkg::LOCAL_PORT] <= credit_return[router_pkg::LOCAL_PORT];
+      local_port_enable <= port_enable;
+    end
+  end
 
   // AHB-Lite slave on the fabric clock
   ahb_slave u_ahb (
