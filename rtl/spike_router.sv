@@ -89,12 +89,11 @@ module spike_router (
   logic [3:0]        local_source_mask;
   logic [4:0][7:0]   chain;
   logic [4:0]        port_enable;
-  logic [4:0]        local_port_enable;
+  logic [4:0]        spine_port_enable;
   logic [3:0]        partition_cfg_req;
   logic [3:0]        partition_cfg_write;
   logic [3:0][11:0]  partition_cfg_addr;
   logic [3:0][31:0]  partition_cfg_wdata;
-  logic [3:0][4:0]   partition_port_enable;
   logic [3:0]        partition_cfg_ack;
   logic [3:0][31:0]  partition_cfg_rdata;
   logic [4:0]        cfg_req;
@@ -186,7 +185,7 @@ module spike_router (
     .scan_in        (chain[0]),
     .scan_out       (chain[1]),
     .partition_index(2'd0),
-    .port_enable    (partition_port_enable[0]),
+    .port_enable    (spine_port_enable),
     .link_rx_data   (link_rx_data[0]),
     .link_rx_valid  (link_rx_valid[0]),
     .link_rx_ready  (link_rx_ready[0]),
@@ -214,7 +213,7 @@ module spike_router (
     .scan_in        (chain[1]),
     .scan_out       (chain[2]),
     .partition_index(2'd1),
-    .port_enable    (partition_port_enable[1]),
+    .port_enable    (spine_port_enable),
     .link_rx_data   (link_rx_data[1]),
     .link_rx_valid  (link_rx_valid[1]),
     .link_rx_ready  (link_rx_ready[1]),
@@ -242,7 +241,7 @@ module spike_router (
     .scan_in        (chain[2]),
     .scan_out       (chain[3]),
     .partition_index(2'd2),
-    .port_enable    (partition_port_enable[2]),
+    .port_enable    (spine_port_enable),
     .link_rx_data   (link_rx_data[2]),
     .link_rx_valid  (link_rx_valid[2]),
     .link_rx_ready  (link_rx_ready[2]),
@@ -270,7 +269,7 @@ module spike_router (
     .scan_in        (chain[3]),
     .scan_out       (chain[4]),
     .partition_index(2'd3),
-    .port_enable    (partition_port_enable[3]),
+    .port_enable    (spine_port_enable),
     .link_rx_data   (link_rx_data[3]),
     .link_rx_valid  (link_rx_valid[3]),
     .link_rx_ready  (link_rx_ready[3]),
@@ -300,7 +299,7 @@ module spike_router (
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .own_port     (5'b10000),
-    .port_enable  (local_port_enable),
+    .port_enable  (spine_port_enable),
     .rx_data      (local_rx_data),
     .rx_valid     (local_rx_valid),
     .rx_ready     (local_rx_ready),
@@ -323,7 +322,7 @@ module spike_router (
     .clk        (clk_router),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .enable     (local_port_enable[router_pkg::LOCAL_PORT]),
+    .enable     (spine_port_enable[router_pkg::LOCAL_PORT]),
     .wait_bound (local_wait_bound),
     .source_mask(local_source_mask),
     .in_data    (local_in_data),
@@ -371,12 +370,10 @@ module spike_router (
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .port_enable          (port_enable),
     .partition_cfg_req    (partition_cfg_req[0]),
     .partition_cfg_write  (partition_cfg_write[0]),
     .partition_cfg_addr   (partition_cfg_addr[0]),
     .partition_cfg_wdata  (partition_cfg_wdata[0]),
-    .partition_port_enable(partition_port_enable[0]),
     .partition_cfg_ack    (partition_cfg_ack[0]),
     .partition_cfg_rdata  (partition_cfg_rdata[0]),
     .cfg_ack              (cfg_ack[0]),
@@ -396,12 +393,10 @@ module spike_router (
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .port_enable          (port_enable),
     .partition_cfg_req    (partition_cfg_req[1]),
     .partition_cfg_write  (partition_cfg_write[1]),
     .partition_cfg_addr   (partition_cfg_addr[1]),
     .partition_cfg_wdata  (partition_cfg_wdata[1]),
-    .partition_port_enable(partition_port_enable[1]),
     .partition_cfg_ack    (partition_cfg_ack[1]),
     .partition_cfg_rdata  (partition_cfg_rdata[1]),
     .cfg_ack              (cfg_ack[1]),
@@ -421,12 +416,10 @@ module spike_router (
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .port_enable          (port_enable),
     .partition_cfg_req    (partition_cfg_req[2]),
     .partition_cfg_write  (partition_cfg_write[2]),
     .partition_cfg_addr   (partition_cfg_addr[2]),
     .partition_cfg_wdata  (partition_cfg_wdata[2]),
-    .partition_port_enable(partition_port_enable[2]),
     .partition_cfg_ack    (partition_cfg_ack[2]),
     .partition_cfg_rdata  (partition_cfg_rdata[2]),
     .cfg_ack              (cfg_ack[2]),
@@ -446,27 +439,25 @@ module spike_router (
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .port_enable          (port_enable),
     .partition_cfg_req    (partition_cfg_req[3]),
     .partition_cfg_write  (partition_cfg_write[3]),
     .partition_cfg_addr   (partition_cfg_addr[3]),
     .partition_cfg_wdata  (partition_cfg_wdata[3]),
-    .partition_port_enable(partition_port_enable[3]),
     .partition_cfg_ack    (partition_cfg_ack[3]),
     .partition_cfg_rdata  (partition_cfg_rdata[3]),
     .cfg_ack              (cfg_ack[3]),
     .cfg_rdata            (cfg_rdata[3])
   );
 
-  // Register the local port's credits and the enables that the top itself uses
+  // Register the local port's credits, and the port enables once for every port
   // Every port then takes a PORT_ENABLE write in the same cycle.
   always_ff @(posedge clk_router or negedge rst_n) begin
     if (!rst_n) begin
       source_credit[router_pkg::LOCAL_PORT] <= '0;
-      local_port_enable <= '0;
+      spine_port_enable <= '0;
     end else begin
       source_credit[router_pkg::LOCAL_PORT] <= credit_return[router_pkg::LOCAL_PORT];
-      local_port_enable <= port_enable;
+      spine_port_enable <= port_enable;
     end
   end
 

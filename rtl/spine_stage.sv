@@ -12,12 +12,10 @@ module spine_stage (
   input  logic             cfg_write,
   input  logic [11:0]      cfg_addr,
   input  logic [31:0]      cfg_wdata,
-  input  logic [4:0]       port_enable,
   output logic             partition_cfg_req,
   output logic             partition_cfg_write,
   output logic [11:0]      partition_cfg_addr,
   output logic [31:0]      partition_cfg_wdata,
-  output logic [4:0]       partition_port_enable,
   input  logic             partition_cfg_ack,
   input  logic [31:0]      partition_cfg_rdata,
   output logic             cfg_ack,
@@ -25,13 +23,19 @@ module spine_stage (
 );
 
   // Register the events bound for this partition
+  // Each slot loads its data only with its own valid bit, which also keeps synthesis from
+  // merging the copies of one source's bus that the other partitions' stages hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_in_data <= '0;
       bus_in_valid <= '0;
     end else begin
-      bus_in_data <= bus_data;
       bus_in_valid <= bus_valid;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (bus_valid[slot]) begin
+          bus_in_data[slot] <= bus_data[slot];
+        end
+      end
     end
   end
 
@@ -45,25 +49,26 @@ module spine_stage (
   end
 
   // Register the configuration bus both ways
-  // The top changes write, address and data only when it starts an access, and starts
-  // none before the previous answer, so they stay stable through this partition's access.
+  // Write, address and data load with this partition's own request and stay until its next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_cfg_req <= 1'b0;
       partition_cfg_write <= 1'b0;
       partition_cfg_addr <= '0;
       partition_cfg_wdata <= '0;
-      partition_port_enable <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       partition_cfg_req <= cfg_req;
-      partition_cfg_write <= cfg_write;
-      partition_cfg_addr <= cfg_addr;
-      partition_cfg_wdata <= cfg_wdata;
-      partition_port_enable <= port_enable;
       cfg_ack <= partition_cfg_ack;
-      cfg_rdata <= partition_cfg_rdata;
+      if (cfg_req) begin
+        partition_cfg_write <= cfg_write;
+        partition_cfg_addr <= cfg_addr;
+        partition_cfg_wdata <= cfg_wdata;
+      end
+      if (partition_cfg_ack) begin
+        cfg_rdata <= partition_cfg_rdata;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ set stage scan
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
 source [file join [file dirname [info script]] helpers.tcl]
+source $::env(FLOW_COMMON)/scan_end.tcl
 set db [ord::get_db]
 
 # Trace a clock pin back through buffers and clock gates to its port
@@ -73,22 +74,6 @@ proc loop_order {members} {
   return [lmap member $order {lindex $member 0}]
 }
 
-# Keep a synchronizer's first stage away from the end of a chain
-proc move_first_stage {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $order $index] getName]]} {
-      break
-    }
-  }
-  if {$index != $last} {
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
-  }
-  return $order
-}
-
 # Find the net on a pin, or make one
 proc pin_net {iterm} {
   set net [$iterm getNet]
@@ -116,7 +101,7 @@ set first 0
 set segments {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set length [expr {$total / 8 + ($chain < $total % 8 ? 1 : 0)}]
-  lappend segments [loop_order [lrange $router_flops $first [expr {$first + $length - 1}]]]
+  lappend segments [chain_end [loop_order [lrange $router_flops $first [expr {$first + $length - 1}]]] *first_stage*]
   incr first $length
 }
 
@@ -164,7 +149,7 @@ foreach order $segments {
 }
 
 # Stitch chain 8 from scan_in[8] to scan_out[8], replacing the tie that held the output low
-set order [move_first_stage [loop_order $fabric_flops]]
+set order [chain_end [loop_order $fabric_flops] *first_stage*]
 set input [$block findBTerm "scan_in\[8\]"]
 set source [$input getNet]
 if {$source eq "NULL"} {

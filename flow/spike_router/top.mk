@@ -37,7 +37,7 @@ $(eval $(call top_stage,2_1_floorplan,floorplan.tcl,$(TOP_NETLIST),$(TOP_BUILD)/
 $(eval $(call top_stage,2_2_scan,scan.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb))
 $(eval $(call top_stage,2_3_grid,grid.tcl,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_3_grid.odb))
 $(eval $(call top_stage,3_1_global_place,global_place.tcl,$(TOP_BUILD)/2_3_grid.odb,$(TOP_BUILD)/3_1_global_place.odb))
-$(eval $(call top_stage,3_2_scan_chains,scan_chains.tcl,$(TOP_BUILD)/3_1_global_place.odb,$(TOP_BUILD)/3_2_scan_chains.odb))
+$(eval $(call top_stage,3_2_scan_chains,scan_chains.tcl,$(TOP_BUILD)/3_1_global_place.odb,$(TOP_BUILD)/3_2_scan_chains.odb,,,$(TOP_ROOT)/flow/common/scan_end.tcl))
 $(eval $(call top_stage,3_3_detail_place,detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$(TOP_BUILD)/3_3_detail_place.odb))
 $(eval $(call top_stage,3_4_timing,timing.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_4_timing.rpt,,CORNERS=slow SCAN_FREE=0))
 $(eval $(call top_stage,3_5_congestion,congestion.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_5_congestion.rpt,,CORNERS=slow SCAN_FREE=0))
