@@ -56,16 +56,26 @@ foreach inst [$block getInsts] {
 set local_density [expr {2.0 * ($top_power - $memory_power) / $supply / $cell_area}]
 figure local_current_density [expr {1e6 * $local_density}] uA/um2
 
-# Read the DC current limits of the technology LEF
-# OpenDB does not keep DCCURRENTDENSITY, so it is read from the file itself.
+# Read the DC current limits and the resistances of the technology LEF
+# OpenDB does not keep DCCURRENTDENSITY, and the platform's set_layer_rc has replaced the kit's
+# resistances in the database by wire-model fits (Metal1 ten times the kit's sheet resistance,
+# vias a tenth of its cut resistance), so both are read from the file itself.
 set limit {}
+set resistance {}
 set stream [open $::env(TECH_LEF)]
 set layer ""
 while {[gets $stream line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+  set line [string trimright $line]
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
     set layer $name
+  } elseif {$line eq "END $layer"} {
+    set layer ""
+  } elseif {$layer eq ""} {
+    continue
   } elseif {[regexp {DCCURRENTDENSITY\s+AVERAGE\s+([0-9.]+)} $line -> value]} {
     dict set limit $layer [expr {$value * 1e-3}]
+  } elseif {[regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.]+)\s*;} $line -> - value]} {
+    dict set resistance $layer $value
   }
 }
 close $stream
@@ -175,21 +185,62 @@ figure strap5_pitch $strap5_pitch
 figure strap5_current [expr {1e3 * $memory_current / $strap5_count}] mA
 figure strap5_current_limit [expr {1e3 * [dict get $limit Metal5] * $strap5_width}] mA
 
-# Build the core grid
-# Offsets place the centre of the first (VDD) strap. TopMetal1 is kept out of the south gap
-# under the partitions while the grid is built, so that no strap stub is left there that
-# only the rails would join. Those rows are fed from the straps in the channels.
-set gap_obstructions {}
-foreach inst $partitions {
-  set box [$inst getBBox]
-  lappend gap_obstructions [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+# Derive the feed of the rows under the partitions
+# These rows keep the link ports' hold cells. They get a TopMetal2 pair of their own along the
+# south gap, and every TopMetal1 strap position reaches down to it. The rail between the two rows
+# carries the current of both, and between two feeds it may drop 0.3% of the supply, the via
+# stack from Metal1 to TopMetal1 included.
+set gap_top [microns [[[lindex $partitions 0] getBBox] yMin]]
+set gap_height [expr {$gap_top - $core_bottom}]
+set gap_rail_current [expr {2 * $local_density * $row_height}]
+set gap_rail_resistance [expr {[dict get $resistance Metal1] / $rail_width}]
+set via2 [$tech findLayer Via2]
+set topvia1 [$tech findLayer TopVia1]
+set via_cuts [expr {int(($strap1_width - [microns [$via2 getWidth]]) / [microns [expr {[$via2 getWidth] + [$via2 getSpacing]}]])}]
+set topvia1_cuts [expr {int(($strap1_width - [microns [$topvia1 getWidth]]) / [microns [expr {[$topvia1 getWidth] + [$topvia1 getSpacing]}]])}]
+set stack_resistance [expr {double([dict get $resistance TopVia1]) / $topvia1_cuts}]
+foreach cut {Via1 Via2 Via3 Via4} {
+  set stack_resistance [expr {$stack_resistance + double([dict get $resistance $cut]) / $via_cuts}]
 }
+
+# Solve bow * pitch^2 + stack * pitch = drop for the widest feed pitch
+set bow [expr {$gap_rail_current * $gap_rail_resistance / 8}]
+set stack [expr {$gap_rail_current * $stack_resistance}]
+set gap_span [expr {(sqrt($stack * $stack + 4 * $bow * $rail_drop) - $stack) / (2 * $bow)}]
+set gap_drop_estimate [expr {$bow * $strap1_pitch * $strap1_pitch + $stack * $strap1_pitch}]
+figure gap_height $gap_height
+figure gap_rail_current [expr {1e6 * $gap_rail_current}] uA/um
+figure gap_rail_resistance $gap_rail_resistance ohm/um
+figure stack_resistance $stack_resistance ohm
+figure gap_span_limit $gap_span
+figure gap_feed_pitch $strap1_pitch
+figure gap_drop [expr {100.0 * $gap_drop_estimate / $supply}] %
+if {$strap1_pitch > $gap_span} {
+  utl::error FLW 30 "TopMetal1 pitch of $strap1_pitch um is over the $gap_span um that the rows under the partitions allow"
+}
+
+# Fit the gap's TopMetal2 pair between the core edge and the partitions
+# Neither line is wider than 5 um, so the two may keep the plain TopMetal2 spacing (TM2.bR).
+set gap_strap_gap [microns [$topmetal2 getSpacing]]
+set gap_strap_width [expr {min([snap_down [expr {($gap_height - $gap_strap_gap) / 2}] 0.01], 5.0)}]
+set gap_strap_offset [expr {$gap_strap_width / 2}]
+set gap_strap_current [expr {$gap_rail_current * $core_width / 2}]
+figure gap_strap_width $gap_strap_width
+figure gap_strap_gap $gap_strap_gap
+figure gap_strap_current [expr {1e3 * $gap_strap_current}] mA
+figure gap_strap_current_limit [expr {1e3 * [dict get $limit TopMetal2] * $gap_strap_width}] mA
+
+# Build the core grid
+# Offsets place the centre of the first (VDD) strap. The gap pair is a single strap of each
+# net, but pdngen wants a pitch for it all the same.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap1_width -spacing $strap_gap \
   -pitch $strap1_pitch -offset $strap1_offset -allow_out_of_core
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap2_width -spacing $strap2_gap \
   -pitch $strap2_pitch -offset $strap2_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width $gap_strap_width -spacing $gap_strap_gap \
+  -pitch $core_height -offset $gap_strap_offset -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -207,9 +258,6 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells link_partiti
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
-foreach obstruction $gap_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 
 # Check every supply
 foreach net {VDD VSS} {
