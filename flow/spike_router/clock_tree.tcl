@@ -29,6 +29,57 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
 puts "clock: tree built"
 
+# Split every clock buffer that drives more than eight sinks
+# Liberty allows a fanout of 8, and the builder's root buffers drove up to 16 (the fabric clock's
+# root and a bank capture gate's root). A twin of the same cell beside the original takes every
+# sink beyond the first eight, nearest first, so both halves keep the original's delay.
+set max_fanout 8
+for {set round 0} {$round < 4} {incr round} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $sinks] <= $max_fanout} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      puts "clock: [$net getName] has [llength $sinks] sinks behind [$inst getName], which is not a buffer"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set ordered [lsort -integer -index 1 [lmap sink $sinks {
+      lassign [[$sink getInst] getLocation] sx sy
+      list $sink [expr {abs($sx - $x) + abs($sy - $y)}]
+    }]]
+    set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach entry [lrange $ordered $max_fanout end] {
+      set sink [lindex $entry 0]
+      $sink disconnect
+      $sink connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr split
+  }
+  puts "clock: round [expr {$round + 1}], $split clock buffers split to a fanout of $max_fanout"
+  if {$split == 0} {
+    break
+  }
+}
+detailed_placement
+
 # Find where the memories' branch leaves the tree
 # The top's flops are balanced to the partitions' inner insertion and sit far down the tree, so
 # the branch starts from the register tree's buffer near the memories whose slow arrival lies

@@ -21,8 +21,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MEMORY).lef $(PARTITION_VIEWS)/li
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(MEMORY).gds
 
 # Corners
-# Synthesis maps against the slow corner and needs no partition view.
-export CORNERS = slow fast
+# Synthesis maps against the slow corner and needs no partition view. Typical is repaired too,
+# because the port budgets follow the tree at each corner: with slow and fast alone, the first
+# pass met output hold at both and missed it at typical (link3_tx_data[10], -0.024 ns).
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib \
                         $(PARTITION_VIEWS)/link_partition_slow.lib

@@ -11,7 +11,7 @@ TOP_THREADS := 4
 
 # Inputs that every stage reads, built first where flow.mk has a rule for them
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
-  $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_fast.lib
+  $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_typ.lib $(TOP_VIEWS)/link_partition_fast.lib
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
   $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_ROOT)/flow/link_partition/wire_rc.tcl
 
@@ -69,12 +69,12 @@ TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
 TOP_MODES := func shift
 TOP_CORNERS := slow typ fast
 $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_typ.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
 $(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))
 
-$(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_fast.spef: $(TOP_BUILD)/5_2_detail_route.odb
+$(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_typ.spef $(TOP_BUILD)/reports/5_2_route_fast.spef: $(TOP_BUILD)/5_2_detail_route.odb
 $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_FINAL)/final_typ.spef \
   $(TOP_FINAL)/final_fast.spef: $(TOP_FINAL)/final.odb
 
