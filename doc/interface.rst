@@ -132,7 +132,8 @@ increasing number and then the local port. For link 1 the slots are link0,
 link2, link3 and local. The local merge in the top has four slots, link0 to
 link3. The top connects source ``i``'s ``bus_out_valid[j]`` and
 ``bus_out_data`` to the slot of destination ``j`` that serves ``i``, and that
-slot's ``credit_out`` bit to source ``i``'s ``credit_in[j]``.
+slot's ``credit_out`` bit to source ``i``'s ``credit_in[j]``. Both pass the
+spine registers described below.
 
 ``cfg_req`` is high for exactly one cycle. ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` are stable from that cycle until the cycle after ``cfg_ack``.
@@ -146,8 +147,37 @@ set it selects the table, with ``cfg_addr[10:1]`` the entry index and
 ``cfg_addr[7:0]`` is the word offset in the partition's register window
 (registers at words 0x00 to 0x3F, MAP at 0x40 to 0x7F). The top forms it
 from HADDR as ``{1, HADDR[12:2]}`` for a table and ``HADDR[9:2]`` for a link
-register window. PORT_ENABLE and the local port's registers are answered in
-the top and never appear on the configuration bus.
+register window. PORT_ENABLE and the local port's registers are answered in the
+top and never appear on the configuration bus.
+
+Spine registers
+~~~~~~~~~~~~~~~
+
+The event buses, the credit pulses and the configuration bus are registered
+once in the top on their way to or from a partition. These spine registers
+are placed along the north edge, above the partition that each one serves.
+They are cleared by the top's router reset, which leaves reset in the same
+cycle as the partitions.
+
+======================  ======================================================  ===========
+Path                    Registered in the top                                   Added delay
+======================  ======================================================  ===========
+events to link K        per source, the 32 data bits and the valid bit for K,   1 cycle
+                        above the ``bus_in`` pins of K
+events to local         nothing, the local merge's arrival registers end        none
+                        the link buses
+credit pulses           every pulse from a merge back to a source               1 cycle
+configuration request   ``cfg_req``, ``cfg_write``, ``cfg_addr``,               1 cycle
+                        ``cfg_wdata`` and ``port_enable`` of each partition
+configuration answer    ``cfg_ack`` and ``cfg_rdata`` of each partition         1 cycle
+local enables           ``port_enable`` as used by the local port and merge     1 cycle
+======================  ======================================================  ===========
+
+The top loads ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only when it
+starts an access, and starts none to a partition before that partition has
+answered, so they stay stable at the partition's pins from its ``cfg_req``
+until after its ``cfg_ack``. The local port's registers and table and
+PORT_ENABLE pass no spine register.
 
 Routing an event
 ----------------
@@ -292,8 +322,8 @@ taken from the output stage, except an output event whose handshake happens
 at that edge, which is issued. Every copy formed at E4 is therefore issued,
 counted in DISABLED_DROPS at its source or counted in DRAINED at its
 destination, exactly once. Sources keep sending to an enabled destination
-while another is disabled. The merge takes PORT_ENABLE through a register, so
-draining starts one cycle after the bit is cleared. An output held back by
+while another is disabled. The merge takes its enable through one more
+register, so draining starts one cycle after the port sees the bit cleared. An output held back by
 ``_tx_ready`` low is ordinary back pressure: its slots fill, and the sources
 that feed it stop launching events that need it.
 
@@ -313,17 +343,35 @@ Each source keeps one credit count per destination, set to ``MERGE_DEPTH``
 by a router reset. A launch takes one credit of every destination it sends
 to, and each ``credit_in`` pulse gives one back. A launch in a cycle uses
 the count from before that cycle, so a credit returned in the cycle of a
-launch can serve the next launch, not that one.
+launch can serve the next launch, not that one. A credit pulse passes one
+spine register, so the count takes it at the second edge after the pop.
 
 Latency and throughput
 ----------------------
 
 Every port accepts one event per cycle and every output issues one per cycle
-when there is no contention. An event accepted at edge E0 is issued at edge
-E7 when its output is free, every slot of its merge that SOURCE_MASK names
-is occupied or WAIT_BOUND is zero, and ``_tx_ready`` is high. That is 7
-cycles from input handshake to output handshake. A stream of one event per
-cycle from one input to one output keeps that latency for every event.
+when there is no contention. Latency is counted from the input handshake at
+edge E0 to the output handshake, when the output is free, every slot of its
+merge that SOURCE_MASK names is occupied or WAIT_BOUND is zero, and
+``_tx_ready`` is high. The credit loop is counted from a launch to the launch
+that reuses the merge entry it freed, when that entry is popped at the first
+opportunity.
+
+======================  =========  ===========
+Source to destination   Latency    Credit loop
+======================  =========  ===========
+link to another link    8 cycles   6 cycles
+local to link           8 cycles   6 cycles
+link to local           7 cycles   5 cycles
+======================  =========  ===========
+
+There is no local to local pair, because an event never returns to the port
+it came in on. The worst latency is 8 cycles, against the limit of 9.
+MERGE_DEPTH (8) covers the longest credit loop, so a stream of one event per
+cycle from one input to one output keeps its latency for every event. A slot
+with fewer entries than the loop has cycles would stall such a stream.
+
+Every pair passes the same stages up to the launch.
 
 =====  ===========================================================================
 Edge   Stage
@@ -333,10 +381,24 @@ E1     parity checked, map read, SRAM address and enable taken by the macro
 E2     SRAM data captured, both banks
 E3     bank selected, SEC-DED corrected
 E4     mask formed, timestamp plus delay, parity, credits checked; event launched
-E5     event inserted in each destination's merge slot
-E6     merge choice; output register loaded
-E7     output handshake
 =====  ===========================================================================
+
+After the launch a link destination has one more stage than the local one.
+
+=====  ========================================  ========================================
+Edge   Link destination                          Local destination
+=====  ========================================  ========================================
+E5     spine register above the partition        event inserted in the merge slot
+E6     event inserted in the merge slot          merge choice; output register loaded
+E7     merge choice; output register loaded      output handshake
+E8     output handshake
+=====  ========================================  ========================================
+
+For a link destination, an event launched at edge L is in the spine register
+at L+1 and in its slot at L+2. The merge pops it into the output register at
+L+3, which also loads the credit pulse. The spine register takes the pulse at
+L+4, the source's count at L+5, and the next launch can use it at L+6. For the
+local destination the event reaches its slot at L+1, so the loop ends at L+5.
 
 Registers
 ---------
@@ -431,8 +493,11 @@ Offset  Register         Access  Bits
 ======  ===============  ======  =======================================================
 
 A disabled port holds ``_rx_ready`` and ``_tx_valid`` low. Events already
-accepted when a port is disabled are still routed. A PORT_ENABLE write has
-taken effect at every port when its AHB transfer completes.
+accepted when a port is disabled are still routed. Every port takes
+PORT_ENABLE through one register in the top, so a write reaches all five
+ports in the same cycle, one cycle after PORT_ENABLE is loaded. A
+PORT_ENABLE write has taken effect at every port when its AHB transfer
+completes.
 
 The block status window holds one register on the fabric clock.
 
@@ -451,13 +516,27 @@ outside the map gets the two-cycle ERROR response. A transfer to a router
 target while the router domain is in reset also gets ERROR.
 
 Every other transfer is carried into the router domain by a four-phase
-request and acknowledge, and ``ahb_hreadyout`` is low until it is done. A
-transfer to the block status window takes one wait state. A router-domain
-transfer takes at most 5 wait states for PORT_ENABLE, 6 for a register and 7
-for a table read or commit. Because the clocks are asynchronous, a transfer
-can take one wait state less at some phases of the two clocks. A transfer to a router target gets ERROR if
-the slave sees the router domain in reset at its address phase or while it
-waits for the acknowledge.
+request and acknowledge, and ``ahb_hreadyout`` is low until it is done. The
+slave raises its request only while its synchronized acknowledge is low, so
+it never takes the acknowledge of an earlier access as its own. A transfer
+to a partition passes one spine register each way, which adds two
+``clk_router`` cycles (17 ns) and so at most one wait state.
+
+===========================================================  ====================
+Transfer                                                     Wait states, at most
+===========================================================  ====================
+block status window                                          1
+PORT_ENABLE                                                  5
+local port register, or upper word of the local table        6
+local table read or commit                                   7
+link register or map entry, or upper word of a link table    7
+link table read or commit                                    8
+===========================================================  ====================
+
+Because the clocks are asynchronous, a router-domain transfer can take one
+wait state less at some phases of the two clocks. A transfer to a router
+target gets ERROR if the slave sees the router domain in reset at its
+address phase or while it waits for the acknowledge.
 
 Resets
 ------
@@ -477,12 +556,52 @@ Reset              Effect
 
 Each reset is taken asynchronously by its synchronizer and released
 synchronously. The router domain then passes the reset through retiming
-registers, so the partitions and the top's own router logic enter reset two
-``clk_router`` edges after ``rst_router_n`` falls, all at the same edge. Both
-clocks must run while either reset is low. Each reset must
-be held low for at least 320 ns (16 fabric clock cycles). That covers the
-two-stage synchronizers, the reset retiming registers, the router's longest
-configuration access and the four-phase handshake in both directions.
+registers, so the partitions, the spine registers and the top's own router
+logic enter reset two ``clk_router`` edges after ``rst_router_n`` falls, all
+at the same edge. Both clocks must run while either reset is low. Each reset
+must be held low for at least 320 ns (16 fabric clock cycles).
+
+The sums below give the length that each reset needs, with the router clock
+period of 8.474 ns and the fabric period of 20 ns. A synchronizer is counted
+as one period for the phase of its input and one for each of its two stages.
+
+A router reset must last until the slave has seen the router domain in reset
+and dropped its request, so that no access is repeated after the reset. An
+access in flight is cleared at both ends of the configuration bus in the same
+cycle, so its length does not count here.
+
+===============================================================  ========  =======
+Part                                                             Cycles    Time
+===============================================================  ========  =======
+retiming registers, until the router domain is in reset          2 router  16.9 ns
+router state through the slave's synchronizer                    3 fabric  60.0 ns
+slave ends the transfer and drops its request                    1 fabric  20.0 ns
+total                                                                      96.9 ns
+===============================================================  ========  =======
+
+A fabric reset drops the request at once, but the router domain may already
+have taken it. The reset must last until that access has finished and its
+acknowledge is low again at the slave, so that a transfer started in the
+first cycle after the reset never takes that acknowledge as its own. The
+longest such access is a table read in a partition. The request falls while
+the access runs, so the acknowledge falls one cycle after it rises.
+
+===============================================================  ========  ========
+Part                                                             Cycles    Time
+===============================================================  ========  ========
+request in the second stage of the router's synchronizer         1 router  8.5 ns
+access started on the configuration bus                          1 router  8.5 ns
+partition table read, with one spine register each way           8 router  67.8 ns
+acknowledge falls                                                1 router  8.5 ns
+acknowledge through the slave's synchronizer                     3 fabric  60.0 ns
+total                                                                      153.2 ns
+===============================================================  ========  ========
+
+The 320 ns minimum covers the longer sum with 166.8 ns to spare, and the
+synchronizers that release each reset add to that margin. After a fabric
+reset the slave raises its first request only once its synchronized
+acknowledge is low, so an acknowledge that is still high when the reset ends
+delays the first transfer instead of ending it.
 
 The router domain leaves reset 4 ``clk_router`` cycles after
 ``rst_router_n`` rises (5 with synchronizer uncertainty), every partition in

@@ -503,12 +503,31 @@ floorplan stage (``build/spike_router/logs/2_1_floorplan.log``).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. It last changed in commit 1171492 (clock gates open during
-reset), and the partition's signed-off layout and the top's layout are built
-from it. A later change to ``rtl/`` is an ECO: a patch in ``eco/`` on a copy,
-with its own sign-off configuration, as the requirements set out.
+The RTL was frozen at commit 1171492 (clock gates open during reset), and the
+outline of each level with it. A change asked for as an ECO on the signed-off
+design is a patch in ``eco/`` on a copy, with its own sign-off configuration.
+A closure change, whose reason is a report, a review finding or a failing test,
+goes into ``rtl/`` itself and is listed below with its reason and the run that
+called for it. The outlines stay frozen through both kinds.
 
-The outline of each level is frozen with it, so that it can join the limits.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Commit
+     - Change
+     - Reason and run
+   * - 068f1a9, 9fe7f64
+     - Spine stage in the top (``rtl/spine_stage.sv``): every bus, credit
+       return and configuration path between the top and a partition is
+       registered once, above that partition. The port enables pass one
+       register for all five ports.
+     - The top's first whole signoff run missed setup by 1.136 ns at slow on
+       the partition-to-partition buses and the configuration writes into the
+       far partitions (finding P17, ``runs/spike_router/signoff.rst``). The
+       partition is unchanged.
+
+The frozen outlines are locked limits (``die_area_um2`` at each level).
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,10 @@ from dataclasses import dataclass, field
 TIMESTAMP_BITS = 15
 TIMESTAMP_MODULUS = 1 << TIMESTAMP_BITS
 HALF_RANGE = 1 << (TIMESTAMP_BITS - 1)
-MERGE_DEPTH = 16
+MERGE_DEPTH = 8
 OUTPUT_DEPTH = 2
-INSERT_EDGE = 5
+LAUNCH_EDGE = 4
+SPINE_STAGES = 1
 WAIT_LIMIT = 255
 COUNTER_MASK = 0xFFFF
 
@@ -220,6 +221,44 @@ def merge_sources(destination):
 
 def slot_of(destination, source):
     return merge_sources(destination).index(source)
+
+
+# Spine stage
+
+def event_stages(destination):
+    # The local merge's arrival registers end the link buses, so local gets no spine register
+    return 0 if destination == LOCAL else SPINE_STAGES
+
+
+def credit_stages(destination):
+    return SPINE_STAGES
+
+
+def insert_edge(destination):
+    return LAUNCH_EDGE + event_stages(destination) + 1
+
+
+@dataclass(frozen=True)
+class PairTiming:
+    latency: int
+    credit_loop: int
+
+
+def pair_timing(source, destination):
+    """Uncontended latency and credit loop of one source and destination pair, in cycles."""
+    if source == destination:
+        raise ValueError(f"{PORT_NAMES[source]} never sends to itself")
+
+    # Insertion, then merge choice into the output register, then the output handshake
+    latency = insert_edge(destination) + 2
+
+    # Launch to insertion, pop, credit registers, count update, next launch
+    credit_loop = event_stages(destination) + 1 + 1 + credit_stages(destination) + 1 + 1
+    return PairTiming(latency, credit_loop)
+
+
+PAIRS = tuple((source, destination) for source in range(PORTS) for destination in range(PORTS)
+              if source != destination)
 
 
 # Mask forming
@@ -454,9 +493,10 @@ class Step:
 class Merge:
     """One output merge, stepped once per rising edge of clk_router.
 
-    An arrival passed to step() is the event on the bus at that edge (E5). The
-    release at an edge (E6) uses the state left by the edge before, and the
-    output handshake (E7) takes the oldest event of the output stage.
+    An arrival passed to step() is the event that the merge's bus input shows
+    before that edge, and it is inserted at the edge (E6 at a link, E5 at local).
+    The release at an edge uses the state left by the edge before, and the
+    output handshake at the next edge takes the oldest event of the output stage.
     """
 
     def __init__(self, depth=MERGE_DEPTH, slots=SLOTS, output_depth=OUTPUT_DEPTH,
@@ -551,3 +591,84 @@ class Credits:
                 raise OverflowError(f"credit returned to a full count for destination {destination}")
             self.counts[destination] += 1
         return launched
+
+
+class SpineStage:
+    """Registers in the top between a source and a destination, loaded at every edge."""
+
+    def __init__(self, stages=SPINE_STAGES, empty=None):
+        self.empty = empty
+        self.registers = [empty] * stages
+
+    def step(self, incoming):
+        # Return what the last register drove before this edge, then load every register
+        if not self.registers:
+            return incoming
+        leaving = self.registers[-1]
+        self.registers = [incoming] + self.registers[:-1]
+        return leaving
+
+    def contents(self):
+        return [value for value in self.registers if value != self.empty]
+
+
+class Pair:
+    """One source feeding one destination merge through the spine, stepped per edge.
+
+    An event offered to step() is accepted at that edge (E0) and launched at
+    LAUNCH_EDGE or later, once the source holds a credit of the destination.
+    """
+
+    def __init__(self, source, destination, depth=MERGE_DEPTH):
+        self.timing = pair_timing(source, destination)
+        self.slot = slot_of(destination, source)
+        self.depth = depth
+        self.merge = Merge(depth=depth)
+        self.credits = Credits(depth=depth, destinations=1)
+        self.events = SpineStage(event_stages(destination))
+        self.returns = SpineStage(credit_stages(destination), empty=())
+        self.launched = None
+        self.credit_pulses = ()
+        self.waiting = []
+        self.edge = 0
+        self.accepted = {}
+        self.launches = []
+        self.issued = []
+        self.blocked = []
+
+    def step(self, event=None, tx_ready=True):
+        edge = self.edge
+        if event is not None:
+            self.accepted[event] = edge
+            self.waiting.append((edge + LAUNCH_EDGE, event))
+
+        # Insert what the spine drove before this edge
+        arriving = self.events.step(self.launched)
+        arrivals = {} if arriving is None else {self.slot: arriving}
+        result = self.merge.step(arrivals, tx_ready=tx_ready)
+        if result.issued is not None:
+            self.issued.append((edge, result.issued))
+
+        # Pass the credit pulses through the spine
+        returned = self.returns.step(self.credit_pulses)
+        self.credit_pulses = tuple(0 for slot in result.credits if slot == self.slot)
+
+        # Launch the oldest looked-up event with the count from before this edge
+        ready = bool(self.waiting) and self.waiting[0][0] <= edge
+        launched = self.credits.step(launch_mask=1 if ready else 0, returned=returned)
+        self.launched = None
+        if launched:
+            self.launched = self.waiting.pop(0)[1]
+            self.launches.append(edge)
+        elif ready:
+            self.blocked.append(edge)
+
+        self.edge += 1
+        return result
+
+    def credits_in_flight(self):
+        return ((self.launched is not None) + len(self.events.contents()) + len(self.merge.slots[self.slot])
+                + len(self.credit_pulses) + sum(len(pulses) for pulses in self.returns.contents()))
+
+    def latencies(self):
+        return [edge - self.accepted[event] for edge, event in self.issued]

@@ -536,6 +536,113 @@ def test_credit_returned_in_a_launch_cycle_serves_the_next_launch():
     assert not credits.step(launch_mask=0b10)
 
 
+# Spine stage
+
+LINK_TO_LINK = (1, 0)
+LOCAL_TO_LINK = (rm.LOCAL, 2)
+LINK_TO_LOCAL = (3, rm.LOCAL)
+
+
+def run_pair(pair, count, tx_ready=lambda edge: True, accept=lambda edge: True, edges=None):
+    """Offer count events to a pair, at most one per edge, and step until every one is issued."""
+    edges = edges or count * 4 + 40
+    offered = 0
+    for edge in range(edges):
+        event = None
+        if offered < count and accept(edge):
+            event = ts_event(edge, offered)
+            offered += 1
+        pair.step(event, tx_ready=tx_ready(edge))
+    return pair
+
+
+@pytest.mark.parametrize("source, destination", rm.PAIRS)
+def test_pair_timing_table(source, destination):
+    timing = rm.pair_timing(source, destination)
+    if destination == rm.LOCAL:
+        assert timing == rm.PairTiming(latency=7, credit_loop=5)
+    else:
+        assert timing == rm.PairTiming(latency=8, credit_loop=6)
+    assert timing.latency <= 9
+
+
+def test_no_local_to_local_pair():
+    assert len(rm.PAIRS) == 20
+    with pytest.raises(ValueError):
+        rm.pair_timing(rm.LOCAL, rm.LOCAL)
+
+
+@pytest.mark.parametrize("source, destination, latency",
+                         [LINK_TO_LINK + (8,), LOCAL_TO_LINK + (8,), LINK_TO_LOCAL + (7,)])
+def test_pair_latency(source, destination, latency):
+    pair = run_pair(rm.Pair(source, destination), count=1)
+    print(f"{rm.PORT_NAMES[source]} to {rm.PORT_NAMES[destination]}: latency {pair.latencies()}")
+    assert pair.latencies() == [latency]
+    assert pair.launches == [rm.LAUNCH_EDGE]
+
+
+@pytest.mark.parametrize("source, destination, loop",
+                         [LINK_TO_LINK + (6,), LOCAL_TO_LINK + (6,), LINK_TO_LOCAL + (5,)])
+def test_pair_credit_loop(source, destination, loop):
+    # With one credit every launch waits for the entry that the previous launch freed
+    pair = run_pair(rm.Pair(source, destination, depth=1), count=5)
+    gaps = {later - earlier for earlier, later in zip(pair.launches, pair.launches[1:])}
+    print(f"{rm.PORT_NAMES[source]} to {rm.PORT_NAMES[destination]}: launches {pair.launches}")
+    assert gaps == {loop}
+    assert rm.pair_timing(source, destination).credit_loop == loop
+
+
+@pytest.mark.parametrize("source, destination", [LINK_TO_LINK, LOCAL_TO_LINK, LINK_TO_LOCAL])
+def test_one_event_per_cycle_through_depth_8(source, destination):
+    pair = run_pair(rm.Pair(source, destination), count=200)
+    latency = rm.pair_timing(source, destination).latency
+    issue_edges = [edge for edge, _ in pair.issued]
+    print(f"{rm.PORT_NAMES[source]} to {rm.PORT_NAMES[destination]}: {len(issue_edges)} issued, "
+          f"latencies {sorted(set(pair.latencies()))}")
+    assert pair.blocked == []
+    assert set(pair.latencies()) == {latency}
+    assert issue_edges == list(range(latency, latency + 200))
+    assert pair.merge.held() == 0
+
+
+def test_depth_equal_to_the_loop_is_the_smallest_without_a_bubble():
+    loop = rm.pair_timing(*LINK_TO_LINK).credit_loop
+    full = run_pair(rm.Pair(*LINK_TO_LINK, depth=loop), count=100)
+    short = run_pair(rm.Pair(*LINK_TO_LINK, depth=loop - 1), count=100)
+    print(f"depth {loop}: {len(full.blocked)} blocked edges, depth {loop - 1}: {len(short.blocked)}")
+    assert full.blocked == []
+    assert short.blocked
+    edges = [edge for edge, _ in short.issued]
+    assert any(later - earlier > 1 for earlier, later in zip(edges, edges[1:]))
+
+
+def test_stream_recovers_from_back_pressure_without_a_bubble():
+    pair = run_pair(rm.Pair(*LINK_TO_LINK), count=300, tx_ready=lambda edge: not 40 <= edge < 70)
+    edges = [edge for edge, _ in pair.issued]
+    after = [edge for edge in edges if edge >= 70]
+    assert len(edges) == 300
+    assert after == list(range(70, 70 + len(after)))
+
+
+@pytest.mark.parametrize("source, destination", [LINK_TO_LINK, LOCAL_TO_LINK, LINK_TO_LOCAL])
+def test_credits_are_conserved_through_the_spine(source, destination):
+    generator = random.Random(17 + destination)
+    pair = rm.Pair(source, destination)
+    offered = 0
+    for edge in range(3000):
+        event = None
+        if offered < 1000 and generator.random() < 0.8:
+            event = ts_event(edge, offered)
+            offered += 1
+        pair.merge.enabled = not 900 <= edge < 920
+        pair.step(event, tx_ready=generator.random() < 0.6 or edge >= 2000)
+        assert pair.credits.counts[0] + pair.credits_in_flight() == pair.depth, edge
+    print(f"{rm.PORT_NAMES[source]} to {rm.PORT_NAMES[destination]}: {offered} offered, "
+          f"{len(pair.issued)} issued, {pair.merge.drained} drained")
+    assert pair.credits.counts[0] == pair.depth
+    assert len(pair.issued) + pair.merge.drained == offered
+
+
 # Protocol model counterexamples, replayed at the merge of link0
 
 def replay(accepted, edges, ready=lambda edge: True, enabled=lambda edge: True, **settings):
@@ -543,7 +650,7 @@ def replay(accepted, edges, ready=lambda edge: True, enabled=lambda edge: True, 
     merge = rm.Merge(**settings)
     arrivals = {}
     for edge, slot, timestamp, address in accepted:
-        arrivals.setdefault(edge + rm.INSERT_EDGE, {})[slot] = rm.make_event(timestamp, address)
+        arrivals.setdefault(edge + rm.insert_edge(0), {})[slot] = rm.make_event(timestamp, address)
     issued = []
     for edge in range(edges):
         merge.enabled = enabled(edge)
@@ -555,15 +662,15 @@ def replay(accepted, edges, ready=lambda edge: True, enabled=lambda edge: True, 
 
 def test_case_cyclic_heads_in_one_cycle():
     issued, _ = replay([(0, 0, 0, 1), (0, 1, 10923, 2), (0, 2, 21846, 3)], 20)
-    assert issued == [(7, 0, 1), (8, 10923, 2), (9, 21846, 3)]
+    assert issued == [(8, 0, 1), (9, 10923, 2), (10, 21846, 3)]
 
 
 def test_case_late_arrival_with_every_source_named():
     accepted = [(0, 0, 100, 1), (0, 1, 100, 2), (0, 2, 100, 3), (0, 3, 100, 4),
                 (1, 0, 101, 5), (1, 1, 101, 6), (1, 2, 90, 7), (1, 3, 101, 8)]
     issued, _ = replay(accepted, 40, wait_bound=3, source_mask=0xF)
-    assert issued == [(7, 100, 1), (8, 90, 7), (9, 100, 2), (10, 100, 3),
-                      (14, 100, 4), (15, 101, 5), (19, 101, 6), (23, 101, 8)]
+    assert issued == [(8, 100, 1), (9, 90, 7), (10, 100, 2), (11, 100, 3),
+                      (15, 100, 4), (16, 101, 5), (20, 101, 6), (24, 101, 8)]
 
 
 def test_case_disable_clears_the_output_stage():
@@ -583,13 +690,13 @@ def test_case_no_bubble_after_back_pressure():
 def test_case_later_event_overtaken_in_its_slot():
     accepted = [(0, 3, 200, 1), (1, 3, 150, 2), (2, 3, 160, 3), (3, 3, 170, 4)]
     issued, _ = replay(accepted, 120, wait_bound=50, source_mask=0b0001)
-    assert issued == [(57, 150, 2), (58, 160, 3), (59, 170, 4), (60, 200, 1)]
+    assert issued == [(58, 150, 2), (59, 160, 3), (60, 170, 4), (61, 200, 1)]
 
 
 def test_case_equal_timestamps():
     accepted = [(0, 3, 300, 1), (1, 3, 300, 2), (2, 3, 300, 3), (10, 0, 300, 4)]
     issued, _ = replay(accepted, 120, wait_bound=50, source_mask=0b0001)
-    assert issued == [(17, 300, 4), (68, 300, 1), (69, 300, 2), (70, 300, 3)]
+    assert issued == [(18, 300, 4), (69, 300, 1), (70, 300, 2), (71, 300, 3)]
 
 
 # Generated vectors

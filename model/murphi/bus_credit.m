@@ -2,8 +2,12 @@
 
 -- Source 0 sends to the merge under test (D) and to a second destination (E)
 -- that is kept abstract as a count. Messages take any time in flight, which
--- covers every spine stage and every skew of PORT_ENABLE. A copy bound for D
+-- covers every repeater and every skew of PORT_ENABLE. A copy bound for D
 -- carries the lowest tag that no copy in D holds, so that sources never stop.
+-- D is a link merge, so its events and its credits each pass one spine register
+-- that holds one message per source and passes it on when the next one comes.
+-- E stands for the local merge, whose arrival registers end the link buses, so
+-- only its credits pass a spine register.
 const
   DEPTH: 2;
   E_DEPTH: 1;
@@ -35,13 +39,21 @@ type
     sequence: sequence_t;
   end;
 
+  stage_t: record
+    full: boolean;
+    item: event_t;
+  end;
+
 var
   credits_d: array[source_t] of fill_t;
   credits_e: e_fill_t;
   bus_d: array[source_t] of queue_t;
+  spine_d: array[source_t] of stage_t;
   bus_e: e_fill_t;
   credit_bus_d: array[source_t] of fill_t;
+  credit_spine_d: array[source_t] of boolean;
   credit_bus_e: e_fill_t;
+  credit_spine_e: boolean;
   slot: array[source_t] of queue_t;
   output: array[0..OUTPUT_DEPTH-1] of tag_t;
   output_fill: output_fill_t;
@@ -112,6 +124,24 @@ begin
   endfor;
 end;
 
+-- Insert an event that leaves the spine register of D
+procedure arrive(source: source_t; item: event_t);
+begin
+  if !pending[source][item.sequence] then
+    error "event arrives that was not sent";
+  endif;
+  insert(slot[source], item);
+end;
+
+-- Add a credit that leaves a spine register
+procedure return_credit(var count: fill_t);
+begin
+  if count = DEPTH then
+    error "credit returned to a full count";
+  endif;
+  count := count + 1;
+end;
+
 function chosen(): source_t;
 begin
   if slot[0].fill = 0 then
@@ -129,9 +159,10 @@ end;
 function system_empty(): boolean;
 begin
   return forall source: source_t do
-      bus_d[source].fill = 0 & credit_bus_d[source] = 0 & slot[source].fill = 0
+      bus_d[source].fill = 0 & !spine_d[source].full & slot[source].fill = 0
+      & credit_bus_d[source] = 0 & !credit_spine_d[source]
     endforall
-    & bus_e = 0 & credit_bus_e = 0 & held_e = 0 & output_fill = 0;
+    & bus_e = 0 & credit_bus_e = 0 & !credit_spine_e & held_e = 0 & output_fill = 0;
 end;
 
 -- Start with D always enabled, or with PORT_ENABLE free to change
@@ -142,13 +173,17 @@ ruleset toggling: boolean do
       credits_d[source] := DEPTH;
       bus_d[source].fill := 0;
       undefine bus_d[source].entries;
+      spine_d[source].full := false;
+      undefine spine_d[source].item;
       credit_bus_d[source] := 0;
+      credit_spine_d[source] := false;
       slot[source].fill := 0;
       undefine slot[source].entries;
     endfor;
     credits_e := E_DEPTH;
     bus_e := 0;
     credit_bus_e := 0;
+    credit_spine_e := false;
     held_e := 0;
     undefine output;
     output_fill := 0;
@@ -197,9 +232,9 @@ ruleset source: source_t; stamp: stamp_t; to_d: boolean; to_e: boolean do
   end;
 endruleset;
 
--- Arrival at D's slot (E5)
+-- Spine register above D (E5), which passes its event on when the next one comes
 ruleset source: source_t do
-  rule "arrive at D"
+  rule "spine register of D"
     bus_d[source].fill > 0
   ==>
   var item: event_t;
@@ -207,9 +242,25 @@ ruleset source: source_t do
     item := bus_d[source].entries[0];
     pop_front(bus_d[source]);
     if !pending[source][item.sequence] then
-      error "event arrives that was not sent";
+      error "spine register takes an event that was not sent";
     endif;
-    insert(slot[source], item);
+    if spine_d[source].full then
+      arrive(source, spine_d[source].item);
+    endif;
+    spine_d[source].full := true;
+    spine_d[source].item := item;
+  end;
+endruleset;
+
+-- Arrival at D's slot (E6)
+ruleset source: source_t do
+  rule "arrive at D"
+    spine_d[source].full
+  ==>
+  begin
+    arrive(source, spine_d[source].item);
+    spine_d[source].full := false;
+    undefine spine_d[source].item;
   end;
 endruleset;
 
@@ -224,7 +275,7 @@ begin
   held_e := held_e + 1;
 end;
 
--- Release at D (E6); any delay stands for tx_ready and the wait bound
+-- Release at D (E7); any delay stands for tx_ready and the wait bound
 rule "release at D"
   d_enabled & (slot[0].fill > 0 | slot[1].fill > 0) & output_fill < OUTPUT_DEPTH
 ==>
@@ -292,25 +343,49 @@ begin
   credit_bus_e := credit_bus_e + 1;
 end;
 
--- Credit pulses reach their sources
+-- Credit pulses pass their spine register, which passes a pulse on when the next one comes
 ruleset source: source_t do
-  rule "credit from D"
+  rule "credit spine register of D"
     credit_bus_d[source] > 0
   ==>
   begin
     credit_bus_d[source] := credit_bus_d[source] - 1;
-    if credits_d[source] = DEPTH then
-      error "credit returned to a full count";
+    if credit_spine_d[source] then
+      return_credit(credits_d[source]);
     endif;
-    credits_d[source] := credits_d[source] + 1;
+    credit_spine_d[source] := true;
   end;
 endruleset;
 
-rule "credit from E"
+ruleset source: source_t do
+  rule "credit from D"
+    credit_spine_d[source]
+  ==>
+  begin
+    credit_spine_d[source] := false;
+    return_credit(credits_d[source]);
+  end;
+endruleset;
+
+rule "credit spine register of E"
   credit_bus_e > 0
 ==>
 begin
   credit_bus_e := credit_bus_e - 1;
+  if credit_spine_e then
+    if credits_e = E_DEPTH then
+      error "credit returned to a full count";
+    endif;
+    credits_e := credits_e + 1;
+  endif;
+  credit_spine_e := true;
+end;
+
+rule "credit from E"
+  credit_spine_e
+==>
+begin
+  credit_spine_e := false;
   if credits_e = E_DEPTH then
     error "credit returned to a full count";
   endif;
@@ -325,13 +400,14 @@ begin
 end;
 
 -- Properties
-invariant "credit conservation at D"
+invariant "credit conservation at D, spine registers included"
   forall source: source_t do
-    credits_d[source] + bus_d[source].fill + slot[source].fill + credit_bus_d[source] = DEPTH
+    credits_d[source] + bus_d[source].fill + (spine_d[source].full ? 1 : 0) + slot[source].fill
+      + credit_bus_d[source] + (credit_spine_d[source] ? 1 : 0) = DEPTH
   endforall;
 
-invariant "credit conservation at E"
-  credits_e + bus_e + held_e + credit_bus_e = E_DEPTH;
+invariant "credit conservation at E, spine register included"
+  credits_e + bus_e + held_e + credit_bus_e + (credit_spine_e ? 1 : 0) = E_DEPTH;
 
 invariant "pending events are in flight, held or in the output"
   forall source: source_t do
@@ -341,6 +417,7 @@ invariant "pending events are in flight, held or in the output"
         (entry < bus_d[source].fill & bus_d[source].entries[entry].sequence = sequence) |
         (entry < slot[source].fill & slot[source].entries[entry].sequence = sequence)
       endexists) |
+      (spine_d[source].full & spine_d[source].item.sequence = sequence) |
       (output_fill > 0 & output[0].source = source & output[0].sequence = sequence)
     endforall
   endforall;
@@ -350,6 +427,9 @@ cover "multicast waits for E alone"
 
 cover "both slots full"
   slot[0].fill = DEPTH & slot[1].fill = DEPTH;
+
+cover "spine registers of D hold an event and a credit of one source"
+  spine_d[0].full & credit_spine_d[0];
 
 invariant "nothing is discarded while D stays enabled"
   may_disable | !discarded;

@@ -3,6 +3,9 @@
 -- The timestamp space is cut to 6 values with the comparison rule of the
 -- 15-bit one, so that the stamps 0, 2 and 4 are cyclic (each earlier than the
 -- next) while any two of them lie inside one window.
+-- An event takes its stamp when it reaches its slot rather than at launch. The spine
+-- only delays it and any stamp can be launched, so this keeps stamps out of the
+-- registers in flight and the state space small.
 const
   SLOTS: 3;
   DEPTH: 2;
@@ -10,30 +13,52 @@ const
   MODULUS: 6;
   HALF: 3;
   MAX_BOUND: 2;
-  NO_LAUNCH: 3;
+  STAMPS: 3;
+  STREAM: 3;
+
+  -- Credit loop through the spine, in edges
+  -- The streaming slot is exactly this deep, the least depth that keeps one event per
+  -- edge, so a pass here also covers MERGE_DEPTH 8.
+  LOOP: 6;
+
+  -- Edges from a launch to its output handshake
+  SETTLE: 4;
+
+  -- Edges with tx_ready high after back pressure before the freed credits are back
+  RECOVERY: 4;
 
 type
   slot_t: 0..SLOTS-1;
-  entry_t: 0..DEPTH-1;
-  fill_t: 0..DEPTH;
+  entry_t: 0..LOOP-1;
+  fill_t: 0..LOOP;
   stamp_t: 0..MODULUS-1;
+  choice_t: 0..STAMPS-1;
   bound_t: 0..MAX_BOUND;
-  launch_t: 0..NO_LAUNCH;
   output_t: 0..OUTPUT_DEPTH;
+  trace_t: enum { TRACE_IDLE, TRACE_LAUNCHED, TRACE_SPINE, TRACE_SLOT, TRACE_PULSE, TRACE_CREDIT_SPINE };
 
 var
   held: array[slot_t] of array[entry_t] of stamp_t;
   fill: array[slot_t] of fill_t;
+  depth: fill_t;
   wait_count: array[slot_t] of bound_t;
-  bus_valid: array[slot_t] of boolean;
-  bus_stamp: array[slot_t] of stamp_t;
+  launched: array[slot_t] of boolean;
+  spine: array[slot_t] of boolean;
   credit_pulse: array[slot_t] of boolean;
+  credit_spine: array[slot_t] of boolean;
   credits: array[slot_t] of fill_t;
   output_fill: output_t;
   enabled: boolean;
   wait_bound: bound_t;
   source_mask: array[slot_t] of boolean;
   stalled: 0..MAX_BOUND + 1;
+  stream: boolean;
+  settled: 0..SETTLE;
+  ready_run: 0..RECOVERY;
+  trace: trace_t;
+  trace_position: entry_t;
+  trace_age: 0..LOOP;
+  trace_prompt: boolean;
 
 -- Wrapped comparison
 function earlier(first: stamp_t; second: stamp_t): boolean;
@@ -96,8 +121,8 @@ begin
   return false;
 end;
 
-function count_of(slot: slot_t; stamp: stamp_t): 0..DEPTH;
-var total: 0..DEPTH;
+function count_of(slot: slot_t; stamp: stamp_t): fill_t;
+var total: fill_t;
 begin
   total := 0;
   for entry: entry_t do
@@ -112,8 +137,8 @@ end;
 
 -- Count of a stamp that a slot should hold after the edge
 function expected_count(slot: slot_t; stamp: stamp_t; start_fill: fill_t; start_held: array[entry_t] of stamp_t;
-                        popped: boolean; arrived: boolean; arrival: stamp_t): 0..DEPTH;
-var total: 0..DEPTH + 1;
+                        popped: boolean; arrived: boolean; arrival: stamp_t): fill_t;
+var total: 0..LOOP + 1;
 begin
   total := 0;
   for entry: entry_t do
@@ -148,7 +173,7 @@ procedure insert(slot: slot_t; stamp: stamp_t);
 var position: fill_t;
 var found: boolean;
 begin
-  if fill[slot] = DEPTH then
+  if fill[slot] = depth then
     error "event arrives at a full slot";
   endif;
   position := fill[slot];
@@ -161,7 +186,7 @@ begin
       endif;
     endif;
   endfor;
-  for entry := DEPTH - 1 to 1 by -1 do
+  for entry := LOOP - 1 to 1 by -1 do
     if entry > position & entry <= fill[slot] then
       held[slot][entry] := held[slot][entry - 1];
     endif;
@@ -170,24 +195,34 @@ begin
   fill[slot] := fill[slot] + 1;
 end;
 
--- Start in each configuration: no wait, all three sources waited for, slot 1 left out
-ruleset config: 0..2 do
+-- Start in each configuration: no wait, all three sources waited for, slot 1 left out,
+-- and slot 0 alone streaming at depth LOOP
+ruleset config: 0..STREAM do
   startstate "reset"
   begin
+    stream := config = STREAM;
+    depth := stream ? LOOP : DEPTH;
     for slot: slot_t do
       undefine held[slot];
       fill[slot] := 0;
       wait_count[slot] := 0;
-      bus_valid[slot] := false;
-      undefine bus_stamp[slot];
+      launched[slot] := false;
+      spine[slot] := false;
       credit_pulse[slot] := false;
-      credits[slot] := DEPTH;
+      credit_spine[slot] := false;
+      credits[slot] := depth;
       source_mask[slot] := config = 1 | (config = 2 & slot != 1);
     endfor;
     output_fill := 0;
     enabled := true;
-    wait_bound := (config = 0) ? 0 : MAX_BOUND;
+    wait_bound := (config = 1 | config = 2) ? MAX_BOUND : 0;
     stalled := 0;
+    settled := 0;
+    ready_run := 0;
+    trace := TRACE_IDLE;
+    undefine trace_position;
+    undefine trace_age;
+    undefine trace_prompt;
   end;
 endruleset;
 
@@ -200,13 +235,23 @@ begin
 end;
 
 -- One rising edge of clk_router
-ruleset launch0: launch_t; launch1: launch_t; launch2: launch_t; tx_ready: boolean do
+-- A streaming source launches at every edge at which it holds a credit, with one stamp,
+-- and mark follows one of its launches around the credit loop.
+ruleset launch0: boolean; launch1: boolean; launch2: boolean;
+        stamp0: choice_t; stamp1: choice_t; stamp2: choice_t;
+        tx_ready: boolean; mark: boolean do
   rule "edge"
-    (launch0 = NO_LAUNCH | credits[0] > 0) &
-    (launch1 = NO_LAUNCH | credits[1] > 0) &
-    (launch2 = NO_LAUNCH | credits[2] > 0)
+    (!launch0 | credits[0] > 0) &
+    (!launch1 | credits[1] > 0) &
+    (!launch2 | credits[2] > 0) &
+    (spine[0] | stamp0 = 0) &
+    (spine[1] | stamp1 = 0) &
+    (spine[2] | stamp2 = 0) &
+    (!stream | (launch0 = (credits[0] > 0) & !launch1 & !launch2 & stamp0 = 0)) &
+    (!mark | (stream & launch0 & trace = TRACE_IDLE))
   ==>
-  var launch: array[slot_t] of launch_t;
+  var launch: array[slot_t] of boolean;
+  var arrival: array[slot_t] of stamp_t;
   var start_fill: array[slot_t] of fill_t;
   var start_held: array[slot_t] of array[entry_t] of stamp_t;
   var popped: array[slot_t] of boolean;
@@ -214,15 +259,19 @@ ruleset launch0: launch_t; launch1: launch_t; launch2: launch_t; tx_ready: boole
   var grant: slot_t;
   var grants: 0..SLOTS;
   var released: stamp_t;
-  var expected: 0..DEPTH + 1;
+  var expected: 0..LOOP + 1;
   var issue: boolean;
   var release: boolean;
   var ahead: boolean;
   var waited: boolean;
+  var returned: boolean;
   begin
     launch[0] := launch0;
     launch[1] := launch1;
     launch[2] := launch2;
+    arrival[0] := 2 * stamp0;
+    arrival[1] := 2 * stamp1;
+    arrival[2] := 2 * stamp2;
     start_fill := fill;
     start_held := held;
     occupied := any_held();
@@ -231,6 +280,7 @@ ruleset launch0: launch_t; launch1: launch_t; launch2: launch_t; tx_ready: boole
     endfor;
 
     -- Release or drain from the state before the edge
+    issue := false;
     if enabled then
       issue := tx_ready & output_fill > 0;
       waited := occupied & wait_met();
@@ -256,7 +306,7 @@ ruleset launch0: launch_t; launch1: launch_t; launch2: launch_t; tx_ready: boole
         released := held[grant][0];
         cover "late arrival with every source named and occupied"
           wait_bound > 0 & (forall slot: slot_t do source_mask[slot] & fill[slot] > 0 endforall)
-          & (exists slot: slot_t do bus_valid[slot] & earlier(bus_stamp[slot], released) endexists);
+          & (exists slot: slot_t do spine[slot] & earlier(arrival[slot], released) endexists);
         if in_window() then
           for slot: slot_t do
             for entry: entry_t do
@@ -294,69 +344,139 @@ ruleset launch0: launch_t; launch1: launch_t; launch2: launch_t; tx_ready: boole
       output_fill := 0;
     endif;
 
+    -- Check the stream at the port and at its source
+    if stream & enabled & tx_ready & settled = SETTLE then
+      assert issue "no bubble in a one-per-cycle stream";
+    endif;
+    if stream & ready_run = RECOVERY then
+      assert credits[0] > 0 "the depth covers the credit loop";
+    endif;
+
     -- Update the wait counts of the named sources
     for slot: slot_t do
-      if bus_valid[slot] then
+      if spine[slot] then
         wait_count[slot] := 0;
       elsif source_mask[slot] & start_fill[slot] = 0 & occupied & wait_count[slot] < wait_bound then
         wait_count[slot] := wait_count[slot] + 1;
       endif;
     endfor;
 
-    -- Insert the arrivals after the pop
+    -- Insert what the spine registers held before the edge, after the pop
     for slot: slot_t do
-      if bus_valid[slot] then
-        ahead := forall entry: entry_t do entry >= fill[slot] | earlier(bus_stamp[slot], held[slot][entry]) endforall;
-        insert(slot, bus_stamp[slot]);
+      if spine[slot] then
+        ahead := forall entry: entry_t do entry >= fill[slot] | earlier(arrival[slot], held[slot][entry]) endforall;
+        insert(slot, arrival[slot]);
         if ahead then
-          assert held[slot][0] = bus_stamp[slot] "an arrival earlier than the rest of its slot is its head";
+          assert held[slot][0] = arrival[slot] "an arrival earlier than the rest of its slot is its head";
         endif;
       endif;
     endfor;
 
     -- Check that every slot lost and gained exactly what it should
     for slot: slot_t do
-      expected := start_fill[slot] - (popped[slot] ? 1 : 0) + (bus_valid[slot] ? 1 : 0);
+      expected := start_fill[slot] - (popped[slot] ? 1 : 0) + (spine[slot] ? 1 : 0);
       assert fill[slot] = expected "slot fill follows pops and arrivals";
       for entry: entry_t do
         if entry < fill[slot] then
           assert count_of(slot, held[slot][entry]) = expected_count(slot, held[slot][entry], start_fill[slot],
-            start_held[slot], popped[slot], bus_valid[slot], bus_stamp[slot]) "no loss or duplication in a slot";
+            start_held[slot], popped[slot], spine[slot], arrival[slot]) "no loss or duplication in a slot";
         endif;
       endfor;
     endfor;
 
-    -- Take credits with the count from before the edge, then add the returns
+    -- Take credits with the count from before the edge, then add the returns of the spine
     for slot: slot_t do
-      if launch[slot] != NO_LAUNCH then
+      if launch[slot] then
         credits[slot] := credits[slot] - 1;
       endif;
-      if credit_pulse[slot] then
-        if credits[slot] = DEPTH then
+      if credit_spine[slot] then
+        if credits[slot] = depth then
           error "credit returned to a full count";
         endif;
         credits[slot] := credits[slot] + 1;
       endif;
+      credit_spine[slot] := credit_pulse[slot];
       credit_pulse[slot] := popped[slot];
     endfor;
 
-    -- Drive the bus with this edge's launches, at stamp 0, 2 or 4
+    -- Move the launches into the spine and load this edge's launches
     for slot: slot_t do
-      bus_valid[slot] := launch[slot] != NO_LAUNCH;
-      if bus_valid[slot] then
-        bus_stamp[slot] := 2 * launch[slot];
-      else
-        undefine bus_stamp[slot];
-      endif;
+      spine[slot] := launched[slot];
+      launched[slot] := launch[slot];
     endfor;
+
+    -- Follow the marked event and its credit one stage per edge
+    returned := false;
+    if trace != TRACE_IDLE then
+      if trace_age < LOOP then
+        trace_age := trace_age + 1;
+      endif;
+      switch trace
+        case TRACE_LAUNCHED:
+          trace := TRACE_SPINE;
+        case TRACE_SPINE:
+          trace := TRACE_SLOT;
+          trace_position := start_fill[0] - (popped[0] ? 1 : 0);
+          trace_prompt := true;
+        case TRACE_SLOT:
+          if !(popped[0] & trace_position = 0) then
+            trace_prompt := false;
+          endif;
+          if popped[0] then
+            if trace_position = 0 then
+              trace := TRACE_PULSE;
+            else
+              trace_position := trace_position - 1;
+            endif;
+          endif;
+        case TRACE_PULSE:
+          undefine trace_position;
+          if credit_spine[0] then
+            trace := TRACE_CREDIT_SPINE;
+          else
+            returned := true;
+          endif;
+        case TRACE_CREDIT_SPINE:
+          returned := true;
+      endswitch;
+    endif;
+
+    -- Measure the loop when the marked credit reaches the count
+    if returned then
+      assert trace_age + 1 >= LOOP "no credit loop is shorter than LOOP edges";
+      assert !trace_prompt | trace_age + 1 = LOOP "the credit loop is LOOP edges with a prompt pop";
+      cover "credit loop with a prompt pop" trace_prompt;
+      trace := TRACE_IDLE;
+      undefine trace_age;
+      undefine trace_prompt;
+    endif;
+    if mark then
+      trace := TRACE_LAUNCHED;
+      trace_age := 0;
+    endif;
+
+    -- Count the edges since the stream was last held up
+    if stream then
+      settled := !enabled ? 0 : (settled < SETTLE ? settled + 1 : SETTLE);
+      ready_run := !(enabled & tx_ready) ? 0 : (ready_run < RECOVERY ? ready_run + 1 : RECOVERY);
+    endif;
   end;
 endruleset;
 
 -- Properties
-invariant "credit conservation"
+invariant "credit conservation through the spine"
   forall slot: slot_t do
-    credits[slot] + (bus_valid[slot] ? 1 : 0) + fill[slot] + (credit_pulse[slot] ? 1 : 0) = DEPTH
+    credits[slot] + (launched[slot] ? 1 : 0) + (spine[slot] ? 1 : 0) + fill[slot]
+      + (credit_pulse[slot] ? 1 : 0) + (credit_spine[slot] ? 1 : 0) = depth
   endforall;
+
+invariant "the marked event is where its stage says"
+  (trace = TRACE_IDLE) |
+  (trace = TRACE_LAUNCHED & launched[0]) |
+  (trace = TRACE_SPINE & spine[0]) |
+  (trace = TRACE_SLOT & trace_position < fill[0]) |
+  (trace = TRACE_PULSE & credit_pulse[0]) |
+  (trace = TRACE_CREDIT_SPINE & credit_spine[0]);
 
 invariant "an occupied slot is not waited for"
   forall slot: slot_t do
@@ -375,3 +495,6 @@ cover "stall at the bound"
 
 cover "drain of a full merge"
   !enabled & fill[0] = DEPTH & fill[1] = DEPTH & fill[2] = DEPTH;
+
+cover "stream slot full"
+  stream & fill[0] = LOOP;
