@@ -2,8 +2,10 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13) and then the project's own findings (P1 to P17), with the fix and the
-test or run that covers it.
+to R13), then those of the review of the spine stage (R14 to R17), and then
+the project's own findings (P1 to P17), with the fix and the test or run that
+covers it. The spine stage was reviewed in the same way as the plan, cycle by
+cycle, and no serious fault was found in it.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,57 @@ test or run that covers it.
      - The lists are corrected, and ``MERGE_DEPTH`` is set from the first
        synthesis.
      - cell counts recorded in the plan with their run (not yet run)
+   * - R14
+     - The plan placed the insertion at E5, and gave link to local 7 cycles
+       and a credit loop of 4. With the spine stage both figures depend on
+       whether a merge's sources pass a spine register, and one worst-case
+       figure hides a pair that is one cycle longer than stated.
+     - minor
+     - The specification gives latency and credit loop for each source and
+       destination pair (8 and 6 cycles to a link, 7 and 5 to local), and the
+       bench reports the worst latency of each pair beside
+       ``FIGURE latency_cycles``.
+     - bench run workload, ``FIGURE pair_latency_<src>_<dst>`` for every
+       pair, each at most 9 (not yet run)
+   * - R15
+     - A spine register beside a partition's ``bus_in`` pins, clocked by the
+       top's tree, launches at the fast corner about 0.3 ns after its edge.
+       The partition's flops take the clock later than its pin, because its
+       SRAMs are clocked about 1 ns early, and the partition was signed off
+       with a minimum input delay of 0 there. Hold is met only if the top's
+       tree clocks the spine registers no later than the pin by more than
+       that margin.
+     - minor
+     - The top's tree balances the spine registers against the partition's
+       clock latency in its view, and hold is checked across the boundary.
+     - own check flat-timing, hold at fast and slow across the partition
+       boundary, and signoff hold on the routed top (not yet run)
+   * - R16
+     - The minimum reset lengths were not derived again for the spine stage.
+       A router-side write to ``u_link0`` is in flight when a fabric reset of
+       the old derived length asserts, and an AHB write starts in the first
+       cycle after it ends. The old write's acknowledge comes two router
+       cycles later than before and is taken as the new write's, which ends
+       OKAY and is never performed.
+     - minor
+     - Both lengths are derived again with the spine registers (96.9 ns for
+       the router reset, 153.2 ns for the fabric reset, 320 ns kept), and
+       after a reset the slave raises a request only once its synchronized
+       acknowledge is low.
+     - bench runs router_reset, fabric_reset and both_resets at the minimum
+       length, with an access in the first cycle after each reset (not yet
+       run)
+   * - R17
+     - Emptying the two rows under the partitions to cure their IR drop
+       removes the only place for the link ports' hold cells. The output hold
+       at ``link3_tx_data[10]`` must be fixed on the nets from the
+       partition's south pins to the block's south pins, which cross only
+       those rows, and the next rows are in the channels up to 800 um away.
+     - minor
+     - The rows keep their cells and get their own feed, the TopMetal2 pair
+       along the gap (see P16).
+     - signoff ir and slack on the routed top, and own check ir-sum (not yet
+       run)
    * - P1
      - A map entry with ``steer`` set replaced the whole table mask. An event
        from a steered reticle whose table mask named link1 and local, with
@@ -256,14 +309,20 @@ test or run that covers it.
      - own check four-state on the final netlists (fails, listed in
        signoff/pending)
    * - P16
-     - The two rows under the partitions are fed only from the TopMetal1
-       straps in the channels, 1,557 um apart, since the partitions' own
-       TopMetal1 keeps the top's straps out of the gap. The routed top drops
-       2.82% on VDD and 1.96% on VSS there, against 1.5%.
+     - The first grid did not feed the two rows under the partitions from the
+       channel straps at all. Its TopMetal1 keep-out under the partitions
+       stopped every strap at the lowest TopMetal2 strap, so the rails in the
+       gap were fed only at the block's two ends, and the drop rose linearly
+       to 33.9 mV near x = 3,000 um. The routed top dropped 2.82% on VDD and
+       1.96% on VSS there, against 1.5%.
      - serious
-     - Open: feed the gap from the channel straps with Metal3 or Metal5
-       stripes along the rows, or keep the top's cells out of the gap's middle.
-     - signoff ir on the routed top (fails, listed in signoff/pending)
+     - A TopMetal2 pair runs along the gap (VDD and VSS, 4.67 um wide, 2 um
+       apart), and every TopMetal1 strap position, 129.76 um apart, reaches
+       down to it and joins the rails through a via stack. The derived feed
+       pitch is at most 247 um (plan, Rows under the partitions).
+     - signoff ir on the previous routed layout with only the grid rebuilt,
+       0.116% on VDD and 0.110% on VSS (not a full flow run); signoff ir on
+       the rebuilt top (not yet run)
    * - P17
      - The routes in the top's bus band run side by side for hundreds of
        microns, so extraction finds far more coupling than global routing's

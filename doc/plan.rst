@@ -34,19 +34,25 @@ Partitioning
      - the top level
      - Local receive skid, the local lookup table of two banks, launch queue
        and credits, the local merge (slots link0 to link3), PORT_ENABLE, the
-       spine with its repeaters, the AHB-Lite slave and its crossing into
+       spine registers above each partition (``spine_stage``) and the
+       repeaters that feed them, the AHB-Lite slave and its crossing into
        ``clk_router``, and the reset synchronizers and retiming registers.
 
 A partition knows only its own link number, from the strap
-``partition_index``, which the top ties. Between the partitions the top holds
-wires and repeaters only, so a bus or credit path between two partitions
-starts at a register in one and ends at a register in the other.
+``partition_index``, which the top ties. Every event bus, credit pulse and
+configuration path between the top and a partition passes one spine register
+in the top, placed above the partition that it serves. A path between two
+partitions therefore runs from a register in the source to a spine register
+above the destination, and from there over a short wire to the destination's
+pins.
 
 Pipeline and throughput
 -----------------------
 
 The stage table is in the interface specification (Latency and throughput).
-The table below places the registers of each edge in the partition.
+The table below places the registers of each edge on the way to a link
+output. The local output has no spine register, so its stages from E5 on come
+one edge earlier and stand in the top beside the local port.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +77,52 @@ The table below places the registers of each edge in the partition.
      - launch register, drives ``bus_out``
      - under the ``bus_out`` pins on the north edge
    * - E5
-     - merge slot entries of each destination
-     - north half and above the bank stack
+     - spine register of the destination, one set for each source
+     - in the top's spine, above the destination's ``bus_in`` pins
    * - E6
+     - merge slot entries of the destination
+     - north half and above the bank stack
+   * - E7
      - output register and its two-entry skid
      - beside the link transmit pins
-   * - E7
+   * - E8
      - output handshake
      - link pins
 
 Latency
 ~~~~~~~
 
-An event taken at E0 is issued at E7 when its output is free, so the
-uncontended latency from input handshake to output handshake is 7 cycles. The
-requirement allows 9, which leaves 2 cycles in reserve: one for a register
-stage on the spine and one for closure. This release has no spine stage. The
-bus runs from the launch register to the slot entries within one cycle, as the
-budget under Timing budgets shows.
+Every pair passes the same stages up to the launch at E4. An event bound for
+a link passes the spine register above that partition at E5, is inserted into
+its slot at E6 and is issued at E8 when its output is free. The local merge's
+arrival registers already end the link buses in the top, so an event bound
+for local is inserted at E5 and issued at E7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Source to destination
+     - Spine register
+     - Latency
+   * - link to another link
+     - yes
+     - 8 cycles
+   * - local to link
+     - yes
+     - 8 cycles
+   * - link to local
+     - no
+     - 7 cycles
+
+The requirement allows 9 cycles. Without the spine stage every pair took 7,
+which left 2 cycles in reserve, one for a spine stage and one for closure.
+The first full pass of the top missed setup by 1.136 ns at slow on the
+one-cycle buses between partitions (see Bus), so the spine stage takes the
+first reserve cycle and one cycle is left for closure. The four sources of a
+link merge all pass a spine register and the four sources of the local merge
+pass none, so within each merge every source sees the same number of stages,
+and the merge order and wait bound behave as before.
 
 Launch queue
 ~~~~~~~~~~~~
@@ -110,32 +144,49 @@ Credit loop
 ~~~~~~~~~~~
 
 A credit is out of use from the launch that takes it to the first launch that
-can use it again.
+can use it again. The credit pulse from a merge passes one register in the
+top on its way back, whatever the destination: the spine register above the
+source partition, or the local port's credit register. The event passes a
+spine register only on its way to a link.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 45 45
 
    * - Edge
-     - Step
+     - Link destination
+     - Local destination
    * - ``t``
      - The source launches and takes one credit of each destination.
+     - The source launches and takes one credit of each destination.
    * - ``t + 1``
-     - The event is inserted into the destination slot, at its head if it is
-       the earliest event there.
+     - The event is in the spine register above the destination.
+     - The event is inserted into its slot, at its head if it is the
+       earliest event there.
    * - ``t + 2``
+     - The event is inserted into its slot, at its head if it is the
+       earliest event there.
      - The merge pops it and loads ``credit_out`` from the same grant.
    * - ``t + 3``
-     - The source counts the returned credit.
+     - The merge pops it and loads ``credit_out`` from the same grant.
+     - The register in the top takes the pulse.
    * - ``t + 4``
+     - The register in the top takes the pulse.
+     - The source counts the returned credit.
+   * - ``t + 5``
+     - The source counts the returned credit.
      - The next launch can use it, because a launch uses the count from
        before its own cycle.
+   * - ``t + 6``
+     - The next launch can use it.
+     -
 
-The loop is 4 cycles in this release, and 6 with a spine stage in each
-direction. A source sending one event per cycle to one destination therefore
-needs 4 credits (6 with spine stages) in flight, and any ``MERGE_DEPTH`` from
-8 upward covers that with at least 2 to spare. Depth sets how much contention a
-merge can absorb, not the uncontended rate.
+Without the spine stage the loop was 4 cycles for every pair. The spine adds
+one cycle on the event's way to a link and one on the credit's way back, so
+the loop is 6 cycles to a link and 5 to local. A source sending one event per
+cycle to one output needs as many credits in flight as the loop has cycles,
+and ``MERGE_DEPTH`` 8 covers the longer loop of 6 with 2 to spare. Depth sets
+how much contention a merge can absorb, not the uncontended rate.
 
 With the queue at 4, the credit loop covered, a one-cycle merge choice and a
 head that an arriving event can enter directly, each port takes one event per
@@ -297,9 +348,9 @@ Reset path
 ``rst_router_n`` passes through a two-stage ``reset_synchronizer`` in the top
 and then one ``reset_retime`` register in the top, which drives every
 partition's ``rst_router_n``. Each partition retimes it once more where it
-enters its flops. The top's own router-domain flops take their reset from a
-second retiming register of the top, so they too see it one register after the
-partitions' feed. After the pin rises the two synchronizer stages load 1 at
+enters its flops. The top's own router-domain flops, the spine registers
+among them, take their reset from a second retiming register of the top, so
+they too see it one register after the partitions' feed. After the pin rises the two synchronizer stages load 1 at
 the first and second edges, the top's register at the third and the
 partitions' registers at the fourth, so every part of the router domain leaves
 reset together, 4 cycles after the pin rises (5 when the rise misses the first
@@ -321,53 +372,85 @@ a 0 through a retiming register resets nothing.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must stay low long enough for the handshake on both sides of the
-crossing to return to idle before either side leaves reset. The table adds the
-worst case of each step in series, as if both resets had to clear both sides
-of one table read in turn, so it also covers either reset alone. The longest
-configuration access is a budget for the RTL: a table read through a partition
-takes the top's request register, the partition's request register, the SRAM
-edge, the capture, ``cfg_ack`` with ``cfg_rdata``, and the top's read-data
-register, 6 ``clk_router`` cycles.
+A reset must stay low until no stale request or acknowledge can cross after
+it ends. Each reset is derived alone below, with ``clk_router`` at 8.474 ns
+and ``clk_fabric`` at 20 ns. A synchronizer is counted as one period for the
+phase of its input and one for each of its two stages.
+
+A router reset must last until the AHB slave has seen the router domain in
+reset and dropped its request, so that no access is repeated after the reset.
+The spine registers take the top's retimed reset in the same cycle as the
+partitions, so an access in flight is cleared at both ends of the
+configuration bus together, and its length does not count.
+
+A fabric reset drops the request at once, but the router side may already
+have taken it. The reset must then last until that access has finished and
+its acknowledge is low again at the slave, so that a transfer in the first
+cycle after the reset does not take that acknowledge as its own. The longest
+access is a table read in a partition. It takes 8 ``clk_router`` cycles: the
+top's request register, the spine register, the partition's request
+register, the SRAM edge, the capture, ``cfg_ack`` with ``cfg_rdata``, the
+spine register on the way back and the top's read-data register. The request
+falls while the access runs, so the acknowledge falls one cycle after it
+rises.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 12 56 16 16
 
-   * - Step
+   * - Reset
+     - Part
      - Cycles
      - ns
-   * - Assertion passes both retiming registers and clears the SRAM input
-       registers
-     - 3 router
-     - 25.4
-   * - The router side finishes the longest configuration access
-     - 6 router
-     - 50.8
-   * - The fabric's request falls and crosses two synchronizer stages, plus
-       one cycle of alignment
-     - 3 router
-     - 25.4
-   * - The router drops its acknowledge
+   * - router
+     - retiming registers, until the router domain is in reset
+     - 2 router
+     - 16.9
+   * - router
+     - router state through the slave's synchronizer
+     - 3 fabric
+     - 60.0
+   * - router
+     - the slave ends the transfer and drops its request
+     - 1 fabric
+     - 20.0
+   * - router
+     - total
+     -
+     - 96.9
+   * - fabric
+     - request in the second stage of the router's synchronizer
      - 1 router
      - 8.5
-   * - The falling acknowledge crosses into the fabric domain
+   * - fabric
+     - access started on the configuration bus
+     - 1 router
+     - 8.5
+   * - fabric
+     - partition table read, through both spine registers
+     - 8 router
+     - 67.8
+   * - fabric
+     - acknowledge falls
+     - 1 router
+     - 8.5
+   * - fabric
+     - acknowledge through the slave's synchronizer
      - 3 fabric
      - 60.0
-   * - The router's reset state crosses into the fabric domain
-     - 3 fabric
-     - 60.0
-   * - Two-cycle ERROR response and the request register clears
-     - 3 fabric
-     - 60.0
-   * - Total
+   * - fabric
+     - total
      -
-     - 290.1
+     - 153.2
 
-Rounded up to whole fabric cycles this is 15 cycles (300 ns). One more cycle
-covers the asynchronous alignment of the reset pin itself, which gives the
-specified minimum of 16 ``clk_fabric`` cycles, 320 ns, with both clocks
-running.
+The specified minimum stays at 16 ``clk_fabric`` cycles (320 ns) for both
+resets, with both clocks running. It covers the longer sum, the fabric
+reset's 153.2 ns, with 166.8 ns to spare, and the synchronizers that release
+each reset add to that margin. The spine stage adds two router cycles to the
+fabric reset's sum. After a fabric reset the slave raises its first request
+only once its synchronized acknowledge is low, so an acknowledge that is
+still high when the reset ends delays the first transfer instead of ending
+it.
 
 Modes, scan and clock gating
 ----------------------------
@@ -454,8 +537,12 @@ spine (see Floorplan as placed).
      - side by side at the centre of the north edge, R0 with pins facing
        south, 2 x 784.48 = 1,569 um wide, leaving 98.7 um of spine beneath
    * - top's logic
-     - beneath and beside its SRAMs, the local merge west of them, AHB and
-       crossing east of them
+     - beneath and beside its SRAMs, the local merge and local port stages
+       west of them, the local lookup at their pins, AHB, crossing and
+       configuration registers east of them
+   * - spine registers
+     - one region in the spine above each partition, over its ``bus_in``,
+       ``credit_in`` and ``cfg_*`` pins
 
 Floorplan as placed
 ~~~~~~~~~~~~~~~~~~~
@@ -647,14 +734,47 @@ area after placement, and the remaining 48% must hold it.
 Spine
 ~~~~~
 
-About 390 nets run in the spine: 160 bus data bits, 20 bus valids, 20 credits,
-49 configuration requests and broadcast bits, 132 configuration acknowledges
-and read data, and a few enables, resets and scan lines. About 310 of them
-cross the middle of the block, where the top's SRAMs stand. Metal5 has
-690 tracks over the 290 um spine at its 0.42 um pitch, and Metal3 has
-234 more in the 98.7 um beneath the SRAMs, so the middle is about a third full,
-or about 40% if the Metal5 power straps over the SRAMs take a fifth of its
-tracks there.
+About 390 long nets run along the spine: 160 bus data bits and 20 bus valids
+from the launch registers, 20 credit pulses from the merges, 49 configuration
+requests and broadcast bits, 132 configuration acknowledges and read data, the
+five port enables, and a few resets and scan lines. The spine stage does not
+change that count, but every long net now ends at a spine register instead of
+a partition pin. An event bus runs from its launch register to the spine
+registers above its three destination partitions and to the local merge's
+arrival registers, and a credit pulse runs from its merge to the spine
+register above its source.
+
+The spine registers of one partition come to 215 flops after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers
+     - Flops
+   * - events, 4 sources x (32 data bits and the valid bit)
+     - 132
+   * - credit pulses returned to the partition's launch stage
+     - 4
+   * - configuration request, write, address and write data
+     - 46
+   * - configuration acknowledge and read data
+     - 33
+   * - Total
+     - 215
+
+Each source's data bits load only with that source's valid bit, which keeps
+synthesis from merging the copies of one bus that the four partitions' stages
+hold. The port enables are registered once for all five ports, and the local
+merge's credits once in the top, 9 flops in all. About 860 short nets then
+run from the spine registers down to the partitions' north pins, each about
+as long as the distance from the register region to the pin beneath it.
+
+About 310 of the long nets cross the middle of the block, where the top's
+SRAMs stand. The first estimate counted 690 Metal5 tracks over a 290 um spine
+at the 0.42 um pitch and 234 Metal3 tracks in the 98.7 um beneath the SRAMs,
+about a third full. That count did not show the congestion of the band beneath
+the SRAMs, which is now 170 um tall (see Floorplan as placed).
 
 Pins
 ~~~~
@@ -717,8 +837,9 @@ Layers and power
    * - top
      - Metal1 to TopMetal1
      - Metal1 rails, TopMetal1 straps, Metal5 straps across its SRAMs'
-       Metal4 supply pins, and TopMetal2 straps that carry the reticle's power
-       and are the top's power sources
+       Metal4 supply pins, TopMetal2 straps that carry the reticle's power
+       and are the top's power sources, and a TopMetal2 pair along the south
+       gap that feeds the rows under the partitions
 
 The buses run east to west on Metal5, and on Metal3 only beside and below the
 top's SRAMs, because the macro LEF blocks Metal1 and Metal3 over the whole
@@ -734,25 +855,130 @@ drops add: 1.5% for the top, from its TopMetal2 sources to the partitions'
 TopMetal1 pins and its own cells, and 1.5% for a partition, from its pins to
 its cells.
 
+Rows under the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two rows between the core's south edge and the partitions (y = 7.56 to
+15.12 um, with the partitions' lower edge at 18.90 um) keep their cells,
+because the link ports' hold cells can be placed nowhere else. The nets from
+a partition's south pins to the block's south pins cross only these rows, and
+the next free rows are in the channels, up to 800 um away. The rows
+therefore get a feed of their own from the top's upper layers.
+
+A TopMetal2 pair runs the whole width of the block in the 11.34 um between
+the core edge and the partitions, VDD below and VSS above. Each line is
+4.67 um wide and the two are 2 um apart. Neither line is wider than 5 um, so
+TM2.bR does not apply between them, and the nearest wide strap is 39.7 um
+away. Every TopMetal1 strap position, 129.76 um apart, reaches down to the
+pair and joins the rails through a via stack.
+
+The feed pitch is set by the VDD rail between the two rows, which carries the
+current of both. Midway between two feeds at pitch ``p`` its drop is
+j r p\ :sup:`2` / 8 + j R p, with the terms below. The derivation is an
+estimate, because it takes the top's current density as twice its own power at
+the slow corner over its cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - Value
+   * - current density, estimate
+     - 0.115 uA/um\ :sup:`2`
+   * - current into the rail, two rows
+     - 0.871 uA per um (``j``)
+   * - rail, 0.44 um of Metal1 at 0.135 ohm a square
+     - 0.307 ohm/um (``r``)
+   * - one feed, 16 cuts on each of Via1 to Via4 at 20 ohm and 7 TopVia1
+       cuts at 4 ohm
+     - 5.57 ohm (``R``)
+   * - allowed drop, 0.3% of 1.08 V, as for the other rails
+     - 3.24 mV
+   * - largest feed pitch
+     - 247 um
+   * - drop at the TopMetal1 pitch of 129.76 um, estimate
+     - 0.11%
+
+The TopMetal1 pitch therefore meets the limit with room. Fed only at the
+block's two ends, each line of the pair would carry 3.0 mA against its DC
+limit of 74.7 mA.
+
+The first grid did not feed these rows from the channel straps at all. Its
+TopMetal1 keep-out under the partitions stopped every strap at the lowest
+TopMetal2 strap, so the rails in the gap were fed only at the block's two
+ends, and the drop rose linearly to 33.9 mV near x = 3,000 um. A signoff ir
+run on the previous routed layout, with only the grid rebuilt by the new
+script, gave the figures below. It is not a full flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rail
+     - First grid
+     - Gap pair
+   * - VDD
+     - 2.82%
+     - 0.116% (1.40 mV)
+   * - VSS
+     - 1.96%
+     - 0.110% (1.32 mV)
+
+With the pair, the worst point moves to the spine's north edge beside bank 0.
+With the partition's 0.058% the sum is 0.175%, against the limit of 3%.
+
 Timing budgets
 --------------
 
 Bus
 ~~~
 
-A bus or credit path runs register to register, from a launch register in one
-partition to a slot entry in another. The centres of ``u_link0`` and
-``u_link3`` are 3 x 1,635 = 4,905 um apart, so the long buses are about 5 mm,
-and 6,520 um from the west edge of ``u_link0`` to the east edge of
-``u_link3`` is the limit.
+A bus path runs from the launch register in the source partition to the
+spine register above the destination partition. A credit path runs from the
+merge's ``credit_out`` register to the spine register above the source, and a
+configuration path from the top's configuration registers to the spine
+register above the partition and back. The long wire is therefore the one
+from the launch register to the spine register. The spine register stands
+over the destination's pins, and the wire from it down to a pin is short.
 
-The repeated-wire figures below are estimates. They come from Elmore delay
-with the platform's layer RC (Metal5 0.684 ohm and 0.0857 fF a um, Metal3
-1.543 ohm and 0.183 fF a um) and repeater delay from the kit's slow Liberty,
-with each segment length chosen for least delay. Extraction after routing
-replaces them.
+The west edge of ``u_link0`` (x = 405.60 um) and the east edge of ``u_link3``
+(x = 6,613.92 um) are 6,208 um apart, and the climb from the partitions'
+north pins into the spine adds to that, so a long bus is about 6.5 mm at most.
 
 .. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ns
+   * - Clock period
+     - 8.474
+   * - Setup uncertainty
+     - -0.250
+   * - Inside the source partition, clock pin to ``bus_out`` pin
+     - -1.720
+   * - Left in the top
+     - 6.504
+   * - Spine flop setup at slow, about
+     - -0.350
+   * - Left for up to 6.5 mm of repeated wire
+     - 6.154
+
+A long bus may thus take about 0.95 ns a mm of repeated wire, 3.6 to 5 times
+the first estimate below. That margin is meant for the coupling that
+extraction finds in the bus band.
+
+The first estimate came from Elmore delay with the platform's layer RC
+(Metal5 0.684 ohm and 0.0857 fF a um, Metal3 1.543 ohm and 0.183 fF a um)
+and repeater delay from the kit's slow Liberty, with each segment length
+chosen for least delay. The routed top showed Metal5 in the band at about
+twice the platform's capacitance, and long band nets side by side for hundreds
+of microns. The table below is therefore being replaced by one derived from
+the routed top's own extraction of the band, which also sets the repeater
+segment length. Until then it stands as the first estimate.
+
+.. list-table:: First estimate, from the platform's layer RC
    :header-rows: 1
    :widths: 22 14 22 20 22
 
@@ -778,18 +1004,19 @@ replaces them.
      - 2.78 ns
 
 Metal5 has about a fifth of Metal3's RC product in the platform's figures, so
-a repeated Metal5 line is about 2.2 times as fast. That is why long buses go
-on Metal5. At about 1.2 ns for 5 mm, or 1.7 ns for the full 6.5 mm, a bus fits
-the 2.3 ns of spine wire below with no register stage on the spine. The
-repeaters come to about 1,000 cells, two to three on each of the 390 spine
-nets.
+a repeated Metal5 line is about 2.2 times as fast, and the long buses go on
+Metal5. The first plan ran each bus from launch register to slot entry within
+one cycle, with 2.28 ns of spine wire between the partitions' budgets. On the
+routed top that missed setup by 1.136 ns at slow, the worst on the bus from
+``u_link2`` to ``u_link0``, which is why the spine stage was added. The
+repeaters are estimated at about 1,000 cells, two to three on each of the 390
+long nets.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-The partition's port budgets split one ``clk_router`` period between the
-source partition, the top's spine wire and the destination partition. The
-uncertainty is taken once, in the source's share.
+The partition was signed off with the budgets below, and the spine stage
+keeps them. The uncertainty is taken once, in the source's share.
 
 .. list-table::
    :header-rows: 1
@@ -802,25 +1029,38 @@ uncertainty is taken once, in the source's share.
        ``cfg_rdata``
      - output delay 6.5 ns
      - 8.474 - 6.5 - 0.25 = 1.72 ns inside the source partition, from clock
-       pin to output pin
+       pin to output pin. The top has the other 6.5 ns for the wire to the
+       spine register and its setup (see Bus).
    * - ``bus_in_data``, ``bus_in_valid``, ``credit_in``, ``cfg_req``,
-       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``port_enable``,
-       ``rst_router_n``, ``partition_index``
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - input delay 4.0 ns
-     - 1.72 ns in the source plus 2.28 ns of spine wire in the top, leaving
-       8.474 - 0.25 - 4.0 = 4.22 ns inside the destination
+     - driven by the spine register above the pin, a clock to output and a
+       short wire, well inside 4.0 ns. 8.474 - 0.25 - 4.0 = 4.22 ns are left
+       inside the destination.
+   * - ``port_enable``, ``rst_router_n``, ``partition_index``
+     - input delay 4.0 ns
+     - the enable register for all ports and the top's reset retiming
+       register, with the wire to each partition in 4.0 ns. The index is
+       tied.
    * - ``link_rx_data``, ``link_rx_valid``, ``link_tx_ready`` in;
        ``link_tx_data``, ``link_tx_valid``, ``link_rx_ready`` out
      - input and output delay 3.5 ns
      - the link's 3.0 ns outside the block plus 0.5 ns for the top's port
        buffer and the 30 um wire, leaving 4.72 ns inside
 
-The destination keeps the larger share because ``bus_in`` feeds the E5
-insertion logic directly: the comparison with every entry, the choice of
-position, and the shift multiplexers. The 2.28 ns of spine covers the 1.2 ns
-estimate for 5 mm with about 1 ns to spare. Every partition output comes from
-a register and every input goes to registers, so no path crosses a partition
-from input to output.
+The destination keeps 4.22 ns because ``bus_in`` feeds the insertion logic
+directly: the comparison with every entry, the choice of position, and the
+shift multiplexers. Every partition output comes from a register and every
+input goes to registers, so no path crosses a partition from input to output.
+
+The partition was signed off for hold with a minimum input delay of 0 at
+these pins. Its SRAMs are clocked about 1 ns early, so its flops take the
+clock later than its pin. A spine register beside the ``bus_in`` pins
+launches at the fast corner about 0.3 ns after its edge, so hold is met only
+if the top's tree does not clock the spine registers later than the
+partition's pin by more than that. The top's tree therefore balances the
+spine registers against the partition's clock latency in its view, and the
+flat timing run checks hold across the boundary at fast and slow.
 
 Block ports
 ~~~~~~~~~~~
@@ -872,8 +1112,9 @@ about 32,000 are unique logic, and ten SRAMs. ``MERGE_DEPTH`` moves size most.
 It is planned at 16 and is set within 8 to 24 after the first synthesis, to
 the value that brings a partition nearest 16,000 cells. Each step of depth
 adds 128 storage flops to each merge. If the whole merge scales with depth,
-that is about 720 cells a step (11,500 / 16). Throughput does not depend on depth, because the
-credit loop needs only 4.
+that is about 720 cells a step (11,500 / 16). Throughput does not depend on
+depth as long as the depth covers the credit loop, which needs 6 (see Credit
+loop).
 
 The counts below come from the flow target ``synth-partition`` and
 ``synth-top`` (ORFS synthesis with ``ABC_AREA`` and ``REMOVE_ABC_BUFFERS``),
@@ -926,9 +1167,15 @@ The sorted merge came out at about 19,600 cells at depth 16, against the
 11,500 planned, because each of its 64 insertion comparators and 24 choice
 comparators takes about 60 cells and the four-way shift costs about three cells
 a stored bit. ``MERGE_DEPTH`` is therefore set to 8, which brings both levels
-nearest 16,000 cells. The credit loop needs 4 credits, so one event per cycle
-still holds. At depth 8 the partition's outline is 1,536.96 by 780 um
+nearest 16,000 cells. The credit loop through the spine needs 6 credits, so
+one event per cycle still holds. At depth 8 the partition's outline is 1,536.96 by 780 um
 instead of the 1,615 by 780 um planned (see RTL freeze).
+
+The spine stage adds 4 x 215 = 860 flops to the top's own logic, about
+54,600 um\ :sup:`2` at the scan flop's area, and the registers of the port
+enables and the local credits add 9 more. Spread over the router chains 0 to
+7, that is about 108 flops more in each. The synthesis counts in the table
+above were taken before the spine stage.
 
 The flop counts, average gate area and outline derived earlier in this plan
 were estimates made before that synthesis, and the synthesized figures above
@@ -941,57 +1188,75 @@ Protocol models
 ---------------
 
 The rules of the event buses, the credits and the output merge are checked by
-two Murphi models in ``model/murphi/``. You run them with ``make model``, which
-installs the Debian package ``rumur`` when it is missing, compiles each
-verifier with ``-O2 -mcx16`` and runs it on two threads with a limit of five
-minutes. The models are not part of CI.
+two Murphi models in ``model/murphi/``, both with the spine registers. You run
+them with ``make model``, which installs the Debian package ``rumur`` when it
+is missing, compiles each verifier with ``-O2 -mcx16`` and runs it on two
+threads with a limit of five minutes. The models are not part of CI. The last
+run took 4 min 13 s in all.
 
 ===============  ==========  =========  ===========  ========  ========
 Model            State bits  States     Rules fired  Run time  Result
 ===============  ==========  =========  ===========  ========  ========
-bus_credit.m     82          882,756    6,247,647    22 s      no error
-merge_cycle.m    72          622,486    12,266,238   72 s      no error
+bus_credit.m     100         3,917,585  29,562,178   100 s     PASS
+merge_cycle.m    139         708,742    11,256,190   149 s     PASS
 ===============  ==========  =========  ===========  ========  ========
 
 Message model
 ~~~~~~~~~~~~~
 
-``bus_credit.m`` has two sources and one merge (D) of depth 2, with one slot
-for each source. Source 0 also sends to a second destination (E), which is
-kept as a count of depth 1, so that a multicast can launch only when it holds
-a credit of both destinations, and then launches both copies together.
-Timestamps are 0 or 1. Events, credit pulses and changes of PORT_ENABLE travel
-as messages that can take any time, so the model covers any number of spine
-stages and any skew between the launch stage and the merge. D releases its
-earliest head into a one-entry output stage at any moment, which stands for
-every wait bound and every pattern of ``tx_ready``. The model starts twice
-from reset, once with D always enabled and once with the enable of D free to
-change.
+``bus_credit.m`` has two sources and one link merge (D) of depth 2, with one
+slot for each source. Source 0 also sends to a second destination (E), which
+stands for the local merge and is kept as a count of depth 1, so that a
+multicast can launch only when it holds a credit of both destinations, and
+then launches both copies together. Timestamps are 0 or 1, and each copy
+bound for D carries one of three tags.
+
+Events and credit pulses first travel as messages that can take any time,
+which covers every repeater and every skew of PORT_ENABLE. Each event bound
+for D then passes D's spine register for its source, which holds one event
+and passes it on to the slot either at any later moment or when the next
+event of that source reaches it. Each credit pulse from D passes a spine
+register in the same way on its way back to the source. E's events reach it
+without a spine register, because the local merge's arrival registers end
+the link buses, and only E's credits pass one. D releases its earliest head
+into a one-entry output stage at any moment, which stands for every wait
+bound and every pattern of ``tx_ready``. The model starts twice from reset,
+once with D always enabled and once with the enable of D free to change.
 
 A message that the receiving state does not expect is an error: an event at a
-full slot, a credit at a full count, an event that was never sent, and an
-event that is issued or drained twice. The invariants check credit
-conservation (credits at the source, events in flight, events held and
-credits in flight add up to the depth) and that every copy that D owes is
-held in exactly one place. The liveness property states that everything in
-flight can still leave from every reachable state. With D always enabled
-nothing is discarded, so every event is delivered. Rumur's deadlock check is
-on.
+full slot, a credit at a full count, an event at a spine register or slot
+that was never sent, more events on a bus than credits allow, and an event
+that is issued or drained twice. The invariants check credit conservation at
+D and at E, with the events and credits held in spine registers counted, and
+that every copy that D owes is in flight, in a spine register, in a slot or
+in the output stage. The liveness property states that everything in flight
+can still leave from every reachable state. With D always enabled nothing is
+discarded, so every event is delivered. Rumur's deadlock check is on.
 
 Cycle model
 ~~~~~~~~~~~
 
-``merge_cycle.m`` steps one merge edge by edge with three slots of depth 2, a
-two-entry output stage, the wait counts, SOURCE_MASK, PORT_ENABLE and
-``tx_ready``. Each source keeps its own credit count, launches onto a bus with
-one register stage and gets one credit pulse for each pop one edge later.
-Sources may launch at any edge at which they hold a credit, also towards a
-disabled merge, which covers the delay of PORT_ENABLE to the launch stage. The
+``merge_cycle.m`` steps one link merge edge by edge with three slots of depth
+2, a two-entry output stage, the wait counts, SOURCE_MASK, PORT_ENABLE and
+``tx_ready``. Each source keeps its own credit count. A launch loads the
+source's launch register, moves to the spine register at the next edge and is
+inserted into its slot at the edge after that. A pop loads a credit pulse,
+which passes the credit spine register at the next edge and reaches the count
+at the edge after that. Sources may launch at any edge at which they hold a
+credit, also towards a disabled merge, which covers the delay of PORT_ENABLE
+to the launch stage. An event takes its timestamp when it reaches its slot
+rather than at launch. The spine only delays it and any timestamp can be
+launched, so this keeps timestamps out of the registers in flight. The
 timestamps are 0, 2 and 4 out of six values compared with the rule of the
 15-bit comparison, so any two of them lie inside one window while all three
-are cyclic, as 0, 10,923 and 21,846 are. The model starts in three
-configurations: no wait, WAIT_BOUND 2 with every source named, and WAIT_BOUND
-2 with slot 1 left out of SOURCE_MASK.
+are cyclic, as 0, 10,923 and 21,846 are.
+
+The model starts in four configurations: no wait, WAIT_BOUND 2 with every
+source named, WAIT_BOUND 2 with slot 1 left out of SOURCE_MASK, and a stream
+in which slot 0 alone, at depth 6, launches at every edge at which it holds a
+credit. Depth 6 is the least that keeps one event per edge through the credit
+loop of 6, so a pass there also covers ``MERGE_DEPTH`` 8. In the stream one
+launch at a time is marked and followed around the loop.
 
 At every edge the model checks that:
 
@@ -1004,34 +1269,46 @@ At every edge the model checks that:
   and the merge could release (no bubble at the port);
 * an enabled merge that holds an event, with ``tx_ready`` high, releases one
   within WAIT_BOUND edges, or within one edge when back pressure has just
-  filled the output stage.
+  filled the output stage;
+* in the stream, the port issues at every edge with ``tx_ready`` high once
+  the merge has been enabled for 4 edges, and the source holds a credit once
+  ``tx_ready`` has been high for 4 edges with the merge enabled;
+* a marked credit returns no sooner than 6 edges after its launch, and
+  exactly 6 edges after it when its event is popped at the first chance.
 
-The last check also shows freedom from deadlock, because a disabled merge
+The release bound also shows freedom from deadlock, because a disabled merge
 drains every slot one entry per edge. An event at a full slot or a credit at
-a full count is an error, and an invariant checks credit conservation.
+a full count is an error. The invariants check credit conservation through
+the launch, spine and credit registers, that the marked event is in the
+register or slot that its stage names, and that an occupied slot is not
+waited for.
 
 Limits
 ~~~~~~
 
 The models leave out:
 
-* four slots and depth 16, and the six-cycle credit loop (throughput at depth
-  16 is measured by the testbench);
+* four slots, and depth 8 in every slot at once (the cycle model streams at
+  depth 6 in one slot, and throughput at depth 8 is measured by the
+  testbench);
+* the local merge's own cycle timing and its credit loop of 5 (the message
+  model keeps it as a count with a spine register on its credits);
 * timestamps exactly 2^14 apart, which the reference model tests;
 * wait counts above the bound (the cycle model stops a count at WAIT_BOUND,
   which behaves as the count of 255 does while WAIT_BOUND is fixed), and
   changes of WAIT_BOUND or SOURCE_MASK in traffic;
-* the router reset, configuration accesses and table lookups.
+* the router reset, configuration accesses and their spine registers, and
+  table lookups.
 
 A first cycle model with every SOURCE_MASK value, WAIT_BOUND 0 to 2 and a
-liveness property ran past five minutes. It was cut to the three
-configurations above, and the liveness property was replaced by the release
-bound.
+liveness property ran past five minutes. It was cut to the configurations
+above, and the liveness property was replaced by the release bound.
 
 Findings
 ~~~~~~~~
 
-Neither model found a violation of the rules of this specification. Each
+Neither model, with the spine registers in place, found a violation of the
+rules of the specification. Each
 property was also run in a form stronger than the specification promises,
 and each counterexample is kept in the models as a cover that every run must
 reach, and as a testbench case (see the table below).
@@ -1079,6 +1356,9 @@ The models also fix these points, which the rules above leave open:
   just before its destination is disabled is counted in DRAINED.
 * Credit conservation holds for any delay of the buses and of the credit
   pulses. Only the throughput depends on the length of the credit loop.
+* Through the spine, the credit loop of a link merge is 6 edges when the
+  event is popped at the first chance and longer otherwise, and a slot of 6
+  entries keeps a one-per-edge stream without a bubble.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -1101,14 +1381,14 @@ model replays each case in ``model/test_router_model.py``.
    * - Cyclic heads
      - link1, link2 and link3 accept timestamps 0, 10,923 and 21,846 (addresses
        1, 2, 3) at edge 0.
-     - (7, 0, 1), (8, 10923, 2), (9, 21846, 3).
+     - (8, 0, 1), (9, 10923, 2), (10, 21846, 3).
    * - Late arrival
      - SOURCE_MASK 0xF and WAIT_BOUND 3. At edge 0 link1, link2, link3 and
        local accept timestamp 100 (addresses 1 to 4). At edge 1 link1, link2
        and local accept 101 (addresses 5, 6, 8) and link3 accepts 90
        (address 7).
-     - (7, 100, 1), (8, 90, 7), (9, 100, 2), (10, 100, 3), (14, 100, 4),
-       (15, 101, 5), (19, 101, 6), (23, 101, 8).
+     - (8, 100, 1), (9, 90, 7), (10, 100, 2), (11, 100, 3), (15, 100, 4),
+       (16, 101, 5), (20, 101, 6), (24, 101, 8).
    * - Output stage on disable
      - ``link0_tx_ready`` low. Local accepts timestamps 10 to 14 at edges 0 to
        4. After edge 20 PORT_ENABLE is written to 0x1E. Later
@@ -1116,20 +1396,20 @@ model replays each case in ``model/test_router_model.py``.
        sends one more event.
      - Nothing issued before the second write, ``link0_tx_valid`` low while
        disabled, DRAINED of link0 is 5 and DISABLED_DROPS of local is 0. The
-       last event is issued 7 edges after it is accepted, and DRAINED stays 5.
+       last event is issued 8 edges after it is accepted, and DRAINED stays 5.
    * - Back pressure
      - ``link0_tx_ready`` low until edge 20 and high from then on. Local
        accepts timestamps 10 to 13 at edges 0 to 3 (addresses 0 to 3).
      - (20, 10, 0), (21, 11, 1), (22, 12, 2), (23, 13, 3), with
-       ``link0_tx_valid`` high from edge 7 to edge 23.
+       ``link0_tx_valid`` high from edge 8 to edge 23.
    * - Overtaking in a slot
      - SOURCE_MASK 0x1 and WAIT_BOUND 50, link1 silent. Local accepts
        timestamps 200, 150, 160 and 170 at edges 0 to 3 (addresses 1 to 4).
-     - (57, 150, 2), (58, 160, 3), (59, 170, 4), (60, 200, 1).
+     - (58, 150, 2), (59, 160, 3), (60, 170, 4), (61, 200, 1).
    * - Equal timestamps
      - SOURCE_MASK 0x1 and WAIT_BOUND 50. Local accepts timestamp 300 at
        edges 0, 1 and 2 (addresses 1, 2, 3), and link1 accepts 300 at edge 10
        (address 4).
-     - (17, 300, 4), then (68, 300, 1), (69, 300, 2), (70, 300, 3). The
+     - (18, 300, 4), then (69, 300, 1), (70, 300, 2), (71, 300, 3). The
        link1 event wins the tie as the lower slot, and the merge waits again
        once the link1 slot is empty.
