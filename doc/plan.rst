@@ -965,52 +965,94 @@ north pins into the spine adds to that, so a long bus is about 6.5 mm at most.
    * - Left for up to 6.5 mm of repeated wire
      - 6.154
 
-A long bus may thus take about 0.95 ns a mm of repeated wire, 3.6 to 5 times
-the first estimate below. That margin is meant for the coupling that
-extraction finds in the bus band.
+A long bus may thus take about 0.95 ns a mm of repeated wire.
 
-The first estimate came from Elmore delay with the platform's layer RC
-(Metal5 0.684 ohm and 0.0857 fF a um, Metal3 1.543 ohm and 0.183 fF a um)
-and repeater delay from the kit's slow Liberty, with each segment length
-chosen for least delay. The routed top showed Metal5 in the band at about
-twice the platform's capacitance, and long band nets side by side for hundreds
-of microns. The table below is therefore being replaced by one derived from
-the routed top's own extraction of the band, which also sets the repeater
-segment length. Until then it stands as the first estimate.
+Repeated bus wire
+~~~~~~~~~~~~~~~~~
 
-.. list-table:: First estimate, from the platform's layer RC
+The repeater segment for the buses and credits comes from the previous routed
+top's extraction of the spine, coupling included, not from the platform's
+layer averages. Long signal nets (500 um or more) that run at least 80% on one
+layer inside the spine were measured. The extraction holds wire capacitance
+only, without pin loads, so each net's wire on other layers was taken out at
+those layers' figures, and the median per um was taken. Resistance was summed
+from the SPEF and checked by a fit over all signal nets (0.434 to 0.440 ohm a
+um, 20 ohm a via cut).
+
+.. list-table::
    :header-rows: 1
-   :widths: 22 14 22 20 22
+   :widths: 16 10 24 20 30
+
+   * - Layer
+     - Nets
+     - C a um, nominal
+     - R a um
+     - Platform C, R
+   * - Metal5
+     - 423
+     - 0.226 fF
+     - 0.441 ohm
+     - 0.0857 fF, 0.684 ohm
+   * - Metal3
+     - 301
+     - 0.203 fF
+     - 0.441 ohm
+     - 0.183 fF, 1.543 ohm
+
+In the spine, Metal5 carries 2.6 times the platform's capacitance, two thirds
+of it coupling to neighbouring bus wires. Metal2 to Metal5 have the same
+thickness, so extraction gives them the same resistance, and a repeated
+Metal5 line is about 11% slower a mm than Metal3 there. The buses still go on
+Metal5, because it is the one layer with free tracks over the top's SRAMs. Each
+via cut adds 20 ohm.
+
+The table gives estimates from Elmore delay and the kit's slow Liberty, at
+1.12 times the nominal capacitance, with each segment chosen for least delay.
+The same method with the platform's values gives 0.32, 0.23 and 0.19 ns a mm
+on Metal5 for the three buffers, close to the first plan's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 18 24
 
    * - Repeater
      - Layer
      - Segment
      - ns a mm
-     - 5 mm
+     - 6.5 mm
    * - ``sg13g2_buf_4``
      - Metal5
-     - 2,500 um
-     - 0.26
-     - 1.28 ns
+     - 1,940 um
+     - 0.63
+     - 4.1 ns
    * - ``sg13g2_buf_8``
      - Metal5
-     - 1,850 um
-     - 0.19
-     - 0.96 ns
-   * - ``sg13g2_buf_4``
+     - 1,520 um
+     - 0.41
+     - 2.7 ns
+   * - ``sg13g2_buf_16``
+     - Metal5
+     - 1,220 um
+     - 0.33
+     - 2.1 ns
+   * - ``sg13g2_buf_16``
      - Metal3
-     - 1,150 um
-     - 0.56
-     - 2.78 ns
+     - 1,280 um
+     - 0.29
+     - 1.9 ns
 
-Metal5 has about a fifth of Metal3's RC product in the platform's figures, so
-a repeated Metal5 line is about 2.2 times as fast, and the long buses go on
-Metal5. The first plan ran each bus from launch register to slot entry within
-one cycle, with 2.28 ns of spine wire between the partitions' budgets. On the
-routed top that missed setup by 1.136 ns at slow, the worst on the bus from
-``u_link2`` to ``u_link0``, which is why the spine stage was added. The
-repeaters are estimated at about 1,000 cells, two to three on each of the 390
-long nets.
+The flow's repair uses a maximum wire length of 1,200 um
+(``REPEATER_SPACING``). This is within 2% of the least delay for the two larger
+buffers, and it keeps the slew at a repeater input under 0.6 ns even with
+``sg13g2_buf_4``. A 6.5 mm line then takes about 2.1 to 2.7 ns, well inside
+the 6.15 ns above. Global-route estimates use the same per-layer figures, with
+20 ohm for each via (``flow/spike_router/wire_rc.tcl``).
+
+The first plan ran each bus from launch register to slot entry within one
+cycle, with 2.28 ns of spine wire between the partitions' budgets, from a
+platform-RC estimate of about 0.2 ns a mm. On the routed top that missed setup
+by 1.136 ns at slow, the worst on the bus from ``u_link2`` to ``u_link0``,
+which is why the spine stage was added.
 
 Partition ports
 ~~~~~~~~~~~~~~~

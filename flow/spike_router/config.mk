@@ -51,7 +51,10 @@ export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/spike_router/routing_layers.tcl
 
 # Placement
-# Stages read the functional constraints with scan_en and test_mode left free.
+# Stages read the functional constraints with scan_en and test_mode left free. Long nets get a
+# repeater at least every 1,200 um, the segment derived from the spine's extracted wires
+# (Spike router plan, Repeated bus wire).
+export REPEATER_SPACING = 1200
 export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
 

@@ -34,7 +34,7 @@ puts "place: every signal port meets only buffers"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(REPEATER_SPACING)
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 puts "place: worst setup slack [format %.3f [sta::worst_slack -max]] ns after repair"
 

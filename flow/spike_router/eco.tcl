@@ -6,6 +6,9 @@
 # compares driving long wires from single-strength cells. The partition's stage, which upsizes
 # one cell at a time for each endpoint, is too slow for that many endpoints, so this stage runs
 # the resizer on the extracted wires instead, then legalizes and routes again only what it changed.
+# Each round is a stage of its own that starts from the wires that the last round extracted, so that
+# the last repair has seen the wires that it left. In the first pass a single round left 135 slew
+# and 65 capacitance misses on nets that it had rerouted by estimate.
 
 set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
@@ -15,20 +18,53 @@ source $partition_flow/slack.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
+set eco_name $::env(ECO_NAME)
 
-# Time the routed database on the wires that the routing stage extracted
+# Time the routed database on the wires that the last stage extracted
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $reports/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF)$corner.spef
 }
 slack_summary eco "extracted"
 
-# Record every cell's master and every net's pins, to find what the repair changes
+# Record every cell's master and every net's pins, to find what a round changes
 # A net's pins are keyed by instance and pin name, and a port by its own name.
 proc net_signature {net} {
   set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   return [list [lsort $pins] [lsort $ports]]
 }
+
+# Count the misses that a round repairs
+proc eco_misses {} {
+  set drive [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set timing [llength [slack_misses]]
+  puts "eco: $drive slew, capacitance or fanout misses, $timing endpoints miss setup or hold"
+  return [expr {$drive + $timing}]
+}
+
+# Stop here when the extracted wires leave nothing to repair
+if {[eco_misses] == 0} {
+  foreach {corner factor} $::env(RC_FACTORS) {
+    file copy -force $::env(ECO_SPEF)$corner.spef $reports/${eco_name}_$corner.spef
+  }
+  write_db $::env(STAGE_OUTPUT)
+  puts "eco: nothing to repair, wrote $::env(STAGE_OUTPUT) unchanged"
+  exit
+}
+
+# Route globally once more, as the routing stage did, so that only changed nets route again
+# A full global route after the repair, without the access points, overflowed after 50 rounds.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
+  -congestion_report_file $reports/$::env(ECO_NAME)_congestion.rpt
+
+set route_args [list -output_drc $reports/${eco_name}_drc.rpt -verbose 1]
+set antenna_report $reports/${eco_name}_antennas.rpt
+set spef_prefix $reports/${eco_name}_
+
+# Record the cells and nets before the repair
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -40,26 +76,16 @@ foreach net [$block getNets] {
   }
 }
 
-# Route globally once more, as the routing stage did, so that only changed nets route again
-# A full global route after the repair, without the access points, overflowed after 50 rounds.
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
-  -congestion_report_file $reports/5_3_congestion.rpt
-global_route -start_incremental
-
 # Repair drive, then setup with a margin, then hold, on the extracted wires
 # Nets that a change touches are estimated from their placement until they are routed again.
+global_route -start_incremental
 remove_fillers
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-puts "eco: design repaired"
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-puts "eco: setup repaired"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
-puts "eco: hold repaired"
 slack_summary eco "repaired, changed nets estimated"
 
-# Find the changed cells and nets
+# Find the changed cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -99,7 +125,7 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -117,22 +143,19 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the stripped nets, repair their antennas and fill the rows again
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion_repaired.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-set antenna_report $reports/5_3_antennas.rpt
 source $partition_flow/antennas.tcl
 
 # Write the database, then time it on freshly extracted wires
 # Extraction drops the router's patches from the session, so the database is written first.
 write_db $::env(STAGE_OUTPUT).partial
-set spef_prefix $reports/5_3_eco_
 source $partition_flow/extract.tcl
 slack_summary eco "routed again and extracted"
-puts "eco: [llength [slack_misses]] endpoints still miss"
+eco_misses
 
 file rename -force $::env(STAGE_OUTPUT).partial $::env(STAGE_OUTPUT)
 puts "eco: wrote $::env(STAGE_OUTPUT)"

@@ -103,7 +103,7 @@ set_top_routing_layers
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion -verbose \
-  -congestion_report_file $reports/5_1_congestion.rpt
+  -congestion_report_file $reports/5_1_congestion.rpt {*}$::env(ROUTE_LAYER_ARGS)
 set messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 route_summary "routed globally" $messages
@@ -129,7 +129,7 @@ if {$overflow > 0} {
 # The long nets from the memory capture flops and the partitions' read data are left to
 # repair_design, which buffers them by their load.
 global_route -start_incremental
-repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
 puts "route: design repaired"
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 puts "route: setup repaired"
@@ -165,4 +165,35 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
   >> $reports/5_1_global_route.rpt
 
 write_guides $reports/5_1_route.guide
+
+# Report the layers of the long nets
+# A guide box runs along one layer; its length less one gcell is counted as wire on that layer.
+set gcell [expr {[dbu 7.2]}]
+set stream [open $reports/5_1_route.guide]
+set totals [dict create]
+set long_nets 0
+while {[gets $stream name] >= 0} {
+  gets $stream
+  set lengths [dict create]
+  while {[gets $stream line] >= 0 && $line ne ")"} {
+    lassign $line x0 y0 x1 y1 layer
+    dict incr lengths $layer [expr {max(0, max($x1 - $x0, $y1 - $y0) - $gcell)}]
+  }
+  set length [tcl::mathop::+ 0 {*}[dict values $lengths]]
+  if {$length >= [dbu 1000]} {
+    incr long_nets
+    dict for {layer part} $lengths {
+      dict incr totals $layer $part
+    }
+  }
+}
+close $stream
+set all [tcl::mathop::+ 0 {*}[dict values $totals]]
+set report [open $reports/5_1_global_route.rpt a]
+route_line [format "all: %d nets of 1 mm or more, %.0f um of wire" $long_nets [microns $all]]
+foreach layer [lsort [dict keys $totals]] {
+  route_line [format "all: long nets on %-9s %9.0f um, %5.1f%%" $layer [microns [dict get $totals $layer]] \
+    [expr {100.0 * [dict get $totals $layer] / max(1, $all)}]]
+}
+close $report
 write_stage

@@ -37,12 +37,13 @@ proc instances_of {master_name} {
 }
 
 # Estimate wires as the layer plan routes them: east-west on Metal5 and Metal3, north-south on Metal4
-# Global-route estimates take each layer's resistance and capacitance from the partition's
-# extraction table, because the platform's values give Metal5 half its extracted capacitance:
-# with them the top's repair after global routing read -0.19 ns where its extracted wires then
-# gave -1.88 ns. Placement estimates (set_wire_rc -layers) read the technology LEF's values.
+# Global-route estimates take each layer's resistance and capacitance from the top's own
+# extraction (flow/spike_router/wire_rc.tcl). With the partition's values, Metal5 in the spine
+# had three quarters of its extracted capacitance; with the platform's, under half, and the top's
+# repair after global routing read -0.19 ns where its extracted wires gave -1.88 ns in the first
+# pass. Placement estimates (set_wire_rc -layers) read the technology LEF's values.
 proc set_top_wire_rc {} {
-  source [file join $::env(FLOW_COMMON) .. link_partition wire_rc.tcl]
+  source [file join $::env(FLOW_COMMON) .. spike_router wire_rc.tcl]
   set_wire_rc -signal -layers {Metal3 Metal4 Metal5}
   set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 }

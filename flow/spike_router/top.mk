@@ -13,7 +13,7 @@ TOP_THREADS := 4
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
   $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_typ.lib $(TOP_VIEWS)/link_partition_fast.lib
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
-  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_ROOT)/flow/link_partition/wire_rc.tcl
+  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl
 
 TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)
@@ -61,20 +61,25 @@ $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock
 
 # Detailed route, routed repair and the final database
 # These are the partition's scripts with the top's settings, except the routed repair, which is
-# the top's own (flow/spike_router/eco.tcl). They keep eight threads whatever
-# THREADS says, so that a rerun routes alike.
+# the top's own (flow/spike_router/eco.tcl) and runs up to three rounds, each on the wires that the
+# one before extracted. They keep eight threads whatever THREADS says, so that a rerun routes alike.
 TOP_ROUTE_THREADS := NUM_CORES=8
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
 TOP_MODES := func shift
 TOP_CORNERS := slow typ fast
 $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS),$(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_typ.spef $(TOP_BUILD)/reports/5_2_route_fast.spef))
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
+$(eval $(call top_stage,5_4_eco,eco.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_4_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_4_eco ECO_SPEF=$(TOP_BUILD)/reports/5_3_eco_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef)))
+$(eval $(call top_stage,5_5_eco,eco.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_BUILD)/5_5_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_5_eco ECO_SPEF=$(TOP_BUILD)/reports/5_4_eco_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef)))
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_5_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))
 
-$(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_BUILD)/reports/5_2_route_typ.spef $(TOP_BUILD)/reports/5_2_route_fast.spef: $(TOP_BUILD)/5_2_detail_route.odb
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef): $(TOP_BUILD)/5_2_detail_route.odb
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(TOP_BUILD)/5_4_eco.odb
 $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_FINAL)/final_typ.spef \
   $(TOP_FINAL)/final_fast.spef: $(TOP_FINAL)/final.odb
 
