@@ -78,6 +78,17 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 # only has to carry the assertion to every synchronizer flop within one period of its clock.
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_router_n]
 set_false_path -hold -from [get_ports rst_router_n]
+
+# Bound the reset bypass at its shift-mode figure in the implementation flow
+# With test_mode free, the port also reaches every router register and clock gate through the
+# test-mode bypass, a path that exists only in test mode, where the shift constraints give it
+# 40 ns. Held to one router period, spread across the spine registers, it missed by 0.53 ns at
+# global route. The synchronizer keeps the functional bound.
+if {[info exists ::scan_free]} {
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_router_n]
+  set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_router_n] \
+    -to [get_pins -of_objects [get_cells u_router_reset_sync.*] -filter "name == RESET_B"]
+}
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 

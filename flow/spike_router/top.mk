@@ -55,7 +55,7 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_pl
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0
 # into the crossing, and a memory capture flop into the error correction.
-TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 \
+TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 ROUTE_LAYER_ARGS= \
   LONG_NET_DRIVERS="u_link0/cfg_rdata?25? u_local_lookup.u_table.captured?57?*/Q"
 $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS)))
 

@@ -1,0 +1,64 @@
+Partition from a clean checkout
+===============================
+
+This run built ``link_partition`` from a fresh clone of commit 9f187ae, with an
+empty build folder, through synthesis, placement, clock tree, routing, routed
+repair and GDS, and then ran its whole signoff: ``make signoff-partition
+THREADS=6``, with the routed stages at their fixed eight threads. It took
+29 minutes to the routed database and 11 more for signoff.
+
+What the tools reported
+-----------------------
+
+::
+
+   PASS  slack        42 of 42 items passed, 34 s
+   PASS  electrical   19 of 19 items passed, 33 s
+   PASS  drc          3 of 3 items passed, 581 s
+           note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF PASS link_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The figures equal the partition's recorded signoff run (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Recorded run
+     - Clean checkout
+   * - Setup slack (ns)
+     - +0.053
+     - +0.052844
+   * - Hold slack (ns)
+     - +0.035
+     - +0.034626
+   * - Placed cells
+     - 23,510
+     - 23,510
+   * - Wire length (um)
+     - 1,301,942
+     - 1,301,942
+   * - Die area (um2)
+     - 1,198,828.8
+     - 1,198,828.8
+
+The partition therefore rebuilds exactly from committed files.
+
+What went unchecked
+-------------------
+
+The clone lay outside the folder that holds the locked limits, so the lock
+comparison had nothing to read (N/A); it passes in the working checkout and
+in CI. The kit's density rules were not run (DRC's own note). The bench of this
+run was the top's testbench before the spine stage, which drives the four
+partitions.
+
+After this run, commit c8e1c23 corrected the extraction's corner factors
+(finding P19). That reran the partition's routed stages on the cached build.
+The routed DEF came out identical to this run's, the slow and fast SPEF hold
+the same capacitance (242.31 and 190.38 pF in all, only their date lines
+differ), and the typical SPEF rose from 193.17 to 216.35 pF, the nominal
+value. The typical timing view was rewritten from it.
