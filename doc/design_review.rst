@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P17), with the fix and the test or run that
+the project's own findings (P1 to P19), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -333,3 +333,30 @@ cycle, and no serious fault was found in it.
        and estimate the band's wires from this layout's own extraction.
      - signoff slack and own check flat-timing on the routed top (fail,
        listed in signoff/pending)
+   * - P18
+     - The testbench's credit-loop case measured a loop one cycle longer than
+       specified, since the first pass: 5 instead of 4 cycles before the
+       spine stage, and 7 to a link and 6 to local with it, instead of 6 and
+       5. The launch stage registers ``credit_in`` before it adds a pulse to
+       its count, and the specification and models left that register out.
+     - minor
+     - The specification, the reference model and both Murphi models state
+       the loop with the ``credit_in`` register, 7 to a link and 6 to local.
+       ``MERGE_DEPTH`` 8 still covers 7, so one event per cycle holds. The
+       RTL is not changed.
+     - bench run disable, credit-loop case at every output (passes);
+       ``make model`` and ``make model-test`` (pass)
+   * - P19
+     - The flow's typical SPEF held 1/1.12 of the nominal capacitance at both
+       levels. The extractor scales by the ratio of a new corner factor to
+       the last one that it was given, even after extracting afresh, so the
+       typical pass (factor 1.0) followed the slow one (1.12). The slow and
+       fast files were right. The typical timing views and the typical hold
+       repair therefore saw 11% too little wire capacitance.
+     - minor
+     - ``flow/link_partition/extract.tcl`` sets the factors back to 1 after
+       each corner. The partition's routed layout came out identical, its
+       typical SPEF rose from 193.17 to 216.35 pF (nominal) and its typical
+       view was rewritten. Signoff extracts on its own and was not affected.
+     - total capacitance of each corner's SPEF against a plain extraction
+       (``runs/link_partition/clean_checkout.rst``)

@@ -167,17 +167,21 @@ events to link K        per source, the 32 data bits and the valid bit for K,   
 events to local         nothing, the local merge's arrival registers end        none
                         the link buses
 credit pulses           every pulse from a merge back to a source               1 cycle
-configuration request   ``cfg_req``, ``cfg_write``, ``cfg_addr``,               1 cycle
-                        ``cfg_wdata`` and ``port_enable`` of each partition
+configuration request   ``cfg_req``, ``cfg_write``, ``cfg_addr`` and            1 cycle
+                        ``cfg_wdata`` of each partition
 configuration answer    ``cfg_ack`` and ``cfg_rdata`` of each partition         1 cycle
-local enables           ``port_enable`` as used by the local port and merge     1 cycle
+port enables            PORT_ENABLE, one register set for all five ports        1 cycle
 ======================  ======================================================  ===========
+
+PORT_ENABLE is registered once in the top for all five ports, not once for
+each partition. Every partition, the local lookup and the local merge take
+their enables from that one register set.
 
 The top loads ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only when it
 starts an access, and starts none to a partition before that partition has
 answered, so they stay stable at the partition's pins from its ``cfg_req``
-until after its ``cfg_ack``. The local port's registers and table and
-PORT_ENABLE pass no spine register.
+until after its ``cfg_ack``. Accesses to the local port's registers and table
+and to PORT_ENABLE pass no spine register.
 
 Routing an event
 ----------------
@@ -344,7 +348,9 @@ by a router reset. A launch takes one credit of every destination it sends
 to, and each ``credit_in`` pulse gives one back. A launch in a cycle uses
 the count from before that cycle, so a credit returned in the cycle of a
 launch can serve the next launch, not that one. A credit pulse passes one
-spine register, so the count takes it at the second edge after the pop.
+register in the top (the spine register above the source partition, or the
+local port's credit register) and then the source's own ``credit_in``
+register, so the count takes it at the third edge after the pop.
 
 Latency and throughput
 ----------------------
@@ -360,16 +366,18 @@ opportunity.
 ======================  =========  ===========
 Source to destination   Latency    Credit loop
 ======================  =========  ===========
-link to another link    8 cycles   6 cycles
-local to link           8 cycles   6 cycles
-link to local           7 cycles   5 cycles
+link to another link    8 cycles   7 cycles
+local to link           8 cycles   7 cycles
+link to local           7 cycles   6 cycles
 ======================  =========  ===========
 
 There is no local to local pair, because an event never returns to the port
 it came in on. The worst latency is 8 cycles, against the limit of 9.
-MERGE_DEPTH (8) covers the longest credit loop, so a stream of one event per
-cycle from one input to one output keeps its latency for every event. A slot
-with fewer entries than the loop has cycles would stall such a stream.
+MERGE_DEPTH (8) covers the longest credit loop of 7 with one entry to spare,
+so a stream of one event per cycle from one input to one output keeps its
+latency for every event. A slot with fewer entries than the loop has cycles
+would stall such a stream. At a depth of 6 it would lose one cycle in every 7
+to a link.
 
 Every pair passes the same stages up to the launch.
 
@@ -394,11 +402,23 @@ E7     merge choice; output register loaded      output handshake
 E8     output handshake
 =====  ========================================  ========================================
 
-For a link destination, an event launched at edge L is in the spine register
-at L+1 and in its slot at L+2. The merge pops it into the output register at
-L+3, which also loads the credit pulse. The spine register takes the pulse at
-L+4, the source's count at L+5, and the next launch can use it at L+6. For the
-local destination the event reaches its slot at L+1, so the loop ends at L+5.
+The credit loop follows the event and then its credit pulse edge by edge.
+
+=====  ============================================  ============================================
+Edge   Link destination                              Local destination
+=====  ============================================  ============================================
+L      event launched, one credit taken              event launched, one credit taken
+L+1    spine register above the destination          event inserted in the merge slot
+L+2    event inserted in the merge slot              merge pops it, ``credit_out`` loaded
+L+3    merge pops it, ``credit_out`` loaded          spine register above the source
+L+4    spine register above the source               source's ``credit_in`` register
+L+5    source's ``credit_in`` register               count takes the credit
+L+6    count takes the credit                        next launch can use it
+L+7    next launch can use it
+=====  ============================================  ============================================
+
+A source on the local port takes its credits from the local port's credit
+register in the top instead of a spine register, at the same edge.
 
 Registers
 ---------

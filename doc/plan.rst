@@ -146,8 +146,9 @@ Credit loop
 A credit is out of use from the launch that takes it to the first launch that
 can use it again. The credit pulse from a merge passes one register in the
 top on its way back, whatever the destination: the spine register above the
-source partition, or the local port's credit register. The event passes a
-spine register only on its way to a link.
+source partition, or the local port's credit register. The source's launch
+stage then registers ``credit_in`` once more before it adds the pulse to its
+count. The event passes a spine register only on its way to a link.
 
 .. list-table::
    :header-rows: 1
@@ -172,21 +173,28 @@ spine register only on its way to a link.
      - The register in the top takes the pulse.
    * - ``t + 4``
      - The register in the top takes the pulse.
-     - The source counts the returned credit.
+     - The source's ``credit_in`` register takes the pulse.
    * - ``t + 5``
+     - The source's ``credit_in`` register takes the pulse.
+     - The source counts the returned credit.
+   * - ``t + 6``
      - The source counts the returned credit.
      - The next launch can use it, because a launch uses the count from
        before its own cycle.
-   * - ``t + 6``
+   * - ``t + 7``
      - The next launch can use it.
      -
 
-Without the spine stage the loop was 4 cycles for every pair. The spine adds
+Without the spine stage the loop was 5 cycles for every pair. The spine adds
 one cycle on the event's way to a link and one on the credit's way back, so
-the loop is 6 cycles to a link and 5 to local. A source sending one event per
+the loop is 7 cycles to a link and 6 to local. A source sending one event per
 cycle to one output needs as many credits in flight as the loop has cycles,
-and ``MERGE_DEPTH`` 8 covers the longer loop of 6 with 2 to spare. Depth sets
-how much contention a merge can absorb, not the uncontended rate.
+and ``MERGE_DEPTH`` 8 covers the longer loop of 7 with one to spare. Depth
+sets how much contention a merge can absorb, not the uncontended rate.
+
+The first plan left out the ``credit_in`` register and gave loops one cycle
+shorter (4, then 6 and 5). The testbench's credit-loop case measured the
+longer loop on the RTL, and the specification now states it.
 
 With the queue at 4, the credit loop covered, a one-cycle merge choice and a
 head that an arriving event can enter directly, each port takes one event per
@@ -1155,7 +1163,7 @@ It is planned at 16 and is set within 8 to 24 after the first synthesis, to
 the value that brings a partition nearest 16,000 cells. Each step of depth
 adds 128 storage flops to each merge. If the whole merge scales with depth,
 that is about 720 cells a step (11,500 / 16). Throughput does not depend on
-depth as long as the depth covers the credit loop, which needs 6 (see Credit
+depth as long as the depth covers the credit loop, which needs 7 (see Credit
 loop).
 
 The counts below come from the flow target ``synth-partition`` and
@@ -1209,7 +1217,7 @@ The sorted merge came out at about 19,600 cells at depth 16, against the
 11,500 planned, because each of its 64 insertion comparators and 24 choice
 comparators takes about 60 cells and the four-way shift costs about three cells
 a stored bit. ``MERGE_DEPTH`` is therefore set to 8, which brings both levels
-nearest 16,000 cells. The credit loop through the spine needs 6 credits, so
+nearest 16,000 cells. The credit loop through the spine needs 7 credits, so
 one event per cycle still holds. At depth 8 the partition's outline is 1,536.96 by 780 um
 instead of the 1,615 by 780 um planned (see RTL freeze).
 
@@ -1230,18 +1238,22 @@ Protocol models
 ---------------
 
 The rules of the event buses, the credits and the output merge are checked by
-two Murphi models in ``model/murphi/``, both with the spine registers. You run
-them with ``make model``, which installs the Debian package ``rumur`` when it
-is missing, compiles each verifier with ``-O2 -mcx16`` and runs it on two
-threads with a limit of five minutes. The models are not part of CI. The last
-run took 4 min 13 s in all.
+two Murphi models in ``model/murphi/``, both with the spine registers and the
+sources' ``credit_in`` registers. You run them with ``make model``, which
+installs the Debian package ``rumur`` when it is missing, compiles each
+verifier with ``-O2 -mcx16`` and runs it on two threads with a limit of five
+minutes. The models are not part of CI. The last run took about 7 min in all.
 
 ===============  ==========  =========  ===========  ========  ========
 Model            State bits  States     Rules fired  Run time  Result
 ===============  ==========  =========  ===========  ========  ========
-bus_credit.m     100         3,917,585  29,562,178   100 s     PASS
-merge_cycle.m    139         708,742    11,256,190   149 s     PASS
+bus_credit.m     106         6,176,184  46,793,996   160 s     PASS
+merge_cycle.m    162         1,341,972  18,016,252   257 s     PASS
 ===============  ==========  =========  ===========  ========  ========
+
+The ``credit_in`` registers and the longer stream slot nearly doubled the
+cycle model, which is now close to the limit. On three threads
+(``MODEL_THREADS=3``) it takes 177 s and the message model 132 s.
 
 Message model
 ~~~~~~~~~~~~~
@@ -1258,9 +1270,11 @@ which covers every repeater and every skew of PORT_ENABLE. Each event bound
 for D then passes D's spine register for its source, which holds one event
 and passes it on to the slot either at any later moment or when the next
 event of that source reaches it. Each credit pulse from D passes a spine
-register in the same way on its way back to the source. E's events reach it
-without a spine register, because the local merge's arrival registers end
-the link buses, and only E's credits pass one. D releases its earliest head
+register in the same way on its way back to the source, and then the
+source's ``credit_in`` register, which passes it on to the count in the same
+way. E's events reach it without a spine register, because the local merge's
+arrival registers end the link buses, and only E's credits pass one, followed
+by the source's ``credit_in`` register. D releases its earliest head
 into a one-entry output stage at any moment, which stands for every wait
 bound and every pattern of ``tx_ready``. The model starts twice from reset,
 once with D always enabled and once with the enable of D free to change.
@@ -1269,7 +1283,8 @@ A message that the receiving state does not expect is an error: an event at a
 full slot, a credit at a full count, an event at a spine register or slot
 that was never sent, more events on a bus than credits allow, and an event
 that is issued or drained twice. The invariants check credit conservation at
-D and at E, with the events and credits held in spine registers counted, and
+D and at E, with the events and credits held in spine and ``credit_in``
+registers counted, and
 that every copy that D owes is in flight, in a spine register, in a slot or
 in the output stage. The liveness property states that everything in flight
 can still leave from every reachable state. With D always enabled nothing is
@@ -1283,8 +1298,9 @@ Cycle model
 ``tx_ready``. Each source keeps its own credit count. A launch loads the
 source's launch register, moves to the spine register at the next edge and is
 inserted into its slot at the edge after that. A pop loads a credit pulse,
-which passes the credit spine register at the next edge and reaches the count
-at the edge after that. Sources may launch at any edge at which they hold a
+which passes the credit spine register at the next edge, the source's
+``credit_in`` register at the edge after that, and reaches the count one edge
+later. Sources may launch at any edge at which they hold a
 credit, also towards a disabled merge, which covers the delay of PORT_ENABLE
 to the launch stage. An event takes its timestamp when it reaches its slot
 rather than at launch. The spine only delays it and any timestamp can be
@@ -1295,9 +1311,9 @@ are cyclic, as 0, 10,923 and 21,846 are.
 
 The model starts in four configurations: no wait, WAIT_BOUND 2 with every
 source named, WAIT_BOUND 2 with slot 1 left out of SOURCE_MASK, and a stream
-in which slot 0 alone, at depth 6, launches at every edge at which it holds a
-credit. Depth 6 is the least that keeps one event per edge through the credit
-loop of 6, so a pass there also covers ``MERGE_DEPTH`` 8. In the stream one
+in which slot 0 alone, at depth 7, launches at every edge at which it holds a
+credit. Depth 7 is the least that keeps one event per edge through the credit
+loop of 7, so a pass there also covers ``MERGE_DEPTH`` 8. In the stream one
 launch at a time is marked and followed around the loop.
 
 At every edge the model checks that:
@@ -1314,14 +1330,15 @@ At every edge the model checks that:
   filled the output stage;
 * in the stream, the port issues at every edge with ``tx_ready`` high once
   the merge has been enabled for 4 edges, and the source holds a credit once
-  ``tx_ready`` has been high for 4 edges with the merge enabled;
-* a marked credit returns no sooner than 6 edges after its launch, and
-  exactly 6 edges after it when its event is popped at the first chance.
+  ``tx_ready`` has been high for 5 edges with the merge enabled;
+* a marked credit returns no sooner than 7 edges after its launch, and
+  exactly 7 edges after it when its event is popped at the first chance.
 
 The release bound also shows freedom from deadlock, because a disabled merge
 drains every slot one entry per edge. An event at a full slot or a credit at
 a full count is an error. The invariants check credit conservation through
-the launch, spine and credit registers, that the marked event is in the
+the launch, spine, credit and ``credit_in`` registers, that the marked event
+is in the
 register or slot that its stage names, and that an occupied slot is not
 waited for.
 
@@ -1331,10 +1348,12 @@ Limits
 The models leave out:
 
 * four slots, and depth 8 in every slot at once (the cycle model streams at
-  depth 6 in one slot, and throughput at depth 8 is measured by the
+  depth 7 in one slot, and throughput at depth 8 is measured by the
   testbench);
-* the local merge's own cycle timing and its credit loop of 5 (the message
-  model keeps it as a count with a spine register on its credits);
+* the local merge's own cycle timing and its credit loop of 6 (the message
+  model keeps it as a count of depth 1 with a spine register and a
+  ``credit_in`` register on its credits, so two of E's credits are never in
+  flight at once);
 * timestamps exactly 2^14 apart, which the reference model tests;
 * wait counts above the bound (the cycle model stops a count at WAIT_BOUND,
   which behaves as the count of 255 does while WAIT_BOUND is fixed), and
@@ -1398,9 +1417,11 @@ The models also fix these points, which the rules above leave open:
   just before its destination is disabled is counted in DRAINED.
 * Credit conservation holds for any delay of the buses and of the credit
   pulses. Only the throughput depends on the length of the credit loop.
-* Through the spine, the credit loop of a link merge is 6 edges when the
-  event is popped at the first chance and longer otherwise, and a slot of 6
-  entries keeps a one-per-edge stream without a bubble.
+* Through the spine and the source's ``credit_in`` register, the credit loop
+  of a link merge is 7 edges when the event is popped at the first chance and
+  longer otherwise, and a slot of 7 entries keeps a one-per-edge stream
+  without a bubble. With a slot of 6 entries the source finds no credit
+  after 5 edges of ``tx_ready``.
 
 Testbench cases
 ~~~~~~~~~~~~~~~

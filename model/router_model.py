@@ -10,6 +10,7 @@ MERGE_DEPTH = 8
 OUTPUT_DEPTH = 2
 LAUNCH_EDGE = 4
 SPINE_STAGES = 1
+CREDIT_INPUT_STAGES = 1
 WAIT_LIMIT = 255
 COUNTER_MASK = 0xFFFF
 
@@ -231,7 +232,8 @@ def event_stages(destination):
 
 
 def credit_stages(destination):
-    return SPINE_STAGES
+    # The launch stage registers credit_in once more before it counts the pulse
+    return SPINE_STAGES + CREDIT_INPUT_STAGES
 
 
 def insert_edge(destination):
@@ -252,7 +254,7 @@ def pair_timing(source, destination):
     # Insertion, then merge choice into the output register, then the output handshake
     latency = insert_edge(destination) + 2
 
-    # Launch to insertion, pop, credit registers, count update, next launch
+    # Launch to insertion, pop, spine and credit_in registers, count update, next launch
     credit_loop = event_stages(destination) + 1 + 1 + credit_stages(destination) + 1 + 1
     return PairTiming(latency, credit_loop)
 
@@ -593,8 +595,8 @@ class Credits:
         return launched
 
 
-class SpineStage:
-    """Registers in the top between a source and a destination, loaded at every edge."""
+class RegisterStages:
+    """Registers between a source and a destination, loaded at every edge."""
 
     def __init__(self, stages=SPINE_STAGES, empty=None):
         self.empty = empty
@@ -617,6 +619,8 @@ class Pair:
 
     An event offered to step() is accepted at that edge (E0) and launched at
     LAUNCH_EDGE or later, once the source holds a credit of the destination.
+    A credit pulse passes the spine register and then the source's own
+    credit_in register before the count takes it.
     """
 
     def __init__(self, source, destination, depth=MERGE_DEPTH):
@@ -625,8 +629,8 @@ class Pair:
         self.depth = depth
         self.merge = Merge(depth=depth)
         self.credits = Credits(depth=depth, destinations=1)
-        self.events = SpineStage(event_stages(destination))
-        self.returns = SpineStage(credit_stages(destination), empty=())
+        self.events = RegisterStages(event_stages(destination))
+        self.returns = RegisterStages(credit_stages(destination), empty=())
         self.launched = None
         self.credit_pulses = ()
         self.waiting = []
@@ -649,7 +653,7 @@ class Pair:
         if result.issued is not None:
             self.issued.append((edge, result.issued))
 
-        # Pass the credit pulses through the spine
+        # Pass the credit pulses through the spine and credit_in registers
         returned = self.returns.step(self.credit_pulses)
         self.credit_pulses = tuple(0 for slot in result.credits if slot == self.slot)
 

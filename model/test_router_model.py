@@ -560,9 +560,9 @@ def run_pair(pair, count, tx_ready=lambda edge: True, accept=lambda edge: True, 
 def test_pair_timing_table(source, destination):
     timing = rm.pair_timing(source, destination)
     if destination == rm.LOCAL:
-        assert timing == rm.PairTiming(latency=7, credit_loop=5)
+        assert timing == rm.PairTiming(latency=7, credit_loop=6)
     else:
-        assert timing == rm.PairTiming(latency=8, credit_loop=6)
+        assert timing == rm.PairTiming(latency=8, credit_loop=7)
     assert timing.latency <= 9
 
 
@@ -582,7 +582,7 @@ def test_pair_latency(source, destination, latency):
 
 
 @pytest.mark.parametrize("source, destination, loop",
-                         [LINK_TO_LINK + (6,), LOCAL_TO_LINK + (6,), LINK_TO_LOCAL + (5,)])
+                         [LINK_TO_LINK + (7,), LOCAL_TO_LINK + (7,), LINK_TO_LOCAL + (6,)])
 def test_pair_credit_loop(source, destination, loop):
     # With one credit every launch waits for the entry that the previous launch freed
     pair = run_pair(rm.Pair(source, destination, depth=1), count=5)
@@ -605,15 +605,20 @@ def test_one_event_per_cycle_through_depth_8(source, destination):
     assert pair.merge.held() == 0
 
 
-def test_depth_equal_to_the_loop_is_the_smallest_without_a_bubble():
-    loop = rm.pair_timing(*LINK_TO_LINK).credit_loop
-    full = run_pair(rm.Pair(*LINK_TO_LINK, depth=loop), count=100)
-    short = run_pair(rm.Pair(*LINK_TO_LINK, depth=loop - 1), count=100)
-    print(f"depth {loop}: {len(full.blocked)} blocked edges, depth {loop - 1}: {len(short.blocked)}")
+@pytest.mark.parametrize("source, destination", [LINK_TO_LINK, LOCAL_TO_LINK, LINK_TO_LOCAL])
+def test_depth_equal_to_the_loop_is_the_smallest_without_a_bubble(source, destination):
+    loop = rm.pair_timing(source, destination).credit_loop
+    full = run_pair(rm.Pair(source, destination, depth=loop), count=100)
+    short = run_pair(rm.Pair(source, destination, depth=loop - 1), count=100)
+    short_edges = [edge for edge, _ in short.issued]
+    gaps = sum(1 for earlier, later in zip(short_edges, short_edges[1:]) if later > earlier + 1)
+    print(f"{rm.PORT_NAMES[source]} to {rm.PORT_NAMES[destination]}: depth {loop}: {len(full.blocked)} blocked edges, "
+          f"depth {loop - 1}: {len(short.blocked)} blocked edges, {gaps} gaps at the output")
     assert full.blocked == []
+    assert [edge for edge, _ in full.issued] == list(range(full.timing.latency, full.timing.latency + 100))
     assert short.blocked
-    edges = [edge for edge, _ in short.issued]
-    assert any(later - earlier > 1 for earlier, later in zip(edges, edges[1:]))
+    assert gaps
+    assert len(short.issued) == 100
 
 
 def test_stream_recovers_from_back_pressure_without_a_bubble():

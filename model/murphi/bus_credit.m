@@ -7,7 +7,8 @@
 -- D is a link merge, so its events and its credits each pass one spine register
 -- that holds one message per source and passes it on when the next one comes.
 -- E stands for the local merge, whose arrival registers end the link buses, so
--- only its credits pass a spine register.
+-- only its credits pass a spine register. Every credit then passes the source's
+-- own credit_in register before it reaches the count.
 const
   DEPTH: 2;
   E_DEPTH: 1;
@@ -52,8 +53,10 @@ var
   bus_e: e_fill_t;
   credit_bus_d: array[source_t] of fill_t;
   credit_spine_d: array[source_t] of boolean;
+  credit_input_d: array[source_t] of boolean;
   credit_bus_e: e_fill_t;
   credit_spine_e: boolean;
+  credit_input_e: boolean;
   slot: array[source_t] of queue_t;
   output: array[0..OUTPUT_DEPTH-1] of tag_t;
   output_fill: output_fill_t;
@@ -133,13 +136,38 @@ begin
   insert(slot[source], item);
 end;
 
--- Add a credit that leaves a spine register
+-- Add a credit that leaves a credit_in register
 procedure return_credit(var count: fill_t);
 begin
   if count = DEPTH then
     error "credit returned to a full count";
   endif;
   count := count + 1;
+end;
+
+procedure return_credit_e();
+begin
+  if credits_e = E_DEPTH then
+    error "credit returned to a full count";
+  endif;
+  credits_e := credits_e + 1;
+end;
+
+-- Load a credit_in register, which passes its pulse on when the next one comes
+procedure load_input_d(source: source_t);
+begin
+  if credit_input_d[source] then
+    return_credit(credits_d[source]);
+  endif;
+  credit_input_d[source] := true;
+end;
+
+procedure load_input_e();
+begin
+  if credit_input_e then
+    return_credit_e();
+  endif;
+  credit_input_e := true;
 end;
 
 function chosen(): source_t;
@@ -160,9 +188,9 @@ function system_empty(): boolean;
 begin
   return forall source: source_t do
       bus_d[source].fill = 0 & !spine_d[source].full & slot[source].fill = 0
-      & credit_bus_d[source] = 0 & !credit_spine_d[source]
+      & credit_bus_d[source] = 0 & !credit_spine_d[source] & !credit_input_d[source]
     endforall
-    & bus_e = 0 & credit_bus_e = 0 & !credit_spine_e & held_e = 0 & output_fill = 0;
+    & bus_e = 0 & credit_bus_e = 0 & !credit_spine_e & !credit_input_e & held_e = 0 & output_fill = 0;
 end;
 
 -- Start with D always enabled, or with PORT_ENABLE free to change
@@ -177,6 +205,7 @@ ruleset toggling: boolean do
       undefine spine_d[source].item;
       credit_bus_d[source] := 0;
       credit_spine_d[source] := false;
+      credit_input_d[source] := false;
       slot[source].fill := 0;
       undefine slot[source].entries;
     endfor;
@@ -184,6 +213,7 @@ ruleset toggling: boolean do
     bus_e := 0;
     credit_bus_e := 0;
     credit_spine_e := false;
+    credit_input_e := false;
     held_e := 0;
     undefine output;
     output_fill := 0;
@@ -351,18 +381,28 @@ ruleset source: source_t do
   begin
     credit_bus_d[source] := credit_bus_d[source] - 1;
     if credit_spine_d[source] then
-      return_credit(credits_d[source]);
+      load_input_d(source);
     endif;
     credit_spine_d[source] := true;
   end;
 endruleset;
 
 ruleset source: source_t do
-  rule "credit from D"
+  rule "credit spine register of D to credit_in"
     credit_spine_d[source]
   ==>
   begin
     credit_spine_d[source] := false;
+    load_input_d(source);
+  end;
+endruleset;
+
+ruleset source: source_t do
+  rule "credit from D"
+    credit_input_d[source]
+  ==>
+  begin
+    credit_input_d[source] := false;
     return_credit(credits_d[source]);
   end;
 endruleset;
@@ -373,23 +413,25 @@ rule "credit spine register of E"
 begin
   credit_bus_e := credit_bus_e - 1;
   if credit_spine_e then
-    if credits_e = E_DEPTH then
-      error "credit returned to a full count";
-    endif;
-    credits_e := credits_e + 1;
+    load_input_e();
   endif;
   credit_spine_e := true;
 end;
 
-rule "credit from E"
+rule "credit spine register of E to credit_in"
   credit_spine_e
 ==>
 begin
   credit_spine_e := false;
-  if credits_e = E_DEPTH then
-    error "credit returned to a full count";
-  endif;
-  credits_e := credits_e + 1;
+  load_input_e();
+end;
+
+rule "credit from E"
+  credit_input_e
+==>
+begin
+  credit_input_e := false;
+  return_credit_e();
 end;
 
 rule "toggle enable of D"
@@ -400,14 +442,14 @@ begin
 end;
 
 -- Properties
-invariant "credit conservation at D, spine registers included"
+invariant "credit conservation at D, spine and credit_in registers included"
   forall source: source_t do
     credits_d[source] + bus_d[source].fill + (spine_d[source].full ? 1 : 0) + slot[source].fill
-      + credit_bus_d[source] + (credit_spine_d[source] ? 1 : 0) = DEPTH
+      + credit_bus_d[source] + (credit_spine_d[source] ? 1 : 0) + (credit_input_d[source] ? 1 : 0) = DEPTH
   endforall;
 
-invariant "credit conservation at E, spine register included"
-  credits_e + bus_e + held_e + credit_bus_e + (credit_spine_e ? 1 : 0) = E_DEPTH;
+invariant "credit conservation at E, spine and credit_in registers included"
+  credits_e + bus_e + held_e + credit_bus_e + (credit_spine_e ? 1 : 0) + (credit_input_e ? 1 : 0) = E_DEPTH;
 
 invariant "pending events are in flight, held or in the output"
   forall source: source_t do
@@ -430,6 +472,9 @@ cover "both slots full"
 
 cover "spine registers of D hold an event and a credit of one source"
   spine_d[0].full & credit_spine_d[0];
+
+cover "spine and credit_in registers of D both hold a credit"
+  credit_spine_d[0] & credit_input_d[0];
 
 invariant "nothing is discarded while D stays enabled"
   may_disable | !discarded;

@@ -16,16 +16,16 @@ const
   STAMPS: 3;
   STREAM: 3;
 
-  -- Credit loop through the spine, in edges
+  -- Credit loop through the spine and the source's credit_in register, in edges
   -- The streaming slot is exactly this deep, the least depth that keeps one event per
   -- edge, so a pass here also covers MERGE_DEPTH 8.
-  LOOP: 6;
+  LOOP: 7;
 
   -- Edges from a launch to its output handshake
   SETTLE: 4;
 
   -- Edges with tx_ready high after back pressure before the freed credits are back
-  RECOVERY: 4;
+  RECOVERY: 5;
 
 type
   slot_t: 0..SLOTS-1;
@@ -35,7 +35,7 @@ type
   choice_t: 0..STAMPS-1;
   bound_t: 0..MAX_BOUND;
   output_t: 0..OUTPUT_DEPTH;
-  trace_t: enum { TRACE_IDLE, TRACE_LAUNCHED, TRACE_SPINE, TRACE_SLOT, TRACE_PULSE, TRACE_CREDIT_SPINE };
+  trace_t: enum { TRACE_IDLE, TRACE_LAUNCHED, TRACE_SPINE, TRACE_SLOT, TRACE_PULSE, TRACE_CREDIT_SPINE, TRACE_CREDIT_INPUT };
 
 var
   held: array[slot_t] of array[entry_t] of stamp_t;
@@ -46,6 +46,7 @@ var
   spine: array[slot_t] of boolean;
   credit_pulse: array[slot_t] of boolean;
   credit_spine: array[slot_t] of boolean;
+  credit_input: array[slot_t] of boolean;
   credits: array[slot_t] of fill_t;
   output_fill: output_t;
   enabled: boolean;
@@ -210,6 +211,7 @@ ruleset config: 0..STREAM do
       spine[slot] := false;
       credit_pulse[slot] := false;
       credit_spine[slot] := false;
+      credit_input[slot] := false;
       credits[slot] := depth;
       source_mask[slot] := config = 1 | (config = 2 & slot != 1);
     endfor;
@@ -384,17 +386,18 @@ ruleset launch0: boolean; launch1: boolean; launch2: boolean;
       endfor;
     endfor;
 
-    -- Take credits with the count from before the edge, then add the returns of the spine
+    -- Take credits with the count from before the edge, then add the source's credit_in register
     for slot: slot_t do
       if launch[slot] then
         credits[slot] := credits[slot] - 1;
       endif;
-      if credit_spine[slot] then
+      if credit_input[slot] then
         if credits[slot] = depth then
           error "credit returned to a full count";
         endif;
         credits[slot] := credits[slot] + 1;
       endif;
+      credit_input[slot] := credit_spine[slot];
       credit_spine[slot] := credit_pulse[slot];
       credit_pulse[slot] := popped[slot];
     endfor;
@@ -437,6 +440,8 @@ ruleset launch0: boolean; launch1: boolean; launch2: boolean;
             returned := true;
           endif;
         case TRACE_CREDIT_SPINE:
+          trace := TRACE_CREDIT_INPUT;
+        case TRACE_CREDIT_INPUT:
           returned := true;
       endswitch;
     endif;
@@ -464,10 +469,10 @@ ruleset launch0: boolean; launch1: boolean; launch2: boolean;
 endruleset;
 
 -- Properties
-invariant "credit conservation through the spine"
+invariant "credit conservation through the spine and credit_in registers"
   forall slot: slot_t do
     credits[slot] + (launched[slot] ? 1 : 0) + (spine[slot] ? 1 : 0) + fill[slot]
-      + (credit_pulse[slot] ? 1 : 0) + (credit_spine[slot] ? 1 : 0) = depth
+      + (credit_pulse[slot] ? 1 : 0) + (credit_spine[slot] ? 1 : 0) + (credit_input[slot] ? 1 : 0) = depth
   endforall;
 
 invariant "the marked event is where its stage says"
@@ -476,7 +481,8 @@ invariant "the marked event is where its stage says"
   (trace = TRACE_SPINE & spine[0]) |
   (trace = TRACE_SLOT & trace_position < fill[0]) |
   (trace = TRACE_PULSE & credit_pulse[0]) |
-  (trace = TRACE_CREDIT_SPINE & credit_spine[0]);
+  (trace = TRACE_CREDIT_SPINE & credit_spine[0]) |
+  (trace = TRACE_CREDIT_INPUT & credit_input[0]);
 
 invariant "an occupied slot is not waited for"
   forall slot: slot_t do
