@@ -1241,19 +1241,20 @@ The rules of the event buses, the credits and the output merge are checked by
 two Murphi models in ``model/murphi/``, both with the spine registers and the
 sources' ``credit_in`` registers. You run them with ``make model``, which
 installs the Debian package ``rumur`` when it is missing, compiles each
-verifier with ``-O2 -mcx16`` and runs it on two threads with a limit of five
-minutes. The models are not part of CI. The last run took about 7 min in all.
+verifier with ``-O2 -mcx16`` and runs it on three threads with a limit of five
+minutes. The models are not part of CI. The runs below were on three threads,
+5 min in all.
 
 ===============  ==========  =========  ===========  ========  ========
 Model            State bits  States     Rules fired  Run time  Result
 ===============  ==========  =========  ===========  ========  ========
-bus_credit.m     106         6,176,184  46,793,996   160 s     PASS
-merge_cycle.m    162         1,341,972  18,016,252   257 s     PASS
+bus_credit.m     106         6,176,184  46,793,996   132 s     PASS
+merge_cycle.m    162         1,341,972  18,016,252   177 s     PASS
 ===============  ==========  =========  ===========  ========  ========
 
 The ``credit_in`` registers and the longer stream slot nearly doubled the
-cycle model, which is now close to the limit. On three threads
-(``MODEL_THREADS=3``) it takes 177 s and the message model 132 s.
+cycle model. On two threads it took 257 s, close to the limit, so ``make
+model`` runs three.
 
 Message model
 ~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 # Reference and protocol models
 
 MODEL_PYTHON ?= python3
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 3
 MODEL_TIME_LIMIT ?= 300
 MODEL_BUILD := build/models/murphi
 MODEL_NAMES := bus_credit merge_cycle
