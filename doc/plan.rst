@@ -621,6 +621,14 @@ called for it. The outlines stay frozen through both kinds.
        the partition-to-partition buses and the configuration writes into the
        far partitions (finding P17, ``runs/spike_router/signoff.rst``). The
        partition is unchanged.
+   * - (this commit)
+     - Spine data, configuration write, address, data and read-data
+       registers without reset; only the valid, credit, request and
+       acknowledge bits keep it, as at the source's launch register.
+     - The reset recovery check from the top's retiming register to the
+       spine registers 6 mm away missed by 0.72 ns at global route, through a
+       chain of fanout buffers to 860 reset pins
+       (``runs/spike_router/global_route_spine.rst``).
 
 The frozen outlines are locked limits (``die_area_um2`` at each level).
 

@@ -24,17 +24,21 @@ module spine_stage (
 
   // Register the events bound for this partition
   // Each slot loads its data only with its own valid bit, which also keeps synthesis from
-  // merging the copies of one source's bus that the other partitions' stages hold.
+  // merging the copies of one source's bus that the other partitions' stages hold. The data
+  // has no reset, as at the source's launch register, so the reset reaches only the valid,
+  // credit, request and acknowledge bits across the spine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_in_data <= '0;
       bus_in_valid <= '0;
     end else begin
       bus_in_valid <= bus_valid;
-      for (int slot = 0; slot < 4; slot++) begin
-        if (bus_valid[slot]) begin
-          bus_in_data[slot] <= bus_data[slot];
-        end
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (bus_valid[slot]) begin
+        bus_in_data[slot] <= bus_data[slot];
       end
     end
   end
@@ -53,22 +57,21 @@ module spine_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_cfg_req <= 1'b0;
-      partition_cfg_write <= 1'b0;
-      partition_cfg_addr <= '0;
-      partition_cfg_wdata <= '0;
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       partition_cfg_req <= cfg_req;
       cfg_ack <= partition_cfg_ack;
-      if (cfg_req) begin
-        partition_cfg_write <= cfg_write;
-        partition_cfg_addr <= cfg_addr;
-        partition_cfg_wdata <= cfg_wdata;
-      end
-      if (partition_cfg_ack) begin
-        cfg_rdata <= partition_cfg_rdata;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_req) begin
+      partition_cfg_write <= cfg_write;
+      partition_cfg_addr <= cfg_addr;
+      partition_cfg_wdata <= cfg_wdata;
+    end
+    if (partition_cfg_ack) begin
+      cfg_rdata <= partition_cfg_rdata;
     end
   end
 
