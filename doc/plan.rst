@@ -621,7 +621,7 @@ called for it. The outlines stay frozen through both kinds.
        the partition-to-partition buses and the configuration writes into the
        far partitions (finding P17, ``runs/spike_router/signoff.rst``). The
        partition is unchanged.
-   * - (this commit)
+   * - c562b7c
      - Spine data, configuration write, address, data and read-data
        registers without reset; only the valid, credit, request and
        acknowledge bits keep it, as at the source's launch register.
