@@ -45,7 +45,9 @@ $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.od
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
-TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=100 CTS_BUF_DISTANCE=200 \
+# Clusters of 50 um with balanced levels left 0.544 ns of skew among the top's flops at slow,
+# against 0.620 ns with 100 um clusters, the same placement (runs/spike_router/clock_tree_spine.rst).
+TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=200 CTS_EXTRA_ARGS=-balance_levels \
   CTS_BUF_LIST=sg13g2_buf_8 CTS_ROOT_BUF=sg13g2_buf_16 \
   MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
