@@ -130,6 +130,8 @@ check-flat-timing:
 
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
+HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
+  --report $(CHECKS_CASES)/handoff/report.json --top small_block
 
 own-check-faults:
 	@echo "faults: four-state, a valid flop without reset and a floating scan output"
@@ -171,4 +173,14 @@ own-check-faults:
 	$(EXPECT) 'FAIL cannot run until both levels have final netlists and SPEF' $(CHECKS_PYTHON) \
 	  $(CHECKS_ROOT)/scripts/check_flat_timing.py --top-netlist $(FAULTS)/none/top.v --block-netlist $(FAULTS)/none/block.v \
 	  --top-spef $(FAULTS)/none/CORNER.spef --block-spef $(FAULTS)/none/CORNER.spef --mode func=$(CHECKS_CASES)/flat_timing/too_fast.sdc
+	@echo "faults: hand-off, a small package that matches its layout and signoff run"
+	$(HANDOFF_CASE) --package $(CHECKS_CASES)/handoff/good
+	@echo "faults: hand-off, a pin moved in the LEF, and a GDS that the signoff run never saw"
+	rm -rf $(FAULTS)/handoff
+	$(foreach case,moved_pin stale_gds,mkdir -p $(FAULTS)/handoff/$(case) && \
+	  cp -r $(CHECKS_CASES)/handoff/good/. $(FAULTS)/handoff/$(case) && cp -r $(CHECKS_CASES)/handoff/$(case)/. $(FAULTS)/handoff/$(case);)
+	$(EXPECT) 'FAIL pins: 1 difference between the LEF.s signal pins and the final DEF.s PINS' $(HANDOFF_CASE) \
+	  --package $(FAULTS)/handoff/moved_pin
+	$(EXPECT) 'FAIL signoff: .*stale_gds/gds/small_block.gds has sha256 [0-9a-f]+, the signoff run recorded' $(HANDOFF_CASE) \
+	  --package $(FAULTS)/handoff/stale_gds
 	@echo "faults: every own check failed on its bad input"

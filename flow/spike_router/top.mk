@@ -100,7 +100,7 @@ $(TOP_BUILD)/views/spike_router.lef: $(TOP_BUILD)/views/spike_router_slow.lib
 
 # Gather the views into one folder with a list of their checksums
 # The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
-handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS)
+handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS) $(TOP_FINAL)/final.def
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)/gds $(TOP_HANDOFF)/lef $(TOP_HANDOFF)/lib $(TOP_HANDOFF)/netlist \
 	  $(TOP_HANDOFF)/spef $(TOP_HANDOFF)/sdc
@@ -115,6 +115,8 @@ handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIE
 	cp $(TOP_ROOT)/handoff/spike_router.pins $(TOP_HANDOFF)/
 	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(TOP_HANDOFF)/MANIFEST) files in $(TOP_HANDOFF)"
+	python3 $(TOP_ROOT)/scripts/check_handoff.py --package $(TOP_HANDOFF) --top spike_router \
+	  --def $(TOP_FINAL)/final.def --odb $(TOP_FINAL)/final.odb --report $(TOP_BUILD)/signoff_full/report.json
 
 .PHONY: handoff floorplan-top place-top congestion-top picture-top cts-top groute-top route-top final-top \
   picture-final-top signoff-top FORCE
