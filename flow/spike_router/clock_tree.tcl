@@ -188,6 +188,131 @@ puts [format "clock: %d delay cells in the memory branch, slow arrival %.3f ns f
 global_connect
 puts "clock: early branch of [expr {$stages + 1}] buffers to the memories"
 
+# Balance the registers behind each clock gate to the top's mean
+# The builder balances a gate's clock pin like a register's, so the registers behind the 31 gates
+# came out 0.29 ns early to 0.24 ns late against the others, which set the local merge's slot
+# heads (late) against its output stage (on time). Each gate takes buffers ahead of its clock pin
+# when its registers are early, and an earlier tap of its own branch when they are late.
+set gate_master sg13g2_slgcp_1
+proc gated_sinks {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || $depth >= 10} {
+      lappend found $iterm
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend found {*}[gated_sinks [$output getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc gate_excess {gate target} {
+  set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+  return [expr {[mean [lmap sink $sinks {pin_arrival $sink}]] - $target}]
+}
+set router_flops [get_cells [all_registers -clock clk_router] \
+  -filter "ref_name != $memory_master && ref_name != link_partition && ref_name != $gate_master"]
+set router_names [dict create]
+foreach cell $router_flops {
+  dict set router_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set gate_target [mean [lmap pin [get_pins -of_objects $router_flops -filter "is_clock"] {get_property $pin arrival_max_rise}]]
+set gates {}
+foreach inst [instances_of $gate_master] {
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks] > 0 && [dict exists $router_names [[[lindex $sinks 0] getInst] getName]]} {
+    lappend gates $inst
+  }
+}
+set step_master [$db findMaster $::env(GATE_BALANCE_CELL)]
+set step $::env(GATE_BALANCE_STEP)
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set moved 0
+  set delayed 0
+  foreach gate $gates {
+    set excess [gate_excess $gate $gate_target]
+    set clock_pin [$gate findITerm CLK]
+    if {$excess > $step / 2} {
+      # Tap the branch higher up, where it arrives earlier by the excess
+      set want [expr {[pin_arrival $clock_pin] - $excess}]
+      set net [$clock_pin getNet]
+      set tap ""
+      for {set level 0} {$level < 20} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        set upstream [$net getFirstOutput]
+        if {$upstream eq "NULL"} {
+          break
+        }
+        if {[pin_arrival $upstream] < $want} {
+          break
+        }
+        set tap $net
+      }
+      if {$tap ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect $tap
+        incr moved
+      }
+    } elseif {$excess < -$step / 2} {
+      # Put buffers ahead of the clock pin, one for each step of delay
+      set count [expr {int(round(-$excess / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $step_master "gate_balance_${delayed}_[$gate getId]_$index"]
+        set net [odb::dbNet_create $block "gate_balance_${delayed}_[$gate getId]_${index}_net"]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        $clock_pin connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+      incr delayed
+    }
+  }
+  # Remove the tree buffers that a move left without load
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  set residuals [lmap gate $gates {gate_excess $gate $gate_target}]
+  if {[llength $residuals] == 0} {
+    utl::error FLW 70 "no clock gate on clk_router found"
+  }
+  puts [format "clock: gate balance pass %d, %d gates tapped earlier, %d delayed, registers behind gates %.3f to %.3f ns from the mean" \
+    $pass $moved $delayed [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
+}
+detailed_placement
+
 # Time the tree with the port budgets that follow it
 # The memories' placement latency of -1.0 ns is not set again: the branch now builds the lead.
 set ::clock_tree_built 1
@@ -211,9 +336,6 @@ set report [open $reports/4_1_clock_tree.rpt w]
 proc tree_line {handle text} {
   puts $handle $text
   puts "clock: $text"
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 set memory_pins [get_pins -of_objects [get_cells -filter "ref_name == $memory_master"] -filter "name == A_CLK"]
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == link_partition"] -filter "name == clk_router"]

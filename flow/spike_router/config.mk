@@ -55,6 +55,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/spike_router/routing_layers.tcl
 # repeater at least every 1,200 um, the segment derived from the spine's extracted wires
 # (Spike router plan, Repeated bus wire).
 export REPEATER_SPACING = 1200
+# Nets of more than 32 sinks get a tree of eight-way buffers before repair.
+export FANOUT_TREE_CELL = sg13g2_buf_8
+export FANOUT_TREE_LIMIT = 32
 export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
 

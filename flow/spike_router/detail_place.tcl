@@ -31,6 +31,7 @@ if {[llength $bare] > 0} {
   utl::error FLW 40 "ports without their own buffer: [lrange $bare 0 9]"
 }
 puts "place: every signal port meets only buffers"
+source [file join [file dirname [info script]] fanout_tree.tcl]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup

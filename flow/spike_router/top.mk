@@ -38,7 +38,7 @@ $(eval $(call top_stage,2_2_scan,scan.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_B
 $(eval $(call top_stage,2_3_grid,grid.tcl,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_3_grid.odb))
 $(eval $(call top_stage,3_1_global_place,global_place.tcl,$(TOP_BUILD)/2_3_grid.odb,$(TOP_BUILD)/3_1_global_place.odb))
 $(eval $(call top_stage,3_2_scan_chains,scan_chains.tcl,$(TOP_BUILD)/3_1_global_place.odb,$(TOP_BUILD)/3_2_scan_chains.odb,,,$(TOP_ROOT)/flow/common/scan_end.tcl))
-$(eval $(call top_stage,3_3_detail_place,detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$(TOP_BUILD)/3_3_detail_place.odb))
+$(eval $(call top_stage,3_3_detail_place,detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$(TOP_BUILD)/3_3_detail_place.odb,,,$(TOP_FLOW)/fanout_tree.tcl))
 $(eval $(call top_stage,3_4_timing,timing.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_4_timing.rpt,,CORNERS=slow SCAN_FREE=0))
 $(eval $(call top_stage,3_5_congestion,congestion.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_5_congestion.rpt,,CORNERS=slow SCAN_FREE=0))
 $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/pictures/spike_router_placed.png,xvfb-run -a))
@@ -51,6 +51,7 @@ TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=
   CTS_BUF_LIST=sg13g2_buf_8 CTS_ROOT_BUF=sg13g2_buf_16 \
   MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
+  GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 \
   TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
 $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS)))
 
