@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P19), with the fix and the test or run that
+the project's own findings (P1 to P21), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -360,3 +360,26 @@ cycle, and no serious fault was found in it.
        view was rewritten. Signoff extracts on its own and was not affected.
      - total capacitance of each corner's SPEF against a plain extraction
        (``runs/link_partition/clean_checkout.rst``)
+   * - P20
+     - The tree builder balanced each clock gate's clock pin like a
+       register's, so the registers behind the top's 31 router clock gates
+       came out 0.29 ns early to 0.24 ns late against the others. The local
+       merge's gated slot heads then launched up to 0.735 ns after its ungated
+       output stage captured, at global route.
+     - serious
+     - After the tree, each gate gets buffers ahead of its clock pin when its
+       registers are early and an earlier tap of its branch when they are
+       late, to within 0.18 ns of the mean.
+     - ``runs/spike_router/clock_tree_spine.rst``; the top's flow run from
+       commit 4456b93 (global route)
+   * - P21
+     - The resizer split the top's reset net (about 3,000 sinks across the
+       spine) into chains of its smallest buffer. The recovery check from the
+       top's retiming register missed by 0.72 ns into the far spine registers
+       and, once those lost their reset, by 0.86 ns into the local merge.
+     - serious
+     - The spine's data registers have no reset (as at the source's launch
+       register), and every top net of more than 32 sinks gets a tree of
+       eight-way buffers, built by halving its sinks, before repair
+       (``flow/spike_router/fanout_tree.tcl``).
+     - ``runs/spike_router/global_route_spine.rst``
