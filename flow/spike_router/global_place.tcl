@@ -179,16 +179,16 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Place by timing, packed to 75%
+# Place by wire length, packed to 75%
 # The spine has four times the room its cells need. Spread at 60% or 45%, the top's logic
 # straddled the memories, whose span overflowed in a trial global route, while at 75% it routed
 # without overflow. Routability-driven placement spreads the cells the same way, so congestion
-# is judged by the trial route instead. The timing-driven placer's buffers join no region and are
-# pushed out of the ones that they serve, so they are all removed after placement (no other
-# buffer stands before the tree), and repair buffers the nets again at the next stage.
+# is judged by the trial route instead. The timing-driven placer's buffers join no region, so it
+# pushed them out of the regions that they serve; with its buffers discarded
+# (-keep_resize_below_overflow 0) it stopped with RSZ-2008, and with the top's own wire table it
+# stopped so in its rebuffering too. Repair buffers the nets at the next stage.
 set density 0.75
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
-remove_buffers
+global_placement -density $density -pad_left 1 -pad_right 1
 global_connect
 estimate_parasitics -placement
 puts "place: worst setup slack [format %.3f [sta::worst_slack -max]] ns after global placement"
