@@ -67,6 +67,23 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" && [llength [$net getBTerms]] == 0} {
     continue
   }
+
+  # Leave clock nets to the tree builder
+  # Before the tree no net is marked as a clock yet, so a clock is known by its pins.
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK A_CLK GATE_N clk_router}} {
+      set clock 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match clk_* [$bterm getName]]} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    continue
+  }
   set name [$net getName]
   set sinks [expr {[llength [$net getITerms]] - ($driver eq "NULL" ? 0 : 1)}]
   lassign [build_fanout_tree $net $tree_master 8] buffers levels
