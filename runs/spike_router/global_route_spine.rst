@@ -1,0 +1,90 @@
+Top-level global route with the spine stage
+===========================================
+
+These runs took the top with the spine stage through placement by regions, the
+clock tree and global route with repair, with three corners (slow, typical and
+fast) and the top's own wire table for the estimates. None went on to detailed
+routing, because none came near meeting timing at global route.
+
+Layer of the long nets
+----------------------
+
+Two trials from one clock tree database (netlist of commit 9fe7f64, the
+partition's wire table) compared the router's default layer assignment with
+its resistance-aware mode on the 10% most critical nets. The default put 66%
+of the wire of the nets of 1 mm or more on Metal5 and 28% on Metal3. The
+resistance-aware route was 0.07 ns better before repair (-1.338 against
+-1.409 ns) but its incremental route after repair ended in congestion::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow keeps the default assignment (``ROUTE_LAYER_ARGS`` empty). In the
+flow's later runs 70% to 72% of the long nets' wire is on Metal5::
+
+   route: all: 665 nets of 1 mm or more, 765115 um of wire
+   route: all: long nets on Metal3       188100 um,  24.6%
+   route: all: long nets on Metal5       535385 um,  70.0%
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Run (commit)
+     - Setup WNS before repair (ns)
+     - After repair (ns)
+     - TNS after repair (ns)
+     - Worst endpoints
+   * - spine stage, regions, top's wire table (7dac2a7)
+     - -2.880
+     - -1.185
+     - -722.0
+     - reset recovery into the far spine registers (-0.721), local merge
+       slot head to output stage (-1.193)
+   * - spine data without reset, 50 um clusters (c562b7c)
+     - -2.818
+     - -1.266
+     - -633.7
+     - local merge (-1.266), reset recovery into the local merge's wait
+       counters (-0.856)
+   * - fanout trees, clock gates balanced (RUN5_COMMIT)
+     - RUN5_BEFORE
+     - RUN5_AFTER
+     - RUN5_TNS
+     - RUN5_WORST
+
+Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
+overflow.
+
+Diagnosis
+---------
+
+Two paths carried the misses. The reset recovery from the top's retiming
+register ran through a chain of the resizer's smallest buffers (nine
+``sg13g2_buf_1`` in a row, slews to 1.2 ns) to about 3,000 reset pins across
+6 mm (finding P21). The local merge's worst paths launch from a slot head,
+whose registers sit behind a clock gate, and end at the output stage, which
+has none; the launch clock arrived 0.69 to 0.74 ns after the capture clock
+(finding P20), and one ``sg13g2_o21ai_1`` in the output selection drove
+0.10 pF (1.25 ns) that repair did not buffer::
+
+   1    0.103    1.619    1.251   11.919 ^ _29980_/Y (sg13g2_o21ai_1)
+                            4.648    4.648   clock network delay (propagated)
+                            3.913   12.387   clock network delay (propagated)
+
+Estimate and extraction
+-----------------------
+
+The ten worst paths at global route could not yet be compared with an
+extraction of the same layout, because no run with the spine stage reached
+detailed routing. The wire table used at global route comes from the first
+pass's extraction of the spine (plan, Repeated bus wire), so that the estimate
+and the extraction rest on the same per-layer figures.
+
+What went unchecked
+-------------------
+
+Detailed routing, extraction, the routed repair and signoff of the top with
+the spine stage were not run. The figures are estimates from global route.

@@ -9,84 +9,77 @@ order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
 512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Routed spike_router: four partitions along the south edge, the top's SRAMs and logic in the spine](runs/spike_router/spike_router.png)
+![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region](runs/spike_router/spike_router_placed.png)
 
-**The design is not signed off.** The partition is routed to GDS and its whole
-signoff run gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top is
-routed to GDS on its frozen outline and its whole signoff run completed: 26
-checks pass, DRC, LVS, equivalence, crossings and gate simulation among them,
-and setup (-1.136 ns at slow), slew and capacitance, the top's static drop
-(2.82%) and its record are open. Every miss stands in `signoff/pending` with
-its figure.
+**The design is not signed off.** The partition gives SIGNOFF PASS, recorded in
+`runs/signoff.csv`, and rebuilt from a clean checkout to the same figures. The
+top was routed and signed off once before the spine stage (26 checks passed,
+setup missed by 1.136 ns). The spine stage and the closure fixes that followed
+are in the RTL and the flow, and the top with them has been run to global
+route, not yet routed. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
+Figures name the run and the commit that made them. "First pass" is the top's
+routed layout and whole signoff run at commit 0a77d55, before the spine stage.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS, `runs/link_partition/route_reset_ends.rst` |
-| Router clock, top, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup -1.136 ns at slow in func (926 endpoints), +2.42 ns at fast; output hold -0.010 ns at slow, -0.024 ns at typical | top signoff run, `runs/spike_router/route.rst` |
-| Flat timing, top with four partitions | as above | setup -1.468 ns at slow; hold -0.172 ns at slow, -0.094 ns at fast | own check `flat-timing` |
-| Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle, 590.04 M events/s at 8.474 ns (the top's setup at that period is not yet met) | bench run `workload`, top signoff goals |
-| Latency, uncontended, wait bound 0 | at most 9 cycles | 7 cycles | bench run `workload` |
-| Cells, partition | about 16,000 | 16,578 at synthesis, 23,512 placed with buffers and tree | `synth-partition`, partition signoff |
-| Cells, top's own logic | about 16,000 | 15,568 at synthesis, 24,587 placed with buffers, tree and 1,510 diodes (367,596 um2) | `synth-top`, top signoff run |
-| Starting utilization, partition | 52% | 51.8% | partition floorplan stage, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 20.16 um | top floorplan stage |
-| Outline | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | *Spike router plan*, RTL freeze |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 2.82% (VDD), 1.96% (VSS); 2.88% together | both signoff runs, own check `ir-sum` |
-| Routing, antennas, LVS | clean | clean at both levels; the stricter antenna deck finds nothing in the top's GDS | both signoff runs, `runs/spike_router/route.rst` |
-| DRC | clean | clean at both levels (the partitions as black boxes at the top, signed off on their own); density rules not run | both signoff runs |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps, top 145 ps | both signoff runs (clocks) |
-| Slew, capacitance, fanout | Liberty's limits | partition clean; top over on 135 pins (slew), 65 (capacitance), 2 clock roots (fanout 16) | top signoff run |
-| Clock-domain crossings, equivalence, gate simulation | clean | pass at both levels | both signoff runs |
-| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains 1,565 to 1,570 and 97 flops, each shifted through | own check `scan-chains` |
-| Four-state after reset | no control output unknown | partition passes; top's `scan_out[8]` unknown for about 40 ns | own check `four-state` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own check `tm2-spacing` |
-| Current density | technology LEF limits | partition worst 13%, top worst 25% of the limit (Metal1 rails) | own check `current-density` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`) |
+| Router clock, top, routed | as above | first pass: setup -1.136 ns at slow (926 endpoints), output hold -0.024 ns at typical. With the spine stage: not yet routed; global route estimate GRT_FIGURE | first pass signoff (`runs/spike_router/signoff.rst`); `runs/spike_router/global_route_spine.rst` |
+| Flat timing, top with four partitions | as above | first pass: setup -1.468 ns, hold -0.172 ns at slow | own check `flat-timing`, first pass |
+| Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
+| Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
+| Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
+| Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | `synth-partition`, partition signoff |
+| Cells, top's own logic | about 16,000 | 17,574 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition) | `synth-top`, commit c562b7c |
+| Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top first pass 2.82% (VDD). New grid on the first-pass layout: 0.116% VDD, 0.110% VSS, 0.175% with the partition | partition signoff; signoff `ir` on the previous layout with the grid rebuilt |
+| Routing, antennas, LVS, DRC | clean | clean at both levels in the first pass; density rules not run | both signoff runs |
+| Clock-pin slew at typical | at most 150 ps | partition 102 ps, top first pass 145 ps | both signoff runs |
+| Slew, capacitance, fanout | Liberty's limits | partition clean; top first pass over on 135 pins (slew), 65 (capacitance), 2 clock roots (fanout 16) | first pass |
+| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains 1,565 to 1,570 and 97 flops in the first pass | own check `scan-chains` |
+| Four-state after reset | no control output unknown | partition passes; first pass top `scan_out[8]` unknown for 40 ns (P15, stitching fixed, not rebuilt) | own check `four-state` |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5% and 99.5%; 27 of 30, 19 of 20 | top signoff run, and CI |
-
-Figures come from runs of the flow and RTL at the commit that adds this
-README's last revision, except where the row names an earlier record. Figures
-before routing rest on estimated wires.
+| Coverage, mutants | 90% lines and branches; bars of the signoff configuration | 99.5% lines and branches; 28 of 30, 19 of 20 | bench with the spine stage, CI |
+| Hand-off package | matches the signed-off database | check written (`scripts/check_handoff.py`), seen failing on a moved pin and a stale GDS; passes on the first-pass package against its run | `make handoff` |
 
 ## Status
 
-RTL freeze is declared: the RTL last changed in commit 1171492, and the frozen
-outlines are 1,536.96 x 780 um for `link_partition` and 7,020 x 1,170 um for
-`spike_router` (*Spike router plan*, RTL freeze).
-
 Closed:
-- specification (`doc/interface.rst`, `doc/plan.rst`), review table, reference
-  model and the two Murphi protocol models;
-- RTL of both levels at full size, `MERGE_DEPTH` 8 from the first synthesis,
-  frozen;
-- the self-checking testbench: 12 runs pass at both levels, with coverage and
-  mutants above their bars, in CI;
-- constraints per mode and level, synthesis, placement, clock trees, routing,
-  routed repair and GDS at both levels, the partition's views used at the top;
-- the partition's whole signoff run (SIGNOFF PASS), and the top's first whole
-  signoff run;
-- the hand-off target, `make handoff`.
+- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table,
+  reference model and both Murphi models, all with the spine stage: latency
+  and credit loop for each pair, wait states, reset minimum lengths;
+- RTL of both levels, the partition unchanged since its signoff; the top with
+  the spine stage (closure changes listed in the plan under RTL freeze);
+- the testbench with the spine stage: 16 runs pass at the top, per-pair
+  latencies, wait-state maxima, resets at the minimum length with an access in
+  the first cycle; coverage and mutants above their bars;
+- the partition's whole signoff run (SIGNOFF PASS), repeated from a clean
+  checkout with the same figures;
+- flow fixes at their causes: top placement by regions, the top's power grid
+  feeding the rows under the partitions, extraction's corner factors (P19),
+  the top's own wire table and repeater spacing, clock buffers split to
+  fanout 8, clock gates balanced after the tree (P20), fanout trees for
+  high-fanout nets (P21), typical corner repaired, routed repair in rounds on
+  extracted wires, chains ending on flops with reset (P15);
+- the hand-off check and block views with power pins.
 
-Open:
-- the top's setup at the slow corner: -1.136 ns on the Liberty views and
-  -1.468 ns flat, after three attempts (`runs/spike_router/route.rst`); the
-  routes in the 170 um bus band under the top's SRAMs couple far more than
-  global routing estimates (finding P17). Next: a region for the local merge's
-  slots and the band's own extracted wire values at global route;
-- the top's slew, capacitance and clock-root fanout misses, and hold misses of
-  up to 0.172 ns in flat timing and 0.024 ns at the output ports;
-- the top's static drop (2.82% on VDD, 1.96% on VSS, against 1.5%) in the two
-  rows under the partitions (finding P16);
-- the top's chain 8 ends on a flop without reset, so the four-state run sees
-  `scan_out[8]` unknown for about 40 ns after reset (finding P15);
+Open (issue 8 is not resolved):
+- the top with the spine stage is not routed: its global route estimate is
+  GRT_FIGURE. Detailed routing waits for timing nearly met at global route.
+  The local merge's one-cycle loop is the worst path; clock skew among the
+  top's registers (0.49 ns after gate balancing) is most of what is left;
+- the top's whole signoff run, flat timing, four-state and scan on the final
+  netlists, IR on the rebuilt layout: not run with the spine stage;
+- `make signoff` end to end from a clean checkout with the spine stage: not
+  run (the partition part was run from a clean checkout);
+- moving the stages that both levels repeat into `flow/common` (only the scan
+  chain ends moved so far) and checking that the partition rebuilds alike;
+- the kit's density rules, at either level;
 - the top's record in `runs/signoff.csv`, which waits for a whole run that
-  passes;
-- not run: `make signoff` end to end from a clean checkout (its stages ran one
-  by one on the cached build), the kit's density rules at either level, and the
-  stricter antenna deck on the partition's GDS (on the top's GDS it found
-  nothing).
+  passes.
 
 ## Using the repository
 
