@@ -49,11 +49,11 @@ Runs
      - -633.7
      - local merge (-1.266), reset recovery into the local merge's wait
        counters (-0.856)
-   * - fanout trees, clock gates balanced (RUN5_COMMIT)
-     - RUN5_BEFORE
-     - RUN5_AFTER
-     - RUN5_TNS
-     - RUN5_WORST
+   * - fanout trees, clock gates balanced (494da67)
+     - -3.096
+     - -0.774
+     - -170.0
+     - local merge slot head to output stage (-0.774), a shift path between partitions timed in the functional mode (-0.763); reset recovery +2.467
 
 Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
 overflow.
@@ -73,6 +73,14 @@ has none; the launch clock arrived 0.69 to 0.74 ns after the capture clock
    1    0.103    1.619    1.251   11.919 ^ _29980_/Y (sg13g2_o21ai_1)
                             4.648    4.648   clock network delay (propagated)
                             3.913   12.387   clock network delay (propagated)
+
+With the fanout trees the reset recovery has 2.47 ns to spare, and with the
+clock gates balanced the register skew fell to 0.489 ns at slow. The worst
+local merge path still launches 0.68 ns late against its capture and crosses
+470 um from the merge choice (x = 2,052 um) to the output stage by the local
+port pins at the region's east end (x = 2,628 um) on one ``sg13g2_o21ai_1``
+(0.113 pF, 1.35 ns). The next run centres the local port pins over the local
+region.
 
 Estimate and extraction
 -----------------------

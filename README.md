@@ -27,7 +27,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`) |
-| Router clock, top, routed | as above | first pass: setup -1.136 ns at slow (926 endpoints), output hold -0.024 ns at typical. With the spine stage: not yet routed; global route estimate GRT_FIGURE | first pass signoff (`runs/spike_router/signoff.rst`); `runs/spike_router/global_route_spine.rst` |
+| Router clock, top, routed | as above | first pass: setup -1.136 ns at slow (926 endpoints), output hold -0.024 ns at typical. With the spine stage: not yet routed; global route estimate -0.774 ns at slow after repair (TNS -170 ns), hold met (commit 494da67) | first pass signoff (`runs/spike_router/signoff.rst`); `runs/spike_router/global_route_spine.rst` |
 | Flat timing, top with four partitions | as above | first pass: setup -1.468 ns, hold -0.172 ns at slow | own check `flat-timing`, first pass |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
@@ -68,7 +68,7 @@ Closed:
 
 Open (issue 8 is not resolved):
 - the top with the spine stage is not routed: its global route estimate is
-  GRT_FIGURE. Detailed routing waits for timing nearly met at global route.
+  -0.774 ns at slow (TNS -170 ns) after repair. Detailed routing waits for timing nearly met at global route.
   The local merge's one-cycle loop is the worst path; clock skew among the
   top's registers (0.49 ns after gate balancing) is most of what is left;
 - the top's whole signoff run, flat timing, four-state and scan on the final
