@@ -257,6 +257,35 @@ recorded with --record.
      - 0
      - 0
      - 367,596 (24,587 cells)
+   * - spine stage, regions, top's wire table (7dac2a7)
+     - global route
+     - -1.185
+     - -722.0
+     - +0.043 (fast)
+     - 0
+     -
+     -
+   * - spine data without reset, 50 um clusters (c562b7c)
+     - global route
+     - -1.266
+     - -633.7
+     - +0.044 (fast)
+     - 0
+     -
+     -
+   * - fanout trees, clock gates balanced (494da67)
+     - global route
+     - -0.774
+     - -170.0
+     - +0.050 (fast)
+     - 0
+     -
+     -
+
+With the spine stage the top has been taken to global route only
+(``runs/spike_router/placement_regions.rst``,
+``runs/spike_router/clock_tree_spine.rst``,
+``runs/spike_router/global_route_spine.rst``).
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without
