@@ -595,6 +595,39 @@ floorplan stage (``build/spike_router/logs/2_1_floorplan.log``).
      - on the north edge above ``u_link3``, where the router chains end,
        rather than at the west end
 
+Regions
+~~~~~~~
+
+The top's logic is placed by regions that follow the data flow. Global
+placement runs with each group fenced in its region, and the regions are
+released before legalization, so that repair, clock and hold buffers can sit
+beside the cells that they serve. Synthesis names only registers and gates,
+so each unnamed cell joins the group that most of its grouped neighbours
+belong to. Each region holds its group at half the placement density or less.
+The figures are those of the flow's ``3_1_global_place`` stage at commit
+63cdd28 (``reports/3_1_regions.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Region
+     - Place
+     - Group
+   * - local
+     - west of the top's SRAMs, from the spine registers to the north edge,
+       1,158 x 324 um, under the local port pins, which are centred over it
+     - local merge with its arrival registers and output stage, local skid
+   * - lookup
+     - along the SRAMs' pins, under both SRAMs
+     - local lookup: address, capture flops, SEC-DED, launch
+   * - config
+     - east of the SRAMs, 200 um wide, under the AHB pins
+     - AHB slave, crossing, configuration bus
+   * - spine0 to spine3
+     - eight rows directly above each partition's north pins
+     - that partition's spine stage
+
 RTL freeze
 ~~~~~~~~~~
 
