@@ -34,6 +34,11 @@ if {![info exists ::timing_view]} {
 }
 set_load 0.005 [all_outputs]
 
+# Hold every transition to 0.75 ns
+# Liberty allows 2.5 ns, and at that limit single-strength gates drove 500 um of the local
+# merge's choice wiring (0.11 pF, 1.2 to 1.35 ns) that no repair buffered.
+set_max_transition 0.75 [current_design]
+
 set router [at_mean_arrival clk_router]
 set fabric [at_mean_arrival clk_fabric]
 

@@ -26,6 +26,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_router_n rst_fabr
   link*_rx_valid link*_tx_ready local_rx_data* local_rx_valid local_tx_ready ahb_h*}]
 set_load 0.005 [all_outputs]
 
+# Hold every transition to 0.75 ns
+# Liberty allows 2.5 ns, and at that limit single-strength gates drove 500 um of the local
+# merge's choice wiring (0.11 pF, 1.2 to 1.35 ns) that no repair buffered.
+set_max_transition 0.75 [current_design]
+
 set router [at_mean_arrival clk_router]
 set fabric [at_mean_arrival clk_fabric]
 
