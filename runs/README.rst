@@ -281,6 +281,14 @@ recorded with --record.
      - 0
      -
      -
+   * - local port pins centred (63cdd28)
+     - global route
+     - -0.850
+     - -202.7
+     - +0.039 (fast)
+     - 0
+     -
+     -
 
 With the spine stage the top has been taken to global route only
 (``runs/spike_router/placement_regions.rst``,

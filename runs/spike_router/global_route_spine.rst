@@ -54,6 +54,12 @@ Runs
      - -0.774
      - -170.0
      - local merge slot head to output stage (-0.774), a shift path between partitions timed in the functional mode (-0.763); reset recovery +2.467
+   * - local port pins centred over the local region (63cdd28)
+     - -3.428
+     - -0.850
+     - -202.7
+     - shift paths between partitions timed in the functional mode (-0.850),
+       local merge slot head to output stage (-0.781)
 
 Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
 overflow.
@@ -81,6 +87,14 @@ local merge path still launches 0.68 ns late against its capture and crosses
 port pins at the region's east end (x = 2,628 um) on one ``sg13g2_o21ai_1``
 (0.113 pF, 1.35 ns). The next run centres the local port pins over the local
 region.
+
+Centring the pins did not remove the long choice wire: the worst local merge
+path now runs through one ``sg13g2_a22oi_1`` driving 0.116 pF (1.19 ns), and
+its launch came 0.74 ns after its capture, because this tree's register skew
+was 0.655 ns at slow (the second balancing pass found no earlier tap). Both
+single-strength drivers left a slew of 1.5 ns, within Liberty's 2.5 ns, so
+neither repair buffered them. The next run holds every transition to
+0.75 ns in the constraints (commit 8246171).
 
 Estimate and extraction
 -----------------------

@@ -69,8 +69,11 @@ Closed:
 Open (issue 8 is not resolved):
 - the top with the spine stage is not routed: its global route estimate is
   -0.774 ns at slow (TNS -170 ns) after repair. Detailed routing waits for timing nearly met at global route.
-  The local merge's one-cycle loop is the worst path; clock skew among the
-  top's registers (0.49 ns after gate balancing) is most of what is left;
+  The local merge's slot-head-to-output-stage paths are the worst, with clock
+  skew among the top's registers of 0.49 to 0.66 ns after gate balancing and
+  single-strength gates on long choice wires; shift paths between partitions,
+  which the flow times in the functional mode, come next (-0.85 ns). A run with
+  every transition held to 0.75 ns is under way;
 - the top's whole signoff run, flat timing, four-state and scan on the final
   netlists, IR on the rebuilt layout: not run with the spine stage;
 - `make signoff` end to end from a clean checkout with the spine stage: not
