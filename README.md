@@ -72,8 +72,8 @@ Open (issue 8 is not resolved):
   The local merge's slot-head-to-output-stage paths are the worst, with clock
   skew among the top's registers of 0.49 to 0.66 ns after gate balancing and
   single-strength gates on long choice wires; shift paths between partitions,
-  which the flow times in the functional mode, come next (-0.85 ns). A run with
-  every transition held to 0.75 ns is under way;
+  which the flow times in the functional mode, come next (-0.85 ns). The constraints now hold every
+  transition to 0.75 ns (commit 8246171); no run with that is recorded here;
 - the top's whole signoff run, flat timing, four-state and scan on the final
   netlists, IR on the rebuilt layout: not run with the spine stage;
 - `make signoff` end to end from a clean checkout with the spine stage: not
