@@ -81,7 +81,7 @@ $(eval $(call partition_stage,2_1_floorplan,floorplan.tcl,$(LP_NETLIST),$(LP_BUI
 $(eval $(call partition_stage,2_2_scan,scan.tcl,$(LP_BUILD)/2_1_floorplan.odb,$(LP_BUILD)/2_2_scan.odb))
 $(eval $(call partition_stage,2_3_grid,grid.tcl,$(LP_BUILD)/2_2_scan.odb,$(LP_BUILD)/2_3_grid.odb))
 $(eval $(call partition_stage,3_1_global_place,global_place.tcl,$(LP_BUILD)/2_3_grid.odb,$(LP_BUILD)/3_1_global_place.odb))
-$(eval $(call partition_stage,3_2_scan_chains,scan_chains.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_2_scan_chains.odb))
+$(eval $(call partition_stage,3_2_scan_chains,scan_chains.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_2_scan_chains.odb,,$(FLOW_ROOT)/flow/common/scan_end.tcl))
 $(eval $(call partition_stage,3_3_port_buffers,port_buffers.tcl,$(LP_BUILD)/3_2_scan_chains.odb,$(LP_BUILD)/3_3_port_buffers.odb))
 $(eval $(call partition_stage,3_4_detail_place,detail_place.tcl,$(LP_BUILD)/3_3_port_buffers.odb,$(LP_BUILD)/3_4_detail_place.odb))
 $(eval $(call partition_stage,3_5_timing,timing.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/reports/3_5_timing.rpt,CORNERS=slow SCAN_FREE=0))

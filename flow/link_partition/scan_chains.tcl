@@ -50,40 +50,7 @@ proc band_order {members direction} {
 }
 
 # End each chain on a flop that a reset clears, and never on a synchronizer's first stage
-# The lockup latch passes the last flop to scan_out, which is then known after a reset. The flop
-# nearest the end that qualifies moves to the end.
-set first_stage_pattern $::env(SCAN_NO_END)
-proc has_reset {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-proc chain_end {order} {
-  global first_stage_pattern
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    set inst [lindex $order $index]
-    if {![string match $first_stage_pattern [$inst getName]] && [has_reset $inst]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "scan: no flop with a reset can end the chain"
-  }
-  if {$index != $last} {
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
-  }
-  return $order
-}
+source $::env(FLOW_COMMON)/scan_end.tcl
 
 # Stitch every chain and end it in a lockup latch
 # The latch is open while the clock is low, so the next segment of the chain sees the last flop's
@@ -103,7 +70,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [band_order [lrange $strip 0 [expr {$half - 1}]] south] \
     [band_order [lrange $strip $half end] north]]
-  set order [chain_end $order]
+  set order [chain_end $order $::env(SCAN_NO_END)]
 
   # Join the scan input port to the first flop, and each flop's output to the next scan input
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -62,3 +62,13 @@ The routed DEF came out identical to this run's, the slow and fast SPEF hold
 the same capacitance (242.31 and 190.38 pF in all, only their date lines
 differ), and the typical SPEF rose from 193.17 to 216.35 pF, the nominal
 value. The typical timing view was rewritten from it.
+
+Scan chain ends in flow/common
+------------------------------
+
+Commit SCANCOMMIT moved the partition's chain-end procedures into
+``flow/common/scan_end.tcl``, which the top's stitching already used. The
+partition's scan stage ran again on the cached build and wrote a database
+identical byte for byte to the one before
+(``3_2_scan_chains.odb``, md5 372f36c8), so no later stage reran and the
+signed-off layout and views are unchanged.
