@@ -66,7 +66,7 @@ value. The typical timing view was rewritten from it.
 Scan chain ends in flow/common
 ------------------------------
 
-Commit SCANCOMMIT moved the partition's chain-end procedures into
+Commit cb55f9c moved the partition's chain-end procedures into
 ``flow/common/scan_end.tcl``, which the top's stitching already used. The
 partition's scan stage ran again on the cached build and wrote a database
 identical byte for byte to the one before
