@@ -4,19 +4,11 @@
 # The platform's values give Metal5 half the extracted capacitance, where it runs between the
 # banks' Metal5 straps and under the TopMetal1 straps, and Metal2 60% of the extracted resistance.
 # Repair after global routing then sees the long Metal5 detours around the banks as they will be.
-# Each corner scales the capacitance as extraction does.
 set extracted {
   Metal2 4.24E-03 1.15E-04
   Metal3 1.97E-03 1.52E-04
   Metal4 0.56E-03 1.37E-04
   Metal5 0.86E-03 1.74E-04
 }
-foreach {corner factor} $::env(RC_FACTORS) {
-  if {[lsearch $::env(CORNERS) $corner] < 0} {
-    continue
-  }
-  foreach {layer resistance capacitance} $extracted {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $factor}]
-  }
-}
+source $::env(FLOW_COMMON)/layer_rc.tcl
+set_extracted_rc $extracted

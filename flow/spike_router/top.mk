@@ -13,7 +13,7 @@ TOP_THREADS := 4
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
   $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_typ.lib $(TOP_VIEWS)/link_partition_fast.lib
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
-  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl
+  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_ROOT)/flow/common/layer_rc.tcl
 
 TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)

@@ -5,7 +5,7 @@
 # there carries 2.6 times the platform's capacitance, most of it to the neighbouring bus wires,
 # and Metal2 to Metal5 share one resistance. Vias take the extraction's 20 ohm a cut (the
 # platform gives 2). Metal2 and Metal4 rest on a fit over all spine nets, and TopMetal1 on its
-# typical values. Each corner scales the capacitance as extraction does.
+# typical values.
 set extracted {
   Metal2    0.441E-03 1.66E-04
   Metal3    0.441E-03 2.03E-04
@@ -14,15 +14,5 @@ set extracted {
   TopMetal1 0.011E-03 1.11E-04
 }
 set via_resistance {Via1 2.0E-02 Via2 2.0E-02 Via3 2.0E-02 Via4 2.0E-02 TopVia1 4.0E-03}
-foreach {corner factor} $::env(RC_FACTORS) {
-  if {[lsearch $::env(CORNERS) $corner] < 0} {
-    continue
-  }
-  foreach {layer resistance capacitance} $extracted {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $factor}]
-  }
-  foreach {via resistance} $via_resistance {
-    set_layer_rc -corner $corner -via $via -resistance $resistance
-  }
-}
+source $::env(FLOW_COMMON)/layer_rc.tcl
+set_extracted_rc $extracted $via_resistance

@@ -72,3 +72,13 @@ partition's scan stage ran again on the cached build and wrote a database
 identical byte for byte to the one before
 (``3_2_scan_chains.odb``, md5 372f36c8), so no later stage reran and the
 signed-off layout and views are unchanged.
+
+Wire tables in flow/common
+--------------------------
+
+The loop that sets each corner's layer resistance and capacitance moved into
+``flow/common/layer_rc.tcl``, which both levels' wire tables now call. The
+partition reran from global route to its views on the cached build: the final
+DEF (md5 902f33c9), the three timing views and the abstract came out
+identical to those before, and the SPEF totals are unchanged (242.31, 216.35
+and 190.38 pF at slow, typical and fast).
