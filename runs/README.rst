@@ -289,6 +289,14 @@ recorded with --record.
      - 0
      -
      -
+   * - transitions held to 0.75 ns (8246171)
+     - global route, stopped in repair (GRT-0228)
+     - -2.143 before repair
+     - -1,406.7 before repair
+     -
+     - 0
+     -
+     -
 
 With the spine stage the top has been taken to global route only
 (``runs/spike_router/placement_regions.rst``,

@@ -60,6 +60,12 @@ Runs
      - -202.7
      - shift paths between partitions timed in the functional mode (-0.850),
        local merge slot head to output stage (-0.781)
+   * - transitions held to 0.75 ns (8246171)
+     - -2.143
+     - stopped
+     -
+     - the router stopped inside setup repair (see below); repair after the
+       route started from -1.800 ns (TNS -1,210 ns)
 
 Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
 overflow.
@@ -95,6 +101,17 @@ was 0.655 ns at slow (the second balancing pass found no earlier tap). Both
 single-strength drivers left a slew of 1.5 ns, within Liberty's 2.5 ns, so
 neither repair buffered them. The next run holds every transition to
 0.75 ns in the constraints (commit 8246171).
+
+With that limit, placement repair ended at +0.048 ns (against -0.254 ns
+before), the tree's register skew was 0.610 ns, and the route before repair
+read -2.143 ns (TNS -1,407 ns) against -3.428 ns. Setup repair after the route
+then stopped on an error of the incremental router, with a usage that looks
+like a wrapped counter::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (221, 146) usage=65535 limit=3400
+
+The stage wrote no database. The cause inside the router was not found in this
+session, so no figure after repair stands for this run.
 
 Estimate and extraction
 -----------------------

@@ -73,7 +73,10 @@ Open (issue 8 is not resolved):
   skew among the top's registers of 0.49 to 0.66 ns after gate balancing and
   single-strength gates on long choice wires; shift paths between partitions,
   which the flow times in the functional mode, come next (-0.85 ns). The constraints now hold every
-  transition to 0.75 ns (commit 8246171); no run with that is recorded here;
+  transition to 0.75 ns (commit 8246171): placement repair then met timing
+  (+0.048 ns) and the route before repair improved to -2.143 ns, but setup
+  repair after the route stopped on the router's error GRT-0228 (a usage of
+  65535 on one gcell edge), so that run has no figure after repair;
 - the top's whole signoff run, flat timing, four-state and scan on the final
   netlists, IR on the rebuilt layout: not run with the spine stage;
 - `make signoff` end to end from a clean checkout with the spine stage: not
