@@ -81,8 +81,10 @@ Open (issue 8 is not resolved):
   netlists, IR on the rebuilt layout: not run with the spine stage;
 - `make signoff` end to end from a clean checkout with the spine stage: not
   run (the partition part was run from a clean checkout);
-- moving the stages that both levels repeat into `flow/common` (only the scan
-  chain ends moved so far) and checking that the partition rebuilds alike;
+- the rest of the stages that both levels repeat (picture, the views' pin
+  check, the routed repair's legalize block); the scan chain ends and the
+  wire-table loop are in `flow/common`, and the partition rebuilt with them to
+  an identical layout and identical views;
 - the kit's density rules, at either level;
 - the top's record in `runs/signoff.csv`, which waits for a whole run that
   passes.
