@@ -234,6 +234,9 @@ foreach inst [instances_of $gate_master] {
     lappend gates $inst
   }
 }
+if {[llength $gates] == 0} {
+  utl::error FLW 70 "no clock gate on clk_router found"
+}
 set step_master [$db findMaster $::env(GATE_BALANCE_CELL)]
 set step $::env(GATE_BALANCE_STEP)
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -305,9 +308,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   global_connect
   estimate_parasitics -placement
   set residuals [lmap gate $gates {gate_excess $gate $gate_target}]
-  if {[llength $residuals] == 0} {
-    utl::error FLW 70 "no clock gate on clk_router found"
-  }
   puts [format "clock: gate balance pass %d, %d gates tapped earlier, %d delayed, registers behind gates %.3f to %.3f ns from the mean" \
     $pass $moved $delayed [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
 }

@@ -168,32 +168,7 @@ foreach x $memory_x {
 }
 
 # Set the block pins
-set pin_layer [$tech findLayer Metal4]
-set pin_width [microns [$pin_layer getWidth]]
-set pin_depth [expr {4 * $pin_width}]
-set track_pitch $site_width
-set pin_pitch [expr {4 * $track_pitch}]
-
-proc bus_ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# Place a row of pins on the north edge, from x onwards
-proc north_pins {names x} {
-  global pin_layer pin_width pin_depth pin_pitch die_height
-  foreach name $names {
-    place_pin -pin_name $name -layer [$pin_layer getName] -location [list $x [expr {$die_height - $pin_depth / 2}]] \
-      -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-    set x [expr {$x + $pin_pitch}]
-  }
-  return $x
-}
+set_pin_geometry
 
 # Place scan inputs 0 to 7 at the west end, where the chains enter the top's segments
 set fabric_scan_pins {scan_in[8] scan_out[8]}

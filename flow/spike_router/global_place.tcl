@@ -148,27 +148,12 @@ foreach partition $partitions {
 # Placed at the region's east end, beside the memories, they drew the output stage away from the
 # merge choice, and one choice output ran 470 um from a single-strength gate (1.35 ns at global
 # route). The pins keep their order and pitch on Metal4 along the north edge.
-set local_pins {}
-foreach bterm [$block getBTerms] {
-  if {[string match local_* [$bterm getName]]} {
-    lappend local_pins [$bterm getName]
-  }
-}
-set local_pins [lsort -dictionary $local_pins]
+set_pin_geometry
+set local_pins [bus_ports local_*]
 lassign [lindex $boxes 1] local_x0 - local_x1
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set pin_width [microns [$metal4 getWidth]]
-set pin_depth [expr {4 * $pin_width}]
-set pin_pitch [expr {4 * 0.48}]
-set die_height [microns [[$block getDieArea] yMax]]
-set x [snap_down [expr {($local_x0 + $local_x1 - [llength $local_pins] * $pin_pitch) / 2}] 0.48]
-foreach name $local_pins {
-  place_pin -pin_name $name -layer Metal4 -location [list $x [expr {$die_height - $pin_depth / 2}]] \
-    -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-  set x [expr {$x + $pin_pitch}]
-}
-puts [format "place: %d local port pins centred over the local region, from %.2f um" [llength $local_pins] \
-  [expr {$x - [llength $local_pins] * $pin_pitch}]]
+set x [snap_down [expr {($local_x0 + $local_x1 - [llength $local_pins] * $pin_pitch) / 2}] $track_pitch]
+north_pins $local_pins $x
+puts [format "place: %d local port pins centred over the local region, from %.2f um" [llength $local_pins] $x]
 
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports

@@ -68,3 +68,35 @@ proc advance_memory_clocks {} {
 proc set_top_routing_layers {} {
   source $::env(FASTROUTE_TCL)
 }
+
+# Set the geometry of the north pins: Metal4, four widths deep, four site widths apart
+proc set_pin_geometry {} {
+  set ::pin_layer [[[ord::get_db] getTech] findLayer Metal4]
+  set ::pin_width [microns [$::pin_layer getWidth]]
+  set ::pin_depth [expr {4 * $::pin_width}]
+  set ::track_pitch [microns [[[lindex [$::block getRows] 0] getSite] getWidth]]
+  set ::pin_pitch [expr {4 * $::track_pitch}]
+  set ::die_height [microns [[$::block getDieArea] yMax]]
+}
+
+# List the signal ports that match a pattern, in bus order
+proc bus_ports {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Place a row of pins on the north edge, from x onwards
+proc north_pins {names x} {
+  global pin_layer pin_width pin_depth pin_pitch die_height
+  foreach name $names {
+    place_pin -pin_name $name -layer [$pin_layer getName] -location [list $x [expr {$die_height - $pin_depth / 2}]] \
+      -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+  }
+  return $x
+}
