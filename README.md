@@ -9,7 +9,7 @@ order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
 512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region](runs/spike_router/spike_router_placed.png)
+![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of commit 494da67)](runs/spike_router/spike_router_placed.png)
 
 **The design is not signed off.** The partition gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`, and rebuilt from a clean checkout to the same figures. The
