@@ -128,6 +128,15 @@ check-flat-timing:
 	  --mode func=$(CHECKS_ROOT)/constraints/spike_router.func.sdc \
 	  --mode shift=$(CHECKS_ROOT)/constraints/spike_router.shift.sdc
 
+# Liberty views of the routed top against flat timing of the top with its four partitions
+.PHONY: timing-model
+timing-model:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing_model.py \
+	  --liberty $(CHECKS_ROOT)/build/spike_router/views/spike_router_CORNER.lib \
+	  --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
+	  --top-spef $(TOP_FINAL_DIR)/final_CORNER.spef --block-spef $(LP_FINAL_DIR)/final_CORNER.spef \
+	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/timing_model
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
