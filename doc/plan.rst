@@ -1177,6 +1177,16 @@ In ``shift`` both clocks run at 40 ns. The scan ports get their own delays in
 the shift constraints, and the lockup latches give each hop between partitions
 half a shift cycle of hold margin.
 
+The implementation flow leaves ``scan_en`` and ``test_mode`` free, so that the
+shift paths get hold repair. The functional constraints then also see two kinds
+of path that carry data only in test mode, and the flow bounds each at its
+shift-mode figure rather than at the functional period: the reset bypass from
+``rst_router_n`` at 40 ns, and the hop from each partition's scan output to the
+next partition's scan input at 20 ns, half the shift period, because the
+partition's lockup latch launches it at the falling edge. Sign-off never sees
+either bound, because its functional mode holds both inputs at 0 and its shift
+mode times these paths at 40 ns.
+
 Size
 ----
 

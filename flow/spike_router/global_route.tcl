@@ -108,6 +108,8 @@ set messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 route_summary "routed globally" $messages
 long_nets "routed globally"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/5_1_before_repair.rpt
 
 # Stop before repair while the route overflows
 # Repair and the incremental route on an overflowing route take long and settle nothing.
@@ -125,21 +127,38 @@ if {$overflow > 0} {
   exit
 }
 
-# Repair what the routed wires broke, then route the changed nets again
-# The long nets from the memory capture flops and the partitions' read data are left to
-# repair_design, which buffers them by their load.
+# Repair what the routed wires broke, in two incremental sessions, then route every net again
+# Both repairs in one session stopped on a wrapped edge usage (GRT-0228, usage 65535), and the
+# incremental route that ends the timing session left congestion (GRT-0116) that its few rounds
+# did not clear. The whole route takes 15 s and clears it, so the sessions may end congested.
+proc end_incremental {} {
+  global_connect
+  detailed_placement
+  check_placement
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "route: incremental route ended with $message"
+  }
+}
+
+# Buffer the long nets from the memory capture flops and the partitions' read data by their load
 global_route -start_incremental
 repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
 puts "route: design repaired"
+end_incremental
+estimate_parasitics -global_routing
+
+# Repair setup, then hold
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 puts "route: setup repaired"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 puts "route: hold repaired"
-global_connect
-detailed_placement
-check_placement
+end_incremental
+
+# Route every net again
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_congestion_repaired.rpt {*}$::env(ROUTE_LAYER_ARGS)
 set messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 route_summary "repaired" $messages
