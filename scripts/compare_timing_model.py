@@ -31,10 +31,15 @@ foreach clock [all_clocks] {
 }
 proc clock_of {path_end} {
   set tag [[$path_end path] tag]
-  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } $tag -> clock mark]} {
-    return {}
+  if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) } $tag -> clock mark]} {
+    return [list $clock $mark]
   }
-  return [list $clock $mark]
+  # An input with a bound but no input delay starts unclocked, so take the capturing clock
+  set target [$path_end target_clk]
+  if {$target ne "" && $target ne "NULL"} {
+    return [list [sta::get_name $target] ^]
+  }
+  return {}
 }
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -63,7 +68,7 @@ foreach port [get_ports -quiet *] {
       }
       lassign [clock_of $path_end] clock mark
       if {$clock eq ""} {
-        puts "port figure $name $delay untagged"
+        puts "port without clock $name $delay {[[$path_end path] tag]}"
         continue
       }
       set period [get_property [get_clocks $clock] period]
@@ -283,6 +288,10 @@ def main():
             continue
 
         # Compare each port's flat figure with the model's arc
+        unclocked = re.findall(r"^port without clock (\S+) (\S+) ", log, re.M)
+        if unclocked:
+            verdict(False, f"{corner}: no clock found for {len(unclocked)} port paths, first {' '.join(unclocked[0])}")
+            continue
         figures = []
         for line in log.splitlines():
             if not line.startswith("port figure "):
