@@ -76,42 +76,64 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair drive, then setup with a margin, then hold, on the extracted wires
+# Find the cells that the repair added or resized
+proc changed_cells {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters_before $name] || [dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# Legalize only the changed cells, holding every other cell in place, and end the session
+# The incremental route that ends a session can leave congestion (GRT-0116) that its few rounds
+# do not clear. The session then ends congested and the detailed router clears it.
+proc end_session {} {
+  set changed [changed_cells]
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  if {[catch {global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::reports/${::eco_name}_congestion_repaired.rpt} message]} {
+    puts "eco: incremental route ended with $message"
+  }
+}
+
+# Record where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Repair drive on the extracted wires
 # Nets that a change touches are estimated from their placement until they are routed again.
-global_route -start_incremental
+# Drive and timing repair run in sessions of their own, because both in one session stopped
+# on a wrapped edge usage in the router (GRT-0228) at global route.
 remove_fillers
+global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
+end_session
+
+# Repair setup with a margin, then hold
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 slack_summary eco "repaired, changed nets estimated"
-
-# Find the changed cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $name
-  }
-}
-set changed [lsort $changed]
-puts "eco: [llength $changed] cells added or resized"
-
-# Legalize only the changed cells, holding every other cell in place
-set before [dict create]
-set held {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+end_session
+puts "eco: [llength [changed_cells]] cells added or resized"
 
 # Strip the wires of every net whose pins changed, and of every net on a cell that moved
 set touched [dict create]
@@ -143,7 +165,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the stripped nets, repair their antennas and fill the rows again
-global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion_repaired.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
