@@ -137,6 +137,14 @@ timing-model:
 	  --top-spef $(TOP_FINAL_DIR)/final_CORNER.spef --block-spef $(LP_FINAL_DIR)/final_CORNER.spef \
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/timing_model
 
+# Power at typical from the workload on the final netlists, by level and by group
+.PHONY: power-split
+power-split:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_split.py \
+	  --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
+	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
+	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
