@@ -183,7 +183,7 @@ def main():
     parser.add_argument("--platform-lib", default=str(ROOT / "build/platform/ihp-sg13g2/lib"))
     parser.add_argument("--out", required=True, help="folder for the sessions, their logs and the report")
     parser.add_argument("--without-derates", action="store_true",
-                        help="drop the constraints' timing derates from the flat session, to tell OCV from other causes")
+                        help="drop the constraints' derates from the flat session, to tell OCV from other causes")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
 
