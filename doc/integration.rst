@@ -6,17 +6,26 @@ moves spike events between the reticle's neuron arrays and its four neighbor
 reticles, and you configure it over a 32-bit AHB-Lite slave port. The block is
 a 6:1 strip of 7,020 x 1,170 um on IHP SG13G2, with the neuron-array macro
 to its north and the link PHY row to its south. Its ports, registers and
-resets are specified in *Bhujang-ER interface* (doc/interface.rst), and its
-floorplan and budgets in *Spike router plan* (doc/plan.rst).
+resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
+in *Spike router plan*.
+
+The block is not signed off. The partition passes its whole signoff run, but
+the top was routed and signed off only once, before the spine stage (the
+"first pass", commit 0a77d55), and that run missed setup by 1.136 ns. Figures
+below that come from the routed top are the first pass's, and each says so.
+They change when the top with the spine stage is routed, and so does the
+package.
 
 Hand-off package
 ----------------
 
-Every view in the package comes from one routed database, which ``make
-handoff`` gathers into ``build/handoff`` with a list of checksums. The block is
-not yet signed off: the figures below come from the routed top's first whole
-signoff run and its flow reports (``runs/spike_router/route.rst``), and change
-when the open items in ``signoff/pending`` are closed.
+``make handoff`` gathers every view from one routed database into
+``build/handoff``, writes a ``MANIFEST`` of their SHA-256 sums, and then checks
+that the package matches that database and its signoff run
+(``scripts/check_handoff.py``). The check fails unless the GDS is the file that
+the recorded signoff run read, the LEF's size and pins equal the final DEF's,
+the Liberty pins equal the LEF's, the netlists and SPEF come from the same
+database, and the pin order equals the final DEF's.
 
 .. list-table::
    :header-rows: 1
@@ -43,22 +52,66 @@ when the open items in ``signoff/pending`` are closed.
      - parasitics of the top and of ``link_partition``
      - slow with maximum RC, typical, fast with minimum RC
    * - SDC
-     - the block's constraints, with every delay given as a number
+     - the block's constraints
      - ``func``, ``shift``
    * - Pin order
-     - every pin by edge, in placement order, with its position and layer
+     - every signal pin by edge, in placement order, with its position and
+       layer (``handoff/spike_router.pins``)
      - one
 
 The kit has no fast standard-cell view at -55 °C, so the fast corner pairs the
 cells' -40 °C view with the SRAM's -55 °C view. Time the block with its
 Liberty views rather than with the budgets below, because the views include
-its clock insertion delay and the real arcs at each pin.
+its clock insertion delay and the real arcs at each pin, and correct them as
+the next section describes.
 
-Placement in the strip
-----------------------
+Timing model
+------------
+
+``scripts/compare_timing_model.py`` (``make timing-model``) compares the
+Liberty arc at every port (input setup and hold, clock to output) with the
+worst flat path of the whole block, top and four partitions, at slow,
+typical and fast, and fails where the model is optimistic by more than
+50 ps. On the first pass's views and layout every port had its arc, and the
+model came out optimistic in three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Arcs
+     - Most optimistic, slow / typical / fast
+     - Cause
+   * - every arc
+     - about 5% of the arc
+     - The views carry no on-chip variation. With the constraints' derates
+       dropped from the flat timing, the partition's views agree with it
+       within 31 ps at slow.
+   * - ports inside the partitions, link data above all
+     - 228 / 193 / 97 ps, without derates
+     - The model places the partitions' clock about 0.15 to 0.23 ns early,
+       more toward ``u_link3``. The error is equal and opposite on the max
+       and min arcs, so a link input's hold is optimistic by up to 200 ps.
+   * - ``rst_router_n``
+     - 3.48 / 2.15 / 1.49 ns
+     - The block bounds the reset's assertion at one router period without
+       clock latency, and the view turns that bound into a setup arc that
+       counts from the clock pin.
+
+Until the views are written again, apply a 5% derate to the block's arcs,
+cell checks included, and take each port's flat figure, with its difference
+from the view, from ``build/checks/timing_model/arcs_CORNER.tsv`` after
+``make timing-model``. With derates the largest hold optimism at slow is
+397 ps, on a link input. The view's setup arc on ``rst_router_n`` has no use
+to you, because the reset needs no timing relation to either clock (see
+Clocks and resets).
+
+Outline and pins
+----------------
 
 Place the block in R0. Its pins are fixed to its edges and the partitions'
-link pins line up with the PHY row, so no other orientation can be used.
+link pins line up with the PHY row, so no other orientation can be used. The
+outline is 7,020 x 1,170 um, the LEF's SIZE, locked at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -67,26 +120,34 @@ link pins line up with the PHY row, so no other orientation can be used.
    * - Edge
      - Neighbor and pins
    * - north
-     - Neuron-array macro. The local port is west of the top's SRAMs, the
-       clock and router reset are beside them at the centre, AHB-Lite with
-       ``clk_fabric`` and ``rst_fabric_n`` is east of them, and the scan ports
-       are at the west end.
+     - Neuron-array macro. The local port is west of the top's SRAMs.
+       ``clk_router``, ``rst_router_n``, ``test_mode`` and ``scan_en`` are
+       at the SRAMs' west end, near the centre. ``clk_fabric``,
+       ``rst_fabric_n``, ``scan_in[8]`` and ``scan_out[8]`` are at their east
+       end, followed by AHB-Lite. ``scan_in[7:0]`` are at the block's west
+       end, and ``scan_out[7:0]`` above ``u_link3``, where the router chains
+       end.
    * - south
      - Link PHY row. The PHY of link ``k`` abuts the block under partition
-       ``k``, and its pins face the block's ``linkK_*`` pins.
+       ``k`` (partition ``k`` at x = 405.60, 1,962.72, 3,519.84 and
+       5,076.96 um), and its pins face the block's ``linkK_*`` pins.
    * - east, west
      - no pins
 
-The outline is 7,020 x 1,170 um, the LEF's SIZE.
-Pin positions are in the pin order file. The block obstructs every signal
-layer up to TopMetal1 over its whole area, and its TopMetal2 carries only
-power, so no reticle signal can cross the block. Route around it through the
-strip.
+The pin order file lists the 454 signal pins, one a line, with edge, name,
+position along the edge in um and layer. The committed file describes the
+first pass. The spine stage moved the local port's pins to the centre of the
+local region, so the file is written again from the routed top
+(``make pin-order``) before the package is built, and ``make handoff`` fails
+on any pin that differs.
 
-The LEF abstract carries no antenna data for the block's pins. Put an antenna
-diode (``sg13g2_antennanp``) beside each cell that drives a block input, or
-check antennas on the merged reticle GDS, because a check against the
-abstract alone can pass nets that fail in the GDS.
+Layers over the block
+---------------------
+
+You may route nothing over the block below TopMetal2. The abstract obstructs
+every layer from Metal1 to TopMetal1 over the whole outline. On TopMetal2 the
+block's own straps are the reticle's power, and no signal may cross the block
+on any layer. Route signals around it through the strip.
 
 Supplies
 --------
@@ -104,24 +165,101 @@ above with the reticle's bumps.
 
    * - Item
      - Value
-   * - Strap width, pitch and offsets
-     - 18.5 um wide, VDD and VSS 5 um apart, 8 pairs at a pitch of
-       144.11 um; the exact positions are the LEF's ``VDD`` and ``VSS`` pin
-       shapes
+   * - Straps
+     - 8 pairs, each line 18.5 um wide, VDD and VSS 5 um apart, pairs at a
+       pitch of 144.11 um (the top's grid stage with the spine stage); the
+       exact positions are the LEF's ``VDD`` and ``VSS`` pin shapes
+   * - South pair
+     - a VDD and a VSS line, each 4.67 um wide and 2 um apart, along the
+       south edge under the partitions, which feeds the rows there (*Spike
+       router plan*, Rows under the partitions). It is new since the first
+       pass
    * - Current per rail, workload activity
-     - about 77 mA at 1.20 V, typical corner, the bench's workload: 53.9 mW
-       for the top's cells and SRAMs (top signoff run, whose partition views
-       carry no power) and 9.6 mW for each partition (partition signoff run)
-   * - Static drop inside the block
-     - at most 3% per rail, 1.5% in the top and 1.5% in a partition,
-       measured from the block's TopMetal2 pins
+     - about 40 mA at 1.20 V, typical corner, an estimate (see Power)
    * - TopMetal2 spacing
      - 5 um between lines where one is wider than 5 um and they run side by
        side for more than 50 um (TM2.bR)
 
-Your grid's own drop down to the block's TopMetal2 pins comes on top of the
-block's 3%. Keep TM2.bR between your straps and the block's as well, at the
-edges where they meet and wherever your straps run beside the block's.
+The block's static-drop limit is 3% per rail, counted from its TopMetal2 pins
+to its cells. It is shared between the levels, because their drops add:
+1.5% for the top and 1.5% for a partition. The block therefore takes the whole
+3% for itself, and the drop of your grid down to the block's TopMetal2 pins
+comes on top. The measured drops are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Static drop
+     - Run
+   * - partition
+     - 0.06%
+     - partition signoff run
+   * - top, first pass
+     - 2.82% on VDD, 1.96% on VSS
+     - first pass signoff run
+   * - top, grid rebuilt on the first pass's layout
+     - 0.116% on VDD, 0.110% on VSS
+     - signoff ``ir`` on that layout alone, not a full flow run
+
+With the rebuilt grid the block's own drop is about 0.175% of its 3%. That
+estimate is the only figure that tells how much of the 3% the block leaves
+unused. It becomes a measurement with the routed top's signoff run. Keep
+TM2.bR between your straps and the block's as well, at the edges where they
+meet and wherever your straps run beside the block's.
+
+Power
+-----
+
+The block's power at the typical corner, with the activity of the bench's
+sustained workload, is 47.4 mW, about 40 mA on each rail at 1.20 V. The
+figure is an estimate, for three reasons. It comes from the first pass's
+final netlists, before the spine stage. The top's typical SPEF dates from
+before the extraction's corner factors were corrected (finding P19), so the
+top's wires count at 1/1.12 of their capacitance. The simulation has no
+delays, so glitches are not counted. The figure was made by
+``scripts/power_split.py`` (``make power-split``), which runs the workload on
+the final netlists of both levels, takes the activity of every pin (373,292
+pins, all annotated), and weighs every cell of the top and the four
+partitions in one OpenSTA session. The bench's latency checks failed in that
+run, because the bench expects the spine stage's latency of 8 cycles and the
+first pass takes 7. It still carried 5.000 events per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level, mW
+     - Clock
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - top
+     - 5.823
+     - 2.968
+     - 2.910
+     - 1.075
+     - 12.776
+   * - each partition
+     - 3.988 to 3.993
+     - 2.798 to 2.819
+     - 0.953 to 1.034
+     - 0.872 to 0.889
+     - 8.620 to 8.732
+   * - block
+     - 21.781
+     - 14.199
+     - 6.862
+     - 4.592
+     - 47.435
+
+The clock network takes 46% of the block's power. Leakage is 0.03 mW. The
+first pass's signoff run gave 53.9 mW for the block, 15.3 mW in the top's own
+cells and SRAMs and each partition at its own signoff run's 9.6 mW. That
+partition figure comes from an earlier, shorter workload of the bench
+(45.9 us against 74.5 us here), not from the same run as the top's.
 
 Clocks and resets
 -----------------
@@ -144,8 +282,28 @@ Clocks and resets
      - at most 25 MHz (40 ns)
      - in ``shift`` mode only
 
-Input and output delays count from the mean clock arrival at the block's
-registers. They give the share of the cycle that the outside path may take.
+The router clock reaches the top's registers 3.5 to 4.8 ns after its pin at
+the slow corner, and the SRAMs about 0.86 ns ahead of the registers' mean
+(first pass, ``reports/6_3_timing_func_slow.rpt``). The Liberty views give the
+insertion delay as ``max_clock_tree_path``.
+
+Both resets are asynchronous and active low. Hold each one low for at least
+320 ns (16 ``clk_fabric`` cycles) with both clocks running, and drive it
+without glitches. The fabric reset needs 153.2 ns to clear a table read in
+flight across the crossing, and the router reset 96.9 ns (*Bhujang-ER
+interface*, Resets), so 320 ns covers both with margin. No timing relation to
+either clock is needed. The router domain leaves reset 4 ``clk_router`` cycles
+after ``rst_router_n`` rises (5 at most), and BLOCK_STATUS[0] tells the AHB
+side when it has. The fabric domain leaves reset 2 to 3 ``clk_fabric`` cycles
+after ``rst_fabric_n`` rises. You can drive ``rst_fabric_n`` from the fabric's
+HRESETn if that reset meets the same minimum.
+
+Port budgets
+------------
+
+The block assumes that its neighbors leave it the budgets below. Input and
+output delays count from the mean clock arrival at the block's registers, and
+give the share of the cycle that the outside path may take.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +335,9 @@ Hold is checked with a minimum delay of 0 ns at every input and output, so an
 input may change at the clock edge and an output does not change before it.
 The link budgets assume that the PHY abuts the block. Every output of the
 link, local and AHB-Lite interfaces comes from a register, and no input
-reaches an output in the same cycle. Clock insertion delay from the pins to the
-registers is in the Liberty views (``max_clock_tree_path``); on the routed top
-the router clock reaches the top's registers 3.5 to 4.8 ns after its pin at the
-slow corner, and the SRAMs about 0.86 ns ahead of the registers' mean
-(``reports/6_3_timing_func_slow.rpt``).
-
-Both resets are asynchronous and active low. Hold each one low for at least
-320 ns (16 ``clk_fabric`` cycles) with both clocks running, and drive it
-without glitches, because a pulse shorter than that can leave the crossing
-between the clocks mid-handshake. No timing relation to either clock is
-needed. The router domain leaves reset 4 ``clk_router`` cycles after
-``rst_router_n`` rises (5 at most), and BLOCK_STATUS[0] tells the AHB side
-when it has. You can drive ``rst_fabric_n`` from the fabric's HRESETn if that
-reset meets the same minimum.
+reaches an output in the same cycle. The constraints drive every input with
+``sg13g2_buf_4`` and load every output with 5 fF
+(``constraints/spike_router.func.sdc``).
 
 Scan
 ----
@@ -219,13 +366,54 @@ Scan
      - chain outputs, in the same order
 
 Connect the nine chains to the reticle's test controller, with chain 8 shifted
-by ``clk_fabric`` and the others by ``clk_router``. During the test, hold
-``test_mode`` high, and hold both resets high while the chains shift. ``test_mode`` bypasses the block's
-reset synchronizers, so each reset pin then drives its flops directly. The
-SRAMs are disabled while ``scan_en`` is high. The chains hold 1,565 to 1,570 flops (chains 0
-to 7, through the four partitions, with 5 lockup latches each) and 97 flops
-(chain 8), as the own scan check counts them on the final netlists. The
-shift-mode port budgets are 10 ns at ``scan_in`` and ``scan_out``.
+by ``clk_fabric`` and the others by ``clk_router``, each at up to 25 MHz.
+During the test, hold ``test_mode`` high, and hold both resets high while the
+chains shift. ``test_mode`` bypasses the block's reset synchronizers, so each
+reset pin then drives its flops directly. The SRAMs are disabled while
+``scan_en`` is high. The shift-mode budgets are 10 ns at ``scan_in`` and
+``scan_out`` (``constraints/spike_router.shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chain
+     - Flops
+     - Run
+   * - 0 to 7
+     - 1,565 to 1,570
+     - own check ``scan-chains``, first pass
+   * - 8
+     - 97
+     - own check ``scan-chains``, first pass
+
+Chains 0 to 7 run through a segment of the top's router-domain flops and then
+through ``u_link0`` to ``u_link3``, with 8 chains of 321 to 322 flops in each
+partition. The spine stage adds 215 scan flops above each partition, 860 in
+all, to the top's router domain, so chains 0 to 7 grow by about 108 flops each
+(an estimate until the routed top is stitched and counted).
+
+Metal fill and density
+----------------------
+
+The block's GDS is not filled, and the kit's density rules were not run on it
+at either level. The signoff DRC runs the kit's deck without its density
+rules, and the project has not yet added a fill step or a density run. You
+must therefore fill the block's area with the reticle, and run the density
+rules on the filled reticle GDS. The block's TopMetal2 straps cover 25.7% of
+its area (the top's grid stage), because they were sized to reach a quarter,
+TopMetal2's minimum density.
+
+Antennas
+--------
+
+The LEF abstract carries no antenna data for the block's pins: no gate or
+diffusion area, so an antenna check against the abstract cannot see into the
+block. The block itself is clean by the kit's antenna rules at both levels
+(signoff ``antenna``, first pass). Put an antenna diode (``sg13g2_antennanp``)
+beside each cell that drives a block input, or check antennas on the merged
+reticle GDS, because a check against the abstract alone can pass nets that
+fail in the GDS.
 
 AHB-Lite
 --------
@@ -283,3 +471,22 @@ A low ``linkK_tx_ready`` is ordinary back pressure. If a port whose ready is
 tied low is enabled by mistake, its merge keeps its events and the sources
 that send to it stop, which shows the fault at once instead of losing events
 unnoticed.
+
+Rebuilding the package
+----------------------
+
+You can rebuild the package from a clean checkout with the installed tools:
+OpenROAD and OpenROAD-flow-scripts (``$FLOW_HOME``), Yosys, Verilator, Icarus
+Verilog, KLayout, the IHP SG13G2 kit in ``$PDK_ROOT`` and the ``signoff``
+command. Run::
+
+   make signoff
+
+It builds both levels from RTL to GDS, runs both whole signoff runs and the
+project's own checks, and ends with ``make handoff``, which copies the views
+into ``build/handoff`` and checks them against the database that the top's
+signoff run read. It takes several hours. When both levels are already routed
+and the top's signoff run has been made, ``make handoff`` alone rebuilds the
+package and repeats the check. The package is valid only where that check
+passes, and ``build/handoff/MANIFEST`` then names each file with its SHA-256
+sum.
