@@ -117,6 +117,9 @@ after routing is from the first pass.
      - the match check (``scripts/check_handoff.py``) is written and is seen
        failing on a moved pin and a stale GDS; it passes on the first pass's
        package against that run. No top is signed off, so no package matches
-       a signed-off database
-     - ``make handoff`` on the first pass
+       a signed-off database. The first pass's Liberty views are optimistic
+       against flat timing by up to 457 ps at slow on the link outputs (no
+       on-chip variation in the views, and the partitions' clock placed
+       early)
+     - ``make handoff`` and ``make timing-model`` on the first pass
      - open
