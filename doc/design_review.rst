@@ -383,3 +383,14 @@ cycle, and no serious fault was found in it.
        eight-way buffers, built by halving its sinks, before repair
        (``flow/spike_router/fanout_tree.tcl``).
      - ``runs/spike_router/global_route_spine.rst``
+   * - P22
+     - Repair after the top's global route stopped inside the router: with
+       drive and timing repair in one incremental session, an edge usage
+       wrapped (GRT-0228, usage 65535), and with each in a session of its own
+       the incremental route that ended the timing session left congestion
+       that its few rounds did not clear (GRT-0116).
+     - serious
+     - Each repair runs in an incremental session of its own that may end
+       congested, and every net is then routed again (15 s, no overflow). The
+       routed repair ends its sessions the same way.
+     - ``runs/spike_router/global_route_spine.rst`` (run of commit ba8f8b5)

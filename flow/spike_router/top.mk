@@ -72,6 +72,9 @@ TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
 TOP_MODES := func shift
 TOP_CORNERS := slow typ fast
 $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
+# Ten worst setup endpoints at global route, timed again on the routed layout's extraction
+$(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef))
 TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
 $(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
 $(eval $(call top_stage,5_4_eco,eco.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_4_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_4_eco ECO_SPEF=$(TOP_BUILD)/reports/5_3_eco_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef)))
@@ -127,8 +130,8 @@ congestion-top: $(TOP_BUILD)/reports/3_5_congestion.rpt
 picture-top: $(TOP_BUILD)/pictures/spike_router_placed.png
 cts-top: $(TOP_BUILD)/4_1_clock_tree.odb
 groute-top: $(TOP_BUILD)/5_1_global_route.odb
-route-top: $(TOP_BUILD)/5_2_detail_route.odb
-final-top: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds $(TOP_BUILD)/reports/6_1_final_withdrawn.txt \
+route-top: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/reports/5_2_estimate.rpt
+final-top: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds $(TOP_BUILD)/reports/6_1_final_withdrawn.txt $(TOP_BUILD)/reports/5_2_estimate.rpt \
   $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt))
 picture-final-top: $(TOP_BUILD)/pictures/spike_router.png
 

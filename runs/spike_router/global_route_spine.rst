@@ -66,6 +66,12 @@ Runs
      -
      - the router stopped inside setup repair (see below); repair after the
        route started from -1.800 ns (TNS -1,210 ns)
+   * - shift paths bounded, repair in two sessions (ba8f8b5)
+     - -2.158
+     - -0.919
+     - -442.9
+     - local merge slot head to held valid and store enable (-0.919); hold
+       +0.027 ns; no overflow
 
 Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
 overflow.
@@ -112,6 +118,69 @@ like a wrapped counter::
 
 The stage wrote no database. The cause inside the router was not found in this
 session, so no figure after repair stands for this run.
+
+The router's errors
+-------------------
+
+Two trials from the clock tree database of 8246171, with the shift paths
+bounded, separated the repairs. With drive repair and timing repair each in an
+incremental session of its own, both repairs ran (setup -0.878 ns after
+repair), and no usage wrapped, but the incremental route that ended the timing
+session stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The same repair with no incremental session had not finished after 60 minutes
+and was stopped. The flow now ends each incremental session even when its
+route is congested, then routes every net again (15 s, no overflow), and the
+routed repair does the same. The run of ba8f8b5 went through this way::
+
+   route: slow: repaired, setup WNS -0.919 ns TNS -442.891 ns, hold WNS 0.027 ns TNS 0.000 ns
+   route: repaired: Total          3117058        425009           13.63%             0 /  0 /  0
+
+Clock arrivals at placement and at global route
+-----------------------------------------------
+
+The tree of ba8f8b5 was timed once on the placement estimate and once on the
+global route (slow corner, latest arrival). Every register arrives about
+0.5 ns later on the routed estimate, the spread inside the local merge widens
+from 0.29 to 0.51 ns, and the two gated branches that the balancing could not
+bring forward (slot 1's arrival registers and slot 3's held entries) stay
+0.2 ns behind the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Registers
+     - Placement, mean (ns)
+     - Global route, mean (ns)
+   * - local merge, output stage and counters
+     - 3.901
+     - 4.442
+   * - slot 0 held entries (gated)
+     - 4.011
+     - 4.631
+   * - slot 1 arrival registers (gated)
+     - 4.180
+     - 4.787
+   * - slot 3 held entries (gated)
+     - 4.178
+     - 4.789
+   * - spine 0 to 3
+     - 3.780 to 3.864
+     - 4.282 to 4.407
+   * - partition clock pins
+     - 1.643 to 1.857
+     - 1.851 to 2.150
+
+A trial that let a late gate tap any nearby tree net of fewer than eight sinks
+(within 300 um) made the balance worse (registers behind gates up to 0.452 ns
+from the mean, against 0.214 ns) and was dropped. After repair the worst path
+launches from slot 3's held entries at 4.763 ns and is captured by an ungated
+register at 4.017 ns (early, derated), with no reconvergence credit: the two
+branches part at the clock port, so the 5% derate applies to the whole
+insertion on both sides.
 
 Estimate and extraction
 -----------------------
