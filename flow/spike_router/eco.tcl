@@ -34,10 +34,29 @@ proc net_signature {net} {
   return [list [lsort $pins] [lsort $ports]]
 }
 
+# Count the nets whose driver has more sinks than Liberty's fanout limit
+# The timer's own fanout count crashes on the top (CheckFanouts, signal 11, from placement on).
+proc fanout_misses {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] > $::env(MAX_FANOUT)} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Count the misses that a round repairs
 proc eco_misses {} {
   set drive [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+    + [fanout_misses]}]
   set timing [llength [slack_misses]]
   puts "eco: $drive slew, capacitance or fanout misses, $timing endpoints miss setup or hold"
   return [expr {$drive + $timing}]

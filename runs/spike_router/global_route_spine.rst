@@ -182,17 +182,100 @@ register at 4.017 ns (early, derated), with no reconvergence credit: the two
 branches part at the clock port, so the 5% derate applies to the whole
 insertion on both sides.
 
+Gates on the register tree
+--------------------------
+
+The tree builder hangs the top's clock gates on the partitions' branch of the
+clock, which leaves the port apart from the registers' delayed branch (the two
+branches part at the port). A trial after the tree (from the placement of
+ba8f8b5) moved each of the 17 gates found on the partitions' branch onto the
+register tree's nearby net whose arrival was nearest its own, then balanced the
+gates as before. The tree's skew fell, but timing did not improve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Slow corner
+     - Tree as built (ba8f8b5)
+     - Gates moved (trial)
+   * - register skew after the tree
+     - 0.610 ns
+     - 0.444 ns
+   * - setup after the tree's repair
+     - +0.061 ns
+     - -0.196 ns (TNS -3.0 ns)
+   * - setup at global route, before repair
+     - -2.158 ns
+     - -2.532 ns
+   * - setup at global route, after repair
+     - -0.919 ns (TNS -442.9 ns)
+     - -0.959 ns (TNS -641.3 ns)
+
+The trial was not taken into the flow.
+
 Estimate and extraction
 -----------------------
 
-The ten worst paths at global route could not yet be compared with an
-extraction of the same layout, because no run with the spine stage reached
-detailed routing. The wire table used at global route comes from the first
-pass's extraction of the spine (plan, Repeated bus wire), so that the estimate
-and the extraction rest on the same per-layer figures.
+The run of ba8f8b5 was routed in detail (45 minutes at eight threads, no
+violations, one net over the antenna rule after three rounds) and extracted.
+Its slow corner read -0.523 ns (TNS -110.2 ns, 620 endpoints below margin)
+against -0.919 ns at global route; hold -0.017 ns at fast. The stages
+``5_1_estimate`` and ``5_2_estimate`` list the ten worst setup endpoints at
+global route and time them again on the extraction
+(``reports/5_2_estimate.rpt``)::
+
+   endpoint                                                     groute extracted     gap
+   u_local_merge.g_slot[1].u_slot.held_event[0][36]$_DFF_P_/D   -0.916    -0.463   0.453
+   u_local_merge.g_slot[1].u_slot.held_event[0][38]$_DFF_P_/D   -0.909    -0.421   0.488
+   u_local_merge.g_slot[3].u_slot.held_valid[1]$_DFF_PN0_/D     -0.909    -0.347   0.562
+   u_local_merge.g_slot[1].u_slot.held_event[0][57]$_DFF_P_/D   -0.904    -0.412   0.492
+   u_local_merge.g_slot[1].u_slot.held_event[0][46]$_DFF_P_/D   -0.891    -0.427   0.464
+   u_local_merge.g_slot[1].u_slot.held_event[0][52]$_DFF_P_/D   -0.890    -0.382   0.508
+   u_local_merge.g_slot[1].u_slot.held_event[0][40]$_DFF_P_/D   -0.890    -0.405   0.485
+   u_local_merge.g_slot[1].u_slot.held_event[0][59]$_DFF_P_/D   -0.886    -0.422   0.464
+   u_local_merge.g_slot[1].u_slot.held_valid[1]$_DFF_PN0_/D     -0.885    -0.371   0.514
+   u_local_merge.g_slot[1].u_slot.held_event[0][35]$_DFF_P_/D   -0.884    -0.391   0.493
+   10 of 10 endpoints differ by more than 0.2 ns
+
+Every gap is over 0.2 ns, and global route is the pessimistic side. One path
+timed both ways (from slot 3's held entry 0 bit 29 to its held valid bit 1)
+splits the 0.757 ns gap into 0.155 ns of clock skew and 0.605 ns of data path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Same path, slow
+     - Global route
+     - Extracted
+   * - launch clock arrival
+     - 4.763 ns
+     - 4.508 ns
+   * - capture clock arrival (early)
+     - 4.017 ns
+     - 3.917 ns
+   * - data path, clock to D
+     - 8.067 ns
+     - 7.462 ns
+   * - slack
+     - -0.919 ns
+     - -0.162 ns
+
+The data path is 7.5% slower on the estimate, because the top's wire table
+(plan, Repeated bus wire) takes each layer's capacitance from the spine's long
+bus nets, whose neighbours run beside them for hundreds of microns (Metal5
+2.6 times the platform's value), and global route applies it to every net,
+also to the local merge's short nets, which have far less coupling. The
+repeater spacing rightly rests on the band's figures; the estimate for the
+other nets does not. The fix is a second table, fitted over all nets of this
+extraction, for global route's estimate, keeping the band's table for the
+repeater spacing. It changes every top stage's input, so it waits for the next
+run from placement.
 
 What went unchecked
 -------------------
 
-Detailed routing, extraction, the routed repair and signoff of the top with
-the spine stage were not run. The figures are estimates from global route.
+The figures at global route are estimates. Detailed routing started at
+-0.919 ns at global route, not "nearly met", because the gap between estimate
+and extraction could only be measured on a routed layout.
