@@ -2,28 +2,7 @@
 
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
-
-# Swap every flop for its scan twin before the grid, because scan_replace crashes on IHP once
-# the grid is built
-scan_replace
-
-# Join every scan enable to the scan_en port, and leave the scan inputs to chain stitching
-set enable_net [[$block findBTerm scan_en] getNet]
-set scan_flops 0
-set plain_flops {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $name]} {
-    [$inst findITerm SCE] connect $enable_net
-    incr scan_flops
-  } elseif {[string match sg13g2_df* $name]} {
-    lappend plain_flops [$inst getName]
-  }
-}
-puts "scan: $scan_flops scan flops, [llength $plain_flops] plain flops"
-if {[llength $plain_flops] > 0} {
-  error "scan: flops left without scan: [lrange $plain_flops 0 9]"
-}
+source $::env(FLOW_COMMON)/scan_replace.tcl
 
 write_db $::env(STAGE_OUTPUT)
 puts "scan: wrote $::env(STAGE_OUTPUT)"

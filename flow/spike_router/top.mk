@@ -34,7 +34,7 @@ $(4): $(TOP_BUILD)/stamps/$(1).sha256
 endef
 
 $(eval $(call top_stage,2_1_floorplan,floorplan.tcl,$(TOP_NETLIST),$(TOP_BUILD)/2_1_floorplan.odb))
-$(eval $(call top_stage,2_2_scan,scan.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb))
+$(eval $(call top_stage,2_2_scan,scan.tcl,$(TOP_BUILD)/2_1_floorplan.odb,$(TOP_BUILD)/2_2_scan.odb,,,$(TOP_ROOT)/flow/common/scan_replace.tcl))
 $(eval $(call top_stage,2_3_grid,grid.tcl,$(TOP_BUILD)/2_2_scan.odb,$(TOP_BUILD)/2_3_grid.odb))
 $(eval $(call top_stage,3_1_global_place,global_place.tcl,$(TOP_BUILD)/2_3_grid.odb,$(TOP_BUILD)/3_1_global_place.odb))
 $(eval $(call top_stage,3_2_scan_chains,scan_chains.tcl,$(TOP_BUILD)/3_1_global_place.odb,$(TOP_BUILD)/3_2_scan_chains.odb,,,$(TOP_ROOT)/flow/common/scan_end.tcl))

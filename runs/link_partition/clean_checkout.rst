@@ -82,3 +82,12 @@ partition reran from global route to its views on the cached build: the final
 DEF (md5 902f33c9), the three timing views and the abstract came out
 identical to those before, and the SPEF totals are unchanged (242.31, 216.35
 and 190.38 pF at slow, typical and fast).
+
+Scan replacement in flow/common
+-------------------------------
+
+The flop swap and the scan enable hookup, which both levels' scan stages
+repeated, moved into ``flow/common/scan_replace.tcl``. Both scan stages ran
+again on the cached build and wrote databases identical byte for byte to those
+before (partition ``2_2_scan.odb`` sha256 80240666, top 6e562c66), so no later
+stage reran at either level.
