@@ -394,3 +394,30 @@ cycle, and no serious fault was found in it.
        congested, and every net is then routed again (15 s, no overflow). The
        routed repair ends its sessions the same way.
      - ``runs/spike_router/global_route_spine.rst`` (run of commit ba8f8b5)
+   * - P23
+     - Global route's estimate read the local merge's ten worst endpoints
+       0.45 to 0.56 ns worse than the routed layout's extraction. On one path
+       the data part was 7.5% slower on the estimate, because the top's wire
+       table takes each layer's capacitance from the spine's long, coupled
+       bus nets and global route applies it to every net.
+     - minor
+     - Open: fit a second table over all nets of the routed extraction for
+       global route's estimate, and keep the band's table for the repeater
+       spacing. Repair at global route meanwhile works on the pessimistic
+       side, and the routed repair times the extracted wires.
+     - ``5_2_estimate`` stage (``reports/5_2_estimate.rpt``),
+       ``runs/spike_router/global_route_spine.rst``
+   * - P24
+     - The tree builder hangs the top's clock gates on the partitions' branch
+       of the clock, which parts from the registers' delayed branch at the
+       port. A path between a gated and an ungated register then shares no
+       clock cell and takes the 5% derate on its whole insertion of about
+       4 ns, with no reconvergence credit.
+     - serious
+     - Open: moving the 17 gates onto the register tree after the tree lowered
+       the skew from 0.610 to 0.444 ns but not the slack (-0.959 against
+       -0.919 ns at global route), so it was not taken. The tree has 19 to 28
+       levels from the port to a gate; a shallower tree for the top's
+       registers is the next step.
+     - ``runs/spike_router/global_route_spine.rst``, Gates on the register
+       tree

@@ -13,12 +13,19 @@
 set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
+source [file join [file dirname [info script]] helpers.tcl]
 set partition_flow [file normalize [file join $::env(FLOW_DIR) .. link_partition]]
 source $partition_flow/slack.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 set eco_name $::env(ECO_NAME)
+
+# Estimate the nets that a change touches with the top's own wire table
+# With the platform's table, the first round's repair read -0.228 ns on its estimate and
+# -0.834 ns once its 871 nets were routed and extracted, with 30 new slew misses behind the
+# single-strength buffers that it had chosen for them.
+set_top_wire_rc
 
 # Time the routed database on the wires that the last stage extracted
 foreach corner $::env(CORNERS) {
