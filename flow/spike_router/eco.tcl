@@ -147,15 +147,22 @@ foreach inst [$block getInsts] {
 # Repair drive on the extracted wires
 # Nets that a change touches are estimated from their placement until they are routed again.
 # Drive and timing repair run in sessions of their own, because both in one session stopped
-# on a wrapped edge usage in the router (GRT-0228) at global route.
+# on a wrapped edge usage in the router (GRT-0228) at global route. A hold-only round
+# (ECO_REPAIR = hold) leaves drive and setup alone: on the spine stage's first route, a round
+# that repaired all three read -0.230 ns on its estimate and -0.830 ns once its 832 nets were
+# routed and extracted, against -0.523 ns before it.
 remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
-end_session
+if {$::env(ECO_REPAIR) eq "all"} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
+  end_session
+}
 
 # Repair setup with a margin, then hold
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+if {$::env(ECO_REPAIR) eq "all"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 slack_summary eco "repaired, changed nets estimated"
 end_session

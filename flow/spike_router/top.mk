@@ -64,8 +64,8 @@ $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock
 
 # Detailed route, routed repair and the final database
 # These are the partition's scripts with the top's settings, except the routed repair, which is
-# the top's own (flow/spike_router/eco.tcl) and runs up to three rounds, each on the wires that the
-# one before extracted. They keep eight threads whatever THREADS says, so that a rerun routes alike.
+# the top's own (flow/spike_router/eco.tcl), which times the extracted wires of the route. They keep
+# eight threads whatever THREADS says, so that a rerun routes alike.
 TOP_ROUTE_THREADS := NUM_CORES=8
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
@@ -76,16 +76,16 @@ $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_B
 $(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef))
 TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
-$(eval $(call top_stage,5_4_eco,eco.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_4_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_NAME=5_4_eco ECO_SPEF=$(TOP_BUILD)/reports/5_3_eco_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef)))
-$(eval $(call top_stage,5_5_eco,eco.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_BUILD)/5_5_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_NAME=5_5_eco ECO_SPEF=$(TOP_BUILD)/reports/5_4_eco_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef)))
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_5_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+# One routed repair round, for hold only
+# A round that repaired drive, setup and hold together made the spine stage's first route worse
+# once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow), so the routed
+# layout keeps its setup and takes only hold buffers (runs/spike_router/route_spine.rst).
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=hold ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))
 
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef): $(TOP_BUILD)/5_2_detail_route.odb
-$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
-$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(TOP_BUILD)/5_4_eco.odb
 $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_FINAL)/final_typ.spef \
   $(TOP_FINAL)/final_fast.spef: $(TOP_FINAL)/final.odb
 
