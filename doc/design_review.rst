@@ -421,3 +421,18 @@ cycle, and no serious fault was found in it.
        registers is the next step.
      - ``runs/spike_router/global_route_spine.rst``, Gates on the register
        tree
+   * - P25
+     - The scan hops from one partition's scan output to the next one's scan
+       input miss setup by up to 0.923 ns in the top's functional mode at
+       signoff, and by 1.119 ns at the partitions' first scan flops in flat
+       timing. The scan flops' setup checks at SCD hold whatever ``scan_en``
+       is, in the views and in the cells alike, so the hops must meet the
+       functional half cycle, while the implementation flow bounded them at
+       20 ns as shift-only and never repaired them. The flow's final timing
+       and signoff agree on the figure.
+     - serious
+     - Open: drop the flow's bound on the hops, so that repair puts repeaters
+       on them within the half cycle that the partition's scan budgets leave
+       (1.0 ns for the wire). This rebuilds the top from placement.
+     - signoff slack of the routed top and own check flat-timing
+       (``runs/spike_router/route_spine.rst``)

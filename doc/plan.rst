@@ -1178,14 +1178,15 @@ the shift constraints, and the lockup latches give each hop between partitions
 half a shift cycle of hold margin.
 
 The implementation flow leaves ``scan_en`` and ``test_mode`` free, so that the
-shift paths get hold repair. The functional constraints then also see two kinds
-of path that carry data only in test mode, and the flow bounds each at its
-shift-mode figure rather than at the functional period: the reset bypass from
-``rst_router_n`` at 40 ns, and the hop from each partition's scan output to the
-next partition's scan input at 20 ns, half the shift period, because the
-partition's lockup latch launches it at the falling edge. Sign-off never sees
-either bound, because its functional mode holds both inputs at 0 and its shift
-mode times these paths at 40 ns.
+shift paths get hold repair. The functional constraints then also see the
+reset bypass from ``rst_router_n``, a path that carries data only in test mode,
+and the flow bounds it at its shift-mode figure of 40 ns rather than at the
+functional period. Sign-off never sees that bound, because its functional mode
+holds both inputs at 0. The hops from one partition's scan output to the next
+one's scan input get no such bound: the scan flops' setup checks at their scan
+input hold whatever ``scan_en`` is, so sign-off and flat timing time the hops
+in the functional mode, and they must meet the half cycle that the lockup
+latch leaves them (finding P25).
 
 Size
 ----

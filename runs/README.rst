@@ -297,11 +297,44 @@ recorded with --record.
      - 0
      -
      -
+   * - shift hops bounded, repair in two sessions (ba8f8b5)
+     - global route
+     - -0.919
+     - -442.9
+     - +0.027 (slow)
+     - 0
+     -
+     -
+   * - same, routed (ba8f8b5)
+     - detailed route, extracted
+     - -0.523
+     - -110.2
+     - -0.017 (fast)
+     - 0
+     - 0
+     -
+   * - routed repair of drive, setup and hold (3a17f84)
+     - routed repair, extracted
+     - -0.830
+     - -370.4
+     - +0.065 (slow)
+     - 0
+     -
+     -
+   * - routed repair of hold only (fc727db)
+     - signoff
+     - -0.923
+     - -118.4
+     - -0.158 (output, slow)
+     - 0
+     - see record
+     -
 
-With the spine stage the top has been taken to global route only
+With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
 ``runs/spike_router/clock_tree_spine.rst``,
-``runs/spike_router/global_route_spine.rst``).
+``runs/spike_router/global_route_spine.rst``,
+``runs/spike_router/route_spine.rst``).
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without

@@ -13,10 +13,12 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 **The design is not signed off.** The partition gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`, and rebuilt from a clean checkout to the same figures. The
-top was routed and signed off once before the spine stage (26 checks passed,
-setup missed by 1.136 ns). The spine stage and the closure fixes that followed
-are in the RTL and the flow, and the top with them has been run to global
-route, not yet routed. Every open item stands in `signoff/pending` with its
+top with the spine stage is now routed (flow of commit fc727db) and its whole
+signoff run passes every check except four: setup (-0.923 ns at slow, worst
+on the scan hops between partitions that the partitions' views time in the
+functional mode, finding P25), output hold on link3's data ports
+(-0.158 ns at slow), one net over the antenna ratio and one clock pin over
+150 ps at typical. Every open item stands in `signoff/pending` with its
 figure.
 
 ## Targets and results
@@ -27,23 +29,34 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`) |
-| Router clock, top, routed | as above | first pass: setup -1.136 ns at slow (926 endpoints), output hold -0.024 ns at typical. With the spine stage: not yet routed; global route estimate -0.774 ns at slow after repair (TNS -170 ns), hold met (commit 494da67) | first pass signoff (`runs/spike_router/signoff.rst`); `runs/spike_router/global_route_spine.rst` |
-| Flat timing, top with four partitions | as above | first pass: setup -1.468 ns, hold -0.172 ns at slow | own check `flat-timing`, first pass |
+| Router clock, top, routed | as above | spine stage: setup -0.923 ns at slow (633 endpoints, TNS -118.4 ns; the scan hops between partitions, P25, then the local merge at about -0.52 ns); output hold -0.158 ns at slow on link3_tx_data; hold inside met (+0.026 ns at fast). First pass: setup -1.136 ns | top signoff run on the layout of fc727db (`runs/spike_router/route_spine.rst`) |
+| Flat timing, top with four partitions | as above | spine stage: func setup -1.119 ns at slow (scan hops, P25), hold -0.185 ns at slow and -0.090 ns at fast; shift setup +6.044 ns. First pass: setup -1.468 ns | own check `flat-timing`, layout of fc727db |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
 | Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | `synth-partition`, partition signoff |
 | Cells, top's own logic | about 16,000 | 17,574 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition) | `synth-top`, commit c562b7c |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top first pass 2.82% (VDD). New grid on the first-pass layout: 0.116% VDD, 0.110% VSS, 0.175% with the partition | partition signoff; signoff `ir` on the previous layout with the grid rebuilt |
-| Routing, antennas, LVS, DRC | clean | clean at both levels in the first pass; density rules not run | both signoff runs |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps, top first pass 145 ps | both signoff runs |
-| Slew, capacitance, fanout | Liberty's limits | partition clean; top first pass over on 135 pins (slew), 65 (capacitance), 2 clock roots (fanout 16) | first pass |
-| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains 1,565 to 1,570 and 97 flops in the first pass | own check `scan-chains` |
-| Four-state after reset | no control output unknown | partition passes; first pass top `scan_out[8]` unknown for 40 ns (P15, stitching fixed, not rebuilt) | own check `four-state` |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.08% (VDD) and 0.11% (VSS) | both signoff runs; top on the layout of fc727db |
+| Routing, antennas, LVS, DRC | clean | partition clean; top routing and LVS clean, one net over the antenna ratio (239 against 200), DRC see `runs/spike_router/route_spine.rst`; density rules not run | both signoff runs |
+| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 174 ps on one pin (u_local_lookup's bank_read[1]) | both signoff runs |
+| Slew, capacitance, fanout | Liberty's limits | clean at both levels | both signoff runs; top on the layout of fc727db |
+| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists | own check `scan-chains`, layout of fc727db |
+| Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state`, layout of fc727db |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | 99.5% lines and branches; 28 of 30, 19 of 20 | bench with the spine stage, CI |
 | Hand-off package | matches the signed-off database | check written (`scripts/check_handoff.py`), seen failing on a moved pin and a stale GDS; passes on the first-pass package against its run | `make handoff` |
+
+## Exit criteria
+
+| Criterion of the specification | Evidence | Status |
+|---|---|---|
+| Every target met at both levels, on the new memory release | partition: SIGNOFF PASS; top: four groups fail (setup, output hold, one antenna net, one clock pin), see above | open at the top |
+| No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs (top layout of fc727db) | closed |
+| Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`, commit c562b7c) | closed |
+| Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
+| Flat timing across the hierarchy, both modes, slow and fast | func setup -1.119 ns, hold -0.185 ns at slow (own check `flat-timing`, layout of fc727db) | open |
+| Hand-off package matches the signed-off database | the match check exists and fails on a moved pin and a stale GDS; no top is signed off, so no package matches one | open |
 
 ## Status
 
@@ -59,33 +72,49 @@ Closed:
 - the partition's whole signoff run (SIGNOFF PASS), repeated from a clean
   checkout with the same figures;
 - flow fixes at their causes: top placement by regions, the top's power grid
-  feeding the rows under the partitions, extraction's corner factors (P19),
-  the top's own wire table and repeater spacing, clock buffers split to
-  fanout 8, clock gates balanced after the tree (P20), fanout trees for
-  high-fanout nets (P21), typical corner repaired, routed repair in rounds on
-  extracted wires, chains ending on flops with reset (P15);
+  feeding the rows under the partitions (top drop now 0.08% and 0.11%), the
+  extraction's corner factors (P19), the top's own wire table and repeater
+  spacing, clock buffers split to fanout 8, clock gates balanced after the
+  tree (P20), fanout trees for high-fanout nets (P21), typical corner
+  repaired, repair after global route in two incremental sessions (P22),
+  chains ending on flops with reset (P15);
+- at the routed top with the spine stage: slew, capacitance and fanout
+  clean, static drop within its limit, four-state and the nine scan chains
+  passing on the final netlists, equivalence, LVS and routing clean;
+- shared flow stages in `flow/common`: scan replacement, chain ends and the
+  wire-table loop, each rebuilt to byte-identical databases;
 - the hand-off check and block views with power pins.
 
-Open (issue 8 is not resolved):
-- the top with the spine stage is not routed: its global route estimate is
-  -0.774 ns at slow (TNS -170 ns) after repair. Detailed routing waits for timing nearly met at global route.
-  The local merge's slot-head-to-output-stage paths are the worst, with clock
-  skew among the top's registers of 0.49 to 0.66 ns after gate balancing and
-  single-strength gates on long choice wires; shift paths between partitions,
-  which the flow times in the functional mode, come next (-0.85 ns). The constraints now hold every
-  transition to 0.75 ns (commit 8246171): placement repair then met timing
-  (+0.048 ns) and the route before repair improved to -2.143 ns, but setup
-  repair after the route stopped on the router's error GRT-0228 (a usage of
-  65535 on one gcell edge), so that run has no figure after repair;
-- the top's whole signoff run, flat timing, four-state and scan on the final
-  netlists, IR on the rebuilt layout: not run with the spine stage;
+Open (issues 8 and 9 are not resolved):
+- top setup: -0.923 ns at slow in the functional mode, on the scan hops
+  between partitions. The scan flops' checks at their scan inputs hold in
+  every mode, so the hops must meet the functional half cycle, but the flow
+  had bounded them as shift-only (P25). The bound is removed after the run,
+  so the next run from placement repairs them. Next come the local merge's
+  held entries (about -0.52 ns in the flow's extraction), where gated and
+  ungated registers share no clock cell because the tree builder hangs the
+  gates on the partitions' branch (P24);
+- top output hold on link3's data ports (-0.158 ns at slow, 11 ports): signoff
+  takes the top registers' mean clock 0.19 ns later than the flow did;
+- one net over the antenna ratio (239 against 200) and one clock pin at
+  174 ps against 150 ps at typical;
+- flat timing (R15): the scan hops as above, and hold -0.185 ns at slow where
+  the partitions' views read a partition output's hold up to 0.2 ns better
+  than flat timing;
+- the partition's views: written with the scan enable free, and without the
+  5% derate, so they are optimistic against flat timing by about 5% of each
+  arc (`make timing-model`, first pass); fixing either rebuilds the top;
+- the routed setup repair made the layout worse once its changes were routed
+  (-0.523 to -0.830 ns), so only a hold round runs; global route's estimate
+  reads 0.45 to 0.56 ns worse than extraction on the ten worst endpoints
+  (P23);
 - `make signoff` end to end from a clean checkout with the spine stage: not
-  run (the partition part was run from a clean checkout);
-- the rest of the stages that both levels repeat (picture, the views' pin
-  check, the routed repair's legalize block); the scan chain ends and the
-  wire-table loop are in `flow/common`, and the partition rebuilt with them to
-  an identical layout and identical views;
-- the kit's density rules, at either level;
+  run this session (the partition part was run from a clean checkout);
+- the hand-off package from a signed-off database, the timing-model fix and
+  release 1.0 (issue 9); the block power estimate and the model comparison
+  exist only for the first pass;
+- remaining repeated stages (the picture scripts, the views' pin check);
+- the kit's density rules, at either level; the GDS is not filled;
 - the top's record in `runs/signoff.csv`, which waits for a whole run that
   passes.
 
