@@ -94,15 +94,6 @@ if {[info exists ::scan_free]} {
   set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_router_n] \
     -to [get_pins -of_objects [get_cells u_router_reset_sync.*] -filter "name == RESET_B"]
 }
-# Bound the shift paths between partitions at their shift-mode figure in the implementation flow
-# With scan_en free, each partition's scan output, launched by its lockup latch at the falling
-# edge, reaches the next partition's scan input through the functional clock's half cycle, a path
-# that carries data only in shift, where the shift constraints give it the half period of 20 ns.
-# Timed in the functional mode, those 1 to 2 mm wires missed by 0.76 to 0.85 ns at global route
-# and took repair away from the functional paths.
-if {[info exists ::scan_free]} {
-  set_max_delay 20.0 -through [get_pins u_link*/scan_out*]
-}
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 

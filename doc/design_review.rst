@@ -433,6 +433,8 @@ cycle, and no serious fault was found in it.
      - serious
      - Open: drop the flow's bound on the hops, so that repair puts repeaters
        on them within the half cycle that the partition's scan budgets leave
-       (1.0 ns for the wire). This rebuilds the top from placement.
+       (1.0 ns for the wire). This rebuilds the top from placement. A trial
+       from placement without the bound left the hops out of the worst paths
+       at global route (-0.907 ns, all in the local merge).
      - signoff slack of the routed top and own check flat-timing
        (``runs/spike_router/route_spine.rst``)

@@ -72,6 +72,13 @@ Runs
      - -442.9
      - local merge slot head to held valid and store enable (-0.919); hold
        +0.027 ns; no overflow
+   * - no bound on the scan hops, repair in two sessions (flow of 12b5290,
+       constraints without the hop bound)
+     - -2.143
+     - -0.907
+     - -427.5
+     - local merge arrival registers to held entries (-0.907); the scan hops
+       between partitions repaired out of the worst paths; hold +0.030 ns
 
 Hold after repair was +0.04 to +0.08 ns at every corner in every run, with no
 overflow.

@@ -106,7 +106,20 @@ lines)::
    FAIL  clocks       14 of 16 items passed
          fail slew/func/typ_1p20V_25C: 174.21 ps (at most 150), u_local_lookup.u_table.bank_read[1]$_DFF_PN0_/CLK; 1 of 3227 pins over
 
-The electrical and ir groups failed only on their pending rows, because
+DRC passed (2,948 s; the kit's density rules not checked). The run ended::
+
+   SIGNOFF FAIL spike_router (not signed off): 24 passed; failed: antenna, ir, clocks, electrical, levels; open: slack, record
+
+The levels group failed because the partition's recorded run predates the
+spine stage's change to ``rtl/spike_router.sv``, which its configuration also
+reads::
+
+   fail link_partition: build/link_partition/signoff_full/report.json says PASS, but changed since: rtl/spike_router.sv
+
+The partition's whole run was therefore repeated: SIGNOFF PASS, 29 checks,
+setup +0.053 ns and hold +0.035 ns as before, recorded with ``--record`` in
+``runs/signoff.csv`` (its power on the bench's present workload is 8.368 mW,
+against 9.643 mW on the shorter workload of its first record). The electrical and ir groups failed only on their pending rows, because
 nothing under them fails any more: slew, capacitance and fanout are clean,
 and the static drop is 0.08% on VDD and 0.11% on VSS (first pass 2.82% and
 1.96%), so both rows were removed. Equivalence, crossings, LVS, routing,
@@ -141,6 +154,12 @@ Own checks
    * - tm2-spacing
      - pass
      - 16 wide TopMetal2 parts, none closer than 5.0 um over 50 um
+   * - ir-sum
+     - pass
+     - 0.058% (partition, repeated run) + 0.111% (top, VSS) = 0.169% against 3%
+   * - current-density
+     - pass
+     - every segment of both supplies within the technology LEF's limits
    * - flat-timing
      - fail
      - func setup -1.119 ns at slow, at the partitions' first scan flops

@@ -14,7 +14,7 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 **The design is not signed off.** The partition gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`, and rebuilt from a clean checkout to the same figures. The
 top with the spine stage is now routed (flow of commit fc727db) and its whole
-signoff run passes every check except four: setup (-0.923 ns at slow, worst
+signoff run passes every check except four (and the levels check, which asked for the partition's run to be repeated after the spine stage's RTL change): setup (-0.923 ns at slow, worst
 on the scan hops between partitions that the partitions' views time in the
 functional mode, finding P25), output hold on link3's data ports
 (-0.158 ns at slow), one net over the antenna ratio and one clock pin over
@@ -38,7 +38,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 | Cells, top's own logic | about 16,000 | 17,574 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition) | `synth-top`, commit c562b7c |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.08% (VDD) and 0.11% (VSS) | both signoff runs; top on the layout of fc727db |
-| Routing, antennas, LVS, DRC | clean | partition clean; top routing and LVS clean, one net over the antenna ratio (239 against 200), DRC see `runs/spike_router/route_spine.rst`; density rules not run | both signoff runs |
+| Routing, antennas, LVS, DRC | clean | partition clean; top routing, LVS and DRC clean, one net over the antenna ratio (239 against 200); density rules not run at either level | both signoff runs; top on the layout of fc727db |
 | Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 174 ps on one pin (u_local_lookup's bank_read[1]) | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits | clean at both levels | both signoff runs; top on the layout of fc727db |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists | own check `scan-chains`, layout of fc727db |
@@ -113,7 +113,7 @@ Open (issues 8 and 9 are not resolved):
 - the hand-off package from a signed-off database, the timing-model fix and
   release 1.0 (issue 9); the block power estimate and the model comparison
   exist only for the first pass;
-- remaining repeated stages (the picture scripts, the views' pin check);
+- remaining repeated stages (the picture scripts, the views' pin check, the routed repair's legalize block);
 - the kit's density rules, at either level; the GDS is not filled;
 - the top's record in `runs/signoff.csv`, which waits for a whole run that
   passes.
