@@ -28,7 +28,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`) |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`); repeated and recorded after the spine stage's RTL change (`runs/signoff.csv`) |
 | Router clock, top, routed | as above | spine stage: setup -0.923 ns at slow (633 endpoints, TNS -118.4 ns; the scan hops between partitions, P25, then the local merge at about -0.52 ns); output hold -0.158 ns at slow on link3_tx_data; hold inside met (+0.026 ns at fast). First pass: setup -1.136 ns | top signoff run on the layout of fc727db (`runs/spike_router/route_spine.rst`) |
 | Flat timing, top with four partitions | as above | spine stage: func setup -1.119 ns at slow (scan hops, P25), hold -0.185 ns at slow and -0.090 ns at fast; shift setup +6.044 ns. First pass: setup -1.468 ns | own check `flat-timing`, layout of fc727db |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
@@ -37,7 +37,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 | Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | `synth-partition`, partition signoff |
 | Cells, top's own logic | about 16,000 | 17,574 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition) | `synth-top`, commit c562b7c |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.08% (VDD) and 0.11% (VSS) | both signoff runs; top on the layout of fc727db |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.08% (VDD) and 0.11% (VSS); both levels 0.169% | both signoff runs, own check `ir-sum`; top on the layout of fc727db |
 | Routing, antennas, LVS, DRC | clean | partition clean; top routing, LVS and DRC clean, one net over the antenna ratio (239 against 200); density rules not run at either level | both signoff runs; top on the layout of fc727db |
 | Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 174 ps on one pin (u_local_lookup's bank_read[1]) | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits | clean at both levels | both signoff runs; top on the layout of fc727db |
