@@ -13,13 +13,15 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 **The design is not signed off.** The partition gives SIGNOFF PASS, recorded in
 `runs/signoff.csv`, and rebuilt from a clean checkout to the same figures. The
-top with the spine stage is now routed (flow of commit fc727db) and its whole
-signoff run passes every check except four (and the levels check, which asked for the partition's run to be repeated after the spine stage's RTL change): setup (-0.923 ns at slow, worst
-on the scan hops between partitions that the partitions' views time in the
-functional mode, finding P25), output hold on link3's data ports
+top with the spine stage is now routed (flow of commit fc727db), and its whole
+signoff run fails four checks: setup (-0.923 ns at slow, worst on the scan
+hops between partitions, finding P25), output hold on link3's data ports
 (-0.158 ns at slow), one net over the antenna ratio and one clock pin over
-150 ps at typical. Every open item stands in `signoff/pending` with its
-figure.
+150 ps at typical. The levels check also asked for the partition's run to be
+repeated after the spine stage's RTL change, which was done. Every open item
+stands in `signoff/pending` with its figure. From commit 5404829 on, the flow
+no longer bounds the scan hops (the fix of P25), so `make` rebuilds the top
+from placement.
 
 ## Targets and results
 
