@@ -22,9 +22,9 @@ file mkdir $reports
 set eco_name $::env(ECO_NAME)
 
 # Estimate the nets that a change touches with the top's own wire table
-# With the platform's table, the first round's repair read -0.228 ns on its estimate and
-# -0.834 ns once its 871 nets were routed and extracted, with 30 new slew misses behind the
-# single-strength buffers that it had chosen for them.
+# A round of drive, setup and hold repair on the platform's table left 30 slew or capacitance
+# misses once routed, and 13 on this table. Setup was no better on either (-0.834 and -0.830 ns
+# routed, against -0.228 and -0.230 ns estimated), so the round runs for hold only.
 set_top_wire_rc
 
 # Time the routed database on the wires that the last stage extracted
