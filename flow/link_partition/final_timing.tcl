@@ -4,7 +4,8 @@ set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
 set corner $::env(CORNERS)
-set mode [lindex [split [file tail $::env(FLOW_SDC)] .] end-1]
+# The mode is named by its constraints, read directly or through extracted_sdc.tcl
+set mode [lindex [split [file tail [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : $::env(FLOW_SDC)}]] .] end-1]
 read_spef [file dirname $stage_input]/final_$corner.spef
 
 # Sum setup and hold, and count the endpoints that miss

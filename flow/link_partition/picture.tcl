@@ -4,9 +4,15 @@ set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
 
 # Show cells, macros, pins and signal wires without the grid, about 600 pixels across to keep
-# the file small
+# the file small, or at PICTURE_RESOLUTION um a pixel
+# At 600 pixels the top's 7 mm showed only its long Metal5 buses, since the viewer leaves out
+# shapes smaller than a few pixels.
 set width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set ::picture_resolution [expr {$width / 600}]
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set ::picture_resolution $::env(PICTURE_RESOLUTION)
+} else {
+  set ::picture_resolution [expr {$width / 600}]
+}
 set view {
   gui::clear_highlights -1
   gui::clear_selections

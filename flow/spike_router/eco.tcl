@@ -152,6 +152,7 @@ foreach inst [$block getInsts] {
 # that repaired all three read -0.230 ns on its estimate and -0.830 ns once its 832 nets were
 # routed and extracted, against -0.523 ns before it.
 remove_fillers
+
 if {$::env(ECO_REPAIR) eq "all"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -max_wire_length $::env(REPEATER_SPACING)
@@ -159,9 +160,109 @@ if {$::env(ECO_REPAIR) eq "all"} {
 }
 
 # Repair setup with a margin, then hold
+# A sizing round (ECO_REPAIR = size) only resizes cells and swaps commutative pins: it adds no
+# buffer and moves no cell on purpose, so that the nets that it touches keep nearly the wires
+# that were extracted, and its estimate holds once they are routed again.
 global_route -start_incremental
+
+# Buffer beside the pin each partition output whose paths miss setup
+# A partition's scan outputs come from a weak cell inside and drive the whole hop wire up to
+# the first repeater that global route's repair placed. On the spine stage's second route,
+# u_link1/scan_out[6] drove 0.097 pF there and took 3.418 ns at slow, against 2.73 ns at 1 fF
+# in the view, and the hops were the worst paths (-0.446 ns). A buffer at the pin takes that
+# load off the partition; sizing cannot, since the driver is inside the view.
+if {[info exists ::env(ECO_PIN_BUFFER_CELL)] && $::env(ECO_PIN_BUFFER_CELL) ne ""} {
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {$slack >= 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER_CELL) -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name pin_buffer_$pin_buffers -net_name pin_buffer_${pin_buffers}_net
+      puts [format "eco: buffered %s at its pin (%.1f, %.1f), slack %.3f ns" [get_full_name $pin] $x $y $slack]
+      incr pin_buffers
+    }
+  }
+  slack_summary eco "$pin_buffers partition outputs buffered at their pins, changed nets estimated"
+}
+
 if {$::env(ECO_REPAIR) eq "all"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+} elseif {$::env(ECO_REPAIR) eq "size"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,swap" \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  slack_summary eco "resized, changed nets estimated"
+} elseif {$::env(ECO_REPAIR) eq "drive"} {
+  # Upsize each clock buffer that drives a register clock pin over the limit at typical
+  # The clocks check holds register clock pins to 150 ps at typical. The tree left one register
+  # on a branch net of 0.305 pF behind a sg13g2_buf_8 (161 ps), which no resizer round touches.
+  set typical [list [sta::find_scene typ]]
+  set clock_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+  set upsized 0
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in [list $memory_master link_partition]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $typical max 0 4}]]
+    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne [$clock_master getName]} {
+      puts [format "eco: %s at %.3f ns at typical, %s from %s to %s" [get_full_name $pin] $slew \
+        [$driver getName] [[$driver getMaster] getName] [$clock_master getName]]
+      replace_cell [$driver getName] $::env(ECO_CLOCK_BUFFER)
+      incr upsized
+    }
+  }
+
+  # Buffer beside its driver each net whose slew passes the constraints' limit
+  # Two nets of the final layout on the spine stage's second route passed 0.75 ns by 5 ps,
+  # both driven by sg13g2_xor2_1, which has no larger size.
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::env(ECO_MAX_SLEW)} {
+      set name [[$driver getInst] getName]
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
+      puts [format "eco: %s reaches %.3f ns, buffered beside %s" [$net getName] $worst $name]
+      incr buffered
+    }
+  }
+  slack_summary eco "$upsized clock buffers upsized, $buffered nets buffered, changed nets estimated"
+} elseif {$::env(ECO_REPAIR) ne "hold"} {
+  error "eco: ECO_REPAIR is all, size, drive or hold, not $::env(ECO_REPAIR)"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 slack_summary eco "repaired, changed nets estimated"

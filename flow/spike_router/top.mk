@@ -53,6 +53,19 @@ TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
   GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 \
   TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
+# The tree builder balances the top's registers against the partitions' insertion delay, which
+# the view gives to the latest register inside. The clock tree stage reads a copy of the views
+# whose insertion is that of the partition's mean register (flow/spike_router/cts_views.py), so
+# that the top's registers and the partitions' share one mean clock arrival, from which the
+# port budgets of both levels count (P27). Balanced to the latest register, the top's registers
+# came 0.87 ns after the partitions' mean at slow.
+TOP_CTS_VIEWS := $(TOP_BUILD)/cts_views
+TOP_CTS_VIEW_FILES := $(foreach corner,slow typ fast,$(TOP_CTS_VIEWS)/link_partition_$(corner).lib) $(TOP_CTS_VIEWS)/link_partition.lef
+$(foreach corner,slow typ fast,$(eval $(TOP_CTS_VIEWS)/link_partition_$(corner).lib: $(TOP_VIEWS)/link_partition_$(corner).lib \
+  $(TOP_ROOT)/build/link_partition/reports/6_3_timing_func_$(corner).rpt $(TOP_FLOW)/cts_views.py ; \
+	@mkdir -p $$(@D) && python3 $(TOP_FLOW)/cts_views.py $$(word 1,$$^) $$(word 2,$$^) $$@))
+$(TOP_CTS_VIEWS)/link_partition.lef: $(TOP_VIEWS)/link_partition.lef
+	@mkdir -p $(@D) && cp $< $@
 $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS)))
 
 # Global route
@@ -76,14 +89,23 @@ $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_B
 $(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef))
 TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
-# One routed repair round, for hold only
+# Routed repair rounds that resize cells for setup and add hold buffers
 # A round that repaired drive, setup and hold together made the spine stage's first route worse
-# once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow), so the routed
-# layout keeps its setup and takes only hold buffers (runs/spike_router/route_spine.rst).
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=hold ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
-$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_FINAL)/final_$(corner).spef))))
-$(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a))
+# once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow). A round that
+# only resized cells and swapped pins took that layout from -0.923 to -0.524 ns, against
+# -0.323 ns on its estimate (runs/spike_router/route_spine.rst).
+# The routed stages read their constraints through extracted_sdc.tcl, so that the port budgets
+# count from the register that is nearest the mean on the extracted wires, as in signoff (P26).
+TOP_EXTRACTED_SDC := FLOW_SDC=$(TOP_ROOT)/flow/common/extracted_sdc.tcl
+$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8 ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
+# A drive round for what the sizing round leaves: clock buffers that drive a register clock pin
+# over 150 ps at typical (signoff's clocks check, here with 10 ps of margin), and nets over the
+# constraints' 0.75 ns transition at any corner, buffered beside their driver
+$(eval $(call top_stage,5_4_eco,eco.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_4_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=drive ECO_CLOCK_BUFFER=sg13g2_buf_16 ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4 ECO_NAME=5_4_eco ECO_SPEF=$(TOP_BUILD)/reports/5_3_eco_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_3_eco_,$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef)))
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))
+$(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a,PICTURE_RESOLUTION=2.0))
 
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef): $(TOP_BUILD)/5_2_detail_route.odb
 $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_FINAL)/final_typ.spef \
