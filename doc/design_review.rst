@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P21), with the fix and the test or run that
+the project's own findings (P1 to P27), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -418,9 +418,17 @@ cycle, and no serious fault was found in it.
        the skew from 0.610 to 0.444 ns but not the slack (-0.959 against
        -0.919 ns at global route), so it was not taken. The tree has 19 to 28
        levels from the port to a gate; a shallower tree for the top's
-       registers is the next step.
+       registers is the next step. Once the scan hops were mended, the worst
+       path of the routed top became a slot's store gate enable: the gate
+       drives the slot's whole held array through buffers of at most eight
+       sinks and is clocked 1.46 ns before the registers that launch its
+       enable, which takes 7.4 ns at slow (-0.471 ns). The held entries follow
+       at -0.36 ns on the loop from the held entries through the pop decision
+       back into them, which no clock skew helps. Splitting the store gate per
+       entry, or deciding pop a cycle ahead, changes ``rtl/merge_slot.sv``,
+       which the partition shares.
      - ``runs/spike_router/global_route_spine.rst``, Gates on the register
-       tree
+       tree; ``runs/spike_router/route_sizing.rst``, Sizing rounds
    * - P25
      - The scan hops from one partition's scan output to the next one's scan
        input miss setup by up to 0.923 ns in the top's functional mode at
@@ -431,10 +439,60 @@ cycle, and no serious fault was found in it.
        20 ns as shift-only and never repaired them. The flow's final timing
        and signoff agree on the figure.
      - serious
-     - Open: drop the flow's bound on the hops, so that repair puts repeaters
-       on them within the half cycle that the partition's scan budgets leave
-       (1.0 ns for the wire). This rebuilds the top from placement. A trial
-       from placement without the bound left the hops out of the worst paths
-       at global route (-0.907 ns, all in the local merge).
+     - The flow's bound on the hops is dropped, so that repair puts
+       repeaters on them within the half cycle that the partition's scan
+       budgets leave (1.0 ns for the wire). Global route then read them as
+       met, but on the extracted wires of the route they missed again by up
+       to 0.446 ns, because each partition's scan output drove up to 97 fF
+       of wire to the first repeater from a weak cell inside (3.418 ns at
+       slow against 2.73 ns at 1 fF). The routed repair now puts a buffer
+       beside each partition output pin whose paths miss setup (14 scan
+       outputs), which took the worst hop from -0.446 to -0.081 ns. Open
+       until the hops meet setup.
      - signoff slack of the routed top and own check flat-timing
-       (``runs/spike_router/route_spine.rst``)
+       (``runs/spike_router/route_spine.rst``,
+       ``runs/spike_router/route_sizing.rst``)
+   * - P26
+     - The routed stages read the constraints before the extracted wires, so
+       ``at_mean_arrival`` chose its reference register on estimated wires.
+       On the top's first routed layout with the spine stage, the outputs'
+       hold then counted from a register 0.19 ns earlier than signoff's, and
+       the routed repair left 11 output hold misses on ``link3_tx_data``
+       (-0.158 ns at slow) that signoff found.
+     - serious
+     - The routed repair and the final timing reports read the constraints
+       through ``flow/common/extracted_sdc.tcl``, which reads the extraction
+       first. On that layout the repair stage then read setup -0.923 ns
+       (TNS -118.463 ns) and hold -0.152 ns at slow, against signoff's
+       -0.923 ns (TNS -118.4 ns) and -0.158 ns, and its hold round mended
+       the outputs with two buffers.
+     - ``runs/spike_router/route_sizing.rst``, Repair on the extracted
+       reference (P26)
+   * - P27
+     - The partitions' timing views give the insertion delay to the latest
+       register inside (``max_clock_tree_path``: 1.949 ns at slow, 0.921 ns
+       at fast), and the tree builder balances the top's registers against
+       it. The partitions' registers lie on average 0.627 ns (slow) and
+       0.309 ns (fast) before their latest one, so the top's registers came
+       about 0.87 ns after the partitions' mean at slow. Signoff counts the
+       top's port budgets from the mean of the top's registers alone, flat
+       timing from the mean of all registers (at fast on the first routed
+       layout with the spine stage: 1.706 ns for the top's 3,132, 1.390 ns
+       for the partitions' 10,320), and the link ports' budgets, which the
+       partition meets against its own mean, lose that difference at the
+       top. Flat timing's input hold misses at the local skid (-0.090 ns at
+       fast) and signoff's output hold misses on ``link3_tx_data`` both lie
+       on this offset.
+     - serious
+     - Open: the clock tree stage reads a copy of the views whose insertion
+       is that of the partition's mean register
+       (``flow/spike_router/cts_views.py``, built by ``make`` but not yet
+       named by the stage). A trial from the present placement put the
+       top's registers 0.646 ns earlier at slow (mean 3.295 against
+       3.941 ns), left the partitions' mean 0.208 ns before the top's at
+       slow and 0.037 ns after it at fast, and read -0.923 ns at global route
+       after repair (-0.907 ns without it), with hold misses of -0.175 ns in
+       the flow's three-corner session that a single-corner session did not
+       show. It was not routed in this session.
+     - ``runs/spike_router/route_sizing.rst``, Clock tree balanced to the
+       partitions' mean

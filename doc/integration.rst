@@ -9,12 +9,13 @@ to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
-The block is not signed off. The partition passes its whole signoff run, but
-the top was routed and signed off only once, before the spine stage (the
-"first pass", commit 0a77d55), and that run missed setup by 1.136 ns. Figures
-below that come from the routed top are the first pass's, and each says so.
-They change when the top with the spine stage is routed, and so does the
-package.
+The block is not signed off. The partition passes its whole signoff run. The
+top with the spine stage has been routed twice, and its last whole signoff run
+(layout of commit 055b957) misses setup by 0.471 ns at slow in the local merge
+and passes every other timing, electrical and physical check. Figures below
+say which layout they come from: the first pass (commit 0a77d55, before the
+spine stage) or the second route of the spine stage (055b957). They change
+when the top is closed, and so does the package.
 
 Hand-off package
 ----------------
@@ -72,8 +73,8 @@ Timing model
 Liberty arc at every port (input setup and hold, clock to output) with the
 worst flat path of the whole block, top and four partitions, at slow,
 typical and fast, and fails where the model is optimistic by more than
-50 ps. On the first pass's views and layout every port had its arc, and the
-model came out optimistic in three ways.
+50 ps. On the second route's views and layout every port has its arc, and the
+model comes out optimistic in three ways.
 
 .. list-table::
    :header-rows: 1
@@ -83,17 +84,17 @@ model came out optimistic in three ways.
      - Most optimistic, slow / typical / fast
      - Cause
    * - every arc
-     - about 5% of the arc
+     - about 7% of the arc (median at slow)
      - The views carry no on-chip variation. With the constraints' derates
-       dropped from the flat timing, the partition's views agree with it
-       within 31 ps at slow.
-   * - ports inside the partitions, link data above all
-     - 228 / 193 / 97 ps, without derates
-     - The model places the partitions' clock about 0.15 to 0.23 ns early,
-       more toward ``u_link3``. The error is equal and opposite on the max
-       and min arcs, so a link input's hold is optimistic by up to 200 ps.
+       dropped from the flat timing, 222 of 896 arcs stay over 50 ps at
+       slow, 157 at typical and 79 at fast.
+   * - link ports, ``u_link3``'s above all
+     - 208 / 135 / 88 ps, without derates
+     - The model places the partitions' clock early, more toward
+       ``u_link3``. The error is equal and opposite on the max and min arcs,
+       so a link input's hold is optimistic by up to 163 ps at slow.
    * - ``rst_router_n``
-     - 3.48 / 2.15 / 1.49 ns
+     - 3.64 / 2.27 / 1.53 ns
      - The block bounds the reset's assertion at one router period without
        clock latency, and the view turns that bound into a setup arc that
        counts from the clock pin.
@@ -101,10 +102,10 @@ model came out optimistic in three ways.
 Until the views are written again, apply a 5% derate to the block's arcs,
 cell checks included, and take each port's flat figure, with its difference
 from the view, from ``build/checks/timing_model/arcs_CORNER.tsv`` after
-``make timing-model``. With derates the largest hold optimism at slow is
-397 ps, on a link input. The view's setup arc on ``rst_router_n`` has no use
-to you, because the reset needs no timing relation to either clock (see
-Clocks and resets).
+``make timing-model``. With derates the largest optimism at slow is 442 ps
+on ``link3_tx_data`` (clock to output) and 347 ps on ``link3_tx_ready``
+(hold). The view's setup arc on ``rst_router_n`` has no use to you, because
+the reset needs no timing relation to either clock (see Clocks and resets).
 
 Outline and pins
 ----------------
@@ -135,10 +136,8 @@ outline is 7,020 x 1,170 um, the LEF's SIZE, locked at RTL freeze.
      - no pins
 
 The pin order file lists the 454 signal pins, one a line, with edge, name,
-position along the edge in um and layer. The committed file describes the
-first pass. The spine stage moved the local port's pins to the centre of the
-local region, so the file is written again from the routed top
-(``make pin-order``) before the package is built, and ``make handoff`` fails
+position along the edge in um and layer. The committed file is written from
+the second route's final DEF (``make pin-order``), and ``make handoff`` fails
 on any pin that differs.
 
 Layers over the block
@@ -213,18 +212,14 @@ Power
 -----
 
 The block's power at the typical corner, with the activity of the bench's
-sustained workload, is 47.4 mW, about 40 mA on each rail at 1.20 V. The
-figure is an estimate, for three reasons. It comes from the first pass's
-final netlists, before the spine stage. The top's typical SPEF dates from
-before the extraction's corner factors were corrected (finding P19), so the
-top's wires count at 1/1.12 of their capacitance. The simulation has no
-delays, so glitches are not counted. The figure was made by
+sustained workload, is 55.2 mW, about 46 mA on each rail at 1.20 V, on the
+second route's final netlists (commit 055b957). It is an estimate, because the
+simulation has no delays, so glitches are not counted. The figure was made by
 ``scripts/power_split.py`` (``make power-split``), which runs the workload on
-the final netlists of both levels, takes the activity of every pin (373,292
+the final netlists of both levels (the bench passes there, 5.000 events per
+cycle and 8 cycles of latency), takes the activity of every pin (389,733
 pins, all annotated), and weighs every cell of the top and the four
-partitions in one OpenSTA session. The bench's latency checks failed in that
-run, because the bench expects the spine stage's latency of 8 cycles and the
-first pass takes 7. It still carried 5.000 events per cycle.
+partitions in one OpenSTA session.
 
 .. list-table::
    :header-rows: 1
@@ -237,29 +232,28 @@ first pass takes 7. It still carried 5.000 events per cycle.
      - SRAMs
      - Total
    * - top
-     - 5.823
-     - 2.968
-     - 2.910
-     - 1.075
-     - 12.776
+     - 9.883
+     - 7.095
+     - 3.855
+     - 1.002
+     - 21.835
    * - each partition
-     - 3.988 to 3.993
-     - 2.798 to 2.819
-     - 0.953 to 1.034
-     - 0.872 to 0.889
-     - 8.620 to 8.732
+     - 3.973 to 3.976
+     - 2.687 to 2.724
+     - 0.808 to 0.857
+     - 0.824 to 0.859
+     - 8.319 to 8.380
    * - block
-     - 21.781
-     - 14.199
-     - 6.862
-     - 4.592
-     - 47.435
+     - 25.779
+     - 17.924
+     - 7.193
+     - 4.337
+     - 55.233
 
-The clock network takes 46% of the block's power. Leakage is 0.03 mW. The
-first pass's signoff run gave 53.9 mW for the block, 15.3 mW in the top's own
-cells and SRAMs and each partition at its own signoff run's 9.6 mW. That
-partition figure comes from an earlier, shorter workload of the bench
-(45.9 us against 74.5 us here), not from the same run as the top's.
+The clock network takes 47% of the block's power. The first pass, before the
+spine stage, gave 47.4 mW in the same way; the spine stage's registers and
+the top's deeper tree account for most of the top's growth from 12.8 to
+21.8 mW. Each partition's own signoff run gives 8.368 mW on the same workload.
 
 Clocks and resets
 -----------------
@@ -282,9 +276,9 @@ Clocks and resets
      - at most 25 MHz (40 ns)
      - in ``shift`` mode only
 
-The router clock reaches the top's registers 3.5 to 4.8 ns after its pin at
-the slow corner, and the SRAMs about 0.86 ns ahead of the registers' mean
-(first pass, ``reports/6_3_timing_func_slow.rpt``). The Liberty views give the
+The router clock reaches the top's registers at a mean of 4.16 ns after its
+pin at the slow corner, and the SRAMs 0.91 ns ahead of that mean (second
+route, ``reports/6_3_timing_func_slow.rpt``). The Liberty views give the
 insertion delay as ``max_clock_tree_path``.
 
 Both resets are asynchronous and active low. Hold each one low for at least

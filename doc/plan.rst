@@ -1186,7 +1186,20 @@ holds both inputs at 0. The hops from one partition's scan output to the next
 one's scan input get no such bound: the scan flops' setup checks at their scan
 input hold whatever ``scan_en`` is, so sign-off and flat timing time the hops
 in the functional mode, and they must meet the half cycle that the lockup
-latch leaves them (finding P25).
+latch leaves them (finding P25). A partition's scan output comes from a weak
+cell inside, 2.73 ns after the falling edge at 1 fF in the slow view and
+3.42 ns at the 97 fF of a hop's first wire segment, so the top puts a buffer
+beside each scan output pin and leaves the partition only the pin's own load.
+
+Both levels count their port budgets from the mean clock arrival of their
+registers, and the budgets above assume that the top's registers and the
+partitions' share one mean. The partitions' views give the insertion to the
+latest register inside, 0.63 ns (slow) and 0.31 ns (fast) after the
+partition's mean, so a tree balanced to the views clocks the top's registers
+that much late against the partitions, and flat timing, which takes the mean
+of all registers, counts the block's ports from an earlier edge than the top's
+signoff does (finding P27). The tree is therefore to be balanced to the
+insertion of the partition's mean register.
 
 Size
 ----

@@ -329,12 +329,54 @@ recorded with --record.
      - 0
      - see record
      -
+   * - scan hops no longer bounded (5404829)
+     - global route
+     - -0.907
+     - -427.5
+     - +0.046 (slow)
+     - 0
+     -
+     -
+   * - same, routed
+     - detailed route, extracted
+     - -0.461
+     - -85.4
+     - -0.026 (fast)
+     - 0
+     - 0
+     -
+   * - sizing round on the extracted reference (trial)
+     - routed repair, extracted
+     - -0.466
+     - -55.3
+     - +0.027 (fast)
+     - 0
+     -
+     -
+   * - sizing round with pin buffers on the scan outputs
+     - signoff
+     - -0.471
+     - -51.6
+     - met
+     - 0
+     - 0
+     -
+   * - tree balanced to the partitions' mean register (trial)
+     - global route
+     - -0.923
+     - -518.0
+     - -0.175 (slow)
+     - 0
+     -
+     -
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
 ``runs/spike_router/clock_tree_spine.rst``,
 ``runs/spike_router/global_route_spine.rst``,
-``runs/spike_router/route_spine.rst``).
+``runs/spike_router/route_spine.rst``), and routed again without the flow's
+bound on the scan hops, with sizing rounds, pin buffers on the partitions' scan
+outputs and a drive round (``runs/spike_router/route_sizing.rst``).
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without
