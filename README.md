@@ -16,9 +16,11 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 figures. The top with the spine stage has been routed a second time without
 the flow's bound on the scan hops (finding P25), with routed repair rounds that
 resize cells, buffer the partitions' scan outputs at their pins and then mend
-drive (flow of commit 055b957). Its whole signoff run fails on setup alone:
--0.471 ns at slow in the local merge, where a slot's store gate is clocked
-1.46 ns before the registers that launch its enable (P24). Hold is met
+drive (flow of commit 055b957). Of its whole signoff run's checks only setup
+misses: -0.471 ns at slow in the local merge, where a slot's store gate is
+clocked 1.46 ns before the registers that launch its enable (P24). The run's
+electrical and clocks groups failed only on two pending rows that the drive
+round had made stale; both groups pass in a later run of their own. Hold is met
 everywhere, the output ports included (P26), and slew, clock-pin slew,
 antennas, DRC, LVS and IR pass. Flat timing fails on input hold at the local
 port, because the top's tree is balanced to the partitions' latest register
@@ -34,7 +36,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`); repeated and recorded after the spine stage's RTL change (`runs/signoff.csv`) |
 | Router clock, top, routed | as above | spine stage, second route: setup -0.471 ns at slow (452 endpoints, TNS -51.6 ns, the local merge's store gate enable and held entries); hold met in every mode and corner, outputs included. First route: setup -0.923 ns. First pass: setup -1.136 ns | top signoff run on the layout of 055b957 (`runs/spike_router/route_sizing.rst`) |
-| Flat timing, top with four partitions | as above | spine stage, second route: func setup -0.471 ns at slow (as signoff), hold -0.342 ns at slow and -0.147 ns at fast at the local port (P27); shift setup +6.066 ns. First pass: setup -1.468 ns | own check `flat-timing`, layout of the sizing round of 055b957 |
+| Flat timing, top with four partitions | as above | spine stage, second route: func setup -0.471 ns at slow (as signoff), hold -0.342 ns at slow and -0.147 ns at fast at the local port (P27); shift setup +6.066 ns. First pass: setup -1.468 ns | own check `flat-timing`, layout of 055b957 (the same on the sizing round's layout) |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
@@ -60,7 +62,7 @@ routed layout and whole signoff run at commit 0a77d55, before the spine stage.
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs (top layout of 055b957) | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`, commit c562b7c) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | func setup -0.471 ns, hold -0.342 ns at slow and -0.147 ns at fast (own check `flat-timing`, layout of the sizing round of 055b957) | open |
+| Flat timing across the hierarchy, both modes, slow and fast | func setup -0.471 ns, hold -0.342 ns at slow and -0.147 ns at fast (own check `flat-timing`, layout of 055b957) | open |
 | Hand-off package matches the signed-off database | the match check exists and fails on a moved pin and a stale GDS; the package of 055b957 matches its run's database, but that run is not signed off | open |
 
 ## Status
@@ -77,7 +79,7 @@ Closed:
 - the partition's whole signoff run (SIGNOFF PASS), repeated from a clean
   checkout with the same figures;
 - flow fixes at their causes: top placement by regions, the top's power grid
-  feeding the rows under the partitions (top drop now 0.08% and 0.11%), the
+  feeding the rows under the partitions (top drop now 0.095% and 0.111%), the
   extraction's corner factors (P19), the top's own wire table and repeater
   spacing, clock buffers split to fanout 8, clock gates balanced after the
   tree (P20), fanout trees for high-fanout nets (P21), typical corner
@@ -109,14 +111,17 @@ Open (issues 8 and 9 are not resolved):
 - flat timing (R15): input hold at the local port, -0.342 ns at slow and
   -0.147 ns at fast, because the top's tree is balanced to the partitions'
   latest register, 0.63 ns (slow) after their mean, so flat timing's port
-  budgets count from an edge up to 1.1 ns before the top's registers (P27).
+  budgets count from an edge about 0.9 ns before the top's mean at slow (P27).
   The fix, a copy of the views with the mean register's insertion for the
   clock tree stage, is written but not yet used: a trial moved the top's
   registers 0.646 ns earlier at slow and read -0.923 ns at global route, and
   was not routed through;
-- the partition's views: written with the scan enable free, and compared
-  with flat timing only against their own arcs without the derate that the
-  top applies (`make timing-model`);
+- the block's timing model (issue 9): against flat timing it is optimistic
+  by up to 442 ps at slow (link3_tx_data), about 7% of each arc, since the
+  views carry no derate; without derates by up to 208 ps on u_link3's ports,
+  where the model places the partitions' clock early; its arc on
+  rst_router_n by 3.64 ns (`make timing-model`, layout of 055b957). The
+  partition's views are written with the scan enable free;
 - global route's estimate reads 0.45 to 0.56 ns worse than extraction on the
   ten worst endpoints (P23), while it read the scan hops as met that the
   extraction then found missing by 0.446 ns;
