@@ -199,9 +199,11 @@ At fast the partitions' mean register came 0.037 ns after the top's. The
 hold misses at global route appeared at all three corners in the flow's
 three-corner session; a session with the slow corner alone, on the same
 database, found none below +0.01 ns. Their cause was not found. The trial's
-detailed route ended with no violation, but its first antenna round, on 38
-nets, had not ended after 70 minutes and was stopped to free the cores, so
-the trial has no extracted figure. The flow does not take the copy yet
+detailed route ended with no violation, but 38 nets broke the antenna rule
+(none on the route of the views as written), and the router's second pass
+after the diodes went in kept 4 shorts on Metal2 to Metal4 through eight
+further iterations. The trial was stopped there twice, after 70 minutes at
+six threads and after 75 minutes at eight, so it has no extracted figure. The flow does not take the copy yet
 (``TOP_CTS_VIEWS`` in ``flow/spike_router/top.mk`` is defined but not named by
 the clock tree stage), and P27 stays open.
 
