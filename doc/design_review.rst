@@ -484,15 +484,17 @@ cycle, and no serious fault was found in it.
        fast) and signoff's output hold misses on ``link3_tx_data`` both lie
        on this offset.
      - serious
-     - Open: the clock tree stage reads a copy of the views whose insertion
-       is that of the partition's mean register
-       (``flow/spike_router/cts_views.py``, built by ``make`` but not yet
+     - Open: the clock tree stage is to read a copy of the views whose
+       insertion is that of the partition's mean register
+       (``flow/spike_router/cts_views.py``, defined in ``top.mk`` but not yet
        named by the stage). A trial from the present placement put the
        top's registers 0.646 ns earlier at slow (mean 3.295 against
        3.941 ns), left the partitions' mean 0.208 ns before the top's at
        slow and 0.037 ns after it at fast, and read -0.923 ns at global route
        after repair (-0.907 ns without it), with hold misses of -0.175 ns in
        the flow's three-corner session that a single-corner session did not
-       show. It was not routed in this session.
+       show. Its detailed route left 38 nets over the antenna rule, and the
+       route after their diodes kept 4 shorts, so it has no extracted
+       figure.
      - ``runs/spike_router/route_sizing.rst``, Clock tree balanced to the
        partitions' mean
