@@ -93,15 +93,17 @@ TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antenn
 # A round that repaired drive, setup and hold together made the spine stage's first route worse
 # once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow). A round that
 # only resized cells and swapped pins took that layout from -0.923 to -0.524 ns, against
-# -0.323 ns on its estimate (runs/spike_router/route_spine.rst).
+# -0.323 ns on its estimate (runs/spike_router/route_sizing.rst).
 # The routed stages read their constraints through extracted_sdc.tcl, so that the port budgets
 # count from the register that is nearest the mean on the extracted wires, as in signoff (P26).
 TOP_EXTRACTED_SDC := FLOW_SDC=$(TOP_ROOT)/flow/common/extracted_sdc.tcl
-$(eval $(call top_stage,5_3_eco,eco.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/5_3_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8 ECO_NAME=5_3_eco ECO_SPEF=$(TOP_BUILD)/reports/5_2_route_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_2_route_$(corner).spef)))
+# One round: name, input database, prefix of that database's extraction, and the round's settings
+top_eco = $(eval $(call top_stage,$(1),eco.tcl,$(2),$(TOP_BUILD)/$(1).odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 $(4) ECO_NAME=$(1) ECO_SPEF=$(3) $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(3),$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(3)$(corner).spef)))
+$(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_route_,ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8)
 # A drive round for what the sizing round leaves: clock buffers that drive a register clock pin
 # over 150 ps at typical (signoff's clocks check, here with 10 ps of margin), and nets over the
 # constraints' 0.75 ns transition at any corner, buffered beside their driver
-$(eval $(call top_stage,5_4_eco,eco.tcl,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/5_4_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 ECO_REPAIR=drive ECO_CLOCK_BUFFER=sg13g2_buf_16 ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4 ECO_NAME=5_4_eco ECO_SPEF=$(TOP_BUILD)/reports/5_3_eco_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_3_eco_,$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef)))
+$(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/reports/5_3_eco_,ECO_REPAIR=drive ECO_CLOCK_BUFFER=sg13g2_buf_16 ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
 $(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))
