@@ -78,6 +78,15 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 
+# Scan hops into the partitions, timed in shift alone
+# Each partition's scan inputs reach only the scan data pins (SCD) of its first scan flops, which
+# take them only while scan_en is 1 (scripts/check_scan_inputs.py proves this on the partition's
+# final netlist). This mode holds scan_en at 0, so a hop from one partition's lockup latch, or the
+# top's, into the next partition's scan input carries no data here; the views' setup check at
+# the scan input stands whatever scan_en is, as the cells' does at SCD. The shift mode times
+# these hops for setup at its 40 ns period, and both modes keep their hold check.
+set_false_path -setup -through [get_pins {u_link0/scan_in* u_link1/scan_in* u_link2/scan_in* u_link3/scan_in*}]
+
 # Asynchronous resets
 # Each reset is asserted asynchronously and released through its synchronizer, so the bound
 # only has to carry the assertion to every synchronizer flop within one period of its clock.

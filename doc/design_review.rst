@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P27), with the fix and the test or run that
+the project's own findings (P1 to P28), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -498,3 +498,18 @@ cycle, and no serious fault was found in it.
        figure.
      - ``runs/spike_router/route_sizing.rst``, Clock tree balanced to the
        partitions' mean
+   * - P28
+     - The partition's floorplan stage derives the outline's width from the
+       synthesized cell area at 52% utilization, while the outline is a
+       locked limit (``die_area_um2``). Any change that grows the partition's
+       netlist grows its outline past the limit and shifts the top's
+       partition slots: the pop-last merge slot in all five merges gave a
+       1,556.16 um wide partition (1,213,805 um\ :sup:`2` against
+       1,198,828.8), which signoff's goals check failed.
+     - serious
+     - Open: the partitions keep the old merge form, whose netlist is byte
+       for byte the one before, so the outline stays 1,536.96 um. The
+       floorplan stage is to take the frozen width and report the
+       utilization that follows, and fail if that passes the plan's bound.
+     - partition signoff of the trial (``runs/spike_router/route_merge.rst``,
+       Partition with the pop-last form)

@@ -662,6 +662,28 @@ called for it. The outlines stay frozen through both kinds.
        spine registers 6 mm away missed by 0.72 ns at global route, through a
        chain of fanout buffers to 860 reset pins
        (``runs/spike_router/global_route_spine.rst``).
+   * - (this change)
+     - Merge slot (``rtl/merge_slot.sv``), parameter ``POP_LAST``, set in
+       the top's local merge only: the arrival is sorted into a copy of the
+       held entries one entry longer than the slot, and a pop selects that
+       copy shifted by one, so that the pop decision drives one 2:1
+       multiplexer per bit; the store gate opens on an arrival or an occupied
+       entry 0, both registers, instead of on the pop decision. The slot's
+       function is unchanged: the old and the new form ran side by side for
+       2,000,000 random cycles with every entry compared, without a
+       difference (``tests/merge_slot_compare``). The partitions keep the
+       old form, and their synthesized netlist is byte for byte the one
+       before the change.
+     - The top's second route missed setup by 0.471 ns at slow in the local
+       merge: slot 1's store gate enable through the pop decision, then the
+       held entries at -0.16 to -0.36 ns on the loop from the held entries
+       through the merge choice and pop back into them (finding P24,
+       ``runs/spike_router/route_sizing.rst``). The new form took global
+       route after repair from -0.907 ns (TNS -427 ns) to -0.353 ns
+       (TNS -3.5 ns) on the same flow (``runs/spike_router/route_merge.rst``).
+       In the partitions it would cost about a thousand cells, and the
+       partition's outline follows its cell area (finding P28), so they keep
+       the smaller form.
 
 The frozen outlines are locked limits (``die_area_um2`` at each level).
 

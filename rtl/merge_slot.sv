@@ -1,6 +1,7 @@
 // Sorted merge slot
 module merge_slot #(
-  parameter int DEPTH = router_pkg::MERGE_DEPTH
+  parameter int DEPTH = router_pkg::MERGE_DEPTH,
+  parameter bit POP_LAST = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -108,12 +109,72 @@ module merge_slot #(
     assign take_behind[k] = pop && !arrival_first && !pop_mark[k+1];
     assign take_arrival[k] = pop ? (!arrival_first && pop_mark[k+1] && !pop_mark[k]) : (hold_mark[k+1] && !hold_mark[k]);
 
-    assign store_event[k] = ({32{take_ahead[k]}} & ahead_event) | ({32{take_own[k]}} & held_event[k]) | ({32{take_behind[k]}} & behind_event) | ({32{take_arrival[k]}} & arrival_event);
-    assign store_valid[k] = (take_ahead[k] && ahead_valid) || (take_own[k] && held_valid[k]) || (take_behind[k] && behind_valid) || take_arrival[k];
+    if (!POP_LAST) begin : g_select
+      assign store_event[k] = ({32{take_ahead[k]}} & ahead_event) | ({32{take_own[k]}} & held_event[k]) | ({32{take_behind[k]}} & behind_event) | ({32{take_arrival[k]}} & arrival_event);
+      assign store_valid[k] = (take_ahead[k] && ahead_valid) || (take_own[k] && held_valid[k]) || (take_behind[k] && behind_valid) || take_arrival[k];
+    end
+  end
+
+  // Pop-last form: sort the arrival in as if nothing were popped
+  // place[k] is set when the arrival goes at or before entry k, and mark[k] is place[k-1]. insert
+  // has one entry more than the slot: entry k takes the entry ahead when the place is at or
+  // before it, the arrival at the place, and its own value behind the place. A pop removes the
+  // first sorted entry, so each held entry then takes insert[k+1], and pop, which the merge
+  // choice decides last in the cycle, selects one 2:1 multiplexer per bit instead of entering
+  // the selects above. The form costs about a thousand cells for four slots.
+  if (POP_LAST) begin : g_pop_last
+    logic [DEPTH:0]   place;
+    logic [DEPTH+1:0] mark;
+    logic [31:0]      insert_event [DEPTH+1];
+    logic [DEPTH:0]   insert_valid;
+
+    for (genvar k = 0; k <= DEPTH; k++) begin : g_place
+      assign place[k] = arrival_valid && (|goes_before[k:0]);
+    end
+
+    assign mark = {place, 1'b0};
+
+    for (genvar k = 0; k <= DEPTH; k++) begin : g_insert
+      logic [31:0] ahead_event;
+      logic [31:0] own_event;
+      logic        ahead_valid;
+      logic        own_valid;
+
+      if (k == 0) begin : g_first
+        assign ahead_event = '0;
+        assign ahead_valid = 1'b0;
+      end else begin : g_follow
+        assign ahead_event = held_event[k-1];
+        assign ahead_valid = held_valid[k-1];
+      end
+
+      if (k == DEPTH) begin : g_beyond
+        assign own_event = '0;
+        assign own_valid = 1'b0;
+      end else begin : g_own
+        assign own_event = held_event[k];
+        assign own_valid = held_valid[k];
+      end
+
+      assign insert_event[k] = mark[k] ? ahead_event : (mark[k+1] ? arrival_event : own_event);
+      assign insert_valid[k] = mark[k] ? ahead_valid : (mark[k+1] || own_valid);
+    end
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_store
+      assign store_event[k] = pop ? insert_event[k+1] : insert_event[k];
+      assign store_valid[k] = pop ? insert_valid[k+1] : insert_valid[k];
+    end
   end
 
   // Clock the entries only when they change
-  assign store_enable = pop ? !arrival_first : arrival_valid;
+  // The pop-last form also opens the gate in cycles without a change, in which insert holds
+  // every entry's own value, so that its enable comes from registers alone: a pop comes only for
+  // an occupied slot (merge_choice grants occupied slots alone).
+  if (POP_LAST) begin : g_enable_last
+    assign store_enable = arrival_valid || held_valid[0];
+  end else begin : g_enable_first
+    assign store_enable = pop ? !arrival_first : arrival_valid;
+  end
 
   clock_gate u_store_gate (
     .clk      (clk),

@@ -1,6 +1,7 @@
 // Output merge
 module output_merge #(
-  parameter int DEPTH = router_pkg::MERGE_DEPTH
+  parameter int DEPTH = router_pkg::MERGE_DEPTH,
+  parameter bit POP_LAST = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -51,7 +52,8 @@ module output_merge #(
   // Sorted slots
   for (genvar s = 0; s < 4; s++) begin : g_slot
     merge_slot #(
-      .DEPTH(DEPTH)
+      .DEPTH   (DEPTH),
+      .POP_LAST(POP_LAST)
     ) u_slot (
       .clk          (clk),
       .rst_n        (rst_n),

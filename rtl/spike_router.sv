@@ -318,7 +318,11 @@ module spike_router (
   );
 
   // Local merge, with slots link0 to link3
-  output_merge u_local_merge (
+  // Its slots spread over 1,200 um of the top, so they take the pop-last form, in which the pop
+  // decision selects one multiplexer per bit; the partitions' merges keep the smaller form.
+  output_merge #(
+    .POP_LAST(1'b1)
+  ) u_local_merge (
     .clk        (clk_router),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

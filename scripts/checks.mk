@@ -20,10 +20,10 @@ TOP_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/spike_router/signoff_full
 PIN_ORDER_DIR ?= $(CHECKS_ROOT)/handoff
 SPEF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 
-OWN_CHECKS := check-four-state check-scan-chains check-ir-sum check-current-density check-tm2-spacing \
-  check-clock-slew check-pin-order check-flat-timing
+OWN_CHECKS := check-four-state check-scan-chains check-scan-inputs check-ir-sum check-current-density \
+  check-tm2-spacing check-clock-slew check-pin-order check-flat-timing
 
-.PHONY: own-checks own-check-faults pin-order $(OWN_CHECKS) four-state-rtl four-state-synth four-state-partition \
+.PHONY: own-checks own-check-faults pin-order check-scan-inputs $(OWN_CHECKS) four-state-rtl four-state-synth four-state-partition \
   four-state-final scan-chains-partition scan-chains-top current-density-partition current-density-top \
   clock-slew-partition clock-slew-top pin-order-partition pin-order-top
 
@@ -66,6 +66,11 @@ scan-chains-partition:
 scan-chains-top:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(TOP_FINAL_DIR)/final.v $(LP_FINAL_DIR)/final.v \
 	  --top spike_router --chains 9 --name spike_router --threads $(CHECKS_THREADS)
+
+# The partition's scan inputs feed only scan data pins under scan_en, the reason for the top's
+# functional constraints to leave the scan hops between partitions to the shift mode
+check-scan-inputs:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_inputs.py $(LP_FINAL_DIR)/final.v --top link_partition
 
 # Static drop of both levels together
 check-ir-sum:
@@ -163,6 +168,9 @@ own-check-faults:
 	  --top small_block --chains 2 --name bypass --out $(FAULTS)/scan_chains
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $(CHECKS_CASES)/scan_chains/small_top.v \
 	  $(CHECKS_CASES)/scan_chains/bypass.v --top small_top --chains 2 --name small_top --out $(FAULTS)/scan_chains
+	@echo "faults: scan inputs, one reaching a functional data pin and one a flop under another enable"
+	$(EXPECT) 'FAIL small_block: 2 loads other than a scan flop.s SCD under scan_en' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_scan_inputs.py $(CHECKS_CASES)/scan_inputs/functional_use.v --top small_block
 	@echo "faults: static drop, two levels that pass alone and exceed 3% together"
 	$(EXPECT) 'FAIL sum 1.4200% \+ 1.6100% = 3.0300%' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_ir_sum.py \
 	  --partition $(CHECKS_CASES)/ir_sum/partition.json --top $(CHECKS_CASES)/ir_sum/top.json
