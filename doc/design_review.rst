@@ -414,7 +414,13 @@ cycle, and no serious fault was found in it.
        clock cell and takes the 5% derate on its whole insertion of about
        4 ns, with no reconvergence credit.
      - serious
-     - Open: moving the 17 gates onto the register tree after the tree lowered
+     - The local merge's slots take the pop-last form (``rtl/merge_slot.sv``,
+       ``POP_LAST``, top only): a pop selects the held entries shifted by
+       one through one 2:1 multiplexer per bit, and the store gate opens on
+       registers alone, which removes the gate enable from the pop loop.
+       Global route after repair then read -0.353 ns (TNS -3.5 ns) against
+       -0.907 ns (TNS -427 ns) on the same flow, the worst paths no longer in
+       the local merge. Before that: moving the 17 gates onto the register tree after the tree lowered
        the skew from 0.610 to 0.444 ns but not the slack (-0.959 against
        -0.919 ns at global route), so it was not taken. The tree has 19 to 28
        levels from the port to a gate; a shallower tree for the top's
@@ -426,17 +432,20 @@ cycle, and no serious fault was found in it.
        at -0.36 ns on the loop from the held entries through the pop decision
        back into them, which no clock skew helps. Splitting the store gate per
        entry, or deciding pop a cycle ahead, changes ``rtl/merge_slot.sv``,
-       which the partition shares.
+       which the partition shares; the parameter keeps the partitions'
+       netlist as it was.
      - ``runs/spike_router/global_route_spine.rst``, Gates on the register
-       tree; ``runs/spike_router/route_sizing.rst``, Sizing rounds
+       tree; ``runs/spike_router/route_sizing.rst``, Sizing rounds;
+       ``runs/spike_router/route_merge.rst``; ``tests/merge_slot_compare``
    * - P25
      - The scan hops from one partition's scan output to the next one's scan
        input miss setup by up to 0.923 ns in the top's functional mode at
        signoff, and by 1.119 ns at the partitions' first scan flops in flat
        timing. The scan flops' setup checks at SCD hold whatever ``scan_en``
-       is, in the views and in the cells alike, so the hops must meet the
-       functional half cycle, while the implementation flow bounded them at
-       20 ns as shift-only and never repaired them. The flow's final timing
+       is, in the views and in the cells alike, so the functional
+       constraints timed the hops at the half cycle, while the
+       implementation flow bounded them at 20 ns as shift-only and never
+       repaired them. The flow's final timing
        and signoff agree on the figure.
      - serious
      - The flow's bound on the hops is dropped, so that repair puts
@@ -447,11 +456,18 @@ cycle, and no serious fault was found in it.
        of wire to the first repeater from a weak cell inside (3.418 ns at
        slow against 2.73 ns at 1 fF). The routed repair now puts a buffer
        beside each partition output pin whose paths miss setup (14 scan
-       outputs), which took the worst hop from -0.446 to -0.081 ns. Open
-       until the hops meet setup.
+       outputs), which took the worst hop from -0.446 to -0.081 ns. The
+       functional constraints now leave the hops' setup to the shift mode
+       (``set_false_path -setup -through`` the partitions' scan inputs): each
+       scan input reaches only the SCD pins of scan flops under ``scan_en``
+       (own check ``check-scan-inputs`` on the partition's final netlist),
+       and the functional mode holds ``scan_en`` at 0, so a hop carries no
+       data there; Liberty's SCD check has no condition on SCE. The shift
+       mode times the hops at 40 ns, and both modes keep their hold checks.
      - signoff slack of the routed top and own check flat-timing
        (``runs/spike_router/route_spine.rst``,
-       ``runs/spike_router/route_sizing.rst``)
+       ``runs/spike_router/route_sizing.rst``), own check
+       ``check-scan-inputs``
    * - P26
      - The routed stages read the constraints before the extracted wires, so
        ``at_mean_arrival`` chose its reference register on estimated wires.
@@ -507,9 +523,13 @@ cycle, and no serious fault was found in it.
        1,556.16 um wide partition (1,213,805 um\ :sup:`2` against
        1,198,828.8), which signoff's goals check failed.
      - serious
-     - Open: the partitions keep the old merge form, whose netlist is byte
-       for byte the one before, so the outline stays 1,536.96 um. The
-       floorplan stage is to take the frozen width and report the
-       utilization that follows, and fail if that passes the plan's bound.
-     - partition signoff of the trial (``runs/spike_router/route_merge.rst``,
-       Partition with the pop-last form)
+     - The partitions keep the old merge form, whose netlist is byte for
+       byte the one before, so the outline stays 1,536.96 um. The floorplan
+       stage now reads the frozen die area from the locked limits and stops
+       when the outline that the netlist asks for lies outside it: on the
+       pop-last netlist it stopped with "outline 1556.16 x 780.00 um is
+       1213804.8 um2, outside the frozen 1198729 to 1198929 um2", and on the
+       committed netlist it wrote the same database as before, byte for byte.
+     - partition signoff of the trial and the floorplan stage's two runs
+       (``runs/spike_router/route_merge.rst``, Partition with the pop-last
+       form)

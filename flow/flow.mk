@@ -77,7 +77,7 @@ $(4): $(LP_BUILD)/stamps/$(1).sha256
 	  STAGE_LOG=$(LP_BUILD)/logs/$(1).log $(5)
 endef
 
-$(eval $(call partition_stage,2_1_floorplan,floorplan.tcl,$(LP_NETLIST),$(LP_BUILD)/2_1_floorplan.odb))
+$(eval $(call partition_stage,2_1_floorplan,floorplan.tcl,$(LP_NETLIST),$(LP_BUILD)/2_1_floorplan.odb,OUTLINE_LIMITS=$(FLOW_ROOT)/signoff/link_partition.limits.toml,$(FLOW_ROOT)/signoff/link_partition.limits.toml))
 $(eval $(call partition_stage,2_2_scan,scan.tcl,$(LP_BUILD)/2_1_floorplan.odb,$(LP_BUILD)/2_2_scan.odb,,$(FLOW_ROOT)/flow/common/scan_replace.tcl))
 $(eval $(call partition_stage,2_3_grid,grid.tcl,$(LP_BUILD)/2_2_scan.odb,$(LP_BUILD)/2_3_grid.odb))
 $(eval $(call partition_stage,3_1_global_place,global_place.tcl,$(LP_BUILD)/2_3_grid.odb,$(LP_BUILD)/3_1_global_place.odb))

@@ -70,6 +70,22 @@ puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, starting u
   $width $height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Hold the outline to the one frozen at RTL freeze
+# The width follows the cell area, so a netlist that grows would widen the partition and move
+# the top's partition slots; the locked limits give the frozen die area.
+set limits [open $::env(OUTLINE_LIMITS)]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmin = ([0-9.]+)\s*\nmax = ([0-9.]+)} $limits_text -> area_min area_max]} {
+  error "floorplan: no die_area_um2 goal in $::env(OUTLINE_LIMITS)"
+}
+set die_area [expr {$width * $height}]
+if {$die_area < $area_min || $die_area > $area_max} {
+  error [format "floorplan: outline %.2f x %.2f um is %.1f um2, outside the frozen %s to %s um2" \
+    $width $height $die_area $area_min $area_max]
+}
+puts [format "floorplan: outline within the frozen die area, %.1f um2" $die_area]
+
 # Stack the banks at the south-west corner, pins facing the lookup channel
 if {[llength $banks] != 2} {
   error "floorplan: expected two $::env(BANK_MASTER) instances, found [llength $banks]"
