@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P28), with the fix and the test or run that
+the project's own findings (P1 to P29), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -533,3 +533,25 @@ cycle, and no serious fault was found in it.
      - partition signoff of the trial and the floorplan stage's two runs
        (``runs/spike_router/route_merge.rst``, Partition with the pop-last
        form)
+   * - P29
+     - The partition's timing views are written with an ideal edge at
+       ``clk_router`` (no driving cell, no input transition), and their arcs
+       depend on the output load alone. In the top, the tree gave
+       ``u_link3``'s clock pin a 0.485 ns edge at slow on the second route,
+       through which the partition's first clock buffer took 0.253 ns
+       instead of 0.087 ns: its registers came 0.18 ns later than the view
+       says. The top's implementation and its signoff read the views, so
+       their timing at ``u_link3``'s boundary is off by up to about 0.18 ns
+       at slow; only flat timing sees it. The top's own timing model, written
+       from the partition's view, was optimistic by up to 208 ps for the
+       same reason.
+     - serious
+     - The top's timing model is now written in OpenSTA from both levels'
+       final netlists and parasitics (``flow/spike_router/views.tcl``), and
+       is within 26 ps of flat timing at every corner
+       (``make timing-model``). Open for the partition's views: write them
+       with an input transition at ``clk_router`` as slow as the top's
+       tree gives, or hold the top's tree to a sharp edge at the partitions'
+       clock pins.
+     - ``make timing-model`` (``doc/integration.rst``, Timing model), own
+       check ``flat-timing``

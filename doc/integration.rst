@@ -69,43 +69,48 @@ the next section describes.
 Timing model
 ------------
 
+The Liberty views are written in OpenSTA from the final netlists of the top
+and the partitions with both levels' parasitics, so each partition's
+registers see the clock edge that the top's tree gives them. Derate the
+block's cell as you derate any other cell, because its clock-to-output arcs
+carry no on-chip variation. Its setup and hold arcs already include the
+block's 5% derates, so give the block no check derate of its own. The setup
+arc on ``rst_router_n`` states the constraints' bound on the reset's
+assertion, one router period without the block's clock latency.
+
 ``scripts/compare_timing_model.py`` (``make timing-model``) compares the
 Liberty arc at every port (input setup and hold, clock to output) with the
 worst flat path of the whole block, top and four partitions, at slow,
 typical and fast, and fails where the model is optimistic by more than
-50 ps. On the second route's views and layout every port has its arc, and the
-model comes out optimistic in three ways.
+50 ps. It reads each clock-to-output arc as your timer does, at the output
+load plus the pin's own capacitance and with the constraints' cell derates.
+On the third route's layout (the pop-last local merge) every arc is within
+26 ps of flat timing:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 16 42 42
 
-   * - Arcs
-     - Most optimistic, slow / typical / fast
-     - Cause
-   * - every arc
-     - about 7% of the arc (median at slow)
-     - The views carry no on-chip variation. With the constraints' derates
-       dropped from the flat timing, 222 of 896 arcs stay over 50 ps at
-       slow, 157 at typical and 79 at fast.
-   * - link ports, ``u_link3``'s above all
-     - 208 / 135 / 88 ps, without derates
-     - The model places the partitions' clock early, more toward
-       ``u_link3``. The error is equal and opposite on the max and min arcs,
-       so a link input's hold is optimistic by up to 163 ps at slow.
-   * - ``rst_router_n``
-     - 3.64 / 2.27 / 1.53 ns
-     - The block bounds the reset's assertion at one router period without
-       clock latency, and the view turns that bound into a setup arc that
-       counts from the clock pin.
+   * - Corner
+     - Most optimistic
+     - Largest difference
+   * - slow
+     - 21 ps, ``local_tx_data[4]`` (min clock to output)
+     - 26 ps pessimistic, ``local_tx_data[4]`` (max clock to output)
+   * - typical
+     - 14 ps, ``local_tx_valid`` (min clock to output)
+     - 16 ps pessimistic, ``local_tx_data[4]`` (max clock to output)
+   * - fast
+     - 9 ps, ``local_tx_valid`` (min clock to output)
+     - 10 ps pessimistic, ``local_rx_ready`` (max clock to output)
 
-Until the views are written again, apply a 5% derate to the block's arcs,
-cell checks included, and take each port's flat figure, with its difference
-from the view, from ``build/checks/timing_model/arcs_CORNER.tsv`` after
-``make timing-model``. With derates the largest optimism at slow is 442 ps
-on ``link3_tx_data`` (clock to output) and 347 ps on ``link3_tx_ready``
-(hold). The view's setup arc on ``rst_router_n`` has no use to you, because
-the reset needs no timing relation to either clock (see Clocks and resets).
+The setup and hold arcs agree with flat timing by construction: the views
+stage computes each of them in the same flat session that the comparison
+repeats, so the comparison shows that they are written and read back
+correctly, not that their definition is right. The definition is the
+constraints': each port's worst path to a register of the block, with the
+block's derates and without clock uncertainty, counted from the port to the
+rising clock edge at the block's clock pin.
 
 Outline and pins
 ----------------

@@ -104,7 +104,7 @@ puts "session done"
 """
 
 
-# Read every pin's arcs from a Liberty view: constraints as scalars, delays as tables of load
+# Read every pin's arcs and capacitance from a Liberty view: constraints as scalars, delays as tables of load
 def read_liberty(path):
     text = Path(path).read_text()
     template = re.search(r"lu_table_template\((\w+)\)\s*{\s*variable_1\s*:\s*(\w+);\s*index_1\(\"([^\"]+)\"\);\s*}",
@@ -112,9 +112,12 @@ def read_liberty(path):
     if not template or template.group(2) != "total_output_net_capacitance":
         raise ValueError(f"{path}: no delay template on output load alone")
     arcs = {}
+    capacitances = {}
     for block in re.split(r"\n\s*pin\(\"", text)[1:]:
         pin = block.split('"', 1)[0]
         arcs.setdefault(pin, [])
+        capacitance = re.match(r"[^{]*{\s*direction\s*:\s*\w+;\s*capacitance\s*:\s*([0-9.]+);", block)
+        capacitances[pin] = float(capacitance.group(1)) if capacitance else 0.0
         for timing in re.findall(r"timing\(\)\s*{(.*?)\n      }", block, re.S):
             related = re.search(r'related_pin\s*:\s*"(\w+)";', timing)
             kind = re.search(r"timing_type\s*:\s*(\w+);", timing)
@@ -132,7 +135,7 @@ def read_liberty(path):
                 loads = [float(value) for value in index.group(1).split(",")] if index else None
                 tables[table] = (loads, points)
             arcs[pin].append((related.group(1), kind.group(1), tables))
-    return arcs
+    return arcs, capacitances
 
 
 # One table at one load, linear between its points and beyond its ends
@@ -226,10 +229,26 @@ def main():
         verdict(False, f"{len(loads)} output loads in {arguments.sdc}, so the model's delays have no single load")
         return tally.finish()
     load = float(loads.pop())
-    report.append(f"Constraints {arguments.sdc}, output load {load} pF, clock uncertainty set to zero,")
+
+    # Take the cell derates from the constraints, which a reader applies to the model's delay arcs
+    # as to any cell's, and never to its setup and hold arcs
+    derates = {"max": 1.0, "min": 1.0}
+    if not arguments.without_derates:
+        for side, delay in (("late", "max"), ("early", "min")):
+            found = set(re.findall(rf"^set_timing_derate\s+-{side}\s+([0-9.]+)\s+-cell_delay",
+                                   Path(arguments.sdc).read_text(), re.M))
+            if len(found) > 1:
+                verdict(False, f"{len(found)} {side} cell derates in {arguments.sdc}, so the delay arcs have no single one")
+                return tally.finish()
+            if found:
+                derates[delay] = float(found.pop())
+    report.append(f"Constraints {arguments.sdc}, output load {load} pF besides each output pin's capacitance,")
+    report.append("clock uncertainty set to zero,")
     report.append("ports without driving cells, as the views are written"
-                  + (", and without the constraints' timing derates." if arguments.without_derates else "."))
-    report.append(f"Optimistic: the model asks less setup or hold, or gives a later (max) or earlier (min) output")
+                  + (", and without the constraints' timing derates." if arguments.without_derates else
+                     f", the model's delay arcs derated as a reader derates them (late {derates['max']},"
+                     f" early {derates['min']})."))
+    report.append(f"Optimistic: the model asks less setup or hold, or gives an earlier (max) or later (min) output")
     report.append(f"than flat timing does, by more than {OPTIMISTIC_NS * 1000:.0f} ps.")
     report.append("")
 
@@ -244,7 +263,7 @@ def main():
     for corner in corners:
         # Read the model's arcs
         try:
-            arcs = read_liberty(needed[f"{corner} model"])
+            arcs, capacitances = read_liberty(needed[f"{corner} model"])
         except (ValueError, OSError) as error:
             verdict(False, f"{corner}: model unread: {error}")
             continue
@@ -307,11 +326,14 @@ def main():
         rows = []
         missing_arcs = []
         for port, delay, clock, kind, flat_ns, endpoint in figures:
-            model_ns = model_figure(arcs, port, delay, clock, kind, load)
+            # A reader's net holds the output pin's own capacitance besides the load
+            model_ns = model_figure(arcs, port, delay, clock, kind, load + capacitances.get(port, 0.0))
             if model_ns is None:
                 missing_arcs.append(f"{port} ({delay} {kind} to {clock})")
                 continue
             flat_ns = float(flat_ns)
+            if kind in ("rising_edge", "falling_edge"):
+                model_ns *= derates[delay]
             # Positive where the model is optimistic
             if kind in ("rising_edge", "falling_edge") and delay == "min":
                 difference = model_ns - flat_ns

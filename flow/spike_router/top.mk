@@ -15,10 +15,12 @@ TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/lin
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
   $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_ROOT)/flow/common/layer_rc.tcl
 
-TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk \
-  DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)
+TOP_STAGE_ARGS = DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)
+TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk $(TOP_STAGE_ARGS)
+TOP_STA_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/sta_stage.mk $(TOP_STAGE_ARGS)
 
-# One stage: name, script, input, output, command prefix, extra stage arguments and extra inputs
+# One stage: name, script, input, output, command prefix, extra stage arguments, extra inputs, and
+# the stage's tool when it is not openroad (TOP_STA_STAGE)
 # A stage reruns when the content of one of its inputs or its arguments changes, never for a
 # date alone. A script named without a folder is the top's own; the routed stages run the
 # partition's scripts, named by their path under flow/.
@@ -29,7 +31,7 @@ $(TOP_BUILD)/stamps/$(1).sha256: $(3) $(TOP_BUILT_INPUTS) FORCE
 
 $(4): $(TOP_BUILD)/stamps/$(1).sha256
 	@rm -f $$@
-	@$(5) $(TOP_STAGE) STAGE_SCRIPT=$(call top_script,$(2)) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
+	@$(5) $(or $(8),$(TOP_STAGE)) STAGE_SCRIPT=$(call top_script,$(2)) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
 	  STAGE_LOG=$(TOP_BUILD)/logs/$(1).log $(6)
 endef
 
@@ -119,12 +121,13 @@ $(eval $(call stream_gds,spike_router,$(TOP_BUILD),$(LP_GDS_INPUTS) $(TOP_VIEWS)
 $(eval $(call final_withdrawn,$(TOP_BUILD)))
 
 # Hand-off views of the block
-# Each corner's timing view is written in a session of its own, from the functional constraints
-# without driving cells; the abstract comes with the slow one.
+# Each corner's timing view is written in an OpenSTA session of its own, from the final netlists
+# and parasitics of the top and the partition, with the functional constraints without driving
+# cells (flow/spike_router/views.tcl). The abstract comes from the final database.
 TOP_HANDOFF := $(TOP_ROOT)/build/handoff
 TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/spike_router_$(corner).lib)
-$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0,$(TOP_FINAL)/final_$(corner).spef)))
-$(TOP_BUILD)/views/spike_router.lef: $(TOP_BUILD)/views/spike_router_slow.lib
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.v,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(LP_FINAL),$(TOP_FINAL)/final_$(corner).spef $(LP_FINAL)/final.v $(LP_FINAL)/final_$(corner).spef,$(TOP_STA_STAGE))))
+$(eval $(call top_stage,7_abstract,abstract.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.lef,,CORNERS=slow SCAN_FREE=0))
 
 # Gather the views into one folder with a list of their checksums
 # The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
