@@ -9,13 +9,15 @@ to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
-The block is not signed off. The partition passes its whole signoff run. The
-top with the spine stage has been routed twice, and its last whole signoff run
-(layout of commit 055b957) misses setup by 0.471 ns at slow in the local merge
-and passes every other timing, electrical and physical check. Figures below
-say which layout they come from: the first pass (commit 0a77d55, before the
-spine stage) or the second route of the spine stage (055b957). They change
-when the top is closed, and so does the package.
+Both levels pass their whole signoff runs, recorded in ``runs/signoff.csv``:
+the partition, and the top on its third route (layout built by the flow of
+commit c5efd27), whose local merge takes the pop-last form. The block is not
+released: flat timing across both levels still misses hold at the local port
+(findings P27 and P29 of the review table), and the package has
+not yet been built from one clean-checkout ``make signoff``. Figures below say
+which layout they come from: the first pass (commit 0a77d55, before the spine
+stage), the second route of the spine stage (055b957), or the third route
+(c5efd27).
 
 Hand-off package
 ----------------
@@ -142,8 +144,10 @@ outline is 7,020 x 1,170 um, the LEF's SIZE, locked at RTL freeze.
 
 The pin order file lists the 454 signal pins, one a line, with edge, name,
 position along the edge in um and layer. The committed file is written from
-the second route's final DEF (``make pin-order``), and ``make handoff`` fails
-on any pin that differs.
+the third route's final DEF (``make pin-order``), and ``make handoff`` fails
+on any pin that differs. The local port's 68 pins are centred over the local
+merge's region, which the pop-last form widened, so they moved 27.84 um west
+from the second route's, in the same order and pitch.
 
 Layers over the block
 ---------------------
@@ -206,10 +210,13 @@ comes on top. The measured drops are below.
    * - top, grid rebuilt on the first pass's layout
      - 0.116% on VDD, 0.110% on VSS
      - signoff ``ir`` on that layout alone, not a full flow run
+   * - top, third route
+     - 0.070% on VDD, 0.074% on VSS
+     - top signoff run, third route
 
-With the rebuilt grid the block's own drop is about 0.175% of its 3%. That
-estimate is the only figure that tells how much of the 3% the block leaves
-unused. It becomes a measurement with the routed top's signoff run. Keep
+On the third route the block's own static drop, both levels together, is
+0.133% of its 3% (partition 0.058%, top 0.074% on VSS; signoff's IR check and
+own check ``ir-sum``), which leaves the rest to the reticle's grid. Keep
 TM2.bR between your straps and the block's as well, at the edges where they
 meet and wherever your straps run beside the block's.
 

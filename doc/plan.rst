@@ -662,7 +662,7 @@ called for it. The outlines stay frozen through both kinds.
        spine registers 6 mm away missed by 0.72 ns at global route, through a
        chain of fanout buffers to 860 reset pins
        (``runs/spike_router/global_route_spine.rst``).
-   * - (this change)
+   * - c5efd27
      - Merge slot (``rtl/merge_slot.sv``), parameter ``POP_LAST``, set in
        the top's local merge only: the arrival is sorted into a copy of the
        held entries one entry longer than the slot, and a pop selects that
@@ -680,7 +680,9 @@ called for it. The outlines stay frozen through both kinds.
        through the merge choice and pop back into them (finding P24,
        ``runs/spike_router/route_sizing.rst``). The new form took global
        route after repair from -0.907 ns (TNS -427 ns) to -0.353 ns
-       (TNS -3.5 ns) on the same flow (``runs/spike_router/route_merge.rst``).
+       (TNS -3.5 ns) on the same flow in a trial, and the third route,
+       with the scan hops' setup left to the shift mode, passed the top's
+       whole signoff run (``runs/spike_router/route_merge.rst``).
        In the partitions it would cost about a thousand cells, and the
        partition's outline follows its cell area (finding P28), so they keep
        the smaller form.
@@ -1205,13 +1207,19 @@ reset bypass from ``rst_router_n``, a path that carries data only in test mode,
 and the flow bounds it at its shift-mode figure of 40 ns rather than at the
 functional period. Sign-off never sees that bound, because its functional mode
 holds both inputs at 0. The hops from one partition's scan output to the next
-one's scan input get no such bound: the scan flops' setup checks at their scan
-input hold whatever ``scan_en`` is, so sign-off and flat timing time the hops
-in the functional mode, and they must meet the half cycle that the lockup
-latch leaves them (finding P25). A partition's scan output comes from a weak
-cell inside, 2.73 ns after the falling edge at 1 fF in the slow view and
-3.42 ns at the 97 fF of a hop's first wire segment, so the top puts a buffer
-beside each scan output pin and leaves the partition only the pin's own load.
+one's scan input carry data only in shift: each partition scan input reaches
+only the scan data pins of scan flops under ``scan_en`` (own check
+``scan-inputs``). The scan flops' setup checks at their scan data pin hold
+whatever ``scan_en`` is, so without an exception the functional mode would time
+the hops at the half cycle that the lockup latch leaves them (finding P25); the
+functional constraints therefore remove the hops' setup check
+(``set_false_path -setup -through`` the partitions' scan inputs), and the shift
+mode times them at 40 ns. Both modes keep their hold checks. A partition's
+scan output comes from a weak cell inside, 2.73 ns after the falling edge at
+1 fF in the slow view and 3.42 ns at the 97 fF of a hop's first wire segment,
+so the routed repair puts a buffer beside any partition output pin whose
+path misses setup, which leaves the partition only the pin's own load; on
+the third route no output needed one.
 
 Both levels count their port budgets from the mean clock arrival of their
 registers, and the budgets above assume that the top's registers and the

@@ -110,6 +110,30 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 370,827 (23,512 cells)
+   * - pop-last merge slot in the partition, 2.6 ns scan output budget (trial)
+     - global route (GRT-0116 after repair)
+     - +0.063
+     - 0
+     - -0.506 (slow)
+     -
+     -
+     -
+   * - pop-last merge slot, latches at the scan outputs (trial), signoff FAIL
+     - signoff
+     - -0.331
+     - -0.763
+     - +0.035 (fast)
+     - 0
+     - 0
+     - outline 1,556.16 um wide, over the frozen limit
+   * - rebuilt with the partitions' merge unchanged (c5efd27), signoff PASS
+     - signoff
+     - +0.053
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 370,827, the same database
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
@@ -369,6 +393,46 @@ recorded with --record.
      - 0
      -
      -
+   * - pop-last local merge (trial, partitions' views of the second route)
+     - global route
+     - -0.353
+     - -3.5
+     - met
+     - 0
+     -
+     -
+   * - same, arrival gates 0.5 ns ahead (trial)
+     - global route
+     - -0.272
+     - -2.5
+     - -0.021 (slow)
+     - 0
+     -
+     -
+   * - third route: pop-last local merge, scan hops shift-only (c5efd27)
+     - global route
+     - -0.029
+     - -0.029
+     - +0.044 (slow)
+     - 0
+     -
+     -
+   * - same, routed
+     - detailed route, extracted
+     - +0.226
+     - 0
+     - -0.056 (slow)
+     - 0
+     - 0
+     -
+   * - same, sizing and drive rounds
+     - signoff
+     - +0.194
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 5,622,044 (with macros)
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -376,7 +440,9 @@ With the spine stage the top has been placed, routed and signed off once
 ``runs/spike_router/global_route_spine.rst``,
 ``runs/spike_router/route_spine.rst``), and routed again without the flow's
 bound on the scan hops, with sizing rounds, pin buffers on the partitions' scan
-outputs and a drive round (``runs/spike_router/route_sizing.rst``).
+outputs and a drive round (``runs/spike_router/route_sizing.rst``), and a
+third time with the local merge in the pop-last form, which passes its whole
+signoff run (``runs/spike_router/route_merge.rst``).
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without

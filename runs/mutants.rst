@@ -68,6 +68,45 @@ from ``signoff run ... --only mutants`` on the testbench of commit 0ca2a79
        its own bank, captured at the edge before its use. An extra read
        changes the capture register one edge after that use.
 
+Third route
+-----------
+
+The top's whole signoff run on the third route (the pop-last local merge)
+drew its mutants again from the changed RTL and left three alive, 28 of 30 and
+19 of 20 caught. Two are the ones argued above (top 4, ``state == DATA``, and
+top 95, ``!sram_write``). The third is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - top 28
+     - ``parity && (syndrome == POSITION)`` stuck at 0 for data bit 17 in
+       ``u_link1``'s SEC-DED decoder, so a single error in that bit, mask
+       bit 1, stays uncorrected
+     - caught
+     - ``errors``: at each link, an entry whose clean mask names the next
+       link is stored with its own port's mask bit flipped, the own port is
+       marked dead, and a map entry steers to local and a third link. The
+       interface specification corrects the entry before it applies the map
+       and drops the own-port copy after (Forming the copies), so exactly one
+       copy must leave, at the clean destination. Before this check the
+       mutant's extra own-port bit was dropped with the U-turn copy and
+       nothing showed it; with it, the mutant sends copies to local and link3
+       and the test fails ("own-port flip at link1: local issued 1 copies,
+       expected 0"), in signoff's own all-mutant model with
+       ``+signoff_mutant=28``, while the same model without a mutant passes.
+
+With the new check, ``signoff run ... --only lock,design,bench,coverage,mutants``
+passed at both levels: the top's 16 bench runs, coverage, and mutants with
+survivors 4 and 95 only (28 caught), and the partition's 15 runs with its
+survivors 10, 24 and 109 as above. The top's whole signoff run recorded in
+``runs/signoff.csv`` ran on the bench before this check.
+
 Weaknesses
 ----------
 

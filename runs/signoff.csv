@@ -41,3 +41,47 @@ link_partition,setup_slack_ns,0.052844
 link_partition,synth_cells,18580
 link_partition,timed_endpoints,12344
 link_partition,wire_length_um,1.30194e+06
+spike_router,bench_ahb_waits_link_commit,8
+spike_router,bench_ahb_waits_link_register,7
+spike_router,bench_ahb_waits_link_table_read,8
+spike_router,bench_ahb_waits_local_commit,7
+spike_router,bench_ahb_waits_local_register,6
+spike_router,bench_ahb_waits_local_table_read,7
+spike_router,bench_ahb_waits_port_enable,5
+spike_router,bench_cycles,9100
+spike_router,bench_events_per_cycle,5
+spike_router,bench_latency_cycles,8
+spike_router,bench_pair_latency_link0_link1,8
+spike_router,bench_pair_latency_link0_link2,8
+spike_router,bench_pair_latency_link0_link3,8
+spike_router,bench_pair_latency_link0_local,7
+spike_router,bench_pair_latency_link1_link0,8
+spike_router,bench_pair_latency_link1_link2,8
+spike_router,bench_pair_latency_link1_link3,8
+spike_router,bench_pair_latency_link1_local,7
+spike_router,bench_pair_latency_link2_link0,8
+spike_router,bench_pair_latency_link2_link1,8
+spike_router,bench_pair_latency_link2_link3,8
+spike_router,bench_pair_latency_link2_local,7
+spike_router,bench_pair_latency_link3_link0,8
+spike_router,bench_pair_latency_link3_link1,8
+spike_router,bench_pair_latency_link3_link2,8
+spike_router,bench_pair_latency_link3_local,7
+spike_router,bench_pair_latency_local_link0,8
+spike_router,bench_pair_latency_local_link1,8
+spike_router,bench_pair_latency_local_link2,8
+spike_router,bench_pair_latency_local_link3,8
+spike_router,cell_area_um2,526524
+spike_router,core_area_um2,8.07565e+06
+spike_router,die_area_um2,8.2134e+06
+spike_router,events_per_second_millions,590.04
+spike_router,excepted_endpoints,1422
+spike_router,exceptions,29
+spike_router,hold_slack_ns,0.031121
+spike_router,max_delays_ns,68.474
+spike_router,period_ns,8.474
+spike_router,power_mw,55.7767
+spike_router,setup_slack_ns,0.194215
+spike_router,synth_cells,20234
+spike_router,timed_endpoints,16254
+spike_router,wire_length_um,3.06449e+06

@@ -22,11 +22,12 @@ TOP_STA_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/sta_stag
 # One stage: name, script, input, output, command prefix, extra stage arguments, extra inputs, and
 # the stage's tool when it is not openroad (TOP_STA_STAGE)
 # A stage reruns when the content of one of its inputs or its arguments changes, never for a
-# date alone. A script named without a folder is the top's own; the routed stages run the
+# date alone. Extra inputs are prerequisites too, so that one that a stage of its own writes
+# (the global route's worst paths, a round's extraction) is brought up to date first. A script named without a folder is the top's own; the routed stages run the
 # partition's scripts, named by their path under flow/.
 top_script = $(if $(findstring /,$(1)),$(TOP_ROOT)/flow/$(1),$(TOP_FLOW)/$(1))
 define top_stage
-$(TOP_BUILD)/stamps/$(1).sha256: $(3) $(TOP_BUILT_INPUTS) FORCE
+$(TOP_BUILD)/stamps/$(1).sha256: $(3) $(7) $(TOP_BUILT_INPUTS) FORCE
 	@STAMP_TEXT='$(6)' bash $(TOP_ROOT)/flow/common/stamp.sh $$@ $(TOP_INPUTS) $(call top_script,$(2)) $(3) $(7)
 
 $(4): $(TOP_BUILD)/stamps/$(1).sha256

@@ -161,3 +161,181 @@ With the parameter in place, ``signoff run signoff/spike_router.toml --only
 lock,design,bench,coverage,mutants`` passed: bench 16 of 16, coverage, and
 mutants with the three survivors of the earlier runs (``rtl/ahb_slave.sv:78``,
 ``rtl/secded_decoder.sv:25``, ``rtl/lookup_table.sv:139``).
+
+Third route of the top
+----------------------
+
+``make final-top`` from the top's synthesis, with the pop-last local merge,
+the scan hops' setup left to the shift mode, and the flow otherwise as on the
+second route (four threads before routing, eight for the routed stages). It
+took 60 minutes to the final database, pictures and reports included.
+
+The clock tree (``reports/4_1_clock_tree.rpt``)::
+
+   slow: clk_router, 3130 register clock pins, insertion 3.432 to 3.751 ns, mean 3.622 ns, skew 0.319 ns
+   slow: tree built, setup WNS -0.402 ns TNS -15.188 ns, hold WNS -0.274 ns TNS -4.162 ns
+   slow: repaired and legalized, setup WNS 0.062 ns TNS 0.000 ns, hold WNS 0.060 ns TNS 0.000 ns
+
+Global route, repaired, with no overflow (13.22% of the resources)::
+
+   route: slow: routed globally, setup WNS -1.853 ns TNS -1075.486 ns, hold WNS -0.162 ns TNS -1.063 ns
+   route: slow: repaired, setup WNS -0.029 ns TNS -0.029 ns, hold WNS 0.044 ns TNS 0.000 ns
+
+Its ten worst endpoints, all in the local merge, read 0.27 to 0.50 ns better
+on the routed layout's extraction (``reports/5_2_estimate.rpt``), as P23
+found on the earlier routes, so detailed routing started:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 13 13 14
+
+   * - Endpoint
+     - Global route
+     - Extracted
+     - Gap
+   * - ``u_local_merge.g_slot[2].u_slot.held_valid[7]``
+     - -0.022
+     - +0.422
+     - 0.444
+   * - ``u_local_merge.g_slot[1].u_slot.held_event[1][123]``
+     - +0.033
+     - +0.465
+     - 0.432
+   * - ``u_local_merge.u_stage.tx_data[2]``
+     - +0.057
+     - +0.553
+     - 0.496
+   * - ``u_local_merge.g_slot[2].u_slot.held_event[7][6]``
+     - +0.049
+     - +0.320
+     - 0.271
+
+(ten rows in the report; the estimate stage had not rerun in the make run,
+because the global route's worst paths were no stage's prerequisite; they are
+now, and the table comes from the rerun on the same databases.)
+
+Detailed route: no violation, three antenna rounds for 39, 1 and 1 nets,
+then no net over the rule. On the extracted wires::
+
+   route: extracted, slow corner setup WNS 0.226 ns TNS 0.000 ns, hold WNS -0.056 ns TNS -0.439 ns
+   route: extracted, fast corner setup WNS 2.507 ns TNS -0.000 ns, hold WNS -0.005 ns TNS -0.005 ns
+   route: 21 endpoints miss setup or hold
+
+The 21 were hold misses, most on scan data pins. The sizing round
+(``5_3_eco``) and the drive round (``5_4_eco``)::
+
+   eco: routed again and extracted, slow corner setup WNS 0.205 ns TNS 0.000 ns, hold WNS 0.028 ns TNS 0.000 ns
+   eco: routed again and extracted, fast corner setup WNS 2.530 ns TNS 0.000 ns, hold WNS 0.028 ns TNS 0.000 ns
+   eco: 2 cells added or resized
+   eco: routed again and extracted, slow corner setup WNS 0.194 ns TNS 0.000 ns, hold WNS 0.032 ns TNS 0.000 ns
+   final: 30963 cells without fill, 5622044 um2 with macros, utilization 69.6%
+   final: 0 nets break antenna rules
+
+The final timing reports of both modes (``reports/6_3_timing_*``): func
+setup +0.194 ns at slow and +2.529 ns at fast, shift setup +6.029 ns, hold
++0.031 to +0.035 ns everywhere.
+
+Pin order
+---------
+
+The local merge's region is sized from its cells, which the pop-last form
+grew, and the local port pins are centred over it: they moved 27.84 um west
+(``local_rx_data[0]`` from 2,060.64 to 2,032.80 um), in the same order and
+pitch. The committed pin order (``handoff/spike_router.pins``) was written
+again from the final layout (``make -f scripts/checks.mk pin-order``); the
+partition's is unchanged.
+
+Timing model
+------------
+
+The top's views are now written in OpenSTA from both levels' final netlists
+and parasitics (``flow/spike_router/views.tcl``), with each setup and hold
+arc set to the derated figure of that flat session; the abstract comes from
+the final database as before (``flow/spike_router/abstract.tcl``). On this
+layout ``make timing-model`` passes at every corner::
+
+   timing model: pass slow: the model is optimistic by at most 50 ps (0 arcs over), most optimistic +21 ps at local_tx_data[4] (min rising_edge), largest difference -26 ps at local_tx_data[4] (max rising_edge)
+   timing model: pass typ: ... most optimistic +14 ps at local_tx_valid (min rising_edge), largest difference -16 ps at local_tx_data[4] (max rising_edge)
+   timing model: pass fast: ... most optimistic +9 ps at local_tx_valid (min rising_edge), largest difference -10 ps at local_rx_ready (max rising_edge)
+
+The setup and hold arcs equal flat timing by construction, since the views
+stage computes them in the same flat session that the comparison repeats.
+
+Signoff
+-------
+
+A first whole run (``make signoff-top``) reported its slack group as FAIL
+only because the pending row ``spike_router:slack`` had nothing left to
+cover::
+
+   FAIL  slack        39 of 40 items passed, 77 s
+           fail pending/*: nothing fails under the pending row spike_router:slack: remove the row
+
+It was stopped before its DRC, the rows ``spike_router:slack`` and
+``spike_router:record`` were removed from ``signoff/pending``, and the whole
+run was repeated with ``--record`` (55 minutes, eight threads)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  crossings    7 of 7 items passed, 35 s
+   PASS  antenna      1 of 1 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  parasitics   3 of 3 items passed, 83 s
+   PASS  electrical   19 of 19 items passed, 83 s
+   PASS  slack        39 of 39 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  corners      12 of 12 items passed, 86 s
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  clocks       16 of 16 items passed, 179 s
+   PASS  constrained  19 of 19 items passed, 180 s
+   PASS  sdc          21 of 21 items passed, 181 s
+   PASS  exceptions   3 of 3 items passed, 181 s
+   PASS  coverage     3 of 3 items passed, 296 s
+   PASS  power        4 of 4 items passed, 300 s
+   PASS  routing      6 of 6 items passed, 301 s
+   PASS  macros       11 of 11 items passed, 305 s
+   PASS  gatesim      24 of 24 items passed, 409 s
+   PASS  lvs          11 of 11 items passed, 480 s
+   PASS  rtl          6 of 6 items passed, 488 s
+   PASS  ir           2 of 2 items passed, 491 s
+   PASS  mutants      2 of 2 items passed, 645 s
+   PASS  drc          3 of 3 items passed, 2788 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       44 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spike_router: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures of the run: setup +0.194 ns and hold +0.031 ns (every mode and
+corner), power 55.78 mW at typical on the workload, static drop 0.070% (VDD)
+and 0.074% (VSS), clock-pin slew 107 ps at typical, port skew 0.198 ns,
+30,957 placed cells at the top and 85,776 at both levels, 0 DRC violations.
+The exceptions check names the new false path as in need of the project's
+proof, which is the own check ``scan-inputs``.
+
+Own checks and hand-off
+-----------------------
+
+``make own-checks`` on this layout: 8 passed, 1 failed. Four-state, the nine
+scan chains (1,674 to 1,679 flops and 97), scan inputs, both levels' drop
+(0.058% + 0.074% = 0.133% against 3%), current density, TopMetal2 spacing,
+clock slew and pin order pass. Flat timing passes setup in both modes
+(func +0.053 ns at slow, +2.270 ns at fast; shift +6.029 ns) and fails hold::
+
+   flat timing: FAIL func slow: hold worst slack -0.327 ns, total negative -4.9976 ns
+   flat timing: FAIL func fast: hold worst slack -0.094 ns, total negative -1.4595 ns
+
+at the local skid's spare data from ``local_rx_data`` (P27), and at fast also
+on scan shift paths into the local merge's held entries (-0.09 ns), which the
+top's signoff, timing the partitions through their views, reads as met (P29).
+
+``make handoff`` built the package from this layout, with the new timing
+views, and its 15 match checks pass against the database that the recorded
+run read.
+
+Not run: ``make signoff`` from a clean checkout; the kit's density rules.
