@@ -224,14 +224,14 @@ Power
 -----
 
 The block's power at the typical corner, with the activity of the bench's
-sustained workload, is 55.2 mW, about 46 mA on each rail at 1.20 V, on the
-second route's final netlists (commit 055b957). It is an estimate, because the
-simulation has no delays, so glitches are not counted. The figure was made by
-``scripts/power_split.py`` (``make power-split``), which runs the workload on
-the final netlists of both levels (the bench passes there, 5.000 events per
-cycle and 8 cycles of latency), takes the activity of every pin (389,733
-pins, all annotated), and weighs every cell of the top and the four
-partitions in one OpenSTA session.
+sustained workload, is 55.7 mW, about 46 mA on each rail at 1.20 V, on the
+third route's final netlists (commit c5efd27); the top's signoff run reads
+55.78 mW. It is an estimate, because the simulation has no delays, so glitches
+are not counted. The figure was made by ``scripts/power_split.py`` (``make
+power-split``), which runs the workload on the final netlists of both levels
+(the bench passes there, 5.000 events per cycle and 8 cycles of latency),
+takes the activity of every pin (392,126 pins, all annotated), and weighs
+every cell of the top and the four partitions in one OpenSTA session.
 
 .. list-table::
    :header-rows: 1
@@ -244,28 +244,29 @@ partitions in one OpenSTA session.
      - SRAMs
      - Total
    * - top
-     - 9.883
-     - 7.095
-     - 3.855
+     - 9.795
+     - 7.661
+     - 3.828
      - 1.002
-     - 21.835
+     - 22.285
    * - each partition
-     - 3.973 to 3.976
+     - 3.973 to 3.978
      - 2.687 to 2.724
-     - 0.808 to 0.857
+     - 0.813 to 0.857
      - 0.824 to 0.859
-     - 8.319 to 8.380
+     - 8.319 to 8.382
    * - block
-     - 25.779
-     - 17.924
-     - 7.193
+     - 25.696
+     - 18.489
+     - 7.169
      - 4.337
-     - 55.233
+     - 55.692
 
-The clock network takes 47% of the block's power. The first pass, before the
-spine stage, gave 47.4 mW in the same way; the spine stage's registers and
-the top's deeper tree account for most of the top's growth from 12.8 to
-21.8 mW. Each partition's own signoff run gives 8.368 mW on the same workload.
+The clock network takes 46% of the block's power. The first pass, before the
+spine stage, gave 47.4 mW in the same way, and the second route 55.2 mW; the
+spine stage's registers and the top's deeper tree account for most of the
+top's growth from 12.8 to 21.8 mW, and the pop-last local merge for the
+0.45 mW more of the third route. Each partition's own signoff run gives 8.368 mW on the same workload.
 
 Clocks and resets
 -----------------

@@ -43,7 +43,7 @@ stage.
 | Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,957 placed; 85,776 at both levels | top signoff, third route |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.070% (VDD) and 0.074% (VSS); both levels 0.133% | both signoff runs, own check `ir-sum`; top on the third route |
-| Power at typical, sustained workload | reported, no limit | 55.8 mW for the block, an estimate without glitches (signoff's power check, third route); split on the second route: top 21.8 mW, each partition 8.3 to 8.4 mW, clock 47% | top signoff, third route; `make power-split` on the final netlists of 055b957 (`doc/integration.rst`, Power) |
+| Power at typical, sustained workload | reported, no limit | 55.7 mW for the block (top 22.3 mW, each partition 8.3 to 8.4 mW; clock 46%), an estimate without glitches; the top's signoff run reads 55.78 mW | `make power-split` on the final netlists of the third route (`doc/integration.rst`, Power); top signoff, third route |
 | Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level | both signoff runs; top on the third route |
 | Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 107 ps | both signoff runs; top on the third route |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs; top on the third route |
