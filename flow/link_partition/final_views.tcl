@@ -30,22 +30,8 @@ if {$corner eq "slow"} {
   set text [string range $text 0 [expr {$obstructions - 1}]]$tail
 
   # Check that every port is a pin, the supplies sit on TopMetal1 and Metal1 to Metal5 are obstructed
-  set missing {}
-  foreach bterm [$block getBTerms] {
-    if {[string first "\n  PIN [$bterm getName]\n" $text] < 0} {
-      lappend missing [$bterm getName]
-    }
-  }
-  if {[llength $missing] > 0} {
-    error "views: the abstract lacks pins [lrange $missing 0 9]"
-  }
-  foreach supply {VDD VSS} {
-    set first [string first "\n  PIN $supply\n" $text]
-    set last [string first "\n  END $supply\n" $text $first]
-    if {$first < 0 || [string first "LAYER TopMetal1 ;" [string range $text $first $last]] < 0} {
-      error "views: the abstract has no TopMetal1 shape for $supply"
-    }
-  }
+  source $::env(FLOW_COMMON)/abstract_pins.tcl
+  check_abstract_pins $text $block TopMetal1
   set obstruction_layers {}
   foreach {match layer} [regexp -all -inline {LAYER (\w+) ;} [string range $text [string first "\n  OBS\n" $text] end]] {
     lappend obstruction_layers $layer
