@@ -1322,11 +1322,14 @@ enables and the local credits add 9 more. Spread over the router chains 0 to
 7, that is about 108 flops more in each. The synthesis counts in the table
 above were taken before the spine stage.
 
-With the spine stage, the top's own logic synthesizes to 17,574 cells
-without buffers and ties (3,219 flops). After routing and repair the second
-route of the top holds 30,552 placed cells with its tree, repeaters and hold
-buffers, at 69.6% utilization, and the block 84,946 placed cells in all
-levels, against the 80,000 planned (signoff run of the layout of 055b957).
+With the spine stage, the top's own logic synthesized to 17,574 cells
+without buffers and ties (3,219 flops), and with the pop-last local merge to
+18,404 (the same flops). After routing and repair the third route of the top
+holds 30,957 placed cells with its tree, repeaters and hold buffers, at 69.6%
+utilization, and the block 85,776 placed cells in all levels, against the
+80,000 planned (signoff run of the third route, commit c5efd27). The local
+merge's region, sized from its cells at half the placement density, grew
+with them, and the local port pins centred over it moved 27.84 um west.
 
 The flop counts, average gate area and outline derived earlier in this plan
 were estimates made before that synthesis, and the synthesized figures above
