@@ -17,7 +17,6 @@ What the tools reported
    PASS  drc          3 of 3 items passed, 581 s
            note: density was not checked
    PASS  record       17 of 17 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS link_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The figures equal the partition's recorded signoff run (``runs/signoff.csv``):

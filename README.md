@@ -13,7 +13,7 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 **The top's whole signoff run passes on its third route; the design is not yet
 released.** The partition gives SIGNOFF PASS, recorded in `runs/signoff.csv`,
-and was rebuilt byte for byte this session. The top with the spine stage was
+and was rebuilt at commit c5efd27 to the same database. The top with the spine stage was
 routed a third time with its local merge in the pop-last form (finding P24):
 its whole signoff run on the layout of commit c5efd27 gives SIGNOFF PASS
 (setup +0.194 ns and hold +0.031 ns, every mode and corner), recorded with
@@ -50,7 +50,7 @@ stage.
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs`, third route |
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state`, third route |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
-| Coverage, mutants | 90% lines and branches; bars of the signoff configuration | 99.5% lines and branches; top 28 of 30 and 19 of 20 (2 more proved equivalent), partition 28 of 30 and 19 of 20; the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs, third route |
+| Coverage, mutants | 90% lines and branches; bars of the signoff configuration | 99.5% lines and branches; top 28 of 30 and 19 of 20 in the recorded run (2 more proved equivalent), partition 28 of 30 and 19 of 20; the errors test now also catches the top's mutant 28, and the other survivors are argued equivalent in `runs/mutants.rst` | both signoff runs, third route; `--only bench,coverage,mutants` at both levels after the new check |
 | Hand-off package | matches the signed-off database | check written (`scripts/check_handoff.py`), seen failing on a moved pin and a stale GDS; the package of the third route matches the database of its signoff run, which passed (15 checks) | `make handoff`, third route |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast (was up to 442 ps, and 3.64 ns on `rst_router_n`) | `make timing-model`, third route (`doc/integration.rst`, Timing model) |
 
@@ -102,7 +102,7 @@ Closed:
 - the hand-off package of the third route matches its signed-off database
   (`make handoff`, 15 checks).
 
-Open (issues 8 and 9 are not resolved):
+Open:
 - flat timing (R15): hold -0.327 ns at slow and -0.094 ns at fast, at the
   local port's skid, where flat timing counts the port budgets from the mean
   of all registers, which the top's tree, balanced to the partitions' latest
@@ -115,7 +115,7 @@ Open (issues 8 and 9 are not resolved):
 - global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
   ten worst endpoints (P23);
 - `make signoff` end to end from a clean checkout with the spine stage, and
-  release 1.0 from it (issue 9): not run;
+  release 1.0 from it: not run;
 - remaining repeated code: the picture scripts, the views' pin check (now in
   `flow/spike_router/abstract.tcl` and the partition's `final_views.tcl`),
   the routed repair's legalize block, and the header of
