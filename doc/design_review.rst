@@ -500,10 +500,16 @@ cycle, and no serious fault was found in it.
        fast) and signoff's output hold misses on ``link3_tx_data`` both lie
        on this offset.
      - serious
-     - Open: the clock tree stage is to read a copy of the views whose
-       insertion is that of the partition's mean register
-       (``flow/spike_router/cts_views.py``, defined in ``top.mk`` but not yet
-       named by the stage). A trial from the present placement put the
+     - The clock tree stage now reads a copy of the views whose insertion is
+       that of the partition's mean register
+       (``flow/spike_router/cts_views.py``). A second trial, from the third
+       route's placement through the final stage, routed with no violation
+       and passed flat timing in both modes at slow and fast (hold +0.024 ns
+       at slow and +0.013 ns at fast, setup +0.053 ns), against hold
+       -0.327 ns on the third route; setup +0.270 ns and hold +0.032 ns in
+       the flow's own final timing. The signed-off layout predates the
+       change, so the item stays open until a whole run signs off the new
+       layout. The first trial, from the second route's placement, put the
        top's registers 0.646 ns earlier at slow (mean 3.295 against
        3.941 ns), left the partitions' mean 0.208 ns before the top's at
        slow and 0.037 ns after it at fast, and read -0.923 ns at global route
@@ -513,7 +519,7 @@ cycle, and no serious fault was found in it.
        route after their diodes kept 4 shorts, so it has no extracted
        figure.
      - ``runs/spike_router/route_sizing.rst``, Clock tree balanced to the
-       partitions' mean
+       partitions' mean; ``runs/spike_router/route_merge.rst``, second trial
    * - P28
      - The partition's floorplan stage derives the outline's width from the
        synthesized cell area at 52% utilization, while the outline is a

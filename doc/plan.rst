@@ -1228,8 +1228,10 @@ latest register inside, 0.63 ns (slow) and 0.31 ns (fast) after the
 partition's mean, so a tree balanced to the views clocks the top's registers
 that much late against the partitions, and flat timing, which takes the mean
 of all registers, counts the block's ports from an earlier edge than the top's
-signoff does (finding P27). The tree is therefore to be balanced to the
-insertion of the partition's mean register.
+signoff does (finding P27). The clock tree stage therefore balances the
+top's registers to the insertion of the partition's mean register, from a
+copy of the views (``flow/spike_router/cts_views.py``); every other stage
+reads the views as written.
 
 Size
 ----

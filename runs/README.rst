@@ -433,6 +433,14 @@ recorded with --record.
      - 0
      - 0
      - 5,622,044 (with macros)
+   * - third route's placement, tree balanced to the partitions' mean (trial)
+     - final, flat timing met
+     - +0.270
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 5,613,660 (with macros)
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

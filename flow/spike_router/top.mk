@@ -69,7 +69,7 @@ $(foreach corner,slow typ fast,$(eval $(TOP_CTS_VIEWS)/link_partition_$(corner).
 	@mkdir -p $$(@D) && python3 $(TOP_FLOW)/cts_views.py $$(word 1,$$^) $$(word 2,$$^) $$@))
 $(TOP_CTS_VIEWS)/link_partition.lef: $(TOP_VIEWS)/link_partition.lef
 	@mkdir -p $(@D) && cp $< $@
-$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS)))
+$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES)))
 
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0

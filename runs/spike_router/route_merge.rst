@@ -339,3 +339,58 @@ views, and its 15 match checks pass against the database that the recorded
 run read.
 
 Not run: ``make signoff`` from a clean checkout; the kit's density rules.
+
+Clock tree balanced to the partitions' mean register (P27), second trial
+------------------------------------------------------------------------
+
+After the third route's signoff, the clock tree stage was run again on the
+same placement with the copy of the partition views whose insertion is that of
+the partition's mean register (``flow/spike_router/cts_views.py``), and the
+layout was taken through global and detailed route, both routed repair rounds
+and the final stage, in a scratch folder with the committed scripts and the
+flow's settings. It differs from a make run in two ways: global route ran at
+six threads (the flow uses four), and the typical view copy came from an
+earlier partition report (insertion 0.890 ns against the 0.847 ns that the
+flow now writes). Eight threads for the routed stages, as in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slow corner unless named
+     - Third route (views as written)
+     - Mean-register copy (trial)
+   * - top's registers
+     - 3.432 to 3.751 ns, mean 3.622 ns
+     - 2.729 to 3.127 ns, mean 2.921 ns
+   * - partitions' mean register against the top's mean
+     - -0.155 ns (slow), +0.137 ns (fast), by the view
+     - -0.086 ns (slow), +0.099 ns (fast), by the copy
+   * - tree built, before repair
+     - -0.402 ns, hold -0.274 ns
+     - -0.238 ns, hold +0.040 ns (fast -0.060 ns)
+   * - global route, repaired
+     - -0.029 ns, hold +0.044 ns
+     - -0.026 ns, hold +0.106 ns
+   * - detailed route, extracted
+     - +0.226 ns, hold -0.056 ns (21 endpoints)
+     - +0.270 ns, hold -0.007 ns (slow) and -0.018 ns (fast), 1 endpoint
+   * - final
+     - +0.194 ns, hold +0.031 ns (fast)
+     - +0.270 ns, hold +0.032 ns (fast); 30,536 cells
+   * - flat timing, func and shift
+     - hold -0.327 ns (slow), -0.094 ns (fast)
+     - every check met: func setup +0.053 ns, hold +0.024 ns (slow) and +0.013 ns (fast); shift setup +5.993 ns
+
+The earlier trial from the second route's placement had left 38 nets over
+the antenna rule and four shorts; this one routed with no violation. Its flat
+timing passes all twelve checks::
+
+   flat timing: pass func slow: hold worst slack 0.024 ns, total negative 0.0000 ns
+   flat timing: pass func fast: hold worst slack 0.013 ns, total negative 0.0000 ns
+   flat timing: 12 passed, 0 failed
+
+The clock tree stage now reads the copy (``4_1_clock_tree`` in
+``flow/spike_router/top.mk``). The layout that signoff passed was built
+before that change; the trial layout was not signed off, and the next
+``make signoff`` builds and signs off the layout of the changed flow.

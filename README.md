@@ -17,11 +17,14 @@ and was rebuilt at commit c5efd27 to the same database. The top with the spine s
 routed a third time with its local merge in the pop-last form (finding P24):
 its whole signoff run on the layout of commit c5efd27 gives SIGNOFF PASS
 (setup +0.194 ns and hold +0.031 ns, every mode and corner), recorded with
-`--record` (`runs/spike_router/route_merge.rst`). Still open: flat timing
-fails on hold at the local port (-0.327 ns at slow, P27, and -0.09 ns at
-fast on scan shift paths, P29), and `make signoff` has not been run end to
-end from a clean checkout, so release 1.0 is not named. Every open item
-stands in `signoff/pending` with its figure.
+`--record` (`runs/spike_router/route_merge.rst`). On that layout flat timing
+still fails on hold at the local port (-0.327 ns at slow, P27, and -0.09 ns at
+fast on scan shift paths, P29). The flow at the head of main now balances the
+top's clock tree to the partitions' mean register (P27): a trial of it from
+the same placement passed every flat timing check, but its layout is not yet
+signed off. `make signoff` has not been run end to end from a clean checkout,
+so release 1.0 is not named. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -35,7 +38,7 @@ stage.
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`); rebuilt at c5efd27 to the same database, SIGNOFF PASS with every recorded figure equal (`runs/spike_router/route_merge.rst`) |
 | Router clock, top, routed | as above | third route: setup +0.194 ns, hold +0.031 ns, every mode and corner, outputs included; SIGNOFF PASS. Second route: setup -0.471 ns (local merge). First pass: setup -1.136 ns | top signoff run on the third route, recorded (`runs/spike_router/route_merge.rst`) |
-| Flat timing, top with four partitions | as above | third route: setup met (func +0.053 ns at slow, shift +6.029 ns); hold -0.327 ns at slow and -0.094 ns at fast at the local port (P27) and on scan paths into the local merge (P29). First pass: setup -1.468 ns | own check `flat-timing`, third route |
+| Flat timing, top with four partitions | as above | third route: setup met (func +0.053 ns at slow, shift +6.029 ns); hold -0.327 ns at slow and -0.094 ns at fast at the local port (P27) and on scan paths into the local merge (P29). Trial with the tree balanced to the partitions' mean register (the flow at the head of main): all twelve checks met, hold +0.024 ns at slow and +0.013 ns at fast, not signed off. First pass: setup -1.468 ns | own check `flat-timing`, third route; the trial's own run of the same script (`runs/spike_router/route_merge.rst`) |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
@@ -62,7 +65,7 @@ stage.
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs (third route) | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`, commit c562b7c) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | setup met in both modes; hold -0.327 ns at slow and -0.094 ns at fast (own check `flat-timing`, third route; P27, P29) | open |
+| Flat timing across the hierarchy, both modes, slow and fast | third route: setup met in both modes, hold -0.327 ns at slow and -0.094 ns at fast (own check `flat-timing`; P27, P29); with the tree balanced to the partitions' mean register, a trial layout meets all twelve checks | open until a signed-off layout meets them |
 | Hand-off package matches the signed-off database | `make handoff` on the third route: 15 checks pass against the database of its passing signoff run; the check fails on a moved pin and a stale GDS | closed in the working build; release 1.0 from a clean checkout is open |
 
 ## Status
@@ -103,14 +106,16 @@ Closed:
   (`make handoff`, 15 checks).
 
 Open:
-- flat timing (R15): hold -0.327 ns at slow and -0.094 ns at fast, at the
-  local port's skid, where flat timing counts the port budgets from the mean
-  of all registers, which the top's tree, balanced to the partitions' latest
-  register, puts about 0.9 ns before the top's own mean at slow (P27); and at
-  fast on scan paths into the local merge, which the top's signoff reads as
-  met through the partitions' views (P29). The fix for P27, a copy of the
-  views with the mean register's insertion for the clock tree stage, is
-  written but not used; its one trial was not routed through;
+- flat timing (R15) on the signed-off layout: hold -0.327 ns at slow and
+  -0.094 ns at fast, at the local port's skid, where flat timing counts the
+  port budgets from the mean of all registers, which the top's tree, balanced
+  to the partitions' latest register, puts about 0.9 ns before the top's own
+  mean at slow (P27); and at fast on scan paths into the local merge, which
+  the top's signoff reads as met through the partitions' views (P29). The
+  clock tree stage now reads a copy of the views with the mean register's
+  insertion: a trial through the final stage passed all twelve flat checks
+  (hold +0.024 ns at slow, +0.013 ns at fast) with setup +0.270 ns in the
+  flow's final timing; the next whole run is to sign it off;
 - the partition's views assume an ideal clock edge at `clk_router` (P29);
 - global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
   ten worst endpoints (P23);
