@@ -233,14 +233,16 @@ if {$::env(ECO_REPAIR) eq "all"} {
 
   # Buffer beside its driver each net whose slew passes the constraints' limit
   # Two nets of the final layout on the spine stage's second route passed 0.75 ns by 5 ps,
-  # both driven by sg13g2_xor2_1, which has no larger size.
+  # both driven by sg13g2_xor2_1, which has no larger size. A partition output pin counts as a
+  # driver too, and its buffer goes beside the pin: on the layout with the tree balanced to the
+  # partitions' mean register, signoff found a partition output's wire at 0.7605 ns.
   set buffered 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    if {$driver eq "NULL"} {
       continue
     }
     set worst 0.0
@@ -252,7 +254,13 @@ if {$::env(ECO_REPAIR) eq "all"} {
     }
     if {$worst > $::env(ECO_MAX_SLEW)} {
       set name [[$driver getInst] getName]
-      lassign [[$driver getInst] getLocation] x y
+      if {[[[$driver getInst] getMaster] isBlock]} {
+        set pin_box [$driver getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      } else {
+        lassign [[$driver getInst] getLocation] x y
+      }
       insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net

@@ -394,3 +394,36 @@ The clock tree stage now reads the copy (``4_1_clock_tree`` in
 ``flow/spike_router/top.mk``). The layout that signoff passed was built
 before that change; the trial layout was not signed off, and the next
 ``make signoff`` builds and signs off the layout of the changed flow.
+
+The changed flow through make, and its signoff
+----------------------------------------------
+
+``make final-top`` then rebuilt the top from the clock tree with the flow of
+commit 92e09f8 (four threads before routing, eight for the routed stages).
+Its clock tree, global route and detailed route gave the trial's figures to
+the picosecond (global route -0.026 ns repaired, extracted +0.270 ns), and
+the final stage read setup +0.270 ns and hold +0.032 ns, both modes (shift
+setup +5.993 ns). The own checks on this layout, with signoff's extraction:
+flat timing passes all twelve checks (func setup +0.053 ns, hold +0.024 ns
+at slow and +0.013 ns at fast), and four-state, the nine scan chains, scan
+inputs, pin order and TopMetal2 spacing pass.
+
+Its whole signoff run (``--record``) was stopped after 26 groups had passed,
+because one group failed::
+
+   FAIL  electrical   17 of 19 items passed, 63 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst wire6331/A 0.7605 ns (at most 0.75), partition_diode_726/A 0.7605 ns (at most 0.75)
+
+The net is a scan chain hop driven by ``u_link1``'s output pin, and the flow's
+own extraction reads it at 0.7605 ns as well. The drive round skipped it,
+because it took only nets with a cell as driver; lowering its bound to
+0.72 ns changed nothing. The drive round now also buffers a net driven by a
+partition output, beside the pin. On this layout's sizing round, a stage run
+of the changed drive round into a scratch folder buffered that net::
+
+   eco: chain\[17\] reaches 0.761 ns, buffered beside u_link1
+   eco: routed again and extracted, slow corner setup WNS 0.270 ns TNS 0.000 ns, hold WNS 0.033 ns TNS 0.000 ns
+
+and left no pin over 0.75 ns at slow on its extraction. The layout of the
+changed flow is not signed off; the layout that signoff passed and recorded
+remains the third route.

@@ -20,9 +20,10 @@ its whole signoff run on the layout of commit c5efd27 gives SIGNOFF PASS
 `--record` (`runs/spike_router/route_merge.rst`). On that layout flat timing
 still fails on hold at the local port (-0.327 ns at slow, P27, and -0.09 ns at
 fast on scan shift paths, P29). The flow at the head of main now balances the
-top's clock tree to the partitions' mean register (P27): a trial of it from
-the same placement passed every flat timing check, but its layout is not yet
-signed off. `make signoff` has not been run end to end from a clean checkout,
+top's clock tree to the partitions' mean register (P27): its layout, built by
+make from the same placement, passes every flat timing check, but its signoff
+run stopped on three pins 10 ps over the slew limit on a partition output's
+net, which the drive round now buffers, so it is not yet signed off. `make signoff` has not been run end to end from a clean checkout,
 so release 1.0 is not named. Every open item stands in `signoff/pending` with
 its figure.
 
@@ -113,9 +114,11 @@ Open:
   mean at slow (P27); and at fast on scan paths into the local merge, which
   the top's signoff reads as met through the partitions' views (P29). The
   clock tree stage now reads a copy of the views with the mean register's
-  insertion: a trial through the final stage passed all twelve flat checks
-  (hold +0.024 ns at slow, +0.013 ns at fast) with setup +0.270 ns in the
-  flow's final timing; the next whole run is to sign it off;
+  insertion: its layout, built by make, passes all twelve flat checks (hold
+  +0.024 ns at slow, +0.013 ns at fast) with setup +0.270 ns in the flow's
+  final timing; its signoff run stopped on slew (0.7605 ns against 0.75 ns)
+  on a net driven by a partition output, which the drive round now buffers
+  beside the pin; the next whole run is to sign it off;
 - the partition's views assume an ideal clock edge at `clk_router` (P29);
 - global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
   ten worst endpoints (P23);
