@@ -507,9 +507,8 @@ cycle, and no serious fault was found in it.
        and passed flat timing in both modes at slow and fast (hold +0.024 ns
        at slow and +0.013 ns at fast, setup +0.053 ns), against hold
        -0.327 ns on the third route; setup +0.270 ns and hold +0.032 ns in
-       the flow's own final timing. The signed-off layout predates the
-       change, so the item stays open until a whole run signs off the new
-       layout. The first trial, from the second route's placement, put the
+       the flow's own final timing. The layout of the changed flow, built
+       by make, passed its whole signoff run and all twelve flat checks. The first trial, from the second route's placement, put the
        top's registers 0.646 ns earlier at slow (mean 3.295 against
        3.941 ns), left the partitions' mean 0.208 ns before the top's at
        slow and 0.037 ns after it at fast, and read -0.923 ns at global route

@@ -441,6 +441,14 @@ recorded with --record.
      - 0
      - 0
      - 5,613,660 (with macros)
+   * - mean tree through make, drive round at partition outputs (3e74823)
+     - signoff, flat timing met
+     - +0.270
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 30,531 placed cells
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

@@ -424,6 +424,55 @@ of the changed drive round into a scratch folder buffered that net::
    eco: chain\[17\] reaches 0.761 ns, buffered beside u_link1
    eco: routed again and extracted, slow corner setup WNS 0.270 ns TNS 0.000 ns, hold WNS 0.033 ns TNS 0.000 ns
 
-and left no pin over 0.75 ns at slow on its extraction. The layout of the
-changed flow is not signed off; the layout that signoff passed and recorded
-remains the third route.
+and left no pin over 0.75 ns at slow on its extraction.
+
+Signoff of the mean tree
+------------------------
+
+``make final-top`` with the changed drive round (commit 3e74823) reran the two
+routed repair rounds and the final stage: the sizing round gave the same
+figures, and the drive round buffered the hop beside ``u_link1``'s pin. Final:
+setup +0.270 ns, hold +0.032 ns. Its whole signoff run with ``--record``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 29 s
+   PASS  placement    3 of 3 items passed, 30 s
+   PASS  crossings    7 of 7 items passed, 33 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  parasitics   3 of 3 items passed, 68 s
+   PASS  electrical   19 of 19 items passed, 70 s
+   PASS  slack        39 of 39 items passed, 71 s
+   PASS  corners      12 of 12 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  macros       11 of 11 items passed, 97 s
+   PASS  clocks       16 of 16 items passed, 120 s
+   PASS  constrained  19 of 19 items passed, 120 s
+   PASS  exceptions   3 of 3 items passed, 122 s
+   PASS  sdc          21 of 21 items passed, 122 s
+   PASS  power        4 of 4 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 262 s
+   PASS  routing      6 of 6 items passed, 267 s
+   PASS  gatesim      24 of 24 items passed, 268 s
+   PASS  ir           2 of 2 items passed, 360 s
+   PASS  rtl          6 of 6 items passed, 361 s
+   PASS  lvs          11 of 11 items passed, 433 s
+   PASS  mutants      2 of 2 items passed, 473 s
+   PASS  drc          3 of 3 items passed, 2752 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       44 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spike_router: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.270 ns and hold +0.032 ns in every mode and corner, power
+55.00 mW at typical, static drop 0.098583% (VDD) and 0.07425% (VSS), clock-pin
+slew 110 ps at typical, 30,531 placed cells at the top and 85,776 at both
+levels. Every own check passes on this layout, flat timing with all twelve
+checks (hold +0.024 ns at slow and +0.013 ns at fast), and the timing model
+stays within 26 ps of flat timing (``make timing-model``).

@@ -11,35 +11,34 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of commit c5efd27, third route)](runs/spike_router/spike_router_placed.png)
 
-**The top's whole signoff run passes on its third route; the design is not yet
-released.** The partition gives SIGNOFF PASS, recorded in `runs/signoff.csv`,
+**Both levels pass their whole signoff runs, and flat timing across them
+passes; the design is not yet released.** The partition gives SIGNOFF PASS, recorded in `runs/signoff.csv`,
 and was rebuilt at commit c5efd27 to the same database. The top with the spine stage was
-routed a third time with its local merge in the pop-last form (finding P24):
-its whole signoff run on the layout of commit c5efd27 gives SIGNOFF PASS
-(setup +0.194 ns and hold +0.031 ns, every mode and corner), recorded with
-`--record` (`runs/spike_router/route_merge.rst`). On that layout flat timing
-still fails on hold at the local port (-0.327 ns at slow, P27, and -0.09 ns at
-fast on scan shift paths, P29). The flow at the head of main now balances the
-top's clock tree to the partitions' mean register (P27): its layout, built by
-make from the same placement, passes every flat timing check, but its signoff
-run stopped on three pins 10 ps over the slew limit on a partition output's
-net, which the drive round now buffers, so it is not yet signed off. `make signoff` has not been run end to end from a clean checkout,
-so release 1.0 is not named. Every open item stands in `signoff/pending` with
-its figure.
+routed a third time with its local merge in the pop-last form (finding P24),
+and then rebuilt from its clock tree with the tree balanced to the partitions'
+mean register (P27) and a drive round that also buffers the partitions'
+output nets: on that layout (flow of commit 3e74823) its whole signoff run
+gives SIGNOFF PASS (setup +0.270 ns and hold +0.032 ns, every mode and
+corner), recorded with `--record`, and flat timing of both levels passes in
+both modes at slow and fast (`runs/spike_router/route_merge.rst`). Every own
+check passes. `make signoff` has not been run end to end from a clean
+checkout, so release 1.0 is not named.
 
 ## Targets and results
 
 Figures name the run and the commit that made them. "Third route" is the top's
 layout built by the flow of commit c5efd27 (pop-last local merge), whose whole
-signoff run passed and is recorded in `runs/signoff.csv`. "First pass" is the
+signoff run passed; "mean tree" is the layout of commit 3e74823 from the same
+placement, with the tree balanced to the partitions' mean register, whose whole
+signoff run passed and is the one recorded in `runs/signoff.csv`. "First pass" is the
 top's routed layout and whole signoff run at commit 0a77d55, before the spine
 stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`); rebuilt at c5efd27 to the same database, SIGNOFF PASS with every recorded figure equal (`runs/spike_router/route_merge.rst`) |
-| Router clock, top, routed | as above | third route: setup +0.194 ns, hold +0.031 ns, every mode and corner, outputs included; SIGNOFF PASS. Second route: setup -0.471 ns (local merge). First pass: setup -1.136 ns | top signoff run on the third route, recorded (`runs/spike_router/route_merge.rst`) |
-| Flat timing, top with four partitions | as above | third route: setup met (func +0.053 ns at slow, shift +6.029 ns); hold -0.327 ns at slow and -0.094 ns at fast at the local port (P27) and on scan paths into the local merge (P29). Trial with the tree balanced to the partitions' mean register (the flow at the head of main): all twelve checks met, hold +0.024 ns at slow and +0.013 ns at fast, not signed off. First pass: setup -1.468 ns | own check `flat-timing`, third route; the trial's own run of the same script (`runs/spike_router/route_merge.rst`) |
+| Router clock, top, routed | as above | mean tree: setup +0.270 ns, hold +0.032 ns, every mode and corner, outputs included; SIGNOFF PASS. Third route: setup +0.194 ns, hold +0.031 ns, SIGNOFF PASS. Second route: setup -0.471 ns (local merge). First pass: setup -1.136 ns | top signoff runs on both layouts, the mean tree's recorded (`runs/spike_router/route_merge.rst`) |
+| Flat timing, top with four partitions | as above | mean tree: every check met in both modes, setup +0.053 ns and hold +0.024 ns at slow, hold +0.013 ns at fast. Third route: hold -0.327 ns at slow (P27). First pass: setup -1.468 ns | own check `flat-timing`, mean tree |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
@@ -62,11 +61,11 @@ stage.
 
 | Criterion of the specification | Evidence | Status |
 |---|---|---|
-| Every target met at both levels, on the new memory release | partition: SIGNOFF PASS; top: SIGNOFF PASS on the third route, both recorded in `runs/signoff.csv`; not yet from one clean-checkout `make signoff` | closed in the working build; the clean-checkout run is open |
+| Every target met at both levels, on the new memory release | partition: SIGNOFF PASS; top: SIGNOFF PASS on the mean tree, both recorded in `runs/signoff.csv`; not yet from one clean-checkout `make signoff` | closed in the working build; the clean-checkout run is open |
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs (third route) | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`, commit c562b7c) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | third route: setup met in both modes, hold -0.327 ns at slow and -0.094 ns at fast (own check `flat-timing`; P27, P29); with the tree balanced to the partitions' mean register, a trial layout meets all twelve checks | open until a signed-off layout meets them |
+| Flat timing across the hierarchy, both modes, slow and fast | mean tree: all twelve checks met (own check `flat-timing`) | closed in the working build; the clean-checkout run is open |
 | Hand-off package matches the signed-off database | `make handoff` on the third route: 15 checks pass against the database of its passing signoff run; the check fails on a moved pin and a stale GDS | closed in the working build; release 1.0 from a clean checkout is open |
 
 ## Status
@@ -83,9 +82,10 @@ Closed:
   the first cycle; coverage and mutants above their bars;
 - the partition's whole signoff run (SIGNOFF PASS), repeated from a clean
   checkout and rebuilt again at c5efd27, each time with the same figures;
-- the top's whole signoff run (SIGNOFF PASS, third route, recorded): setup
-  +0.194 ns and hold +0.031 ns in every mode and corner, slew, capacitance,
-  fanout, clock-pin slew, antennas, static drop, DRC, LVS and routing clean;
+- the top's whole signoff run (SIGNOFF PASS) on the third route and on the
+  mean tree, the latter recorded: setup +0.270 ns and hold +0.032 ns in
+  every mode and corner, slew, capacitance, fanout, clock-pin slew, antennas,
+  static drop, DRC, LVS and routing clean;
 - the local merge's loop through the pop decision (P24): the pop-last slot
   took global route after repair from -0.907 to -0.029 ns;
 - the scan hops between partitions (P25): their functional setup is left to
@@ -100,25 +100,13 @@ Closed:
   high-fanout nets (P21), typical corner repaired, repair after global route
   in two incremental sessions (P22), chains ending on flops with reset (P15),
   routed repair reading its constraints after the extraction (P26);
-- own checks on the third route: four-state, the nine scan chains, scan
-  inputs, both levels' drop (0.133% in all), current density, TopMetal2
-  spacing, clock slew and pin order pass;
+- flat timing across both levels (P27): with the top's tree balanced to the
+  partitions' mean register, all twelve checks pass on the mean tree;
+- own checks on the mean tree: all nine pass, flat timing included;
 - the hand-off package of the third route matches its signed-off database
   (`make handoff`, 15 checks).
 
 Open:
-- flat timing (R15) on the signed-off layout: hold -0.327 ns at slow and
-  -0.094 ns at fast, at the local port's skid, where flat timing counts the
-  port budgets from the mean of all registers, which the top's tree, balanced
-  to the partitions' latest register, puts about 0.9 ns before the top's own
-  mean at slow (P27); and at fast on scan paths into the local merge, which
-  the top's signoff reads as met through the partitions' views (P29). The
-  clock tree stage now reads a copy of the views with the mean register's
-  insertion: its layout, built by make, passes all twelve flat checks (hold
-  +0.024 ns at slow, +0.013 ns at fast) with setup +0.270 ns in the flow's
-  final timing; its signoff run stopped on slew (0.7605 ns against 0.75 ns)
-  on a net driven by a partition output, which the drive round now buffers
-  beside the pin; the next whole run is to sign it off;
 - the partition's views assume an ideal clock edge at `clk_router` (P29);
 - global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
   ten worst endpoints (P23);
