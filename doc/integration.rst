@@ -10,14 +10,15 @@ resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
 Both levels pass their whole signoff runs, recorded in ``runs/signoff.csv``:
-the partition, and the top on its third route (layout built by the flow of
-commit c5efd27), whose local merge takes the pop-last form. The block is not
-released: flat timing across both levels still misses hold at the local port
-(findings P27 and P29 of the review table), and the package has
-not yet been built from one clean-checkout ``make signoff``. Figures below say
-which layout they come from: the first pass (commit 0a77d55, before the spine
-stage), the second route of the spine stage (055b957), or the third route
-(c5efd27).
+the partition, and the top on the layout built by the flow of commit 3e74823
+(the "mean tree": the pop-last local merge, and the top's clock tree balanced
+to the partitions' mean register). Flat timing across both levels passes in
+both modes at slow and fast on that layout. The block is not released: the
+package has not yet been built from one clean-checkout ``make signoff``.
+Figures below say which layout they come from: the first pass (commit
+0a77d55, before the spine stage), the second route of the spine stage
+(055b957), the third route (c5efd27, the same placement without the mean
+tree), or the mean tree.
 
 Hand-off package
 ----------------
