@@ -23,8 +23,9 @@ TOP_STA_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/sta_stag
 # the stage's tool when it is not openroad (TOP_STA_STAGE)
 # A stage reruns when the content of one of its inputs or its arguments changes, never for a
 # date alone. Extra inputs are prerequisites too, so that one that a stage of its own writes
-# (the global route's worst paths, a round's extraction) is brought up to date first. A script named without a folder is the top's own; the routed stages run the
-# partition's scripts, named by their path under flow/.
+# (the global route's worst paths, a round's extraction) is brought up to date first. A script
+# named without a folder is the top's own; the routed stages run the partition's scripts, named
+# by their path under flow/.
 top_script = $(if $(findstring /,$(1)),$(TOP_ROOT)/flow/$(1),$(TOP_FLOW)/$(1))
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha256: $(3) $(7) $(TOP_BUILT_INPUTS) FORCE

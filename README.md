@@ -43,12 +43,12 @@ stage.
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
 | Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | `synth-partition`, partition signoff |
-| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,957 placed; 85,776 at both levels | top signoff, third route |
+| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,531 placed on the mean tree (30,957 on the third route); 85,776 at both levels | top signoff, mean tree |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.070% (VDD) and 0.074% (VSS); both levels 0.133% | both signoff runs, own check `ir-sum`; top on the third route |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.099% (VDD) and 0.074% (VSS) on the mean tree (0.070% and 0.074% on the third route); both levels 0.157% | both signoff runs, own check `ir-sum`; top on the mean tree |
 | Power at typical, sustained workload | reported, no limit | 55.7 mW for the block (top 22.3 mW, each partition 8.3 to 8.4 mW; clock 46%), an estimate without glitches; the top's signoff run reads 55.78 mW | `make power-split` on the final netlists of the third route (`doc/integration.rst`, Power); top signoff, third route |
 | Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level | both signoff runs; top on the third route |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 107 ps | both signoff runs; top on the third route |
+| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 110 ps on the mean tree (107 ps on the third route) | both signoff runs; top on the mean tree |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs; top on the third route |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs`, third route |
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state`, third route |
