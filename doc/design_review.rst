@@ -545,18 +545,24 @@ cycle, and no serious fault was found in it.
        ``u_link3``'s clock pin a 0.485 ns edge at slow on the second route,
        through which the partition's first clock buffer took 0.253 ns
        instead of 0.087 ns: its registers came 0.18 ns later than the view
-       says. The top's implementation and its signoff read the views, so
-       their timing at ``u_link3``'s boundary is off by up to about 0.18 ns
-       at slow; only flat timing sees it. The top's own timing model, written
-       from the partition's view, was optimistic by up to 208 ps for the
-       same reason.
+       says. On the signed-off mean-tree layout, ``make clock-edge`` (slow
+       corner) reads slews of 0.13 to 0.60 ns at the partitions' first clock
+       loads: ``u_link0`` and ``u_link3`` hang on leaf buffers
+       (``sg13g2_buf_8``) 0.16 and 0.28 ns of wire away, and their
+       registers' clocks come 0.16 and 0.21 ns later than the view's timing
+       says (0.065 and 0.089 ns at fast). The top's implementation and its
+       signoff read the views, so their timing at the partitions' boundary
+       is off by that much; only flat timing sees it. The top's own timing
+       model, written from the partition's view, was optimistic by up to
+       208 ps for the same reason.
      - serious
      - The top's timing model is now written in OpenSTA from both levels'
        final netlists and parasitics (``flow/spike_router/views.tcl``), and
        is within 26 ps of flat timing at every corner
-       (``make timing-model``). Open for the partition's views: write them
-       with an input transition at ``clk_router`` as slow as the top's
-       tree gives, or hold the top's tree to a sharp edge at the partitions'
-       clock pins.
-     - ``make timing-model`` (``doc/integration.rst``, Timing model), own
-       check ``flat-timing``
+       (``make timing-model``). Open for the partition's views and the
+       top's tree: drive each partition's clock pin from a buffer of its own
+       beside the pin, and write the views with an input transition at
+       ``clk_router`` as slow as that buffer gives. Flat timing, which sees
+       the real edge, passes on the mean-tree layout.
+     - ``make clock-edge`` (a report), ``make timing-model``
+       (``doc/integration.rst``, Timing model), own check ``flat-timing``

@@ -150,6 +150,23 @@ power-split:
 	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
 
+# Clock edge at each partition's clock pin against the views' ideal edge (review row P29), from
+# the signoff runs' layouts and parasitics at the slow and fast corners; a report with no limit
+CLOCK_EDGE_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCK_EDGE_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+.PHONY: clock-edge
+clock-edge:
+	@mkdir -p $(CHECKS_BUILD)/clock_edge
+	set -o pipefail; $(foreach corner,$(filter-out typ=%,$(SPEF_CORNERS)),\
+	  CORNER=$(word 1,$(subst =, ,$(corner))) TOP_NAME=spike_router BLOCK_NAME=link_partition PORT=clk_router \
+	  LIBRARIES="$(addprefix $(PLATFORM_DIR_CHECKS)/lib/,$(CLOCK_EDGE_LIBS_$(word 1,$(subst =, ,$(corner)))))" \
+	  TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
+	  TOP_SDC=$(CHECKS_ROOT)/constraints/spike_router.func.sdc BLOCK_NETLIST=$(LP_SIGNOFF_OUT)/layout/final.v \
+	  BLOCK_SPEF=$(LP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
+	  BLOCK_SDC=$(CHECKS_ROOT)/constraints/link_partition.func.sdc \
+	  sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_edge.tcl 2>&1 | grep -v '^Warning' \
+	  | grep -E '^(clock edge|instance|u_)' | tee $(CHECKS_BUILD)/clock_edge/$(word 1,$(subst =, ,$(corner))).txt && ) true
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \

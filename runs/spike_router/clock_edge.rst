@@ -1,0 +1,48 @@
+Clock edge at the partitions' clock pins
+========================================
+
+``make clock-edge`` (``scripts/clock_edge.tcl``) times the partition alone as
+its views are written, with an ideal edge at ``clk_router``, and then the top
+with its four partitions flat, from the signoff runs' layouts and parasitics.
+It lists, for each instance, the top's driver of the clock net, the slews at
+the driver and at the partition's first clock loads, the wire delay between
+them, and how much later the partition's registers are clocked, counted from
+those loads, than in the partition alone. It is a report for review row P29,
+with no limit. The figures below are from the signed-off mean-tree layout
+(top flow of commit 3e74823, partition of c5efd27), functional mode.
+
+Slow corner::
+
+   clock edge: slow corner, link_partition alone: 2663 register clock pins, first loads at 0.018 ns, slew 0.034 ns, registers 0.559 to 2.046 ns (mean 1.401)
+   instance   top driver                   cell           drv slew pin slew      wire  latency   vs view     worst
+   u_link0    clkbuf_leaf_8_clk_router/X   sg13g2_buf_8      0.295    0.421     0.162    1.544    +0.161    +0.160
+   u_link1    delaybuf_33_clk_router/X     sg13g2_buf_16     0.152    0.265     0.116    1.495    +0.112    +0.111
+   u_link2    delaybuf_11_clk_router/X     sg13g2_buf_16     0.099    0.133     0.047    1.440    +0.057    +0.056
+   u_link3    clkbuf_leaf_3_clk_router/X   sg13g2_buf_8      0.276    0.596     0.282    1.591    +0.208    +0.207
+
+Fast corner::
+
+   clock edge: fast corner, link_partition alone: 2663 register clock pins, first loads at 0.016 ns, slew 0.030 ns, registers 0.255 to 0.967 ns (mean 0.618)
+   instance   top driver                   cell           drv slew pin slew      wire  latency   vs view     worst
+   u_link0    clkbuf_leaf_8_clk_router/X   sg13g2_buf_8      0.068    0.260     0.131    0.668    +0.065    +0.065
+   u_link1    delaybuf_33_clk_router/X     sg13g2_buf_16     0.031    0.180     0.092    0.652    +0.050    +0.050
+   u_link2    delaybuf_11_clk_router/X     sg13g2_buf_16     0.031    0.082     0.040    0.624    +0.021    +0.021
+   u_link3    clkbuf_leaf_3_clk_router/X   sg13g2_buf_8      0.043    0.409     0.213    0.691    +0.089    +0.088
+
+What it shows
+-------------
+
+The clock tree stage treats each partition's clock pin as one sink with the
+views' insertion delay, and clusters it with the top's own registers: two
+partitions hang on ``sg13g2_buf_8`` leaf buffers 0.16 and 0.28 ns of wire
+away, and their first clock loads see 0.42 and 0.60 ns edges at slow. The
+top's signoff sees that wire, which lies in the top's parasitics, but not the
+slower first buffers inside the partition, whose view assumes an ideal edge:
+it takes ``u_link3``'s registers as clocked 0.21 ns earlier than they are at
+slow and 0.09 ns at fast. Only flat timing (own check ``flat-timing``), which
+passes on this layout, sees the real edge. The fix is left open in P29.
+
+A first version of the report matched the kit's views by a pattern, which at
+each corner also took the 1.35 V and 1.65 V libraries; the latter replaced the
+corner's own cells and gave latencies a third too short. The report now names
+each corner's two libraries.
