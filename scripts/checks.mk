@@ -167,6 +167,11 @@ clock-edge:
 	  sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_edge.tcl 2>&1 | grep -v '^Warning' \
 	  | grep -E '^(clock edge|instance|u_)' | tee $(CHECKS_BUILD)/clock_edge/$(word 1,$(subst =, ,$(corner))).txt && ) true
 
+# Antennas of the top's GDS with no gate counted as protected by a diode; a report with no limit
+.PHONY: antenna-strict
+antenna-strict:
+	bash $(CHECKS_ROOT)/scripts/antenna_strict.sh $(TOP_FINAL_DIR)/final.gds spike_router $(CHECKS_BUILD)/antenna_strict 4
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \

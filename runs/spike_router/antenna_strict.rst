@@ -1,0 +1,23 @@
+Antennas with no gate counted as protected
+==========================================
+
+The kit's antenna deck takes a gate as protected when any diode joins its net,
+on whatever layer, and signoff's antenna check reads the router's own model.
+``make antenna-strict`` (``scripts/antenna_strict.sh``) makes a copy of the
+installed deck at run time in which no gate is protected, runs it on the
+top's GDS with four threads, and lists every gate whose cumulative ratio
+reaches the rule's limit. It is a report, with no pass or fail of its own.
+
+Run on the GDS of the signed-off mean-tree layout (top flow of commit 3e74823,
+partitions merged in), 124 million polygons, in 12 minutes::
+
+   antenna strict: Ant.b_Metal3: 9 gate polygons, worst cumulative ratio 200.3
+   (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1 and Ant.b_TopMetal2 list the same 9)
+
+The nine polygons are the gate fingers of two repair buffers in the top,
+``wire6670`` (``sg13g2_buf_4``, at 4940.8, 824.6 um) and ``wire4946``
+(``sg13g2_buf_8``, at 1391.0, 851.1 um), whose input nets run on Metal3 to a
+cumulative ratio of 200.3 against Ant.b's 200. No via rule (Ant.d) and no
+gate inside a partition is listed. The kit's own deck and signoff pass both
+gates; they stay as a listed weakness, 0.15% over the rule, with no diode
+added.
