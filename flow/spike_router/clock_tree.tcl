@@ -78,6 +78,42 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# Drive each partition's clock pin from a buffer of its own beside the pin
+# The builder takes a partition's clock pin as one more sink of a leaf, so two pins hung on
+# leaf buffers 0.16 and 0.28 ns of wire away and got 0.42 and 0.60 ns edges at slow. The
+# partition's views assume a sharp edge at the pin, and its registers came up to 0.21 ns later
+# than the views say (review row P29, runs/spike_router/clock_edge.rst). The buffer stands just
+# outside the partition's edge, in front of the pin, and the legaliser takes it to a free site.
+set db [ord::get_db]
+set pin_master [$db findMaster $::env(PARTITION_CLOCK_CELL)]
+foreach partition [instances_of link_partition] {
+  set pin [$partition findITerm clk_router]
+  set net [$pin getNet]
+  set name "[$partition getName]_clock_pin"
+  set buffer [odb::dbInst_create $block $pin_master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $pin connect $out
+  set box [$pin getBBox]
+  set outline [$partition getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [dbu 2]
+  set edges [list \
+    [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $gap - [$pin_master getWidth]}] $y] \
+    [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $gap}] $y] \
+    [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $gap - [$pin_master getHeight]}]] \
+    [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $gap}]]]
+  set nearest [lindex [lsort -integer -index 0 [lmap {distance point} $edges {list $distance $point}]] 0 1]
+  $buffer setLocation {*}$nearest
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s drives %s/clk_router from (%.1f, %.1f) um" $name [$partition getName] \
+    [microns [lindex $nearest 0]] [microns [lindex $nearest 1]]]
+}
 detailed_placement
 
 # Find where the memories' branch leaves the tree

@@ -55,7 +55,7 @@ TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=
   CTS_BUF_LIST=sg13g2_buf_8 CTS_ROOT_BUF=sg13g2_buf_16 \
   MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
-  GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 \
+  GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 PARTITION_CLOCK_CELL=sg13g2_buf_8 \
   TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
 # The tree builder balances the top's registers against the partitions' insertion delay, which
 # the view gives to the latest register inside. The clock tree stage reads a copy of the views
