@@ -111,8 +111,10 @@ $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL
 # warning stops the stage, except the SRAM's empty bit cells and the DEF's placement blockages
 # (the top's SRAM halos), which have no drawn layer.
 GDS_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
+# The GDS and LEF inputs are prerequisites too: the top's includes the partition's GDS, which
+# only this rule's first use builds.
 define stream_gds
-$(2)/stamps/6_2_gds.sha256: $(2)/final/final.def FORCE
+$(2)/stamps/6_2_gds.sha256: $(2)/final/final.def $(3) $(4) FORCE
 	@$$(STAMP) $$@ $(2)/final/final.def $(3) $(4) $(GDS_PLATFORM)/sg13g2.lyt
 
 $(2)/final/final.gds: $(2)/stamps/6_2_gds.sha256
