@@ -559,10 +559,12 @@ cycle, and no serious fault was found in it.
      - The top's timing model is now written in OpenSTA from both levels'
        final netlists and parasitics (``flow/spike_router/views.tcl``), and
        is within 26 ps of flat timing at every corner
-       (``make timing-model``). Open for the partition's views and the
-       top's tree: drive each partition's clock pin from a buffer of its own
-       beside the pin, and write the views with an input transition at
-       ``clk_router`` as slow as that buffer gives. Flat timing, which sees
-       the real edge, passes on the mean-tree layout.
+       (``make timing-model``). The clock tree stage now drives each
+       partition's clock pin from an ``sg13g2_buf_8`` of its own beside the
+       pin (commit 24158fc): on its trial the four edges are 0.13 to
+       0.14 ns at slow and the views' error is 0.056 to 0.062 ns at slow and
+       0.016 to 0.018 ns at fast (``runs/spike_router/clock_edge.rst``).
+       Still open: the views are written with an ideal edge, not the
+       buffer's 0.12 ns one, and only flat timing sees the remainder.
      - ``make clock-edge`` (a report), ``make timing-model``
        (``doc/integration.rst``, Timing model), own check ``flat-timing``

@@ -1231,7 +1231,11 @@ of all registers, counts the block's ports from an earlier edge than the top's
 signoff does (finding P27). The clock tree stage therefore balances the
 top's registers to the insertion of the partition's mean register, from a
 copy of the views (``flow/spike_router/cts_views.py``); every other stage
-reads the views as written.
+reads the views as written. The views assume a sharp edge at the partition's
+clock pin, so the same stage drives each pin from a buffer of its own beside
+it rather than from a leaf of the tree, which hung two pins 0.16 and 0.28 ns
+of wire away (finding P29); the views then place the partition's registers
+0.06 ns early at slow, where they were up to 0.21 ns early.
 
 Size
 ----

@@ -8,8 +8,10 @@ It lists, for each instance, the top's driver of the clock net, the slews at
 the driver and at the partition's first clock loads, the wire delay between
 them, and how much later the partition's registers are clocked, counted from
 those loads, than in the partition alone. It is a report for review row P29,
-with no limit. The figures below are from the signed-off mean-tree layout
-(top flow of commit 3e74823, partition of c5efd27), functional mode.
+with no limit. The first figures below are from the signed-off mean-tree
+layout (top flow of commit 3e74823, partition of c5efd27), functional mode;
+the last are from the trial of commit 24158fc, which drives each partition's
+clock pin from a buffer of its own.
 
 Slow corner::
 
@@ -40,7 +42,36 @@ top's signoff sees that wire, which lies in the top's parasitics, but not the
 slower first buffers inside the partition, whose view assumes an ideal edge:
 it takes ``u_link3``'s registers as clocked 0.21 ns earlier than they are at
 slow and 0.09 ns at fast. Only flat timing (own check ``flat-timing``), which
-passes on this layout, sees the real edge. The fix is left open in P29.
+passes on this layout, sees the real edge.
+
+Buffer beside each pin (commit 24158fc)
+---------------------------------------
+
+The clock tree stage now takes each partition's clock pin off the tree's net
+and drives it from an ``sg13g2_buf_8`` placed 2 um outside the partition's
+edge in front of the pin, fed from the net the pin was on. A trial of that
+stage from the mean tree's placement, routed and signed off in the working
+build, gives::
+
+   clock edge: slow corner, link_partition alone: 2663 register clock pins, first loads at 0.018 ns, slew 0.034 ns, registers 0.559 to 2.046 ns (mean 1.401)
+   instance   top driver                   cell           drv slew pin slew      wire  latency   vs view     worst
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.124    0.137     0.032    1.442    +0.059    +0.058
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.118    0.132     0.032    1.440    +0.057    +0.056
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.117    0.130     0.032    1.439    +0.056    +0.055
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.129    0.142     0.033    1.445    +0.062    +0.061
+
+   clock edge: fast corner, link_partition alone: 2663 register clock pins, first loads at 0.016 ns, slew 0.030 ns, registers 0.255 to 0.967 ns (mean 0.618)
+   instance   top driver                   cell           drv slew pin slew      wire  latency   vs view     worst
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.049    0.071     0.027    0.619    +0.017    +0.017
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.046    0.069     0.028    0.619    +0.016    +0.016
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.044    0.068     0.027    0.618    +0.016    +0.016
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.053    0.075     0.028    0.621    +0.018    +0.018
+
+The four edges are now alike, 0.13 to 0.14 ns at slow, and the error of the
+views is 0.056 to 0.062 ns at slow and 0.016 to 0.018 ns at fast, from 0.057
+to 0.208 and 0.021 to 0.089 ns. What remains is the view's ideal edge against
+the buffer's 0.12 ns one; writing the views with that input transition at
+``clk_router`` would take it out, and is left open in P29.
 
 A first version of the report matched the kit's views by a pattern, which at
 each corner also took the 1.35 V and 1.65 V libraries; the latter replaced the
