@@ -3,7 +3,7 @@ Design review
 
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P29), with the fix and the test or run that
+the project's own findings (P1 to P30), with the fix and the test or run that
 covers it. The spine stage was reviewed in the same way as the plan, cycle by
 cycle, and no serious fault was found in it.
 
@@ -568,3 +568,13 @@ cycle, and no serious fault was found in it.
        buffer's 0.12 ns one, and only flat timing sees the remainder.
      - ``make clock-edge`` (a report), ``make timing-model``
        (``doc/integration.rst``, Timing model), own check ``flat-timing``
+   * - P30
+     - The hand-off check compared the package's GDS with the one that the
+       signoff run read, and printed the run's verdict, but passed whatever
+       the verdict was: on the clock-pin trial, whose signoff run failed on
+       its record alone, ``make handoff`` gave 15 passes.
+     - moderate
+     - The check's signoff item now fails unless the run that read the
+       layout gave PASS.
+     - own check faults: the small package with a report whose verdict is
+       FAIL (``tests/cases/handoff/failed_run.json``) fails for that reason

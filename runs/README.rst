@@ -449,6 +449,23 @@ recorded with --record.
      - 0
      - 0
      - 30,531 placed cells
+   * - clock pins driven by buffers beside them, trial from the mean tree's
+       placement (24158fc)
+     - global route
+     - +0.029
+     - 0
+     - +0.050 (fast)
+     - 0
+     -
+     -
+   * - same, routed, with the rounds
+     - signoff: every check but the record (then renewed), flat timing met
+     - +0.127
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 30,544 placed cells
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

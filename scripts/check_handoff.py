@@ -385,6 +385,9 @@ def check_signoff(arguments, package):
             raise Fault(f"no {path}")
         if sha256(path) != inputs[key]:
             raise Fault(f"{path} has sha256 {sha256(path)[:16]}, the signoff run recorded {inputs[key][:16]} for {key}")
+    # A package is handed off only from a run that signed the layout off
+    if verdict != "PASS":
+        raise Fault(f"the signoff run in {report_path} read this layout and gave {verdict}, not PASS")
     return f"{', '.join(str(path) for path, _ in pairs)} as signed off, verdict {verdict}"
 
 

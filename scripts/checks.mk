@@ -230,4 +230,7 @@ own-check-faults:
 	  --package $(FAULTS)/handoff/moved_pin
 	$(EXPECT) 'FAIL signoff: .*stale_gds/gds/small_block.gds has sha256 [0-9a-f]+, the signoff run recorded' $(HANDOFF_CASE) \
 	  --package $(FAULTS)/handoff/stale_gds
+	@echo "faults: hand-off, the package of a layout whose signoff run failed"
+	$(EXPECT) 'FAIL signoff: the signoff run in .*failed_run.json read this layout and gave FAIL, not PASS' $(HANDOFF_CASE) \
+	  --package $(CHECKS_CASES)/handoff/good --report $(CHECKS_CASES)/handoff/failed_run.json
 	@echo "faults: every own check failed on its bad input"
