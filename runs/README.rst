@@ -466,6 +466,15 @@ recorded with --record.
      - 0
      - 0
      - 30,544 placed cells
+   * - release 1.0: ``make signoff`` from a clean checkout (692d5ed),
+       ``runs/spike_router/clean_checkout.rst``
+     - signoff at both levels, own checks, hand-off
+     - +0.127
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 30,544 placed cells
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -475,7 +484,10 @@ With the spine stage the top has been placed, routed and signed off once
 bound on the scan hops, with sizing rounds, pin buffers on the partitions' scan
 outputs and a drive round (``runs/spike_router/route_sizing.rst``), and a
 third time with the local merge in the pop-last form, which passes its whole
-signoff run (``runs/spike_router/route_merge.rst``).
+signoff run (``runs/spike_router/route_merge.rst``). Release 1.0 adds a
+buffer beside each partition's clock pin (``runs/spike_router/clock_edge.rst``)
+and was built and signed off from a clean checkout
+(``runs/spike_router/clean_checkout.rst``).
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without

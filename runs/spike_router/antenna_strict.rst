@@ -21,3 +21,17 @@ cumulative ratio of 200.3 against Ant.b's 200. No via rule (Ant.d) and no
 gate inside a partition is listed. The kit's own deck and signoff pass both
 gates; they stay as a listed weakness, 0.15% over the rule, with no diode
 added.
+
+Release 1.0 layout
+------------------
+
+Run on the GDS of the clock-pin trial (commit 24158fc), whose final DEF
+release 1.0 repeats byte for byte, in 13 minutes::
+
+   antenna strict: Ant.b_Metal3: 8 gate polygons, worst cumulative ratio 200.5
+   (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1 and Ant.b_TopMetal2 list the same 8)
+
+Two gates: ``wire4946`` again (ratio 200.5), and an input gate of the spine
+flop ``u_spine1.credit_in[4]`` (``sg13g2_sdfrbpq_1``, at 2874.9, 824.6 um,
+ratio 200.1). ``wire6670`` no longer appears. Both stay listed, under 0.3%
+over the rule.

@@ -1,0 +1,102 @@
+Both levels from a clean checkout
+=================================
+
+Each run below cloned the repository into a new folder, linked its
+``build/`` to an empty folder, and ran ``make signoff THREADS=8``: both
+levels from synthesis to GDS, both whole signoff runs, the own checks and the
+hand-off package. The clone's parent held the locked limits, so the lock
+comparison ran.
+
+Flow before the clock-pin buffers (c769715)
+-------------------------------------------
+
+- Partition: SIGNOFF PASS (30 passed, record 44 of 44), setup +0.052844 ns,
+  hold +0.034626 ns; its final DEF equals the working build's byte for byte.
+- Top: built to its final database, whose DEF equals the mean tree's (the
+  layout signed off and recorded before) byte for byte. The GDS stage then
+  stopped: ``stamp: FAIL, input build/link_partition/views/link_partition.gds
+  is missing``. The stage listed the partition's GDS view among its inputs
+  but not among its prerequisites, and in the working build the file had
+  been made by an earlier ``make views-partition``. The own checks that need
+  the top's signoff run failed for want of it (four of nine), and so did the
+  hand-off.
+- Fix (commit 692d5ed): the GDS stage's GDS and LEF inputs are prerequisites.
+  The same checkout, with that one change, then ran ``make signoff-top``,
+  ``make own-checks`` and ``make handoff``: top SIGNOFF PASS (31 passed,
+  record 46 of 46: setup +0.270 ns, hold +0.032 ns, 55.00 mW), own checks 9
+  of 9, hand-off 15 checks.
+
+So the mean tree rebuilds exactly from committed files; it is not the
+release, since the clock-pin buffers (P29) came after it.
+
+Release 1.0 (flow of 692d5ed)
+-----------------------------
+
+A fresh clone of commit 692d5ed, with an empty build folder, ran ``make
+signoff THREADS=8`` (``signoff: make signoff ends with status 0``). While it
+ran, the checkout was moved forward twice, to a3e4670 (the top's record
+renewed from the trial, and documents) and to 4f21a67 (the hand-off check's
+verdict item, P30); neither changes an input of any stage, and the top's
+signoff run read the renewed record. The partition took 18 minutes to its
+final database and 14 more for its signoff run; the top took an hour to its
+final database and 52 minutes for its signoff run, whose DRC alone took 51;
+the own checks and the package took 12 more, 2 hours 42 minutes in all.
+
+::
+
+   SIGNOFF PASS link_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS spike_router: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 3084 s
+   PASS  record       46 of 46 items passed, 0 s
+   flat timing: pass func slow: setup worst slack 0.005 ns, total negative 0.0000 ns
+   flat timing: pass func slow: hold worst slack 0.069 ns, total negative 0.0000 ns
+   flat timing: pass func fast: hold worst slack 0.032 ns, total negative 0.0000 ns
+   flat timing: 12 passed, 0 failed
+   ir sum: pass sum 0.0584% + 0.0792% = 0.1377% against 3.0%
+   own checks: 9 passed, 0 failed
+   handoff: pass signoff: .../build/handoff/gds/spike_router.gds, .../build/spike_router/final/final.odb as signed off, verdict PASS
+   handoff: 15 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (top)
+     - Trial, working build
+     - Release 1.0
+   * - Setup slack (ns)
+     - +0.1272
+     - +0.1272
+   * - Hold slack (ns)
+     - +0.031546
+     - +0.031546
+   * - Placed cells
+     - 30,544
+     - 30,544
+   * - Wire length (um)
+     - 3,040,410
+     - 3,040,410
+   * - Power (mW)
+     - 55.086
+     - 55.086
+   * - Static drop, VDD and VSS
+     - 0.0792%, 0.0742%
+     - 0.0792%, 0.0742%
+
+The top's final DEF equals the trial's byte for byte, and its SPEF at every
+corner differs only in the ``*DATE`` line; the partition's final DEF equals
+the working build's. The top's signoff figures therefore equal the trial's,
+from which the record was renewed (``signoff run --only`` with every check
+that gives a figure, and ``--record``, since the trial's whole run had failed
+on the old record alone). The scan chains shifted end to end (8 x 321 to 322
+flops a partition; 1,674 to 1,679 and 97 in the block), four-state passed at
+both levels, and the top's mutants caught 29 of 30 and 19 of 20.
+
+What went unchecked
+-------------------
+
+The kit's density rules were not run at either level (DRC's own note), and
+the GDS is not filled. ``make antenna-strict``, ``make clock-edge``, ``make
+power-split`` and ``make timing-model`` are not part of ``make signoff``; they
+were run on the trial's layout, which this run repeats.

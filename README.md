@@ -9,64 +9,68 @@ order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
 512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of commit c5efd27, third route)](runs/spike_router/spike_router_placed.png)
+![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of commit c5efd27, which release 1.0 repeats)](runs/spike_router/spike_router_placed.png)
 
-**Both levels pass their whole signoff runs, and flat timing across them
-passes; the design is not yet released.** The partition gives SIGNOFF PASS, recorded in `runs/signoff.csv`,
-and was rebuilt at commit c5efd27 to the same database. The top with the spine stage was
-routed a third time with its local merge in the pop-last form (finding P24),
-and then rebuilt from its clock tree with the tree balanced to the partitions'
-mean register (P27) and a drive round that also buffers the partitions'
-output nets: on that layout (flow of commit 3e74823) its whole signoff run
-gives SIGNOFF PASS (setup +0.270 ns and hold +0.032 ns, every mode and
-corner), recorded with `--record`, and flat timing of both levels passes in
-both modes at slow and fast (`runs/spike_router/route_merge.rst`). Every own
-check passes. `make signoff` has not been run end to end from a clean
-checkout, so release 1.0 is not named.
+**Release 1.0** is the build that `make signoff` made from a clean checkout
+with an empty build folder (`runs/spike_router/clean_checkout.rst`): the
+clone was made at commit 692d5ed and moved to 4f21a67 during the run, which
+changed no stage input, and the tag `v1.0` marks the commit that records the
+run. **Both levels give SIGNOFF PASS** with their recorded figures, flat
+timing across both levels passes all twelve checks, all nine own checks pass,
+and `make handoff` builds the package and passes its 15 checks. Its top is
+the "clock-pin" layout: the pop-last local merge (finding P24), the tree
+balanced to the partitions' mean register (P27), and each partition's clock
+pin driven by a buffer of its own beside the pin (P29, commit 24158fc). The
+release run gives the same final DEF as the trial of that flow in the working
+build. A clean checkout of the flow before the clock-pin buffers (c769715)
+gave the earlier mean-tree layout's DEF and, with the GDS stage's fix applied
+where it had stopped, signed it off too.
+
+![Routed spike_router of release 1.0: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
+
+The partition's routed layout is in `runs/link_partition/link_partition.png`.
 
 ## Targets and results
 
-Figures name the run and the commit that made them. "Third route" is the top's
-layout built by the flow of commit c5efd27 (pop-last local merge), whose whole
-signoff run passed; "mean tree" is the layout of commit 3e74823 from the same
-placement, with the tree balanced to the partitions' mean register, whose whole
-signoff run passed and is the one recorded in `runs/signoff.csv`. "First pass" is the
-top's routed layout and whole signoff run at commit 0a77d55, before the spine
-stage.
+Figures come from release 1.0 unless the row names another run. Earlier
+layouts, kept for comparison: "mean tree" (flow of 3e74823, the release's
+placement without the clock-pin buffers), "third route" (c5efd27), and "first
+pass" (0a77d55, before the spine stage).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff, SIGNOFF PASS; repeated from a clean checkout of 9f187ae, same figures (`runs/link_partition/clean_checkout.rst`); rebuilt at c5efd27 to the same database, SIGNOFF PASS with every recorded figure equal (`runs/spike_router/route_merge.rst`) |
-| Router clock, top, routed | as above | mean tree: setup +0.270 ns, hold +0.032 ns, every mode and corner, outputs included; SIGNOFF PASS. Third route: setup +0.194 ns, hold +0.031 ns, SIGNOFF PASS. Second route: setup -0.471 ns (local merge). First pass: setup -1.136 ns | top signoff runs on both layouts, the mean tree's recorded (`runs/spike_router/route_merge.rst`) |
-| Flat timing, top with four partitions | as above | mean tree: every check met in both modes, setup +0.053 ns and hold +0.024 ns at slow, hold +0.013 ns at fast. Third route: hold -0.327 ns at slow (P27). First pass: setup -1.468 ns | own check `flat-timing`, mean tree |
-| Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c |
-| Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff of release 1.0, SIGNOFF PASS, every recorded figure equal; the same database as the partition's earlier clean-checkout runs (`runs/link_partition/clean_checkout.rst`) |
+| Router clock, top, routed | as above | setup +0.127 ns, hold +0.032 ns, every mode and corner, outputs included. Mean tree: setup +0.270 ns, hold +0.032 ns. First pass: setup -1.136 ns | top signoff of release 1.0, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.005 ns and hold +0.069 ns at slow, hold +0.032 ns at fast. Mean tree: setup +0.053 ns, hold +0.013 ns at fast. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
+| Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c, and both signoff runs' bench |
+| Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
-| Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | `synth-partition`, partition signoff |
-| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,531 placed on the mean tree (30,957 on the third route); 85,776 at both levels | top signoff, mean tree |
-| Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; partition signoff goals pass |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.099% (VDD) and 0.074% (VSS) on the mean tree (0.070% and 0.074% on the third route); both levels 0.157% | both signoff runs, own check `ir-sum`; top on the mean tree |
-| Power at typical, sustained workload | reported, no limit | 55.7 mW for the block (top 22.3 mW, each partition 8.3 to 8.4 mW; clock 46%), an estimate without glitches; the top's signoff run reads 55.78 mW | `make power-split` on the final netlists of the third route (`doc/integration.rst`, Power); top signoff, third route |
-| Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level | both signoff runs; top on the third route |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 110 ps on the mean tree (107 ps on the third route) | both signoff runs; top on the mean tree |
-| Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs; top on the third route |
-| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs`, third route |
-| Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state`, third route |
-| Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py` |
-| Coverage, mutants | 90% lines and branches; bars of the signoff configuration | 99.5% lines and branches; top 28 of 30 and 19 of 20 in the recorded run (2 more proved equivalent), partition 28 of 30 and 19 of 20; the errors test now also catches the top's mutant 28, and the other survivors are argued equivalent in `runs/mutants.rst` | both signoff runs, third route; `--only bench,coverage,mutants` at both levels after the new check |
-| Hand-off package | matches the signed-off database | check written (`scripts/check_handoff.py`), seen failing on a moved pin and a stale GDS; the package of the third route matches the database of its signoff run, which passed (15 checks) | `make handoff`, third route |
-| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast (was up to 442 ps, and 3.64 ns on `rst_router_n`) | `make timing-model`, third route (`doc/integration.rst`, Timing model) |
+| Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | partition signoff |
+| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,544 placed; 85,776 at both levels | top signoff |
+| Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; both signoff runs' goals |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.079% (VDD) and 0.074% (VSS); both levels 0.137% | both signoff runs, own check `ir-sum` |
+| Power at typical, sustained workload | reported, no limit | 55.09 mW in the top's signoff run (each partition 8.368 mW in its own); 54.98 mW for the block by level and group (top 21.60 mW, each partition 8.32 to 8.38 mW; clock 45%), an estimate without glitches | top signoff; `make power-split` (`doc/integration.rst`, Power) |
+| Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level. The kit's antenna deck made strict (no gate counted as protected) lists two gates in the top at a ratio of 200.5 and 200.1 against 200, which signoff and the kit's deck pass | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
+| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 117 ps | both signoff runs |
+| Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs |
+| Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs` |
+| Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state` |
+| Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
+| Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
+| Hand-off package | matches the signed-off database | 15 checks pass: the GDS is the one the passing signoff run read, and LEF, Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS and a failed signoff run | `make handoff` |
+| Timing model against flat timing | optimistic by at most 50 ps | within 20 ps optimistic and 25 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
+| Partition clock edge against the views | no limit (P29) | first clock loads see 0.13 to 0.14 ns edges at slow; the views place the partitions' registers 0.056 to 0.062 ns early at slow and 0.016 to 0.018 ns at fast (mean tree: 0.13 to 0.60 ns edges, up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
 
 ## Exit criteria
 
 | Criterion of the specification | Evidence | Status |
 |---|---|---|
-| Every target met at both levels, on the new memory release | partition: SIGNOFF PASS; top: SIGNOFF PASS on the mean tree, both recorded in `runs/signoff.csv`; not yet from one clean-checkout `make signoff` | closed in the working build; the clean-checkout run is open |
-| No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs (third route) | closed |
-| Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`, commit c562b7c) | closed |
+| Every target met at both levels, on the new memory release | release 1.0: both levels SIGNOFF PASS from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
+| No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs | closed |
+| Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | mean tree: all twelve checks met (own check `flat-timing`) | closed in the working build; the clean-checkout run is open |
-| Hand-off package matches the signed-off database | `make handoff` on the third route: 15 checks pass against the database of its passing signoff run; the check fails on a moved pin and a stale GDS | closed in the working build; release 1.0 from a clean checkout is open |
+| Flat timing across the hierarchy, both modes, slow and fast | release 1.0: all twelve checks met (own check `flat-timing`) | closed |
+| Hand-off package matches the signed-off database | release 1.0: `make handoff`, 15 checks pass | closed |
 
 ## Status
 
@@ -80,43 +84,48 @@ Closed:
 - the testbench with the spine stage: 16 runs pass at the top, per-pair
   latencies, wait-state maxima, resets at the minimum length with an access in
   the first cycle; coverage and mutants above their bars;
-- the partition's whole signoff run (SIGNOFF PASS), repeated from a clean
-  checkout and rebuilt again at c5efd27, each time with the same figures;
-- the top's whole signoff run (SIGNOFF PASS) on the third route and on the
-  mean tree, the latter recorded: setup +0.270 ns and hold +0.032 ns in
-  every mode and corner, slew, capacitance, fanout, clock-pin slew, antennas,
-  static drop, DRC, LVS and routing clean;
-- the local merge's loop through the pop decision (P24): the pop-last slot
-  took global route after repair from -0.907 to -0.029 ns;
-- the scan hops between partitions (P25): their functional setup is left to
-  the shift mode, with the partitions' scan inputs proved to feed only scan
-  data pins under `scan_en` (own check `scan-inputs`);
-- the partition floorplan holds the frozen outline (P28);
-- the top's timing model within 26 ps of flat timing at every corner;
+- release 1.0 from one clean-checkout `make signoff`: both levels' whole
+  signoff runs (SIGNOFF PASS), the own checks and the hand-off package;
+- the local merge's loop through the pop decision (P24), the scan hops
+  between partitions (P25, own check `scan-inputs`), the tree balanced to the
+  partitions' mean register (P27), the partition floorplan holding the frozen
+  outline (P28), and the hand-off check failing on a failed signoff run (P30);
+- the partitions' clock pins driven beside the pin (P29), which took the
+  views' error from up to 0.21 ns to 0.06 ns at slow;
+- the top's timing model within 25 ps of flat timing at every corner;
 - flow fixes at their causes: top placement by regions, the top's power grid
   feeding the rows under the partitions, the extraction's corner factors
   (P19), the top's own wire table and repeater spacing, clock buffers split
   to fanout 8, clock gates balanced after the tree (P20), fanout trees for
   high-fanout nets (P21), typical corner repaired, repair after global route
   in two incremental sessions (P22), chains ending on flops with reset (P15),
-  routed repair reading its constraints after the extraction (P26);
-- flat timing across both levels (P27): with the top's tree balanced to the
-  partitions' mean register, all twelve checks pass on the mean tree;
-- own checks on the mean tree: all nine pass, flat timing included;
-- the hand-off package of the third route matches its signed-off database
-  (`make handoff`, 15 checks).
+  routed repair reading its constraints after the extraction (P26), and the
+  GDS stage making the partition's GDS view it reads (found by the clean
+  run).
 
 Open:
-- the partition's views assume an ideal clock edge at `clk_router` (P29);
+- the partition's views are still written with an ideal edge at `clk_router`,
+  against the 0.12 ns edge of the buffer that drives it; the top's signoff
+  places the partitions' registers 0.06 ns early at slow, which only flat
+  timing sees (P29);
+- flat timing's setup margin is 5 ps at slow, from the input `local_tx_ready`
+  into the local merge's output stage: its 3.8 ns budget counts from the
+  registers' mean clock arrival, which in flat timing includes the
+  partitions' registers as they are, 0.06 ns later than their views say;
 - global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
   ten worst endpoints (P23);
-- `make signoff` end to end from a clean checkout with the spine stage, and
-  release 1.0 from it: not run;
-- remaining repeated code: the picture scripts, the views' pin check (now in
-  `flow/spike_router/abstract.tcl` and the partition's `final_views.tcl`),
-  the routed repair's legalize block, and the header of
-  `flow/common/sta_stage.mk`, which repeats `stage.mk`'s; moving them changes
-  every stage's inputs, so they wait for the next full rebuild;
+- two gates in the top's GDS exceed the antenna ratio of 200 by up to 0.3%
+  when no diode is counted (`make antenna-strict`); signoff and the kit's
+  deck pass them;
+- repeated flow code across the levels, as `duplicates` lists it in `flow/`:
+  the clock branch's buffer chain (the partition's bank clock and the top's
+  memory branch), the routed repair's legalize block, the supply connections
+  at the head of both grid stages, the floorplans' buffer removal and tie
+  cells, a same-shape block in both scan-chain stages, and the header of
+  `flow/common/sta_stage.mk`, which repeats `stage.mk`'s. Moving one changes
+  the inputs of the stages that read it at both levels, and must be shown to
+  rebuild the partition to the same figures, so they wait for the next full
+  rebuild;
 - the kit's density rules, at either level; the GDS is not filled.
 
 ## Using the repository
@@ -142,6 +151,9 @@ and `signoff run --early` at both levels.
 | `make own-checks` | the project's own checks on the built layouts |
 | `make handoff` | the block's GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in `build/handoff` |
 | `make -f scripts/checks.mk timing-model` | the block's Liberty arcs against flat timing of both levels, at each corner |
+| `make power-split` | the block's power at typical from the workload, by level and group |
+| `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' ideal edge |
+| `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
 
