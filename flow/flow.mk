@@ -61,7 +61,8 @@ LP_FLOW := $(FLOW_ROOT)/flow/link_partition
 LP_CONFIG := $(LP_FLOW)/config.mk
 LP_NETLIST := $(LP_BUILD)/synth/1_synth.v
 LP_INPUTS := $(LP_CONFIG) $(FLOW_ROOT)/constraints/link_partition.func.sdc $(PLATFORM_STAMP) \
-  $(FLOW_ROOT)/flow/common/stage.mk $(FLOW_ROOT)/flow/common/open.tcl $(LP_FLOW)/bank_clock.tcl
+  $(FLOW_ROOT)/flow/common/stage.mk $(FLOW_ROOT)/flow/common/open.tcl $(FLOW_ROOT)/flow/common/edits.tcl \
+  $(LP_FLOW)/bank_clock.tcl
 LP_STAGE = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/common/stage.mk DESIGN_CONFIG=$(LP_CONFIG) \
   SYNTH_NETLIST=$(LP_NETLIST) NUM_CORES=$(FLOW_THREADS)
 
@@ -148,14 +149,14 @@ LP_VIEWS_FROM ?= $(if $(wildcard $(LP_FINAL)/final.odb),final,placed)
 LP_VIEWS := $(foreach corner,slow typ fast,$(LP_BUILD)/views/link_partition_$(corner).lib) \
   $(LP_BUILD)/views/link_partition.lef
 ifeq ($(LP_VIEWS_FROM),final)
-$(foreach corner,slow typ fast,$(eval $(call partition_stage,7_views_$(corner),final_views.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(LP_FINAL)/final_$(corner).spef $(FLOW_ROOT)/flow/common/abstract_pins.tcl)))
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,7_views_$(corner),views.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(LP_FINAL)/final_$(corner).spef $(FLOW_ROOT)/flow/common/abstract_pins.tcl)))
 
 $(LP_BUILD)/views/link_partition.gds: $(LP_FINAL)/final.gds
 	cp $< $@
 
 LP_VIEWS += $(LP_BUILD)/views/link_partition.gds
 else
-$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner))))
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(FLOW_ROOT)/flow/common/abstract_pins.tcl)))
 endif
 
 $(LP_BUILD)/views/link_partition.lef: $(LP_BUILD)/views/link_partition_slow.lib

@@ -19,3 +19,19 @@ proc check_abstract_pins {text block supply_layer} {
     }
   }
 }
+
+# A partition's abstract without its obstruction on the supply pins' layer, for the caller to check
+# and write
+# The partition holds nothing on that layer but its supply pins, which the top joins from the
+# layer above.
+proc partition_abstract {lef supply_layer} {
+  write_abstract_lef -bloat_occupied_layers $lef.partial
+  set handle [open $lef.partial]
+  set text [read $handle]
+  close $handle
+  set obstructions [string first "\n  OBS\n" $text]
+  set tail [string range $text $obstructions end]
+  regsub "\\n +LAYER $supply_layer ;\\n( +RECT \[^\\n\]*\\n)+" $tail "\n" tail
+  file delete $lef.partial
+  return [string range $text 0 [expr {$obstructions - 1}]]$tail
+}

@@ -1,4 +1,7 @@
-# One openroad stage with a design's settings
+# One stage with a design's settings
+# A stage runs in openroad, or in OpenSTA with STAGE_TOOL=sta: a stage that times the netlists of
+# two levels runs there, because openroad links the netlists into one flat database, where the
+# partitions' parasitics find no instance (STA-0276).
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,11 +17,18 @@ export NUM_CORES ?= 8
 export STAGE_INPUT
 export STAGE_OUTPUT
 export SYNTH_NETLIST
+STAGE_TOOL ?= openroad
+STAGE_LINES := grep --line-buffered -E '^(stage|floorplan|scan|grid|place|timing|views|check)[a-z ]*:|ERROR|Error' || true
 
 .PHONY: run
 run:
 	@mkdir -p $(dir $(STAGE_OUTPUT)) $(dir $(STAGE_LOG))
 	@echo "stage: $(notdir $(STAGE_SCRIPT)) -> $(STAGE_OUTPUT)"
+ifeq ($(STAGE_TOOL),sta)
+	sta -no_init -no_splash -exit -threads $(NUM_CORES) $(STAGE_SCRIPT) 2>&1 | tee $(STAGE_LOG) \
+	  | { $(STAGE_LINES); }
+else
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(STAGE_LOG) $(STAGE_SCRIPT) \
-	  | { grep --line-buffered -E '^(stage|floorplan|scan|grid|place|timing|views|check)[a-z ]*:|ERROR|Error' || true; }
+	  | { $(STAGE_LINES); }
+endif
 	@test -s $(STAGE_OUTPUT) || (echo "stage: FAIL, $(STAGE_OUTPUT) was not written"; exit 1)

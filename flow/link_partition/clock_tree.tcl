@@ -2,6 +2,7 @@
 
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/edits.tcl
 set db [ord::get_db]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
@@ -39,33 +40,9 @@ set pin_y [expr {([[lindex $pins 0] yMin] + [[lindex $pins 1] yMax]) / 2}]
 set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set start_y [expr {[$port_box yMin] - int(10 * $dbu)}]
 set spacing [expr {int($::env(BANK_CLOCK_SPACING) * $dbu)}]
-set down [expr {$start_y - $pin_y}]
-set across [expr {abs($start_x - $pin_x)}]
-set stages [expr {max(1, ($down + $across) / $spacing)}]
-set points {}
-for {set stage 0} {$stage <= $stages} {incr stage} {
-  set distance [expr {($down + $across) * $stage / $stages}]
-  if {$distance <= $down} {
-    lappend points [list $start_x [expr {$start_y - $distance}]]
-  } else {
-    set step [expr {$distance - $down}]
-    lappend points [list [expr {$start_x + ($pin_x > $start_x ? $step : -$step)}] $pin_y]
-  }
-}
-set previous $root_net
-set index 0
-foreach point $points {
-  set name [expr {$index == $stages ? "bank_clock_leaf" : "bank_clock_$index"}]
-  set buffer [odb::dbInst_create $block $branch_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  set previous $net
-  incr index
-}
+set stages [expr {max(1, ($start_y - $pin_y + abs($start_x - $pin_x)) / $spacing)}]
+set points [clock_path_points $start_x $start_y $pin_x $pin_y $stages]
+set previous [clock_chain $branch_master bank_clock $root_net $points]
 foreach bank $banks {
   [$bank findITerm A_CLK] connect $previous
 }
@@ -103,16 +80,8 @@ close $report
 report_clock_skew -scenes slow
 report_clock_skew -scenes fast
 
-# Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns 100
-puts "clock: setup repaired"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(TREE_SETUP_MARGIN)
-puts "clock: hold repaired"
-
-# Legalize what repair added
-global_connect
-detailed_placement
-check_placement
+# Repair setup, then hold, at both corners, and legalize what repair added
+repair_tree_timing
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   puts [format "clock: %s corner setup WNS %.3f ns, hold WNS %.3f ns" $corner \

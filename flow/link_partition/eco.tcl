@@ -3,6 +3,7 @@
 set clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/edits.tcl
 source $::env(FLOW_DIR)/slack.tcl
 source $::env(FLOW_DIR)/split_nets.tcl
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
@@ -146,20 +147,10 @@ if {[llength $resized] + [llength $added] > 0} {
   remove_fillers
   set changed [lmap name [concat $resized $added] {string map {[ \\[ ] \\]} $name}]
   set before [dict create]
-  set held {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
   }
-  global_connect
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_changed $changed
 
   # Strip the wires of every net on a changed or moved cell, so that the router lays them again
   set touched {}

@@ -2,18 +2,10 @@
 
 set stage_input $::env(SYNTH_NETLIST)
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/edits.tcl
 
-# Remove the buffers that ABC left, so that placement buffers by distance instead
-if {$::env(REMOVE_ABC_BUFFERS)} {
-  remove_buffers
-}
-
-# Give every tie load its own tie cell
-foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$port
-}
+# Remove the buffers that ABC left and give every tie load its own tie cell
+prepare_netlist
 
 # Sum the starting area, every flop at its scan twin's area
 set db [ord::get_db]

@@ -2,15 +2,10 @@
 
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/edits.tcl
 
 # Join cell and bank supplies to the two nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+join_supplies
 
 # Build the cell grid
 # The TopMetal1 straps are the partition's supply pins, which the top joins from TopMetal2.

@@ -2,6 +2,7 @@
 
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/edits.tcl
 set db [ord::get_db]
 
 # Collect the scan flops with their centres
@@ -123,16 +124,7 @@ close $report
 close $order_file
 
 # Check every scan input is driven and every chain holds its share
-set open 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] eq "NULL"} {
-    incr open
-  }
-}
-if {$open > 0} {
-  error "scan: $open scan inputs left open"
-}
-global_connect
+check_scan_inputs
 puts "scan: every scan input driven, chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}] flops"
 
 write_db $::env(STAGE_OUTPUT)

@@ -89,15 +89,8 @@ set db [ord::get_db]
 set pin_master [$db findMaster $::env(PARTITION_CLOCK_CELL)]
 foreach partition [instances_of link_partition] {
   set pin [$partition findITerm clk_router]
-  set net [$pin getNet]
   set name "[$partition getName]_clock_pin"
-  set buffer [odb::dbInst_create $block $pin_master $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  $pin connect $out
+  set buffer [clock_buffer_ahead $pin $pin_master $name]
   set box [$pin getBBox]
   set outline [$partition getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -122,7 +115,6 @@ detailed_placement
 # closest below the flops' mean less the advance. Without such a buffer it starts at the port.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set db [ord::get_db]
 set pins [lmap memory $memories {[$memory findITerm A_CLK] getBBox}]
 set pin_x [expr {([[lindex $pins 0] xMin] + [[lindex $pins end] xMax]) / 2}]
 set pin_y [expr {[[lindex $pins 0] yMin] - [dbu 10]}]
@@ -163,30 +155,10 @@ if {$tap eq ""} {
 }
 
 # Run the branch to a buffer between the two clock pins, with a repeater at every spacing
-set down [expr {abs($start_y - $pin_y)}]
-set across [expr {abs($start_x - $pin_x)}]
-set stages [expr {max(0, ($down + $across) / [dbu $::env(MEMORY_CLOCK_SPACING)])}]
+set stages [expr {max(0, (abs($start_y - $pin_y) + abs($start_x - $pin_x)) / [dbu $::env(MEMORY_CLOCK_SPACING)])}]
 set branch_master [$db findMaster $::env(MEMORY_CLOCK_CELL)]
-for {set index 0} {$index <= $stages} {incr index} {
-  set distance [expr {$stages == 0 ? 0 : ($down + $across) * $index / $stages}]
-  if {$stages == 0} {
-    set point [list $pin_x $pin_y]
-  } elseif {$distance <= $down} {
-    set point [list $start_x [expr {$start_y + ($pin_y > $start_y ? $distance : -$distance)}]]
-  } else {
-    set step [expr {$distance - $down}]
-    set point [list [expr {$start_x + ($pin_x > $start_x ? $step : -$step)}] $pin_y]
-  }
-  set name [expr {$index == $stages ? "memory_clock_leaf" : "memory_clock_$index"}]
-  set buffer [odb::dbInst_create $block $branch_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  set previous $net
-}
+set points [clock_path_points $start_x $start_y $pin_x $pin_y $stages]
+set previous [clock_chain $branch_master memory_clock $previous $points]
 foreach memory $memories {
   [$memory findITerm A_CLK] connect $previous
 }
@@ -203,14 +175,7 @@ set arrival [get_property $memory_pin arrival_max_rise]
 set step 0.0
 set count 0
 while {$target - $arrival > $step / 2 && $count < 40} {
-  set input [[$leaf findITerm A] getNet]
-  set delay [odb::dbInst_create $block $delay_master memory_clock_delay_$count]
-  set net [odb::dbNet_create $block memory_clock_delay_${count}_net]
-  $net setSigType CLOCK
-  [$leaf findITerm A] disconnect
-  [$delay findITerm A] connect $input
-  [$delay findITerm X] connect $net
-  [$leaf findITerm A] connect $net
+  set delay [clock_buffer_ahead [$leaf findITerm A] $delay_master memory_clock_delay_$count]
   $delay setLocation {*}[$leaf getLocation]
   $delay setPlacementStatus PLACED
   estimate_parasitics -placement
@@ -310,14 +275,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       # Put buffers ahead of the clock pin, one for each step of delay
       set count [expr {int(round(-$excess / $step))}]
       for {set index 0} {$index < $count} {incr index} {
-        set input [$clock_pin getNet]
-        set buffer [odb::dbInst_create $block $step_master "gate_balance_${delayed}_[$gate getId]_$index"]
-        set net [odb::dbNet_create $block "gate_balance_${delayed}_[$gate getId]_${index}_net"]
-        $net setSigType CLOCK
-        $clock_pin disconnect
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm X] connect $net
-        $clock_pin connect $net
+        set buffer [clock_buffer_ahead $clock_pin $step_master "gate_balance_${delayed}_[$gate getId]_$index"]
         $buffer setLocation {*}[$gate getLocation]
         $buffer setPlacementStatus PLACED
       }
@@ -417,16 +375,8 @@ proc slack_lines {handle label} {
 }
 slack_lines $report "tree built"
 
-# Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-puts "clock: setup repaired"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(TREE_SETUP_MARGIN)
-puts "clock: hold repaired"
-
-# Legalize what repair added
-global_connect
-detailed_placement
-check_placement
+# Repair setup, then hold, at both corners, and legalize what repair added
+repair_tree_timing -skip_last_gasp
 estimate_parasitics -placement
 slack_lines $report "repaired and legalized"
 

@@ -118,20 +118,7 @@ proc changed_cells {} {
 # The incremental route that ends a session can leave congestion (GRT-0116) that its few rounds
 # do not clear. The session then ends congested and the detailed router clears it.
 proc end_session {} {
-  set changed [changed_cells]
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  global_connect
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_changed [changed_cells]
   if {[catch {global_route -end_incremental -allow_congestion \
     -congestion_report_file $::reports/${::eco_name}_congestion_repaired.rpt} message]} {
     puts "eco: incremental route ended with $message"

@@ -6,17 +6,8 @@ source $::env(FLOW_COMMON)/open.tcl
 source [file join [file dirname [info script]] helpers.tcl]
 set tech [[ord::get_db] getTech]
 
-# Remove the buffers that ABC left, so that placement buffers by distance instead
-if {$::env(REMOVE_ABC_BUFFERS)} {
-  remove_buffers
-}
-
-# Give every tie load its own tie cell
-foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$port
-}
+# Remove the buffers that ABC left and give every tie load its own tie cell
+prepare_netlist
 
 # Take the outline fixed at RTL freeze, a 6:1 strip
 # The height is the partition (780 um), the spine of memories and bus band (191.34 + 170 um)

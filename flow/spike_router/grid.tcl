@@ -15,13 +15,7 @@ set partitions [instances_of link_partition]
 set memories [instances_of $memory_master]
 
 # Join the supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+join_supplies
 
 # Estimate the current from the top's own power at the slow corner
 # The memories read in every cycle. The partitions are about the size of the top's own logic,

@@ -1,5 +1,7 @@
 # Top-level flow helpers
 
+source [file join $::env(FLOW_COMMON) edits.tcl]
+
 set memory_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Print one figure of the stage, for the log and the terminal

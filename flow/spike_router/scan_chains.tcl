@@ -174,16 +174,7 @@ puts $report "8\tclk_fabric\t[llength $order]\t[[lindex $order 0] getName]\t[[li
 close $report
 
 # Check that every scan input is driven
-set open 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] eq "NULL"} {
-    incr open
-  }
-}
-if {$open > 0} {
-  utl::error FLW 61 "$open scan flops have no scan input"
-}
-global_connect
+check_scan_inputs
 puts "scan: nine chains stitched, see $report_dir/scan_chains.rpt"
 
 write_stage

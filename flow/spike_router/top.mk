@@ -13,11 +13,12 @@ TOP_THREADS := 4
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
   $(TOP_VIEWS)/link_partition_slow.lib $(TOP_VIEWS)/link_partition_typ.lib $(TOP_VIEWS)/link_partition_fast.lib
 TOP_INPUTS := $(TOP_BUILT_INPUTS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_ROOT)/flow/common/stage.mk \
-  $(TOP_ROOT)/flow/common/open.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_ROOT)/flow/common/layer_rc.tcl
+  $(TOP_ROOT)/flow/common/open.tcl $(TOP_ROOT)/flow/common/edits.tcl $(TOP_FLOW)/helpers.tcl $(TOP_FLOW)/wire_rc.tcl \
+  $(TOP_ROOT)/flow/common/layer_rc.tcl
 
 TOP_STAGE_ARGS = DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) NUM_CORES=$(TOP_THREADS)
 TOP_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/stage.mk $(TOP_STAGE_ARGS)
-TOP_STA_STAGE = $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/common/sta_stage.mk $(TOP_STAGE_ARGS)
+TOP_STA_STAGE = $(TOP_STAGE) STAGE_TOOL=sta
 
 # One stage: name, script, input, output, command prefix, extra stage arguments, extra inputs, and
 # the stage's tool when it is not openroad (TOP_STA_STAGE)
