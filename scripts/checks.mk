@@ -150,15 +150,17 @@ power-split:
 	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
 
-# Clock edge at each partition's clock pin against the views' ideal edge (review row P29), from
-# the signoff runs' layouts and parasitics at the slow and fast corners; a report with no limit
+# Clock edge at each partition's clock pin against the views' edge (review row P29), from the
+# signoff runs' layouts and parasitics at each corner; a report with no limit
 CLOCK_EDGE_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCK_EDGE_LIBS_typ := sg13g2_stdcell_typ_1p20V_25C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 CLOCK_EDGE_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 .PHONY: clock-edge
 clock-edge:
 	@mkdir -p $(CHECKS_BUILD)/clock_edge
-	set -o pipefail; $(foreach corner,$(filter-out typ=%,$(SPEF_CORNERS)),\
+	set -o pipefail; $(foreach corner,$(SPEF_CORNERS),\
 	  CORNER=$(word 1,$(subst =, ,$(corner))) TOP_NAME=spike_router BLOCK_NAME=link_partition PORT=clk_router \
+	  PORT_TCL=$(CHECKS_ROOT)/flow/link_partition/clock_pin.tcl \
 	  LIBRARIES="$(addprefix $(PLATFORM_DIR_CHECKS)/lib/,$(CLOCK_EDGE_LIBS_$(word 1,$(subst =, ,$(corner)))))" \
 	  TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
 	  TOP_SDC=$(CHECKS_ROOT)/constraints/spike_router.func.sdc BLOCK_NETLIST=$(LP_SIGNOFF_OUT)/layout/final.v \

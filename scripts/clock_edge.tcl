@@ -1,11 +1,13 @@
 # Clock edge at each partition's clock pin, flat against the partition's view (a report, not a check)
 #
-# The partition's timing views are written with an ideal edge at clk_router (review row P29).
-# This session times the partition alone that way, then the top with its partitions flat, and
-# lists for each instance the top's driver of the clock net, the slew at the partition's first
-# clock loads, and how much later its registers' clocks come, counted from those loads, than
-# the view's timing says. Run by 'make clock-edge' with:
+# The partition's timing views are written with the input transition at clk_router that
+# PORT_TCL's clock_pin_transition gives for the corner (review row P29). This session times the
+# partition alone that way, then the top with its partitions flat, and lists for each instance
+# the top's driver of the clock net, the slew at the partition's first clock loads, and how much
+# later its registers' clocks come, counted from those loads, than the view's timing says. Run
+# by 'make clock-edge' with:
 #   CORNER LIBRARIES TOP_NAME TOP_NETLIST TOP_SPEF TOP_SDC BLOCK_NAME BLOCK_NETLIST BLOCK_SPEF BLOCK_SDC PORT
+#   PORT_TCL
 # An empty figure stops the session, so that a report never shows a missing value as a number.
 
 set corner $::env(CORNER)
@@ -65,6 +67,8 @@ if {[info exists ::env(CLOCK_EDGE_ALONE)]} {
   set ::clock_tree_built 1
   set ::timing_view 1
   read_sdc $::env(BLOCK_SDC)
+  source $::env(PORT_TCL)
+  set_input_transition [clock_pin_transition $corner] [get_ports $port]
   set_propagated_clock [all_clocks]
   lassign [first_loads [get_nets $port]] loads slew
   lassign [register_arrivals ""] count low mean high
@@ -78,8 +82,9 @@ if {![regexp -line {^alone (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $alone -> count
   exit 1
 }
 unset ::env(CLOCK_EDGE_ALONE)
-puts [format "clock edge: %s corner, %s alone: %d register clock pins, first loads at %.3f ns, slew %.3f ns, registers %.3f to %.3f ns (mean %.3f)" \
-  $corner $block_name $count $alone_loads $alone_slew $alone_low $alone_high $alone_mean]
+source $::env(PORT_TCL)
+puts [format "clock edge: %s corner, %s alone: %d register clock pins, edge %.3f ns at %s, first loads at %.3f ns, slew %.3f ns, registers %.3f to %.3f ns (mean %.3f)" \
+  $corner $block_name $count [clock_pin_transition $corner] $port $alone_loads $alone_slew $alone_low $alone_high $alone_mean]
 set alone_latency [expr {$alone_mean - $alone_loads}]
 
 # The top with its partitions, flat
@@ -115,5 +120,5 @@ foreach instance [lsort [lmap cell $instances {get_full_name $cell}]] {
 }
 puts "clock edge: drv slew and pin slew are the top driver's and the partition's first clock loads' slews;"
 puts "clock edge: wire is the delay from the driver to those loads; latency is the mean register clock arrival"
-puts "clock edge: after them; vs view is how much later that is than with the view's ideal edge, worst the same"
+puts "clock edge: after them; vs view is how much later that is than with the view's edge, worst the same"
 puts "clock edge: for the latest register"

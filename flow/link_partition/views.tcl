@@ -3,7 +3,8 @@
 # one until then, with estimated wires and the banks' early clock
 
 # Read the constraints without driving cells, and one corner a session, so that each view keeps
-# its own clock to output
+# its own clock to output. The clock pin takes the edge of the top's buffer that drives it
+# (flow/link_partition/clock_pin.tcl), where an ideal edge placed the registers 0.06 ns early (P29).
 set timing_view 1
 set stage_input $::env(STAGE_INPUT)
 set routed [expr {[file tail $stage_input] eq "final.odb"}]
@@ -11,7 +12,9 @@ if {$routed} {
   set clock_tree_built 1
 }
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_DIR)/clock_pin.tcl
 set corner $::env(CORNERS)
+set_input_transition [clock_pin_transition $corner] [get_ports clk_router]
 if {$routed} {
   read_spef [file dirname $stage_input]/final_$corner.spef
 } else {
