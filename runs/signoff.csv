@@ -71,17 +71,17 @@ spike_router,bench_pair_latency_local_link0,8
 spike_router,bench_pair_latency_local_link1,8
 spike_router,bench_pair_latency_local_link2,8
 spike_router,bench_pair_latency_local_link3,8
-spike_router,cell_area_um2,518458
+spike_router,cell_area_um2,518806
 spike_router,core_area_um2,8.07565e+06
 spike_router,die_area_um2,8.2134e+06
 spike_router,events_per_second_millions,590.04
-spike_router,excepted_endpoints,1420
+spike_router,excepted_endpoints,1418
 spike_router,exceptions,29
-spike_router,hold_slack_ns,0.031546
+spike_router,hold_slack_ns,0.018516
 spike_router,max_delays_ns,68.474
 spike_router,period_ns,8.474
-spike_router,power_mw,55.0862
-spike_router,setup_slack_ns,0.127198
+spike_router,power_mw,55.1515
+spike_router,setup_slack_ns,0.171537
 spike_router,synth_cells,20234
-spike_router,timed_endpoints,16253
-spike_router,wire_length_um,3.04041e+06
+spike_router,timed_endpoints,16252
+spike_router,wire_length_um,3.04024e+06
