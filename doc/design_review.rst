@@ -564,8 +564,12 @@ cycle, and no serious fault was found in it.
        pin (commit 24158fc): on its trial the four edges are 0.13 to
        0.14 ns at slow and the views' error is 0.056 to 0.062 ns at slow and
        0.016 to 0.018 ns at fast (``runs/spike_router/clock_edge.rst``).
-       Still open: the views are written with an ideal edge, not the
-       buffer's 0.12 ns one, and only flat timing sees the remainder.
+       The views are now written with the buffer's edge at ``clk_router``
+       (0.122, 0.077 and 0.048 ns at slow, typical and fast, the means of
+       the four buffers' output slews; commit 1c8e3e5): on the top built
+       from them the views place the registers 0.002 to 0.013 ns late at
+       every corner, and flat timing's setup margin at slow rose from
+       +0.005 to +0.053 ns (the partition's own worst path).
      - ``make clock-edge`` (a report), ``make timing-model``
        (``doc/integration.rst``, Timing model), own check ``flat-timing``
    * - P30

@@ -9,16 +9,19 @@ to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
-This note describes release 1.0, built by ``make signoff`` from a clean
+This note describes release 1.1, built by ``make signoff`` from a clean
 checkout with an empty build folder (``runs/spike_router/clean_checkout.rst``).
 Both levels pass their whole signoff runs there, recorded in
 ``runs/signoff.csv``; flat timing across both levels passes in both modes at
 slow and fast; every own check passes; and ``make handoff`` builds and checks
 the package. The release's top is the "clock-pin" layout: the pop-last local
 merge, the top's clock tree balanced to the partitions' mean register, and
-each partition's clock pin driven by a buffer of its own (commit 24158fc).
-Figures below say which layout they come from: release 1.0, or earlier ones
-kept for comparison: the first pass (commit 0a77d55, before the spine stage),
+each partition's clock pin driven by a buffer of its own (commit 24158fc),
+and, new in release 1.1, the partition's views written with that buffer's
+edge at their clock pin (commit 1c8e3e5). Figures below say which layout
+they come from: release 1.1, or earlier ones kept for comparison: release 1.0
+(flow of 692d5ed, views with an ideal clock edge), the first pass (commit
+0a77d55, before the spine stage),
 the second route of the spine stage (055b957), the third route (c5efd27) and
 the mean tree (3e74823, the same placement as release 1.0 without the
 clock-pin buffers).
@@ -90,7 +93,8 @@ worst flat path of the whole block, top and four partitions, at slow,
 typical and fast, and fails where the model is optimistic by more than
 50 ps. It reads each clock-to-output arc as your timer does, at the output
 load plus the pin's own capacitance and with the constraints' cell derates.
-On the release 1.0 layout every arc is within 25 ps of flat timing:
+On the release 1.1 layout every arc is within 26 ps of flat timing (release
+1.0: 25 ps):
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +104,14 @@ On the release 1.0 layout every arc is within 25 ps of flat timing:
      - Most optimistic
      - Largest difference
    * - slow
-     - 20 ps, ``local_tx_data[10]`` (min clock to output)
-     - 25 ps pessimistic, ``local_tx_data[10]`` (max clock to output)
+     - 21 ps, ``local_tx_data[9]`` (min clock to output)
+     - 26 ps pessimistic, ``local_tx_data[9]`` (max clock to output)
    * - typical
      - 14 ps, ``local_tx_valid`` (min clock to output)
      - 16 ps pessimistic, ``local_tx_data[9]`` (max clock to output)
    * - fast
      - 9 ps, ``local_tx_valid`` (min clock to output)
-     - 10 ps pessimistic, ``local_tx_data[10]`` (max clock to output)
+     - 10 ps pessimistic, ``local_tx_data[9]`` (max clock to output)
 
 The setup and hold arcs agree with flat timing by construction: the views
 stage computes each of them in the same flat session that the comparison
@@ -147,7 +151,7 @@ outline is 7,020 x 1,170 um, the LEF's SIZE, locked at RTL freeze.
 
 The pin order file lists the 454 signal pins, one a line, with edge, name,
 position along the edge in um and layer. The committed file is written from
-the third route's final DEF (``make pin-order``); the release 1.0 layout has
+the third route's final DEF (``make pin-order``); the release 1.1 layout has
 the same pins, and ``make handoff`` fails on any pin that differs. The local port's 68 pins are centred over the local
 merge's region, which the pop-last form widened, so they moved 27.84 um west
 from the second route's, in the same order and pitch.
@@ -219,9 +223,12 @@ comes on top. The measured drops are below.
    * - top, release 1.0
      - 0.079% on VDD, 0.074% on VSS
      - top signoff run, release 1.0
+   * - top, release 1.1
+     - 0.057% on VDD, 0.075% on VSS
+     - top signoff run, release 1.1
 
-On release 1.0 the block's own static drop, both levels together, is
-0.137% of its 3% (partition 0.058%, top 0.079% on VDD; signoff's IR check and
+On release 1.1 the block's own static drop, both levels together, is
+0.133% of its 3% (partition 0.058%, top 0.075% on VSS; signoff's IR check and
 own check ``ir-sum``), which leaves the rest to the reticle's grid. Keep
 TM2.bR between your straps and the block's as well, at the edges where they
 meet and wherever your straps run beside the block's.
@@ -231,12 +238,12 @@ Power
 
 The block's power at the typical corner, with the activity of the bench's
 sustained workload, is 55.0 mW, about 46 mA on each rail at 1.20 V, on the
-release 1.0 final netlists; the top's signoff run reads 55.09 mW. It is an
+release 1.1 final netlists; the top's signoff run reads 55.15 mW. It is an
 estimate, because the simulation has no delays, so glitches are not counted.
 The figure was made by ``scripts/power_split.py`` (``make power-split``),
 which runs the workload on the final netlists of both levels (the bench
 passes there, 5.000 events per cycle and 8 cycles of latency), takes the
-activity of every pin (391,307 pins, all annotated), and weighs every cell of
+activity of every pin (391,297 pins, all annotated), and weighs every cell of
 the top and the four partitions in one OpenSTA session.
 
 .. list-table::
@@ -250,30 +257,31 @@ the top and the four partitions in one OpenSTA session.
      - SRAMs
      - Total
    * - top
-     - 9.108
-     - 7.663
-     - 3.822
+     - 9.190
+     - 7.665
+     - 3.803
      - 1.002
-     - 21.595
+     - 21.660
    * - each partition
      - 3.973
      - 2.687 to 2.724
-     - 0.810 to 0.853
+     - 0.810 to 0.854
      - 0.824 to 0.859
-     - 8.316 to 8.375
+     - 8.316 to 8.376
    * - block
-     - 25.000
-     - 18.492
-     - 7.151
+     - 25.082
+     - 18.494
+     - 7.133
      - 4.337
-     - 54.981
+     - 55.046
 
-The clock network takes 45% of the block's power. The first pass, before the
+The clock network takes 46% of the block's power. The first pass, before the
 spine stage, gave 47.4 mW in the same way, the second route 55.2 mW and the
 third route 55.7 mW; the spine stage's registers and the top's deeper tree
-account for most of the top's growth from 12.8 mW, and the release's tree,
-balanced to the partitions' mean register with the clock-pin buffers, takes
-0.69 mW less clock power in the top than the third route's.
+account for most of the top's growth from 12.8 mW, and release 1.0's tree,
+balanced to the partitions' mean register with the clock-pin buffers, took
+0.69 mW less clock power in the top than the third route's (9.108 mW);
+release 1.1's takes 9.190 mW.
 Each partition's own signoff run gives 8.368 mW on the same workload.
 
 Clocks and resets
@@ -501,9 +509,10 @@ It builds both levels from RTL to GDS, runs both whole signoff runs and the
 project's own checks, and ends with ``make handoff``, which copies the views
 into ``build/handoff`` and checks them against the database that the top's
 signoff run read. Release 1.0's run took 2 hours 42 minutes with eight
-threads: 32 minutes for the partition to its signed-off database, an hour for
-the top to its final database, 52 minutes for the top's signoff run, most of
-it DRC, and 12 for the own checks and the package. When both levels are already routed
+threads, alone on 15 cores: 32 minutes for the partition to its signed-off
+database, an hour for the top to its final database, 52 minutes for the top's
+signoff run, most of it DRC, and 12 for the own checks and the package.
+Release 1.1's took 3 hours 10 minutes beside two other runs. When both levels are already routed
 and the top's signoff run has been made, ``make handoff`` alone rebuilds the
 package and repeats the check. The package is valid only where that check
 passes, which needs a signoff run that gave PASS on the same GDS, and

@@ -1231,11 +1231,15 @@ of all registers, counts the block's ports from an earlier edge than the top's
 signoff does (finding P27). The clock tree stage therefore balances the
 top's registers to the insertion of the partition's mean register, from a
 copy of the views (``flow/spike_router/cts_views.py``); every other stage
-reads the views as written. The views assume a sharp edge at the partition's
+reads the views as written. The views take one edge at the partition's
 clock pin, so the same stage drives each pin from a buffer of its own beside
 it rather than from a leaf of the tree, which hung two pins 0.16 and 0.28 ns
-of wire away (finding P29); the views then place the partition's registers
-0.06 ns early at slow, where they were up to 0.21 ns early.
+of wire away (finding P29), and the views are written with that buffer's
+edge as the pin's input transition: 0.122, 0.077 and 0.048 ns at slow,
+typical and fast (``flow/link_partition/clock_pin.tcl``). With an ideal edge
+the views placed the partition's registers 0.06 ns early at slow (up to
+0.21 ns before the buffers); with the buffer's edge they place them 0.002 to
+0.013 ns late at every corner.
 
 Size
 ----
@@ -1332,8 +1336,9 @@ With the spine stage, the top's own logic synthesized to 17,574 cells
 without buffers and ties (3,219 flops), and with the pop-last local merge to
 18,404 (the same flops). After routing and repair the third route of the top
 holds 30,957 placed cells with its tree, repeaters and hold buffers, at 69.6%
-utilization, and the block 85,776 placed cells in all levels, against the
-80,000 planned (signoff run of the third route, commit c5efd27). The local
+utilization (signoff run of the third route, commit c5efd27), and release
+1.1's top 30,533 at 69.5%; signoff counts 85,776 cells in all levels of the
+block, against the 80,000 planned (release 1.1's signoff runs). The local
 merge's region, sized from its cells at half the placement density, grew
 with them, and the local port pins centred over it moved 27.84 um west.
 

@@ -134,6 +134,15 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 370,827, the same database
+   * - flow code moved to ``flow/common`` (358fde2), working build and clean
+       checkout, ``runs/flow_common.rst``
+     - signoff
+     - +0.053
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - the same DEF at every stage
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
@@ -475,6 +484,42 @@ recorded with --record.
      - 0
      - 0
      - 30,544 placed cells
+   * - flow code moved to ``flow/common``, clean checkout (358fde2),
+       ``runs/flow_common.rst``
+     - signoff at both levels, own checks, hand-off
+     - +0.127
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0
+     - release 1.0's DEF, byte for byte
+   * - views with the clock-pin buffer's edge, trial from the floorplan
+       (1c8e3e5), ``runs/spike_router/clock_edge.rst``
+     - global route
+     - -0.021
+     - -0.068
+     - +0.031 (fast)
+     - 0
+     -
+     -
+   * - same, routed, with the rounds
+     - signoff without DRC: every check run but the record (then renewed),
+       flat timing met
+     - +0.172
+     - 0
+     - +0.019 (fast)
+     - 0
+     - 0
+     - 30,533 placed cells
+   * - release 1.1: ``make signoff`` from a clean checkout (1c8e3e5),
+       ``runs/spike_router/clean_checkout.rst``
+     - signoff at both levels, own checks, hand-off
+     - +0.172
+     - 0
+     - +0.019 (fast)
+     - 0
+     - 0
+     - 30,533 placed cells
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -487,7 +532,8 @@ third time with the local merge in the pop-last form, which passes its whole
 signoff run (``runs/spike_router/route_merge.rst``). Release 1.0 adds a
 buffer beside each partition's clock pin (``runs/spike_router/clock_edge.rst``)
 and was built and signed off from a clean checkout
-(``runs/spike_router/clean_checkout.rst``).
+(``runs/spike_router/clean_checkout.rst``); release 1.1 writes the
+partition's views with that buffer's edge, and was built the same way.
 
 The top's global route was first stopped twice while the router was still
 clearing congestion: the tree's non-default rules on 661 clock nets. Without

@@ -90,3 +90,13 @@ repeated, moved into ``flow/common/scan_replace.tcl``. Both scan stages ran
 again on the cached build and wrote databases identical byte for byte to those
 before (partition ``2_2_scan.odb`` sha256 80240666, top 6e562c66), so no later
 stage reran at either level.
+
+Database edits in flow/common (358fde2)
+---------------------------------------
+
+The rest of the code that both levels repeated moved to ``flow/common``
+(``runs/flow_common.rst``). Every partition stage reran in the working build
+and in two clean checkouts (358fde2, and release 1.1 at 1c8e3e5): each gave
+release 1.0's final DEF byte for byte, and each signoff run gave SIGNOFF PASS
+with its record of 44 figures met. Release 1.1's views, written with the
+clock-pin buffer's edge, differ from release 1.0's by that edge alone.

@@ -35,3 +35,15 @@ Two gates: ``wire4946`` again (ratio 200.5), and an input gate of the spine
 flop ``u_spine1.credit_in[4]`` (``sg13g2_sdfrbpq_1``, at 2874.9, 824.6 um,
 ratio 200.1). ``wire6670`` no longer appears. Both stay listed, under 0.3%
 over the rule.
+
+Release 1.1 layout
+------------------
+
+Run on the GDS of the trial of the views with the clock-pin edge (commit
+1c8e3e5) in the working build, in about 20 minutes beside two other runs::
+
+   antenna strict: no gate reaches a limit
+
+The placement and routes changed with the views, and neither of release 1.0's
+two gates, nor any other, reaches the rule's limit of 200 with no gate
+counted as protected.

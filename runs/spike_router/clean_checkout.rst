@@ -93,10 +93,92 @@ on the old record alone). The scan chains shifted end to end (8 x 321 to 322
 flops a partition; 1,674 to 1,679 and 97 in the block), four-state passed at
 both levels, and the top's mutants caught 29 of 30 and 19 of 20.
 
+Flow code in ``flow/common`` (358fde2)
+--------------------------------------
+
+A fresh clone of commit 358fde2, which moved the flow code that both levels
+repeated to ``flow/common`` (``runs/flow_common.rst``), ran ``make signoff
+THREADS=8`` beside the trial below and the release 1.1 run, in 3 hours 2
+minutes (the top's DRC alone 65 minutes). Both levels' final DEFs equal
+release 1.0's byte for byte, and every figure equals its record::
+
+   SIGNOFF PASS link_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS spike_router: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       46 of 46 items passed, 0 s
+   flat timing: pass func slow: setup worst slack 0.005 ns, total negative 0.0000 ns
+   flat timing: 12 passed, 0 failed
+   ir sum: pass sum 0.0584% + 0.0792% = 0.1377% against 3.0%
+   own checks: 9 passed, 0 failed
+   handoff: 15 passed, 0 failed
+   signoff: make signoff ends with status 0
+
+Release 1.1 (flow of 1c8e3e5)
+-----------------------------
+
+A fresh clone of commit 1c8e3e5 (the views written with the clock-pin
+buffer's edge, P29), with an empty build folder, ran ``make signoff
+THREADS=8`` (``signoff: make signoff ends with status 0``). While it ran, the
+checkout was moved to 243067e, which renewed the top's record from the trial
+below and changed no stage input; the top's signoff run read the renewed
+record. The run shared the machine with the run of 358fde2 and the trial, and
+took 3 hours 10 minutes, the top's DRC alone 63 minutes.
+
+::
+
+   SIGNOFF PASS link_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS spike_router: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 3788 s
+   PASS  record       46 of 46 items passed, 0 s
+   flat timing: pass func slow: setup worst slack 0.053 ns, total negative 0.0000 ns
+   flat timing: pass func slow: hold worst slack 0.040 ns, total negative 0.0000 ns
+   flat timing: pass func fast: hold worst slack 0.018 ns, total negative 0.0000 ns
+   flat timing: 12 passed, 0 failed
+   ir sum: pass sum 0.0584% + 0.0745% = 0.1329% against 3.0%
+   own checks: 9 passed, 0 failed
+   handoff: 15 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (top)
+     - Trial, working build
+     - Release 1.1
+   * - Setup slack (ns)
+     - +0.171537
+     - +0.171537
+   * - Hold slack (ns)
+     - +0.018516
+     - +0.018516
+   * - Placed cells
+     - 30,533
+     - 30,533
+   * - Wire length (um)
+     - 3,040,241
+     - 3,040,241
+   * - Power (mW)
+     - 55.151
+     - 55.151
+   * - Static drop, VDD and VSS
+     - 0.0565%, 0.0745%
+     - 0.0565%, 0.0745%
+
+The partition's final DEF and its three timing views equal the working
+build's, and its final DEF equals release 1.0's. The top's final DEF equals
+the trial's byte for byte, and its SPEF at every corner differs only in the
+``*DATE`` line. The trial's signoff run had left out DRC and passed every
+check that it ran but the record, which was then renewed from it with
+``--record`` on the checks that give figures. Mutants at the top caught 29 of
+30 and 19 of 20 (2 more proved equivalent), and coverage was 99.5% of lines
+and branches.
+
 What went unchecked
 -------------------
 
 The kit's density rules were not run at either level (DRC's own note), and
 the GDS is not filled. ``make antenna-strict``, ``make clock-edge``, ``make
-power-split`` and ``make timing-model`` are not part of ``make signoff``; they
-were run on the trial's layout, which this run repeats.
+power-split`` and ``make timing-model`` are not part of ``make signoff``; for
+each release they were run on the trial's layout, which the release run
+repeats byte for byte.

@@ -2,16 +2,18 @@ Clock edge at the partitions' clock pins
 ========================================
 
 ``make clock-edge`` (``scripts/clock_edge.tcl``) times the partition alone as
-its views are written, with an ideal edge at ``clk_router``, and then the top
-with its four partitions flat, from the signoff runs' layouts and parasitics.
+its views are written (with an ideal edge at ``clk_router`` up to commit
+1c8e3e5, with the buffer's edge since), and then the top with its four
+partitions flat, from the signoff runs' layouts and parasitics.
 It lists, for each instance, the top's driver of the clock net, the slews at
 the driver and at the partition's first clock loads, the wire delay between
 them, and how much later the partition's registers are clocked, counted from
 those loads, than in the partition alone. It is a report for review row P29,
 with no limit. The first figures below are from the signed-off mean-tree
 layout (top flow of commit 3e74823, partition of c5efd27), functional mode;
-the last are from the trial of commit 24158fc, which drives each partition's
-clock pin from a buffer of its own.
+the next from the trial of commit 24158fc, which drives each partition's
+clock pin from a buffer of its own, and the last from the views written with
+that buffer's edge.
 
 Slow corner::
 
@@ -70,8 +72,52 @@ build, gives::
 The four edges are now alike, 0.13 to 0.14 ns at slow, and the error of the
 views is 0.056 to 0.062 ns at slow and 0.016 to 0.018 ns at fast, from 0.057
 to 0.208 and 0.021 to 0.089 ns. What remains is the view's ideal edge against
-the buffer's 0.12 ns one; writing the views with that input transition at
-``clk_router`` would take it out, and is left open in P29.
+the buffer's 0.12 ns one.
+
+Views with the buffer's edge (commit 1c8e3e5)
+----------------------------------------------
+
+The same report at the typical corner, on release 1.0's layout, gives the
+buffers' output slews as 0.072 to 0.082 ns (0.032 to 0.036 ns of error in the
+views). The partition's views are now written with an input transition at
+``clk_router`` of 0.122, 0.077 and 0.048 ns at slow, typical and fast, the
+means of the four buffers' output slews at each corner
+(``flow/link_partition/clock_pin.tcl``), and the report times the partition
+alone with the same edge. On release 1.0's layout that reads the views 0.006
+to 0.012 ns late at slow and 0.001 to 0.004 ns at fast: with the transition
+set at the port, the partition's first loads see a slightly slower edge
+(0.156 ns at slow) than the buffer gives them through the top's wire (0.130
+to 0.142 ns). The view's insertion delay at slow rises from 1.949 to 2.013 ns.
+
+The top was then built again from its floorplan on these views in the working
+build (flow of 1c8e3e5) and its signoff run repeated without DRC; on that
+layout::
+
+   clock edge: slow corner, link_partition alone: 2663 register clock pins, edge 0.122 ns at clk_router, first loads at 0.018 ns, slew 0.156 ns, registers 0.626 to 2.114 ns (mean 1.468)
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.124    0.137     0.032    1.442    -0.009    -0.009
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.118    0.131     0.032    1.439    -0.011    -0.012
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.116    0.130     0.032    1.439    -0.012    -0.013
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.128    0.141     0.033    1.444    -0.007    -0.007
+
+   clock edge: typ corner, link_partition alone: 2663 register clock pins, edge 0.077 ns at clk_router, first loads at 0.017 ns, slew 0.109 ns, registers 0.403 to 1.407 ns (mean 0.940)
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.078    0.095     0.029    0.918    -0.005    -0.005
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.073    0.092     0.030    0.916    -0.007    -0.007
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.072    0.090     0.029    0.915    -0.008    -0.008
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.081    0.098     0.030    0.919    -0.004    -0.004
+
+   clock edge: fast corner, link_partition alone: 2663 register clock pins, edge 0.048 ns at clk_router, first loads at 0.016 ns, slew 0.078 ns, registers 0.275 to 0.987 ns (mean 0.638)
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.050    0.072     0.027    0.619    -0.003    -0.003
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.046    0.069     0.028    0.618    -0.004    -0.004
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.044    0.068     0.027    0.618    -0.004    -0.004
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.052    0.074     0.028    0.620    -0.002    -0.002
+
+The views now place the partitions' registers 0.002 to 0.013 ns late at every
+corner, where they were up to 0.062 ns early. The tree stage balanced the
+top's registers to the new insertion (partitions' mean register 0.006 ns
+before the top's mean at slow, from 0.036 ns after), and flat timing passes
+all twelve checks with setup +0.053 ns at slow (the partition's own worst
+path; +0.005 ns on release 1.0, on ``local_tx_ready``) and hold +0.040 ns at
+slow and +0.018 ns at fast.
 
 A first version of the report matched the kit's views by a pattern, which at
 each corner also took the 1.35 V and 1.65 V libraries; the latter replaced the

@@ -9,68 +9,72 @@ order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
 512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of commit c5efd27, which release 1.0 repeats)](runs/spike_router/spike_router_placed.png)
+![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.1, whose picture is the same as that of commit c5efd27)](runs/spike_router/spike_router_placed.png)
 
-**Release 1.0** is the build that `make signoff` made from a clean checkout
+**Release 1.1** is the build that `make signoff` made from a clean checkout
 with an empty build folder (`runs/spike_router/clean_checkout.rst`): the
-clone was made at commit 692d5ed and moved to 4f21a67 during the run, which
-changed no stage input, and the tag `v1.0` marks the commit that records the
-run. **Both levels give SIGNOFF PASS** with their recorded figures, flat
-timing across both levels passes all twelve checks, all nine own checks pass,
-and `make handoff` builds the package and passes its 15 checks. Its top is
-the "clock-pin" layout: the pop-last local merge (finding P24), the tree
-balanced to the partitions' mean register (P27), and each partition's clock
-pin driven by a buffer of its own beside the pin (P29, commit 24158fc). The
-release run gives the same final DEF as the trial of that flow in the working
-build. A clean checkout of the flow before the clock-pin buffers (c769715)
-gave the earlier mean-tree layout's DEF and, with the GDS stage's fix applied
-where it had stopped, signed it off too.
+clone was made at commit 1c8e3e5 and moved to 243067e during the run, which
+renewed the top's record and changed no stage input; the tag `v1.1` marks the
+commit that records the run. **Both levels give SIGNOFF PASS** with their
+recorded figures, flat timing across both levels passes all twelve checks,
+all nine own checks pass, and `make handoff` builds the package and passes
+its 15 checks. Over release 1.0 it has the flow code that both levels
+repeated moved to `flow/common`, and the partition's views written with the
+edge of the buffer that drives its clock pin in the top (finding P29), which
+took flat timing's setup margin from +0.005 to +0.053 ns. Its top's final DEF
+equals that of the trial of the same flow in the working build. A clean
+checkout of the flow move alone (358fde2) rebuilt release 1.0's layouts byte
+for byte at both levels (`runs/flow_common.rst`).
 
-![Routed spike_router of release 1.0: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
+![Routed spike_router of release 1.1: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
 
 The partition's routed layout is in `runs/link_partition/link_partition.png`.
 
 ## Targets and results
 
-Figures come from release 1.0 unless the row names another run. Earlier
-layouts, kept for comparison: "mean tree" (flow of 3e74823, the release's
-placement without the clock-pin buffers), "third route" (c5efd27), and "first
-pass" (0a77d55, before the spine stage).
+Figures come from release 1.1 unless the row names another run. Earlier
+layouts, kept for comparison: release 1.0 (flow of 692d5ed, views with an
+ideal clock edge), "mean tree" (flow of 3e74823, without the clock-pin
+buffers), "third route" (c5efd27), and "first pass" (0a77d55, before the
+spine stage). The reports that `make signoff` does not make (timing model,
+power split, clock edge, strict antennas) were made on the working build's
+trial of release 1.1's flow, whose final DEF the release repeats byte for
+byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff of release 1.0, SIGNOFF PASS, every recorded figure equal; the same database as the partition's earlier clean-checkout runs (`runs/link_partition/clean_checkout.rst`) |
-| Router clock, top, routed | as above | setup +0.127 ns, hold +0.032 ns, every mode and corner, outputs included. Mean tree: setup +0.270 ns, hold +0.032 ns. First pass: setup -1.136 ns | top signoff of release 1.0, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
-| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.005 ns and hold +0.069 ns at slow, hold +0.032 ns at fast. Mean tree: setup +0.053 ns, hold +0.013 ns at fast. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff of release 1.1, SIGNOFF PASS, every recorded figure equal; the same DEF as release 1.0's and the partition's earlier clean-checkout runs (`runs/link_partition/clean_checkout.rst`) |
+| Router clock, top, routed | as above | setup +0.172 ns, hold +0.019 ns, every mode and corner, outputs included. Release 1.0: setup +0.127 ns, hold +0.032 ns. First pass: setup -1.136 ns | top signoff of release 1.1, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.053 ns (the partition's own worst path) and hold +0.040 ns at slow, hold +0.018 ns at fast. Release 1.0: setup +0.005 ns. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
 | Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | partition signoff |
-| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,544 placed; 85,776 at both levels | top signoff |
+| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,533 placed; 85,776 at both levels (signoff's count of all levels) | top signoff |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; both signoff runs' goals |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.079% (VDD) and 0.074% (VSS); both levels 0.137% | both signoff runs, own check `ir-sum` |
-| Power at typical, sustained workload | reported, no limit | 55.09 mW in the top's signoff run (each partition 8.368 mW in its own); 54.98 mW for the block by level and group (top 21.60 mW, each partition 8.32 to 8.38 mW; clock 45%), an estimate without glitches | top signoff; `make power-split` (`doc/integration.rst`, Power) |
-| Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level. The kit's antenna deck made strict (no gate counted as protected) lists two gates in the top at a ratio of 200.5 and 200.1 against 200, which signoff and the kit's deck pass | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 117 ps | both signoff runs |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.057% (VDD) and 0.075% (VSS); both levels 0.133% | both signoff runs, own check `ir-sum` |
+| Power at typical, sustained workload | reported, no limit | 55.15 mW in the top's signoff run (each partition 8.368 mW in its own); 55.05 mW for the block by level and group (top 21.66 mW, each partition 8.32 to 8.38 mW; clock 46%), an estimate without glitches | top signoff; `make power-split` (`doc/integration.rst`, Power) |
+| Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level. The kit's antenna deck made strict (no gate counted as protected) finds no gate at its limit (on release 1.0 it listed two, at ratios of 200.5 and 200.1 against 200) | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
+| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 119 ps | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs` |
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state` |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
 | Hand-off package | matches the signed-off database | 15 checks pass: the GDS is the one the passing signoff run read, and LEF, Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS and a failed signoff run | `make handoff` |
-| Timing model against flat timing | optimistic by at most 50 ps | within 20 ps optimistic and 25 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
-| Partition clock edge against the views | no limit (P29) | first clock loads see 0.13 to 0.14 ns edges at slow; the views place the partitions' registers 0.056 to 0.062 ns early at slow and 0.016 to 0.018 ns at fast (mean tree: 0.13 to 0.60 ns edges, up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
+| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
+| Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
 
 ## Exit criteria
 
 | Criterion of the specification | Evidence | Status |
 |---|---|---|
-| Every target met at both levels, on the new memory release | release 1.0: both levels SIGNOFF PASS from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
+| Every target met at both levels, on the new memory release | release 1.1: both levels SIGNOFF PASS from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | release 1.0: all twelve checks met (own check `flat-timing`) | closed |
-| Hand-off package matches the signed-off database | release 1.0: `make handoff`, 15 checks pass | closed |
+| Flat timing across the hierarchy, both modes, slow and fast | release 1.1: all twelve checks met (own check `flat-timing`) | closed |
+| Hand-off package matches the signed-off database | release 1.1: `make handoff`, 15 checks pass | closed |
 
 ## Status
 
@@ -84,15 +88,18 @@ Closed:
 - the testbench with the spine stage: 16 runs pass at the top, per-pair
   latencies, wait-state maxima, resets at the minimum length with an access in
   the first cycle; coverage and mutants above their bars;
-- release 1.0 from one clean-checkout `make signoff`: both levels' whole
+- release 1.1 from one clean-checkout `make signoff`: both levels' whole
   signoff runs (SIGNOFF PASS), the own checks and the hand-off package;
 - the local merge's loop through the pop decision (P24), the scan hops
   between partitions (P25, own check `scan-inputs`), the tree balanced to the
   partitions' mean register (P27), the partition floorplan holding the frozen
   outline (P28), and the hand-off check failing on a failed signoff run (P30);
-- the partitions' clock pins driven beside the pin (P29), which took the
-  views' error from up to 0.21 ns to 0.06 ns at slow;
-- the top's timing model within 25 ps of flat timing at every corner;
+- the partitions' clock pins driven beside the pin, and the views written
+  with that buffer's edge (P29), which took the views' error from up to
+  0.21 ns early to at most 0.013 ns late;
+- the top's timing model within 26 ps of flat timing at every corner;
+- the flow code that both levels repeated, in `flow/common`, each move shown
+  to rebuild both levels' layouts byte for byte (`runs/flow_common.rst`);
 - flow fixes at their causes: top placement by regions, the top's power grid
   feeding the rows under the partitions, the extraction's corner factors
   (P19), the top's own wire table and repeater spacing, clock buffers split
@@ -104,28 +111,15 @@ Closed:
   run).
 
 Open:
-- the partition's views are still written with an ideal edge at `clk_router`,
-  against the 0.12 ns edge of the buffer that drives it; the top's signoff
-  places the partitions' registers 0.06 ns early at slow, which only flat
-  timing sees (P29);
-- flat timing's setup margin is 5 ps at slow, from the input `local_tx_ready`
-  into the local merge's output stage: its 3.8 ns budget counts from the
-  registers' mean clock arrival, which in flat timing includes the
-  partitions' registers as they are, 0.06 ns later than their views say;
-- global route's estimate reads 0.27 to 0.50 ns worse than extraction on the
+- global route's estimate reads 0.24 to 0.63 ns worse than extraction on the
   ten worst endpoints (P23);
-- two gates in the top's GDS exceed the antenna ratio of 200 by up to 0.3%
-  when no diode is counted (`make antenna-strict`); signoff and the kit's
-  deck pass them;
-- repeated flow code across the levels, as `duplicates` lists it in `flow/`:
-  the clock branch's buffer chain (the partition's bank clock and the top's
-  memory branch), the routed repair's legalize block, the supply connections
-  at the head of both grid stages, the floorplans' buffer removal and tie
-  cells, a same-shape block in both scan-chain stages, and the header of
-  `flow/common/sta_stage.mk`, which repeats `stage.mk`'s. Moving one changes
-  the inputs of the stages that read it at both levels, and must be shown to
-  rebuild the partition to the same figures, so they wait for the next full
-  rebuild;
+- what `duplicates` still lists in `flow/` is left as it is: settings blocks
+  of the two `config.mk` files, the six-line header of the top's placement
+  stages, two calls of the global router in the top's route stage, and the
+  set-up lines of both scan-chain stages, which name different cells;
+- a partition stage's settings given in `flow/flow.mk` (its corner, mode or
+  thread count) are not part of its stamp, so changing one there does not
+  rerun the stage; the top's stages count theirs;
 - the kit's density rules, at either level; the GDS is not filled.
 
 ## Using the repository
@@ -152,13 +146,13 @@ and `signoff run --early` at both levels.
 | `make handoff` | the block's GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in `build/handoff` |
 | `make -f scripts/checks.mk timing-model` | the block's Liberty arcs against flat timing of both levels, at each corner |
 | `make power-split` | the block's power at typical from the workload, by level and group |
-| `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' ideal edge |
+| `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' edge, at each corner |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
 
-A stage reruns when the content of one of its inputs or its settings changes,
-not for a newer date. Routed stages keep eight threads, so that a rerun routes
+A stage reruns when the content of one of its inputs changes, not for a newer
+date; a top stage also reruns when its settings change. Routed stages keep eight threads, so that a rerun routes
 alike.
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
