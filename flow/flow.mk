@@ -66,11 +66,12 @@ LP_INPUTS := $(LP_CONFIG) $(FLOW_ROOT)/constraints/link_partition.func.sdc $(PLA
 LP_STAGE = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/common/stage.mk DESIGN_CONFIG=$(LP_CONFIG) \
   SYNTH_NETLIST=$(LP_NETLIST) NUM_CORES=$(FLOW_THREADS)
 
-# One stage: name, script, input, output and extra stage arguments
-# A stage reruns when the content of one of its inputs changes, never for a date alone.
+# One stage: name, script, input, output, extra stage arguments and extra inputs
+# A stage reruns when the content of one of its inputs or its arguments changes, never for a
+# date alone.
 define partition_stage
 $(LP_BUILD)/stamps/$(1).sha256: $(3) FORCE
-	@$$(STAMP) $$@ $(LP_INPUTS) $(LP_FLOW)/$(2) $(3) $(6)
+	@STAMP_TEXT='$(5)' $$(STAMP) $$@ $(LP_INPUTS) $(LP_FLOW)/$(2) $(3) $(6)
 
 $(4): $(LP_BUILD)/stamps/$(1).sha256
 	@rm -f $$@

@@ -62,7 +62,9 @@ floorplan to the views (22 minutes). Compared with the files of release 1.0:
   ``timing: func slow setup WNS 0.053 ns``;
 - the logs of the clock tree and global route stages give the same lines.
 
-The databases (``.odb``) differ, as every write of one does. The partition's
+Of the stage databases (``.odb``), all but two are the same byte for byte;
+those after global route and after the ECO differ in their bytes, while
+every DEF, netlist and report written from them is the same. The partition's
 signoff figures are therefore those of release 1.0.
 
 Both levels, clean checkout

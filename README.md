@@ -24,7 +24,11 @@ edge of the buffer that drives its clock pin in the top (finding P29), which
 took flat timing's setup margin from +0.005 to +0.053 ns. Its top's final DEF
 equals that of the trial of the same flow in the working build. A clean
 checkout of the flow move alone (358fde2) rebuilt release 1.0's layouts byte
-for byte at both levels (`runs/flow_common.rst`).
+for byte at both levels (`runs/flow_common.rst`). The one flow change since
+the release (commit after 42e8326) makes a partition stage's settings part of
+its stamp, as a top stage's are; with it every partition stage reran in the
+working build and wrote the same DEF, netlist, views and reports as the
+release.
 
 ![Routed spike_router of release 1.1: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
 
@@ -117,9 +121,6 @@ Open:
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
   set-up lines of both scan-chain stages, which name different cells;
-- a partition stage's settings given in `flow/flow.mk` (its corner, mode or
-  thread count) are not part of its stamp, so changing one there does not
-  rerun the stage; the top's stages count theirs;
 - the kit's density rules, at either level; the GDS is not filled.
 
 ## Using the repository
@@ -151,8 +152,8 @@ and `signoff run --early` at both levels.
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
 
-A stage reruns when the content of one of its inputs changes, not for a newer
-date; a top stage also reruns when its settings change. Routed stages keep eight threads, so that a rerun routes
+A stage reruns when the content of one of its inputs or its settings changes,
+not for a newer date. Routed stages keep eight threads, so that a rerun routes
 alike.
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
