@@ -25,7 +25,7 @@ took flat timing's setup margin from +0.005 to +0.053 ns. Its top's final DEF
 equals that of the trial of the same flow in the working build. A clean
 checkout of the flow move alone (358fde2) rebuilt release 1.0's layouts byte
 for byte at both levels (`runs/flow_common.rst`). The one flow change since
-the release (commit after 42e8326) makes a partition stage's settings part of
+the release (commit 1b03142) makes a partition stage's settings part of
 its stamp, as a top stage's are; with it every partition stage reran in the
 working build and wrote the same DEF, netlist, views and reports as the
 release.
