@@ -12,6 +12,7 @@
 
 set corner $::env(CORNER)
 set port $::env(PORT)
+source $::env(PORT_TCL)
 
 proc figure {object property} {
   set value [get_property $object $property]
@@ -67,7 +68,6 @@ if {[info exists ::env(CLOCK_EDGE_ALONE)]} {
   set ::clock_tree_built 1
   set ::timing_view 1
   read_sdc $::env(BLOCK_SDC)
-  source $::env(PORT_TCL)
   set_input_transition [clock_pin_transition $corner] [get_ports $port]
   set_propagated_clock [all_clocks]
   lassign [first_loads [get_nets $port]] loads slew
@@ -82,7 +82,6 @@ if {![regexp -line {^alone (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $alone -> count
   exit 1
 }
 unset ::env(CLOCK_EDGE_ALONE)
-source $::env(PORT_TCL)
 puts [format "clock edge: %s corner, %s alone: %d register clock pins, edge %.3f ns at %s, first loads at %.3f ns, slew %.3f ns, registers %.3f to %.3f ns (mean %.3f)" \
   $corner $block_name $count [clock_pin_transition $corner] $port $alone_loads $alone_slew $alone_low $alone_high $alone_mean]
 set alone_latency [expr {$alone_mean - $alone_loads}]
