@@ -117,6 +117,11 @@ Closed:
 Open:
 - global route's estimate reads 0.24 to 0.63 ns worse than extraction on the
   ten worst endpoints (P23);
+- the views' clock-pin edges (`flow/link_partition/clock_pin.tcl`) are
+  figures measured on release 1.0's layout for the buffer that
+  `flow/spike_router/top.mk` names; `make clock-edge` reports how far they
+  are from a layout (at most 0.013 ns on release 1.1), but no check fails
+  if the buffer or its load changes;
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
