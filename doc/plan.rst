@@ -1349,6 +1349,106 @@ routed runs. Every
 timing figure in this plan is a budget, and the signed-off run gives the
 measured values.
 
+Spare cells
+-----------
+
+Spare cells let a later logic fix be made in metal alone. Each level holds
+about 1% of its placed cells as spares, in groups of fourteen that are created
+after global placement, spread over that level's logic. Every spare's name
+starts with ``spare_``, and the groups are listed in ``reports/spares.txt`` of
+the level's build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2
+     - inversion, or a small repeater
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2
+     - any two-input function with the inverters
+   * - ``sg13g2_a21o_2``, ``sg13g2_a21oi_2``
+     - 2
+     - AND-OR, with and without inversion
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND with inversion (the kit has no plain OR-AND)
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select, or a hold loop on a register
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity or a polarity fix
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater on a long fix wire
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a register with reset
+   * - ``sg13g2_tielo``
+     - 3
+     - hold the inputs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Level
+     - Groups
+     - Cells
+     - Areas
+   * - ``link_partition``
+     - 16
+     - 224
+     - the whole core, by the logic's density
+   * - ``spike_router``
+     - 25
+     - 350
+     - local region 7, lookup 4, configuration 2, each spine stage 3
+
+Against release 1.1's placed cells the spares are 0.95% of the partition's
+23,510 and 1.15% of the top's 30,533. The spine stages and the lookup are long
+strips with little logic, so they get more groups than their share of cells.
+
+The groups are placed by k-means over the centres of the area's logic cells,
+so they follow the logic's density, and each centre is then moved onto its
+nearest logic cell, which keeps it off the memories. The reach of a group is
+the distance to the farthest logic cell that is nearest to it. A fix routes
+from the logic to a group and back, so it adds at most twice the reach of
+wire. With release 1.1's global placement the largest reach was 327 um in the
+partition and 361 um in the top's lookup. At 400 um, a ``sg13g2_nand2_2``
+driving 800 um of wire (about 160 fF with the flow's wire model at the slow
+corner) takes about 0.47 ns in the kit's slow view, and the wire's own RC
+adds about 0.13 ns. A fix therefore costs at most about 0.6 ns of the
+8.474 ns period at the slow corner, an estimate that the fix's own signoff run
+replaces.
+
+Every input of a spare is tied low by a ``sg13g2_tielo`` of the group, with at
+most eight loads to a tie cell (the Liberty fanout limit). Outputs are left
+open. The gates and tie cells are ``dont_touch``, so repair neither sizes nor
+removes them. The flop's reset is tied active, so its output holds 0. Its clock
+pin joins the clock port's net of the nearest register before the tree is
+built, so the tree builder clocks it as one more sink and balances it with
+the rest. The flop is left free for that reason, because the tree builder
+stops on a ``dont_touch`` sink. A fix that uses a spare flop therefore only
+moves its data and reset pins from the tie net to the logic, and its clock
+stays on a balanced leaf. At the top the configuration region holds both
+clocks, and each of its groups takes the clock of its nearest register.
+
+The scan chains stitch only scan flops, and a spare flop is a plain one, so
+no spare is in a chain. The spares are joined to the grid with the other cells
+and legalized with them in detailed placement.
+
+A metal-only fix is made on the final database as an ECO stage of its own:
+global routing is started incrementally, the spares' pins are reconnected, the
+wires of every changed net are removed, global routing is ended and the changed
+nets are routed in detail. The base layers (Activ, GatPoly and the contacts)
+stay as they are. Fill is then drawn again, since the new wires move it.
+
 Protocol models
 ---------------
 

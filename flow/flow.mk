@@ -69,13 +69,15 @@ LP_STAGE = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/common/stage.mk DES
 # One stage: name, script, input, output, extra stage arguments and extra inputs
 # A stage reruns when the content of one of its inputs or its arguments changes, never for a
 # date alone.
+# A script named with a folder lies under flow/, as the spare cells' common one does.
+lp_script = $(if $(findstring /,$(1)),$(FLOW_ROOT)/flow/$(1),$(LP_FLOW)/$(1))
 define partition_stage
 $(LP_BUILD)/stamps/$(1).sha256: $(3) FORCE
-	@STAMP_TEXT='$(5)' $$(STAMP) $$@ $(LP_INPUTS) $(LP_FLOW)/$(2) $(3) $(6)
+	@STAMP_TEXT='$(5)' $$(STAMP) $$@ $(LP_INPUTS) $(call lp_script,$(2)) $(3) $(6)
 
 $(4): $(LP_BUILD)/stamps/$(1).sha256
 	@rm -f $$@
-	@$$(LP_STAGE) STAGE_SCRIPT=$(LP_FLOW)/$(2) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
+	@$$(LP_STAGE) STAGE_SCRIPT=$(call lp_script,$(2)) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ \
 	  STAGE_LOG=$(LP_BUILD)/logs/$(1).log $(5)
 endef
 
@@ -83,7 +85,8 @@ $(eval $(call partition_stage,2_1_floorplan,floorplan.tcl,$(LP_NETLIST),$(LP_BUI
 $(eval $(call partition_stage,2_2_scan,scan.tcl,$(LP_BUILD)/2_1_floorplan.odb,$(LP_BUILD)/2_2_scan.odb,,$(FLOW_ROOT)/flow/common/scan_replace.tcl))
 $(eval $(call partition_stage,2_3_grid,grid.tcl,$(LP_BUILD)/2_2_scan.odb,$(LP_BUILD)/2_3_grid.odb))
 $(eval $(call partition_stage,3_1_global_place,global_place.tcl,$(LP_BUILD)/2_3_grid.odb,$(LP_BUILD)/3_1_global_place.odb))
-$(eval $(call partition_stage,3_2_scan_chains,scan_chains.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_2_scan_chains.odb,,$(FLOW_ROOT)/flow/common/scan_end.tcl))
+$(eval $(call partition_stage,3_1_spares,common/spares.tcl,$(LP_BUILD)/3_1_global_place.odb,$(LP_BUILD)/3_1_spares.odb))
+$(eval $(call partition_stage,3_2_scan_chains,scan_chains.tcl,$(LP_BUILD)/3_1_spares.odb,$(LP_BUILD)/3_2_scan_chains.odb,,$(FLOW_ROOT)/flow/common/scan_end.tcl))
 $(eval $(call partition_stage,3_3_port_buffers,port_buffers.tcl,$(LP_BUILD)/3_2_scan_chains.odb,$(LP_BUILD)/3_3_port_buffers.odb))
 $(eval $(call partition_stage,3_4_detail_place,detail_place.tcl,$(LP_BUILD)/3_3_port_buffers.odb,$(LP_BUILD)/3_4_detail_place.odb))
 $(eval $(call partition_stage,3_5_timing,timing.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/reports/3_5_timing.rpt,CORNERS=slow SCAN_FREE=0))

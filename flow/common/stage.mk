@@ -18,7 +18,7 @@ export STAGE_INPUT
 export STAGE_OUTPUT
 export SYNTH_NETLIST
 STAGE_TOOL ?= openroad
-STAGE_LINES := grep --line-buffered -E '^(stage|floorplan|scan|grid|place|timing|views|check)[a-z ]*:|ERROR|Error' || true
+STAGE_LINES := grep --line-buffered -E '^(stage|floorplan|scan|spares|grid|place|timing|views|check)[a-z ]*:|ERROR|Error' || true
 
 .PHONY: run
 run:

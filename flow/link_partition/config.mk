@@ -74,6 +74,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
 
+# Spare cells
+# Sixteen groups of fourteen cells, about 1% of the placed cells, spread over the logic after
+# global placement (Spike router plan, Spare cells).
+export SPARE_AREAS = core 16
+
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well. The early branch to the banks takes a
 # repeater every 400 um, which puts them about 1 ns ahead of the flops at the slow corner.

@@ -61,6 +61,11 @@ export FANOUT_TREE_LIMIT = 32
 export SCAN_FREE = 1
 export PLACE_DENSITY = 0.60
 
+# Spare cells
+# Groups of fourteen cells in each placement region, by its logic, three along each spine stage
+# (Spike router plan, Spare cells).
+export SPARE_AREAS = local 7 lookup 4 config 2 spine0 3 spine1 3 spine2 3 spine3 3
+
 # Routing
 # Detailed routing, the final database and its timing are the partition's own scripts
 # (flow/link_partition), run with these settings. Fill goes in before detailed routing, without decap cells.
