@@ -150,14 +150,14 @@ LP_VIEWS_FROM ?= $(if $(wildcard $(LP_FINAL)/final.odb),final,placed)
 LP_VIEWS := $(foreach corner,slow typ fast,$(LP_BUILD)/views/link_partition_$(corner).lib) \
   $(LP_BUILD)/views/link_partition.lef
 ifeq ($(LP_VIEWS_FROM),final)
-$(foreach corner,slow typ fast,$(eval $(call partition_stage,7_views_$(corner),views.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(LP_FINAL)/final_$(corner).spef $(FLOW_ROOT)/flow/common/abstract_pins.tcl $(LP_FLOW)/clock_pin.tcl)))
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,7_views_$(corner),views.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(LP_FINAL)/final_$(corner).spef $(FLOW_ROOT)/flow/common/abstract_pins.tcl $(FLOW_ROOT)/flow/common/antenna_areas.py $(LP_FLOW)/clock_pin.tcl)))
 
 $(LP_BUILD)/views/link_partition.gds: $(LP_FINAL)/final.gds
 	cp $< $@
 
 LP_VIEWS += $(LP_BUILD)/views/link_partition.gds
 else
-$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(FLOW_ROOT)/flow/common/abstract_pins.tcl $(LP_FLOW)/clock_pin.tcl)))
+$(foreach corner,slow typ fast,$(eval $(call partition_stage,4_views_$(corner),views.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/views/link_partition_$(corner).lib,CORNERS=$(corner),$(FLOW_ROOT)/flow/common/abstract_pins.tcl $(FLOW_ROOT)/flow/common/antenna_areas.py $(LP_FLOW)/clock_pin.tcl)))
 endif
 
 $(LP_BUILD)/views/link_partition.lef: $(LP_BUILD)/views/link_partition_slow.lib

@@ -52,4 +52,13 @@ if {$corner eq "slow"} {
   puts -nonewline $handle $text
   close $handle
   puts "views: wrote $lef, [llength [$block getBTerms]] pins, obstructions on $obstruction_layers"
+
+  # Add each signal pin's antenna areas from the database
+  # Delete the views if that fails, so that make never takes an abstract without them as built.
+  if {[catch {exec openroad -python -no_init -no_splash -exit $::env(FLOW_COMMON)/antenna_areas.py $stage_input \
+      $lef 2>@1} result]} {
+    file delete $lef $::env(STAGE_OUTPUT)
+    error "views: antenna areas not written: $result"
+  }
+  puts $result
 }

@@ -15,3 +15,13 @@ close $handle
 source $::env(FLOW_COMMON)/abstract_pins.tcl
 check_abstract_pins $text $block TopMetal2
 puts "views: wrote $lef, [llength [$block getBTerms]] pins"
+
+# Add each signal pin's antenna areas, counting a partition pin as its abstract states it
+# Delete the views if that fails, so that make never takes an abstract without them as built.
+set partition_lef [lsearch -inline $::env(ADDITIONAL_LEFS) */link_partition.lef]
+if {[catch {exec openroad -python -no_init -no_splash -exit $::env(FLOW_COMMON)/antenna_areas.py $stage_input \
+    $lef $partition_lef 2>@1} result]} {
+  file delete $lef $::env(STAGE_OUTPUT)
+  error "views: antenna areas not written: $result"
+}
+puts $result

@@ -130,7 +130,7 @@ $(eval $(call final_withdrawn,$(TOP_BUILD)))
 TOP_HANDOFF := $(TOP_ROOT)/build/handoff
 TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/spike_router_$(corner).lib)
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.v,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(LP_FINAL),$(TOP_FINAL)/final_$(corner).spef $(LP_FINAL)/final.v $(LP_FINAL)/final_$(corner).spef,$(TOP_STA_STAGE))))
-$(eval $(call top_stage,7_abstract,abstract.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.lef,,CORNERS=slow SCAN_FREE=0,$(TOP_ROOT)/flow/common/abstract_pins.tcl))
+$(eval $(call top_stage,7_abstract,abstract.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.lef,,CORNERS=slow SCAN_FREE=0,$(TOP_ROOT)/flow/common/abstract_pins.tcl $(TOP_ROOT)/flow/common/antenna_areas.py))
 
 # Gather the views into one folder with a list of their checksums
 # The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
