@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 from fractions import Fraction
 from pathlib import Path
 
@@ -15,6 +16,9 @@ import pin_order
 NAME = "handoff"
 SHOWN = 8
 IDENTIFIER = re.compile(r"[A-Za-z_][\w$]*")
+ANTENNA_AREAS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff"}
+# The abstract states areas to 5 decimals, as the kit's cell LEFs do
+ANTENNA_TOLERANCE = Decimal("0.000005")
 
 
 class Fault(Exception):
@@ -50,6 +54,17 @@ def once(reader, path, *arguments):
     if reason:
         raise Fault(reason)
     return value
+
+
+def read_antenna_area(words, where):
+    # ANTENNAGATEAREA or ANTENNADIFFAREA, a value and an optional LAYER
+    if len(words) not in (2, 4) or len(words) == 4 and words[2] != "LAYER":
+        raise ValueError(f"{where} not read: {' '.join(words)}")
+    try:
+        value = Decimal(words[1])
+    except InvalidOperation:
+        raise ValueError(f"{where}: {words[1]} is no number") from None
+    return ANTENNA_AREAS[words[0]], value, words[3] if len(words) == 4 else None
 
 
 def shape_text(layer, box):
@@ -99,7 +114,7 @@ def read_lef(path, top):
         elif where == "macro" and keyword == "ORIGIN" and len(words) == 3:
             origin = (Fraction(words[1]), Fraction(words[2]))
         elif where == "macro" and keyword == "PIN" and len(words) == 2:
-            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": set()}
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": set(), "antenna": []}
             pins[words[1]] = pin
             stack.append("pin")
         elif where == "macro" and line == "OBS":
@@ -110,6 +125,8 @@ def read_lef(path, top):
             pin["direction"] = words[1]
         elif where == "pin" and keyword == "USE" and len(words) == 2:
             pin["use"] = words[1]
+        elif where == "pin" and keyword in ANTENNA_AREAS:
+            pin["antenna"].append(read_antenna_area(words, f"line {number}"))
         elif where == "pin" and (keyword == "SHAPE" or keyword.startswith("ANTENNA")):
             continue
         elif where == "pin" and line == "PORT":
@@ -216,6 +233,117 @@ def read_def_pin(statement):
     if waiting or not pin["shapes"] and pin["use"] not in ("POWER", "GROUND"):
         raise ValueError(f"pin {pin['name']} has a shape without a placement, or no shape")
     return pin
+
+
+# Antenna areas
+# The expected areas are summed here from the final DEF's connections and the cells' own LEF
+# text, so that neither the database nor the flow's script that wrote the abstract is trusted.
+
+def read_cell_areas(path):
+    cells = {}
+    macro = pin = None
+    model = "OXIDE1"
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        words = raw.split("#")[0].replace(";", " ").split()
+        if words[:1] == ["MACRO"] and len(words) == 2:
+            macro = words[1]
+            cells[macro] = {}
+        elif words[:1] == ["PIN"] and len(words) == 2 and macro:
+            pin = words[1]
+            model = "OXIDE1"
+            cells[macro][pin] = [Decimal(0), Decimal(0)]
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
+            pin = None
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == macro:
+            macro = None
+        elif words[:1] == ["ANTENNAMODEL"] and pin:
+            model = words[1]
+        elif words[:1] and words[0] in ANTENNA_AREAS and pin:
+            kind, value, _ = read_antenna_area(words, f"{path} line {number}")
+            index = 0 if kind == "gate" else 1
+            # Take a pin's largest area over its layers, the one that it shows once every layer is built
+            if kind == "diff" or model == "OXIDE1":
+                cells[macro][pin][index] = max(cells[macro][pin][index], value)
+    if not cells:
+        raise ValueError("no MACRO")
+    return cells
+
+
+def read_connections(path):
+    text = Path(path).read_text()
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    components = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
+    for found, what in ((design, "DESIGN"), (components, "COMPONENTS section"), (nets, "NETS section")):
+        if not found:
+            raise ValueError(f"no {what}")
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(2), re.M))
+    if len(masters) != int(components.group(1)):
+        raise ValueError(f"COMPONENTS declares {components.group(1)} and holds {len(masters)}")
+
+    # Keep the cell pins of every net that has a block pin
+    statements = [statement for statement in nets.group(2).split(";") if statement.strip()]
+    if len(statements) != int(nets.group(1)):
+        raise ValueError(f"NETS declares {nets.group(1)} nets and holds {len(statements)}")
+    pins = {}
+    for statement in statements:
+        if "( PIN " not in statement:
+            continue
+        words = statement.split()
+        end = words.index("+") if "+" in words else len(words)
+        connections = words[2:end]
+        if words[0] != "-" or len(connections) % 4 or connections[0::4].count("(") != len(connections) // 4 \
+                or connections[3::4].count(")") != len(connections) // 4:
+            raise ValueError(f"net {words[1] if len(words) > 1 else ''}: connections not read")
+        terms = [(connections[index + 1], connections[index + 2]) for index in range(0, len(connections), 4)]
+        for instance, term in terms:
+            if instance == "PIN":
+                pins[term.replace("\\", "")] = [pair for pair in terms if pair[0] != "PIN"]
+    return {"design": design.group(1), "masters": masters, "pins": pins}
+
+
+def sum_areas(layout, cells, blocks):
+    areas = {}
+    unknown = set()
+    through = 0
+    for pin, terms in layout["pins"].items():
+        total = [Decimal(0), Decimal(0)]
+        for instance, term in terms:
+            master = layout["masters"].get(instance)
+            if master is None:
+                raise ValueError(f"pin {pin}: instance {instance} is not in COMPONENTS")
+            table = blocks.get(master) or cells.get(master)
+            if table is None:
+                unknown.add(master)
+            elif term not in table:
+                raise ValueError(f"pin {pin}: {master} has no pin {term}")
+            else:
+                total = [total[0] + table[term][0], total[1] + table[term][1]]
+                through += master in blocks
+        areas[pin] = total
+    if unknown:
+        raise ValueError(f"no cell LEF or block DEF for {' '.join(sorted(unknown)[:SHOWN])}")
+    return areas, through
+
+
+def read_areas(path, cell_lefs, block_defs):
+    # Sum each block's pins first, then the top's through them
+    cells = {}
+    for cell_lef in cell_lefs:
+        try:
+            cells.update(read_cell_areas(cell_lef))
+        except (OSError, ValueError) as error:
+            raise ValueError(f"{cell_lef}: {error}") from None
+    blocks = {}
+    for block_def in block_defs:
+        try:
+            layout = read_connections(block_def)
+            blocks[layout["design"]] = sum_areas(layout, cells, {})[0]
+        except (OSError, ValueError) as error:
+            raise ValueError(f"{block_def}: {error}") from None
+    layout = read_connections(path)
+    areas, through = sum_areas(layout, cells, blocks)
+    return {"design": layout["design"], "areas": areas, "through": through}
 
 
 # Timing views
@@ -416,6 +544,42 @@ def check_pins(arguments, package):
     return f"{len(lef)} signal pins with the final DEF's directions, layers and rectangles"
 
 
+def check_antenna(arguments, package, block=None):
+    if not arguments.cell_lef:
+        raise Fault("no --cell-lef, so the cells' antenna areas are unknown")
+    def_path, lef_path = block or (arguments.def_path, package / "lef" / f"{arguments.top}.lef")
+    block_defs = () if block else tuple(path for path, _ in arguments.block or [])
+    expected = once(read_areas, def_path, tuple(arguments.cell_lef), block_defs)
+    abstract = once(read_lef, lef_path, expected["design"])
+    differ = []
+    for name, pin in sorted(abstract["pins"].items()):
+        layers = {layer for layer, _ in pin["shapes"]}
+        layer = layers.pop() if len(layers) == 1 else None
+        for kind, keyword in (("gate", "ANTENNAGATEAREA"), ("diff", "ANTENNADIFFAREA")):
+            found = [(value, given) for entry, value, given in pin["antenna"] if entry == kind]
+            value = expected["areas"].get(name, [Decimal(0), Decimal(0)])[0 if kind == "gate" else 1]
+            if len(found) != 1:
+                differ.append(f"pin {name}: {len(found)} {keyword} statements, the cells on its net give "
+                              f"{area_text(value)}")
+            elif abs(found[0][0] - value) > ANTENNA_TOLERANCE:
+                differ.append(f"pin {name}: {keyword} {found[0][0]}, the cells on its net give {area_text(value)}")
+            elif found[0][1] != layer:
+                differ.append(f"pin {name}: {keyword} on LAYER {found[0][1]}, the pin is on {layer}")
+    show(differ)
+    if differ:
+        raise Fault(f"{plural(len(differ), 'difference')} between the antenna areas of {Path(lef_path).name} "
+                    f"and the cells on the pins' nets in {Path(def_path).name}")
+    gates = {name: expected["areas"].get(name, [Decimal(0)])[0] for name in abstract["pins"]}
+    largest = max(gates, key=gates.get)
+    return (f"{Path(lef_path).name}: {len(gates)} signal pins carry the gate and diffusion areas of the cells on "
+            f"their nets in {Path(def_path).name} ({plural(expected['through'], 'block pin')} counted), largest gate "
+            f"area {area_text(gates[largest])} um2 on {largest}")
+
+
+def area_text(value):
+    return f"{value.normalize():f}"
+
+
 def check_liberty(arguments, package, corner):
     abstract = once(read_lef, package / "lef" / f"{arguments.top}.lef", arguments.top)
     lef = abstract["pins"]
@@ -530,6 +694,9 @@ def main():
     parser.add_argument("--odb", help="final database beside the DEF, to hold to the signoff run's too")
     parser.add_argument("--gds-key", help="report input of the GDS, build/TOP/final/final.gds by default")
     parser.add_argument("--odb-key", help="report input of the database, build/TOP/final/final.odb by default")
+    parser.add_argument("--cell-lef", action="append", help="LEF of cells or memories, for their antenna areas")
+    parser.add_argument("--block", nargs=2, action="append", metavar=("DEF", "LEF"),
+                        help="final DEF and abstract of a hardened block inside the top")
     arguments = parser.parse_args()
     package = Path(arguments.package)
     corners = arguments.corners.split()
@@ -539,6 +706,9 @@ def main():
     spefs = sorted(set((package / "spef").glob("*.spef")) |
                    {package / "spef" / f"{arguments.top}_{corner}.spef" for corner in corners})
     checks = [("signoff", check_signoff, ()), ("outline", check_outline, ()), ("pins", check_pins, ())]
+    checks += [("antenna", check_antenna, ())]
+    checks += [(f"antenna {Path(lef).stem}", check_antenna, ((Path(path), Path(lef)),))
+               for path, lef in arguments.block or []]
     checks += [(f"liberty {corner}", check_liberty, (corner,)) for corner in corners]
     checks += [("netlist", check_netlist, ())]
     checks += [(f"spef {path.stem}", check_spef, (path,)) for path in spefs]

@@ -176,8 +176,10 @@ antenna-strict:
 
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
+KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
-  --report $(CHECKS_CASES)/handoff/report.json --top small_block
+  --report $(CHECKS_CASES)/handoff/report.json --top small_block --cell-lef $(KIT_CELL_LEF) \
+  --block $(CHECKS_CASES)/handoff/small_part.def $(CHECKS_CASES)/handoff/small_part.lef
 
 own-check-faults:
 	@echo "faults: four-state, a valid flop without reset and a floating scan output"
@@ -224,14 +226,17 @@ own-check-faults:
 	  --top-spef $(FAULTS)/none/CORNER.spef --block-spef $(FAULTS)/none/CORNER.spef --mode func=$(CHECKS_CASES)/flat_timing/too_fast.sdc
 	@echo "faults: hand-off, a small package that matches its layout and signoff run"
 	$(HANDOFF_CASE) --package $(CHECKS_CASES)/handoff/good
-	@echo "faults: hand-off, a pin moved in the LEF, and a GDS that the signoff run never saw"
+	@echo "faults: hand-off, a pin moved in the LEF, a GDS that the signoff run never saw, and a pin without"
+	@echo "faults: its gate area beside one whose gate area leaves out the block behind it"
 	rm -rf $(FAULTS)/handoff
-	$(foreach case,moved_pin stale_gds,mkdir -p $(FAULTS)/handoff/$(case) && \
+	$(foreach case,moved_pin stale_gds antenna_areas,mkdir -p $(FAULTS)/handoff/$(case) && \
 	  cp -r $(CHECKS_CASES)/handoff/good/. $(FAULTS)/handoff/$(case) && cp -r $(CHECKS_CASES)/handoff/$(case)/. $(FAULTS)/handoff/$(case);)
 	$(EXPECT) 'FAIL pins: 1 difference between the LEF.s signal pins and the final DEF.s PINS' $(HANDOFF_CASE) \
 	  --package $(FAULTS)/handoff/moved_pin
 	$(EXPECT) 'FAIL signoff: .*stale_gds/gds/small_block.gds has sha256 [0-9a-f]+, the signoff run recorded' $(HANDOFF_CASE) \
 	  --package $(FAULTS)/handoff/stale_gds
+	$(EXPECT) 'FAIL antenna: 2 differences between the antenna areas of small_block.lef and the cells' $(HANDOFF_CASE) \
+	  --package $(FAULTS)/handoff/antenna_areas
 	@echo "faults: hand-off, the package of a layout whose signoff run failed"
 	$(EXPECT) 'FAIL signoff: the signoff run in .*failed_run.json read this layout and gave FAIL, not PASS' $(HANDOFF_CASE) \
 	  --package $(CHECKS_CASES)/handoff/good --report $(CHECKS_CASES)/handoff/failed_run.json

@@ -150,7 +150,9 @@ handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIE
 	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(TOP_HANDOFF)/MANIFEST) files in $(TOP_HANDOFF)"
 	python3 $(TOP_ROOT)/scripts/check_handoff.py --package $(TOP_HANDOFF) --top spike_router \
-	  --def $(TOP_FINAL)/final.def --odb $(TOP_FINAL)/final.odb --report $(TOP_BUILD)/signoff_full/report.json
+	  --def $(TOP_FINAL)/final.def --odb $(TOP_FINAL)/final.odb --report $(TOP_BUILD)/signoff_full/report.json \
+	  $(foreach lef,$(filter-out %/sg13g2_tech.lef,$(LP_LEFS)),--cell-lef $(lef)) \
+	  --block $(LP_FINAL)/final.def $(TOP_VIEWS)/link_partition.lef
 
 .PHONY: handoff floorplan-top place-top congestion-top picture-top cts-top groute-top route-top final-top \
   picture-final-top signoff-top FORCE

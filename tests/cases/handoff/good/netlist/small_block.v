@@ -19,4 +19,6 @@ module small_block (clk,
  sg13g2_buf_1 _3_ (.A(net1),
     .X(data_out));
  sg13g2_tiehi _4_ (.L_HI(net2));
+ small_part u_part (.in(data_in[1]),
+    .out());
 endmodule

@@ -12,6 +12,8 @@ MACRO small_block
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.2418 LAYER Metal5 ;
     PORT
       LAYER Metal5 ;
         RECT  59.9 99.28 60.1 100 ;
@@ -20,6 +22,8 @@ MACRO small_block
   PIN data_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.4433 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  39.9 99.28 40.1 100 ;
@@ -28,6 +32,8 @@ MACRO small_block
   PIN data_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.624 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  44.7 99.28 44.9 100 ;
@@ -36,6 +42,8 @@ MACRO small_block
   PIN data_out
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
+    ANTENNAGATEAREA 0 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  149.9 0 150.1 0.72 ;
