@@ -35,10 +35,10 @@ COMPONENTS 5 ;
 END COMPONENTS
 NETS 7 ;
     - clk ( PIN clk ) ( _2_ CLK ) + USE SIGNAL ;
-    - data_in\[0\] ( PIN data_in[0] ) ( _1_ A ) + USE SIGNAL
+    - data_in[0] ( PIN data_in[0] ) ( _1_ A ) + USE SIGNAL
       + ROUTED Metal4 ( 40000 99640 ) ( * 96000 )
       NEW Metal3 ( 40000 96000 ) ( 40800 * ) ;
-    - data_in\[1\] ( PIN data_in[1] ) ( _1_ B ) ( u_part in ) + USE SIGNAL ;
+    - data_in[1] ( PIN data_in[1] ) ( _1_ B ) ( u_part in ) + USE SIGNAL ;
     - data_out ( PIN data_out ) ( _3_ X ) + USE SIGNAL ;
     - sum\[0\] ( _1_ X ) ( _2_ D ) + USE SIGNAL ;
     - net1 ( _2_ Q ) ( _3_ A ) + USE SIGNAL ;
