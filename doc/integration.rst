@@ -34,7 +34,8 @@ Hand-off package
 that the package matches that database and its signoff run
 (``scripts/check_handoff.py``). The check fails unless the GDS is the file that
 the recorded signoff run read and that run gave PASS, the LEF's size and pins equal the final DEF's,
-the Liberty pins equal the LEF's, the netlists and SPEF come from the same
+each pin's antenna areas in the LEF and in the partition's abstract equal the sums over the cells on
+its net (see Antennas), the Liberty pins equal the LEF's, the netlists and SPEF come from the same
 database, and the pin order equals the final DEF's.
 
 .. list-table::
@@ -48,7 +49,8 @@ database, and the pin order equals the final DEF's.
      - full layout, top and the four partitions merged
      - one
    * - LEF abstract
-     - outline, signal pins, TopMetal2 supply pins, obstructions
+     - outline, signal pins with their antenna areas, TopMetal2 supply pins,
+       obstructions
      - one
    * - Liberty timing model
      - arcs from the block's pins for both clocks, written one corner to a
@@ -430,13 +432,68 @@ TopMetal2's minimum density.
 Antennas
 --------
 
-The LEF abstract carries no antenna data for the block's pins: no gate or
-diffusion area, so an antenna check against the abstract cannot see into the
-block. The block itself is clean by the kit's antenna rules at both levels
-(signoff ``antenna``, first pass). Put an antenna diode (``sg13g2_antennanp``)
-beside each cell that drives a block input, or check antennas on the merged
-reticle GDS, because a check against the abstract alone can pass nets that
-fail in the GDS.
+Every signal pin of the LEF abstract carries its antenna gate area
+(``ANTENNAGATEAREA``) and diffusion area (``ANTENNADIFFAREA``) in um\ :sup:`2`,
+on the pin's own layer, Metal4 for every pin. They let your antenna check count
+the gates and diffusion inside the block that a wire of the reticle reaches at
+the pin.
+
+The gate area of a pin is the sum over the cell inputs on its net inside the
+block, and the diffusion area is the sum over the cell outputs and antenna
+diodes on that net. Each cell pin counts the largest value that the kit's LEF
+gives it over its layers, which is the area that it shows once every layer is
+built. Where the top's net reaches a pin of a partition, that pin counts as the
+partition's own abstract states it, and the partition's values are made the
+same way from its cells. The views stage of each level writes the values from
+its final database (``flow/common/antenna_areas.py``). ``make handoff`` then
+sums them again from the final DEFs of the top and the partition and from the
+text of the cells' LEFs, without the database or that script, and fails on any
+pin whose value is missing or differs.
+
+In release 1.1 every port of the block has a buffer of its own in the top, so
+no pin reaches a partition directly and each pin shows the cells at the port.
+The values below come from the abstract step and the hand-off check run on
+copies of release 1.1's final databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Pins
+     - Count
+     - Gate area (um\ :sup:`2`)
+     - Diffusion area (um\ :sup:`2`)
+     - Cell at the pin
+   * - ``clk_router``, ``clk_fabric``
+     - 2
+     - 2.9016
+     - 0
+     - two ``sg13g2_buf_16``
+   * - other inputs
+     - 238
+     - 0.1092 to 0.3146
+     - 0
+     - one buffer, or a hold delay cell on 32 pins
+   * - ``ahb_htrans[0]``
+     - 1
+     - 0
+     - 0
+     - none, the bit is not used
+   * - outputs
+     - 213
+     - 0
+     - 0.7086
+     - ``sg13g2_buf_1``
+
+The values do not include the block's own wire on the pin's net
+(``ANTENNAPARTIALMETALAREA``), and they give no separate area for each layer,
+so a gate that the block joins to the pin only through a layer above the pin's
+is counted from the pin's layer up. The block's own wiring passes the kit's
+antenna rules at both levels by itself (signoff ``antenna``). A check against
+the abstract therefore weighs the reticle's wire against the block's gates and
+diodes, but not the block's short wire from the pin to its port buffer. Run the
+kit's antenna deck on the merged reticle GDS if you need the exact ratio of
+each net.
 
 AHB-Lite
 --------
