@@ -95,8 +95,8 @@ def number(value):
 
 def add_areas(found):
     gate, diff, layer = pins[found.group(1)]
-    return (f"{found.group(0)[:-len('    PORT\n')]}    ANTENNADIFFAREA {number(diff)}{layer} ;\n"
-            f"    ANTENNAGATEAREA {number(gate)}{layer} ;\n    PORT\n")
+    head = found.group(0)[:-len("    PORT\n")]
+    return f"{head}    ANTENNADIFFAREA {number(diff)}{layer} ;\n    ANTENNAGATEAREA {number(gate)}{layer} ;\n    PORT\n"
 
 
 text = open(lef_path).read()
