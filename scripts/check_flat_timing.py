@@ -76,6 +76,15 @@ puts "session done"
 """
 
 
+# One corner's session, with more commands ahead of its last line
+def session_script(libraries, top_netlist, block_netlist, top_spef, block_spef, instances, top, sdc, more=""):
+    return (SESSION.replace('puts "session done"\n', more + 'puts "session done"\n')
+            .replace("@LIBRARIES@", " ".join(libraries))
+            .replace("@TOP_NETLIST@", top_netlist).replace("@BLOCK_NETLIST@", block_netlist)
+            .replace("@TOP_SPEF@", top_spef).replace("@BLOCK_SPEF@", block_spef)
+            .replace("@INSTANCES@", instances).replace("@TOP@", top).replace("@SDC@", sdc))
+
+
 def main():
     parser = argparse.ArgumentParser(description="time the top and its partitions flat, one mode and corner a session")
     parser.add_argument("--top-netlist", required=True)
@@ -125,14 +134,10 @@ def main():
     for mode, sdc in modes.items():
         for corner, views in CORNERS.items():
             label = f"{mode} {corner}"
-            script = (SESSION
-                      .replace("@LIBRARIES@", " ".join(str(Path(arguments.platform_lib) / name) for name in views))
-                      .replace("@TOP_NETLIST@", arguments.top_netlist)
-                      .replace("@BLOCK_NETLIST@", arguments.block_netlist)
-                      .replace("@TOP_SPEF@", needed[f"top {corner} SPEF"])
-                      .replace("@BLOCK_SPEF@", needed[f"partition {corner} SPEF"])
-                      .replace("@INSTANCES@", arguments.instances)
-                      .replace("@TOP@", arguments.top).replace("@SDC@", sdc))
+            script = session_script([str(Path(arguments.platform_lib) / name) for name in views],
+                                    arguments.top_netlist, arguments.block_netlist,
+                                    needed[f"top {corner} SPEF"], needed[f"partition {corner} SPEF"],
+                                    arguments.instances, arguments.top, sdc)
             session = out / f"{mode}_{corner}.tcl"
             session.write_text(script)
             print(f"{NAME}: timing {label}", flush=True)

@@ -174,8 +174,45 @@ clock-edge:
 antenna-strict:
 	bash $(CHECKS_ROOT)/scripts/antenna_strict.sh $(TOP_FINAL_DIR)/final.gds spike_router $(CHECKS_BUILD)/antenna_strict 4
 
+# Worst paths on record, at slow in the functional mode: each level in its final timing stage's
+# session, and the top with its partitions in the flat timing check's session. WORST_PATHS_RUN names
+# the layouts in the record.
+WORST_PATHS_RUN ?= the working build
+WORST_PATHS_OUT := $(CHECKS_BUILD)/worst_paths
+WORST_PATHS_SPEF := $(word 2,$(subst =, ,$(filter slow=%,$(SPEF_CORNERS))))
+WORST_PATHS_INPUTS := $(LP_FINAL_DIR)/final.odb $(LP_FINAL_DIR)/final_slow.spef $(TOP_FINAL_DIR)/final.odb \
+  $(TOP_FINAL_DIR)/final_slow.spef
+WORST_PATHS_STAGE = $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/common/stage.mk \
+  STAGE_SCRIPT=$(CHECKS_ROOT)/scripts/worst_paths.tcl NUM_CORES=$(CHECKS_THREADS) CORNERS=slow SCAN_FREE=0
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS_OUT)
+	rm -f $(WORST_PATHS_OUT)/*.rpt
+	@for file in $(WORST_PATHS_INPUTS); do \
+	  test -s $$file || { echo "worst paths: FAIL missing $$file"; exit 1; }; done
+	$(WORST_PATHS_STAGE) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/link_partition/config.mk \
+	  FLOW_SDC=$(CHECKS_ROOT)/constraints/link_partition.func.sdc STAGE_INPUT=$(LP_FINAL_DIR)/final.odb \
+	  STAGE_OUTPUT=$(WORST_PATHS_OUT)/link_partition.rpt STAGE_LOG=$(WORST_PATHS_OUT)/link_partition.log
+	$(WORST_PATHS_STAGE) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/spike_router/config.mk \
+	  FLOW_SDC=$(CHECKS_ROOT)/flow/common/extracted_sdc.tcl MODE_SDC=$(CHECKS_ROOT)/constraints/spike_router.func.sdc \
+	  SDC_SPEF=$(TOP_FINAL_DIR)/final_ STAGE_INPUT=$(TOP_FINAL_DIR)/final.odb \
+	  STAGE_OUTPUT=$(WORST_PATHS_OUT)/spike_router.rpt STAGE_LOG=$(WORST_PATHS_OUT)/spike_router.log
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/worst_paths.py \
+	  --level link_partition=$(WORST_PATHS_OUT)/link_partition.rpt --level spike_router=$(WORST_PATHS_OUT)/spike_router.rpt \
+	  --stage-report link_partition=$(dir $(LP_FINAL_DIR))reports/6_3_timing_func_slow.rpt \
+	  --stage-report spike_router=$(dir $(TOP_FINAL_DIR))reports/6_3_timing_func_slow.rpt \
+	  --signoff-report link_partition=$(LP_SIGNOFF_OUT)/report.json --signoff-report spike_router=$(TOP_SIGNOFF_OUT)/report.json \
+	  --flat-report $(WORST_PATHS_OUT)/flat.rpt \
+	  --top-netlist $(TOP_SIGNOFF_OUT)/layout/final.v --block-netlist $(LP_SIGNOFF_OUT)/layout/final.v \
+	  --top-spef $(TOP_SIGNOFF_OUT)/parasitics/$(WORST_PATHS_SPEF).spef \
+	  --block-spef $(LP_SIGNOFF_OUT)/parasitics/$(WORST_PATHS_SPEF).spef \
+	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc \
+	  $(addprefix --input ,$(WORST_PATHS_INPUTS)) --run "$(WORST_PATHS_RUN)" --out $(CHECKS_ROOT)/runs/worst_paths.rst
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
+WORST_PATHS_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/worst_paths.py --run "the test case" \
+  --level small_top=$(CHECKS_CASES)/worst_paths/good.rpt --flat-report $(CHECKS_CASES)/worst_paths/good.rpt
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
   --report $(CHECKS_CASES)/handoff/report.json --top small_block
 
@@ -222,6 +259,18 @@ own-check-faults:
 	$(EXPECT) 'FAIL cannot run until both levels have final netlists and SPEF' $(CHECKS_PYTHON) \
 	  $(CHECKS_ROOT)/scripts/check_flat_timing.py --top-netlist $(FAULTS)/none/top.v --block-netlist $(FAULTS)/none/block.v \
 	  --top-spef $(FAULTS)/none/CORNER.spef --block-spef $(FAULTS)/none/CORNER.spef --mode func=$(CHECKS_CASES)/flat_timing/too_fast.sdc
+	@echo "faults: worst paths, a report that reads, and one with a delay that does not"
+	$(WORST_PATHS_CASE) --level small_block=$(CHECKS_CASES)/worst_paths/good.rpt --out $(FAULTS)/worst_paths/good.rst
+	$(EXPECT) 'FAIL .*unparsed.rpt:18: unparsed line' $(WORST_PATHS_CASE) \
+	  --level small_block=$(CHECKS_CASES)/worst_paths/unparsed.rpt --out $(FAULTS)/worst_paths/unparsed.rst
+	@echo "faults: worst paths, a report cut short, a stage report that disagrees, and a missing report"
+	$(EXPECT) 'FAIL .*truncated.rpt: no closing line' $(WORST_PATHS_CASE) \
+	  --level small_block=$(CHECKS_CASES)/worst_paths/truncated.rpt --out $(FAULTS)/worst_paths/truncated.rst
+	$(EXPECT) 'FAIL small_block setup: worst slack \+1.349 ns here, 1.400 ns in' $(WORST_PATHS_CASE) \
+	  --level small_block=$(CHECKS_CASES)/worst_paths/good.rpt --stage-report small_block=$(CHECKS_CASES)/worst_paths/stage.rpt \
+	  --out $(FAULTS)/worst_paths/stage.rst
+	$(EXPECT) 'FAIL cannot run without small_block report' $(WORST_PATHS_CASE) \
+	  --level small_block=$(FAULTS)/none/worst_paths.rpt --out $(FAULTS)/worst_paths/missing.rst
 	@echo "faults: hand-off, a small package that matches its layout and signoff run"
 	$(HANDOFF_CASE) --package $(CHECKS_CASES)/handoff/good
 	@echo "faults: hand-off, a pin moved in the LEF, and a GDS that the signoff run never saw"
