@@ -153,6 +153,7 @@ and `signoff run --early` at both levels.
 | `make -f scripts/checks.mk timing-model` | the block's Liberty arcs against flat timing of both levels, at each corner |
 | `make power-split` | the block's power at typical from the workload, by level and group |
 | `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' edge, at each corner |
+| `make worst-paths` | a record of each level's five worst setup paths and worst hold path, and the worst flat paths of the top with its partitions, at slow in the functional mode (`runs/worst_paths.rst`, with `WORST_PATHS_RUN` naming the layouts) |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
