@@ -203,6 +203,8 @@ set report [open $reports/spares.txt w]
 puts $report "group\tarea\tx_um\ty_um\treach_um\tclock\tcells"
 set group 0
 set total 0
+set gates {}
+set flop_short [string map {sg13g2_ {}} $flop_master]
 foreach {area count} $::env(SPARE_AREAS) {
   set points [logic_points [area_box $area]]
   set centres [group_centres $points $count]
@@ -219,7 +221,7 @@ foreach {area count} $::env(SPARE_AREAS) {
     set name [format "%sg%02d" $prefix $group]
     set clock_net [nearest_clock $points $centre]
 
-    # Create the group's cells and keep the gates from repair
+    # Create the group's cells
     set insts {}
     set inputs {}
     foreach master_name $group_masters {
@@ -250,12 +252,8 @@ foreach {area count} $::env(SPARE_AREAS) {
       $net setDoNotTouch 1
       lappend insts $tie
     }
-    foreach inst $insts {
-      if {[[$inst getMaster] getName] ne $flop_master} {
-        $inst setDoNotTouch 1
-      }
-    }
     place_group $insts $centre
+    lappend gates {*}[lsearch -all -inline -not -glob [lmap inst $insts {$inst getName}] *_$flop_short]
     lassign $centre cx cy
     set line [format "%s\t%s\t%.1f\t%.1f\t%.0f\t%s\t%d" $name $area [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
       [expr {double($group_reach) / $dbu}] [$clock_net getName] [llength $insts]]
@@ -266,8 +264,14 @@ foreach {area count} $::env(SPARE_AREAS) {
   }
 }
 close $report
+
+# Join the spares to the grid, then keep the gates and ties from repair
+# A dont_touch cell takes no new connection, so its supplies are joined first.
 global_connect
-puts "spares: $group groups, $total cells"
+foreach name $gates {
+  [$block findInst $name] setDoNotTouch 1
+}
+puts "spares: $group groups, $total cells, [llength $gates] of them dont_touch"
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -9,9 +9,11 @@ source $::env(FLOW_DIR)/split_nets.tcl
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 
-# Time the routed database on the wires that the routing stage extracted
+# Time the routed database on the wires that the stage before extracted
+set eco_name $::env(ECO_NAME)
+set cell_prefix $::env(ECO_CELL_PREFIX)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $reports/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF)$corner.spef
 }
 
 # Find the next drive strength of a cell, if the library has one that may be used
@@ -72,7 +74,7 @@ foreach net [lsort -unique $heavy_nets] {
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
     insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -load_pins $loads -location $location \
-      -buffer_name eco_drive_[llength $added] -net_name eco_drive_[llength $added]_net
+      -buffer_name ${cell_prefix}_drive_[llength $added] -net_name ${cell_prefix}_drive_[llength $added]_net
     lappend added [new_driver [lindex $loads 0]]
     puts "eco: $net driven through a buffer beside [get_full_name $cell]"
   }
@@ -129,7 +131,7 @@ foreach endpoint $misses {
 foreach endpoint $misses {
   set pin [get_pins $endpoint]
   for {set step 0} {$step < 3 && [endpoint_slack $pin min] < $::env(ECO_HOLD_MARGIN)} {incr step} {
-    set name eco_hold_[llength $added]
+    set name ${cell_prefix}_hold_[llength $added]
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name $name -net_name ${name}_net
     lappend added [new_driver $pin]
   }
@@ -175,20 +177,20 @@ if {[llength $resized] + [llength $added] > 0} {
 
   # Route the stripped nets, repair their antennas and fill the rows again
   source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${eco_name}_congestion.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+  set route_args [list -output_drc $reports/${eco_name}_drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  set antenna_report $reports/5_3_antennas.rpt
+  set antenna_report $reports/${eco_name}_antennas.rpt
   source $::env(FLOW_DIR)/antennas.tcl
 }
 
 # Write the database, then time it on freshly extracted wires
 write_db $::env(STAGE_OUTPUT).partial
 if {[llength $resized] + [llength $added] > 0} {
-  set spef_prefix $reports/5_3_eco_
+  set spef_prefix $reports/${eco_name}_
   source $::env(FLOW_DIR)/extract.tcl
   slack_summary eco "routed again and extracted"
   puts "eco: [llength [slack_misses]] endpoints still miss"
