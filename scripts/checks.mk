@@ -1,5 +1,6 @@
 # Own checks beyond signoff
 
+SHELL := /bin/bash
 CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 CHECKS_ROOT := $(abspath $(dir $(CHECKS_MK))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
@@ -174,6 +175,72 @@ clock-edge:
 antenna-strict:
 	bash $(CHECKS_ROOT)/scripts/antenna_strict.sh $(TOP_FINAL_DIR)/final.gds spike_router $(CHECKS_BUILD)/antenna_strict 4
 
+# Timing of each level with the metal fill of its GDS, and flat across both levels
+# signoff extracts its parasitics from the database, which holds no fill (runs/fill_timing.rst).
+# Each level's fill is added to its final database as wires of a ground net, extracted with the
+# flow's rules, and every endpoint is timed with and without it in the final timing stage's
+# session, one mode and corner a session. The tables fail on a missing or unread input and on a
+# negative slack with fill, which is an upper bound on the fill's effect.
+FILL_BUILD := $(CHECKS_BUILD)/fill_timing
+LP_FILLED_GDS ?= $(LP_FINAL_DIR)/final.gds
+TOP_FILLED_GDS ?= $(TOP_FINAL_DIR)/final.gds
+FILL_MODES := func shift
+FILL_CORNERS := slow fast
+FILL_STAGE = $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/common/stage.mk NUM_CORES=4 SCAN_FREE=0
+fill_sdc_link_partition = FLOW_SDC=$(CHECKS_ROOT)/constraints/link_partition.$(1).sdc
+fill_sdc_spike_router = FLOW_SDC=$(CHECKS_ROOT)/flow/common/extracted_sdc.tcl \
+  MODE_SDC=$(CHECKS_ROOT)/constraints/spike_router.$(1).sdc SDC_SPEF=$(FILL_BUILD)/spike_router/$(2)_
+
+.PHONY: fill-timing fill-timing-partition fill-timing-top fill-timing-flat
+
+# One level: name, final folder and filled GDS
+define fill_timing_level
+	@rm -rf $(FILL_BUILD)/$(1)
+	@mkdir -p $(FILL_BUILD)/$(1)
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/fill_shapes.py $(3) --top $(1) --out $(FILL_BUILD)/$(1)/fill_shapes.txt
+	$(FILL_STAGE) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/$(1)/config.mk STAGE_SCRIPT=$(CHECKS_ROOT)/scripts/fill_extract.tcl \
+	  STAGE_INPUT=$(2)/final.odb STAGE_OUTPUT=$(FILL_BUILD)/$(1)/fill_$(lastword $(FILL_CORNERS)).spef \
+	  STAGE_LOG=$(FILL_BUILD)/$(1)/extract.log FILL_OUT=$(FILL_BUILD)/$(1) FILL_CORNERS="$(FILL_CORNERS)" \
+	  FILL_SHAPES=$(FILL_BUILD)/$(1)/fill_shapes.txt EXTRACT_TCL=$(CHECKS_ROOT)/flow/link_partition/extract.tcl
+	$(foreach variant,nofill fill,$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+	  $(FILL_STAGE) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/$(1)/config.mk STAGE_SCRIPT=$(CHECKS_ROOT)/scripts/fill_timing.tcl \
+	  STAGE_INPUT=$(2)/final.odb STAGE_OUTPUT=$(FILL_BUILD)/$(1)/$(variant)_$(mode)_$(corner).slack \
+	  STAGE_LOG=$(FILL_BUILD)/$(1)/$(variant)_$(mode)_$(corner).log CORNERS=$(corner) \
+	  FILL_SPEF=$(FILL_BUILD)/$(1)/$(variant)_$(corner).spef $(call fill_sdc_$(1),$(mode),$(variant)) && ))) true
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fill_timing_table.py --level $(1) --modes "$(FILL_MODES)" \
+	  --dir $(FILL_BUILD)/$(1) --out $(FILL_BUILD)/$(1).txt
+endef
+
+fill-timing-partition:
+	$(call fill_timing_level,link_partition,$(LP_FINAL_DIR),$(LP_FILLED_GDS))
+
+fill-timing-top:
+	$(call fill_timing_level,spike_router,$(TOP_FINAL_DIR),$(TOP_FILLED_GDS))
+
+# Flat timing from both levels' extraction, without and then with their fill
+fill-timing-flat:
+	@status=0; \
+	for variant in nofill fill; do \
+	  echo "fill timing: flat, $$variant"; \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_flat_timing.py \
+	    --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
+	    --top-spef $(FILL_BUILD)/spike_router/$${variant}_CORNER.spef \
+	    --block-spef $(FILL_BUILD)/link_partition/$${variant}_CORNER.spef \
+	    $(foreach mode,$(FILL_MODES),--mode $(mode)=$(CHECKS_ROOT)/constraints/spike_router.$(mode).sdc) \
+	    --out $(FILL_BUILD)/flat_$$variant | tee $(FILL_BUILD)/flat_$$variant.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+# Every part, each run even when an earlier one fails
+fill-timing:
+	@status=0; \
+	for target in fill-timing-partition fill-timing-top fill-timing-flat; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || { status=1; echo "fill timing: $$target FAILED"; }; \
+	done; \
+	echo "fill timing: tables in $(FILL_BUILD)"; \
+	exit $$status
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
@@ -235,4 +302,16 @@ own-check-faults:
 	@echo "faults: hand-off, the package of a layout whose signoff run failed"
 	$(EXPECT) 'FAIL signoff: the signoff run in .*failed_run.json read this layout and gave FAIL, not PASS' $(HANDOFF_CASE) \
 	  --package $(CHECKS_CASES)/handoff/good --report $(CHECKS_CASES)/handoff/failed_run.json
+	@echo "faults: fill timing, fill only inside a placed cell, a negative slack with fill and an unread line"
+	$(EXPECT) 'FAIL no metal fill in the top cell' $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/fill_shapes.py \
+	  $(CHECKS_CASES)/fill_timing/cell_fill.txt --top small_block --out $(FAULTS)/fill_timing/cell_fill.txt
+	$(EXPECT) 'FAIL small_block func setup at slow: worst slack with fill -0.012 ns' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/fill_timing_table.py --level small_block --modes func \
+	  --dir $(CHECKS_CASES)/fill_timing/negative --out $(FAULTS)/fill_timing/negative.txt
+	rm -rf $(FAULTS)/fill_timing/unparsed && mkdir -p $(FAULTS)/fill_timing/unparsed
+	cp $(CHECKS_CASES)/fill_timing/negative/*.slack $(FAULTS)/fill_timing/unparsed/
+	echo "hold u_c/D" >> $(FAULTS)/fill_timing/unparsed/fill_func_fast.slack
+	$(EXPECT) 'FAIL small_block func hold at fast: .*fill_func_fast.slack line 5 unparsed' $(CHECKS_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/fill_timing_table.py --level small_block --modes func \
+	  --dir $(FAULTS)/fill_timing/unparsed --out $(FAULTS)/fill_timing/unparsed.txt
 	@echo "faults: every own check failed on its bad input"
