@@ -542,3 +542,6 @@ frozen outline's 170 um bus band (``runs/spike_router/global_route.rst``).
 After detailed routing the extracted wires in the band read far slower than
 global routing's estimates (``runs/spike_router/route.rst``). The top's whole
 signoff run is in ``runs/spike_router/signoff.rst``.
+
+Timing with the metal fill of each level's GDS, which signoff's extraction
+does not read, is in ``runs/fill_timing.rst``.

@@ -181,7 +181,7 @@ antenna-strict:
 # flow's rules, and every endpoint is timed with and without it in the final timing stage's
 # session, one mode and corner a session. The tables fail on a missing or unread input and on a
 # negative slack with fill, which is an upper bound on the fill's effect.
-FILL_BUILD := $(CHECKS_BUILD)/fill_timing
+FILL_BUILD ?= $(CHECKS_BUILD)/fill_timing
 LP_FILLED_GDS ?= $(LP_FINAL_DIR)/final.gds
 TOP_FILLED_GDS ?= $(TOP_FINAL_DIR)/final.gds
 FILL_MODES := func shift

@@ -12,7 +12,7 @@ set handle [open $::env(STAGE_OUTPUT).partial w]
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
   foreach path $paths {
-    puts $handle "$check [get_full_name [$path pin]] [sta::format_time [$path slack] 4]"
+    puts $handle "$check [get_full_name [$path pin]] [sta::format_time [$path slack] 6]"
   }
   puts [format "check fill timing: %s %d endpoints, worst %s ns" $check [llength $paths] \
     [sta::format_time [sta::worst_slack_cmd $delay] 3]]

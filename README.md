@@ -154,6 +154,7 @@ and `signoff run --early` at both levels.
 | `make power-split` | the block's power at typical from the workload, by level and group |
 | `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' edge, at each corner |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
+| `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
 
