@@ -155,6 +155,7 @@ and `signoff run --early` at both levels.
 | `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' edge, at each corner |
 | `make worst-paths` | a record of each level's five worst setup paths and worst hold path, and the worst flat paths of the top with its partitions, at slow in the functional mode (`runs/worst_paths.rst`, with `WORST_PATHS_RUN` naming the layouts) |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
+| `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
 
