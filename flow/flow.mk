@@ -107,7 +107,7 @@ $(LP_BUILD)/reports/5_2_route_slow.spef $(LP_BUILD)/reports/5_2_route_fast.spef:
 $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL)/final_typ.spef \
   $(LP_FINAL)/final_fast.spef: $(LP_FINAL)/final.odb
 
-# Stream the GDS from the final DEF: level, build folder, GDS inputs and LEF files
+# Stream the unfilled GDS from the final DEF: level, build folder, GDS inputs and LEF files
 # The technology file names its LEF files relative to the DEF's folder, because KLayout looks for
 # them there and otherwise streams the layout without its vias, with only a warning. Any other
 # warning stops the stage, except the SRAM's empty bit cells and the DEF's placement blockages
@@ -119,7 +119,7 @@ define stream_gds
 $(2)/stamps/6_2_gds.sha256: $(2)/final/final.def $(3) $(4) FORCE
 	@$$(STAMP) $$@ $(2)/final/final.def $(3) $(4) $(GDS_PLATFORM)/sg13g2.lyt
 
-$(2)/final/final.gds: $(2)/stamps/6_2_gds.sha256
+$(2)/final/unfilled.gds: $(2)/stamps/6_2_gds.sha256
 	@rm -f $$@
 	@echo "stage: stream $$@"
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $(GDS_PLATFORM)/sg13g2.lyt \
@@ -127,21 +127,62 @@ $(2)/final/final.gds: $(2)/stamps/6_2_gds.sha256
 	  --map-files $(GDS_PLATFORM)/sg13g2.map
 	GDS_ALLOW_EMPTY='$$(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(GDS_PLATFORM)/config.mk)' \
 	  klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final/final.def \
-	  -rd in_files="$(3)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2)/final/final.partial.gds \
+	  -rd in_files="$(3)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2)/final/unfilled.partial.gds \
 	  -rd tech_file=$(2)/final/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py \
 	  > $(2)/logs/6_2_gds.log 2>&1 || (tail -20 $(2)/logs/6_2_gds.log; exit 1)
 	@if grep -iE 'warning|error' $(2)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' \
 	  | grep -v "No mapping for purpose 'BLOCKAGE'"; then \
 	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
+	@mv $(2)/final/unfilled.partial.gds $$@
+	@echo "stage: wrote $$@"
+endef
+
+# Fill the streamed GDS: level, build folder, stage command, keep-out settings and their inputs
+# The keep-out file holds the wires of the worst setup paths at slow and of the bus nets, which
+# fill keeps FILL_SIGNAL_PITCHES routing pitches away from, and the next level's wires over the
+# block. The fill goes into the level's top cell, and the kit's density rules are checked by
+# signoff's drc.
+FILL_SETTINGS := FILL_SIGNAL_PITCHES=4 FILL_WORST_PATHS=20
+define fill_gds
+$(2)/stamps/6_5_fill_keepout.sha256: $(2)/final/final.odb $(2)/final/final_slow.spef $(5) FORCE
+	@STAMP_TEXT='$(FILL_SETTINGS) $(4)' $$(STAMP) $$@ $(2)/final/final.odb $(2)/final/final_slow.spef \
+	  $(FLOW_ROOT)/flow/common/fill_keepout.tcl $(FLOW_ROOT)/flow/common/open.tcl $(5)
+
+$(2)/final/fill_keepout.txt: $(2)/stamps/6_5_fill_keepout.sha256
+	@rm -f $$@
+	@$(3) STAGE_SCRIPT=$(FLOW_ROOT)/flow/common/fill_keepout.tcl STAGE_INPUT=$(2)/final/final.odb \
+	  STAGE_OUTPUT=$$@ STAGE_LOG=$(2)/logs/6_5_fill_keepout.log CORNERS=slow $(FILL_SETTINGS) $(4)
+	@grep '^fill keep-out:' $(2)/logs/6_5_fill_keepout.log
+
+$(2)/stamps/6_6_fill.sha256: $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt FORCE
+	@$$(STAMP) $$@ $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt $(FLOW_ROOT)/flow/common/fill.py
+
+$(2)/final/final.gds: $(2)/stamps/6_6_fill.sha256
+	@rm -f $$@
+	@echo "stage: fill $$@"
+	@set -o pipefail; klayout -b -r $(FLOW_ROOT)/flow/common/fill.py -rd input=$(2)/final/unfilled.gds -rd top=$(1) \
+	  -rd keepout=$(2)/final/fill_keepout.txt -rd output=$(2)/final/final.partial.gds \
+	  2>&1 | tee $(2)/logs/6_6_fill.log | grep --line-buffered -E '^fill: (read|wrote|FAIL)|^fill: [A-Za-z0-9]+: |ERROR'
 	@mv $(2)/final/final.partial.gds $$@
 	@echo "stage: wrote $$@"
 endef
+
+# Fill's own fault: a keep-out line that cannot be read stops the fill
+.PHONY: check-fill-faults
+check-fill-faults:
+	@echo "faults: fill with a keep-out line that cannot be read"
+	$(EXPECT_FAILURE) 'cannot read' klayout -b -r $(FLOW_ROOT)/flow/common/fill.py -rd input=/dev/null -rd top=none \
+	  -rd output=$(FLOW_BUILD)/faults/fill.gds -rd keepout=$(FAULT_CASES)/fill/short_line.txt
 
 LP_PLATFORM := $(GDS_PLATFORM)
 LP_GDS_INPUTS := $(LP_PLATFORM)/gds/sg13g2_stdcell.gds $(LP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 LP_LEFS := $(LP_PLATFORM)/lef/sg13g2_tech.lef $(LP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(LP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 $(eval $(call stream_gds,link_partition,$(LP_BUILD),$(LP_GDS_INPUTS),$(LP_LEFS)))
+# The partition's fill keeps clear of the top's TopMetal1 and TopMetal2 straps over it, so it is
+# made once the top is routed.
+LP_FILL_PARENT := $(FLOW_BUILD)/spike_router/final/final.odb
+$(eval $(call fill_gds,link_partition,$(LP_BUILD),$(LP_STAGE),FILL_BUS_PORTS="bus_in_* bus_out_* credit_*" FILL_PARENT_ODB=$(LP_FILL_PARENT) FILL_PARENT_LAYERS="TopMetal1 TopMetal2",$(LP_FILL_PARENT)))
 
 # Timing views and abstract for the top
 # Views come from the final database once it exists, and from the placed one until then. Each

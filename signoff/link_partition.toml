@@ -7,6 +7,10 @@ odb = "build/link_partition/final/final.odb"
 gds = "build/link_partition/final/final.gds"
 
 # Scan chains stitched by the flow after global placement
+# The GDS carries metal fill from flow/common/fill.py
+[decks]
+density = true
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,6 +10,10 @@ synth = "build/spike_router/synth/1_synth.v"
 odb = "build/spike_router/final/final.odb"
 gds = "build/spike_router/final/final.gds"
 
+# The GDS carries metal fill from flow/common/fill.py
+[decks]
+density = true
+
 [[inserted]]
 hold = { scan_en = 0, "u_link0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -120,6 +120,9 @@ $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final_slow.spef $(TOP_F
 
 # The top's GDS holds the partitions' GDS as well as the cells' and memories'
 $(eval $(call stream_gds,spike_router,$(TOP_BUILD),$(LP_GDS_INPUTS) $(TOP_VIEWS)/link_partition.gds,$(LP_LEFS) $(TOP_VIEWS)/link_partition.lef))
+# The top's fill keeps clear of the bus band over the partitions, where the spine stages are
+$(TOP_BUILD)/reports/3_1_regions.txt: $(TOP_BUILD)/3_1_global_place.odb
+$(eval $(call fill_gds,spike_router,$(TOP_BUILD),$(TOP_STAGE),FILL_BUS_REGIONS=$(TOP_BUILD)/reports/3_1_regions.txt FILL_BUS_REGION_NAMES="spine*" FILL_BUS_MASTER=link_partition $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_BUILD)/reports/3_1_regions.txt $(TOP_ROOT)/flow/common/extracted_sdc.tcl))
 
 $(eval $(call final_withdrawn,$(TOP_BUILD)))
 
