@@ -150,11 +150,13 @@ $(2)/final/unfilled.gds: $(2)/stamps/6_2_gds.sha256
 endef
 
 # Fill the streamed GDS: level, build folder, stage command, keep-out settings and their inputs
-# The keep-out file holds the wires of the worst setup paths at slow and of the bus nets, which
-# fill keeps FILL_SIGNAL_PITCHES routing pitches away from, and the next level's wires over the
-# block. The fill goes into the level's top cell, and the kit's density rules are checked by
-# signoff's drc.
-FILL_SETTINGS := FILL_SIGNAL_PITCHES=4 FILL_WORST_PATHS=20
+# Fill keeps FILL_SIGNAL_PITCHES routing pitches from the wires of every setup path under
+# FILL_SLACK_LIMIT at slow (up to FILL_PATHS_PER_ENDPOINT paths an endpoint), on their layer and the
+# layers next to it, and from clock wires and bus nets on their own layer. It also keeps the rule's
+# spacing from the next level's wires over the block. On the spare cells' partition, 0.5 ns and
+# four pitches took Metal2 to 34.0%, under the kit's 35%, while 0.4 ns and three pitches left it
+# at 35.6% and cost the worst endpoint 0.035 ns with the fill tied to ground (make fill-timing).
+FILL_SETTINGS := FILL_SIGNAL_PITCHES=3 FILL_SLACK_LIMIT=0.4 FILL_WORST_PATHS=20000 FILL_PATHS_PER_ENDPOINT=20
 define fill_gds
 $(2)/stamps/6_5_fill_keepout.sha256: $(2)/final/final.odb $(2)/final/final_slow.spef $(5) FORCE
 	@STAMP_TEXT='$(FILL_SETTINGS) $(4)' $$(STAMP) $$@ $(2)/final/final.odb $(2)/final/final_slow.spef \
@@ -178,13 +180,6 @@ $(2)/final/final.gds: $(2)/stamps/6_6_fill.sha256
 	@mv $(2)/final/final.partial.gds $$@
 	@echo "stage: wrote $$@"
 endef
-
-# Fill's own fault: a keep-out line that cannot be read stops the fill
-.PHONY: check-fill-faults
-check-fill-faults:
-	@echo "faults: fill with a keep-out line that cannot be read"
-	$(EXPECT_FAILURE) 'cannot read' klayout -b -r $(FLOW_ROOT)/flow/common/fill.py -rd input=/dev/null -rd top=none \
-	  -rd output=$(FLOW_BUILD)/faults/fill.gds -rd keepout=$(FAULT_CASES)/fill/short_line.txt
 
 LP_PLATFORM := $(GDS_PLATFORM)
 LP_GDS_INPUTS := $(LP_PLATFORM)/gds/sg13g2_stdcell.gds $(LP_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
@@ -297,4 +292,7 @@ check-faults: $(LP_BUILD)/3_1_global_place.odb
 	  $(LP_STAGE) STAGE_SCRIPT=$(LP_FLOW)/ci_check.tcl STAGE_INPUT=$< SCAN_FREE=0 \
 	  FLOW_SDC=$(FAULT_CASES)/gate/unconstrained.sdc STAGE_OUTPUT=$(LP_BUILD)/faults/unconstrained.txt \
 	  STAGE_LOG=$(LP_BUILD)/faults/unconstrained.log
+	@echo "faults: fill with a keep-out line that cannot be read"
+	$(EXPECT_FAILURE) 'cannot read' klayout -b -r $(FLOW_ROOT)/flow/common/fill.py -rd input=/dev/null -rd top=none \
+	  -rd output=$(FLOW_BUILD)/faults/fill.gds -rd keepout=$(FAULT_CASES)/fill/short_line.txt
 	@echo "faults: every own check failed on its bad input"

@@ -101,13 +101,16 @@ def main():
             shapes.select_cells([top.cell_index()] + [layout.cell(name).cell_index() for name in fill_cells])
             region = db.Region(shapes)
             for polygon in region.each():
-                if not polygon.is_box():
-                    odd += 1
-                    continue
-                box = polygon.bbox()
-                coordinates = [round(value * scale) for value in (box.left, box.bottom, box.right, box.top)]
-                handle.write(f"{name} {' '.join(str(value) for value in coordinates)}\n")
-                counts[name] += 1
+                # Cut an L or notched piece into rectangles
+                pieces = [polygon] if polygon.is_box() else polygon.decompose_trapezoids()
+                for piece in pieces:
+                    if not piece.is_box():
+                        odd += 1
+                        continue
+                    box = piece.bbox()
+                    coordinates = [round(value * scale) for value in (box.left, box.bottom, box.right, box.top)]
+                    handle.write(f"{name} {' '.join(str(value) for value in coordinates)}\n")
+                    counts[name] += 1
     for name, count in counts.items():
         print(f"fill shapes: {name} {count} boxes")
     if odd:

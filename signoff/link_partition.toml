@@ -6,11 +6,11 @@ synth = "build/link_partition/synth/1_synth.v"
 odb = "build/link_partition/final/final.odb"
 gds = "build/link_partition/final/final.gds"
 
-# Scan chains stitched by the flow after global placement
 # The GDS carries metal fill from flow/common/fill.py
 [decks]
 density = true
 
+# Scan chains stitched by the flow after global placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

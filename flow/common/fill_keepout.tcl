@@ -75,10 +75,14 @@ proc add_box {box distance} {
     [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 
-# Collect the nets of the worst setup paths at the slow corner
+# Collect the nets of the setup paths at the slow corner that have less slack than fill can take
+# With fill at the rule's spacing and tied to ground, an endpoint lost up to 0.45 ns, so every path
+# under the limit keeps fill away, not only the worst path to each endpoint, since fill can make
+# another one the worst.
 set kept_nets {}
 set paths [lrange [find_timing_paths -path_delay max -sort_by_slack -group_path_count $::env(FILL_WORST_PATHS) \
-  -endpoint_path_count 1] 0 [expr {$::env(FILL_WORST_PATHS) - 1}]]
+  -endpoint_path_count $::env(FILL_PATHS_PER_ENDPOINT) -unique_paths_to_endpoint \
+  -slack_max $::env(FILL_SLACK_LIMIT)] 0 [expr {$::env(FILL_WORST_PATHS) - 1}]]
 set worst ""
 foreach path $paths {
   if {$worst eq ""} {
@@ -94,8 +98,20 @@ foreach path $paths {
     }
   }
 }
-puts [format "fill keep-out: %d nets on the %d worst setup paths at slow, worst slack %.3f ns" \
-  [dict size $kept_nets] [llength $paths] $worst]
+puts [format "fill keep-out: %d nets on the %d setup paths under %.2f ns at slow, worst slack %.3f ns" \
+  [dict size $kept_nets] [llength $paths] $::env(FILL_SLACK_LIMIT) $worst]
+
+# Collect the clock nets
+# Fill beside a long branch of the tree delays its registers against the rest, which shifts setup
+# slack as much as fill on the data path does. Clock wires keep fill away on their own layer only,
+# since the layers next to them would then fall under the kit's minimum density.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![dict exists $kept_nets [$net getName]]} {
+    dict set clock_nets [$net getName] $net
+  }
+}
+puts "fill keep-out: [dict size $clock_nets] clock nets"
 
 # Collect the nets of the bus ports
 if {[info exists ::env(FILL_BUS_PORTS)]} {
@@ -112,10 +128,21 @@ if {[info exists ::env(FILL_BUS_PORTS)]} {
   puts "fill keep-out: $count nets of the ports $::env(FILL_BUS_PORTS)"
 }
 
-# Write the kept nets' wires
-foreach {name net} $kept_nets {
+# Write the clock nets' wires, then the kept nets' wires on their own layer and the routing layers
+# next to it
+# Fill over or under a wire adds more capacitance than fill beside it.
+foreach {name net} $clock_nets {
   foreach box [wire_boxes $net] {
     add_box $box [dict get $distances [lindex $box 0]]
+  }
+}
+set routing_layers [lmap layer [$tech getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
+foreach {name net} $kept_nets {
+  foreach box [wire_boxes $net] {
+    set index [lsearch -exact $routing_layers [lindex $box 0]]
+    foreach neighbour [lrange $routing_layers [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+      add_box [lreplace $box 0 0 $neighbour] [dict get $distances [lindex $box 0]]
+    }
   }
 }
 
