@@ -16,7 +16,7 @@ export THREADS
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (rumur, outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, signoff, own checks and hand-off views"
+	@echo "make signoff   every level from a clean checkout to GDS, signoff, own checks, hand-off views and timing records"
 	@echo "make handoff   the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
 	@echo "make place-partition views-partition place-top final-top    the flow stages by level"
 
@@ -34,7 +34,7 @@ bench:
 mutants:
 	signoff run signoff/spike_router.toml --only mutants --out build/signoff/spike_router.mutants
 
-# Every level, signoff and the project's own checks
+# Every level, signoff, the project's own checks, the hand-off package and the timing records
 # Each step runs even when an earlier one fails, so that one run shows every miss.
 signoff:
 	@status=0; \
@@ -42,5 +42,7 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) worst-paths || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status

@@ -1449,6 +1449,67 @@ wires of every changed net are removed, global routing is ended and the changed
 nets are routed in detail. The base layers (Activ, GatPoly and the contacts)
 stay as they are. Fill is then drawn again, since the new wires move it.
 
+Metal fill
+----------
+
+Both levels are filled with the kit's fill shapes so that the kit's density
+rules pass on each level's GDS, and on the top's GDS with the four filled
+partitions inside it. Fill goes into the GDS alone, into each level's top
+cell, after the final database is streamed (``flow/common/fill.py``). It is
+not put into the database, for two reasons. Signoff's layout checks allow fill
+only as extra shapes in the GDS's top cell, and fill held in the database as
+wires of a net would stand in LVS as a net without a pin. The database also
+stays what a metal-only fix edits, and fill is drawn again after every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Fill shape (from the kit's fill macros and rule deck)
+     - Kept from
+   * - Activ
+     - pieces of up to 5 um, at least 1 um wide and 1 um apart (AFil.a,
+       AFil.a1, AFil.b), outside every cell; GatPoly is left unfilled at 23%
+       against its 15% minimum
+     - the cells' outlines, wells and gates at the macro's distances
+   * - Metal1 to Metal5
+     - the deck's 5 x 2 um rectangle along the routing direction, then the
+       macro's squares, then pieces of up to 5 um
+     - 0.42 um from any metal (MFil.c), 0.6 um between fill shapes on
+       Metal2 and Metal3
+   * - TopMetal1, TopMetal2
+     - 5 x 10 um rectangles 3.05 um apart
+     - 3 um from any metal, and 5 um from TopMetal2 wider than 5 um (TM2.bR)
+
+Fill adds capacitance to the wires beside, over and under it. Signoff's
+extraction reads the database, not the GDS, so signoff's timing does not see
+the fill (``runs/fill_timing.rst``). Fill therefore keeps a larger distance
+from the wires whose timing it could break, three routing pitches (1.26 to
+1.44 um on Metal1 to Metal5) instead of 0.42 um:
+
+- every setup path with less than 0.4 ns of slack at the slow corner, up to
+  twenty paths an endpoint, on the wire's own layer and the routing layers
+  next to it;
+- the clock tree's wires, on their own layer;
+- the partition's bus and credit ports' nets, and at the top the wires of the
+  bus band over the partitions, where the spine stages are.
+
+The 0.4 ns comes from the fill's effect on the paths that it may reach. With
+fill at the rule's spacing everywhere and tied to ground, the partition's
+worst endpoint lost 0.188 ns and the largest loss over all endpoints was
+0.45 ns. Paths with more than 0.4 ns of slack keep it with such a loss. A
+wider keep-out (0.5 ns and four pitches) took Metal2 to 34.0%, below the kit's
+35% minimum, so the limit also sets what the metal layers can still reach.
+
+``make fill-timing`` measures the effect. It adds each level's fill to a copy
+of its final database as wires of a ground net, extracts it with the flow's
+rules and corner factors, and times every endpoint with and without it, each
+level alone and both levels flat. Grounded fill adds more capacitance than the
+floating fill on silicon, so its setup losses are an upper bound, and signoff
+must keep at least that margin. Hold moves either way by a few ps, because
+fill slows clock and data paths alike.
+
 Protocol models
 ---------------
 
