@@ -419,13 +419,44 @@ all, to the top's router domain, so chains 0 to 7 grow by about 108 flops each
 Metal fill and density
 ----------------------
 
-The block's GDS is not filled, and the kit's density rules were not run on it
-at either level. The signoff DRC runs the kit's deck without its density
-rules, and the project has not yet added a fill step or a density run. You
-must therefore fill the block's area with the reticle, and run the density
-rules on the filled reticle GDS. The block's TopMetal2 straps cover 25.7% of
-its area (the top's grid stage), because they were sized to reach a quarter,
-TopMetal2's minimum density.
+The block's GDS carries fill at both levels, in each level's own top cell:
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 are filled, and GatPoly,
+which the cells already bring to about 23%, is not. Fill keeps the kit's
+spacing to every drawn shape, and on the wires of the worst setup paths and
+of the event buses it keeps four routing pitches (1.7 to 1.9 um on Metal1 to
+Metal5). The kit's density rules pass on the block's GDS with the partitions
+in it, as part of the signoff DRC (``runs/fill.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Layer
+     - Block density
+     - Kit's limits
+     - Fill keeps from the block's edge
+   * - Activ
+     - 37.9%
+     - 35 to 55%
+     - 1.1 um
+   * - Metal1 to Metal5
+     - 39.9 to 46.2%
+     - 35 to 60%
+     - 0.42 um
+   * - TopMetal1
+     - 45.3%
+     - 25 to 70%
+     - 3 um
+   * - TopMetal2
+     - 55.2%
+     - 25 to 70%
+     - 3 um
+
+Keep your own fill at least the kit's fill spacing from the block's edge and
+from its TopMetal2 straps, and 5 um from the straps where your fill is wider
+than 5 um (TM2.bR). The block's fill never reaches closer to its edge than the
+table gives, so fill of yours that keeps the kit's spacing to the edge also
+keeps it to the block's fill.
 
 Antennas
 --------

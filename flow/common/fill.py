@@ -167,6 +167,10 @@ LAYERS = [
     ("TopMetal2", 134, top_metal_exclusions(134), top_metal_passes(134), 3.0, "metal", 5.0, 3.0),
 ]
 
+unknown = [name for name in only_layers if name not in [layer[0] for layer in LAYERS]]
+if unknown:
+    fail(f"unknown layers {', '.join(unknown)}")
+
 # TM2.bR: TopMetal2 wider than 5 um keeps 5 um from any TopMetal2 beside it. Fill keeps that from
 # every wide line, although a 5 um square alone never runs 50 um beside one.
 WIDE_TOP_METAL2 = 5.0
