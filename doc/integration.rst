@@ -424,10 +424,20 @@ Metal fill and density
 The block's GDS carries fill at both levels, in each level's own top cell:
 Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 are filled, and GatPoly,
 which the cells already bring to about 23%, is not. Fill keeps the kit's
-spacing to every drawn shape, and on the wires of the worst setup paths and
-of the event buses it keeps four routing pitches (1.7 to 1.9 um on Metal1 to
-Metal5). The kit's density rules pass on the block's GDS with the partitions
-in it, as part of the signoff DRC (``runs/fill.rst``).
+spacing to every drawn shape. It keeps three routing pitches (1.26 to 1.44 um
+on Metal1 to Metal5) from the wires of every setup path with less than 0.4 ns
+of slack at the slow corner, on their layer and the layers next to it, and
+from the clock tree's wires and the event buses on their own layer. The kit's
+density rules pass on the block's GDS with the partitions in it, as part of
+the signoff DRC (``runs/fill.rst``).
+
+The fill is in the GDS alone, not in the database, so the block's SPEF and
+Liberty views hold no fill capacitance, and neither did signoff's timing.
+``make fill-timing`` adds the fill to the database as wires tied to ground,
+which overstates it, and times every endpoint again. The margin that signoff
+keeps covers the loss it finds (``runs/fill_timing.rst``). Your own extraction
+of the reticle with fill can therefore read the block's worst paths a few
+tens of ps slower than its views.
 
 .. list-table::
    :header-rows: 1

@@ -29,18 +29,18 @@ link_partition,bench_pair_latency_local_link0,8
 link_partition,bench_pair_latency_local_link1,8
 link_partition,bench_pair_latency_local_link2,8
 link_partition,bench_pair_latency_local_link3,8
-link_partition,cell_area_um2,370827
+link_partition,cell_area_um2,374766
 link_partition,core_area_um2,1.1655e+06
 link_partition,die_area_um2,1.19883e+06
 link_partition,excepted_endpoints,0
 link_partition,exceptions,4
-link_partition,hold_slack_ns,0.034626
+link_partition,hold_slack_ns,0.04789
 link_partition,period_ns,8.474
-link_partition,power_mw,8.36823
-link_partition,setup_slack_ns,0.052844
+link_partition,power_mw,8.50874
+link_partition,setup_slack_ns,0.141401
 link_partition,synth_cells,18580
 link_partition,timed_endpoints,12344
-link_partition,wire_length_um,1.30194e+06
+link_partition,wire_length_um,1.30357e+06
 spike_router,bench_ahb_waits_link_commit,8
 spike_router,bench_ahb_waits_link_register,7
 spike_router,bench_ahb_waits_link_table_read,8
@@ -71,17 +71,16 @@ spike_router,bench_pair_latency_local_link0,8
 spike_router,bench_pair_latency_local_link1,8
 spike_router,bench_pair_latency_local_link2,8
 spike_router,bench_pair_latency_local_link3,8
-spike_router,cell_area_um2,518806
+spike_router,cell_area_um2,524441
 spike_router,core_area_um2,8.07565e+06
 spike_router,die_area_um2,8.2134e+06
 spike_router,events_per_second_millions,590.04
 spike_router,excepted_endpoints,1418
 spike_router,exceptions,29
-spike_router,hold_slack_ns,0.018516
+spike_router,hold_slack_ns,0.029998
 spike_router,max_delays_ns,68.474
 spike_router,period_ns,8.474
-spike_router,power_mw,55.1515
-spike_router,setup_slack_ns,0.171537
+spike_router,setup_slack_ns,0.225948
 spike_router,synth_cells,20234
 spike_router,timed_endpoints,16252
-spike_router,wire_length_um,3.04024e+06
+spike_router,wire_length_um,3.05494e+06
