@@ -3,11 +3,13 @@ Timing with metal fill
 
 Metal fill is added to each level's GDS alone, in the level's top cell, after
 the final database is written. This record shows that signoff's timing never
-sees that fill, and measures its effect with ``make fill-timing``. The figures
-below are release 1.1's final layouts (``make signoff`` from a clean checkout
-of 1c8e3e5) with a plain square fill made for this measurement, not the
-release's own fill. They are estimates of what the release's fill will do,
-and ``make fill-timing`` on the release's filled GDS gives its figures.
+sees that fill, and measures its effect with ``make fill-timing``. It holds
+two measurements. The first, under Results, is release 1.1's final layouts
+(``make signoff`` from a clean checkout of 1c8e3e5) with a plain square fill
+made for the measurement. It showed the risk and set the fill's keep-out. The
+second, under The flow's fill, is the flow's own fill (``flow/common/fill.py``
+with its keep-out) on the trial of the spare-cell flow in the working build
+(commit 95d284a).
 
 What signoff extracts
 ---------------------
@@ -197,11 +199,76 @@ ground net overstates the fill's coupling, these figures show a risk and not
 a miss. Setup on the partition's lookup result paths needs either more margin
 before fill or a fill that keeps further from those nets.
 
+The flow's fill
+---------------
+
+The fill stage keeps three routing pitches from the wires of every setup path
+under 0.4 ns at slow (up to twenty paths an endpoint, on the wire's layer and
+the layers next to it), and from clock wires and bus nets on their own layer
+(``flow/flow.mk``, ``FILL_SETTINGS``). A first keep-out of only the worst path
+to each of the 20 worst endpoints cost the partition 0.188 ns: fill made
+another path to the same merge-slot endpoints the worst, from a register
+whose clock branch the fill had slowed (-0.012 ns with fill). A keep-out of
+0.5 ns and four pitches cost 0.020 ns but took Metal2 to 34.0%, under the
+kit's 35%. The settings in the flow give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``link_partition`` without
+     - with fill
+     - ``spike_router`` without
+     - with fill
+     - Flat without
+     - with fill
+   * - setup at slow
+     - +0.141
+     - +0.106
+     - +0.226
+     - +0.207
+     - +0.141
+     - +0.106
+   * - hold at slow
+     - +0.238
+     - +0.237
+     - +0.030
+     - +0.017
+     - +0.030
+     - +0.017
+   * - hold at fast
+     - +0.048
+     - +0.048
+     - +0.032
+     - +0.025
+     - +0.032
+     - +0.025
+
+The fill boxes on Metal1 to TopMetal2 number 215,784 in the partition and
+734,492 in the top. The partition's ten worst setup endpoints at slow::
+
+   u_lookup.u_table.result_mask[4]$_DFF_P_/D                0.141     0.106    -0.035
+   u_merge.g_slot[0].u_slot.held_event[1][73]$_DFF_P_/D     0.176     0.126    -0.050
+   u_merge.g_slot[0].u_slot.held_event[1][91]$_DFF_P_/D     0.179     0.129    -0.050
+   u_merge.g_slot[0].u_slot.held_event[1][78]$_DFF_P_/D     0.215     0.166    -0.050
+   ...
+   u_merge.g_slot[0].u_slot.held_valid[6]$_DFF_PN0_/D       0.235     0.180    -0.055
+   6249 endpoints: worst 0.141 ns without fill, 0.106 ns with fill; largest loss -0.440 ns
+   (u_lookup.u_table.access_data[60]$_DFF_P_/D), mean change -0.0652 ns
+
+The top's ten worst lose 0.017 to 0.020 ns, and its worst hold endpoint at slow
+(``u_spine2.cfg_rdata[7]``) 0.013 ns. Every check keeps positive slack with
+the fill tied to ground, and signoff's margins (setup +0.141 ns at the
+partition, hold +0.030 ns at the top) exceed the largest loss on a worst
+endpoint (0.035 ns setup, 0.013 ns hold). The largest loss on any endpoint,
+0.440 ns, falls on a path with more than 0.4 ns of slack, which the keep-out
+leaves to the fill.
+
 What was not checked
 --------------------
 
-The release's own fill was not available, and the typical corner was not
-timed. Neither level's extraction sees the other level's shapes, with or
+The first measurement used a fill of its own, since the flow's fill was not
+yet written. Neither measurement timed the typical corner. Neither level's extraction sees the other level's shapes, with or
 without fill, so the top's wires over a partition do not see its fill. No
 installed extractor treats the fill as floating and feeds STA: Magic 8.3
 extracts coupling to floating nodes but writes only a SPICE netlist, and

@@ -80,6 +80,7 @@ spike_router,exceptions,29
 spike_router,hold_slack_ns,0.029998
 spike_router,max_delays_ns,68.474
 spike_router,period_ns,8.474
+spike_router,power_mw,56.0444
 spike_router,setup_slack_ns,0.225948
 spike_router,synth_cells,20234
 spike_router,timed_endpoints,16252
