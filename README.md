@@ -11,24 +11,26 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.1, whose picture is the same as that of commit c5efd27)](runs/spike_router/spike_router_placed.png)
 
+**Release 1.2**, the tape-out database, is under way. Its flow is complete
+at commit 95d284a: spare cells at both levels, metal fill of every layer that
+the kit's density rules cover, the density rules on in both signoff
+configurations, antenna areas on every signal pin of both LEF abstracts, and
+records of the worst paths and of timing with the fill. Its trial in the
+working build (`runs/spare_cells.rst`) gives **SIGNOFF PASS at the partition
+with the density rules** (setup +0.141 ns, hold +0.048 ns), and the top's
+signoff without DRC passes every check that it ran (setup +0.226 ns, hold
++0.030 ns). Fill, which signoff's extraction does not read, costs at most
+0.035 ns of setup and 0.013 ns of hold at either level when it is tied to
+ground (`runs/fill_timing.rst`). The clean-checkout run of release 1.2 has
+not finished, so release 1.1 stays the signed-off build.
+
 **Release 1.1** is the build that `make signoff` made from a clean checkout
-with an empty build folder (`runs/spike_router/clean_checkout.rst`): the
-clone was made at commit 1c8e3e5 and moved to 243067e during the run, which
-renewed the top's record and changed no stage input; the tag `v1.1` marks the
-commit that records the run. **Both levels give SIGNOFF PASS** with their
-recorded figures, flat timing across both levels passes all twelve checks,
-all nine own checks pass, and `make handoff` builds the package and passes
-its 15 checks. Over release 1.0 it has the flow code that both levels
-repeated moved to `flow/common`, and the partition's views written with the
-edge of the buffer that drives its clock pin in the top (finding P29), which
-took flat timing's setup margin from +0.005 to +0.053 ns. Its top's final DEF
-equals that of the trial of the same flow in the working build. A clean
-checkout of the flow move alone (358fde2) rebuilt release 1.0's layouts byte
-for byte at both levels (`runs/flow_common.rst`). The one flow change since
-the release (commit 1b03142) makes a partition stage's settings part of
-its stamp, as a top stage's are; with it every partition stage reran in the
-working build and wrote the same DEF, netlist, views and reports as the
-release.
+with an empty build folder (`runs/spike_router/clean_checkout.rst`); the tag
+`v1.1` marks the commit that records the run. Both levels give SIGNOFF PASS
+with their recorded figures, flat timing across both levels passes all
+twelve checks, all nine own checks pass, and `make handoff` passes its 15
+checks. It has no spare cells, its GDS is not filled, and its abstracts carry
+no antenna areas.
 
 ![Routed spike_router of release 1.1: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
 
@@ -58,7 +60,7 @@ byte.
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; both signoff runs' goals |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.057% (VDD) and 0.075% (VSS); both levels 0.133% | both signoff runs, own check `ir-sum` |
 | Power at typical, sustained workload | reported, no limit | 55.15 mW in the top's signoff run (each partition 8.368 mW in its own); 55.05 mW for the block by level and group (top 21.66 mW, each partition 8.32 to 8.38 mW; clock 46%), an estimate without glitches | top signoff; `make power-split` (`doc/integration.rst`, Power) |
-| Routing, antennas, LVS, DRC | clean | clean at both levels; density rules not run at either level. The kit's antenna deck made strict (no gate counted as protected) finds no gate at its limit (on release 1.0 it listed two, at ratios of 200.5 and 200.1 against 200) | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
+| Routing, antennas, LVS, DRC | clean | clean at both levels; release 1.1 ran no density rules (release 1.2 below). The kit's antenna deck made strict (no gate counted as protected) finds no gate at its limit (on release 1.0 it listed two, at ratios of 200.5 and 200.1 against 200) | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
 | Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 119 ps | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs` |
@@ -66,6 +68,11 @@ byte.
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
 | Hand-off package | matches the signed-off database | 15 checks pass: the GDS is the one the passing signoff run read, and LEF, Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS and a failed signoff run | `make handoff` |
+| Spare cells (release 1.2) | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | trial of release 1.2 in the working build (`runs/spare_cells.rst`) |
+| Metal fill and density (release 1.2) | the kit's density rules pass at both levels | partition: signoff DRC with density passes (Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%); top with the filled partitions: Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (fill stage's count) | trial of release 1.2; the fill stage's first version passed the top's DRC with density on release 1.1's layouts (`runs/fill.rst`) |
+| Timing with fill (release 1.2) | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` on the trial (`runs/fill_timing.rst`) |
+| Antenna areas in the abstracts (release 1.2) | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | partition views of the trial; both abstracts of release 1.1's layouts (`doc/integration.rst`, Antennas) |
+| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | recorded for release 1.1's layouts | `make worst-paths` (`runs/worst_paths.rst`) |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
 | Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
 
@@ -126,7 +133,15 @@ Open:
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
   set-up lines of both scan-chain stages, which name different cells;
-- the kit's density rules, at either level; the GDS is not filled.
+- release 1.2's clean-checkout `make signoff`: its trial in the working
+  build passes the partition's whole signoff with the density rules and the
+  top's signoff without DRC; the top's DRC with the density rules on this
+  layout, the own checks and the hand-off package on it are still to run;
+- no metal-only fix has been made with the spare cells, so their reach
+  budget (0.6 ns at slow) is an estimate from the kit's slow view and the
+  flow's wire model;
+- fill's timing effect is measured with the fill tied to ground, an upper
+  bound, since no installed extractor treats it as floating for STA.
 
 ## Using the repository
 
