@@ -143,6 +143,23 @@ the router's violations after detailed routing.
      - 0
      - 0
      - the same DEF at every stage
+   * - spare cells, first attempt, ``runs/spare_cells.rst``, signoff FAIL
+     - signoff
+     - -0.002
+     - -0.002
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 416 spare supply pins open
+   * - spare cells with a second routed repair round (95d284a), with fill,
+       signoff PASS with the density rules
+     - signoff
+     - +0.141
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 374,766 (23,753 placed cells, 224 spares)
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
@@ -520,6 +537,15 @@ recorded with --record.
      - 0
      - 0
      - 30,533 placed cells
+   * - spare cells and fill (95d284a), trial in the working build,
+       ``runs/spare_cells.rst``, signoff without DRC
+     - signoff
+     - +0.226
+     - 0
+     - +0.030 (slow), +0.032 (fast)
+     - 0
+     - 0
+     - 30,923 placed cells, 350 spares
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -543,5 +569,7 @@ After detailed routing the extracted wires in the band read far slower than
 global routing's estimates (``runs/spike_router/route.rst``). The top's whole
 signoff run is in ``runs/spike_router/signoff.rst``.
 
-Timing with the metal fill of each level's GDS, which signoff's extraction
-does not read, is in ``runs/fill_timing.rst``.
+The metal fill and its density runs are in ``runs/fill.rst``, and timing with
+the fill of each level's GDS, which signoff's extraction does not read, is in
+``runs/fill_timing.rst``. The spare cells' layouts are in
+``runs/spare_cells.rst``.

@@ -13,7 +13,9 @@ if [[ $status -eq 0 ]]; then
   echo "expected failure: FAIL, the command passed: $*"
   exit 1
 fi
-if ! printf '%s\n' "$output" | grep -qE "$pattern"; then
+# Read the whole output, since grep -q stops at the first match and pipefail then counts the
+# writer's broken pipe as a miss
+if ! printf '%s\n' "$output" | grep -E "$pattern" > /dev/null; then
   echo "expected failure: FAIL, the command failed without '$pattern': $*"
   exit 1
 fi
