@@ -35,9 +35,13 @@ mutants:
 	signoff run signoff/spike_router.toml --only mutants --out build/signoff/spike_router.mutants
 
 # Every level, signoff, the project's own checks, the hand-off package and the timing records
-# Each step runs even when an earlier one fails, so that one run shows every miss.
+# Each step runs even when an earlier one fails, so that one run shows every miss. The partition's
+# views are made in an invocation of their own once it is routed, because make chooses between the
+# placed and the routed partition's views when it starts. The partition's fill then needs the
+# top's route, which signoff-partition builds.
 signoff:
 	@status=0; \
+	$(MAKE) routed-partition && $(MAKE) views-partition || status=1; \
 	$(MAKE) signoff-partition || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -9,7 +9,7 @@ PLATFORM_LIB := $(FLOW_BUILD)/platform/ihp-sg13g2/lib
 design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/designs/$(1).json"))["files"]))'))
 
 .PHONY: platform synth-partition floorplan-partition place-partition timing-partition views-partition \
-  cts-partition route-partition final-partition picture-partition signoff-partition ci-partition check-floorplan \
+  cts-partition route-partition routed-partition final-partition picture-partition signoff-partition ci-partition check-floorplan \
   early-partition synth-top early-top check-faults FORCE
 
 FORCE:
@@ -242,8 +242,9 @@ place-partition: $(LP_BUILD)/3_4_detail_place.odb $(LP_BUILD)/reports/3_4_detail
 timing-partition: $(LP_BUILD)/reports/3_5_timing.rpt
 cts-partition: $(LP_BUILD)/4_1_clock_tree.odb
 route-partition: $(LP_BUILD)/5_2_detail_route.odb
-final-partition: $(LP_FINAL)/final.odb $(LP_FINAL)/final.gds $(LP_BUILD)/reports/6_1_final_withdrawn.txt \
+routed-partition: $(LP_FINAL)/final.odb $(LP_BUILD)/reports/6_1_final_withdrawn.txt \
   $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(LP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt))
+final-partition: routed-partition $(LP_FINAL)/final.gds
 views-partition: $(LP_VIEWS)
 picture-partition: $(LP_BUILD)/pictures/link_partition.png
 

@@ -72,6 +72,16 @@ $(foreach corner,slow typ fast,$(eval $(TOP_CTS_VIEWS)/link_partition_$(corner).
 	@mkdir -p $$(@D) && python3 $(TOP_FLOW)/cts_views.py $$(word 1,$$^) $$(word 2,$$^) $$@))
 $(TOP_CTS_VIEWS)/link_partition.lef: $(TOP_VIEWS)/link_partition.lef
 	@mkdir -p $(@D) && cp $< $@
+# The tree is balanced against the partitions' insertion delay, which only the views of the routed
+# partition give. Make reads LP_VIEWS_FROM when it starts, so a run that routes the partition
+# and the top in one invocation would build the top on the placed partition's views.
+ifeq ($(LP_VIEWS_FROM),placed)
+$(TOP_BUILD)/4_1_clock_tree.odb: top-needs-routed-views
+endif
+.PHONY: top-needs-routed-views
+top-needs-routed-views:
+	@echo "top: FAIL, the partition's views come from its placed database; run make routed-partition, then make views-partition"
+	@exit 1
 $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES)))
 
 # Global route

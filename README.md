@@ -158,7 +158,7 @@ and `signoff run --early` at both levels.
 | Target | What it does |
 |---|---|
 | `make model` | runs the two Murphi protocol models (installs rumur) |
-| `make place-partition`, `make final-partition` | the partition through placement, and through routing to GDS |
+| `make place-partition`, `make routed-partition`, `make final-partition` | the partition through placement, through routing, and to its filled GDS, whose fill keeps clear of the top's straps and so needs the top's route |
 | `make views-partition` | the partition's LEF abstract and Liberty views for the top |
 | `make signoff-partition` | the partition's whole signoff run |
 | `make place-top`, `make groute-top`, `make final-top` | the top through placement, global route, and routing to GDS |
