@@ -43,8 +43,14 @@ rectangles, over the four instances). The top fills nothing over a partition.
 Keep-out
 --------
 
-Fill keeps four routing pitches from the signal wires that the keep-out file
-lists (1.68 um on Metal1, Metal3 and Metal5, 1.92 um on Metal2 and Metal4):
+The runs below used the stage's first keep-out. Timing with fill then showed
+that it left the partition's worst endpoints 0.188 ns slower, and the flow now
+keeps three pitches from every setup path under 0.4 ns at slow (twenty paths
+an endpoint, on the wire's layer and the layers next to it) and from clock
+wires, which leaves Metal2 at 35.6% in the spare cells' partition
+(``runs/fill_timing.rst``, The flow's fill). The first keep-out kept four
+routing pitches from the signal wires that the keep-out file lists (1.68 um
+on Metal1, Metal3 and Metal5, 1.92 um on Metal2 and Metal4):
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +198,9 @@ byte at both levels.
 Not checked
 -----------
 
-Timing with fill was not run, because extraction reads the DEF, which has no
-fill. The coupling that fill adds is therefore an estimate: at four pitches
-on Metal5, parallel plates over its 0.45 um thickness give about 0.01 fF/um a
-side, against 0.086 fF/um for a lone Metal5 wire in the platform's RC.
+Timing with fill was not run in these runs, because extraction reads the
+database, which has no fill. ``make fill-timing`` measured it afterwards
+(``runs/fill_timing.rst``).
 
 The project's TopMetal2 check (``check-tm2-spacing``) reads drawn TopMetal2
 only, so it was not run on the fill. TM2.bR holds for the fill by
