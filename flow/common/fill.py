@@ -334,6 +334,7 @@ for name, number, exclusions, passes, margin, kind, least_width, least_space in 
     free.merge()
     free_um2 = free.area() * dbu * dbu
     scratch = layout.create_cell("FILL_SCRATCH")
+    sites = []
     for step, fill in enumerate(passes):
         if "cut" in fill:
             pieces = cut_pieces(free, fill["size"], fill["space"], fill["width"])
@@ -341,6 +342,7 @@ for name, number, exclusions, passes, margin, kind, least_width, least_space in 
             free -= pieces.sized(units(fill["space"]))
             continue
         site = layout.create_cell(f"FILL_SITE_{number}_{step}")
+        sites.append(site.cell_index())
         for (shape_number, shape_datatype), (x1, y1, x2, y2) in fill["shapes"]:
             site.shapes(layout.layer(shape_number, shape_datatype)).insert(
                 pya.Box(units(x1), units(y1), units(x2), units(y2)))
@@ -370,6 +372,14 @@ for name, number, exclusions, passes, margin, kind, least_width, least_space in 
     top.shapes(index).insert(placed)
     layout.delete_cell(scratch.cell_index())
 
+    # Delete the sites that flattening left, such as one that no place took, so that the design's
+    # cell stays the only top cell
+    for site_index in sites:
+        if layout.is_valid_cell_index(site_index):
+            layout.delete_cell(site_index)
+
+if [cell.name for cell in layout.top_cells()] != [top_name]:
+    fail(f"top cells {', '.join(cell.name for cell in layout.top_cells())}, not {top_name} alone")
 print("fill: summary", flush=True)
 for line in summary:
     print(line.replace("fill:", "fill:   ", 1), flush=True)
