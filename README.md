@@ -11,18 +11,23 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.1, whose picture is the same as that of commit c5efd27)](runs/spike_router/spike_router_placed.png)
 
-**Release 1.2**, the tape-out database, is under way. Its flow is complete
-at commit 95d284a: spare cells at both levels, metal fill of every layer that
-the kit's density rules cover, the density rules on in both signoff
-configurations, antenna areas on every signal pin of both LEF abstracts, and
-records of the worst paths and of timing with the fill. Its trial in the
-working build (`runs/spare_cells.rst`) gives **SIGNOFF PASS at the partition
-with the density rules** (setup +0.141 ns, hold +0.048 ns), and the top's
-signoff without DRC passes every check that it ran (setup +0.226 ns, hold
-+0.030 ns). Fill, which signoff's extraction does not read, costs at most
-0.035 ns of setup and 0.013 ns of hold at either level when it is tied to
-ground (`runs/fill_timing.rst`). The clean-checkout run of release 1.2 has
-not finished, so release 1.1 stays the signed-off build.
+**Release 1.2**, the tape-out database, is under way. Its flow is complete:
+spare cells at both levels, metal fill of every layer that the kit's density
+rules cover, the density rules on in both signoff configurations, antenna
+areas on every signal pin of both LEF abstracts, and records of the worst
+paths and of timing with the fill. Its trial in the working build (the flow
+of commit 95d284a, `runs/spare_cells.rst`) gives **SIGNOFF PASS at both
+levels with the density rules**: partition setup +0.141 ns and hold
++0.048 ns, top setup +0.226 ns and hold +0.030 ns. Flat timing passes all
+twelve checks (setup +0.141 ns, hold +0.030 ns at slow). Eight own checks
+passed at once, and the TopMetal2 check passed once the fill stage stopped
+leaving an unused fill cell as a second top cell. The hand-off check passed 16
+of its 17 checks, the antenna areas of both abstracts among them; the GDS no
+longer matched the signoff run's, because the fill had been redrawn with that
+fix after signoff. Fill, which signoff's extraction does not read, costs at most 0.035 ns of setup and 0.013 ns of hold
+at either level when it is tied to ground (`runs/fill_timing.rst`). The
+clean-checkout run of release 1.2 has not finished, so release 1.1 stays the
+signed-off build.
 
 **Release 1.1** is the build that `make signoff` made from a clean checkout
 with an empty build folder (`runs/spike_router/clean_checkout.rst`); the tag
@@ -69,10 +74,10 @@ byte.
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
 | Hand-off package | matches the signed-off database | 15 checks pass: the GDS is the one the passing signoff run read, and LEF, Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS and a failed signoff run | `make handoff` |
 | Spare cells (release 1.2) | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | trial of release 1.2 in the working build (`runs/spare_cells.rst`) |
-| Metal fill and density (release 1.2) | the kit's density rules pass at both levels | partition: signoff DRC with density passes (Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%); top with the filled partitions: Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (fill stage's count) | trial of release 1.2; the fill stage's first version passed the top's DRC with density on release 1.1's layouts (`runs/fill.rst`) |
+| Metal fill and density (release 1.2) | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (846 s and 3,266 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of the trial of release 1.2 (`runs/fill.rst`) |
 | Timing with fill (release 1.2) | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` on the trial (`runs/fill_timing.rst`) |
 | Antenna areas in the abstracts (release 1.2) | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | partition views of the trial; both abstracts of release 1.1's layouts (`doc/integration.rst`, Antennas) |
-| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | recorded for release 1.1's layouts | `make worst-paths` (`runs/worst_paths.rst`) |
+| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on the trial of release 1.2 (`runs/worst_paths.rst`) |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
 | Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
 
@@ -134,9 +139,7 @@ Open:
   stages, two calls of the global router in the top's route stage, and the
   set-up lines of both scan-chain stages, which name different cells;
 - release 1.2's clean-checkout `make signoff`: its trial in the working
-  build passes the partition's whole signoff with the density rules and the
-  top's signoff without DRC; the top's DRC with the density rules on this
-  layout, the own checks and the hand-off package on it are still to run;
+  build passes both levels' whole signoff runs with the density rules;
 - no metal-only fix has been made with the spare cells, so their reach
   budget (0.6 ns at slow) is an estimate from the kit's slow view and the
   flow's wire model;
