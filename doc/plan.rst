@@ -1410,8 +1410,8 @@ the level's build folder.
      - 350
      - local region 7, lookup 4, configuration 2, each spine stage 3
 
-Against release 1.1's placed cells the spares are 0.95% of the partition's
-23,510 and 1.15% of the top's 30,533. The spine stages and the lookup are long
+In release 1.2 the spares are 0.94% of the partition's 23,753 placed cells
+and 1.13% of the top's 30,923. The spine stages and the lookup are long
 strips with little logic, so they get more groups than their share of cells.
 
 The groups are placed by k-means over the centres of the area's logic cells,
@@ -1419,8 +1419,8 @@ so they follow the logic's density, and each centre is then moved onto its
 nearest logic cell, which keeps it off the memories. The reach of a group is
 the distance to the farthest logic cell that is nearest to it. A fix routes
 from the logic to a group and back, so it adds at most twice the reach of
-wire. With release 1.1's global placement the largest reach was 327 um in the
-partition and 361 um in the top's lookup. At 400 um, a ``sg13g2_nand2_2``
+wire. In release 1.2 the largest reach is 327 um in the partition and 361 um
+in the top's lookup. At 400 um, a ``sg13g2_nand2_2``
 driving 800 um of wire (about 160 fF with the flow's wire model at the slow
 corner) takes about 0.47 ns in the kit's slow view, and the wire's own RC
 adds about 0.13 ns. A fix therefore costs at most about 0.6 ns of the
