@@ -538,7 +538,7 @@ recorded with --record.
      - 0
      - 30,533 placed cells
    * - spare cells and fill (95d284a), trial in the working build,
-       ``runs/spare_cells.rst``, signoff without DRC
+       ``runs/spare_cells.rst``, signoff PASS with the density rules
      - signoff
      - +0.226
      - 0
@@ -546,6 +546,16 @@ recorded with --record.
      - 0
      - 0
      - 30,923 placed cells, 350 spares
+   * - release 1.2: ``make signoff`` from a clean checkout (a80a456),
+       ``runs/spike_router/clean_checkout.rst``, SIGNOFF PASS with the
+       density rules
+     - signoff at both levels, own checks, hand-off, timing records
+     - +0.226
+     - 0
+     - +0.030 (slow), +0.032 (fast)
+     - 0
+     - 0
+     - 30,923 placed cells, the trial's DEF
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

@@ -9,7 +9,9 @@ two measurements. The first, under Results, is release 1.1's final layouts
 made for the measurement. It showed the risk and set the fill's keep-out. The
 second, under The flow's fill, is the flow's own fill (``flow/common/fill.py``
 with its keep-out) on the trial of the spare-cell flow in the working build
-(commit 95d284a).
+(commit 95d284a). Release 1.2's ``make signoff`` ran ``make fill-timing``
+again on its own layouts, whose DEFs and fill shapes are the trial's, and its
+tables equal the trial's.
 
 What signoff extracts
 ---------------------

@@ -9,25 +9,25 @@ order. It is built on IHP SG13G2 at 118 MHz as four copies of one hardened
 partition, `link_partition`, inside the top level `spike_router`, with ten
 512x64 SRAMs (this memory release withdraws the 1024x64 macro).
 
-![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.1, whose picture is the same as that of commit c5efd27)](runs/spike_router/spike_router_placed.png)
+![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
-**Release 1.2**, the tape-out database, is under way. Its flow is complete:
-spare cells at both levels, metal fill of every layer that the kit's density
-rules cover, the density rules on in both signoff configurations, antenna
-areas on every signal pin of both LEF abstracts, and records of the worst
-paths and of timing with the fill. Its trial in the working build (the flow
-of commit 95d284a, `runs/spare_cells.rst`) gives **SIGNOFF PASS at both
-levels with the density rules**: partition setup +0.141 ns and hold
-+0.048 ns, top setup +0.226 ns and hold +0.030 ns. Flat timing passes all
-twelve checks (setup +0.141 ns, hold +0.030 ns at slow). Eight own checks
-passed at once, and the TopMetal2 check passed once the fill stage stopped
-leaving an unused fill cell as a second top cell. The hand-off check passed 16
-of its 17 checks, the antenna areas of both abstracts among them; the GDS no
-longer matched the signoff run's, because the fill had been redrawn with that
-fix after signoff. Fill, which signoff's extraction does not read, costs at most 0.035 ns of setup and 0.013 ns of hold
-at either level when it is tied to ground (`runs/fill_timing.rst`). The
-clean-checkout run of release 1.2 has not finished, so release 1.1 stays the
-signed-off build.
+**Release 1.2**, the tape-out database, is the build that `make signoff`
+made from a clean checkout with an empty build folder
+(`runs/spike_router/clean_checkout.rst`). The clone was made at commit
+a80a456 and moved to 81e808e during the run, before any fill stage, which
+changed only the fill script's clean-up of unused fill cells; the tag
+`v1.2` marks the commit that records the run. **Both levels give SIGNOFF
+PASS with the kit's density rules** and their recorded figures: partition
+setup +0.141 ns and hold +0.048 ns, top setup
++0.226 ns and hold +0.030 ns. Flat timing passes all twelve
+checks, all nine own checks pass, and `make handoff` passes its 17 checks,
+the antenna areas of both abstracts among them. Over release 1.1 it adds spare
+cells at both levels, metal fill of every layer that the density rules
+cover, antenna areas on every abstract pin, and records of the worst paths
+and of timing with the fill. Fill, which signoff's extraction does not read,
+costs at most 0.035 ns of setup and 0.013 ns of hold at either level when it
+is tied to ground (`runs/fill_timing.rst`). Both final DEFs equal those of the
+trial in the working build (`runs/spare_cells.rst`).
 
 **Release 1.1** is the build that `make signoff` made from a clean checkout
 with an empty build folder (`runs/spike_router/clean_checkout.rst`); the tag
@@ -37,60 +37,59 @@ twelve checks, all nine own checks pass, and `make handoff` passes its 15
 checks. It has no spare cells, its GDS is not filled, and its abstracts carry
 no antenna areas.
 
-![Routed spike_router of release 1.1: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
+![Routed spike_router of release 1.2: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
 
 The partition's routed layout is in `runs/link_partition/link_partition.png`.
 
 ## Targets and results
 
-Figures come from release 1.1 unless the row names another run. Earlier
+Figures come from release 1.2 unless the row names another run. Earlier
 layouts, kept for comparison: release 1.0 (flow of 692d5ed, views with an
 ideal clock edge), "mean tree" (flow of 3e74823, without the clock-pin
 buffers), "third route" (c5efd27), and "first pass" (0a77d55, before the
 spine stage). The reports that `make signoff` does not make (timing model,
-power split, clock edge, strict antennas) were made on the working build's
-trial of release 1.1's flow, whose final DEF the release repeats byte for
-byte.
+power split, clock edge, strict antennas) were made on release 1.1's layouts
+and were not run again for release 1.2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.053 ns, hold +0.035 ns (extracted, every mode and corner) | partition signoff of release 1.1, SIGNOFF PASS, every recorded figure equal; the same DEF as release 1.0's and the partition's earlier clean-checkout runs (`runs/link_partition/clean_checkout.rst`) |
-| Router clock, top, routed | as above | setup +0.172 ns, hold +0.019 ns, every mode and corner, outputs included. Release 1.0: setup +0.127 ns, hold +0.032 ns. First pass: setup -1.136 ns | top signoff of release 1.1, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
-| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.053 ns (the partition's own worst path) and hold +0.040 ns at slow, hold +0.018 ns at fast. Release 1.0: setup +0.005 ns. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.141 ns, hold +0.048 ns (extracted, every mode and corner). Release 1.1: setup +0.053 ns, hold +0.035 ns | partition signoff of release 1.2, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Router clock, top, routed | as above | setup +0.226 ns, hold +0.030 ns, every mode and corner, outputs included. Release 1.1: setup +0.172 ns, hold +0.019 ns. First pass: setup -1.136 ns | top signoff of release 1.2, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.141 ns (the partition's own worst path) and hold +0.030 ns at slow, hold +0.032 ns at fast. Release 1.1: setup +0.053 ns, hold +0.018 ns at fast. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
-| Cells, partition | about 16,000 | 16,578 at synthesis, 23,510 placed | partition signoff |
-| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,533 placed; 85,776 at both levels (signoff's count of all levels) | top signoff |
+| Cells, partition | about 16,000 | 16,578 at synthesis, 23,753 placed, of which 224 are spares | partition signoff |
+| Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,923 placed, of which 350 are spares; 85,776 at both levels (signoff's count of all levels) | top signoff |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; both signoff runs' goals |
-| Static IR drop | 1.5% a level, 3% in all | partition 0.06%; top 0.057% (VDD) and 0.075% (VSS); both levels 0.133% | both signoff runs, own check `ir-sum` |
-| Power at typical, sustained workload | reported, no limit | 55.15 mW in the top's signoff run (each partition 8.368 mW in its own); 55.05 mW for the block by level and group (top 21.66 mW, each partition 8.32 to 8.38 mW; clock 46%), an estimate without glitches | top signoff; `make power-split` (`doc/integration.rst`, Power) |
-| Routing, antennas, LVS, DRC | clean | clean at both levels; release 1.1 ran no density rules (release 1.2 below). The kit's antenna deck made strict (no gate counted as protected) finds no gate at its limit (on release 1.0 it listed two, at ratios of 200.5 and 200.1 against 200) | both signoff runs; `make antenna-strict`, a report (`runs/spike_router/antenna_strict.rst`) |
-| Clock-pin slew at typical | at most 150 ps | partition 102 ps; top 119 ps | both signoff runs |
+| Static IR drop | 1.5% a level, 3% in all | partition 0.070%; top 0.072%; both levels 0.142% | both signoff runs, own check `ir-sum` |
+| Power at typical, sustained workload | reported, no limit | 56.04 mW in the top's signoff run (each partition 8.509 mW in its own), an estimate without glitches; release 1.1 by level and group: 55.05 mW (top 21.66 mW, clock 46%) | top signoff; `make power-split` on release 1.1 (`doc/integration.rst`, Power) |
+| Routing, antennas, LVS, DRC | clean | clean at both levels, DRC with the kit's density rules. On release 1.1 the kit's antenna deck made strict (no gate counted as protected) found no gate at its limit | both signoff runs; `make antenna-strict` on release 1.1 (`runs/spike_router/antenna_strict.rst`) |
+| Clock-pin slew at typical | at most 150 ps | partition 126 ps; top 115 ps | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs` |
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state` |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
-| Hand-off package | matches the signed-off database | 15 checks pass: the GDS is the one the passing signoff run read, and LEF, Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS and a failed signoff run | `make handoff` |
-| Spare cells (release 1.2) | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | trial of release 1.2 in the working build (`runs/spare_cells.rst`) |
-| Metal fill and density (release 1.2) | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (846 s and 3,266 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of the trial of release 1.2 (`runs/fill.rst`) |
-| Timing with fill (release 1.2) | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` on the trial (`runs/fill_timing.rst`) |
-| Antenna areas in the abstracts (release 1.2) | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | partition views of the trial; both abstracts of release 1.1's layouts (`doc/integration.rst`, Antennas) |
-| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on the trial of release 1.2 (`runs/worst_paths.rst`) |
-| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` (`doc/integration.rst`, Timing model) |
-| Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge`, a report (`runs/spike_router/clock_edge.rst`) |
+| Hand-off package | matches the signed-off database | 17 checks pass: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make handoff` |
+| Spare cells  | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | both signoff runs of release 1.2 (`runs/spare_cells.rst`) |
+| Metal fill and density  | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (846 s and 3,266 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of release 1.2 (`runs/fill.rst`) |
+| Timing with fill  | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` on the trial, whose DEFs release 1.2 repeats (`runs/fill_timing.rst`) |
+| Antenna areas in the abstracts  | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
+| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on release 1.2 (`runs/worst_paths.rst`) |
+| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` on release 1.1, not run again (`doc/integration.rst`, Timing model) |
+| Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
 
 ## Exit criteria
 
 | Criterion of the specification | Evidence | Status |
 |---|---|---|
-| Every target met at both levels, on the new memory release | release 1.1: both levels SIGNOFF PASS from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
+| Every target met at both levels, on the new memory release | release 1.2: both levels SIGNOFF PASS with the density rules from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | release 1.1: all twelve checks met (own check `flat-timing`) | closed |
-| Hand-off package matches the signed-off database | release 1.1: `make handoff`, 15 checks pass | closed |
+| Flat timing across the hierarchy, both modes, slow and fast | release 1.2: all twelve checks met (own check `flat-timing`) | closed |
+| Hand-off package matches the signed-off database | release 1.2: `make handoff`, 17 checks pass | closed |
 
 ## Status
 
@@ -104,8 +103,10 @@ Closed:
 - the testbench with the spine stage: 16 runs pass at the top, per-pair
   latencies, wait-state maxima, resets at the minimum length with an access in
   the first cycle; coverage and mutants above their bars;
-- release 1.1 from one clean-checkout `make signoff`: both levels' whole
-  signoff runs (SIGNOFF PASS), the own checks and the hand-off package;
+- release 1.2 from one clean-checkout `make signoff`: both levels' whole
+  signoff runs with the density rules (SIGNOFF PASS), the own checks, the
+  hand-off package and the timing records, with spare cells, metal fill and
+  antenna areas in both abstracts;
 - the local merge's loop through the pop decision (P24), the scan hops
   between partitions (P25, own check `scan-inputs`), the tree balanced to the
   partitions' mean register (P27), the partition floorplan holding the frozen
@@ -138,13 +139,14 @@ Open:
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
   set-up lines of both scan-chain stages, which name different cells;
-- release 1.2's clean-checkout `make signoff`: its trial in the working
-  build passes both levels' whole signoff runs with the density rules;
 - no metal-only fix has been made with the spare cells, so their reach
   budget (0.6 ns at slow) is an estimate from the kit's slow view and the
   flow's wire model;
 - fill's timing effect is measured with the fill tied to ground, an upper
   bound, since no installed extractor treats it as floating for STA.
+- the reports outside `make signoff` (timing model, clock edge, power split,
+  strict antennas) were not run again on release 1.2's layouts; their rows
+  give release 1.1's figures.
 
 ## Using the repository
 
