@@ -98,8 +98,8 @@ and the rerouted result had no miss.
 Top
 ---
 
-The top's placement, tree and routing ran unchanged on the new views. Its
-routed repair rounds ended at +0.226 ns setup at slow and +0.030 ns hold, and
+The top, with its own spare stage, was built once on the second attempt's
+views. Its routed repair rounds ended at +0.226 ns setup at slow and +0.030 ns hold, and
 the final timing stage gave the same (release 1.1: +0.172 ns and +0.019 ns).
 The signoff runs of both levels are recorded in ``runs/README.rst``.
 

@@ -72,10 +72,10 @@ and were not run again for release 1.2.
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
 | Hand-off package | matches the signed-off database | 17 checks pass: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make handoff` |
-| Spare cells  | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | both signoff runs of release 1.2 (`runs/spare_cells.rst`) |
-| Metal fill and density  | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (846 s and 3,266 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of release 1.2 (`runs/fill.rst`) |
-| Timing with fill  | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` on the trial, whose DEFs release 1.2 repeats (`runs/fill_timing.rst`) |
-| Antenna areas in the abstracts  | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
+| Spare cells | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | both signoff runs of release 1.2 (`runs/spare_cells.rst`) |
+| Metal fill and density | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (548 s and 2,681 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of release 1.2 (`runs/fill.rst`) |
+| Timing with fill | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` in release 1.2's run, whose tables equal the trial's (`runs/fill_timing.rst`) |
+| Antenna areas in the abstracts | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
 | Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on release 1.2 (`runs/worst_paths.rst`) |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` on release 1.1, not run again (`doc/integration.rst`, Timing model) |
 | Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
@@ -143,7 +143,7 @@ Open:
   budget (0.6 ns at slow) is an estimate from the kit's slow view and the
   flow's wire model;
 - fill's timing effect is measured with the fill tied to ground, an upper
-  bound, since no installed extractor treats it as floating for STA.
+  bound, since no installed extractor treats it as floating for STA;
 - the reports outside `make signoff` (timing model, clock edge, power split,
   strict antennas) were not run again on release 1.2's layouts; their rows
   give release 1.1's figures.
