@@ -8,6 +8,8 @@ export THREADS
 # Stage fragments
 -include flow/flow.mk
 -include flow/spike_router/top.mk
+-include eco/eco.mk
+-include flow/eco.mk
 -include model/model.mk
 -include scripts/checks.mk
 

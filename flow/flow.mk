@@ -120,6 +120,8 @@ $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL
   $(LP_FINAL)/final_fast.spef: $(LP_FINAL)/final.odb
 
 # Stream the unfilled GDS from the final DEF: level, build folder, GDS inputs and LEF files
+# The stream's dates are cleared, so that the same layout gives the same file, as the tape-out
+# manifest of a release needs.
 # The technology file names its LEF files relative to the DEF's folder, because KLayout looks for
 # them there and otherwise streams the layout without its vias, with only a warning. Any other
 # warning stops the stage, except the SRAM's empty bit cells and the DEF's placement blockages
@@ -129,7 +131,7 @@ GDS_PLATFORM := $(FLOW_BUILD)/platform/ihp-sg13g2
 # only this rule's first use builds.
 define stream_gds
 $(2)/stamps/6_2_gds.sha256: $(2)/final/final.def $(3) $(4) FORCE
-	@$$(STAMP) $$@ $(2)/final/final.def $(3) $(4) $(GDS_PLATFORM)/sg13g2.lyt
+	@$$(STAMP) $$@ $(2)/final/final.def $(3) $(4) $(GDS_PLATFORM)/sg13g2.lyt $(FLOW_ROOT)/flow/common/gds_dates.py
 
 $(2)/final/unfilled.gds: $(2)/stamps/6_2_gds.sha256
 	@rm -f $$@
@@ -145,6 +147,7 @@ $(2)/final/unfilled.gds: $(2)/stamps/6_2_gds.sha256
 	@if grep -iE 'warning|error' $(2)/logs/6_2_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' \
 	  | grep -v "No mapping for purpose 'BLOCKAGE'"; then \
 	  echo "stage: FAIL, the stream log has warnings"; exit 1; fi
+	python3 $(FLOW_ROOT)/flow/common/gds_dates.py $(2)/final/unfilled.partial.gds
 	@mv $(2)/final/unfilled.partial.gds $$@
 	@echo "stage: wrote $$@"
 endef

@@ -1,0 +1,132 @@
+# Release 1.3: the metal-only change on release 1.2's databases
+# Each level starts from release 1.2's final database, which the stages above build from the tree.
+# The edit stage takes the spares that eco/LEVEL.tcl names, the route stage routes only the nets
+# whose pins changed, in a scratch session that holds every other wire, and their routing is
+# written into the patched database. The level's own final stage then writes the database, DEF,
+# netlist and parasitics. Fill is release 1.2's, cut back only around the patch's new wires.
+
+ECO_ROOT := $(FLOW_BUILD)/eco
+ECO_LP := $(ECO_ROOT)/link_partition
+ECO_TOP := $(ECO_ROOT)/spike_router
+ECO_LAYERS := Metal2-Metal3
+ECO_COMMON := $(FLOW_ROOT)/flow/common
+ECO_THREADS := 8
+ECO_LP_STAGE = $(LP_STAGE) NUM_CORES=$(ECO_THREADS)
+ECO_TOP_STAGE = $(TOP_STAGE) NUM_CORES=$(ECO_THREADS) PARTITION_VIEWS=$(ECO_LP)/views
+
+.PHONY: eco-partition eco-top eco-views-partition eco-synth check-release-1-2 eco-check-faults
+
+# One stage: level's build folder, name, script, input, output, stage command, arguments and
+# extra inputs
+define eco_stage
+$(1)/stamps/$(2).sha256: $(4) $(8) FORCE
+	@STAMP_TEXT='$(7)' $$(STAMP) $$@ $(3) $(4) $(8) $(FLOW_ROOT)/flow/common/stage.mk
+
+$(5): $(1)/stamps/$(2).sha256
+	@rm -f $$@
+	@$(6) STAGE_SCRIPT=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ STAGE_LOG=$(1)/logs/$(2).log $(7)
+	@grep -h '^eco' $(1)/logs/$(2).log || true
+endef
+
+# Edit, route and rewire one level: build folder, level, release 1.2's build folder, stage
+# command and the level's configuration
+define eco_level
+$(call eco_stage,$(1),7_1_edit,$(ECO_COMMON)/metal_eco.tcl,$(3)/final/final.odb,$(1)/7_1_edit.odb,$(4),ECO_SCRIPT=$(FLOW_ROOT)/eco/$(2).tcl,$(FLOW_ROOT)/eco/$(2).tcl)
+$(call eco_stage,$(1),7_2_route,$(ECO_COMMON)/metal_route.tcl,$(1)/7_1_edit.odb,$(1)/7_2_route.def,$(4),ECO_LAYERS=$(ECO_LAYERS),$(5))
+
+$(call eco_stage,$(1),7_3_wires,$(ECO_COMMON)/metal_wires.tcl,$(1)/7_1_edit.odb,$(1)/7_3_wires.odb,$(4),ECO_ROUTED_DEF=$(1)/7_2_route.def,$(1)/7_2_route.def)
+$(call eco_stage,$(1),7_4_final,$(LP_FLOW)/final.tcl,$(1)/7_3_wires.odb,$(1)/final/final.odb,$(4),,$(LP_FLOW)/extract.tcl $(5))
+
+$(1)/final/final.def $(1)/final/final.v $(1)/final/final_slow.spef $(1)/final/final_typ.spef \
+  $(1)/final/final_fast.spef: $(1)/final/final.odb
+endef
+
+$(eval $(call eco_level,$(ECO_LP),link_partition,$(LP_BUILD),$(ECO_LP_STAGE),$(LP_CONFIG)))
+$(eval $(call eco_level,$(ECO_TOP),spike_router,$(TOP_BUILD),$(ECO_TOP_STAGE),$(TOP_CONFIG) $(ECO_LP)/views/link_partition.lef))
+
+# Partition views from the patched database, each corner in a session of its own
+ECO_LP_VIEWS := $(foreach corner,slow typ fast,$(ECO_LP)/views/link_partition_$(corner).lib) \
+  $(ECO_LP)/views/link_partition.lef $(ECO_LP)/views/link_partition.gds
+$(foreach corner,slow typ fast,$(eval $(call eco_stage,$(ECO_LP),7_views_$(corner),$(LP_FLOW)/views.tcl,$(ECO_LP)/final/final.odb,$(ECO_LP)/views/link_partition_$(corner).lib,$(ECO_LP_STAGE),CORNERS=$(corner),$(ECO_LP)/final/final_$(corner).spef $(FLOW_ROOT)/flow/common/abstract_pins.tcl $(FLOW_ROOT)/flow/common/antenna_areas.py $(LP_FLOW)/clock_pin.tcl)))
+$(ECO_LP)/views/link_partition.lef: $(ECO_LP)/views/link_partition_slow.lib
+
+$(ECO_LP)/views/link_partition.gds: $(ECO_LP)/final/final.gds
+	cp $< $@
+
+eco-partition: $(ECO_LP)/final/final.odb
+eco-views-partition: $(ECO_LP_VIEWS)
+eco-top: $(ECO_TOP)/final/final.odb
+
+# Release 1.2's databases against its tape-out manifest
+check-release-1-2: $(LP_FINAL)/final.gds $(TOP_FINAL)/final.gds
+	cd $(FLOW_ROOT) && python3 scripts/check_manifest.py eco/release_1_2.sha256
+
+# The patched partition's views keep release 1.2's clock insertion, so that the top's tree,
+# balanced to it, still holds
+$(ECO_LP)/reports/views_compare.txt: $(ECO_LP_VIEWS) $(LP_VIEWS) $(FLOW_ROOT)/scripts/compare_views.py
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_ROOT)/scripts/compare_views.py $(LP_BUILD)/views $(ECO_LP)/views > $@.partial || (cat $@.partial; exit 1)
+	@grep -E 'PASS|moved' $@.partial
+	@mv $@.partial $@
+
+$(ECO_TOP)/stamps/7_1_edit.sha256: $(ECO_LP)/reports/views_compare.txt
+
+# Synthesis of release 1.3's RTL, which equivalence compares with the patched netlists
+eco_design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, os; path = "$(FLOW_ROOT)/eco/designs/$(1).json"; print(" ".join(json.load(open(path))["files"]) if os.path.exists(path) else "")'))
+define eco_synthesis
+$(ECO_ROOT)/$(1)/stamps/synth.sha256: $(ECO_SOURCE)/.patched $(PLATFORM_STAMP) FORCE
+	@$$(STAMP) $$@ $(call eco_design_files,$(1)) $(FLOW_ROOT)/eco/designs/$(1).json $(2) \
+	  $(FLOW_ROOT)/constraints/$(1).func.sdc $(PLATFORM_STAMP)
+
+$(ECO_ROOT)/$(1)/synth/1_synth.v: $(ECO_ROOT)/$(1)/stamps/synth.sha256
+	@rm -f $$@
+	@mkdir -p $(ECO_ROOT)/$(1)/synth
+	@echo "synth: $(1), release 1.3"
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
+	  WORK_HOME=$(ECO_ROOT)/$(1)/synth VERILOG_FILES="$(call eco_design_files,$(1))" clean_synth
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
+	  WORK_HOME=$(ECO_ROOT)/$(1)/synth NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(call eco_design_files,$(1))" \
+	  $(ECO_ROOT)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	  > $(ECO_ROOT)/$(1)/synth/synth.log 2>&1 || (tail -30 $(ECO_ROOT)/$(1)/synth/synth.log; exit 1)
+	cp $(ECO_ROOT)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+endef
+
+$(eval $(call eco_synthesis,link_partition,$(LP_CONFIG)))
+$(eval $(call eco_synthesis,spike_router,$(TOP_CONFIG)))
+
+# Streams of the patched layouts; fill is release 1.2's, cut back around the patch's new wires
+$(eval $(call stream_gds,link_partition,$(ECO_LP),$(LP_GDS_INPUTS),$(LP_LEFS)))
+$(eval $(call stream_gds,spike_router,$(ECO_TOP),$(LP_GDS_INPUTS) $(ECO_LP)/views/link_partition.gds,$(LP_LEFS) $(ECO_LP)/views/link_partition.lef))
+
+eco-synth: $(ECO_LP)/synth/1_synth.v $(ECO_TOP)/synth/1_synth.v
+
+# Bad inputs of the release 1.3 steps
+# The edit stage stops on the placed partition, which has no spares yet; the views comparison
+# fails on a moved clock insertion, and the manifest check on a wrong checksum.
+check-faults: eco-check-faults
+eco-check-faults: $(LP_BUILD)/3_1_global_place.odb
+	@echo "faults: release 1.3 edit on a database without the spare that it names"
+	$(EXPECT_FAILURE) 'eco: no cell spare_g06_a21o_2 in the released database' \
+	  $(ECO_LP_STAGE) STAGE_SCRIPT=$(ECO_COMMON)/metal_eco.tcl STAGE_INPUT=$< \
+	  ECO_SCRIPT=$(FLOW_ROOT)/eco/link_partition.tcl STAGE_OUTPUT=$(LP_BUILD)/faults/eco_edit.odb \
+	  STAGE_LOG=$(LP_BUILD)/faults/eco_edit.log
+	@echo "faults: views comparison with a moved clock insertion, and a manifest with a wrong checksum"
+	$(EXPECT_FAILURE) 'FAIL the clock insertion differs' python3 $(FLOW_ROOT)/scripts/compare_views.py \
+	  $(FAULT_CASES)/eco/views_released $(FAULT_CASES)/eco/views_patched --cell small_block --corners slow
+	$(EXPECT_FAILURE) 'FAIL 1 of 1 files differ' python3 $(FLOW_ROOT)/scripts/check_manifest.py \
+	  $(FAULT_CASES)/eco/wrong.sha256 --root $(FLOW_ROOT)
+
+# Equivalence of each edited netlist with release 1.3's synthesized RTL, before any routing
+define eco_equiv
+$(1)/reports/7_1_equiv.txt: $(1)/7_1_edit.odb $(1)/synth/1_synth.v
+	@mkdir -p $$(dir $$@)
+	cd $(FLOW_ROOT) && signoff run signoff/eco/$(2).toml --only equiv -D database=$(1)/7_1_edit.odb \
+	  -j $(ECO_THREADS) --out $(1)/equiv_edit > $$@.partial || (cat $$@.partial; exit 1)
+	@grep -E '^(PASS|FAIL|ERROR) ' $$@.partial
+	@mv $$@.partial $$@
+
+$(1)/stamps/7_2_route.sha256: $(1)/reports/7_1_equiv.txt
+endef
+
+$(eval $(call eco_equiv,$(ECO_LP),link_partition))
+$(eval $(call eco_equiv,$(ECO_TOP),spike_router))

@@ -1,0 +1,48 @@
+# Release 1.3 of the spike router: release 1.2's database with the metal-only change of eco/
+name = "spike_router-eco"
+include = ["signoff/spike_router.limits.toml", "signoff/spike_router.common.toml"]
+design = "eco/designs/spike_router.json"
+
+# The top holds four partitions and two SRAMs in a 7 x 1.2 mm layout: every tool gets three times
+# its default time
+patience = 3
+
+# The patched partition, whose views are written again
+# The database judged: the final one, or the edit stage's (-D database=build/eco/spike_router/7_1_edit.odb), whose netlist
+# equivalence checks before the patch is routed
+[vars]
+partition = "build/eco/link_partition"
+database = "build/eco/spike_router/final/final.odb"
+
+[files]
+synth = "build/eco/spike_router/synth/1_synth.v"
+odb = "$database"
+gds = "build/eco/spike_router/final/final.gds"
+
+# Release 1.2's fill, cut back only around the patch's wires
+[decks]
+density = true
+
+# Only the patch's nets are routed again, on the layers that the patch uses
+[frozen]
+start = "build/spike_router/final/final.odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is a metal-only change on release 1.2's tape-out database: spare cells take the new logic, so no cell is added, moved or resized, and the patch's nets are routed on Metal1 to Metal3 alone"
+
+# A metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
