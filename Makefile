@@ -13,12 +13,13 @@ export THREADS
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help ci lock bench mutants signoff
+.PHONY: help ci lock bench mutants signoff signoff-release-1-2
 
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make model     protocol models (rumur, outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, signoff, own checks, hand-off views and timing records"
+	@echo "make signoff   release 1.3 from a clean checkout: release 1.2's databases, the metal-only patch, signoff, own checks, hand-off views and timing records"
+	@echo "make signoff-release-1-2   release 1.2 alone, with its own signoff"
 	@echo "make handoff   the block's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
 	@echo "make place-partition views-partition place-top final-top    the flow stages by level"
 
@@ -36,12 +37,28 @@ bench:
 mutants:
 	signoff run signoff/spike_router.toml --only mutants --out build/signoff/spike_router.mutants
 
-# Every level, signoff, the project's own checks, the hand-off package and the timing records
+# Release 1.3: release 1.2's databases, checked against their manifest, with the metal-only patch
+# of eco/, then signoff, the project's own checks, the hand-off package and the timing records
 # Each step runs even when an earlier one fails, so that one run shows every miss. The partition's
 # views are made in an invocation of their own once it is routed, because make chooses between the
 # placed and the routed partition's views when it starts. The partition's fill then needs the
-# top's route, which signoff-partition builds.
+# top's route, which check-release-1-2 builds.
 signoff:
+	@status=0; \
+	$(MAKE) routed-partition && $(MAKE) views-partition || status=1; \
+	$(MAKE) check-release-1-2 || status=1; \
+	$(MAKE) eco-signoff-partition || status=1; \
+	$(MAKE) eco-signoff-top || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-worst-paths WORST_PATHS_RUN="$(WORST_PATHS_RUN)" || status=1; \
+	$(MAKE) eco-fill-timing || status=1; \
+	$(MAKE) eco-reports || status=1; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
+
+# Release 1.2 alone, as it was signed off
+signoff-release-1-2:
 	@status=0; \
 	$(MAKE) routed-partition && $(MAKE) views-partition || status=1; \
 	$(MAKE) signoff-partition || status=1; \
@@ -50,5 +67,5 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) fill-timing || status=1; \
-	echo "signoff: make signoff ends with status $$status"; \
+	echo "signoff: make signoff-release-1-2 ends with status $$status"; \
 	exit $$status

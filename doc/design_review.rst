@@ -2,10 +2,14 @@ Design review
 =============
 
 Each row is a fault found in the plan, first those of the design review (R1
-to R13), then those of the review of the spine stage (R14 to R17), and then
-the project's own findings (P1 to P30), with the fix and the test or run that
-covers it. The spine stage was reviewed in the same way as the plan, cycle by
-cycle, and no serious fault was found in it.
+to R13), then those of the review of the spine stage (R14 to R17) and of the
+metal-only change of release 1.3 (R18 to R22), and then the project's own
+findings (P1 to P30), with the fix and the test or run that covers it. The
+spine stage was reviewed in the same way as the plan, cycle by cycle, and no
+serious fault was found in it. The release 1.3 review read a first draft of
+that change against release 1.2 and found five faults, and the draft's change
+(a steer mask that never names a dead destination) was replaced by the
+ECC_STATUS first-error change.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +182,74 @@ cycle, and no serious fault was found in it.
        along the gap (see P16).
      - signoff ir and slack on the routed top, and own check ir-sum (not yet
        run)
+   * - R18
+     - The router does not reroute only the changed nets. A plain detailed
+       route after an incremental global route also moves neighboring wires
+       and the clock trunks, so untouched layers change, the ``frozen`` layers
+       check fails, and the partition's clock insertion moves under an
+       unchanged top.
+     - serious
+     - Every other net is held as a special net in a scratch session read
+       from the DEF, and only the patch's nets are routed there and written
+       back into the patched database (``flow/common/metal_route.tcl``,
+       ``metal_wires.tcl``). The partition's views are compared with release
+       1.2's (``scripts/compare_views.py``).
+     - signoff ``frozen`` at both levels with Via3 to TopMetal2 kept; final
+       DEFs equal release 1.2's outside the patch's five nets a level; views
+       comparison, clock insertion equal at every corner (working build,
+       ``runs/release_1_3.rst``); the GDS XOR by layer
+   * - R19
+     - The flow would build release 1.3 anew instead of patching release 1.2.
+       The top's stages hash the partition's views and both levels synthesize
+       the changed RTL, so a clean ``make signoff`` would synthesize, place
+       and route both levels again. With the RTL changed in place, nothing in
+       the tree rebuilds release 1.2, and no record gives its final files'
+       checksums.
+     - serious
+     - The tree keeps release 1.2's RTL, bench and model, and release 1.3's
+       changes are one patch, ``eco/release_1_3.patch``, applied to a copy.
+       The tape-out manifest of release 1.2 (``eco/release_1_2.sha256``) is
+       checked by ``make check-release-1-2`` before the patch is applied, and
+       the patch stages start from release 1.2's final databases.
+     - ``make check-release-1-2`` on the working build (8 of 8 files equal);
+       ``frozen`` at both levels; the clean release run (not yet run)
+   * - R20
+     - Fill is redrawn over whole layers. The keep-out follows setup paths
+       under 0.4 ns and the fill script draws whole layers, so a patched path
+       that falls under the threshold moves fill on layers that the patch
+       never uses, and those masks change too.
+     - serious
+     - Release 1.3 keeps release 1.2's fill and removes only the fill shapes
+       that the patch's new wires need room from
+       (``flow/common/eco_fill.py``); fill timing on the patched databases
+       decides whether the keep-out still holds.
+     - GDS XOR by layer at both levels; ``make eco-fill-timing`` (not yet run)
+   * - R21
+     - The first draft's change had a weak reason and a side effect.
+       Unsteered reticles still send copies to a dead output, and one
+       PORT_ENABLE write already stops all traffic to it. With the port
+       disabled, the change would have moved a steered copy's count from
+       DISABLED_DROPS to ZERO_MASK_DROPS. The draft also placed the change
+       beside the worst path, which ends at the lookup's ``result_mask``
+       register and does not pass through the steering.
+     - serious
+     - The release makes the ECC_STATUS first-error change instead, which
+       moves no other register.
+     - bench run ecc_first, failing on release 1.2's RTL and passing on
+       release 1.3's (``runs/release_1_3_function.rst``)
+   * - R22
+     - A ``dont_touch`` cell takes no new connection, so the spares that the
+       patch uses must lose it. An antenna diode is a new cell. The
+       specification had no change section, and the bench's scoreboard is a
+       second model to change beside the Python model.
+     - minor
+     - The edit stage lifts ``dont_touch`` from the spares it takes alone;
+       the route stage mends an antenna break with jumpers only and stops on
+       any that remains; the specification gains a change section; both
+       models change.
+     - edit stage log (one spare a level taken, the rest kept
+       ``dont_touch``); route stage, no antenna break at either level;
+       ``make eco-model-test`` and the bench
    * - P1
      - A map entry with ``steer`` set replaced the whole table mask. An event
        from a steered reticle whose table mask named link1 and local, with

@@ -14,7 +14,8 @@ ECO_THREADS := 8
 ECO_LP_STAGE = $(LP_STAGE) NUM_CORES=$(ECO_THREADS)
 ECO_TOP_STAGE = $(TOP_STAGE) NUM_CORES=$(ECO_THREADS) PARTITION_VIEWS=$(ECO_LP)/views
 
-.PHONY: eco-partition eco-top eco-views-partition eco-synth check-release-1-2 eco-check-faults
+.PHONY: eco-partition eco-top eco-views-partition eco-synth check-release-1-2 eco-check-faults eco-final-partition \
+  eco-final-top eco-signoff-partition eco-signoff-top
 
 # One stage: level's build folder, name, script, input, output, stage command, arguments and
 # extra inputs
@@ -63,7 +64,7 @@ check-release-1-2: $(LP_FINAL)/final.gds $(TOP_FINAL)/final.gds
 
 # The patched partition's views keep release 1.2's clock insertion, so that the top's tree,
 # balanced to it, still holds
-$(ECO_LP)/reports/views_compare.txt: $(ECO_LP_VIEWS) $(LP_VIEWS) $(FLOW_ROOT)/scripts/compare_views.py
+$(ECO_LP)/reports/views_compare.txt: $(filter-out %.gds,$(ECO_LP_VIEWS) $(LP_VIEWS)) $(FLOW_ROOT)/scripts/compare_views.py
 	@mkdir -p $(dir $@)
 	python3 $(FLOW_ROOT)/scripts/compare_views.py $(LP_BUILD)/views $(ECO_LP)/views > $@.partial || (cat $@.partial; exit 1)
 	@grep -E 'PASS|moved' $@.partial
@@ -130,3 +131,78 @@ endef
 
 $(eval $(call eco_equiv,$(ECO_LP),link_partition))
 $(eval $(call eco_equiv,$(ECO_TOP),spike_router))
+
+# Release 1.2's fill on the patched stream: level's build folder, release 1.2's and the cell
+define eco_fill
+$(1)/stamps/6_6_fill.sha256: $(1)/final/unfilled.gds $(2)/final/unfilled.gds $(2)/final/final.gds FORCE
+	@$$(STAMP) $$@ $(1)/final/unfilled.gds $(2)/final/unfilled.gds $(2)/final/final.gds $(ECO_COMMON)/eco_fill.py
+
+$(1)/final/final.gds: $(1)/stamps/6_6_fill.sha256
+	@rm -f $$@
+	@echo "stage: fill $$@ with release 1.2's fill"
+	@set -o pipefail; klayout -b -r $(ECO_COMMON)/eco_fill.py -rd old_unfilled=$(2)/final/unfilled.gds \
+	  -rd old_filled=$(2)/final/final.gds -rd new_unfilled=$(1)/final/unfilled.gds -rd top=$(3) \
+	  -rd output=$(1)/final/final.partial.gds 2>&1 | tee $(1)/logs/6_6_fill.log | grep --line-buffered -E '^eco fill'
+	@mv $(1)/final/final.partial.gds $$@
+	@echo "stage: wrote $$@"
+endef
+
+$(eval $(call eco_fill,$(ECO_LP),$(LP_BUILD),link_partition))
+$(eval $(call eco_fill,$(ECO_TOP),$(TOP_BUILD),spike_router))
+
+# Final timing of each mode and corner, as each level's flow reports it
+$(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(eval $(call eco_stage,$(ECO_LP),6_3_timing_$(mode)_$(corner),$(LP_FLOW)/final_timing.tcl,$(ECO_LP)/final/final.odb,$(ECO_LP)/reports/6_3_timing_$(mode)_$(corner).rpt,$(ECO_LP_STAGE),CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc,$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc $(ECO_LP)/final/final_$(corner).spef))))
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call eco_stage,$(ECO_TOP),6_3_timing_$(mode)_$(corner),$(LP_FLOW)/final_timing.tcl,$(ECO_TOP)/final/final.odb,$(ECO_TOP)/reports/6_3_timing_$(mode)_$(corner).rpt,$(ECO_TOP_STAGE),CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(FLOW_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(ECO_TOP)/final/final_,$(FLOW_ROOT)/constraints/spike_router.$(mode).sdc $(FLOW_ROOT)/flow/common/extracted_sdc.tcl $(ECO_TOP)/final/final_$(corner).spef))))
+ECO_TIMING := $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(ECO_LP)/reports/6_3_timing_$(mode)_$(corner).rpt)) \
+  $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/reports/6_3_timing_$(mode)_$(corner).rpt))
+
+# The top's views from its patched database
+ECO_TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/views/spike_router_$(corner).lib)
+$(foreach corner,$(TOP_CORNERS),$(eval $(call eco_stage,$(ECO_TOP),7_views_$(corner),$(TOP_FLOW)/views.tcl,$(ECO_TOP)/final/final.v,$(ECO_TOP)/views/spike_router_$(corner).lib,$(ECO_TOP_STAGE) STAGE_TOOL=sta,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(ECO_LP)/final,$(ECO_TOP)/final/final_$(corner).spef $(ECO_LP)/final/final.v $(ECO_LP)/final/final_$(corner).spef)))
+$(eval $(call eco_stage,$(ECO_TOP),7_abstract,$(TOP_FLOW)/abstract.tcl,$(ECO_TOP)/final/final.odb,$(ECO_TOP)/views/spike_router.lef,$(ECO_TOP_STAGE),CORNERS=slow SCAN_FREE=0,$(FLOW_ROOT)/flow/common/abstract_pins.tcl $(FLOW_ROOT)/flow/common/antenna_areas.py))
+
+eco-final-partition: $(ECO_LP)/final/final.gds $(ECO_LP_VIEWS) $(ECO_LP)/reports/views_compare.txt \
+  $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(ECO_LP)/reports/6_3_timing_$(mode)_$(corner).rpt))
+eco-final-top: $(ECO_TOP)/final/final.gds $(ECO_TOP_VIEW_LIBS) $(ECO_TOP)/views/spike_router.lef \
+  $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/reports/6_3_timing_$(mode)_$(corner).rpt))
+
+# Whole signoff runs of release 1.3; the top's levels check reads the partition's
+eco-signoff-partition: eco-final-partition
+	cd $(FLOW_ROOT) && signoff run signoff/eco/link_partition.toml -j $(ECO_THREADS) --out $(ECO_LP)/signoff_full
+
+eco-signoff-top: eco-final-top
+	cd $(FLOW_ROOT) && signoff run signoff/eco/spike_router.toml -j $(ECO_THREADS) --out $(ECO_TOP)/signoff_full
+
+# Own checks, hand-off package and records of release 1.3's layouts
+ECO_CHECK_PATHS := LP_FINAL_DIR=$(ECO_LP)/final TOP_FINAL_DIR=$(ECO_TOP)/final LP_SIGNOFF_OUT=$(ECO_LP)/signoff_full \
+  TOP_SIGNOFF_OUT=$(ECO_TOP)/signoff_full LP_SYNTH_NETLIST=$(ECO_LP)/synth/1_synth.v \
+  TOP_SYNTH_NETLIST=$(ECO_TOP)/synth/1_synth.v LP_VIEWS_DIR=$(ECO_LP)/views TOP_VIEWS_DIR=$(ECO_TOP)/views \
+  TOP_DESIGN=$(FLOW_ROOT)/eco/designs/spike_router.json CHECKS_BUILD=$(ECO_ROOT)/checks
+ECO_CHECKS = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk $(ECO_CHECK_PATHS)
+ECO_HANDOFF := $(FLOW_BUILD)/handoff
+
+.PHONY: eco-own-checks eco-handoff eco-worst-paths eco-fill-timing eco-reports eco-pictures
+eco-own-checks:
+	$(ECO_CHECKS) own-checks
+
+eco-handoff: eco-final-top $(ECO_LP_VIEWS)
+	$(call handoff_package,$(ECO_HANDOFF),$(ECO_TOP),$(ECO_LP),$(ECO_LP)/views)
+
+eco-worst-paths: $(ECO_TIMING)
+	$(ECO_CHECKS) worst-paths WORST_PATHS_RUN="$(or $(WORST_PATHS_RUN),release 1.3 in the working build)"
+
+eco-fill-timing:
+	$(ECO_CHECKS) fill-timing
+
+# Reports with no limit, each run even when an earlier one fails
+eco-reports:
+	@status=0; \
+	for target in timing-model clock-edge power-split antenna-strict; do \
+	  $(ECO_CHECKS) $$target || { status=1; echo "reports: $$target FAILED"; }; \
+	done; \
+	exit $$status
+
+# Pictures of the patched layouts, the patch's wires highlighted, whole and around the patch
+$(eval $(call eco_stage,$(ECO_LP),7_5_picture,$(ECO_COMMON)/eco_picture.tcl,$(ECO_LP)/final/final.odb,$(ECO_LP)/pictures/link_partition.png,xvfb-run -a $(ECO_LP_STAGE),ECO_NETS=$(ECO_LP)/7_1_edit.nets PICTURE_RESOLUTION=2.5,$(ECO_LP)/7_1_edit.nets))
+$(eval $(call eco_stage,$(ECO_TOP),7_5_picture,$(ECO_COMMON)/eco_picture.tcl,$(ECO_TOP)/final/final.odb,$(ECO_TOP)/pictures/spike_router.png,xvfb-run -a $(ECO_TOP_STAGE),ECO_NETS=$(ECO_TOP)/7_1_edit.nets PICTURE_RESOLUTION=6.0,$(ECO_TOP)/7_1_edit.nets))
+eco-pictures: $(ECO_LP)/pictures/link_partition.png $(ECO_TOP)/pictures/spike_router.png

@@ -19,6 +19,9 @@ TOP_FINAL_DIR ?= $(CHECKS_ROOT)/build/spike_router/final
 LP_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/link_partition/signoff_full
 TOP_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/spike_router/signoff_full
 PIN_ORDER_DIR ?= $(CHECKS_ROOT)/handoff
+LP_VIEWS_DIR ?= $(CHECKS_ROOT)/build/link_partition/views
+TOP_VIEWS_DIR ?= $(CHECKS_ROOT)/build/spike_router/views
+TOP_DESIGN ?= $(CHECKS_ROOT)/designs/spike_router.json
 SPEF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 
 OWN_CHECKS := check-four-state check-scan-chains check-scan-inputs check-ir-sum check-current-density \
@@ -43,7 +46,7 @@ own-checks:
 check-four-state: four-state-rtl four-state-synth four-state-partition four-state-final
 
 four-state-rtl:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(CHECKS_ROOT)/designs/spike_router.json --name rtl
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(TOP_DESIGN) --name rtl
 
 four-state-synth:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py $(TOP_SYNTH_NETLIST) $(LP_SYNTH_NETLIST) --name synth
@@ -100,15 +103,15 @@ CLOCK_SLEW = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py --const
 check-clock-slew: clock-slew-partition clock-slew-top
 
 clock-slew-partition:
-	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/link_partition.toml --top link_partition \
+	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/link_partition.common.toml --top link_partition \
 	  --netlist $(LP_SIGNOFF_OUT)/layout/final.v \
 	  $(foreach corner,$(SPEF_CORNERS),--spef $(word 1,$(subst =, ,$(corner)))=$(LP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef) \
 	  --out $(CHECKS_BUILD)/clock_slew/link_partition
 
 clock-slew-top:
-	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/spike_router.toml --top spike_router \
+	$(CLOCK_SLEW) --config $(CHECKS_ROOT)/signoff/spike_router.common.toml --top spike_router \
 	  --netlist $(TOP_SIGNOFF_OUT)/layout/final.v \
-	  $(foreach corner,slow typ fast,--liberty $(corner)=$(CHECKS_ROOT)/build/link_partition/views/link_partition_$(corner).lib) \
+	  $(foreach corner,slow typ fast,--liberty $(corner)=$(LP_VIEWS_DIR)/link_partition_$(corner).lib) \
 	  $(foreach corner,$(SPEF_CORNERS),--spef $(word 1,$(subst =, ,$(corner)))=$(TOP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef) \
 	  --out $(CHECKS_BUILD)/clock_slew/spike_router
 
@@ -138,7 +141,7 @@ check-flat-timing:
 .PHONY: timing-model
 timing-model:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing_model.py \
-	  --liberty $(CHECKS_ROOT)/build/spike_router/views/spike_router_CORNER.lib \
+	  --liberty $(TOP_VIEWS_DIR)/spike_router_CORNER.lib \
 	  --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
 	  --top-spef $(TOP_FINAL_DIR)/final_CORNER.spef --block-spef $(LP_FINAL_DIR)/final_CORNER.spef \
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/timing_model

@@ -146,27 +146,31 @@ TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/spike_router
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.v,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(LP_FINAL),$(TOP_FINAL)/final_$(corner).spef $(LP_FINAL)/final.v $(LP_FINAL)/final_$(corner).spef,$(TOP_STA_STAGE))))
 $(eval $(call top_stage,7_abstract,abstract.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.lef,,CORNERS=slow SCAN_FREE=0,$(TOP_ROOT)/flow/common/abstract_pins.tcl $(TOP_ROOT)/flow/common/antenna_areas.py))
 
-# Gather the views into one folder with a list of their checksums
+# Gather the views into one folder with a list of their checksums: package folder, the top's and
+# the partition's build folders, and the views of the partition that the top reads
 # The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
-handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS) $(TOP_FINAL)/final.def
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)/gds $(TOP_HANDOFF)/lef $(TOP_HANDOFF)/lib $(TOP_HANDOFF)/netlist \
-	  $(TOP_HANDOFF)/spef $(TOP_HANDOFF)/sdc
-	cp $(TOP_FINAL)/final.gds $(TOP_HANDOFF)/gds/spike_router.gds
-	cp $(TOP_BUILD)/views/spike_router.lef $(TOP_HANDOFF)/lef/
-	cp $(TOP_VIEW_LIBS) $(TOP_HANDOFF)/lib/
-	cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/netlist/spike_router.v
-	cp $(LP_FINAL)/final.v $(TOP_HANDOFF)/netlist/link_partition.v
-	$(foreach corner,$(TOP_CORNERS),cp $(TOP_FINAL)/final_$(corner).spef $(TOP_HANDOFF)/spef/spike_router_$(corner).spef;)
-	$(foreach corner,$(TOP_CORNERS),cp $(LP_FINAL)/final_$(corner).spef $(TOP_HANDOFF)/spef/link_partition_$(corner).spef;)
-	cp $(TOP_ROOT)/constraints/spike_router.func.sdc $(TOP_ROOT)/constraints/spike_router.shift.sdc $(TOP_HANDOFF)/sdc/
-	cp $(TOP_ROOT)/handoff/spike_router.pins $(TOP_HANDOFF)/
-	cd $(TOP_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $$(wc -l < $(TOP_HANDOFF)/MANIFEST) files in $(TOP_HANDOFF)"
-	python3 $(TOP_ROOT)/scripts/check_handoff.py --package $(TOP_HANDOFF) --top spike_router \
-	  --def $(TOP_FINAL)/final.def --odb $(TOP_FINAL)/final.odb --report $(TOP_BUILD)/signoff_full/report.json \
+define handoff_package
+	rm -rf $(1)
+	mkdir -p $(1)/gds $(1)/lef $(1)/lib $(1)/netlist $(1)/spef $(1)/sdc
+	cp $(2)/final/final.gds $(1)/gds/spike_router.gds
+	cp $(2)/views/spike_router.lef $(1)/lef/
+	cp $(foreach corner,$(TOP_CORNERS),$(2)/views/spike_router_$(corner).lib) $(1)/lib/
+	cp $(2)/final/final.v $(1)/netlist/spike_router.v
+	cp $(3)/final/final.v $(1)/netlist/link_partition.v
+	$(foreach corner,$(TOP_CORNERS),cp $(2)/final/final_$(corner).spef $(1)/spef/spike_router_$(corner).spef;)
+	$(foreach corner,$(TOP_CORNERS),cp $(3)/final/final_$(corner).spef $(1)/spef/link_partition_$(corner).spef;)
+	cp $(TOP_ROOT)/constraints/spike_router.func.sdc $(TOP_ROOT)/constraints/spike_router.shift.sdc $(1)/sdc/
+	cp $(TOP_ROOT)/handoff/spike_router.pins $(1)/
+	cd $(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(1)/MANIFEST) files in $(1)"
+	python3 $(TOP_ROOT)/scripts/check_handoff.py --package $(1) --top spike_router \
+	  --def $(2)/final/final.def --odb $(2)/final/final.odb --report $(2)/signoff_full/report.json \
 	  $(foreach lef,$(filter-out %/sg13g2_tech.lef,$(LP_LEFS)),--cell-lef $(lef)) \
-	  --block $(LP_FINAL)/final.def $(TOP_VIEWS)/link_partition.lef
+	  --block $(3)/final/final.def $(4)/link_partition.lef
+endef
+
+handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS) $(TOP_FINAL)/final.def
+	$(call handoff_package,$(TOP_HANDOFF),$(TOP_BUILD),$(LP_BUILD),$(TOP_VIEWS))
 
 .PHONY: handoff floorplan-top place-top congestion-top picture-top cts-top groute-top route-top final-top \
   picture-final-top signoff-top FORCE

@@ -211,108 +211,6 @@ placed views.
    handoff: 17 passed, 0 failed
    fill timing: 6 passed, 0 failed
    fill timing: 6 passed, 0 failed
-   flat timing: pass func slow: setup worst slack 0.106 ns, total negative 0.0000 ns
-   flat timing: pass func slow: hold worst slack 0.017 ns, total negative 0.0000 ns
-   signoff: make signoff ends with status 0
-
-Release 1.1 (flow of 1c8e3e5)
------------------------------
-
-A fresh clone of commit 1c8e3e5 (the views written with the clock-pin
-buffer's edge, P29), with an empty build folder, ran ``make signoff
-THREADS=8`` (``signoff: make signoff ends with status 0``). While it ran, the
-checkout was moved to 243067e, which renewed the top's record from the trial
-below and changed no stage input; the top's signoff run read the renewed
-record. The run shared the machine with the run of 358fde2 and the trial, and
-took 3 hours 10 minutes, the top's DRC alone 63 minutes.
-
-::
-
-   SIGNOFF PASS link_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  record       44 of 44 items passed, 0 s
-   SIGNOFF PASS spike_router: 31 passed; not applicable: frozen, rebuilt, faults
-   PASS  drc          3 of 3 items passed, 3788 s
-   PASS  record       46 of 46 items passed, 0 s
-   flat timing: pass func slow: setup worst slack 0.053 ns, total negative 0.0000 ns
-   flat timing: pass func slow: hold worst slack 0.040 ns, total negative 0.0000 ns
-   flat timing: pass func fast: hold worst slack 0.018 ns, total negative 0.0000 ns
-   flat timing: 12 passed, 0 failed
-   ir sum: pass sum 0.0584% + 0.0745% = 0.1329% against 3.0%
-   own checks: 9 passed, 0 failed
-   handoff: 15 passed, 0 failed
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure (top)
-     - Trial, working build
-     - Release 1.1
-   * - Setup slack (ns)
-     - +0.171537
-     - +0.171537
-   * - Hold slack (ns)
-     - +0.018516
-     - +0.018516
-   * - Placed cells
-     - 30,533
-     - 30,533
-   * - Wire length (um)
-     - 3,040,241
-     - 3,040,241
-   * - Power (mW)
-     - 55.151
-     - 55.151
-   * - Static drop, VDD and VSS
-     - 0.0565%, 0.0745%
-     - 0.0565%, 0.0745%
-
-The partition's final DEF and its three timing views equal the working
-build's, and its final DEF equals release 1.0's. The top's final DEF equals
-the trial's byte for byte, and its SPEF at every corner differs only in the
-``*DATE`` line. The trial's signoff run had left out DRC and passed every
-check that it ran but the record, which was then renewed from it with
-``--record`` on the checks that give figures. Mutants at the top caught 29 of
-30 and 19 of 20 (2 more proved equivalent), and coverage was 99.5% of lines
-and branches.
-
-Release 1.2 (flow of a80a456)
------------------------------
-
-A fresh clone of commit a80a456 (spare cells, metal fill with the density rules,
-antenna areas in the abstracts), with an empty build folder, ran ``make
-signoff THREADS=8``. While it ran, the checkout was moved to 81e808e, before
-any fill stage: that move made the fill delete an unused fill cell that the
-trial's top GDS had kept as a second top cell, and changed no other stage
-input. The run took 2 hours 40 minutes. The last lines of fill timing are the
-flat check with both levels' fill tied to ground.
-
-A first clean run, a clone of 95d284a, was stopped at the top's clock tree.
-``make signoff`` then routed the partition and built the top in one
-invocation, since the partition's fill needs the top's route, and make had
-chosen the placed partition's views when it started: hold after the tree
-was -3.9 ns at slow. ``make signoff`` now routes the partition and writes its
-views in invocations of their own, and the top's tree stage stops at once on
-placed views.
-
-::
-
-   PASS  drc          3 of 3 items passed, 548 s
-   PASS  record       44 of 44 items passed, 0 s
-   SIGNOFF PASS link_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  drc          3 of 3 items passed, 2681 s
-   PASS  record       46 of 46 items passed, 0 s
-   SIGNOFF PASS spike_router: 31 passed; not applicable: frozen, rebuilt, faults
-   ir sum: pass sum 0.0702% + 0.0720% = 0.1422% against 3.0%
-   flat timing: pass func slow: setup worst slack 0.141 ns, total negative 0.0000 ns
-   flat timing: pass func slow: hold worst slack 0.030 ns, total negative 0.0000 ns
-   flat timing: pass func fast: setup worst slack 2.291 ns, total negative 0.0000 ns
-   flat timing: pass func fast: hold worst slack 0.032 ns, total negative 0.0000 ns
-   flat timing: 12 passed, 0 failed
-   own checks: 9 passed, 0 failed
-   handoff: 17 passed, 0 failed
-   fill timing: 6 passed, 0 failed
-   fill timing: 6 passed, 0 failed
    flat timing: pass func slow: setup worst slack 0.141 ns, total negative 0.0000 ns
    flat timing: pass func slow: hold worst slack 0.030 ns, total negative 0.0000 ns
    flat timing: pass func fast: setup worst slack 2.291 ns, total negative 0.0000 ns
@@ -356,7 +254,7 @@ What went unchecked
 -------------------
 
 Up to release 1.1 the kit's density rules were not run at either level, and
-the GDS was not filled; release 1.2 runs them in both levels' DRC. ``make antenna-strict``, ``make clock-edge``, ``make
-power-split`` and ``make timing-model`` are not part of ``make signoff``; for
-each release they were run on the trial's layout, which the release run
-repeats byte for byte.
+the GDS was not filled. Release 1.2 runs them in both levels' DRC. Up to
+release 1.2, ``make antenna-strict``, ``make clock-edge``, ``make
+power-split`` and ``make timing-model`` were not part of ``make signoff``,
+and each was run on release 1.1's layouts only.
