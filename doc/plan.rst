@@ -1443,11 +1443,55 @@ The scan chains stitch only scan flops, and a spare flop is a plain one, so
 no spare is in a chain. The spares are joined to the grid with the other cells
 and legalized with them in detailed placement.
 
-A metal-only fix is made on the final database as an ECO stage of its own:
-global routing is started incrementally, the spares' pins are reconnected, the
-wires of every changed net are removed, global routing is ended and the changed
-nets are routed in detail. The base layers (Activ, GatPoly and the contacts)
-stay as they are. Fill is then drawn again, since the new wires move it.
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the released final database of each level and
+never from a new synthesis or placement. The tree keeps the released RTL,
+bench and model, so that ``make`` still builds the released databases, and
+``make check-release-1-2`` compares them with the release's tape-out manifest
+(``eco/release_1_2.sha256``). The change's RTL, bench and model edits are one
+patch, ``eco/release_1_3.patch``, which ``make eco-source`` applies to a copy
+in ``build/eco/source``. That copy is synthesized for equivalence, and release
+1.3's signoff configurations (``signoff/eco/``) read it.
+
+Each level's edits are a short script in ``eco/``, which names the spare of
+each group that takes each function and the pins that move. The flow's stages
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - ``7_1_edit``
+     - Reads the released database, checks that every named cell, pin and net
+       is as the script expects, takes the spares (only they lose
+       ``dont_touch``), moves the pins, and removes the wires of every net
+       whose pins changed. Signoff's equivalence then compares its netlist
+       with the synthesized new RTL before anything is routed.
+   * - ``7_2_route``
+     - In a scratch session read from the edit's DEF, every other net becomes
+       a special net with its wires as special wires, so the router cannot
+       move it. Only the patch's nets are routed, on Metal2 and Metal3 with
+       Metal1 for pin access, and an antenna break may be mended only with a
+       jumper, since a diode is a new cell.
+   * - ``7_3_wires``
+     - Writes the patch's routing into the edit's database, so that every
+       other net keeps its released wiring and the database keeps every other
+       property of the release.
+   * - ``7_4_final``
+     - The level's own final stage: database, DEF, netlist and extraction.
+
+The GDS is streamed from the patched DEF, and release 1.2's fill is kept,
+less the fill shapes that the patch's new wires need room from
+(``flow/common/eco_fill.py``). The base layers, and every layer that the patch
+does not route on, stay exactly as released, which signoff's ``frozen`` check
+holds on the database side and the layer-by-layer XOR of the GDS holds on the
+mask side. The partition's views are written again from its patched database,
+and their clock insertion must equal the release's
+(``scripts/compare_views.py``) before the top is built on them.
 
 Metal fill
 ----------

@@ -12,11 +12,12 @@ eco_expect _29261_ A $registers.double_event
 eco_expect _29261_ Y _09672_
 eco_expect $registers.status_seen\$_DFF_PN0_ Q $registers.status_seen
 
-# Take the AND-OR of group 9, about 140 um from the gate, and wire it as an OR
-eco_spare spare_g09_a21o_2
+# Take the AND-OR of group 21, about 200 um from the gate, and wire it as an OR
+# Group 9 lies nearer, but its tie nets run on Metal4, which rerouting them would change.
+eco_spare spare_g21_a21o_2
 eco_new_net eco_status_open
-eco_connect spare_g09_a21o_2 A1 _09672_
-eco_connect spare_g09_a21o_2 A2 _09672_
-eco_connect spare_g09_a21o_2 B1 $registers.status_seen
-eco_connect spare_g09_a21o_2 X eco_status_open
+eco_connect spare_g21_a21o_2 A1 _09672_
+eco_connect spare_g21_a21o_2 A2 _09672_
+eco_connect spare_g21_a21o_2 B1 $registers.status_seen
+eco_connect spare_g21_a21o_2 X eco_status_open
 eco_connect _29262_ B eco_status_open

@@ -9,6 +9,8 @@ ECO_ROOT := $(FLOW_BUILD)/eco
 ECO_LP := $(ECO_ROOT)/link_partition
 ECO_TOP := $(ECO_ROOT)/spike_router
 ECO_LAYERS := Metal2-Metal3
+# Layers that the patch leaves as released, in the GDS check as in signoff's frozen table
+ECO_FROZEN_LAYERS := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 ECO_COMMON := $(FLOW_ROOT)/flow/common
 ECO_THREADS := 8
 ECO_LP_STAGE = $(LP_STAGE) NUM_CORES=$(ECO_THREADS)
@@ -177,13 +179,18 @@ eco-signoff-top: eco-final-top
 ECO_CHECK_PATHS := LP_FINAL_DIR=$(ECO_LP)/final TOP_FINAL_DIR=$(ECO_TOP)/final LP_SIGNOFF_OUT=$(ECO_LP)/signoff_full \
   TOP_SIGNOFF_OUT=$(ECO_TOP)/signoff_full LP_SYNTH_NETLIST=$(ECO_LP)/synth/1_synth.v \
   TOP_SYNTH_NETLIST=$(ECO_TOP)/synth/1_synth.v LP_VIEWS_DIR=$(ECO_LP)/views TOP_VIEWS_DIR=$(ECO_TOP)/views \
-  TOP_DESIGN=$(FLOW_ROOT)/eco/designs/spike_router.json CHECKS_BUILD=$(ECO_ROOT)/checks
+  TOP_DESIGN=$(FLOW_ROOT)/eco/designs/spike_router.json CHECKS_BUILD=$(ECO_ROOT)/checks \
+  GDS_XOR_FROZEN_link_partition=$(ECO_FROZEN_LAYERS) GDS_XOR_FROZEN_spike_router=$(ECO_FROZEN_LAYERS)
 ECO_CHECKS = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/scripts/checks.mk $(ECO_CHECK_PATHS)
 ECO_HANDOFF := $(FLOW_BUILD)/handoff
 
 .PHONY: eco-own-checks eco-handoff eco-worst-paths eco-fill-timing eco-reports eco-pictures
 eco-own-checks:
-	$(ECO_CHECKS) own-checks
+	@status=0; \
+	$(ECO_CHECKS) own-checks || status=1; \
+	$(ECO_CHECKS) check-gds-xor-partition || status=1; \
+	$(ECO_CHECKS) check-gds-xor-top || status=1; \
+	exit $$status
 
 eco-handoff: eco-final-top $(ECO_LP_VIEWS)
 	$(call handoff_package,$(ECO_HANDOFF),$(ECO_TOP),$(ECO_LP),$(ECO_LP)/views)

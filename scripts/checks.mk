@@ -279,6 +279,27 @@ fill-timing:
 	echo "fill timing: tables in $(FILL_BUILD)"; \
 	exit $$status
 
+# Masks of the metal-only change: each level's final GDS against release 1.2's, layer by layer, with
+# the fill. Any base layer that differs fails, and so does any layer named in GDS_XOR_FROZEN_LEVEL.
+GDS_XOR_REFERENCE ?= $(CHECKS_ROOT)/build
+GDS_XOR_BUILD ?= $(CHECKS_ROOT)/build/eco
+GDS_XOR_FROZEN_link_partition ?=
+GDS_XOR_FROZEN_spike_router ?=
+GDS_XOR = $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/gds_xor.py --threads 4
+
+define gds_xor_level
+	@mkdir -p $(GDS_XOR_BUILD)/$(1)/reports
+	$(GDS_XOR) $(GDS_XOR_REFERENCE)/$(1)/final/final.gds $(GDS_XOR_BUILD)/$(1)/final/final.gds \
+	  $(if $(GDS_XOR_FROZEN_$(1)),--frozen $(GDS_XOR_FROZEN_$(1))) --out $(GDS_XOR_BUILD)/$(1)/reports/gds_xor.txt
+endef
+
+.PHONY: check-gds-xor-partition check-gds-xor-top
+check-gds-xor-partition:
+	$(call gds_xor_level,link_partition)
+
+check-gds-xor-top:
+	$(call gds_xor_level,spike_router)
+
 # Each check on its bad input must fail for the planted reason
 FAULTS := $(CHECKS_BUILD)/faults
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -371,4 +392,13 @@ own-check-faults:
 	$(EXPECT) 'FAIL small_block func hold at fast: .*fill_func_fast.slack line 5 unparsed' $(CHECKS_PYTHON) \
 	  $(CHECKS_ROOT)/scripts/fill_timing_table.py --level small_block --modes func \
 	  --dir $(FAULTS)/fill_timing/unparsed --out $(FAULTS)/fill_timing/unparsed.txt
+	@echo "faults: GDS XOR, a metal change that passes, an Activ rectangle moved in a cell placed twice, a change"
+	@echo "faults: on a frozen layer and a missing file"
+	$(KLAYOUT_PYTHON) $(CHECKS_CASES)/gds_xor/make_layouts.py $(FAULTS)/gds_xor
+	$(GDS_XOR) $(FAULTS)/gds_xor/reference.gds $(FAULTS)/gds_xor/metal_change.gds
+	$(EXPECT) 'FAIL base layer Activ.drawing \(1/0\) differs: 2.000 um2 in 4 polygons' $(GDS_XOR) \
+	  $(FAULTS)/gds_xor/reference.gds $(FAULTS)/gds_xor/moved_activ.gds
+	$(EXPECT) 'FAIL frozen layer Metal3.drawing \(30/0\) differs' $(GDS_XOR) $(FAULTS)/gds_xor/reference.gds \
+	  $(FAULTS)/gds_xor/metal_change.gds --frozen Metal3
+	$(EXPECT) 'FAIL cannot read .*none.gds: no such file' $(GDS_XOR) $(FAULTS)/gds_xor/reference.gds $(FAULTS)/none/none.gds
 	@echo "faults: every own check failed on its bad input"
