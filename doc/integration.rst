@@ -9,22 +9,57 @@ to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
-This note describes release 1.1, built by ``make signoff`` from a clean
-checkout with an empty build folder (``runs/spike_router/clean_checkout.rst``).
-Both levels pass their whole signoff runs there, recorded in
+This note describes release 1.2, the tape-out database, built by ``make
+signoff`` from a clean checkout with an empty build folder
+(``runs/spike_router/clean_checkout.rst``), and release 1.3, a metal-only
+change on it. Both levels pass their whole signoff runs, recorded in
 ``runs/signoff.csv``; flat timing across both levels passes in both modes at
 slow and fast; every own check passes; and ``make handoff`` builds and checks
-the package. The release's top is the "clock-pin" layout: the pop-last local
-merge, the top's clock tree balanced to the partitions' mean register, and
-each partition's clock pin driven by a buffer of its own (commit 24158fc),
-and, new in release 1.1, the partition's views written with that buffer's
-edge at their clock pin (commit 1c8e3e5). Figures below say which layout
-they come from: release 1.1, or earlier ones kept for comparison: release 1.0
-(flow of 692d5ed, views with an ideal clock edge), the first pass (commit
-0a77d55, before the spine stage),
-the second route of the spine stage (055b957), the third route (c5efd27) and
-the mean tree (3e74823, the same placement as release 1.0 without the
-clock-pin buffers).
+the package. Figures below say which layout they come from: release 1.2 or
+1.3, release 1.1, or earlier ones kept for comparison: release 1.0 (flow of
+692d5ed, views with an ideal clock edge), the first pass (commit 0a77d55,
+before the spine stage), the second route of the spine stage (055b957), the
+third route (c5efd27) and the mean tree (3e74823, the same placement as
+release 1.0 without the clock-pin buffers).
+
+Release 1.3
+-----------
+
+Release 1.3 changes one register rule and nothing else at the block's
+boundary. ECC_STATUS of every port window holds the index of the first double
+error since reset or the last write, where release 1.2 held the last one
+(*Bhujang-ER interface*, Port registers and Changes). Software that reads it
+after a burst of double errors gets the entry that failed first; a write
+still clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Change from release 1.2
+   * - Function
+     - ECC_STATUS as above; every other register, every port and every
+       latency is unchanged.
+   * - GDS
+     - Metal1, Via1, Metal2, Via2 and Metal3 change, fill on Metal2 and
+       Metal3 included, at both levels. Activ, GatPoly, Cont, every implant
+       and well, and every layer from Via3 up are exactly as released,
+       fill included (the layer-by-layer XOR of ``make eco-own-checks``).
+   * - LEF abstracts
+     - unchanged, pins, obstructions and antenna areas included: the patch is
+       inside each level and moves no pin.
+   * - Liberty views
+     - The partition's clock insertion equals release 1.2's at every corner.
+       Eight of its 1,408 other tables moved, by at most 2.8 ps at slow (the
+       setup of ``rst_router_n`` and ``test_mode`` and the hold of
+       ``scan_en``). Use release 1.3's views with release 1.3's GDS.
+   * - Netlists and SPEF
+     - one spare ``sg13g2_a21o_2`` a level joined in, and five nets a level
+       routed again; no cell added, removed, resized or moved.
+
+The figures of release 1.3 come from the trial in the working build until
+its clean-checkout run is made (``runs/release_1_3.rst``).
 
 Hand-off package
 ----------------

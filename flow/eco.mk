@@ -163,17 +163,27 @@ ECO_TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/views/spike_rout
 $(foreach corner,$(TOP_CORNERS),$(eval $(call eco_stage,$(ECO_TOP),7_views_$(corner),$(TOP_FLOW)/views.tcl,$(ECO_TOP)/final/final.v,$(ECO_TOP)/views/spike_router_$(corner).lib,$(ECO_TOP_STAGE) STAGE_TOOL=sta,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(ECO_LP)/final,$(ECO_TOP)/final/final_$(corner).spef $(ECO_LP)/final/final.v $(ECO_LP)/final/final_$(corner).spef)))
 $(eval $(call eco_stage,$(ECO_TOP),7_abstract,$(TOP_FLOW)/abstract.tcl,$(ECO_TOP)/final/final.odb,$(ECO_TOP)/views/spike_router.lef,$(ECO_TOP_STAGE),CORNERS=slow SCAN_FREE=0,$(FLOW_ROOT)/flow/common/abstract_pins.tcl $(FLOW_ROOT)/flow/common/antenna_areas.py))
 
+# The block's own views against release 1.2's, for the integration notes
+$(ECO_TOP)/reports/views_compare.txt: $(ECO_TOP_VIEW_LIBS) $(TOP_VIEW_LIBS) $(FLOW_ROOT)/scripts/compare_views.py
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_ROOT)/scripts/compare_views.py $(TOP_BUILD)/views $(ECO_TOP)/views --cell spike_router \
+	  > $@.partial || (cat $@.partial; exit 1)
+	@grep -E 'PASS|moved' $@.partial
+	@mv $@.partial $@
+
 eco-final-partition: $(ECO_LP)/final/final.gds $(ECO_LP_VIEWS) $(ECO_LP)/reports/views_compare.txt \
   $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(ECO_LP)/reports/6_3_timing_$(mode)_$(corner).rpt))
-eco-final-top: $(ECO_TOP)/final/final.gds $(ECO_TOP_VIEW_LIBS) $(ECO_TOP)/views/spike_router.lef \
+eco-final-top: $(ECO_TOP)/final/final.gds $(ECO_TOP_VIEW_LIBS) $(ECO_TOP)/views/spike_router.lef $(ECO_TOP)/reports/views_compare.txt \
   $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/reports/6_3_timing_$(mode)_$(corner).rpt))
 
 # Whole signoff runs of release 1.3; the top's levels check reads the partition's
-eco-signoff-partition: eco-final-partition
-	cd $(FLOW_ROOT) && signoff run signoff/eco/link_partition.toml -j $(ECO_THREADS) --out $(ECO_LP)/signoff_full
+# RECORD=1 renews their figures in runs/signoff.csv, as a release run does.
+ECO_RECORD = $(if $(RECORD),--record)
+eco-signoff-partition: eco-final-partition $(ECO_SOURCE)/.patched $(ECO_LP)/synth/1_synth.v
+	cd $(FLOW_ROOT) && signoff run signoff/eco/link_partition.toml -j $(ECO_THREADS) $(ECO_RECORD) --out $(ECO_LP)/signoff_full
 
-eco-signoff-top: eco-final-top
-	cd $(FLOW_ROOT) && signoff run signoff/eco/spike_router.toml -j $(ECO_THREADS) --out $(ECO_TOP)/signoff_full
+eco-signoff-top: eco-final-top $(ECO_SOURCE)/.patched $(ECO_TOP)/synth/1_synth.v
+	cd $(FLOW_ROOT) && signoff run signoff/eco/spike_router.toml -j $(ECO_THREADS) $(ECO_RECORD) --out $(ECO_TOP)/signoff_full
 
 # Own checks, hand-off package and records of release 1.3's layouts
 ECO_CHECK_PATHS := LP_FINAL_DIR=$(ECO_LP)/final TOP_FINAL_DIR=$(ECO_TOP)/final LP_SIGNOFF_OUT=$(ECO_LP)/signoff_full \

@@ -41,6 +41,48 @@ link_partition,setup_slack_ns,0.141401
 link_partition,synth_cells,18580
 link_partition,timed_endpoints,12344
 link_partition,wire_length_um,1.30357e+06
+link_partition-eco,bench_ahb_waits_link_commit,8
+link_partition-eco,bench_ahb_waits_link_register,7
+link_partition-eco,bench_ahb_waits_link_table_read,8
+link_partition-eco,bench_ahb_waits_local_commit,7
+link_partition-eco,bench_ahb_waits_local_register,6
+link_partition-eco,bench_ahb_waits_local_table_read,7
+link_partition-eco,bench_ahb_waits_port_enable,5
+link_partition-eco,bench_cycles,9100
+link_partition-eco,bench_events_per_cycle,5
+link_partition-eco,bench_latency_cycles,8
+link_partition-eco,bench_pair_latency_link0_link1,8
+link_partition-eco,bench_pair_latency_link0_link2,8
+link_partition-eco,bench_pair_latency_link0_link3,8
+link_partition-eco,bench_pair_latency_link0_local,7
+link_partition-eco,bench_pair_latency_link1_link0,8
+link_partition-eco,bench_pair_latency_link1_link2,8
+link_partition-eco,bench_pair_latency_link1_link3,8
+link_partition-eco,bench_pair_latency_link1_local,7
+link_partition-eco,bench_pair_latency_link2_link0,8
+link_partition-eco,bench_pair_latency_link2_link1,8
+link_partition-eco,bench_pair_latency_link2_link3,8
+link_partition-eco,bench_pair_latency_link2_local,7
+link_partition-eco,bench_pair_latency_link3_link0,8
+link_partition-eco,bench_pair_latency_link3_link1,8
+link_partition-eco,bench_pair_latency_link3_link2,8
+link_partition-eco,bench_pair_latency_link3_local,7
+link_partition-eco,bench_pair_latency_local_link0,8
+link_partition-eco,bench_pair_latency_local_link1,8
+link_partition-eco,bench_pair_latency_local_link2,8
+link_partition-eco,bench_pair_latency_local_link3,8
+link_partition-eco,cell_area_um2,374766
+link_partition-eco,core_area_um2,1.1655e+06
+link_partition-eco,die_area_um2,1.19883e+06
+link_partition-eco,excepted_endpoints,0
+link_partition-eco,exceptions,4
+link_partition-eco,hold_slack_ns,0.04789
+link_partition-eco,period_ns,8.474
+link_partition-eco,power_mw,8.50891
+link_partition-eco,setup_slack_ns,0.141401
+link_partition-eco,synth_cells,18499
+link_partition-eco,timed_endpoints,12344
+link_partition-eco,wire_length_um,1.30388e+06
 spike_router,bench_ahb_waits_link_commit,8
 spike_router,bench_ahb_waits_link_register,7
 spike_router,bench_ahb_waits_link_table_read,8
