@@ -235,7 +235,7 @@ ECC_STATUS first-error change.
      - serious
      - The release makes the ECC_STATUS first-error change instead, which
        moves no other register.
-     - bench run ecc_first, failing on release 1.2's RTL and passing on
+     - bench run ``test=errors,ecc_first``, failing on release 1.2's RTL and passing on
        release 1.3's (``runs/release_1_3_function.rst``)
    * - R22
      - A ``dont_touch`` cell takes no new connection, so the spares that the

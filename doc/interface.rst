@@ -220,7 +220,7 @@ s      p      Outcome
 =====  =====  ===================================================================
 0      0      no error
 any    1      single error: the bit at position ``s`` is inverted (none when s = 0); counted in SINGLE_ERRORS
-not 0  0      double error: the event is dropped; counted in DOUBLE_ERRORS, its index held in ECC_STATUS
+not 0  0      double error: the event is dropped; counted in DOUBLE_ERRORS, its index held in ECC_STATUS unless an earlier one is held
 =====  =====  ===================================================================
 
 Tables are not initialized by any reset. You must write every entry that an
@@ -485,6 +485,10 @@ a counter or ECC_STATUS in the cycle in which it would record an event wins,
 and that event is not recorded. An event dropped for bad parity is not
 looked at further, so it never counts as an ECC error.
 
+Once ECC_STATUS holds a double error, later ones are counted in
+DOUBLE_ERRORS alone until you write the register. A double error in the
+cycle of that write is not recorded, so the next one becomes the first.
+
 ======  ===============  ======  =======================================================
 Offset  Register         Access  Bits
 ======  ===============  ======  =======================================================
@@ -492,8 +496,9 @@ Offset  Register         Access  Bits
 0x04    WAIT_BOUND       rw      [7:0] merge wait bound in cycles
 0x08    SOURCE_MASK      rw      [3:0] sources, by slot, that the merge waits for
 0x0C    DEAD_MASK        rw      [4:0] destinations out of service (link windows only)
-0x10    ECC_STATUS       rw      [9:0] index of the last double error, [16] a double error
-                                 has been seen; a write clears both
+0x10    ECC_STATUS       rw      [9:0] index of the first double error since a router
+                                 reset or the last write, [16] a double error has been
+                                 seen; a write clears both
 0x20    PARITY_ERRORS    rw      [15:0] events dropped for bad parity
 0x24    SINGLE_ERRORS    rw      [15:0] single errors corrected
 0x28    DOUBLE_ERRORS    rw      [15:0] events dropped for a double error
@@ -654,3 +659,20 @@ resets high while shifting. With ``scan_en`` high both clocks shift the
 chains, each at up to 25 MHz, and the SRAMs are disabled. Chains 0 to 7 run
 on ``clk_router`` through the top and then ``u_link0`` to ``u_link3``, and
 chain 8 runs on ``clk_fabric``.
+
+Changes
+-------
+
+=======  ====================================================================
+Release  Change
+=======  ====================================================================
+1.3      ECC_STATUS holds the index of the first double error since a router
+         reset or the last write. Release 1.2 held the index of the last one.
+=======  ====================================================================
+
+A failing row or bank gives a burst of double errors. If you read ECC_STATUS
+after the burst, as a polling driver does, release 1.2 showed only the last
+index, and a later error in another entry hid the first one. The first index
+names the entry that failed first. Bit 16, the clear on write, the write's
+priority over a double error in the same cycle, DOUBLE_ERRORS and every other
+register are as in release 1.2.
