@@ -235,8 +235,8 @@ ECC_STATUS first-error change.
      - serious
      - The release makes the ECC_STATUS first-error change instead, which
        moves no other register.
-     - bench run ``test=errors,ecc_first``, failing on release 1.2's RTL and passing on
-       release 1.3's (``runs/release_1_3_function.rst``)
+     - bench run ``test=errors,ecc_first``, failing on release 1.2's RTL
+       and passing on release 1.3's (``runs/release_1_3_function.rst``)
    * - R22
      - A ``dont_touch`` cell takes no new connection, so the spares that the
        patch uses must lose it. An antenna diode is a new cell. The

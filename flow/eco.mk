@@ -75,27 +75,8 @@ $(ECO_LP)/reports/views_compare.txt: $(filter-out %.gds,$(ECO_LP_VIEWS) $(LP_VIE
 $(ECO_TOP)/stamps/7_1_edit.sha256: $(ECO_LP)/reports/views_compare.txt
 
 # Synthesis of release 1.3's RTL, which equivalence compares with the patched netlists
-eco_design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, os; path = "$(FLOW_ROOT)/eco/designs/$(1).json"; print(" ".join(json.load(open(path))["files"]) if os.path.exists(path) else "")'))
-define eco_synthesis
-$(ECO_ROOT)/$(1)/stamps/synth.sha256: $(ECO_SOURCE)/.patched $(PLATFORM_STAMP) FORCE
-	@$$(STAMP) $$@ $(call eco_design_files,$(1)) $(FLOW_ROOT)/eco/designs/$(1).json $(2) \
-	  $(FLOW_ROOT)/constraints/$(1).func.sdc $(PLATFORM_STAMP)
-
-$(ECO_ROOT)/$(1)/synth/1_synth.v: $(ECO_ROOT)/$(1)/stamps/synth.sha256
-	@rm -f $$@
-	@mkdir -p $(ECO_ROOT)/$(1)/synth
-	@echo "synth: $(1), release 1.3"
-	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(ECO_ROOT)/$(1)/synth VERILOG_FILES="$(call eco_design_files,$(1))" clean_synth
-	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(ECO_ROOT)/$(1)/synth NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(call eco_design_files,$(1))" \
-	  $(ECO_ROOT)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
-	  > $(ECO_ROOT)/$(1)/synth/synth.log 2>&1 || (tail -30 $(ECO_ROOT)/$(1)/synth/synth.log; exit 1)
-	cp $(ECO_ROOT)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
-endef
-
-$(eval $(call eco_synthesis,link_partition,$(LP_CONFIG)))
-$(eval $(call eco_synthesis,spike_router,$(TOP_CONFIG)))
+$(eval $(call synthesis,link_partition,$(LP_CONFIG),$(ECO_LP),$(FLOW_ROOT)/eco/designs/link_partition.json,$(ECO_SOURCE)/.patched))
+$(eval $(call synthesis,spike_router,$(TOP_CONFIG),$(ECO_TOP),$(FLOW_ROOT)/eco/designs/spike_router.json,$(ECO_SOURCE)/.patched))
 
 # Streams of the patched layouts; fill is release 1.2's, cut back around the patch's new wires
 $(eval $(call stream_gds,link_partition,$(ECO_LP),$(LP_GDS_INPUTS),$(LP_LEFS)))

@@ -6,7 +6,6 @@ FLOW_THREADS := $(or $(THREADS),8)
 STAMP := bash $(FLOW_ROOT)/flow/common/stamp.sh
 PLATFORM_STAMP := $(FLOW_BUILD)/platform/ihp-sg13g2.stamp
 PLATFORM_LIB := $(FLOW_BUILD)/platform/ihp-sg13g2/lib
-design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/designs/$(1).json"))["files"]))'))
 
 .PHONY: platform synth-partition floorplan-partition place-partition timing-partition views-partition \
   cts-partition route-partition routed-partition final-partition picture-partition signoff-partition ci-partition check-floorplan \
@@ -21,36 +20,38 @@ platform:
 
 $(PLATFORM_STAMP): platform
 
-# Synthesis of one level: name and configuration
+# Synthesis of one level: name, configuration, build folder, design file and a prerequisite of
+# its sources
 # ORFS is started afresh whenever the content of an input changes, then the netlist is counted
 # and checked for the withdrawn memory before it is published.
+design_sources = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, os; path = "$(1)"; print(" ".join(json.load(open(path))["files"]) if os.path.exists(path) else "")'))
 define synthesis
-$(FLOW_BUILD)/$(1)/stamps/synth.sha256: $(PLATFORM_STAMP) FORCE
-	@$$(STAMP) $$@ $(call design_files,$(1)) $(FLOW_ROOT)/designs/$(1).json $(2) \
+$(3)/stamps/synth.sha256: $(PLATFORM_STAMP) $(5) FORCE
+	@$$(STAMP) $$@ $(call design_sources,$(4)) $(4) $(2) \
 	  $(FLOW_ROOT)/constraints/$(1).func.sdc $(PLATFORM_STAMP)
 
-$(FLOW_BUILD)/$(1)/synth/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/synth.sha256
+$(3)/synth/1_synth.v: $(3)/stamps/synth.sha256
 	@rm -f $$@
-	@mkdir -p $(FLOW_BUILD)/$(1)/synth
-	@echo "synth: $(1)"
+	@mkdir -p $(3)/synth
+	@echo "synth: $(1) from $(notdir $(4))"
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(FLOW_BUILD)/$(1)/synth NUM_CORES=$(FLOW_THREADS) clean_synth
+	  WORK_HOME=$(3)/synth VERILOG_FILES="$(call design_sources,$(4))" clean_synth
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(FLOW_BUILD)/$(1)/synth NUM_CORES=$(FLOW_THREADS) \
-	  $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
-	  > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1)
-	python3 $(FLOW_ROOT)/scripts/synth_cells.py $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	  WORK_HOME=$(3)/synth NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(call design_sources,$(4))" \
+	  $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	  > $(3)/synth/synth.log 2>&1 || (tail -30 $(3)/synth/synth.log; exit 1)
+	python3 $(FLOW_ROOT)/scripts/synth_cells.py $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
 	  $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib | tee $(FLOW_BUILD)/$(1)/synth/cells.rpt
-	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+	  $(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib | tee $(3)/synth/cells.rpt
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn_macro.py $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
 	bash $(FLOW_ROOT)/scripts/check_clock_gates.sh \
-	  $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_1_yosys_canonicalize.rtlil \
-	  $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(1)
-	cp $(FLOW_BUILD)/$(1)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+	  $(3)/synth/results/ihp-sg13g2/$(1)/base/1_1_yosys_canonicalize.rtlil \
+	  $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $(1)
+	cp $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 endef
 
-$(eval $(call synthesis,link_partition,$(FLOW_ROOT)/flow/link_partition/config.mk))
-$(eval $(call synthesis,spike_router,$(FLOW_ROOT)/flow/spike_router/config.mk))
+$(eval $(call synthesis,link_partition,$(FLOW_ROOT)/flow/link_partition/config.mk,$(FLOW_BUILD)/link_partition,$(FLOW_ROOT)/designs/link_partition.json))
+$(eval $(call synthesis,spike_router,$(FLOW_ROOT)/flow/spike_router/config.mk,$(FLOW_BUILD)/spike_router,$(FLOW_ROOT)/designs/spike_router.json))
 
 synth-partition: $(FLOW_BUILD)/link_partition/synth/1_synth.v
 synth-top: $(FLOW_BUILD)/spike_router/synth/1_synth.v
