@@ -42,6 +42,18 @@ term, so the patch is one spare a level and three moved pins
        ``eco_status_open`` (new), tie nets ``spare_g21_low0`` and
        ``spare_g21_low1``
 
+The pictures show each level's routed layout with the patch's area boxed,
+and that area with the patch's wires alone (``make eco-pictures``):
+
+.. image:: link_partition/link_partition_release_1_3_patch.png
+   :alt: The partition's patch, from the gate at the right to group 6's spare at the top left
+
+.. image:: spike_router/spike_router_release_1_3_patch.png
+   :alt: The top's patch, from the local lookup's gate at the right to group 21's spare at the left
+
+The whole levels are in ``runs/link_partition/link_partition_release_1_3.png``
+and ``runs/spike_router/spike_router_release_1_3.png``.
+
 Signoff's equivalence compares each edited netlist with the synthesis of
 release 1.3's RTL before anything is routed, and passes at both levels
 (6 of 6 items). Release 1.2's final partition against the same netlist fails,
@@ -85,6 +97,12 @@ components, pins and special nets before them.
    * - Partition wire length (um, signoff)
      - 1,303,570
      - 1,303,900
+
+The patched path, from ``double_event`` through the inverter, the spare and
+the NAND3 to the clock gate, has 6.37 ns of setup slack at slow in the
+partition and 5.57 ns at the top (the flow's timing of the final databases,
+functional mode). The spare and its wires add 0.33 ns and 0.45 ns, within the
+0.6 ns that the plan budgets for a fix at a group's reach.
 
 The partition's views, written again from its patched database, keep release
 1.2's clock insertion to the last digit at every corner

@@ -35,8 +35,8 @@ set margin [expr {30 * $dbu}]
 set area [lmap value $box sign {-1 -1 1 1} {expr {double($value + $sign * $margin) / $dbu}}]
 puts "eco picture: patch wires within [lmap value $area {format %.1f $value}] um"
 
-# Draw the whole level, then the patch's area, with only the patch's nets, highlighted
-# The whole level is drawn at PICTURE_RESOLUTION um a pixel, the area at 0.1 um a pixel.
+# Draw the patch's area with only the patch's nets, highlighted, at 0.1 um a pixel, then the whole
+# level with every signal net at PICTURE_RESOLUTION um a pixel and the patch's area boxed
 set ::picture_area $area
 set ::patch_nets $patch_nets
 set view {
@@ -54,9 +54,18 @@ set view {
     puts "eco picture: $name highlighted ($found)"
   }
   gui::clear_selections
+  save_image -area $::picture_area -resolution 0.1 [file rootname $::env(STAGE_OUTPUT)]_area.png
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Rulers" visible true
+  lassign $::picture_area x0 y0 x1 y1
+  gui::add_ruler $x0 $y0 $x1 $y0
+  gui::add_ruler $x1 $y0 $x1 $y1
+  gui::add_ruler $x1 $y1 $x0 $y1
+  gui::add_ruler $x0 $y1 $x0 $y0
   gui::fit
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(STAGE_OUTPUT)
-  save_image -area $::picture_area -resolution 0.1 [file rootname $::env(STAGE_OUTPUT)]_area.png
 }
 file mkdir [file dirname $::env(STAGE_OUTPUT)]
 gui::show $view false

@@ -47,3 +47,19 @@ Run on the GDS of the trial of the views with the clock-pin edge (commit
 The placement and routes changed with the views, and neither of release 1.0's
 two gates, nor any other, reaches the rule's limit of 200 with no gate
 counted as protected.
+
+Release 1.3 layout
+------------------
+
+Run on the GDS of release 1.3's trial in the working build, whose layout is
+release 1.2's with the metal-only patch, the partitions merged in::
+
+   antenna strict: Ant.b_Metal3: 2 gate polygons, worst cumulative ratio 200.4
+   (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1 and Ant.b_TopMetal2 list the same 2)
+
+The two polygons are the gate fingers of one input of ``_17917_``
+(``sg13g2_nor2_1``, at 2107.3, 977.3 um) in the top's local region, 1.5 mm
+from the patch, so the gate is release 1.2's, whose layout the report had not
+read before. It stays listed, 0.2% over the rule, with no diode added, since
+a diode would be a new cell in a metal-only release. No gate inside a
+partition, and none on the patch's nets, is listed.

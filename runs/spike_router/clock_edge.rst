@@ -123,3 +123,20 @@ A first version of the report matched the kit's views by a pattern, which at
 each corner also took the 1.35 V and 1.65 V libraries; the latter replaced the
 corner's own cells and gave latencies a third too short. The report now names
 each corner's two libraries.
+
+Release 1.3
+-----------
+
+On release 1.3's layouts (the trial in the working build, whose clock trees
+are release 1.2's), the report gives the same picture at every corner, the
+partitions' registers 0.002 to 0.014 ns earlier than the views place them::
+
+   clock edge: slow corner, link_partition alone: 2679 register clock pins, edge 0.122 ns at clk_router, first loads at 0.022 ns, slew 0.164 ns, registers 0.634 to 2.194 ns (mean 1.465)
+   u_link0    u_link0_clock_pin/X          sg13g2_buf_8      0.125    0.142     0.038    1.433    -0.010    -0.011
+   u_link1    u_link1_clock_pin/X          sg13g2_buf_8      0.121    0.139     0.038    1.431    -0.012    -0.012
+   u_link2    u_link2_clock_pin/X          sg13g2_buf_8      0.118    0.136     0.037    1.430    -0.013    -0.014
+   u_link3    u_link3_clock_pin/X          sg13g2_buf_8      0.128    0.146     0.038    1.435    -0.008    -0.009
+
+At typical the figures are -0.005 to -0.008 ns, and at fast -0.002 to
+-0.005 ns. The partition holds 16 more register clock pins than in release 1.1, the
+spare flops, which the tree clocks as sinks of its leaves.
