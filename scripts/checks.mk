@@ -155,7 +155,12 @@ power-split:
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
 
 # Clock edge at each partition's clock pin against the views' edge (review row P29), from the
-# signoff runs' layouts and parasitics at each corner; a report with no limit
+# signoff runs' layouts and parasitics at each corner. The registers' offset is a report with no
+# limit; the drivers' cell and slew are checked against the views' edge.
+# The views' edge must come from the top's driver, the cell that the top's tree stage puts beside
+# each partition's pin, within 0.010 ns of slew (about 0.005 ns of the registers' clock, P29)
+CLOCK_EDGE_CELL := $(shell sed -n 's/.*PARTITION_CLOCK_CELL=\([^ ]*\).*/\1/p' $(CHECKS_ROOT)/flow/spike_router/top.mk)
+CLOCK_EDGE_TOLERANCE ?= 0.010
 CLOCK_EDGE_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 CLOCK_EDGE_LIBS_typ := sg13g2_stdcell_typ_1p20V_25C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 CLOCK_EDGE_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -164,7 +169,8 @@ clock-edge:
 	@mkdir -p $(CHECKS_BUILD)/clock_edge
 	set -o pipefail; $(foreach corner,$(SPEF_CORNERS),\
 	  CORNER=$(word 1,$(subst =, ,$(corner))) TOP_NAME=spike_router BLOCK_NAME=link_partition PORT=clk_router \
-	  PORT_TCL=$(CHECKS_ROOT)/flow/link_partition/clock_pin.tcl \
+	  PORT_TCL=$(CHECKS_ROOT)/flow/link_partition/clock_pin.tcl PORT_CELL=$(CLOCK_EDGE_CELL) \
+	  EDGE_TOLERANCE_NS=$(CLOCK_EDGE_TOLERANCE) \
 	  LIBRARIES="$(addprefix $(PLATFORM_DIR_CHECKS)/lib/,$(CLOCK_EDGE_LIBS_$(word 1,$(subst =, ,$(corner)))))" \
 	  TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
 	  TOP_SDC=$(CHECKS_ROOT)/constraints/spike_router.func.sdc BLOCK_NETLIST=$(LP_SIGNOFF_OUT)/layout/final.v \

@@ -1,4 +1,4 @@
-# Clock edge at each partition's clock pin, flat against the partition's view (a report, not a check)
+# Clock edge at each partition's clock pin, flat against the partition's view
 #
 # The partition's timing views are written with the input transition at clk_router that
 # PORT_TCL's clock_pin_transition gives for the corner (review row P29). This session times the
@@ -7,7 +7,7 @@
 # later its registers' clocks come, counted from those loads, than the view's timing says. Run
 # by 'make clock-edge' with:
 #   CORNER LIBRARIES TOP_NAME TOP_NETLIST TOP_SPEF TOP_SDC BLOCK_NAME BLOCK_NETLIST BLOCK_SPEF BLOCK_SDC PORT
-#   PORT_TCL
+#   PORT_TCL PORT_CELL EDGE_TOLERANCE_NS
 # An empty figure stops the session, so that a report never shows a missing value as a number.
 
 set corner $::env(CORNER)
@@ -100,6 +100,8 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 puts [format "%-10s %-28s %-14s %8s %8s %9s %8s %9s %9s" instance "top driver" cell "drv slew" "pin slew" "wire" "latency" "vs view" "worst"]
+set driver_slews {}
+set other_cells {}
 foreach instance [lsort [lmap cell $instances {get_full_name $cell}]] {
   set net [get_nets -of_objects [get_pins $instance/$port]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -109,6 +111,10 @@ foreach instance [lsort [lmap cell $instances {get_full_name $cell}]] {
   }
   set cell [get_property [get_cells -of_objects $driver] ref_name]
   set driver_slew [figure $driver slew_max_rise]
+  lappend driver_slews $driver_slew
+  if {$cell ne $::env(PORT_CELL)} {
+    lappend other_cells "$instance ($cell)"
+  }
   set driver_arrival [figure $driver arrival_max_rise]
   lassign [first_loads [get_nets $instance/$port]] loads slew
   lassign [register_arrivals $instance/] count low mean high
@@ -121,3 +127,21 @@ puts "clock edge: drv slew and pin slew are the top driver's and the partition's
 puts "clock edge: wire is the delay from the driver to those loads; latency is the mean register clock arrival"
 puts "clock edge: after them; vs view is how much later that is than with the view's edge, worst the same"
 puts "clock edge: for the latest register"
+
+# Check the views' edge against the top's drivers
+# The views take clock_pin_transition as the pin's input slew, a figure measured on a layout, so
+# the check fails when a partition's driver is another cell than PORT_CELL, or when the drivers'
+# mean slew is more than EDGE_TOLERANCE_NS from the views' figure.
+set mean_slew [expr {[tcl::mathop::+ {*}$driver_slews] / [llength $driver_slews]}]
+set error [expr {$mean_slew - [clock_pin_transition $corner]}]
+if {[llength $other_cells] > 0} {
+  puts "clock edge: FAIL $corner: driven by another cell than $::env(PORT_CELL): $other_cells"
+  exit 1
+}
+if {abs($error) > $::env(EDGE_TOLERANCE_NS)} {
+  puts [format "clock edge: FAIL %s: drivers' mean slew %.3f ns, the views' edge %.3f ns, %+.4f ns off, over %.4f ns" \
+    $corner $mean_slew [clock_pin_transition $corner] $error $::env(EDGE_TOLERANCE_NS)]
+  exit 1
+}
+puts [format "clock edge: pass %s: every partition driven by %s, mean slew %.3f ns against the views' %.3f ns (%+.3f ns, within %.3f ns)" \
+  $corner $::env(PORT_CELL) $mean_slew [clock_pin_transition $corner] $error $::env(EDGE_TOLERANCE_NS)]

@@ -140,3 +140,22 @@ partitions' registers 0.002 to 0.014 ns earlier than the views place them::
 At typical the figures are -0.005 to -0.008 ns, and at fast -0.002 to
 -0.005 ns. The partition holds 16 more register clock pins than in release 1.1, the
 spare flops, which the tree clocks as sinks of its leaves.
+
+The views' edge is now checked as well as reported. At each corner the report
+fails when a partition's clock pin is driven by another cell than the
+``PARTITION_CLOCK_CELL`` of ``flow/spike_router/top.mk``, or when the
+drivers' mean slew is more than 0.010 ns from ``clock_pin_transition``, about
+0.005 ns of the registers' clock. On release 1.3's trial::
+
+   clock edge: pass slow: every partition driven by sg13g2_buf_8, mean slew 0.123 ns against the views' 0.122 ns (+0.001 ns, within 0.010 ns)
+   clock edge: pass typ: every partition driven by sg13g2_buf_8, mean slew 0.076 ns against the views' 0.077 ns (-0.001 ns, within 0.010 ns)
+   clock edge: pass fast: every partition driven by sg13g2_buf_8, mean slew 0.047 ns against the views' 0.048 ns (-0.001 ns, within 0.010 ns)
+
+It was seen failing on the same layouts with a tolerance of 0.0005 ns and with
+another cell named as the driver::
+
+   clock edge: FAIL slow: drivers' mean slew 0.123 ns, the views' edge 0.122 ns, +0.001 ns off, over 0.001 ns
+   clock edge: FAIL slow: driven by another cell than sg13g2_buf_16: {u_link0 (sg13g2_buf_8)} {u_link1 (sg13g2_buf_8)} ...
+
+Both bad inputs need the routed layouts, so they are not among the cases that
+CI runs.
