@@ -160,6 +160,15 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 374,766 (23,753 placed cells, 224 spares)
+   * - release 1.3 trial, the metal-only change on release 1.2's database,
+       ``runs/release_1_3.rst``, SIGNOFF PASS, frozen 14 of 14
+     - signoff
+     - +0.141
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 374,766 (no cell added or moved; one spare joined in)
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
@@ -556,6 +565,15 @@ recorded with --record.
      - 0
      - 0
      - 30,923 placed cells, the trial's DEF
+   * - release 1.3 trial, the metal-only change on release 1.2's database,
+       ``runs/release_1_3.rst``, SIGNOFF PASS, frozen 14 of 14
+     - signoff, own checks, hand-off
+     - +0.226
+     - 0
+     - +0.031 (slow), +0.032 (fast)
+     - 0
+     - 0
+     - 30,923 placed cells (no cell added or moved; one spare joined in)
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -582,4 +600,6 @@ signoff run is in ``runs/spike_router/signoff.rst``.
 The metal fill and its density runs are in ``runs/fill.rst``, and timing with
 the fill of each level's GDS, which signoff's extraction does not read, is in
 ``runs/fill_timing.rst``. The spare cells' layouts are in
-``runs/spare_cells.rst``.
+``runs/spare_cells.rst``. Release 1.3's change is recorded in
+``runs/release_1_3_function.rst`` (specification, models and bench) and
+``runs/release_1_3.rst`` (the metal-only patch at both levels).

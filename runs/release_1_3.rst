@@ -96,7 +96,7 @@ components, pins and special nets before them.
      - +0.031
    * - Partition wire length (um, signoff)
      - 1,303,570
-     - 1,303,900
+     - 1,303,880
 
 The patched path, from ``double_event`` through the inverter, the spare and
 the NAND3 to the clock gate, has 6.37 ns of setup slack at slow in the
@@ -110,6 +110,45 @@ The partition's views, written again from its patched database, keep release
 2.77 ps at slow: the setup of ``rst_router_n`` and ``test_mode`` and the hold
 of ``scan_en``, whose worst endpoints are the patched gate's neighbors, and
 ``scan_out[0]``'s clock to output by 0.01 ps. The LEF abstract is unchanged.
+
+Sign-off
+--------
+
+Both levels' whole signoff runs of release 1.3 (``signoff/eco/``, with the
+locked limits, the density rules, ``files.synth`` the synthesis of release
+1.3's RTL, the bench of the patched copy with its new run, and the
+``[frozen]`` table) pass and are recorded in ``runs/signoff.csv``; the top's
+``levels`` check reads the partition's run::
+
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  frozen       14 of 14 items passed, 58 s
+   PASS  gatesim      24 of 24 items passed, 345 s
+   PASS  drc          3 of 3 items passed, 622 s
+   SIGNOFF PASS link_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       14 of 14 items passed, 112 s
+   PASS  rtl          6 of 6 items passed, 542 s
+   PASS  drc          3 of 3 items passed, 2796 s
+   SIGNOFF PASS spike_router-eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (signoff)
+     - Release 1.2
+     - Release 1.3 trial
+   * - Partition setup, hold (ns)
+     - +0.141, +0.048
+     - +0.1414, +0.0479
+   * - Top setup, hold (ns)
+     - +0.226, +0.030
+     - +0.2260, +0.0308
+   * - Partition, top power at typical (mW)
+     - 8.509, 56.044
+     - 8.509, 56.046
+   * - Top wire length (um)
+     - 3,054,945
+     - 3,055,560
 
 Masks that change
 -----------------

@@ -127,3 +127,47 @@ spike_router,setup_slack_ns,0.225948
 spike_router,synth_cells,20234
 spike_router,timed_endpoints,16252
 spike_router,wire_length_um,3.05494e+06
+spike_router-eco,bench_ahb_waits_link_commit,8
+spike_router-eco,bench_ahb_waits_link_register,7
+spike_router-eco,bench_ahb_waits_link_table_read,8
+spike_router-eco,bench_ahb_waits_local_commit,7
+spike_router-eco,bench_ahb_waits_local_register,6
+spike_router-eco,bench_ahb_waits_local_table_read,7
+spike_router-eco,bench_ahb_waits_port_enable,5
+spike_router-eco,bench_cycles,9100
+spike_router-eco,bench_events_per_cycle,5
+spike_router-eco,bench_latency_cycles,8
+spike_router-eco,bench_pair_latency_link0_link1,8
+spike_router-eco,bench_pair_latency_link0_link2,8
+spike_router-eco,bench_pair_latency_link0_link3,8
+spike_router-eco,bench_pair_latency_link0_local,7
+spike_router-eco,bench_pair_latency_link1_link0,8
+spike_router-eco,bench_pair_latency_link1_link2,8
+spike_router-eco,bench_pair_latency_link1_link3,8
+spike_router-eco,bench_pair_latency_link1_local,7
+spike_router-eco,bench_pair_latency_link2_link0,8
+spike_router-eco,bench_pair_latency_link2_link1,8
+spike_router-eco,bench_pair_latency_link2_link3,8
+spike_router-eco,bench_pair_latency_link2_local,7
+spike_router-eco,bench_pair_latency_link3_link0,8
+spike_router-eco,bench_pair_latency_link3_link1,8
+spike_router-eco,bench_pair_latency_link3_link2,8
+spike_router-eco,bench_pair_latency_link3_local,7
+spike_router-eco,bench_pair_latency_local_link0,8
+spike_router-eco,bench_pair_latency_local_link1,8
+spike_router-eco,bench_pair_latency_local_link2,8
+spike_router-eco,bench_pair_latency_local_link3,8
+spike_router-eco,cell_area_um2,524441
+spike_router-eco,core_area_um2,8.07565e+06
+spike_router-eco,die_area_um2,8.2134e+06
+spike_router-eco,events_per_second_millions,590.04
+spike_router-eco,excepted_endpoints,1418
+spike_router-eco,exceptions,29
+spike_router-eco,hold_slack_ns,0.030824
+spike_router-eco,max_delays_ns,68.474
+spike_router-eco,period_ns,8.474
+spike_router-eco,power_mw,56.046
+spike_router-eco,setup_slack_ns,0.225948
+spike_router-eco,synth_cells,20255
+spike_router-eco,timed_endpoints,16252
+spike_router-eco,wire_length_um,3.05556e+06

@@ -165,6 +165,7 @@ define handoff_package
 	@echo "handoff: $$(wc -l < $(1)/MANIFEST) files in $(1)"
 	python3 $(TOP_ROOT)/scripts/check_handoff.py --package $(1) --top spike_router \
 	  --def $(2)/final/final.def --odb $(2)/final/final.odb --report $(2)/signoff_full/report.json \
+	  --gds-key $(patsubst $(TOP_ROOT)/%,%,$(2))/final/final.gds --odb-key $(patsubst $(TOP_ROOT)/%,%,$(2))/final/final.odb \
 	  $(foreach lef,$(filter-out %/sg13g2_tech.lef,$(LP_LEFS)),--cell-lef $(lef)) \
 	  --block $(3)/final/final.def $(4)/link_partition.lef
 endef

@@ -11,6 +11,22 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
+**Release 1.3** makes ECC_STATUS hold the index of the first double error,
+where release 1.2 held the last one (`doc/interface.rst`, Changes), as a
+metal-only change on release 1.2's tape-out database. One spare AND-OR a level
+takes the new term on the status register's clock-gate enable, five nets a
+level are routed again on Metal2 and Metal3, and no cell is added, removed,
+resized or moved. Five masks change at both levels (Metal1, Via1, Metal2, Via2,
+Metal3); every base layer and every layer from Via3 up is as released. In the
+working build, whose release 1.2 databases equal the tape-out manifest, both
+levels give **SIGNOFF PASS with the change**, recorded as `link_partition-eco`
+and `spike_router-eco` (`runs/release_1_3.rst`; the working build's layouts
+come from the flow of commit 4f524f9, whose stages later commits leave
+unchanged). Release 1.3 has not yet been
+built by one `make signoff` from a clean checkout, so it is not tagged and
+release 1.2 stays the tape-out database. Figures below are release 1.2's
+unless a row names release 1.3.
+
 **Release 1.2**, the tape-out database, is the build that `make signoff`
 made from a clean checkout with an empty build folder
 (`runs/spike_router/clean_checkout.rst`). The clone was made at commit
@@ -40,6 +56,9 @@ no antenna areas.
 ![Routed spike_router of release 1.2: the wire band over the partitions, and the top's logic along the north edge](runs/spike_router/spike_router.png)
 
 The partition's routed layout is in `runs/link_partition/link_partition.png`.
+Release 1.3's patch at each level, boxed on the routed layout and drawn alone,
+is in `runs/link_partition/link_partition_release_1_3*.png` and
+`runs/spike_router/spike_router_release_1_3*.png`.
 
 ## Targets and results
 
@@ -78,7 +97,37 @@ and were not run again for release 1.2.
 | Antenna areas in the abstracts | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
 | Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on release 1.2 (`runs/worst_paths.rst`) |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` on release 1.1, not run again (`doc/integration.rst`, Timing model) |
-| Partition clock edge against the views | no limit (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
+| Partition clock edge against the views | the drivers' slew within 0.010 ns of the views' edge; the registers' offset is reported (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
+
+## Release 1.3, trial in the working build
+
+Release 1.2's final databases in the working build equal the tape-out manifest
+(`make check-release-1-2`, 8 of 8 files), and the patch was applied to them.
+These are the trial's figures; the clean-checkout run that makes it the
+release has not been made.
+
+| Figure | Release 1.2 | Release 1.3 trial | Run |
+|---|---|---|---|
+| Partition signoff | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns, frozen 14 of 14 | `signoff/eco/link_partition.toml`, recorded |
+| Top signoff | SIGNOFF PASS, setup +0.226 ns, hold +0.030 ns | SIGNOFF PASS, setup +0.226 ns, hold +0.031 ns, frozen 14 of 14, DRC with density 2,796 s, 56.05 mW | `signoff/eco/spike_router.toml`, recorded |
+| Equivalence with the new RTL's netlist, before routing | release 1.2's partition fails on the ten `status_index` registers | both edited netlists pass (6 of 6) | `7_1_equiv` stage at both levels |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 at both levels; 5 nets rerouted a level | signoff `frozen` figures |
+| Masks that change | | Metal1, Via1, Metal2, Via2, Metal3 at both levels; no base layer and no layer from Via3 up, fill included | `make eco-own-checks`, GDS XOR (`runs/release_1_3.rst`) |
+| Fill | | release 1.2's, less 22 Metal2 and 16 Metal3 pieces in the partition and 30 and 3 in the top's own; partition Metal2 35.60% | `flow/common/eco_fill.py` |
+| Timing with fill tied to ground | partition setup +0.141 to +0.106 ns, top hold +0.030 to +0.017 ns | partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns, hold +0.031 to +0.017 ns; every check positive | `make eco-fill-timing` |
+| Partition views against release 1.2's | | clock insertion equal at every corner; 8 of 1,408 other tables moved, at most 2.8 ps; LEF unchanged | `scripts/compare_views.py` |
+| Bench | 16 runs pass at the top | 16 runs pass, `errors,ecc_first` among them; that run fails on release 1.2's RTL | `runs/release_1_3_function.rst` |
+| Coverage, mutants | top 430 of 432 lines, 29 of 30 and 19 of 20 mutants | unchanged | release 1.3 signoff runs |
+| Timing model against flat timing | within 21 ps optimistic and 26 ps pessimistic at slow (release 1.1) | the same: 21 and 26 ps at slow, 14 and 16 at typical, 9 and 10 at fast | `make eco-reports` (timing-model) |
+| Power at typical | 55.05 mW, top 21.66 mW (release 1.1) | 55.94 mW, top 21.99 mW, each partition 8.46 to 8.52 mW, clock 45% | `make eco-reports` (power-split) |
+| Partition clock edge against the views | the views place the registers 0.002 to 0.013 ns late (release 1.1) | 0.002 to 0.014 ns late at every corner; drivers' mean slew within 0.001 ns of the views' edge | `make eco-reports` (clock-edge) |
+| Strict antennas | no gate at its limit (release 1.1) | one gate over, at ratio 200.4 against 200: an input of `_17917_` in the local region, 1.5 mm from the patch, so a release 1.2 cell; the kit's deck and signoff pass it (`runs/spike_router/antenna_strict.rst`) | `make eco-reports` (antenna-strict) |
+
+Release 1.2 is built from the tree as it stands, since the tree keeps its RTL
+and scripts: `make check-release-1-2` builds both levels' final databases and
+compares them with the manifest, and `make signoff-release-1-2` runs release
+1.2's own signoff, checks and records. The tag `v1.2` marks the commit that
+records release 1.2's run.
 
 ## Exit criteria
 
@@ -90,6 +139,7 @@ and were not run again for release 1.2.
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
 | Flat timing across the hierarchy, both modes, slow and fast | release 1.2: all twelve checks met (own check `flat-timing`) | closed |
 | Hand-off package matches the signed-off database | release 1.2: `make handoff`, 17 checks pass | closed |
+| Release 1.3, the first-error change in metal only on release 1.2's database | trial in the working build: both levels SIGNOFF PASS with `frozen`, base layers unchanged; no clean-checkout run yet | open |
 
 ## Status
 
@@ -106,7 +156,15 @@ Closed:
 - release 1.2 from one clean-checkout `make signoff`: both levels' whole
   signoff runs with the density rules (SIGNOFF PASS), the own checks, the
   hand-off package and the timing records, with spare cells, metal fill and
-  antenna areas in both abstracts;
+  antenna areas in both abstracts; its tape-out manifest, which the working
+  build equals;
+- release 1.3's change in the working build: specification, both models and
+  the bench with the new run, which fails on release 1.2's RTL; the metal-only
+  patch at both levels on release 1.2's databases, equivalence before
+  routing, only the patch's nets routed with every other wire held, release
+  1.2's fill kept, the masks compared layer by layer, the views' clock
+  insertion equal to release 1.2's, and both levels' whole signoff runs
+  SIGNOFF PASS with `frozen`;
 - the local merge's loop through the pop decision (P24), the scan hops
   between partitions (P25, own check `scan-inputs`), the tree balanced to the
   partitions' mean register (P27), the partition floorplan holding the frozen
@@ -115,6 +173,11 @@ Closed:
   with that buffer's edge (P29), which took the views' error from up to
   0.21 ns early to at most 0.013 ns late;
 - the top's timing model within 26 ps of flat timing at every corner;
+- the views' clock-pin edges (`flow/link_partition/clock_pin.tcl`), figures
+  measured on a layout, are now checked by `make clock-edge`: it fails when a
+  partition's pin is driven by another cell than the top's tree stage names,
+  or when the drivers' slew is more than 0.010 ns from the views' figure
+  (seen failing on two bad inputs, `runs/spike_router/clock_edge.rst`);
 - the flow code that both levels repeated, in `flow/common`, each move shown
   to rebuild both levels' layouts byte for byte (`runs/flow_common.rst`);
 - flow fixes at their causes: top placement by regions, the top's power grid
@@ -130,23 +193,23 @@ Closed:
 Open:
 - global route's estimate reads 0.24 to 0.63 ns worse than extraction on the
   ten worst endpoints (P23);
-- the views' clock-pin edges (`flow/link_partition/clock_pin.tcl`) are
-  figures measured on release 1.0's layout for the buffer that
-  `flow/spike_router/top.mk` names; `make clock-edge` reports how far they
-  are from a layout (at most 0.013 ns on release 1.1), but no check fails
-  if the buffer or its load changes;
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
-  set-up lines of both scan-chain stages, which name different cells;
-- no metal-only fix has been made with the spare cells, so their reach
-  budget (0.6 ns at slow) is an estimate from the kit's slow view and the
-  flow's wire model;
+  set-up lines of both scan-chain stages, which name different cells; and,
+  with release 1.3, the display settings of the patch picture beside the
+  routed picture's, and the GDS writing of release 1.3's fill beside the
+  fill script's;
 - fill's timing effect is measured with the fill tied to ground, an upper
   bound, since no installed extractor treats it as floating for STA;
-- the reports outside `make signoff` (timing model, clock edge, power split,
-  strict antennas) were not run again on release 1.2's layouts; their rows
-  give release 1.1's figures.
+- the reports outside `make signoff` up to release 1.2 (timing model, clock
+  edge, power split, strict antennas) were not run on release 1.2's layouts;
+  the table above gives release 1.1's figures, and `make signoff` now runs
+  them (`make eco-reports`) on release 1.3's;
+- release 1.3 has not been built by one `make signoff` from a clean
+  checkout, so it is not a release yet: its figures come from the trial in
+  the working build, which started from release 1.2's databases as built
+  there (equal to the manifest), and the worst-path record is the trial's.
 
 ## Using the repository
 
@@ -177,7 +240,13 @@ and `signoff run --early` at both levels.
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
-| `make signoff` | every level from a clean checkout to GDS, both signoff runs, the own checks and the hand-off views |
+| `make check-release-1-2` | both levels' release 1.2 databases, built from the tree and compared with the tape-out manifest (`eco/release_1_2.sha256`) |
+| `make eco-source`, `make eco-model-test`, `make eco-bench-release-1-2` | release 1.3's RTL, bench and model (`eco/release_1_3.patch` applied to a copy in `build/eco/source`), its model tests, and its bench on release 1.2's RTL, which must fail |
+| `make eco-final-partition`, `make eco-final-top` | the metal-only patch of each level on release 1.2's database (`eco/LEVEL.tcl`): edit, equivalence, scratch route, final database, views, GDS with release 1.2's fill |
+| `make eco-signoff-partition`, `make eco-signoff-top` | release 1.3's whole signoff runs (`signoff/eco/`) |
+| `make eco-own-checks`, `make eco-handoff`, `make eco-worst-paths`, `make eco-fill-timing`, `make eco-reports`, `make eco-pictures` | the own checks with the GDS XOR by layer, the hand-off package, the records and the reports on release 1.3's layouts |
+| `make signoff` | release 1.3 from a clean checkout: release 1.2's databases checked against the manifest, the patch, both signoff runs (`RECORD=1` renews their figures), the own checks, the hand-off views and the records |
+| `make signoff-release-1-2` | release 1.2 alone, with its own signoff runs, checks and records |
 
 A stage reruns when the content of one of its inputs or its settings changes,
 not for a newer date. Routed stages keep eight threads, so that a rerun routes
@@ -196,7 +265,8 @@ with pytest, and rumur for `make model`.
 | `model/` | the Python reference model, its tests and vector generator, and the Murphi models |
 | `constraints/` | one SDC per mode and level |
 | `flow/` | technology set-up, synthesis settings and the Tcl stages of each level |
-| `signoff/` | signoff configurations, locked limits and the pending list |
+| `signoff/` | signoff configurations (release 1.3's in `signoff/eco/`), locked limits and the pending list |
+| `eco/` | release 1.3: the tape-out manifest of release 1.2, the patch of RTL, bench and model, each level's metal-only edit script and the design files of the patched copy |
 | `scripts/` | the project's own checks |
 | `tests/` | test inputs, and the bad inputs each own check is seen failing on |
 | `handoff/` | the committed pin order of each level |
