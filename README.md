@@ -95,7 +95,7 @@ and were not run again for release 1.2.
 | Metal fill and density | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (548 s and 2,681 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of release 1.2 (`runs/fill.rst`) |
 | Timing with fill | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` in release 1.2's run, whose tables equal the trial's (`runs/fill_timing.rst`) |
 | Antenna areas in the abstracts | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
-| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition: `result_mask[4]` of the lookup table, +0.141 ns; top: a local merge slot's `held_event`, +0.226 ns; hold: the spine's `cfg_rdata[7]`, +0.030 ns; flat as the partition | `make worst-paths` on release 1.2 (`runs/worst_paths.rst`) |
+| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | release 1.3's trial (the record now in `runs/worst_paths.rst`): partition `result_mask[4]` of the lookup table, +0.141 ns; top a local merge slot's `held_event`, +0.226 ns; hold the spine's `cfg_rdata[7]`, +0.031 ns; flat as the partition. Release 1.2 gave the same endpoints with hold +0.030 ns | `make eco-worst-paths` on release 1.3's trial |
 | Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` on release 1.1, not run again (`doc/integration.rst`, Timing model) |
 | Partition clock edge against the views | the drivers' slew within 0.010 ns of the views' edge; the registers' offset is reported (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
 
@@ -110,6 +110,9 @@ release has not been made.
 |---|---|---|---|
 | Partition signoff | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns, frozen 14 of 14 | `signoff/eco/link_partition.toml`, recorded |
 | Top signoff | SIGNOFF PASS, setup +0.226 ns, hold +0.030 ns | SIGNOFF PASS, setup +0.226 ns, hold +0.031 ns, frozen 14 of 14, DRC with density 2,796 s, 56.05 mW | `signoff/eco/spike_router.toml`, recorded |
+| Flat timing, top with four partitions | 12 of 12, setup +0.141 ns, hold +0.030 ns at slow | 12 of 12, setup +0.141 ns, hold +0.031 ns at slow and +0.032 ns at fast | own check `flat-timing` in `make eco-own-checks` |
+| Own checks | 9 of 9 | 9 of 9, and the GDS XOR at both levels | `make eco-own-checks` |
+| Hand-off package | 17 of 17 | 17 of 17 | `make eco-handoff` |
 | Equivalence with the new RTL's netlist, before routing | release 1.2's partition fails on the ten `status_index` registers | both edited netlists pass (6 of 6) | `7_1_equiv` stage at both levels |
 | Cells added, removed, resized, moved | | 0, 0, 0, 0 at both levels; 5 nets rerouted a level | signoff `frozen` figures |
 | Masks that change | | Metal1, Via1, Metal2, Via2, Metal3 at both levels; no base layer and no layer from Via3 up, fill included | `make eco-own-checks`, GDS XOR (`runs/release_1_3.rst`) |
