@@ -3,9 +3,9 @@ name = "link_partition-eco"
 include = ["signoff/link_partition.limits.toml", "signoff/link_partition.common.toml"]
 design = "eco/designs/link_partition.json"
 
-# The database judged: the final one, or the edit stage's (-D database=build/eco/link_partition/7_1_edit.odb), whose netlist
-# equivalence checks before the patch is routed
 [vars]
+# The database judged: the final one, or the edit stage's, whose netlist equivalence checks before
+# the patch is routed (-D database=build/eco/link_partition/7_1_edit.odb)
 database = "build/eco/link_partition/final/final.odb"
 
 [files]
@@ -17,7 +17,7 @@ gds = "build/eco/link_partition/final/final.gds"
 [decks]
 density = true
 
-# Only the patch's nets are routed again, on the layers that the patch uses
+# Start at release 1.2's database; every layer that the patch does not route on stays as released
 [frozen]
 start = "build/link_partition/final/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]

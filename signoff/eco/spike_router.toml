@@ -7,11 +7,11 @@ design = "eco/designs/spike_router.json"
 # its default time
 patience = 3
 
-# The patched partition, whose views are written again
-# The database judged: the final one, or the edit stage's (-D database=build/eco/spike_router/7_1_edit.odb), whose netlist
-# equivalence checks before the patch is routed
 [vars]
+# The patched partition, whose views are written again
 partition = "build/eco/link_partition"
+# The database judged: the final one, or the edit stage's, whose netlist equivalence checks before
+# the patch is routed (-D database=build/eco/spike_router/7_1_edit.odb)
 database = "build/eco/spike_router/final/final.odb"
 
 [files]
@@ -23,7 +23,7 @@ gds = "build/eco/spike_router/final/final.gds"
 [decks]
 density = true
 
-# Only the patch's nets are routed again, on the layers that the patch uses
+# Start at release 1.2's database; every layer that the patch does not route on stays as released
 [frozen]
 start = "build/spike_router/final/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]

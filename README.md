@@ -209,6 +209,12 @@ Open:
   edge, power split, strict antennas) were not run on release 1.2's layouts;
   the table above gives release 1.1's figures, and `make signoff` now runs
   them (`make eco-reports`) on release 1.3's;
+- under the kit's antenna deck made strict, one input of a release 1.2 cell
+  in the top's local region (`_17917_`, 1.5 mm from the patch) reaches a
+  ratio of 200.4 against 200; the kit's deck and signoff pass it, and a diode
+  would be a new cell in a metal-only release;
+- the clock-edge check's two bad inputs need routed layouts, so CI does not
+  run them;
 - release 1.3 has not been built by one `make signoff` from a clean
   checkout, so it is not a release yet: its figures come from the trial in
   the working build, which started from release 1.2's databases as built
