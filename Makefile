@@ -40,7 +40,8 @@ mutants:
 # Release 1.3: release 1.2's databases, checked against their manifest, with the metal-only patch
 # of eco/, then signoff, the project's own checks, the hand-off package and the timing records
 # (RECORD=1 renews the signoff figures, as a release run does)
-# Each step runs even when an earlier one fails, so that one run shows every miss. The partition's
+# Each step runs even when an earlier one fails, so that one run shows every miss, and the records
+# after the top's signoff run side by side, since they read only what it left. The partition's
 # views are made in an invocation of their own once it is routed, because make chooses between the
 # placed and the routed partition's views when it starts. The partition's fill then needs the
 # top's route, which check-release-1-2 builds.
@@ -50,11 +51,8 @@ signoff:
 	$(MAKE) check-release-1-2 || status=1; \
 	$(MAKE) eco-signoff-partition RECORD=$(RECORD) || status=1; \
 	$(MAKE) eco-signoff-top RECORD=$(RECORD) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) eco-worst-paths WORST_PATHS_RUN="$(WORST_PATHS_RUN)" || status=1; \
-	$(MAKE) eco-fill-timing || status=1; \
-	$(MAKE) eco-reports || status=1; \
+	$(MAKE) -k -j5 --output-sync=target eco-own-checks eco-handoff eco-worst-paths eco-fill-timing eco-reports \
+	  WORST_PATHS_RUN="$(WORST_PATHS_RUN)" || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 

@@ -135,7 +135,7 @@ check-flat-timing:
 	  --top-spef $(TOP_SIGNOFF_OUT)/parasitics/CORNER.spef --block-spef $(LP_SIGNOFF_OUT)/parasitics/CORNER.spef \
 	  --corner-names "$(filter-out typ=%,$(SPEF_CORNERS))" \
 	  --mode func=$(CHECKS_ROOT)/constraints/spike_router.func.sdc \
-	  --mode shift=$(CHECKS_ROOT)/constraints/spike_router.shift.sdc
+	  --mode shift=$(CHECKS_ROOT)/constraints/spike_router.shift.sdc --out $(CHECKS_BUILD)/flat_timing
 
 # Liberty views of the routed top against flat timing of the top with its four partitions
 .PHONY: timing-model
