@@ -50,10 +50,12 @@ still clears it.
      - unchanged, pins, obstructions and antenna areas included: the patch is
        inside each level and moves no pin.
    * - Liberty views
-     - The partition's clock insertion equals release 1.2's at every corner.
-       Eight of its 1,408 other tables moved, by at most 2.8 ps at slow (the
-       setup of ``rst_router_n`` and ``test_mode`` and the hold of
-       ``scan_en``). Use release 1.3's views with release 1.3's GDS.
+     - The block's clock insertion equals release 1.2's at every corner, and
+       its other arcs moved by at most 0.06 ps. Inside, the partition's views
+       keep their clock insertion too, and eight of their 1,408 other tables
+       moved, by at most 2.8 ps at slow (the setup of ``rst_router_n`` and
+       ``test_mode`` and the hold of ``scan_en``). Use release 1.3's views
+       with release 1.3's GDS.
    * - Netlists and SPEF
      - one spare ``sg13g2_a21o_2`` a level joined in, and five nets a level
        routed again; no cell added, removed, resized or moved.

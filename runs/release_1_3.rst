@@ -14,12 +14,13 @@ The patch
 ---------
 
 The status register's clock gate takes ``NAND3(~status_clear, ~double_event,
-rst_n)``, with ``~double_event`` from an inverter that also feeds the
-DOUBLE_ERRORS counter. Release 1.3's enable, ``status_clear || (double_event
+rst_n)``, with ``~double_event`` from an inverter that also feeds one other
+gate. Release 1.3's enable, ``status_clear || (double_event
 && !status_seen) || !rst_n``, is the same NAND3 with ``~double_event OR
 status_seen`` on its middle input. A spare ``sg13g2_a21o_2`` with both AND
 inputs on the inverter's output and ``status_seen`` on its OR input gives that
-term, so the patch is one spare a level and three moved pins
+term. The patch is one spare a level: the gate's middle input moves to the
+spare's output, and the spare's three inputs leave its group's tie nets
 (``eco/link_partition.tcl``, ``eco/spike_router.tcl``).
 
 .. list-table::
@@ -108,8 +109,10 @@ The partition's views, written again from its patched database, keep release
 1.2's clock insertion to the last digit at every corner
 (``scripts/compare_views.py``). Eight of 1,408 other tables moved, by at most
 2.77 ps at slow: the setup of ``rst_router_n`` and ``test_mode`` and the hold
-of ``scan_en``, whose worst endpoints are the patched gate's neighbors, and
-``scan_out[0]``'s clock to output by 0.01 ps. The LEF abstract is unchanged.
+of ``scan_en`` (their worst endpoints were not traced), and ``scan_out[0]``'s
+clock to output by 0.01 ps. The LEF abstract is unchanged. The top's own views
+keep their clock insertion as well: at most 178 of their 1,790 other tables
+moved at a corner, by at most 0.06 ps, and its LEF abstract is unchanged too.
 
 Sign-off
 --------
