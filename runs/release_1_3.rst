@@ -276,6 +276,11 @@ What failed on the way
 - The router's patches on tapered wires (``NEW Metal3 TAPER ( x y ) RECT``)
   were first read with the wrong layer name, which crashed the session.
 
+The steps of ``make signoff`` after the top's signoff run (own checks with
+the GDS XOR, hand-off package, worst paths, fill timing and the four reports)
+were run side by side in the working build, as ``make signoff`` now runs them,
+in 29 minutes, and all passed; the worst-path record came out the same.
+
 What went unchecked
 -------------------
 
