@@ -19,11 +19,17 @@ ECO_TOP_STAGE = $(TOP_STAGE) NUM_CORES=$(ECO_THREADS) PARTITION_VIEWS=$(ECO_LP)/
 .PHONY: eco-partition eco-top eco-views-partition eco-synth check-release-1-2 eco-check-faults eco-final-partition \
   eco-final-top eco-signoff-partition eco-signoff-top
 
+# Inputs that every stage of a level reads, as its release 1.2 stages stamp them; the top's read
+# the patched partition's views in place of release 1.2's
+ECO_INPUTS_link_partition := $(LP_INPUTS)
+ECO_INPUTS_spike_router := $(filter-out $(TOP_BUILT_INPUTS),$(TOP_INPUTS)) $(PLATFORM_STAMP) \
+  $(ECO_LP)/views/link_partition.lef $(foreach corner,slow typ fast,$(ECO_LP)/views/link_partition_$(corner).lib)
+
 # One stage: level's build folder, name, script, input, output, stage command, arguments and
 # extra inputs
 define eco_stage
 $(1)/stamps/$(2).sha256: $(4) $(8) FORCE
-	@STAMP_TEXT='$(7)' $$(STAMP) $$@ $(3) $(4) $(8) $(FLOW_ROOT)/flow/common/stage.mk
+	@STAMP_TEXT='$(7)' $$(STAMP) $$@ $(ECO_INPUTS_$(notdir $(1))) $(3) $(4) $(8)
 
 $(5): $(1)/stamps/$(2).sha256
 	@rm -f $$@
@@ -187,7 +193,7 @@ eco-handoff: eco-final-top $(ECO_LP_VIEWS)
 	$(call handoff_package,$(ECO_HANDOFF),$(ECO_TOP),$(ECO_LP),$(ECO_LP)/views)
 
 eco-worst-paths: $(ECO_TIMING)
-	$(ECO_CHECKS) worst-paths WORST_PATHS_RUN="$(or $(WORST_PATHS_RUN),release 1.3 in the working build)"
+	$(ECO_CHECKS) worst-paths WORST_PATHS_RUN="$(WORST_PATHS_RUN)"
 
 eco-fill-timing:
 	$(ECO_CHECKS) fill-timing

@@ -1,9 +1,7 @@
 # Metal-only change on a released database
 
-set block_name $::env(DESIGN_NAME)
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set spares {}
 
