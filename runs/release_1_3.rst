@@ -281,6 +281,12 @@ the GDS XOR, hand-off package, worst paths, fill timing and the four reports)
 were run side by side in the working build, as ``make signoff`` now runs them,
 in 29 minutes, and all passed; the worst-path record came out the same.
 
+At 9bd8402 the release 1.3 stages also stamp their level's common inputs
+(configuration, constraints, shared session scripts), so all of them ran
+again in the working build. Their twenty outputs (both levels' final DEF,
+netlist, database, unfilled and filled GDS, views and routed patch DEF) came
+out byte for byte the same, so the signoff runs above still describe them.
+
 What went unchecked
 -------------------
 
