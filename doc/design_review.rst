@@ -56,8 +56,10 @@ ECC_STATUS first-error change.
      - serious
      - ``test_mode`` bypasses the synchronizers and retiming registers where
        each reset enters its flops, in the top and in every partition.
-     - scan shift simulation through every chain, with zeros held in the
-       retiming registers (planned)
+     - own check ``scan-chains``: random bits and runs of zeros and ones
+       longer than the longest chain shifted end to end through every chain
+       of both levels' final netlists, the reset retiming flops among them
+       (passes in release 1.3's clean run)
    * - R5
      - A fabric reset after the router has caught a request clears the held
        address and data, and the router writes zero at address 0. A router
@@ -96,8 +98,10 @@ ECC_STATUS first-error change.
      - serious
      - Every macro is clocked about 1 ns early by planned useful skew, which
        also lengthens the read path.
-     - signoff timing, hold at slow and fast on placed and routed layout at
-       both levels; flat timing run (planned)
+     - signoff slack, setup and hold at slow and fast on the routed layouts
+       of both levels (release 1.3: partition hold +0.048 ns, top +0.031 ns);
+       own check ``flat-timing``, 12 of 12 (passes in release 1.3's clean
+       run)
    * - R9
      - Counted handshake to handshake the latency is 7 cycles, not 6, so only
        2 cycles are in reserve.
@@ -117,20 +121,25 @@ ECC_STATUS first-error change.
      - minor
      - Long buses run on Metal5, and Metal3 only beside and below the top's
        SRAMs.
-     - flat timing run on the routed bus paths (planned)
+     - own check ``flat-timing`` on the routed top with its four partitions,
+       the bus paths among them, 12 of 12 (passes in release 1.3's clean
+       run; worst setup +0.141 ns, a path inside the partition)
    * - R12
      - The top's grid had no horizontal layer to cross its SRAMs' Metal4
        supply pins, so the macros were not connected.
      - minor
      - Metal5 straps are added over the top's SRAMs.
-     - signoff power grid and IR checks at the top (planned)
+     - signoff ``grid`` and ``ir`` at the top (pass in release 1.3's clean
+       run, top drop 0.072%); own check ``ir-sum``, 0.142% over both levels
+       (passes)
    * - R13
      - The size breakdowns did not add up to 16,000 a level and left out the
        local skid, launch queue, credits and spine repeaters.
      - minor
      - The lists are corrected, and ``MERGE_DEPTH`` is set from the first
        synthesis.
-     - cell counts recorded in the plan with their run (not yet run)
+     - cell counts recorded in the plan with their run (plan, cell counts:
+       16,578 at the partition's synthesis of commit 4442f54)
    * - R14
      - The plan placed the insertion at E5, and gave link to local 7 cycles
        and a credit loop of 4. With the spine stage both figures depend on
@@ -142,7 +151,9 @@ ECC_STATUS first-error change.
        bench reports the worst latency of each pair beside
        ``FIGURE latency_cycles``.
      - bench run workload, ``FIGURE pair_latency_<src>_<dst>`` for every
-       pair, each at most 9 (not yet run)
+       pair, each at most 9 (passes: 8 to a link and 7 to local for every
+       pair, in the signoff runs' bench and the power split's workload run of
+       release 1.3)
    * - R15
      - A spine register beside a partition's ``bus_in`` pins, clocked by the
        top's tree, launches at the fast corner about 0.3 ns after its edge.
@@ -155,7 +166,9 @@ ECC_STATUS first-error change.
      - The top's tree balances the spine registers against the partition's
        clock latency in its view, and hold is checked across the boundary.
      - own check flat-timing, hold at fast and slow across the partition
-       boundary, and signoff hold on the routed top (not yet run)
+       boundary, and signoff hold on the routed top (pass in release 1.3's
+       clean run: flat hold +0.031 ns at slow and +0.032 ns at fast, top
+       hold +0.031 ns)
    * - R16
      - The minimum reset lengths were not derived again for the spine stage.
        A router-side write to ``u_link0`` is in flight when a fabric reset of
@@ -169,8 +182,8 @@ ECC_STATUS first-error change.
        after a reset the slave raises a request only once its synchronized
        acknowledge is low.
      - bench runs router_reset, fabric_reset and both_resets at the minimum
-       length, with an access in the first cycle after each reset (not yet
-       run)
+       length, with an access in the first cycle after each reset (pass in
+       both signoff runs' bench and gate simulation, release 1.3)
    * - R17
      - Emptying the two rows under the partitions to cure their IR drop
        removes the only place for the link ports' hold cells. The output hold
@@ -180,8 +193,9 @@ ECC_STATUS first-error change.
      - minor
      - The rows keep their cells and get their own feed, the TopMetal2 pair
        along the gap (see P16).
-     - signoff ir and slack on the routed top, and own check ir-sum (not yet
-       run)
+     - signoff ir and slack on the routed top, outputs included, and own
+       check ir-sum (pass in release 1.3's clean run: top drop 0.072%, setup
+       +0.226 ns, hold +0.031 ns)
    * - R18
      - The router does not reroute only the changed nets. A plain detailed
        route after an incremental global route also moves neighboring wires
@@ -211,8 +225,10 @@ ECC_STATUS first-error change.
        The tape-out manifest of release 1.2 (``eco/release_1_2.sha256``) is
        checked by ``make check-release-1-2`` before the patch is applied, and
        the patch stages start from release 1.2's final databases.
-     - ``make check-release-1-2`` on the working build (8 of 8 files equal);
-       ``frozen`` at both levels; the clean release run (not yet run)
+     - ``make check-release-1-2`` (8 of 8 files equal, in the working build
+       and in release 1.3's clean run); ``frozen`` at both levels; release
+       1.3's clean-checkout ``make signoff``, both levels SIGNOFF PASS
+       (``runs/spike_router/clean_checkout.rst``)
    * - R20
      - Fill is redrawn over whole layers. The keep-out follows setup paths
        under 0.4 ns and the fill script draws whole layers, so a patched path
@@ -223,7 +239,10 @@ ECC_STATUS first-error change.
        that the patch's new wires need room from
        (``flow/common/eco_fill.py``); fill timing on the patched databases
        decides whether the keep-out still holds.
-     - GDS XOR by layer at both levels; ``make eco-fill-timing`` (not yet run)
+     - GDS XOR by layer at both levels: only Metal1 to Metal3 and Via1 and
+       Via2 differ, fill on every other layer unchanged; ``make
+       eco-fill-timing``, 6 of 6 at each level and 12 of 12 flat with the
+       fill tied to ground (both pass in release 1.3's clean run)
    * - R21
      - The first draft's change had a weak reason and a side effect.
        Unsteered reticles still send copies to a dead output, and one
@@ -269,8 +288,9 @@ ECC_STATUS first-error change.
        retimed reset whose assertion is itself synchronous, so the paths are
        timed.
      - bench run router_reset, table contents after a reset in every cycle
-       of a table write (passes); signoff timing, setup and hold at the SRAM
-       pins at slow and fast (planned)
+       of a table write (passes); signoff slack, setup and hold at the SRAM
+       pins among every endpoint at slow and fast (passes at both levels in
+       release 1.3's clean run)
    * - P3
      - A slot holds 0 and 10,923 when 21,846 arrives. With cyclic timestamps
        the new event has no place both after every earlier entry and before
@@ -394,7 +414,7 @@ ECC_STATUS first-error change.
        pitch is at most 247 um (plan, Rows under the partitions).
      - signoff ir on the previous routed layout with only the grid rebuilt,
        0.116% on VDD and 0.110% on VSS (not a full flow run); signoff ir on
-       the rebuilt top (not yet run)
+       the routed top (passes in release 1.3's clean run, 0.072%)
    * - P17
      - The routes in the top's bus band run side by side for hundreds of
        microns, so extraction finds far more coupling than global routing's

@@ -9,13 +9,14 @@ to its north and the link PHY row to its south. Its ports, registers and
 resets are specified in *Bhujang-ER interface*, and its floorplan and budgets
 in *Spike router plan*.
 
-This note describes release 1.2, the tape-out database, built by ``make
+This note describes release 1.3, a metal-only change on release 1.2's
+tape-out database, and release 1.2 beneath it. Each was built by ``make
 signoff`` from a clean checkout with an empty build folder
-(``runs/spike_router/clean_checkout.rst``), and release 1.3, a metal-only
-change on it. Both levels pass their whole signoff runs, recorded in
+(``runs/spike_router/clean_checkout.rst``); release 1.3's run rebuilt
+release 1.2 from the tree, found it equal to its manifest and patched it. Both levels pass their whole signoff runs, recorded in
 ``runs/signoff.csv``; flat timing across both levels passes in both modes at
-slow and fast; every own check passes; and ``make handoff`` builds and checks
-the package. Figures below say which layout they come from: release 1.2 or
+slow and fast; every own check passes; and ``make handoff`` (release 1.3:
+``make eco-handoff``) builds and checks the package. Figures below say which layout they come from: release 1.2 or
 1.3, release 1.1, or earlier ones kept for comparison: release 1.0 (flow of
 692d5ed, views with an ideal clock edge), the first pass (commit 0a77d55,
 before the spine stage), the second route of the spine stage (055b957), the
@@ -52,7 +53,7 @@ still clears it.
    * - Liberty views
      - The block's clock insertion equals release 1.2's at every corner, and
        its other arcs moved by at most 0.06 ps. Inside, the partition's views
-       keep their clock insertion too, and eight of their 1,408 other tables
+       keep their clock insertion too, and eight of their 1,404 other tables
        moved, by at most 2.8 ps at slow (the setup of ``rst_router_n`` and
        ``test_mode`` and the hold of ``scan_en``). Use release 1.3's views
        with release 1.3's GDS.
@@ -60,8 +61,9 @@ still clears it.
      - one spare ``sg13g2_a21o_2`` a level joined in, and five nets a level
        routed again; no cell added, removed, resized or moved.
 
-The figures of release 1.3 come from the trial in the working build until
-its clean-checkout run is made (``runs/release_1_3.rst``).
+The figures of release 1.3 come from its clean-checkout run (tag ``v1.3``),
+whose files equal the trial's in the working build byte for byte
+(``runs/release_1_3.rst``).
 
 Hand-off package
 ----------------

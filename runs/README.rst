@@ -169,6 +169,16 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 374,766 (no cell added or moved; one spare joined in)
+   * - release 1.3: ``make signoff`` from a clean checkout (ef6dca9),
+       ``runs/spike_router/clean_checkout.rst``, SIGNOFF PASS with the
+       density rules, frozen 14 of 14
+     - signoff
+     - +0.141
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 374,766, the trial's DEF
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
@@ -574,6 +584,17 @@ recorded with --record.
      - 0
      - 0
      - 30,923 placed cells (no cell added or moved; one spare joined in)
+   * - release 1.3: ``make signoff`` from a clean checkout (ef6dca9),
+       ``runs/spike_router/clean_checkout.rst``, SIGNOFF PASS with the
+       density rules, frozen 14 of 14
+     - signoff at both levels, own checks with the GDS XOR, hand-off,
+       timing records and reports
+     - +0.226
+     - 0
+     - +0.031 (slow), +0.032 (fast)
+     - 0
+     - 0
+     - 30,923 placed cells, the trial's DEF
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -602,4 +623,5 @@ the fill of each level's GDS, which signoff's extraction does not read, is in
 ``runs/fill_timing.rst``. The spare cells' layouts are in
 ``runs/spare_cells.rst``. Release 1.3's change is recorded in
 ``runs/release_1_3_function.rst`` (specification, models and bench) and
-``runs/release_1_3.rst`` (the metal-only patch at both levels).
+``runs/release_1_3.rst`` (the metal-only patch at both levels), and its
+clean-checkout run in ``runs/spike_router/clean_checkout.rst``.

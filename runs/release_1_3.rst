@@ -8,7 +8,13 @@ with one spare cell at each level. No cell is added, removed, resized or
 moved, the base layers stay exactly as released, and only the patch's nets
 are routed again. This record is of the trial in the working build, whose
 release 1.2 databases equal the tape-out manifest (``make check-release-1-2``,
-8 of 8 files); the clean-checkout run of release 1.3 has not been made yet.
+8 of 8 files). The clean-checkout ``make signoff`` of commit ef6dca9 then
+made the release (``runs/spike_router/clean_checkout.rst``, Release 1.3): it
+rebuilt release 1.2 equal to the manifest, and every release 1.3 file that it
+made (both levels' final DEF, netlist, unfilled and filled GDS, and views)
+equals the trial's byte for byte, its SPEF files but for their dates. Its
+signoff figures equal the trial's, so the figures below stand for the
+release.
 
 The patch
 ---------
@@ -107,7 +113,7 @@ functional mode). The spare and its wires add 0.33 ns and 0.45 ns, within the
 
 The partition's views, written again from its patched database, keep release
 1.2's clock insertion to the last digit at every corner
-(``scripts/compare_views.py``). Eight of 1,408 other tables moved, by at most
+(``scripts/compare_views.py``). Eight of 1,404 other tables moved, by at most
 2.77 ps at slow: the setup of ``rst_router_n`` and ``test_mode`` and the hold
 of ``scan_en`` (their worst endpoints were not traced), and ``scan_out[0]``'s
 clock to output by 0.01 ps. The LEF abstract is unchanged. The top's own views
@@ -290,8 +296,5 @@ out byte for byte the same, so the signoff runs above still describe them.
 What went unchecked
 -------------------
 
-- The clean-checkout run of release 1.3, which rebuilds release 1.2's
-  databases, checks them against the manifest and applies the patch in one
-  ``make signoff``, has not been made.
 - No antenna break arose, so the jumper repair of the route stage has not
   been exercised on this layout.

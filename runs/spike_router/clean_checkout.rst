@@ -250,6 +250,106 @@ Both levels' final DEFs equal the trial's byte for byte. The top's GDS differs
 from the trial's signed-off GDS only in the unused fill cell, and the fill
 shapes of every layer are the same.
 
+Release 1.3 (flow of ef6dca9)
+-----------------------------
+
+A fresh clone of commit ef6dca9, with an empty build folder, ran ``make
+signoff THREADS=8 RECORD=1 WORST_PATHS_RUN='release 1.3'`` alone on the
+machine. It built release 1.2 from the tree, compared its final files with
+the tape-out manifest, applied release 1.3's patch to release 1.2's final
+databases at both levels, and ran both signoff runs with ``--record``, the
+own checks with the GDS XOR by layer, the hand-off package, the worst-path
+record, fill timing and the reports. It took 2 hours 59 minutes, the top's
+DRC with the density rules 45 minutes of it, and ended with status 0. The
+record steps after the top's signoff ran side by side. The lines below are
+from its log, in its order; the second and third groups of flat timing are
+the fill-timing runs without and with both levels' fill, and the two
+``equiv`` lines before each signoff are the edit stages' equivalence before
+routing::
+
+   manifest: PASS, 8 files equal eco/release_1_2.sha256
+   PASS  equiv        6 of 6 items passed, 6 s
+   compare views: PASS, the clock insertion equals the release's at every corner
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  frozen       14 of 14 items passed, 54 s
+   PASS  drc          3 of 3 items passed, 564 s
+   SIGNOFF PASS link_partition-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 9 s
+   compare views: PASS, the clock insertion equals the release's at every corner
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  frozen       14 of 14 items passed, 118 s
+   PASS  drc          3 of 3 items passed, 2693 s
+   SIGNOFF PASS spike_router-eco: 31 passed; not applicable: rebuilt, faults, record
+   handoff: 17 passed, 0 failed
+   ir sum: pass sum 0.0702% + 0.0720% = 0.1422% against 3.0%
+   flat timing: pass func slow: setup worst slack 0.141 ns, total negative 0.0000 ns
+   flat timing: pass func slow: hold worst slack 0.031 ns, total negative 0.0000 ns
+   flat timing: pass func fast: setup worst slack 2.291 ns, total negative 0.0000 ns
+   flat timing: pass func fast: hold worst slack 0.032 ns, total negative 0.0000 ns
+   flat timing: 12 passed, 0 failed
+   own checks: 9 passed, 0 failed
+   gds xor: 42 layers, 7 differ: Metal1.drawing, Via1.drawing, Metal2.drawing, Metal2.filler, Via2.drawing, Metal3.drawing, Metal3.filler
+   gds xor: pass no base or frozen layer differs
+   gds xor: 46 layers, 7 differ: Metal1.drawing, Via1.drawing, Metal2.drawing, Metal2.filler, Via2.drawing, Metal3.drawing, Metal3.filler
+   gds xor: pass no base or frozen layer differs
+   fill timing: 6 passed, 0 failed
+   fill timing: 6 passed, 0 failed
+   flat timing: 12 passed, 0 failed
+   flat timing: 12 passed, 0 failed
+   timing model: 6 passed, 0 failed
+   clock edge: pass slow: every partition driven by sg13g2_buf_8, mean slew 0.123 ns against the views' 0.122 ns (+0.001 ns, within 0.010 ns)
+   power split: pass total 55.940 mW over the levels and groups, OpenSTA's 55.936 mW
+   signoff: make signoff ends with status 0
+
+``record`` is not applicable in a run with ``--record``, which writes the
+figures instead of comparing them. The figures it wrote equal the trial's
+(``runs/signoff.csv`` came out unchanged), and only the worst-path record's
+title and its SPEF and database checksums changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Partition
+     - Top
+     - Trial (both)
+   * - Setup slack (ns)
+     - +0.141401
+     - +0.225948
+     - the same
+   * - Hold slack (ns)
+     - +0.047890
+     - +0.030824
+     - the same
+   * - Placed cells
+     - 23,753
+     - 30,923
+     - the same
+   * - Wire length (um)
+     - 1,303,883
+     - 3,055,563
+     - the same
+   * - Power (mW)
+     - 8.509
+     - 56.046
+     - the same
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - the same
+
+Every release 1.3 output that leaves the build equals the trial's byte for
+byte: both levels' final DEF, netlist, unfilled and filled GDS, the
+partition's three Liberty views and LEF abstract, and the top's views. The
+SPEF files differ only in their ``*DATE`` line. The committed pictures of the
+patch, drawn from the trial's DEFs, therefore stand for the release. The
+partition's OpenROAD databases from the routed repair stage (``5_3_eco``) on
+differ in their bytes between the clean run, the working build and release
+1.2's clean run, although each pair's DEFs, netlists and GDS are equal and
+the detailed route's database before it is equal; what differs inside the
+database was not traced. The top's databases are equal.
+
 What went unchecked
 -------------------
 

@@ -11,23 +11,26 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
-**Release 1.3** makes ECC_STATUS hold the index of the first double error,
-where release 1.2 held the last one (`doc/interface.rst`, Changes), as a
-metal-only change on release 1.2's tape-out database. One spare AND-OR a level
-takes the new term on the status register's clock-gate enable, five nets a
-level are routed again on Metal2 and Metal3, and no cell is added, removed,
-resized or moved. Five masks change at both levels (Metal1, Via1, Metal2, Via2,
-Metal3); every base layer and every layer from Via3 up is as released. In the
-working build, whose release 1.2 databases equal the tape-out manifest, both
-levels give **SIGNOFF PASS with the change**, recorded as `link_partition-eco`
-and `spike_router-eco` (`runs/release_1_3.rst`; the working build's layouts
-come from the flow of commit 4f524f9, whose stages later commits leave
-unchanged). Release 1.3 has not yet been
-built by one `make signoff` from a clean checkout, so it is not tagged and
-release 1.2 stays the tape-out database. Figures below are release 1.2's
-unless a row names release 1.3.
+**Release 1.3**, the current release, makes ECC_STATUS hold the index of the
+first double error, where release 1.2 held the last one (`doc/interface.rst`,
+Changes), as a metal-only change on release 1.2's tape-out database. One
+spare AND-OR a level takes the new term on the status register's clock-gate
+enable, five nets a level are routed again on Metal2 and Metal3, and no cell
+is added, removed, resized or moved. Five masks change at both levels (Metal1,
+Via1, Metal2, Via2, Metal3); every base layer and every layer from Via3 up,
+fill included, is as released. It is the build that `make signoff` made from
+a clean checkout of commit ef6dca9 with an empty build folder
+(`runs/spike_router/clean_checkout.rst`): release 1.2 rebuilt from the tree
+and equal to its manifest (8 of 8 files), the patch applied to it, and **both
+levels SIGNOFF PASS with the change** and the kit's density rules, recorded as
+`link_partition-eco` and `spike_router-eco`: partition setup +0.141 ns and
+hold +0.048 ns, top setup +0.226 ns and hold +0.031 ns. Flat timing passes all
+twelve checks, all nine own checks and the GDS XOR of both levels pass, and
+the hand-off package passes its 17 checks. The tag `v1.3` marks the commit
+that records the run; its outputs equal those of the trial in the working
+build byte for byte (`runs/release_1_3.rst`).
 
-**Release 1.2**, the tape-out database, is the build that `make signoff`
+**Release 1.2**, the tape-out database that release 1.3 patches, is the build that `make signoff`
 made from a clean checkout with an empty build folder
 (`runs/spike_router/clean_checkout.rst`). The clone was made at commit
 a80a456 and moved to 81e808e during the run, before any fill stage, which
@@ -62,19 +65,20 @@ is in `runs/link_partition/link_partition_release_1_3*.png` and
 
 ## Targets and results
 
-Figures come from release 1.2 unless the row names another run. Earlier
-layouts, kept for comparison: release 1.0 (flow of 692d5ed, views with an
-ideal clock edge), "mean tree" (flow of 3e74823, without the clock-pin
-buffers), "third route" (c5efd27), and "first pass" (0a77d55, before the
-spine stage). The reports that `make signoff` does not make (timing model,
-power split, clock edge, strict antennas) were made on release 1.1's layouts
-and were not run again for release 1.2.
+Figures come from release 1.3's clean run (flow of ef6dca9) unless the row
+names another run; where release 1.3 left a figure as release 1.2 gave it,
+the row says so. Earlier layouts, kept for comparison: release 1.0 (flow of
+692d5ed, views with an ideal clock edge), "mean tree" (flow of 3e74823,
+without the clock-pin buffers), "third route" (c5efd27), and "first pass"
+(0a77d55, before the spine stage). The reports outside signoff (timing
+model, power split, clock edge, strict antennas) were made on release 1.1's
+layouts and then on release 1.3's; none was run on release 1.2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.141 ns, hold +0.048 ns (extracted, every mode and corner). Release 1.1: setup +0.053 ns, hold +0.035 ns | partition signoff of release 1.2, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
-| Router clock, top, routed | as above | setup +0.226 ns, hold +0.030 ns, every mode and corner, outputs included. Release 1.1: setup +0.172 ns, hold +0.019 ns. First pass: setup -1.136 ns | top signoff of release 1.2, SIGNOFF PASS, recorded (`runs/signoff.csv`) |
-| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.141 ns (the partition's own worst path) and hold +0.030 ns at slow, hold +0.032 ns at fast. Release 1.1: setup +0.053 ns, hold +0.018 ns at fast. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
+| Router clock, partition, routed | 8.474 ns, setup and hold at slow and fast, both modes | setup +0.141 ns, hold +0.048 ns (extracted, every mode and corner), as in release 1.2. Release 1.1: setup +0.053 ns, hold +0.035 ns | partition signoff of release 1.3 (`link_partition-eco`), SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Router clock, top, routed | as above | setup +0.226 ns, hold +0.031 ns, every mode and corner, outputs included. Release 1.2: hold +0.030 ns. Release 1.1: setup +0.172 ns, hold +0.019 ns. First pass: setup -1.136 ns | top signoff of release 1.3 (`spike_router-eco`), SIGNOFF PASS, recorded (`runs/signoff.csv`) |
+| Flat timing, top with four partitions | as above | every check met in both modes: setup +0.141 ns (the partition's own worst path) and hold +0.031 ns at slow, hold +0.032 ns at fast. Release 1.2: hold +0.030 ns at slow. Release 1.1: setup +0.053 ns, hold +0.018 ns at fast. Third route: hold -0.327 ns at slow (P27) | own check `flat-timing` |
 | Throughput, sustained workload | 5.0 events per cycle, 590 M events/s | 5.000 events per cycle | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Latency, uncontended, wait bound 0 | at most 9 cycles | 8 cycles; every pair to a link 8, every link to local 7 (all 20 pairs printed) | bench run `workload`, commit c562b7c, and both signoff runs' bench |
 | Credit loop | covered by `MERGE_DEPTH` 8 | 7 cycles to a link, 6 to local | bench run `disable`, `make model` |
@@ -82,34 +86,34 @@ and were not run again for release 1.2.
 | Cells, top's own logic | about 16,000 | 18,404 logic cells at synthesis without buffers and ties (3,219 flops, 215 spine flops a partition; the pop-last local merge adds about 830), 30,923 placed, of which 350 are spares; 85,776 at both levels (signoff's count of all levels) | top signoff |
 | Outline (locked `die_area_um2`) | 6:1 strip, frozen at RTL freeze | 7,020 x 1,170 um (partition 1,536.96 x 780 um) | floorplan stages; both signoff runs' goals |
 | Static IR drop | 1.5% a level, 3% in all | partition 0.070%; top 0.072%; both levels 0.142% | both signoff runs, own check `ir-sum` |
-| Power at typical, sustained workload | reported, no limit | 56.04 mW in the top's signoff run (each partition 8.509 mW in its own), an estimate without glitches; release 1.1 by level and group: 55.05 mW (top 21.66 mW, clock 46%) | top signoff; `make power-split` on release 1.1 (`doc/integration.rst`, Power) |
-| Routing, antennas, LVS, DRC | clean | clean at both levels, DRC with the kit's density rules. On release 1.1 the kit's antenna deck made strict (no gate counted as protected) found no gate at its limit | both signoff runs; `make antenna-strict` on release 1.1 (`runs/spike_router/antenna_strict.rst`) |
+| Power at typical, sustained workload | reported, no limit | 56.05 mW in the top's signoff run (each partition 8.509 mW in its own), an estimate without glitches; by level and group 55.94 mW (top 21.99 mW, each partition 8.46 to 8.52 mW, clock 45%). Release 1.1: 55.05 mW (top 21.66 mW, clock 46%) | top signoff; `make power-split` on release 1.3 (`make eco-reports`; `doc/integration.rst`, Power) |
+| Routing, antennas, LVS, DRC | clean | clean at both levels, DRC with the kit's density rules. The kit's antenna deck made strict (no gate counted as protected) finds one gate over on release 1.3, at ratio 200.4 against 200: an input of `_17917_`, a release 1.2 cell in the local region 1.5 mm from the patch (release 1.1: no gate at its limit) | both signoff runs; `make antenna-strict` on release 1.3 (`runs/spike_router/antenna_strict.rst`) |
 | Clock-pin slew at typical | at most 150 ps | partition 126 ps; top 115 ps | both signoff runs |
 | Slew, capacitance, fanout | Liberty's limits and 0.75 ns | clean at both levels | both signoff runs |
 | Scan | eight equal chains a partition, nine in the block | 8 x 321 to 322 flops a partition; block chains of 1,674 to 1,679 flops (with the spine) and 97, each shifted end to end on the final netlists; the partitions' scan inputs feed only scan data pins under `scan_en` | own checks `scan-chains` and `scan-inputs` |
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state` |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
-| Hand-off package | matches the signed-off database | 17 checks pass: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make handoff` |
-| Spare cells | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them | both signoff runs of release 1.2 (`runs/spare_cells.rst`) |
-| Metal fill and density | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (548 s and 2,681 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count) | both signoff runs of release 1.2 (`runs/fill.rst`) |
-| Timing with fill | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.030 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make fill-timing` in release 1.2's run, whose tables equal the trial's (`runs/fill_timing.rst`) |
-| Antenna areas in the abstracts | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value | both levels' views of release 1.2, `make handoff` (`doc/integration.rst`, Antennas) |
-| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | release 1.3's trial (the record now in `runs/worst_paths.rst`): partition `result_mask[4]` of the lookup table, +0.141 ns; top a local merge slot's `held_event`, +0.226 ns; hold the spine's `cfg_rdata[7]`, +0.031 ns; flat as the partition. Release 1.2 gave the same endpoints with hold +0.030 ns | `make eco-worst-paths` on release 1.3's trial |
-| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast | `make timing-model` on release 1.1, not run again (`doc/integration.rst`, Timing model) |
-| Partition clock edge against the views | the drivers' slew within 0.010 ns of the views' edge; the registers' offset is reported (P29) | the views, written with the clock-pin buffer's edge, place the partitions' registers 0.002 to 0.013 ns late at every corner (release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make clock-edge` on release 1.1, not run again (`runs/spike_router/clock_edge.rst`) |
+| Hand-off package | matches the signed-off database | 17 checks pass on release 1.3: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make handoff` |
+| Spare cells | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them. Release 1.3 uses one AND-OR a level (partition group 6, top group 21) | both signoff runs of release 1.2 (`runs/spare_cells.rst`); spares left by group in `runs/release_1_3.rst` |
+| Metal fill and density | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (release 1.3: 564 s and 2,693 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count, release 1.2; release 1.3 removes 38 pieces in the partition and 33 in the top near its new wires, partition Metal2 35.60%) | both signoff runs of release 1.3; release 1.2's fill stage (`runs/fill.rst`) |
+| Timing with fill | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.031 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make eco-fill-timing` in release 1.3's run (release 1.2's tables in `runs/fill_timing.rst`) |
+| Antenna areas in the abstracts | every signal pin of both LEF abstracts | gate and diffusion areas on the partition's 352 and the top's 454 signal pins, summed from the database; `make handoff` sums them again from the DEFs and the cells' LEFs and fails on a missing or wrong value; release 1.3's LEF abstracts equal release 1.2's | both levels' views of release 1.3, `make eco-handoff` (`doc/integration.rst`, Antennas) |
+| Worst paths on record | each level's five worst setup and worst hold path, and the flat worst | partition `result_mask[4]` of the lookup table, +0.141 ns; top a local merge slot's `held_event`, +0.226 ns; hold the spine's `cfg_rdata[7]`, +0.031 ns; flat as the partition. Release 1.2 gave the same endpoints with hold +0.030 ns | `make eco-worst-paths` in release 1.3's run (`runs/worst_paths.rst`) |
+| Timing model against flat timing | optimistic by at most 50 ps | within 21 ps optimistic and 26 ps pessimistic at slow, 14 and 16 ps at typical, 9 and 10 ps at fast, as on release 1.1 | `make eco-reports` (timing-model) on release 1.3 (`doc/integration.rst`, Timing model) |
+| Partition clock edge against the views | the drivers' slew within 0.010 ns of the views' edge; the registers' offset is reported (P29) | every partition's pin driven by `sg13g2_buf_8`, mean slew within 0.001 ns of the views' edge; the views, written with that buffer's edge, place the partitions' registers 0.002 to 0.014 ns late at every corner (release 1.1: up to 0.013 ns; release 1.0, ideal edge: 0.056 to 0.062 ns early at slow; mean tree: up to 0.21 ns early) | `make eco-reports` (clock-edge) on release 1.3 (`runs/spike_router/clock_edge.rst`) |
 
-## Release 1.3, trial in the working build
+## Release 1.3 against release 1.2
 
-Release 1.2's final databases in the working build equal the tape-out manifest
-(`make check-release-1-2`, 8 of 8 files), and the patch was applied to them.
-These are the trial's figures; the clean-checkout run that makes it the
-release has not been made.
+Release 1.3's clean run rebuilt release 1.2's final databases from the tree,
+found them equal to the tape-out manifest (`make check-release-1-2`, 8 of 8
+files) and applied the patch to them. The trial in the working build, from
+the same databases, gave the same outputs byte for byte.
 
-| Figure | Release 1.2 | Release 1.3 trial | Run |
+| Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
 | Partition signoff | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns | SIGNOFF PASS, setup +0.141 ns, hold +0.048 ns, frozen 14 of 14 | `signoff/eco/link_partition.toml`, recorded |
-| Top signoff | SIGNOFF PASS, setup +0.226 ns, hold +0.030 ns | SIGNOFF PASS, setup +0.226 ns, hold +0.031 ns, frozen 14 of 14, DRC with density 2,796 s, 56.05 mW | `signoff/eco/spike_router.toml`, recorded |
+| Top signoff | SIGNOFF PASS, setup +0.226 ns, hold +0.030 ns | SIGNOFF PASS, setup +0.226 ns, hold +0.031 ns, frozen 14 of 14, DRC with density 2,693 s, 56.05 mW | `signoff/eco/spike_router.toml`, recorded |
 | Flat timing, top with four partitions | 12 of 12, setup +0.141 ns, hold +0.030 ns at slow | 12 of 12, setup +0.141 ns, hold +0.031 ns at slow and +0.032 ns at fast | own check `flat-timing` in `make eco-own-checks` |
 | Own checks | 9 of 9 | 9 of 9, and the GDS XOR at both levels | `make eco-own-checks` |
 | Hand-off package | 17 of 17 | 17 of 17 | `make eco-handoff` |
@@ -118,7 +122,7 @@ release has not been made.
 | Masks that change | | Metal1, Via1, Metal2, Via2, Metal3 at both levels; no base layer and no layer from Via3 up, fill included | `make eco-own-checks`, GDS XOR (`runs/release_1_3.rst`) |
 | Fill | | release 1.2's, less 22 Metal2 and 16 Metal3 pieces in the partition and 30 and 3 in the top's own; partition Metal2 35.60% | `flow/common/eco_fill.py` |
 | Timing with fill tied to ground | partition setup +0.141 to +0.106 ns, top hold +0.030 to +0.017 ns | partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns, hold +0.031 to +0.017 ns; every check positive | `make eco-fill-timing` |
-| Partition views against release 1.2's | | clock insertion equal at every corner; 8 of 1,408 other tables moved, at most 2.8 ps; LEF unchanged | `scripts/compare_views.py` |
+| Partition views against release 1.2's | | clock insertion equal at every corner; 8 of 1,404 other tables moved, at most 2.8 ps; LEF unchanged | `scripts/compare_views.py` |
 | Bench | 16 runs pass at the top | 16 runs pass, `errors,ecc_first` among them; that run fails on release 1.2's RTL | `runs/release_1_3_function.rst` |
 | Coverage, mutants | top 430 of 432 lines, 29 of 30 and 19 of 20 mutants | unchanged | release 1.3 signoff runs |
 | Timing model against flat timing | within 21 ps optimistic and 26 ps pessimistic at slow (release 1.1) | the same: 21 and 26 ps at slow, 14 and 16 at typical, 9 and 10 at fast | `make eco-reports` (timing-model) |
@@ -136,13 +140,13 @@ records release 1.2's run.
 
 | Criterion of the specification | Evidence | Status |
 |---|---|---|
-| Every target met at both levels, on the new memory release | release 1.2: both levels SIGNOFF PASS with the density rules from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` | closed |
+| Every target met at both levels, on the new memory release | release 1.3: both levels SIGNOFF PASS with the density rules from one clean-checkout `make signoff`, recorded in `runs/signoff.csv` (release 1.2 before it, in a run of its own) | closed |
 | No netlist or DEF at any level instantiates the withdrawn 1024x64 macro | `scripts/check_withdrawn_macro.py` passes on both levels' synthesized and final netlists and final DEFs | closed |
 | Sustained workload: uncontended latency at most 9 cycles | 8 cycles to a link and 7 to local for every pair (bench run `workload`) | closed |
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
-| Flat timing across the hierarchy, both modes, slow and fast | release 1.2: all twelve checks met (own check `flat-timing`) | closed |
-| Hand-off package matches the signed-off database | release 1.2: `make handoff`, 17 checks pass | closed |
-| Release 1.3, the first-error change in metal only on release 1.2's database | trial in the working build: both levels SIGNOFF PASS with `frozen`, base layers unchanged; no clean-checkout run yet | open |
+| Flat timing across the hierarchy, both modes, slow and fast | release 1.3 (and 1.2): all twelve checks met (own check `flat-timing`) | closed |
+| Hand-off package matches the signed-off database | release 1.3: `make eco-handoff`, 17 checks pass (release 1.2: `make handoff`) | closed |
+| Release 1.3, the first-error change in metal only on release 1.2's database | one clean-checkout `make signoff`: release 1.2 rebuilt equal to its manifest, both levels SIGNOFF PASS with `frozen` 14 of 14, no base layer or layer from Via3 up changed, own checks, GDS XOR and hand-off pass; tag `v1.3` | closed |
 
 ## Status
 
@@ -161,13 +165,15 @@ Closed:
   hand-off package and the timing records, with spare cells, metal fill and
   antenna areas in both abstracts; its tape-out manifest, which the working
   build equals;
-- release 1.3's change in the working build: specification, both models and
-  the bench with the new run, which fails on release 1.2's RTL; the metal-only
-  patch at both levels on release 1.2's databases, equivalence before
-  routing, only the patch's nets routed with every other wire held, release
-  1.2's fill kept, the masks compared layer by layer, the views' clock
-  insertion equal to release 1.2's, and both levels' whole signoff runs
-  SIGNOFF PASS with `frozen`;
+- release 1.3 from one clean-checkout `make signoff`: specification, both
+  models and the bench with the new run, which fails on release 1.2's RTL;
+  release 1.2 rebuilt from the tree and equal to its manifest; the metal-only
+  patch at both levels on those databases, equivalence before routing, only
+  the patch's nets routed with every other wire held, release 1.2's fill
+  kept, the masks compared layer by layer, the views' clock insertion equal
+  to release 1.2's, both levels' whole signoff runs SIGNOFF PASS with
+  `frozen`, recorded, and the own checks, hand-off package, fill timing,
+  worst paths and reports on its layouts;
 - the local merge's loop through the pop decision (P24), the scan hops
   between partitions (P25, own check `scan-inputs`), the tree balanced to the
   partitions' mean register (P27), the partition floorplan holding the frozen
@@ -205,20 +211,19 @@ Open:
   fill script's;
 - fill's timing effect is measured with the fill tied to ground, an upper
   bound, since no installed extractor treats it as floating for STA;
-- the reports outside `make signoff` up to release 1.2 (timing model, clock
-  edge, power split, strict antennas) were not run on release 1.2's layouts;
-  the table above gives release 1.1's figures, and `make signoff` now runs
-  them (`make eco-reports`) on release 1.3's;
+- the reports outside signoff (timing model, clock edge, power split,
+  strict antennas) were never run on release 1.2's layouts, only on release
+  1.1's and release 1.3's;
 - under the kit's antenna deck made strict, one input of a release 1.2 cell
   in the top's local region (`_17917_`, 1.5 mm from the patch) reaches a
   ratio of 200.4 against 200; the kit's deck and signoff pass it, and a diode
   would be a new cell in a metal-only release;
 - the clock-edge check's two bad inputs need routed layouts, so CI does not
   run them;
-- release 1.3 has not been built by one `make signoff` from a clean
-  checkout, so it is not a release yet: its figures come from the trial in
-  the working build, which started from release 1.2's databases as built
-  there (equal to the manifest), and the worst-path record is the trial's.
+- the partition's OpenROAD database after the routed repair stage differs in
+  its bytes from build to build, although its DEF, netlist and GDS, and every
+  release file made from it, are equal; what differs inside was not traced
+  (`runs/spike_router/clean_checkout.rst`).
 
 ## Using the repository
 
