@@ -347,8 +347,14 @@ patch, drawn from the trial's DEFs, therefore stand for the release. The
 partition's OpenROAD databases from the routed repair stage (``5_3_eco``) on
 differ in their bytes between the clean run, the working build and release
 1.2's clean run, although each pair's DEFs, netlists and GDS are equal and
-the detailed route's database before it is equal; what differs inside the
-database was not traced. The top's databases are equal.
+the detailed route's database before it is equal. Read back in OpenROAD, the
+clean run's and the working build's ``5_3_eco.odb`` hold the same instances
+(names, masters, places, orientations), the same nets in the same order with
+the same flags, the same decoded wires, routing guides, block vias and
+terminal access points, and the same preferred access points at all 74,676
+instance pins; the bytes that differ (6.7 of 42 MB) lie in what these leave
+out, which was not traced further. No stage output read from the database
+differs. The top's databases are equal.
 
 What went unchecked
 -------------------

@@ -222,8 +222,9 @@ Open:
   run them;
 - the partition's OpenROAD database after the routed repair stage differs in
   its bytes from build to build, although its DEF, netlist and GDS, and every
-  release file made from it, are equal; what differs inside was not traced
-  (`runs/spike_router/clean_checkout.rst`).
+  release file made from it, are equal; its instances, nets, wires, guides
+  and pin access points compare equal, and what differs in the other 6.7 MB
+  was not traced (`runs/spike_router/clean_checkout.rst`).
 
 ## Using the repository
 
