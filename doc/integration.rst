@@ -13,11 +13,13 @@ This note describes release 1.3, a metal-only change on release 1.2's
 tape-out database, and release 1.2 beneath it. Each was built by ``make
 signoff`` from a clean checkout with an empty build folder
 (``runs/spike_router/clean_checkout.rst``); release 1.3's run rebuilt
-release 1.2 from the tree, found it equal to its manifest and patched it. Both levels pass their whole signoff runs, recorded in
-``runs/signoff.csv``; flat timing across both levels passes in both modes at
-slow and fast; every own check passes; and ``make handoff`` (release 1.3:
-``make eco-handoff``) builds and checks the package. Figures below say which layout they come from: release 1.2 or
-1.3, release 1.1, or earlier ones kept for comparison: release 1.0 (flow of
+release 1.2 from the tree, found it equal to its manifest and patched it.
+Both levels pass their whole signoff runs, recorded in ``runs/signoff.csv``;
+flat timing across both levels passes in both modes at slow and fast; every
+own check passes; and ``make handoff`` (release 1.3: ``make eco-handoff``)
+builds and checks the package. Figures below say which layout they come
+from: release 1.2 or 1.3, release 1.1, or earlier ones kept for comparison:
+release 1.0 (flow of
 692d5ed, views with an ideal clock edge), the first pass (commit 0a77d55,
 before the spine stage), the second route of the spine stage (055b957), the
 third route (c5efd27) and the mean tree (3e74823, the same placement as
@@ -134,8 +136,12 @@ worst flat path of the whole block, top and four partitions, at slow,
 typical and fast, and fails where the model is optimistic by more than
 50 ps. It reads each clock-to-output arc as your timer does, at the output
 load plus the pin's own capacitance and with the constraints' cell derates.
-On the release 1.1 layout every arc is within 26 ps of flat timing (release
-1.0: 25 ps):
+On the release 1.3 layout, as on release 1.1's, every arc is within 26 ps of
+flat timing (release 1.0: 25 ps). Each corner's view is written in an OpenSTA
+session of its own, since a session with several corners loaded gives the
+fast view the slow corner's clock-to-output and so hides hold misses; in
+release 1.3's partition views ``cfg_ack`` leaves the clock after 1.951 ns at
+slow, 1.220 ns at typical and 0.817 ns at fast (each table's first entry).
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +151,8 @@ On the release 1.1 layout every arc is within 26 ps of flat timing (release
      - Most optimistic
      - Largest difference
    * - slow
-     - 21 ps, ``local_tx_data[9]`` (min clock to output)
-     - 26 ps pessimistic, ``local_tx_data[9]`` (max clock to output)
+     - 21 ps, ``local_tx_data[8]`` (min clock to output)
+     - 26 ps pessimistic, ``local_tx_data[8]`` (max clock to output)
    * - typical
      - 14 ps, ``local_tx_valid`` (min clock to output)
      - 16 ps pessimistic, ``local_tx_data[9]`` (max clock to output)
@@ -192,8 +198,8 @@ outline is 7,020 x 1,170 um, the LEF's SIZE, locked at RTL freeze.
 
 The pin order file lists the 454 signal pins, one a line, with edge, name,
 position along the edge in um and layer. The committed file is written from
-the third route's final DEF (``make pin-order``); the release 1.1 layout has
-the same pins, and ``make handoff`` fails on any pin that differs. The local port's 68 pins are centred over the local
+the third route's final DEF (``make pin-order``); the layouts of releases 1.1
+to 1.3 have the same pins, and ``make handoff`` fails on any pin that differs. The local port's 68 pins are centred over the local
 merge's region, which the pop-last form widened, so they moved 27.84 um west
 from the second route's, in the same order and pitch.
 
@@ -267,25 +273,29 @@ comes on top. The measured drops are below.
    * - top, release 1.1
      - 0.057% on VDD, 0.075% on VSS
      - top signoff run, release 1.1
+   * - top, release 1.3
+     - 0.072% on VDD, 0.057% on VSS
+     - top signoff run, release 1.3 (release 1.2 the same)
 
-On release 1.1 the block's own static drop, both levels together, is
-0.133% of its 3% (partition 0.058%, top 0.075% on VSS; signoff's IR check and
-own check ``ir-sum``), which leaves the rest to the reticle's grid. Keep
-TM2.bR between your straps and the block's as well, at the edges where they
-meet and wherever your straps run beside the block's.
+On release 1.3 the block's own static drop, both levels together, is
+0.142% of its 3% (partition 0.070% on VDD, top 0.072% on VDD; signoff's IR
+check and own check ``ir-sum``), which leaves the rest to the reticle's
+grid. Keep TM2.bR between your straps and the block's as well, at the edges
+where they meet and wherever your straps run beside the block's.
 
 Power
 -----
 
 The block's power at the typical corner, with the activity of the bench's
-sustained workload, is 55.0 mW, about 46 mA on each rail at 1.20 V, on the
-release 1.1 final netlists; the top's signoff run reads 55.15 mW. It is an
+sustained workload, is 55.9 mW, about 47 mA on each rail at 1.20 V, on the
+release 1.3 final netlists; the top's signoff run reads 56.05 mW. It is an
 estimate, because the simulation has no delays, so glitches are not counted.
-The figure was made by ``scripts/power_split.py`` (``make power-split``),
-which runs the workload on the final netlists of both levels (the bench
-passes there, 5.000 events per cycle and 8 cycles of latency), takes the
-activity of every pin (391,297 pins, all annotated), and weighs every cell of
-the top and the four partitions in one OpenSTA session.
+The figure was made by ``scripts/power_split.py`` (``make power-split``; for
+release 1.3 ``make eco-reports``), which runs the workload on the final
+netlists of both levels (the bench passes there, 5.000 events per cycle and 8
+cycles of latency), takes the activity of every pin (395,079 pins, all
+annotated), and weighs every cell of the top and the four partitions in one
+OpenSTA session.
 
 .. list-table::
    :header-rows: 1
@@ -298,32 +308,32 @@ the top and the four partitions in one OpenSTA session.
      - SRAMs
      - Total
    * - top
-     - 9.190
-     - 7.665
-     - 3.803
+     - 9.391
+     - 7.822
+     - 3.777
      - 1.002
-     - 21.660
+     - 21.992
    * - each partition
-     - 3.973
-     - 2.687 to 2.724
-     - 0.810 to 0.854
+     - 4.008
+     - 2.791 to 2.826
+     - 0.812 to 0.855
      - 0.824 to 0.859
-     - 8.316 to 8.376
+     - 8.457 to 8.516
    * - block
-     - 25.082
-     - 18.494
-     - 7.133
+     - 25.424
+     - 19.062
+     - 7.116
      - 4.337
-     - 55.046
+     - 55.940
 
-The clock network takes 46% of the block's power. The first pass, before the
-spine stage, gave 47.4 mW in the same way, the second route 55.2 mW and the
-third route 55.7 mW; the spine stage's registers and the top's deeper tree
-account for most of the top's growth from 12.8 mW, and release 1.0's tree,
+The clock network takes 45% of the block's power (release 1.1: 55.05 mW,
+46%). The first pass, before the spine stage, gave 47.4 mW in the same way,
+the second route 55.2 mW and the third route 55.7 mW; the spine stage's
+registers and the top's deeper tree account for most of the top's growth from 12.8 mW, and release 1.0's tree,
 balanced to the partitions' mean register with the clock-pin buffers, took
 0.69 mW less clock power in the top than the third route's (9.108 mW);
-release 1.1's takes 9.190 mW.
-Each partition's own signoff run gives 8.368 mW on the same workload.
+release 1.1's takes 9.190 mW and release 1.3's 9.391 mW. Each partition's
+own signoff run gives 8.509 mW on the same workload (release 1.1: 8.368 mW).
 
 Clocks and resets
 -----------------
@@ -533,7 +543,9 @@ pin whose value is missing or differs.
 In release 1.1 every port of the block has a buffer of its own in the top, so
 no pin reaches a partition directly and each pin shows the cells at the port.
 The values below come from the abstract step and the hand-off check run on
-copies of release 1.1's final databases.
+copies of release 1.1's final databases. Release 1.3's LEF abstract, read
+again pin by pin, gives the same values: 241 inputs, 213 outputs, and the
+same areas in each row.
 
 .. list-table::
    :header-rows: 1
