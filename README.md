@@ -201,7 +201,8 @@ Closed:
 
 Open:
 - global route's estimate reads 0.24 to 0.63 ns worse than extraction on the
-  ten worst endpoints (P23);
+  ten worst endpoints (P23); the layouts are frozen since release 1.2, so the
+  fix (a second wire table for the estimate) waits for a new layout;
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
