@@ -63,7 +63,7 @@ still clears it.
      - one spare ``sg13g2_a21o_2`` a level joined in, and five nets a level
        routed again; no cell added, removed, resized or moved.
 
-The figures of release 1.3 come from its clean-checkout run (tag ``v1.3``),
+The figures of release 1.3 come from its clean-checkout run (tag ``v1.3``, commit b200487),
 whose files equal the trial's in the working build byte for byte
 (``runs/release_1_3.rst``).
 

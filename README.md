@@ -26,7 +26,7 @@ levels SIGNOFF PASS with the change** and the kit's density rules, recorded as
 `link_partition-eco` and `spike_router-eco`: partition setup +0.141 ns and
 hold +0.048 ns, top setup +0.226 ns and hold +0.031 ns. Flat timing passes all
 twelve checks, all nine own checks and the GDS XOR of both levels pass, and
-the hand-off package passes its 17 checks. The tag `v1.3` marks the commit
+the hand-off package passes its 17 checks. The tag `v1.3` (commit b200487) marks the commit
 that records the run; its outputs equal those of the trial in the working
 build byte for byte (`runs/release_1_3.rst`).
 
@@ -35,7 +35,7 @@ made from a clean checkout with an empty build folder
 (`runs/spike_router/clean_checkout.rst`). The clone was made at commit
 a80a456 and moved to 81e808e during the run, before any fill stage, which
 changed only the fill script's clean-up of unused fill cells; the tag
-`v1.2` marks the commit that records the run. **Both levels give SIGNOFF
+`v1.2` (commit 378a750) marks the commit that records the run. **Both levels give SIGNOFF
 PASS with the kit's density rules** and their recorded figures: partition
 setup +0.141 ns and hold +0.048 ns, top setup
 +0.226 ns and hold +0.030 ns. Flat timing passes all twelve
@@ -50,7 +50,7 @@ trial in the working build (`runs/spare_cells.rst`).
 
 **Release 1.1** is the build that `make signoff` made from a clean checkout
 with an empty build folder (`runs/spike_router/clean_checkout.rst`); the tag
-`v1.1` marks the commit that records the run. Both levels give SIGNOFF PASS
+`v1.1` (commit 42e8326) marks the commit that records the run. Both levels give SIGNOFF PASS
 with their recorded figures, flat timing across both levels passes all
 twelve checks, all nine own checks pass, and `make handoff` passes its 15
 checks. It has no spare cells, its GDS is not filled, and its abstracts carry
@@ -133,7 +133,7 @@ the same databases, gave the same outputs byte for byte.
 Release 1.2 is built from the tree as it stands, since the tree keeps its RTL
 and scripts: `make check-release-1-2` builds both levels' final databases and
 compares them with the manifest, and `make signoff-release-1-2` runs release
-1.2's own signoff, checks and records. The tag `v1.2` marks the commit that
+1.2's own signoff, checks and records. The tag `v1.2` (378a750) marks the commit that
 records release 1.2's run.
 
 ## Exit criteria
@@ -146,7 +146,7 @@ records release 1.2's run.
 | Sustained workload: one event per cycle per output | 5.000 events per cycle, 590 M events/s at 8.474 ns (bench run `workload`) | closed |
 | Flat timing across the hierarchy, both modes, slow and fast | release 1.3 (and 1.2): all twelve checks met (own check `flat-timing`) | closed |
 | Hand-off package matches the signed-off database | release 1.3: `make eco-handoff`, 17 checks pass (release 1.2: `make handoff`) | closed |
-| Release 1.3, the first-error change in metal only on release 1.2's database | one clean-checkout `make signoff`: release 1.2 rebuilt equal to its manifest, both levels SIGNOFF PASS with `frozen` 14 of 14, no base layer or layer from Via3 up changed, own checks, GDS XOR and hand-off pass; tag `v1.3` | closed |
+| Release 1.3, the first-error change in metal only on release 1.2's database | one clean-checkout `make signoff`: release 1.2 rebuilt equal to its manifest, both levels SIGNOFF PASS with `frozen` 14 of 14, no base layer or layer from Via3 up changed, own checks, GDS XOR and hand-off pass; tag `v1.3` (b200487) | closed |
 
 ## Status
 
