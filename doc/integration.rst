@@ -137,7 +137,7 @@ typical and fast, and fails where the model is optimistic by more than
 50 ps. It reads each clock-to-output arc as your timer does, at the output
 load plus the pin's own capacitance and with the constraints' cell derates.
 On the release 1.3 layout, as on release 1.1's, every arc is within 26 ps of
-flat timing (release 1.0: 25 ps). Each corner's view is written in an OpenSTA
+flat timing (release 1.0: 25 ps). Each corner's view is written in a timing
 session of its own, since a session with several corners loaded gives the
 fast view the slow corner's clock-to-output and so hides hold misses; in
 release 1.3's partition views ``cfg_ack`` leaves the clock after 1.951 ns at

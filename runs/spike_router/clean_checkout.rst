@@ -262,10 +262,10 @@ own checks with the GDS XOR by layer, the hand-off package, the worst-path
 record, fill timing and the reports. It took 2 hours 59 minutes, the top's
 DRC with the density rules 45 minutes of it, and ended with status 0. The
 record steps after the top's signoff ran side by side. The lines below are
-from its log, in its order; the second and third groups of flat timing are
-the fill-timing runs without and with both levels' fill, and the two
-``equiv`` lines before each signoff are the edit stages' equivalence before
-routing::
+from its log, in its order. At each level the first ``equiv`` line is the
+edit stage's equivalence before routing and the second the signoff run's own;
+the last two flat-timing tallies are fill timing's flat runs without and with
+both levels' fill::
 
    manifest: PASS, 8 files equal eco/release_1_2.sha256
    PASS  equiv        6 of 6 items passed, 6 s
@@ -354,7 +354,8 @@ the same flags, the same decoded wires, routing guides, block vias and
 terminal access points, and the same preferred access points at all 74,676
 instance pins; the bytes that differ (6.7 of 42 MB) lie in what these leave
 out, which was not traced further. No stage output read from the database
-differs. The top's databases are equal.
+differs. The top's final databases, release 1.2's and release 1.3's, are
+equal between the two builds.
 
 What went unchecked
 -------------------

@@ -94,7 +94,7 @@ layouts and then on release 1.3's; none was run on release 1.2's.
 | Four-state after reset | no control output unknown | passes at both levels on the final netlists (P15 closed) | own check `four-state` |
 | Withdrawn 1024x64 macro | absent at every level | absent from both netlists and every DEF | `scripts/check_withdrawn_macro.py`, both levels' final stage |
 | Coverage, mutants | 90% lines and branches; bars of the signoff configuration | top 99.5% of lines and branches, partition 100%; top 29 of 30 and 19 of 20 mutants caught (2 more proved equivalent), partition 28 of 30 and 19 of 20 (1 more proved equivalent); the survivors are argued equivalent in `runs/mutants.rst` | both signoff runs |
-| Hand-off package | matches the signed-off database | 17 checks pass on release 1.3: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make handoff` |
+| Hand-off package | matches the signed-off database | 17 checks pass on release 1.3: the GDS is the one the passing signoff run read, and LEF (with its antenna areas), Liberty, netlists, SPEF and pin order agree with the final database; the check is seen failing on a moved pin, a stale GDS, a failed signoff run and wrong or missing antenna areas | `make eco-handoff` in release 1.3's run (release 1.2: `make handoff`) |
 | Spare cells | about 1% of each level's placed cells, in groups over its logic | partition 224 cells in 16 groups (0.94% of 23,753 placed), top 350 in 25 groups over its regions (1.13% of 30,923); largest reach 327 um (partition) and 361 um (top's lookup); gates and ties `dont_touch`, flops on leaves of the tree; equivalence and LVS pass with them. Release 1.3 uses one AND-OR a level (partition group 6, top group 21) | both signoff runs of release 1.2 (`runs/spare_cells.rst`); spares left by group in `runs/release_1_3.rst` |
 | Metal fill and density | the kit's density rules pass at both levels | signoff DRC with the density rules passes at both levels, the top's with the four filled partitions in it (release 1.3: 564 s and 2,693 s); partition Activ 35.8%, Metal1 to Metal5 35.6 to 44.0%, TopMetal1 33.3%, TopMetal2 29.3%; top Activ 38.0%, Metal1 to Metal5 38.3 to 45.9%, TopMetal1 43.5%, TopMetal2 55.2% (the fill stage's count, release 1.2; release 1.3 removes 38 pieces in the partition and 33 in the top near its new wires, partition Metal2 35.60%) | both signoff runs of release 1.3; release 1.2's fill stage (`runs/fill.rst`) |
 | Timing with fill | signoff's margin at least the fill's effect, which signoff does not extract | fill tied to ground: partition setup +0.141 to +0.106 ns, top setup +0.226 to +0.207 ns and hold +0.031 to +0.017 ns at slow, flat setup +0.141 to +0.106 ns; every check stays positive | `make eco-fill-timing` in release 1.3's run (release 1.2's tables in `runs/fill_timing.rst`) |
@@ -224,8 +224,8 @@ Open:
 - the partition's OpenROAD database after the routed repair stage differs in
   its bytes from build to build, although its DEF, netlist and GDS, and every
   release file made from it, are equal; its instances, nets, wires, guides
-  and pin access points compare equal, and what differs in the other 6.7 MB
-  was not traced (`runs/spike_router/clean_checkout.rst`).
+  and pin access points compare equal, and what the 6.7 MB of differing
+  bytes hold was not traced (`runs/spike_router/clean_checkout.rst`).
 
 ## Using the repository
 
