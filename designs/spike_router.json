@@ -56,7 +56,7 @@
       "+test=multicast",
       "+test=vectors",
       "+test=merge_order",
-      "+test=errors",
+      "+test=errors,ecc_first",
       "+test=steering",
       "+test=table_access",
       "+test=disable",

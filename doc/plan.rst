@@ -1449,11 +1449,14 @@ Metal-only changes
 A metal-only change starts from the released final database of each level and
 never from a new synthesis or placement. The tree keeps the released RTL,
 bench and model, so that ``make`` still builds the released databases, and
-``make check-release-1-2`` compares them with the release's tape-out manifest
-(``eco/release_1_2.sha256``). The change's RTL, bench and model edits are one
-patch, ``eco/release_1_3.patch``, which ``make eco-source`` applies to a copy
-in ``build/eco/source``. That copy is synthesized for equivalence, and release
-1.3's signoff configurations (``signoff/eco/``) read it.
+``scripts/check_manifest.py`` compares them with the release's tape-out
+manifest (``eco/release_1_2.sha256``, ``eco/release_1_3.sha256``). The
+change's RTL, bench and model edits are one patch, ``eco/change.patch``, which
+``make eco-source`` applies to a copy in ``build/eco/source``. That copy is
+synthesized for equivalence, and the change's signoff configurations
+(``signoff/eco/``) read it. Release 1.3 was made so, with its patch in
+``eco/release_1_3.patch`` (commit b200487); once it was released, the patch
+was folded into the tree, which now builds release 1.4.
 
 Each level's edits are a short script in ``eco/``, which names the spare of
 each group that takes each function and the pins that move. The flow's stages

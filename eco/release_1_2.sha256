@@ -3,7 +3,7 @@
 # 81e808e955b1f86c82b1f7bc6b1b595acd287549 (tag v1.2 marks 378a750, the commit that records
 # that run), written with sha256sum from that run's build folder. The unfilled GDS is the stream
 # with its dates cleared (flow/common/gds_dates.py), as the flow has written it since; the filled
-# GDS never carried dates. make check-release-1-2 compares a build with this list.
+# GDS never carried dates. scripts/check_manifest.py compares a build of that commit with this list.
 e73b1254f5a3ec478ed232782824ea66d1ca503424ebdb94066e64e9db2124fa  build/link_partition/final/final.def
 c2151c29ae63f89a78524e0f0b0848343f3ab8b130c7b66f5c79f1f4f3576ac2  build/link_partition/final/final.v
 e50214842321e6f22e15245f714c01e88c0ad77d8fea0e9e72f7a58ea6d3aa94  build/link_partition/final/unfilled.gds

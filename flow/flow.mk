@@ -20,14 +20,14 @@ platform:
 
 $(PLATFORM_STAMP): platform
 
-# Synthesis of one level: name, configuration, build folder, design file and a prerequisite of
-# its sources
+# Synthesis of one level: name, configuration, build folder, design file, a prerequisite of its
+# sources, and the folder that the design file's paths count from (the checkout's by default)
 # ORFS is started afresh whenever the content of an input changes, then the netlist is counted
 # and checked for the withdrawn memory before it is published.
-design_sources = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, os; path = "$(1)"; print(" ".join(json.load(open(path))["files"]) if os.path.exists(path) else "")'))
+design_sources = $(addprefix $(or $(2),$(FLOW_ROOT))/,$(shell python3 -c 'import json, os; path = "$(1)"; print(" ".join(json.load(open(path))["files"]) if os.path.exists(path) else "")'))
 define synthesis
 $(3)/stamps/synth.sha256: $(PLATFORM_STAMP) $(5) FORCE
-	@$$(STAMP) $$@ $(call design_sources,$(4)) $(4) $(2) \
+	@$$(STAMP) $$@ $(call design_sources,$(4),$(6)) $(4) $(2) \
 	  $(FLOW_ROOT)/constraints/$(1).func.sdc $(PLATFORM_STAMP)
 
 $(3)/synth/1_synth.v: $(3)/stamps/synth.sha256
@@ -35,9 +35,9 @@ $(3)/synth/1_synth.v: $(3)/stamps/synth.sha256
 	@mkdir -p $(3)/synth
 	@echo "synth: $(1) from $(notdir $(4))"
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(3)/synth VERILOG_FILES="$(call design_sources,$(4))" clean_synth
+	  WORK_HOME=$(3)/synth VERILOG_FILES="$(call design_sources,$(4),$(6))" clean_synth
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(2) \
-	  WORK_HOME=$(3)/synth NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(call design_sources,$(4))" \
+	  WORK_HOME=$(3)/synth NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(call design_sources,$(4),$(6))" \
 	  $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
 	  > $(3)/synth/synth.log 2>&1 || (tail -30 $(3)/synth/synth.log; exit 1)
 	python3 $(FLOW_ROOT)/scripts/synth_cells.py $(3)/synth/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
@@ -253,8 +253,9 @@ views-partition: $(LP_VIEWS)
 picture-partition: $(LP_BUILD)/pictures/link_partition.png
 
 # Whole signoff run of the routed partition
+# RECORD=1 renews its figures in runs/signoff.csv, as a release run does.
 signoff-partition: final-partition
-	cd $(FLOW_ROOT) && signoff run signoff/link_partition.toml -j $(LP_THREADS) --out $(LP_BUILD)/signoff_full
+	cd $(FLOW_ROOT) && signoff run signoff/link_partition.toml -j $(LP_THREADS) $(if $(RECORD),--record) --out $(LP_BUILD)/signoff_full
 
 # Landing checks of the partition, through global placement
 ci-partition: $(LP_BUILD)/reports/3_1_gate_func.txt $(LP_BUILD)/reports/3_1_gate_shift.txt \

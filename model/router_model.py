@@ -403,7 +403,10 @@ class Router:
             state.count(SINGLE_ERRORS)
         elif decoded.outcome == DOUBLE_ERROR:
             state.count(DOUBLE_ERRORS)
-            state.ecc_status = (1 << 16) | index
+
+            # Keep the first double error until ECC_STATUS is cleared
+            if not state.ecc_status & (1 << 16):
+                state.ecc_status = (1 << 16) | index
             return []
         target, mask, delay = entry_fields(decoded.data)
 

@@ -234,9 +234,39 @@ def test_double_error_sets_ecc_status():
     assert router.route(3, ts_event(0, 0x2F5)) == []
     assert router.route(3, ts_event(0, 0x011)) == []
     assert router.ports[3].counters[rm.DOUBLE_ERRORS] == 2
-    assert router.read(rm.register_address(3, rm.ECC_STATUS)) == 0x10011
+    assert router.read(rm.register_address(3, rm.ECC_STATUS)) == 0x102F5
     router.write(rm.register_address(3, rm.ECC_STATUS), 0)
     assert router.read(rm.register_address(3, rm.ECC_STATUS)) == 0
+
+
+def test_ecc_status_holds_the_first_double_error_until_written():
+    router = enabled_router()
+    for index in (0x000, 0x155, 0x3FF):
+        router.tables[rm.LOCAL][index] = rm.encode(rm.make_entry(0, 0b00001, 0)) ^ (1 << 3) ^ (1 << 40)
+    router.tables[rm.LOCAL][0x200] = rm.encode(rm.make_entry(0, 0b00001, 0)) ^ (1 << 3)
+    address = rm.register_address(rm.LOCAL, rm.ECC_STATUS)
+
+    # Index 0 sets bit 16 alone, and later errors leave it
+    for index in (0x000, 0x200, 0x155, 0x3FF):
+        router.route(rm.LOCAL, ts_event(0, index))
+    assert router.read(address) == 0x10000
+    assert router.ports[rm.LOCAL].counters[rm.DOUBLE_ERRORS] == 3
+
+    # A write clears it, and the next double error is held
+    router.write(address, 0xFFFF_FFFF)
+    assert router.read(address) == 0
+    router.route(rm.LOCAL, ts_event(0, 0x200))
+    assert router.read(address) == 0
+    router.route(rm.LOCAL, ts_event(0, 0x3FF))
+    router.route(rm.LOCAL, ts_event(0, 0x155))
+    assert router.read(address) == 0x103FF
+
+    # A router reset clears it too
+    router.reset()
+    router.write(rm.register_address(rm.LOCAL, rm.PORT_ENABLE), rm.ALL_PORTS)
+    assert router.read(address) == 0
+    router.route(rm.LOCAL, ts_event(0, 0x155))
+    assert router.read(address) == 0x10155
 
 
 def test_counters_wrap_and_clear_on_write():

@@ -151,13 +151,13 @@ module port_registers #(
     double_event_index <= double_index;
   end
 
-  // Hold the index of the last double error
+  // Hold the index of the first double error
   assign status_clear = write_request && (offset == ECC_STATUS);
 
   // Run the clock during reset, as config_register does
   clock_gate u_status_gate (
     .clk      (clk),
-    .enable   (status_clear || double_event || !rst_n),
+    .enable   (status_clear || (double_event && !status_seen) || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(status_clk)
   );

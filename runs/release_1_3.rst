@@ -1,6 +1,11 @@
 Release 1.3: the first-error change in metal
 ============================================
 
+This record describes the tree of release 1.3's record commit, b200487. The
+tree has since folded release 1.3's patch into its RTL, model and bench, and
+the files named below under ``eco/`` and the targets ``make check-release-1-2``
+and ``make eco-bench-release-1-2`` are in that commit only.
+
 Release 1.3 makes ECC_STATUS hold the first double error
 (``runs/release_1_3_function.rst``) as a change that a block which has gone
 to the mask would get: in metal only, on release 1.2's tape-out database,

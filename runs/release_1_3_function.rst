@@ -1,6 +1,11 @@
 Release 1.3 function: the first double error
 ============================================
 
+This record describes the tree of release 1.3's record commit, b200487. The
+tree has since folded release 1.3's patch into its RTL, model and bench, and
+the files named below under ``eco/`` and the targets ``make check-release-1-2``
+and ``make eco-bench-release-1-2`` are in that commit only.
+
 Release 1.3 changes one rule of ``doc/interface.rst`` (Port registers, and
 its Changes section). ECC_STATUS holds the index of the first double error
 since a router reset or the last write, where release 1.2 held the last one.

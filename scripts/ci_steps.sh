@@ -37,10 +37,7 @@ step four-state-rtl make four-state-rtl
 step bench-partition signoff run signoff/link_partition.toml --only lock,design,bench -j "$THREADS_CI" --out build/ci/bench_link_partition
 step bench-top signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router
 step eco-source make eco-source
-step eco-model-test make eco-model-test
-step bench-partition-eco signoff run signoff/eco/link_partition.toml --only lock,design,bench -j "$THREADS_CI" --out build/ci/bench_link_partition_eco
-step bench-top-eco signoff run signoff/eco/spike_router.toml --only lock,design,bench,coverage,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router_eco
-step eco-bench-release-1-2 make eco-bench-release-1-2
+step eco-validate signoff validate signoff/eco/spike_router.toml
 step place-partition make ci-partition
 step floorplan-partition make check-floorplan
 step early-partition make early-partition

@@ -188,5 +188,5 @@ picture-final-top: $(TOP_BUILD)/pictures/spike_router.png
 
 # Whole signoff run of the routed top
 signoff-top: final-top
-	cd $(TOP_ROOT) && signoff run signoff/spike_router.toml -j 8 --out $(TOP_BUILD)/signoff_full
+	cd $(TOP_ROOT) && signoff run signoff/spike_router.toml -j 8 $(if $(RECORD),--record) --out $(TOP_BUILD)/signoff_full
 FORCE:

@@ -1,67 +1,0 @@
-{
-  "top": "spike_router",
-  "files": [
-    "build/eco/source/rtl/router_pkg.sv",
-    "build/eco/source/rtl/secded_pkg.sv",
-    "build/eco/source/rtl/clock_gate.sv",
-    "build/eco/source/rtl/reset_retime.sv",
-    "build/eco/source/rtl/sram_512x64.sv",
-    "build/eco/source/rtl/config_register.sv",
-    "build/eco/source/rtl/event_counter.sv",
-    "build/eco/source/rtl/secded_encoder.sv",
-    "build/eco/source/rtl/secded_decoder.sv",
-    "build/eco/source/rtl/receive_skid.sv",
-    "build/eco/source/rtl/reticle_map.sv",
-    "build/eco/source/rtl/lookup_table.sv",
-    "build/eco/source/rtl/launch_queue.sv",
-    "build/eco/source/rtl/launch_stage.sv",
-    "rtl/port_registers.sv",
-    "build/eco/source/rtl/lookup_path.sv",
-    "build/eco/source/rtl/merge_choice.sv",
-    "build/eco/source/rtl/merge_slot.sv",
-    "build/eco/source/rtl/output_stage.sv",
-    "build/eco/source/rtl/output_merge.sv",
-    "build/eco/source/rtl/link_partition.sv",
-    "build/eco/source/rtl/synchronizer.sv",
-    "build/eco/source/rtl/reset_synchronizer.sv",
-    "build/eco/source/rtl/ahb_slave.sv",
-    "build/eco/source/rtl/config_crossing.sv",
-    "build/eco/source/rtl/config_bus.sv",
-    "build/eco/source/rtl/spine_stage.sv",
-    "build/eco/source/rtl/spike_router.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk_router", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
-  ],
-  "reset": {"port": "rst_router_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
-  "bench": {
-    "top": "spike_router_tb",
-    "files": [
-      "build/eco/source/tb/router_tb_pkg.sv",
-      "build/eco/source/tb/ahb_master.sv",
-      "build/eco/source/tb/event_source.sv",
-      "build/eco/source/tb/event_sink.sv",
-      "build/eco/source/tb/route_scoreboard.sv",
-      "build/eco/source/tb/spike_router_tb.sv"
-    ],
-    "inc": [],
-    "data": ["build/eco/source/tests/cases/routing"],
-    "seconds": 15,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=ecc_first",
-      "+test=errors",
-      "+test=vectors +vector_folder=build/eco/source/tests/cases/routing"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/source/model/router_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "link_partition"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/spike_router/config.mk", "sdc": ["constraints/spike_router.func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

@@ -11,6 +11,32 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
+**Release 1.4**, in work, is a new implementation of release 1.3's function
+that must draw at most 50.0 mW for the block and 7.7 mW for a partition on
+the sustained workload at typical, where release 1.3 draws 56.05 mW and
+8.509 mW (`doc/plan.rst`, Power recovery). Function, latency, throughput,
+outline, pins and every other limit stay as in release 1.3. The tree now
+holds release 1.3's function (RTL, model, vectors and the bench, which is held
+for this release), and `make signoff` builds release 1.4 from it. No release
+1.4 layout is signed off yet; the figures below are release 1.3's.
+
+| Release | Change | Record commit (tag) | Built from | Manifest |
+|---|---|---|---|---|
+| 1.0 | first release | 131fd30 (`v1.0`) | 692d5ed | none |
+| 1.1 | views with the clock-pin buffer's edge | 42e8326 (`v1.1`) | 1c8e3e5 | none |
+| 1.2 | spare cells, metal fill, antenna areas | 378a750 (`v1.2`) | 81e808e | `eco/release_1_2.sha256` |
+| 1.3 | ECC_STATUS holds the first double error, in metal | b200487 (`v1.3`) | ef6dca9 | `eco/release_1_3.sha256` |
+| 1.4 | power recovery | not yet released | | |
+
+Each earlier release builds from its record commit with that commit's own
+`make signoff` in a clean checkout with an empty build folder (about three
+hours), as its run did. For releases 1.2 and 1.3, compare the result with the
+tape-out manifest from this tree:
+
+    git clone <repository> r13 && cd r13 && git checkout b200487
+    make signoff THREADS=8
+    python3 <this tree>/scripts/check_manifest.py <this tree>/eco/release_1_3.sha256 --root .
+
 **Release 1.3**, the current release, makes ECC_STATUS hold the index of the
 first double error, where release 1.2 held the last one (`doc/interface.rst`,
 Changes), as a metal-only change on release 1.2's tape-out database. One
@@ -106,7 +132,7 @@ layouts and then on release 1.3's; none was run on release 1.2's.
 ## Release 1.3 against release 1.2
 
 Release 1.3's clean run rebuilt release 1.2's final databases from the tree,
-found them equal to the tape-out manifest (`make check-release-1-2`, 8 of 8
+found them equal to the tape-out manifest (8 of 8
 files) and applied the patch to them. The trial in the working build, from
 the same databases, gave the same outputs byte for byte.
 
@@ -130,11 +156,10 @@ the same databases, gave the same outputs byte for byte.
 | Partition clock edge against the views | the views place the registers 0.002 to 0.013 ns late (release 1.1) | 0.002 to 0.014 ns late at every corner; drivers' mean slew within 0.001 ns of the views' edge | `make eco-reports` (clock-edge) |
 | Strict antennas | no gate at its limit (release 1.1) | one gate over, at ratio 200.4 against 200: an input of `_17917_` in the local region, 1.5 mm from the patch, so a release 1.2 cell; the kit's deck and signoff pass it (`runs/spike_router/antenna_strict.rst`) | `make eco-reports` (antenna-strict) |
 
-Release 1.2 is built from the tree as it stands, since the tree keeps its RTL
-and scripts: `make check-release-1-2` builds both levels' final databases and
-compares them with the manifest, and `make signoff-release-1-2` runs release
-1.2's own signoff, checks and records. The tag `v1.2` (378a750) marks the commit that
-records release 1.2's run.
+Release 1.3's clean run built release 1.2 from the tree of ef6dca9, which
+kept release 1.2's RTL and scripts. The tree has since folded release 1.3's
+patch into its RTL, model and bench, so release 1.2 and 1.3 now build from
+their record commits, as the table of releases above says.
 
 ## Exit criteria
 
@@ -256,13 +281,11 @@ and `signoff run --early` at both levels.
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
-| `make check-release-1-2` | both levels' release 1.2 databases, built from the tree and compared with the tape-out manifest (`eco/release_1_2.sha256`) |
-| `make eco-source`, `make eco-model-test`, `make eco-bench-release-1-2` | release 1.3's RTL, bench and model (`eco/release_1_3.patch` applied to a copy in `build/eco/source`), its model tests, and its bench on release 1.2's RTL, which must fail |
-| `make eco-final-partition`, `make eco-final-top` | the metal-only patch of each level on release 1.2's database (`eco/LEVEL.tcl`): edit, equivalence, scratch route, final database, views, GDS with release 1.2's fill |
-| `make eco-signoff-partition`, `make eco-signoff-top` | release 1.3's whole signoff runs (`signoff/eco/`) |
-| `make eco-own-checks`, `make eco-handoff`, `make eco-worst-paths`, `make eco-fill-timing`, `make eco-reports`, `make eco-pictures` | the own checks with the GDS XOR by layer, the hand-off package, the records and the reports on release 1.3's layouts |
-| `make signoff` | release 1.3 from a clean checkout: release 1.2's databases checked against the manifest, the patch, both signoff runs (`RECORD=1` renews their figures), the own checks, the hand-off views and the records |
-| `make signoff-release-1-2` | release 1.2 alone, with its own signoff runs, checks and records |
+| `make eco-source`, `make eco-model-test`, `make eco-bench` | the next metal-only change's RTL, bench and model: a copy of the tree in `build/eco/source` with `eco/change.patch` applied, when there is one, its model tests and its bench |
+| `make eco-final-partition`, `make eco-final-top` | a metal-only change of each level on the release's final database, with the spares and connections that `eco/LEVEL.tcl` names: edit, equivalence, scratch route, final database, views, GDS with the release's fill |
+| `make eco-signoff-partition`, `make eco-signoff-top` | the change's whole signoff runs (`signoff/eco/`), with `frozen` against the release's database |
+| `make eco-own-checks`, `make eco-handoff`, `make eco-worst-paths`, `make eco-fill-timing`, `make eco-reports`, `make eco-pictures` | the own checks with the GDS XOR by layer, the hand-off package, the records and the reports on the patched layouts |
+| `make signoff` | release 1.4 from a clean checkout: both levels through their whole signoff runs (`RECORD=1` renews their figures), the own checks, the hand-off package, the records, the reports and the pictures |
 
 A stage reruns when the content of one of its inputs or its settings changes,
 not for a newer date. Routed stages keep eight threads, so that a rerun routes
@@ -281,8 +304,8 @@ with pytest, and rumur for `make model`.
 | `model/` | the Python reference model, its tests and vector generator, and the Murphi models |
 | `constraints/` | one SDC per mode and level |
 | `flow/` | technology set-up, synthesis settings and the Tcl stages of each level |
-| `signoff/` | signoff configurations (release 1.3's in `signoff/eco/`), locked limits and the pending list |
-| `eco/` | release 1.3: the tape-out manifest of release 1.2, the patch of RTL, bench and model, each level's metal-only edit script and the design files of the patched copy |
+| `signoff/` | signoff configurations (a metal-only change's in `signoff/eco/`), locked limits and the pending list |
+| `eco/` | the tape-out manifests of releases 1.2 and 1.3, and the make rules that patch a copy of the sources for a metal-only change |
 | `scripts/` | the project's own checks |
 | `tests/` | test inputs, and the bad inputs each own check is seen failing on |
 | `handoff/` | the committed pin order of each level |
