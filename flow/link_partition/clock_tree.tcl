@@ -76,7 +76,15 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   tree_line $report [format "%s: banks clocked at %s ns, %.3f ns ahead of the mean" $corner \
     [join $bank_arrivals " and "] [expr {$mean - [tcl::mathfunc::max {*}$bank_arrivals]}]]
 }
+
+# Hold the banks' lead over the flops around them
+source $::env(FLOW_DIR)/bank_lead.tcl
+set lead_misses [bank_lead_check $report]
 close $report
+if {$lead_misses > 0} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_lead_failed.odb
+  utl::error FLW 141 "clock: the banks' lead is below its floor at $lead_misses corners"
+}
 report_clock_skew -scenes slow
 report_clock_skew -scenes fast
 

@@ -41,8 +41,9 @@ export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 
 # Floorplan
-# The strip holds the height, and the width follows from the starting utilization.
+# The outline is the one frozen at RTL freeze, sized from a starting utilization of 52%.
 export PARTITION_HEIGHT = 780
+export PARTITION_WIDTH = 1536.96
 export PARTITION_UTILIZATION = 0.52
 export BANK_MASTER = $(MEMORY)
 export BANK_ORIENTATIONS = MX R0
@@ -89,6 +90,10 @@ export CTS_BUF_LIST = sg13g2_buf_8
 export CTS_ROOT_BUF = sg13g2_buf_16
 export BANK_CLOCK_CELL = sg13g2_buf_16
 export BANK_CLOCK_SPACING = 400
+# The banks' input hold is met only by the early branch, so the flops around the banks stay this
+# far behind them (ns, slow and fast)
+export BANK_LEAD_SLOW = 0.87
+export BANK_LEAD_FAST = 0.30
 
 # Timing repair after the tree
 # Setup keeps a margin for the loss between placement and global routing. Register clock pins

@@ -37,18 +37,18 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d instances, %d flops, standard cells %.0f um2 with scan flops, macros %.0f um2" \
   [llength [$block getInsts]] $flops $cell_area $macro_area]
 
-# Size the core from the starting utilization, the height held by the strip
+# Size the core to the outline frozen at RTL freeze
+# The outline was sized from the starting utilization; a later netlist keeps it, and the check
+# after placement holds the utilization within a point of that setting.
 set site_width 0.48
 set row_height 3.78
 set margin_x 5.28
 set margin_y [expr {2 * $row_height}]
 set height $::env(PARTITION_HEIGHT)
+set width $::env(PARTITION_WIDTH)
 set rows [expr {int(($height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_needed [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
-set width_step [expr {10 * $site_width}]
-set core_width [expr {ceil($core_needed / $core_height / $width_step) * $width_step}]
-set width [expr {$core_width + 2 * $margin_x}]
+set core_width [expr {$width - 2 * $margin_x}]
 set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -62,9 +62,7 @@ puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, starting u
   $width $height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Hold the outline to the one frozen at RTL freeze
-# The width follows the cell area, so a netlist that grows would widen the partition and move
-# the top's partition slots; the locked limits give the frozen die area.
+# Hold the outline to the one frozen at RTL freeze, which the locked limits give
 set limits [open $::env(OUTLINE_LIMITS)]
 set limits_text [read $limits]
 close $limits
