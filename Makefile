@@ -56,7 +56,7 @@ signoff:
 # Reports with no limit, each run even when an earlier one fails
 reports:
 	@status=0; \
-	for target in timing-model clock-edge power-split antenna-strict; do \
+	for target in timing-model clock-edge power-split power-report antenna-strict; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "reports: $$target FAILED"; }; \
 	done; \
 	exit $$status

@@ -154,6 +154,38 @@ power-split:
 	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
 	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
 
+# Power by clock tree level, gate, register group and unit, with each planned change's saving
+.PHONY: power-report
+power-report:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_report.py \
+	  --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
+	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
+	  --top-slow-spef $(TOP_FINAL_DIR)/final_slow.spef --block-slow-spef $(LP_FINAL_DIR)/final_slow.spef \
+	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_report
+
+# Power of each level's clock tree stage at typical on the workload, calibrated on release 1.3
+# POWER_REFERENCE names a build folder of release 1.3 (make signoff at its record commit) that
+# still holds its tree stages and final databases; the calibration is committed beside the script.
+POWER_CALIBRATION ?= $(CHECKS_ROOT)/scripts/power_estimate.json
+POWER_REFERENCE ?=
+.PHONY: power-estimate power-estimate-calibrate power-reference
+power-reference:
+	@test -n "$(POWER_REFERENCE)" -a -d "$(POWER_REFERENCE)" || \
+	  { echo "power estimate: FAIL POWER_REFERENCE must name a build folder of release 1.3"; exit 1; }
+
+power-estimate: power-reference
+	@status=0; for level in link_partition spike_router; do \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_estimate.py --level $$level \
+	    --odb $(CHECKS_ROOT)/build/$$level/4_1_clock_tree.odb --reference $(POWER_REFERENCE) \
+	    --views $(LP_VIEWS_DIR) --calibration $(POWER_CALIBRATION) \
+	    --simulations $(CHECKS_BUILD)/power_estimate/simulation \
+	    --out $(CHECKS_BUILD)/power_estimate/$$level || status=1; \
+	done; exit $$status
+
+power-estimate-calibrate: power-reference
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_estimate.py --calibrate --reference $(POWER_REFERENCE) \
+	  --out $(CHECKS_BUILD)/power_estimate/calibration --calibration-out $(POWER_CALIBRATION)
+
 # Clock edge at each partition's clock pin against the views' edge (review row P29), from the
 # signoff runs' layouts and parasitics at each corner. The registers' offset is a report with no
 # limit; the drivers' cell and slew are checked against the views' edge.
@@ -316,6 +348,12 @@ HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(
   --block $(CHECKS_CASES)/handoff/small_part.def $(CHECKS_CASES)/handoff/small_part.lef
 
 own-check-faults:
+	@echo "faults: power report, a partition netlist cut off inside an instance"
+	$(EXPECT) 'FAIL unparsed connection of clkbuf_0_clk_router' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_report.py \
+	  --top-netlist $(CHECKS_CASES)/flat_timing/top.v --block-netlist $(CHECKS_CASES)/power_report/cut_short.v \
+	  --top-spef $(CHECKS_CASES)/flat_timing/top.spef --block-spef $(CHECKS_CASES)/flat_timing/block.spef \
+	  --top-slow-spef $(CHECKS_CASES)/flat_timing/top.spef --block-slow-spef $(CHECKS_CASES)/flat_timing/block.spef \
+	  --sdc $(CHECKS_CASES)/flat_timing/too_fast.sdc --out $(FAULTS)/power_report
 	@echo "faults: four-state, a valid flop without reset and a floating scan output"
 	$(EXPECT) 'FAIL after reset' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_four_state.py \
 	  $(CHECKS_CASES)/four_state/unreset_valid.v --name unreset_valid --out $(FAULTS)/four_state
