@@ -99,7 +99,7 @@ LP_THREADS := 8
 LP_FINAL := $(LP_BUILD)/final
 LP_MODES := func shift
 LP_CORNERS := slow typ fast
-$(eval $(call partition_stage,4_1_clock_tree,clock_tree.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/4_1_clock_tree.odb,NUM_CORES=$(LP_THREADS)))
+$(eval $(call partition_stage,4_1_clock_tree,clock_tree.tcl,$(LP_BUILD)/3_4_detail_place.odb,$(LP_BUILD)/4_1_clock_tree.odb,NUM_CORES=$(LP_THREADS),$(FLOW_ROOT)/flow/common/bank_lead.tcl $(FLOW_ROOT)/flow/common/clock_sizing.tcl))
 $(eval $(call partition_stage,5_1_global_route,global_route.tcl,$(LP_BUILD)/4_1_clock_tree.odb,$(LP_BUILD)/5_1_global_route.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/wire_rc.tcl $(FLOW_ROOT)/flow/common/layer_rc.tcl $(LP_FLOW)/slack.tcl $(LP_FLOW)/split_nets.tcl))
 $(eval $(call partition_stage,5_2_detail_route,detail_route.tcl,$(LP_BUILD)/5_1_global_route.odb,$(LP_BUILD)/5_2_detail_route.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/antennas.tcl $(LP_FLOW)/extract.tcl $(LP_FLOW)/slack.tcl))
 # Routed repair rounds: name, input database, prefix of that database's extraction, and the
@@ -108,9 +108,9 @@ $(eval $(call partition_stage,5_2_detail_route,detail_route.tcl,$(LP_BUILD)/5_1_
 # layout the first round's estimate was +0.112 ns at slow, and its rerouted nets took one
 # endpoint to -0.002 ns.
 LP_ECO_INPUTS := $(LP_FLOW)/extract.tcl $(LP_FLOW)/antennas.tcl $(LP_FLOW)/slack.tcl $(LP_FLOW)/split_nets.tcl
-lp_eco = $(eval $(call partition_stage,$(1),eco.tcl,$(2),$(LP_BUILD)/$(1).odb,NUM_CORES=$(LP_THREADS) ECO_NAME=$(1) ECO_SPEF=$(3) ECO_CELL_PREFIX=$(4),$(LP_ECO_INPUTS) $(3)slow.spef $(3)fast.spef))
-$(call lp_eco,5_3_eco,$(LP_BUILD)/5_2_detail_route.odb,$(LP_BUILD)/reports/5_2_route_,eco)
-$(call lp_eco,5_4_eco,$(LP_BUILD)/5_3_eco.odb,$(LP_BUILD)/reports/5_3_eco_,eco_round2)
+lp_eco = $(eval $(call partition_stage,$(1),eco.tcl,$(2),$(LP_BUILD)/$(1).odb,NUM_CORES=$(LP_THREADS) ECO_NAME=$(1) ECO_SPEF=$(3) ECO_CELL_PREFIX=$(4) $(5),$(LP_ECO_INPUTS) $(FLOW_ROOT)/flow/common/size_down.tcl $(3)slow.spef $(3)fast.spef))
+$(call lp_eco,5_3_eco,$(LP_BUILD)/5_2_detail_route.odb,$(LP_BUILD)/reports/5_2_route_,eco,ECO_SIZE_DOWN=1)
+$(call lp_eco,5_4_eco,$(LP_BUILD)/5_3_eco.odb,$(LP_BUILD)/reports/5_3_eco_,eco_round2,ECO_SIZE_DOWN=0)
 $(eval $(call partition_stage,6_1_final,final.tcl,$(LP_BUILD)/5_4_eco.odb,$(LP_FINAL)/final.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/extract.tcl))
 $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(eval $(call partition_stage,6_3_timing_$(mode)_$(corner),final_timing.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc,$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc $(LP_FINAL)/final_$(corner).spef))))
 

@@ -31,5 +31,10 @@ read_sdc $::env(FLOW_SDC)
 set sdc_messages [utl::teeStringEnd]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Take the clock wires' placement estimate from a routed layout's extraction, where the level has one
+if {[info exists ::env(CLOCK_WIRE_RC)]} {
+  set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

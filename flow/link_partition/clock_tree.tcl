@@ -23,7 +23,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_EXTRA_ARGS)
 puts "clock: tree built"
 
 # Feed the banks from an early branch off the clock port
@@ -55,6 +55,13 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size each buffer of the tree to the smallest cell that holds the flow's slew target at slow
+if {$::env(CLOCK_SIZES) ne ""} {
+  source $::env(FLOW_COMMON)/clock_sizing.tcl
+  size_clock_buffers $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {bank_clock*}
+  estimate_parasitics -placement
+}
+
 # Report the tree at each corner
 set report [open [file dirname $::env(STAGE_OUTPUT)]/reports/4_1_clock_tree.rpt w]
 proc tree_line {handle text} {
@@ -78,7 +85,7 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
 }
 
 # Hold the banks' lead over the flops around them
-source $::env(FLOW_DIR)/bank_lead.tcl
+source $::env(FLOW_COMMON)/bank_lead.tcl
 set lead_misses [bank_lead_check $report]
 close $report
 if {$lead_misses > 0} {

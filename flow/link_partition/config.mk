@@ -83,11 +83,22 @@ export SPARE_AREAS = core 16
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well. The early branch to the banks takes a
 # repeater every 400 um, which puts them about 1 ns ahead of the flops at the slow corner.
+# The platform's clock wire (2.49 ohm and 0.145 fF a um) put release 1.3's registers 0.016 ns late
+# at slow and 0.067 ns late at fast against its routed extraction, and the banks 0.066 and 0.094 ns
+# late; 1.0 ohm and 0.16 fF a um put them within 0.014 and 0.022 ns (runs/link_partition/clock_tree_power.rst).
+export CLOCK_WIRE_RC = 1.0E-03 1.6E-04
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_8
-export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_EXTRA_ARGS =
+# The builder puts its root cell on every level above the leaves, sg13g2_buf_16 in release 1.3
+# (448 of a partition's 736 buffers). Each buffer then takes the smallest of these cells that
+# holds CLOCK_SLEW_LIMIT at its sinks at slow, which keeps register clock pins within 150 ps at
+# typical; on release 1.3's netlist the tree stage's estimate fell from 8.67 to 6.56 mW a
+# partition (runs/link_partition/clock_tree_power.rst).
+export CLOCK_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export BANK_CLOCK_CELL = sg13g2_buf_16
 export BANK_CLOCK_SPACING = 400
 # The banks' input hold is met only by the early branch, so the flops around the banks stay this
@@ -128,6 +139,11 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.03
 export ECO_STEPS = 20
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+# The first round sizes cells down where every path through them keeps the fill keep-out
+# threshold (0.4 ns) plus the largest setup loss that fill was seen to cause on a path just above
+# it (0.44 ns), and the loads' slew stays within the constraints' 0.75 ns less a margin.
+export ECO_SIZE_DOWN_MARGIN = 0.84
+export ECO_SIZE_DOWN_SLEW = 0.7
 export SPLIT_BUFFER = sg13g2_buf_4
 
 # Routed parasitics

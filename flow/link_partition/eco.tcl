@@ -139,6 +139,11 @@ foreach endpoint $misses {
     puts [format "eco: %s hold slack %.3f ns" $endpoint [endpoint_slack $pin min]]
   }
 }
+# Size cells down where the extracted slack allows
+if {$::env(ECO_SIZE_DOWN)} {
+  source $::env(FLOW_COMMON)/size_down.tcl
+  lappend resized {*}[size_down_cells $::env(ECO_SIZE_DOWN_MARGIN) $::env(ECO_SIZE_DOWN_SLEW)]
+}
 set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells resized, [llength $added] cells added"
 slack_summary eco "repaired on extracted wires"

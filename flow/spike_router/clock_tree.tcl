@@ -115,6 +115,16 @@ detailed_placement
 # closest below the flops' mean less the advance. Without such a buffer it starts at the port.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Size each buffer of the tree to the smallest cell that holds the flow's slew target at slow
+# This comes before the memories' branch and the gates' balance, which then count from the
+# sized tree. The partitions' pin drivers keep the cell whose edge the views are written with.
+if {$::env(CLOCK_SIZES) ne ""} {
+  source $::env(FLOW_COMMON)/clock_sizing.tcl
+  size_clock_buffers $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {*_clock_pin}
+  detailed_placement
+  estimate_parasitics -placement
+}
 set pins [lmap memory $memories {[$memory findITerm A_CLK] getBBox}]
 set pin_x [expr {([[lindex $pins 0] xMin] + [[lindex $pins end] xMax]) / 2}]
 set pin_y [expr {[[lindex $pins 0] yMin] - [dbu 10]}]
@@ -314,6 +324,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+
 # Read the partitions' insertion delay from their views
 proc view_insertion {library} {
   set stream [open $library]
@@ -357,6 +368,15 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   tree_line $report [format "%s: clk_fabric, %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
     $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# Hold the memories' lead over the flops around them
+source $::env(FLOW_COMMON)/bank_lead.tcl
+set lead_misses [bank_lead_check $report]
+if {$lead_misses > 0} {
+  close $report
+  write_db [file rootname $::env(STAGE_OUTPUT)]_lead_failed.odb
+  utl::error FLW 141 "clock: the memories' lead is below its floor at $lead_misses corners"
 }
 report_clock_skew -scenes slow
 report_clock_skew -scenes fast

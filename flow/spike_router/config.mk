@@ -80,6 +80,12 @@ export BANK_MASTER = $(MEMORY)
 # setup and hold margins (ns); its drive margins are those of the global route stage.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.03
+# The first routed round sizes cells down where every path through them keeps the fill keep-out
+# threshold (0.4 ns) plus the largest setup loss that fill was seen to cause on a path just above
+# it (0.44 ns); the other rounds leave sizes to repair.
+export ECO_SIZE_DOWN = 0
+export ECO_SIZE_DOWN_MARGIN = 0.84
+export ECO_SIZE_DOWN_SLEW = 0.7
 
 # Routed parasitics
 # The slow corner takes 1.12 times the nominal rules' capacitance and the fast corner 0.88 times,

@@ -193,28 +193,39 @@ if {$::env(ECO_REPAIR) eq "all"} {
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   slack_summary eco "resized, changed nets estimated"
 } elseif {$::env(ECO_REPAIR) eq "drive"} {
-  # Upsize each clock buffer that drives a register clock pin over the limit at typical
+  # Step up each clock buffer that drives a register clock pin over the limit at typical
   # The clocks check holds register clock pins to 150 ps at typical. The tree left one register
   # on a branch net of 0.305 pF behind a sg13g2_buf_8 (161 ps), which no resizer round touches.
+  # Each driver takes the next size of the tree's own cells, not the largest, so the tree keeps
+  # the sizes that its stage chose by level.
   set typical [list [sta::find_scene typ]]
-  set clock_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
   set upsized 0
-  foreach pin [get_pins [all_registers -clock_pins]] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in [list $memory_master link_partition]} {
-      continue
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $typical max 0 4}]]
-    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
-      continue
-    }
-    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne [$clock_master getName]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set stepped {}
+    foreach pin [get_pins [all_registers -clock_pins]] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in [list $memory_master link_partition]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $typical max 0 4}]]
+      if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
+        continue
+      }
+      set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+      set index [lsearch -exact $::env(ECO_CLOCK_SIZES) [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $::env(ECO_CLOCK_SIZES)] - 1 || [$driver getName] in $stepped} {
+        continue
+      }
+      set size [lindex $::env(ECO_CLOCK_SIZES) [expr {$index + 1}]]
       puts [format "eco: %s at %.3f ns at typical, %s from %s to %s" [get_full_name $pin] $slew \
-        [$driver getName] [[$driver getMaster] getName] [$clock_master getName]]
-      replace_cell [$driver getName] $::env(ECO_CLOCK_BUFFER)
+        [$driver getName] [[$driver getMaster] getName] $size]
+      replace_cell [$driver getName] $size
+      lappend stepped [$driver getName]
       incr upsized
+    }
+    if {[llength $stepped] == 0} {
+      break
     }
   }
 
@@ -261,6 +272,13 @@ if {$::env(ECO_REPAIR) eq "all"} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 slack_summary eco "repaired, changed nets estimated"
+
+# Size cells down where the extracted slack allows
+if {$::env(ECO_SIZE_DOWN)} {
+  source $::env(FLOW_COMMON)/size_down.tcl
+  size_down_cells $::env(ECO_SIZE_DOWN_MARGIN) $::env(ECO_SIZE_DOWN_SLEW) {pin_buffer_* *_clock_pin}
+  slack_summary eco "sized down, changed nets estimated"
+}
 end_session
 puts "eco: [llength [changed_cells]] cells added or resized"
 

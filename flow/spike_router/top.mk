@@ -58,7 +58,7 @@ TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=
   MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
   GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 PARTITION_CLOCK_CELL=sg13g2_buf_8 \
-  TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
+  CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CLOCK_SLEW_LIMIT=0.2 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
 # The tree builder balances the top's registers against the partitions' insertion delay, which
 # the view gives to the latest register inside. The clock tree stage reads a copy of the views
 # whose insertion is that of the partition's mean register (flow/spike_router/cts_views.py), so
@@ -82,7 +82,7 @@ endif
 top-needs-routed-views:
 	@echo "top: FAIL, the partition's views come from its placed database; run make routed-partition, then make views-partition"
 	@exit 1
-$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES)))
+$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES) $(TOP_ROOT)/flow/common/clock_sizing.tcl $(TOP_ROOT)/flow/common/bank_lead.tcl))
 
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0
@@ -104,7 +104,7 @@ $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_B
 # Ten worst setup endpoints at global route, timed again on the routed layout's extraction
 $(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef))
-TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
+TOP_ECO_INPUTS := $(TOP_ROOT)/flow/common/size_down.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
 # Routed repair rounds that resize cells for setup and add hold buffers
 # A round that repaired drive, setup and hold together made the spine stage's first route worse
 # once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow). A round that
@@ -115,11 +115,11 @@ TOP_ECO_INPUTS := $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antenn
 TOP_EXTRACTED_SDC := FLOW_SDC=$(TOP_ROOT)/flow/common/extracted_sdc.tcl
 # One round: name, input database, prefix of that database's extraction, and the round's settings
 top_eco = $(eval $(call top_stage,$(1),eco.tcl,$(2),$(TOP_BUILD)/$(1).odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 $(4) ECO_NAME=$(1) ECO_SPEF=$(3) $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(3),$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(3)$(corner).spef)))
-$(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_route_,ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8)
+$(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_route_,ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8 ECO_SIZE_DOWN=1)
 # A drive round for what the sizing round leaves: clock buffers that drive a register clock pin
 # over 150 ps at typical (signoff's clocks check, here with 10 ps of margin), and nets over the
 # constraints' 0.75 ns transition at any corner, buffered beside their driver
-$(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/reports/5_3_eco_,ECO_REPAIR=drive ECO_CLOCK_BUFFER=sg13g2_buf_16 ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4)
+$(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/reports/5_3_eco_,ECO_REPAIR=drive ECO_CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
 $(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))

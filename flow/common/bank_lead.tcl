@@ -18,7 +18,7 @@ proc bank_lead_check {handle} {
     dict set registers [get_full_name $cell] 1
   }
   set flops [lmap cell [concat $drivers $captures] {
-    if {![dict exists $registers [get_full_name $cell]] || [get_property $cell ref_name] eq $::env(BANK_MASTER)} {
+    if {![dict exists $registers [get_full_name $cell]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set cell
