@@ -317,6 +317,41 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 detailed_placement
 
+# Balance each partition's registers to the top's mean again
+# Sizing slows the top's deep register branches more than the short branches to the partitions'
+# pins, so each pin driver takes delay cells ahead of it until the partition's registers, at the
+# pin's arrival plus the view's insertion, come within half a cell's delay of the top's mean.
+if {$::env(CLOCK_SIZES) ne ""} {
+  set stream [open [lindex $::env(SLOW_LIB_FILES) end]]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $stream] -> inside
+  close $stream
+  set balance_master [$db findMaster $::env(PARTITION_BALANCE_CELL)]
+  estimate_parasitics -placement
+  set top_mean [mean [lmap pin [get_pins -of_objects $router_flops -filter "is_clock"] {get_property $pin arrival_max_rise}]]
+  foreach partition [instances_of link_partition] {
+    set name [$partition getName]
+    set driver [$block findInst ${name}_clock_pin]
+    set pin [get_pins $name/clk_router]
+    set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $inside}]
+    set step $::env(PARTITION_BALANCE_STEP)
+    set count 0
+    while {$gap > $step / 2 && $count < 30} {
+      set cell [clock_buffer_ahead [$driver findITerm A] $balance_master ${name}_clock_delay_$count]
+      $cell setLocation {*}[$driver getLocation]
+      $cell setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set previous $gap
+      set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $inside}]
+      set step [expr {$previous - $gap}]
+      incr count
+    }
+    puts [format "clock: %s takes %d delay cells, its registers %.3f ns from the top's mean at slow" \
+      $name $count [expr {-$gap}]]
+  }
+  global_connect
+  detailed_placement
+}
+
 # Time the tree with the port budgets that follow it
 # The memories' placement latency of -1.0 ns is not set again: the branch now builds the lead.
 set ::clock_tree_built 1
