@@ -269,6 +269,64 @@ ECC_STATUS first-error change.
      - edit stage log (one spare a level taken, the rest kept
        ``dont_touch``); route stage, no antenna break at either level;
        ``make eco-model-test`` and the bench
+   * - R23
+     - A shorter tree breaks hold at the banks' inputs: their early branch
+       cannot get earlier, and their input hold (1.07 ns for ``A_DIN`` in the
+       slow view) is met only by its lead over the flops.
+     - serious
+     - The flops that drive and capture the banks keep their arrival at
+       least 0.87 ns (slow) and 0.30 ns (fast) after the banks'. Each level's
+       tree stage checks that lead and stops below it
+       (``flow/common/bank_lead.tcl``); a candidate's estimate counts its hold
+       cells.
+     - the tree stage's bank-lead lines, seen failing on release 1.2's tree
+       stage (0.786 and 0.278 ns) and passing on every release 1.4 candidate
+       (``runs/link_partition/clock_tree_power.rst``); signoff hold at slow
+       and fast on release 1.4 is open until its signoff runs
+   * - R24
+     - The clock-pin slew target contradicted itself: 150 ps at typical,
+       held at every corner, would have needed stronger leaves than release
+       1.3's.
+     - serious
+     - The limit is signoff's, 150 ps at typical at register clock pins,
+       reached through the flow's 0.2 ns target at slow, which the sizing by
+       level holds at each buffer's sinks.
+     - the tree stage's sizing report and the candidate table (s8: 0.139 ns
+       at typical at the tree stage); signoff's clock slew on release 1.4 is
+       open until its signoff runs
+   * - R25
+     - Sizing down collides with the fill keep-out: paths sized into the
+       band under 0.4 ns take fill away from Metal2 (35.60% against 35%), and
+       paths just above it get fill that can cost them 0.44 ns.
+     - serious
+     - The routed repair sizes a cell down only while every path through it
+       keeps 0.84 ns, the threshold plus the largest fill loss seen
+       (``flow/common/size_down.tcl``); density and fill timing gate every
+       candidate.
+     - the first routed repair's line at each level (release 1.2's routed
+       partition: 601 of 761 candidate cells sized down at 0.84 ns); signoff
+       DRC with the density rules and ``make fill-timing`` on release 1.4 are
+       open until its runs
+   * - R26
+     - Power at the tree stage did not predict the routed figure, since
+       repair at global route sized up on a pessimistic estimate and the top's
+       drive round put ``sg13g2_buf_16`` on every slow clock net.
+     - serious
+     - The global route's wire estimate is calibrated against extraction
+       first; the tree-stage estimate is calibrated on release 1.3's tree
+       stage and final figures (``scripts/power_estimate.py``); the drive
+       round steps a driver up one size; a candidate is accepted on its
+       routed signoff ``power_mw``.
+     - ``runs/power_estimate.rst`` (release 1.3's tree stages give back
+       8.509 and 22.01 mW); the estimate against the routed figure for release
+       1.4 is open until its trial is routed
+   * - R27
+     - Signoff's partition run measures ``u_link0`` alone, and the top's own
+       share in signoff's terms is the top's run less four partition runs.
+     - minor
+     - ``make power-split`` holds every partition instance to 7.7 mW, and the
+       top's share is stated as the top's run less four partition runs.
+     - ``make power-split`` on release 1.4, open until its layouts exist
    * - P1
      - A map entry with ``steer`` set replaced the whole table mask. An event
        from a steered reticle whose table mask named link1 and local, with
@@ -493,12 +551,16 @@ ECC_STATUS first-error change.
        table takes each layer's capacitance from the spine's long, coupled
        bus nets and global route applies it to every net.
      - minor
-     - Open: fit a second table over all nets of the routed extraction for
-       global route's estimate, and keep the band's table for the repeater
-       spacing. Repair at global route meanwhile works on the pessimistic
-       side, and the routed repair times the extracted wires.
-     - ``5_2_estimate`` stage (``reports/5_2_estimate.rpt``),
-       ``runs/spike_router/global_route_spine.rst``
+     - Both levels' global-route tables are fitted over every signal net of
+       release 1.2's extraction (``scripts/fit_wire_rc.py``); the repeater
+       spacing keeps the band's figures. The top's mean error on its worst
+       100 endpoints fell from 0.279 to 0.182 ns pessimistic, and the
+       partition's, which was optimistic, from 0.211 to 0.062 ns; the repair
+       margins follow from the fitted error. The fix takes effect with
+       release 1.4's layouts.
+     - ``runs/link_partition/estimate_calibration.rst``,
+       ``runs/spike_router/estimate_calibration.rst``; release 1.4's global
+       route and routed slack once its trial is routed
    * - P24
      - The tree builder hangs the top's clock gates on the partitions' branch
        of the clock, which parts from the registers' delayed branch at the

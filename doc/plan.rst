@@ -1118,8 +1118,10 @@ The flow's repair uses a maximum wire length of 1,200 um
 (``REPEATER_SPACING``). This is within 2% of the least delay for the two larger
 buffers, and it keeps the slew at a repeater input under 0.6 ns even with
 ``sg13g2_buf_4``. A 6.5 mm line then takes about 2.1 to 2.7 ns, well inside
-the 6.15 ns above. Global-route estimates use the same per-layer figures, with
-20 ohm for each via (``flow/spike_router/wire_rc.tcl``).
+the 6.15 ns above. Global route's estimate takes a table fitted over every
+signal net of the routed top, with 22.4 ohm for each via
+(``flow/spike_router/wire_rc.tcl``, ``runs/spike_router/estimate_calibration.rst``),
+since the band's long coupled nets read the other nets pessimistic.
 
 The first plan ran each bus from launch register to slot entry within one
 cycle, with 2.28 ns of spine wire between the partitions' budgets, from a

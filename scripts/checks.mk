@@ -152,7 +152,26 @@ power-split:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_split.py \
 	  --top-netlist $(TOP_FINAL_DIR)/final.v --block-netlist $(LP_FINAL_DIR)/final.v \
 	  --top-spef $(TOP_FINAL_DIR)/final_typ.spef --block-spef $(LP_FINAL_DIR)/final_typ.spef \
-	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --out $(CHECKS_BUILD)/power_split
+	  --sdc $(CHECKS_ROOT)/constraints/spike_router.func.sdc --partition-limit 7.7 \
+	  --top-run $(TOP_SIGNOFF_OUT)/report.json --partition-run $(LP_SIGNOFF_OUT)/report.json \
+	  --out $(CHECKS_BUILD)/power_split
+
+# Global route's wire table fitted against a routed layout's extraction, with the estimate's slack
+# against the extracted slack on the same endpoints (runs/*/estimate_calibration.rst)
+CALIBRATION := $(CHECKS_BUILD)/calibration
+.PHONY: calibrate-wires
+calibrate-wires:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level link_partition \
+	  --odb $(CHECKS_ROOT)/build/link_partition/5_1_global_route.odb --spef $(LP_FINAL_DIR)/final_slow.spef \
+	  --out $(CALIBRATION)/link_partition
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level link_partition \
+	  --odb $(CHECKS_ROOT)/build/link_partition/5_1_global_route.odb \
+	  --spef $(CHECKS_ROOT)/build/link_partition/reports/5_2_route_slow.spef \
+	  --routed-odb $(CHECKS_ROOT)/build/link_partition/5_2_detail_route.odb \
+	  --out $(CALIBRATION)/link_partition --compare-only route
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level spike_router \
+	  --odb $(CHECKS_ROOT)/build/spike_router/5_1_global_route.odb --spef $(TOP_FINAL_DIR)/final_slow.spef \
+	  --views $(LP_VIEWS_DIR) --out $(CALIBRATION)/spike_router
 
 # Power by clock tree level, gate, register group and unit, with each planned change's saving
 .PHONY: power-report
@@ -348,6 +367,13 @@ HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(
   --block $(CHECKS_CASES)/handoff/small_part.def $(CHECKS_CASES)/handoff/small_part.lef
 
 own-check-faults:
+	@echo "faults: wire fit, an extraction cut short, one without its fast corner, and no global route database"
+	$(EXPECT) 'unparsed resistance line' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level link_partition \
+	  --odb $(CHECKS_CASES)/fit_wire_rc/none.odb --spef $(CHECKS_CASES)/fit_wire_rc/cut_slow.spef --out $(FAULTS)/fit_wire_rc
+	$(EXPECT) 'fast corner extraction .* is missing' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level link_partition \
+	  --odb $(CHECKS_CASES)/fit_wire_rc/none.odb --spef $(CHECKS_CASES)/fit_wire_rc/alone_slow.spef --out $(FAULTS)/fit_wire_rc
+	$(EXPECT) 'global route database .* is missing' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/fit_wire_rc.py --level link_partition \
+	  --odb $(CHECKS_CASES)/fit_wire_rc/none.odb --spef $(CHECKS_CASES)/fit_wire_rc/good_slow.spef --out $(FAULTS)/fit_wire_rc
 	@echo "faults: power report, a partition netlist cut off inside an instance"
 	$(EXPECT) 'FAIL unparsed connection of clkbuf_0_clk_router' $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_report.py \
 	  --top-netlist $(CHECKS_CASES)/flat_timing/top.v --block-netlist $(CHECKS_CASES)/power_report/cut_short.v \

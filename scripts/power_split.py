@@ -170,6 +170,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", required=True, help="folder for the build, the activity and the report")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--partition-limit", type=float, help="mW that every partition instance must stay within")
+    parser.add_argument("--top-run", help="report.json of the top's signoff run")
+    parser.add_argument("--partition-run", help="report.json of the partition's signoff run")
     arguments = parser.parse_args()
 
     tally = Tally(NAME)
@@ -313,6 +316,27 @@ def main():
     verdict(abs(whole - design_totals["total"]) <= 0.01 * design_totals["total"],
             f"total {whole * 1e3:.3f} mW over the levels and groups, OpenSTA's {design_totals['total'] * 1e3:.3f} mW")
 
+    # Hold every partition instance to its limit, since signoff's partition run weighs u_link0 alone
+    if arguments.partition_limit is not None:
+        for instance in arguments.instances.split():
+            value = sum(split.get((instance, group, "total"), 0.0) for group in GROUPS) * 1e3
+            verdict(value <= arguments.partition_limit,
+                    f"{instance}: {value:.3f} mW against {arguments.partition_limit:.1f} mW")
+
+    # State the top's own share in signoff's terms: the top's run less four partition runs
+    share_line = None
+    if arguments.top_run or arguments.partition_run:
+        try:
+            top_run = json.loads(Path(arguments.top_run).read_text())["figures"]["power_mw"]
+            partition_run = json.loads(Path(arguments.partition_run).read_text())["figures"]["power_mw"]
+        except (TypeError, OSError, KeyError, ValueError) as error:
+            verdict(False, f"the signoff runs' power figures cannot be read ({error})")
+            return tally.finish()
+        count = len(arguments.instances.split())
+        share_line = (f"Signoff: the top's run {top_run:.3f} mW, the partition's run {partition_run:.3f} mW, "
+                      f"so the top's own share is {top_run - count * partition_run:.3f} mW.")
+        print(f"{NAME}: {share_line}")
+
     # Write the table, what it rests on, and every verdict
     duration = re.search(r"^\(DURATION (\d+)\)", design_saif.read_text()[:2000], re.M)
     bench_lines = [line for line in (out / "workload.log").read_text().splitlines()
@@ -337,6 +361,7 @@ def main():
                f"Top netlist {arguments.top_netlist}, partition netlist {arguments.block_netlist}",
                f"SPEF {arguments.top_spef} and {arguments.block_spef}",
                f"Activity {design_saif}",
+               *([share_line] if share_line else []),
                ""]
     report += verdicts
     report.append(f"{tally.passed} passed, {tally.failed} failed")

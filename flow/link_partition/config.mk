@@ -107,20 +107,26 @@ export BANK_LEAD_SLOW = 0.87
 export BANK_LEAD_FAST = 0.30
 
 # Timing repair after the tree
-# Setup keeps a margin for the loss between placement and global routing. Register clock pins
+# Setup keeps a margin for the loss between placement and global routing: the placement estimate
+# read release 1.2's worst 100 endpoints at least 0.30 ns better than global route's fitted one.
+# Hold keeps 0.06 ns, the fitted estimate's optimism on 99 of them, and 0.02 ns more
+# (runs/link_partition/estimate_calibration.rst). Register clock pins
 # whose slew at the slow corner passes the limit get a buffer for each group of rows (a gap of
 # over 100 um, such as a bank, starts a new group), which keeps them within 150 ps at the typical
 # corner.
 export TREE_SETUP_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.08
 export CLOCK_SLEW_LIMIT = 0.2
 export CLOCK_GROUP_GAP = 100
 
 # Routing
 # Fill cells go in before detailed routing, and without decap cells, which break Metal1 spacing
 # on this kit. Repair at global routing keeps setup, capacitance and slew margins (ns and %) for
-# what its estimates miss against extraction.
-export ROUTE_SETUP_MARGIN = 0.3
+# what its estimates miss against extraction. With the fitted wire table, 86 of release 1.2's
+# worst 100 endpoints read within 0.10 ns of their routed slack, so setup keeps 0.10 ns and
+# 0.05 ns more; the other 14, lookup paths whose long nets carry more coupling than their
+# layer's mean, are left to the routed repair.
+export ROUTE_SETUP_MARGIN = 0.15
 export ROUTE_CAP_MARGIN = 20
 export ROUTE_SLEW_MARGIN = 20
 export DIODE_CELL = sg13g2_antennanp

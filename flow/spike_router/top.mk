@@ -58,7 +58,7 @@ TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=
   MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
   GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 PARTITION_CLOCK_CELL=sg13g2_buf_8 \
-  CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CLOCK_SLEW_LIMIT=0.2 PARTITION_BALANCE_CELL=sg13g2_buf_2 PARTITION_BALANCE_STEP=0.07 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
+  CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CLOCK_SLEW_LIMIT=0.2 PARTITION_BALANCE_CELL=sg13g2_buf_2 PARTITION_BALANCE_STEP=0.07 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08
 # The tree builder balances the top's registers against the partitions' insertion delay, which
 # the view gives to the latest register inside. The clock tree stage reads a copy of the views
 # whose insertion is that of the partition's mean register (flow/spike_router/cts_views.py), so
@@ -87,7 +87,7 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_pl
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0
 # into the crossing, and a memory capture flop into the error correction.
-TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05 ROUTE_LAYER_ARGS= \
+TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.05 HOLD_SLACK_MARGIN=0.08 ROUTE_LAYER_ARGS= \
   LONG_NET_DRIVERS="u_link0/cfg_rdata?25? u_local_lookup.u_table.captured?57?*/Q"
 $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS)))
 
