@@ -15,10 +15,26 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 that must draw at most 50.0 mW for the block and 7.7 mW for a partition on
 the sustained workload at typical, where release 1.3 draws 56.05 mW and
 8.509 mW (`doc/plan.rst`, Power recovery). Function, latency, throughput,
-outline, pins and every other limit stay as in release 1.3. The tree now
-holds release 1.3's function (RTL, model, vectors and the bench, which is held
-for this release), and `make signoff` builds release 1.4 from it. No release
-1.4 layout is signed off yet; the figures below are release 1.3's.
+outline, pins and every other limit stay as in release 1.3. The tree holds
+release 1.3's function (RTL, model, vectors and the bench, which is held for
+this release), and `make signoff` builds release 1.4 from it. **No release
+1.4 layout is signed off yet**, and the figures in the tables below are
+release 1.3's. What release 1.4 has so far:
+
+- where release 1.3's power goes, by tree level, gate, register group and
+  unit (`runs/power_release_1_3.rst`, `make power-report`): the trees' upper
+  levels and balancing buffers are all `sg13g2_buf_16`, and 22 ungated
+  groups of eight or more flops hold in most cycles;
+- global route's wire tables fitted to release 1.2's extraction at both
+  levels, and the repair margins taken from the fitted error
+  (`runs/*/estimate_calibration.rst`, review P23 and R26);
+- a tree-stage power estimate calibrated on release 1.3's tree stages and
+  final figures (`scripts/power_estimate.py`, `runs/power_estimate.rst`);
+- both trees sized by level at the tree stage, the banks' lead checked
+  there (R23), the top's drive round stepping one size, and sizing down in
+  the routed repair above the fill keep-out threshold plus the fill loss
+  (R25); on release 1.3's netlist the partition's tree-stage estimate falls
+  from 8.67 to 6.56 mW (`runs/link_partition/clock_tree_power.rst`).
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -225,9 +241,14 @@ Closed:
   run).
 
 Open:
-- global route's estimate reads 0.24 to 0.63 ns worse than extraction on the
-  ten worst endpoints (P23); the layouts are frozen since release 1.2, so the
-  fix (a second wire table for the estimate) waits for a new layout;
+- release 1.4: the clock gates on the ungated groups that the power report
+  flags are not yet in the RTL; the first trial with the sized trees and the
+  fitted wire tables is not yet routed, so no routed power, timing, density
+  or fill timing of release 1.4 exists; its clean-checkout release run, tag,
+  pictures, worst paths, reports and the release 1.3 against 1.4 table are
+  not done;
+- P23's fix, the fitted global-route tables, takes effect only with release
+  1.4's layouts, which are not yet routed;
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
@@ -275,7 +296,10 @@ and `signoff run --early` at both levels.
 | `make own-checks` | the project's own checks on the built layouts |
 | `make handoff` | the block's GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in `build/handoff` |
 | `make -f scripts/checks.mk timing-model` | the block's Liberty arcs against flat timing of both levels, at each corner |
-| `make power-split` | the block's power at typical from the workload, by level and group |
+| `make power-split` | the block's power at typical from the workload, by level and group; every partition instance held to 7.7 mW, and the top's own share as its signoff run less four partition runs |
+| `make power-report` | release 1.4's starting point: power by clock tree level, clock gate, register group (with its load rate under the workload) and unit, and each planned change's estimated saving (about 35 minutes) |
+| `make power-estimate POWER_REFERENCE=DIR` | each level's tree stage weighed on the workload with placement wires and its hold cells, calibrated on release 1.3 (`scripts/power_estimate.json`); DIR is a build folder of release 1.3 |
+| `make calibrate-wires` | global route's wire table fitted against the routed layout's extraction, with the estimate's slack against the extracted slack on the same endpoints |
 | `make clock-edge` | a report of the clock edge at each partition's clock pin against the views' edge, at each corner |
 | `make worst-paths` | a record of each level's five worst setup paths and worst hold path, and the worst flat paths of the top with its partitions, at slow in the functional mode (`runs/worst_paths.rst`, with `WORST_PATHS_RUN` naming the layouts) |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
