@@ -17,7 +17,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_flat_timing import SESSION as FLAT  # noqa: E402
 from check_tally import Tally  # noqa: E402
-from power_split import DUMP, GROUPS, bench_scope, cell_models, run, write_changed  # noqa: E402
+from power_split import CELL_GROUP, DUMP, GROUPS, bench_command, bench_scope, cell_models, run, write_changed  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "power estimate"
@@ -59,7 +59,7 @@ puts "netlist done"
 # from a macro's outputs: behind the partitions' views, 6,543 of the top's pins kept none although
 # the workload annotated them, and the top's logic on release 1.3's final database read 1.55 mW
 # against the power split's 3.78 mW. Here the top's session writes its wires and repair for it.
-SESSION = r"""
+SESSION = CELL_GROUP + r"""
 define_corners slow typ fast
 foreach {corner libraries} {@LIBRARIES@} {
   foreach library $libraries {
@@ -93,23 +93,7 @@ proc weigh {run scope {marked {}}} {
   foreach cell [get_cells *] {
     incr leaves
     set name [get_full_name $cell]
-    set master [get_property [get_property $cell liberty_cell] name]
-    if {$master eq "link_partition"} {
-      set group partition
-    } elseif {[string match "@SRAM@" $master]} {
-      set group SRAMs
-    } else {
-      set group ""
-      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        if {[sta::is_clock $pin]} {
-          set group clock
-          break
-        }
-      }
-      if {$group eq ""} {
-        set group [expr {[dict exists $registers $name] ? "registers" : "logic"}]
-      }
-    }
+    set group [cell_group $cell $registers]
     lassign [sta::instance_power $cell $scene] internal switching leakage total
     set keys [list $group]
     if {[dict exists $marked $name]} {
@@ -203,7 +187,7 @@ estimate_parasitics -placement -spef_file @OUT@/repaired.spef
 
 # Weigh the top with its partitions flat at typical, each level on its own wires, as the power
 # split does; the hold cells named in a file are summed apart
-FLAT_POWER = r"""
+FLAT_POWER = CELL_GROUP + r"""
 read_saif -scope spike_router_tb/dut @SAIF@
 sta::redirect_string_begin
 report_activity_annotation
@@ -241,21 +225,7 @@ foreach cell [get_cells -hierarchical *] {
       set scope dut/$instance
     }
   }
-  set master [get_property [get_property $cell liberty_cell] name]
-  if {[string match "@SRAM@" $master]} {
-    set group SRAMs
-  } else {
-    set group ""
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $pin]} {
-        set group clock
-        break
-      }
-    }
-    if {$group eq ""} {
-      set group [expr {[dict exists $registers $name] ? "registers" : "logic"}]
-    }
-  }
+  set group [cell_group $cell $registers]
   lassign [sta::instance_power $cell $scene] internal switching leakage total
   set keys [list "$scope $group"]
   if {[dict exists $marked $name]} {
@@ -364,12 +334,7 @@ def simulate(top_netlist, block_netlist, work, jobs, timeout):
     if binary.is_file() and binary.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
         print(f"{NAME}: {label}: bench kept ({binary})", flush=True)
     else:
-        # Compile without optimization and trace underscored names, as the power split does
-        command = ["verilator", "--binary", "--timing", "--trace-saif", "-j", str(jobs), "--build-jobs", str(jobs),
-                   "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--trace-underscore",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-DFUNCTIONAL",
-                   "--timescale", bench.get("timescale", "1ns/1ps"), "-Mdir", str(work / "obj"), "-o", "bench",
-                   *map(str, sources), str(dump), str(top_netlist), str(block_netlist), *map(str, models)]
+        command = bench_command(work / "obj", jobs, bench, [*sources, dump, top_netlist, block_netlist, *models])
         print(f"{NAME}: {label}: building the bench around {Path(top_netlist).name} and {Path(block_netlist).name}",
               flush=True)
         code = run(command, work / "build.log", ROOT, timeout)

@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_flat_timing import SESSION  # noqa: E402
 from check_tally import Tally  # noqa: E402
-from power_split import bench_scope, cell_models, run, write_changed, DUMP, LIBRARIES  # noqa: E402
+from power_split import bench_command, bench_scope, cell_models, run, write_changed, DUMP, LIBRARIES  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "power report"
@@ -50,13 +50,7 @@ def simulate(arguments, design, out):
     dump = work / "power_dump.sv"
     write_changed(dump, DUMP.replace("@SAIF@", str(saif)).replace("@SCOPE@", f"{bench['top']}.dut"))
     binary = work / "obj" / "bench"
-    # Compile without optimization, as the power split does, because the flat netlist's C++ takes
-    # over an hour at Verilator's default
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "-j", str(arguments.threads),
-               "--build-jobs", str(arguments.threads), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
-               "-DFUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"), "-Mdir", str(work / "obj"),
-               "-o", "bench", *map(str, bench_files), str(dump), *map(str, netlists), *map(str, models)]
+    command = bench_command(work / "obj", arguments.threads, bench, [*bench_files, dump, *netlists, *models])
     inputs = bench_files + netlists + models + [dump]
     if binary.is_file() and binary.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
         print(f"{NAME}: bench newer than every source, kept ({binary})")

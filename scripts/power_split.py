@@ -33,7 +33,25 @@ endmodule
 # The flat timing check's session links both levels and annotates their wires first. An instance
 # goes to the first group that fits, in OpenSTA's own order: SRAM, a driver of the clock network,
 # register, and logic. The sums are then held against OpenSTA's design totals.
-POWER = r"""
+CELL_GROUP = r"""
+proc cell_group {cell registers} {
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {$master eq "link_partition"} {
+    return partition
+  }
+  if {[string match "@SRAM@" $master]} {
+    return SRAMs
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return clock
+    }
+  }
+  return [expr {[dict exists $registers [get_full_name $cell]] ? "registers" : "logic"}]
+}
+"""
+
+POWER = CELL_GROUP + r"""
 read_saif -scope @SAIF_SCOPE@ @SAIF@
 report_activity_annotation
 report_power -digits 4
@@ -57,21 +75,7 @@ foreach cell [get_cells -hierarchical *] {
       set level $instance
     }
   }
-  set master [get_property [get_property $cell liberty_cell] name]
-  if {[string match "@SRAM@" $master]} {
-    set group SRAMs
-  } else {
-    set group ""
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $pin]} {
-        set group clock
-        break
-      }
-    }
-    if {$group eq ""} {
-      set group [expr {[dict exists $registers $name] ? "registers" : "logic"}]
-    }
-  }
+  set group [cell_group $cell $registers]
   lassign [sta::instance_power $cell $scene] internal switching leakage total
   foreach {part value} [list internal $internal switching $switching leakage $leakage total $total] {
     set key "$level $group $part"
@@ -124,6 +128,18 @@ def cell_models(work):
     write_changed(copy, text)
     print(f"{NAME}: run-time copy of the cell models, {count} delayed pins joined to their pins")
     return [copy, *models]
+
+
+# Verilator's command for the bench around netlists
+# Compile without optimization, because at Verilator's default the C++ of the flat netlist takes
+# over an hour to build and the workload is short. Trace names that begin with an underscore too,
+# because Verilator hides them by default and synthesis names most gates that way.
+def bench_command(folder, threads, bench, sources):
+    return ["verilator", "--binary", "--timing", "--trace-saif", "-j", str(threads), "--build-jobs", str(threads),
+            "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--trace-underscore",
+            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-DFUNCTIONAL",
+            "--timescale", bench.get("timescale", "1ns/1ps"), "-Mdir", str(folder), "-o", "bench",
+            *map(str, sources)]
 
 
 # Keep the bench's own scope alone, without the simulator's unnamed scopes
@@ -215,15 +231,9 @@ def main():
     dump = out / "power_dump.sv"
     write_changed(dump, DUMP.replace("@SAIF@", str(saif)).replace("@SCOPE@", f"{bench['top']}.dut"))
     binary = out / "obj" / "bench"
-    # Compile without optimization, because at Verilator's default the C++ of the flat netlist
-    # takes over an hour to build and the workload is short. Trace names that begin with an
-    # underscore too, because Verilator hides them by default and synthesis names most gates that way.
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "-j", str(arguments.threads),
-               "--build-jobs", str(arguments.threads), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
-               "-DFUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"), "-Mdir", str(out / "obj"),
-               "-o", "bench", *[str(ROOT / name) for name in bench["files"]], str(dump),
-               arguments.top_netlist, arguments.block_netlist, *map(str, models)]
+    command = bench_command(out / "obj", arguments.threads, bench,
+                            [ROOT / name for name in bench["files"]] + [dump, arguments.top_netlist,
+                                                                        arguments.block_netlist, *models])
     inputs = [ROOT / name for name in bench["files"]] + [Path(arguments.top_netlist), Path(arguments.block_netlist),
                                                           *models, dump]
     if binary.is_file() and binary.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
