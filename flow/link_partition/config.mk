@@ -127,6 +127,11 @@ export CLOCK_GROUP_GAP = 100
 # 0.05 ns more; the other 14, lookup paths whose long nets carry more coupling than their
 # layer's mean, are left to the routed repair.
 export ROUTE_SETUP_MARGIN = 0.15
+# No layer runs upright over a bank, so a net between the lookup channel and the rows north of the
+# upper bank goes round the banks' east end on Metal2 and Metal4. On release 1.3's netlist 26 such
+# nets found no room there and global route stopped with 702 overflows; reserving 5% of Metal4,
+# which carries 15% of the demand, in place of 15% routed them all (runs/link_partition/clock_tree_power.rst).
+export METAL4_ADJUSTMENT = 0.05
 export ROUTE_CAP_MARGIN = 20
 export ROUTE_SLEW_MARGIN = 20
 export DIODE_CELL = sg13g2_antennanp

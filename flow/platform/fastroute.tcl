@@ -9,6 +9,7 @@ foreach layer [lrange $routing_layers $first $last] {
   switch $layer {
     Metal2 { set adjustment 0.65 }
     Metal3 { set adjustment 0.5 }
+    Metal4 { set adjustment [expr {[info exists ::env(METAL4_ADJUSTMENT)] ? $::env(METAL4_ADJUSTMENT) : 0.15}] }
     default { set adjustment 0.15 }
   }
   set_global_routing_layer_adjustment $layer $adjustment
