@@ -51,6 +51,20 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 estimate_parasitics -global_routing
 slack_summary route "antennas repaired"
 
+# Repair what the antenna round's reroute broke, and route the changed nets again
+# The diodes' nets are routed again, and on release 1.3's netlist one net between the lookup
+# channel and the rows north of the upper bank came back round the banks' east end at 0.49 pF,
+# -3.42 ns at slow. A second round buffers such a net.
+global_route -start_incremental
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_antennas.rpt
+check_antennas -report_file $reports/5_1_antennas_repaired.rpt
+estimate_parasitics -global_routing
+slack_summary route "repaired after the antenna round"
+
 write_guides $reports/5_1_route.guide
 write_db $::env(STAGE_OUTPUT)
 puts "route: wrote $::env(STAGE_OUTPUT)"
