@@ -2,6 +2,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -40,6 +41,11 @@ module ahb_slave (
   logic   refused;
   logic   status_offset_zero;
   logic   status_write;
+  logic   router_access;
+  logic   address_clk;
+  logic   wdata_clk;
+  logic   read_load;
+  logic   read_clk;
 
   // Synchronize the router's state and acknowledge
   // Both are left out of the fabric reset, so that the slave sees the router's true state in
@@ -70,13 +76,47 @@ module ahb_slave (
 
   // Hold the address and write flag of a router access
   // No reset here, so a fabric reset never changes what the router side may be sampling.
-  always_ff @(posedge clk) begin
-    if (transfer && !refused && router_target) begin
-      address <= ahb_haddr[15:2];
-      write <= ahb_hwrite;
-    end
-    if (state == DATA) begin
-      wdata <= ahb_hwdata;
+  assign router_access = transfer && !refused && router_target;
+
+  clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (router_access),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= ahb_haddr[15:2];
+    write <= ahb_hwrite;
+  end
+
+  // Hold the write data
+  clock_gate u_wdata_gate (
+    .clk      (clk),
+    .enable   (state == DATA),
+    .scan_en  (scan_en),
+    .gated_clk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata <= ahb_hwdata;
+  end
+
+  // Load the read data from the status or the router side, and run the gate during reset
+  assign read_load = ((state == STATUS) && !status_write) || ((state == WAIT) && acknowledged && !write) || !rst_n;
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_load),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hrdata <= 32'd0;
+    end else begin
+      ahb_hrdata <= (state == STATUS) ? {31'd0, status_offset_zero && router_up} : rdata;
     end
   end
 
@@ -87,7 +127,6 @@ module ahb_slave (
       request <= 1'b0;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= 32'd0;
       status_offset_zero <= 1'b0;
       status_write <= 1'b0;
     end else begin
@@ -112,9 +151,6 @@ module ahb_slave (
         end
         STATUS: begin
           ahb_hreadyout <= 1'b1;
-          if (!status_write) begin
-            ahb_hrdata <= {31'd0, status_offset_zero && router_up};
-          end
           state <= IDLE;
         end
         ERROR_FIRST: begin
@@ -137,9 +173,6 @@ module ahb_slave (
           if (acknowledged) begin
             request <= 1'b0;
             ahb_hreadyout <= 1'b1;
-            if (!write) begin
-              ahb_hrdata <= rdata;
-            end
             state <= IDLE;
           end else if (!router_up) begin
             request <= 1'b0;

@@ -46,6 +46,8 @@ module launch_stage (
   logic        pop;
   logic        launch;
   logic        data_clk;
+  logic        credit_change;
+  logic        credit_clk;
   logic [4:0]  credit_returned;
   logic [4:0][CREDIT_BITS-1:0] credits;
 
@@ -130,8 +132,19 @@ module launch_stage (
     end
   end
 
+  // Gate the credit counters, and run them during reset as config_register does
+  // One gate serves all five counters, so a counter whose terms are both zero reloads its count.
+  assign credit_change = launch || (credit_returned != 5'd0) || !rst_n;
+
+  clock_gate u_credit_gate (
+    .clk      (clk),
+    .enable   (credit_change),
+    .scan_en  (scan_en),
+    .gated_clk(credit_clk)
+  );
+
   for (genvar j = 0; j < 5; j++) begin : g_credit
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge credit_clk or negedge rst_n) begin
       if (!rst_n) begin
         credits[j] <= CREDIT_BITS'(DEPTH);
       end else begin

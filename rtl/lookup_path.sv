@@ -76,6 +76,7 @@ module lookup_path #(
   receive_skid u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (own_enabled),
     .rx_data   (rx_data),
     .rx_valid  (rx_valid),

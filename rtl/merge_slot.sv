@@ -166,14 +166,15 @@ module merge_slot #(
     end
   end
 
-  // Clock the entries only when they change
+  // Clock the entries and their valid flags only when they change, and during reset
   // The pop-last form also opens the gate in cycles without a change, in which insert holds
   // every entry's own value, so that its enable comes from registers alone: a pop comes only for
-  // an occupied slot (merge_choice grants occupied slots alone).
+  // an occupied slot (merge_choice grants occupied slots alone). The entries reload their own
+  // values in a reset cycle without a change, while the valid flags clear.
   if (POP_LAST) begin : g_enable_last
-    assign store_enable = arrival_valid || held_valid[0];
+    assign store_enable = arrival_valid || held_valid[0] || !rst_n;
   end else begin : g_enable_first
-    assign store_enable = pop ? !arrival_first : arrival_valid;
+    assign store_enable = (pop ? !arrival_first : arrival_valid) || !rst_n;
   end
 
   clock_gate u_store_gate (
@@ -190,7 +191,7 @@ module merge_slot #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= '0;
     end else begin

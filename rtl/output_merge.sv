@@ -136,6 +136,7 @@ module output_merge #(
   output_stage u_stage (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .enable  (port_enabled),
     .in_data (chosen_event),
     .in_valid(chosen_valid),

@@ -2,6 +2,7 @@
 module output_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [31:0] in_data,
   input  logic        in_valid,
@@ -15,6 +16,10 @@ module output_stage (
   logic [31:0] skid_data;
   logic        skid_valid;
   logic        output_free;
+  logic        tx_load;
+  logic        skid_load;
+  logic        tx_clk;
+  logic        skid_clk;
 
   // Take a new event only while the skid entry is empty
   // The skid entry catches the event that was granted in the cycle in which
@@ -26,30 +31,55 @@ module output_stage (
   // An output event that is taken at the same edge is issued, not discarded.
   assign discard = enable ? 2'b00 : {skid_valid, tx_valid && !tx_ready};
 
-  // Load the output and skid registers
+  // Step the output and skid valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_data <= '0;
       tx_valid <= 1'b0;
-      skid_data <= '0;
       skid_valid <= 1'b0;
     end else if (!enable) begin
       tx_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
-      if (skid_valid) begin
-        tx_data <= skid_data;
-        tx_valid <= 1'b1;
-        skid_valid <= 1'b0;
-      end else begin
-        if (in_valid) begin
-          tx_data <= in_data;
-        end
-        tx_valid <= in_valid;
-      end
+      tx_valid <= skid_valid || in_valid;
+      skid_valid <= 1'b0;
     end else if (in_valid) begin
-      skid_data <= in_data;
       skid_valid <= 1'b1;
+    end
+  end
+
+  // Gate the output register, and run it during reset as config_register does
+  assign tx_load = (enable && output_free && (skid_valid || in_valid)) || !rst_n;
+
+  clock_gate u_tx_gate (
+    .clk      (clk),
+    .enable   (tx_load),
+    .scan_en  (scan_en),
+    .gated_clk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+    end else begin
+      tx_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  // Gate the skid entry, and run it during reset
+  assign skid_load = (enable && !output_free && in_valid) || !rst_n;
+
+  clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= in_data;
     end
   end
 

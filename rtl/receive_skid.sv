@@ -2,6 +2,7 @@
 module receive_skid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [31:0] rx_data,
   input  logic        rx_valid,
@@ -18,6 +19,8 @@ module receive_skid (
   logic        head_load;
   logic        spare_load;
   logic [1:0]  count_next;
+  logic        head_clk;
+  logic        spare_clk;
 
   assign accept = rx_valid && rx_ready;
   assign head_free = !head_valid || head_take;
@@ -40,14 +43,28 @@ module receive_skid (
     end
   end
 
-  // Load the entries
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= spare_valid ? spare_data : rx_data;
-    end
-    if (spare_load) begin
-      spare_data <= rx_data;
-    end
+  // Gate the head entry
+  clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : rx_data;
+  end
+
+  // Gate the spare entry
+  clock_gate u_spare_gate (
+    .clk      (clk),
+    .enable   (spare_load),
+    .scan_en  (scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= rx_data;
   end
 
   // Offer room only while the port is enabled and out of reset

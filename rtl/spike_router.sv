@@ -364,6 +364,7 @@ module spike_router (
   spine_stage u_spine0 (
     .clk                  (clk_router),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .bus_data             (spine_bus_data[0]),
     .bus_valid            (spine_bus_valid[0]),
     .bus_in_data          (link_bus_in_data[0]),
@@ -387,6 +388,7 @@ module spike_router (
   spine_stage u_spine1 (
     .clk                  (clk_router),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .bus_data             (spine_bus_data[1]),
     .bus_valid            (spine_bus_valid[1]),
     .bus_in_data          (link_bus_in_data[1]),
@@ -410,6 +412,7 @@ module spike_router (
   spine_stage u_spine2 (
     .clk                  (clk_router),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .bus_data             (spine_bus_data[2]),
     .bus_valid            (spine_bus_valid[2]),
     .bus_in_data          (link_bus_in_data[2]),
@@ -433,6 +436,7 @@ module spike_router (
   spine_stage u_spine3 (
     .clk                  (clk_router),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .bus_data             (spine_bus_data[3]),
     .bus_valid            (spine_bus_valid[3]),
     .bus_in_data          (link_bus_in_data[3]),
@@ -469,6 +473,7 @@ module spike_router (
   ahb_slave u_ahb (
     .clk          (clk_fabric),
     .rst_n        (rst_fabric_sync_n),
+    .scan_en      (scan_en),
     .ahb_hsel     (ahb_hsel),
     .ahb_haddr    (ahb_haddr),
     .ahb_htrans   (ahb_htrans),

@@ -2,6 +2,7 @@
 module spine_stage (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0][31:0] bus_data,
   input  logic [3:0]       bus_valid,
   output logic [3:0][31:0] bus_in_data,
@@ -22,6 +23,9 @@ module spine_stage (
   output logic [31:0]      cfg_rdata
 );
 
+  logic request_clk;
+  logic answer_clk;
+
   // Register the events bound for this partition
   // Each slot loads its data only with its own valid bit, which also keeps synthesis from
   // merging the copies of one source's bus that the other partitions' stages hold. The data
@@ -36,10 +40,18 @@ module spine_stage (
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (bus_valid[slot]) begin
-        bus_in_data[slot] <= bus_data[slot];
-      end
+    logic slot_clk;
+
+    // Gate each slot's data with its valid bit
+    clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (bus_valid[slot]),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      bus_in_data[slot] <= bus_data[slot];
     end
   end
 
@@ -64,15 +76,30 @@ module spine_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req) begin
-      partition_cfg_write <= cfg_write;
-      partition_cfg_addr <= cfg_addr;
-      partition_cfg_wdata <= cfg_wdata;
-    end
-    if (partition_cfg_ack) begin
-      cfg_rdata <= partition_cfg_rdata;
-    end
+  // Gate the request's write, address and data
+  clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (cfg_req),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    partition_cfg_write <= cfg_write;
+    partition_cfg_addr <= cfg_addr;
+    partition_cfg_wdata <= cfg_wdata;
+  end
+
+  // Gate the answer, which stays until the next one
+  clock_gate u_answer_gate (
+    .clk      (clk),
+    .enable   (partition_cfg_ack),
+    .scan_en  (scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    cfg_rdata <= partition_cfg_rdata;
   end
 
 endmodule

@@ -32,17 +32,6 @@ if {[llength [split_slow_clock_nets $::env(CLOCK_SLEW_LIMIT) clock_split]] > 0} 
   slack_summary route "clock nets split"
 }
 
-# Protect long wires into gates with diodes
-# The diodes' nets are routed again, which on release 1.3's netlist brought one net between the
-# lookup channel and the rows north of the upper bank back round the banks' east end at 0.49 pF,
-# -3.42 ns at slow, after the repair below had run. The diodes therefore come first, and the
-# repair buffers such a net.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-global_connect
-check_placement
-estimate_parasitics -global_routing
-slack_summary route "antennas repaired"
-
 # Repair what the routed wires broke, then route the changed nets again
 global_route -start_incremental
 repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN)
@@ -51,9 +40,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
-check_antennas -report_file $reports/5_1_antennas.rpt
 estimate_parasitics -global_routing
 slack_summary route "repaired"
+
+# Protect long wires into gates with diodes
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement
+check_antennas -report_file $reports/5_1_antennas.rpt
+estimate_parasitics -global_routing
+slack_summary route "antennas repaired"
 
 write_guides $reports/5_1_route.guide
 write_db $::env(STAGE_OUTPUT)
