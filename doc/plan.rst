@@ -518,7 +518,18 @@ test enable (``SCE``) on ``scan_en`` so that every gated register shifts. The
 kit's Liberty marks this cell dont_use and dont_touch, so synthesis never
 infers it and it enters the netlist only through ``clock_gate``. Gates serve
 the merge slot entries, the map, the launch queue and the configuration
-registers, one gate for each group of registers that loads together.
+registers, one gate for each group of registers that loads together. Release
+1.4 adds a gate to every ungated group of eight or more flops that holds in
+most cycles of the sustained workload (``runs/power_release_1_3.rst``): the
+receive skid's head and spare, the launch credits, the output stage's output
+and skid registers and the slots' valid flags, the spine's request, answer
+and slot data, and the AHB address, write data and read data. Each enable is
+the group's own load condition. A gate whose registers load a value in reset
+stays open while reset is asserted, as the configuration registers' do, so
+that a reset that starts low still loads them. The enables of the skid and
+output stage gates come from ``link_rx_valid`` and ``link_tx_ready``, and the
+spine's slot gates from the partitions' ``bus_out_valid``, so those inputs now
+reach a gate's enable as well as a register.
 
 Floorplan
 ---------

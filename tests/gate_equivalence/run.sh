@@ -22,9 +22,11 @@ if [[ ${1:-} == --self-test ]]; then
   mkdir -p "$work/faulty"
   cp -r "$root/rtl" "$work/faulty/"
   sed -i 's/\.enable   (spare_load)/.enable   (accept)/' "$work/faulty/rtl/receive_skid.sv"
-  if WORK=$work/self_test bash "$here/prove.sh" "$work/release/rtl" "$work/faulty/rtl" \
-      receive_skid receive_skid "" receive_skid.sv; then
-    echo "gate equivalence: FAIL the planted enable was not found"
+  output=$(WORK=$work/self_test bash "$here/prove.sh" "$work/release/rtl" "$work/faulty/rtl" \
+    receive_skid receive_skid "" receive_skid.sv)
+  echo "$output"
+  if ! grep -q "Found a total of [0-9]* unproven" <<<"$output"; then
+    echo "gate equivalence: FAIL the planted enable left no unproven cell"
     exit 1
   fi
   echo "gate equivalence: pass, the planted enable fails the proof"

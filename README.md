@@ -34,7 +34,14 @@ release 1.3's. What release 1.4 has so far:
   there (R23), the top's drive round stepping one size, and sizing down in
   the routed repair above the fill keep-out threshold plus the fill loss
   (R25); on release 1.3's netlist the partition's tree-stage estimate falls
-  from 8.67 to 6.56 mW (`runs/link_partition/clock_tree_power.rst`).
+  from 8.67 to 6.56 mW (`runs/link_partition/clock_tree_power.rst`);
+- clock gates on every ungated group of eight or more flops that holds in
+  most cycles, 5 more a partition and 32 more at the top, proved equivalent
+  to release 1.3 module by module, with the held bench passing and its
+  coverage and mutants at release 1.3's bars (`runs/clock_gates_release_1_4.rst`);
+- the partition's global route reserving less of Metal4, since the new
+  netlist's placement left 26 nets round the banks that found no room
+  with release 1.3's settings.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -241,12 +248,18 @@ Closed:
   run).
 
 Open:
-- release 1.4: the clock gates on the ungated groups that the power report
-  flags are not yet in the RTL; the first trial with the sized trees and the
-  fitted wire tables is not yet routed, so no routed power, timing, density
-  or fill timing of release 1.4 exists; its clean-checkout release run, tag,
-  pictures, worst paths, reports and the release 1.3 against 1.4 table are
-  not done;
+- release 1.4: no layout is routed yet, so no routed power, timing,
+  density, fill timing, clock slew, bank lead after routing, spine hold into
+  `bus_in` or top balance against the new views exists; the first trial
+  stopped twice in the partition's global route (congestion round the
+  banks, then an estimator error in a repair after the antenna round) and
+  was running again when this landed; the top's tree changes (sizing, the
+  partitions' balance cells, the memories' lead check) have not yet run;
+  the clean-checkout release run, tag, pictures, worst paths, reports, the
+  LEF pin-shape comparison with release 1.3 and the release 1.3 against
+  1.4 table are not done;
+- the new gates' enables from link and bus ports are not yet timed, and the
+  `crossings` check on the AHB registers behind their new gates has not run;
 - P23's fix, the fitted global-route tables, takes effect only with release
   1.4's layouts, which are not yet routed;
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
@@ -304,6 +317,7 @@ and `signoff run --early` at both levels.
 | `make worst-paths` | a record of each level's five worst setup paths and worst hold path, and the worst flat paths of the top with its partitions, at slow in the functional mode (`runs/worst_paths.rst`, with `WORST_PATHS_RUN` naming the layouts) |
 | `make antenna-strict` | a report of the top's GDS under the kit's antenna deck with no gate counted as protected (about 13 minutes) |
 | `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
+| `tests/gate_equivalence/run.sh` | each module that took a release 1.4 clock gate proved equivalent to release 1.3's with Yosys, gated flops read as enables (about 20 minutes; `--self-test` plants a wrong enable) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
 | `make eco-source`, `make eco-model-test`, `make eco-bench` | the next metal-only change's RTL, bench and model: a copy of the tree in `build/eco/source` with `eco/change.patch` applied, when there is one, its model tests and its bench |
 | `make eco-final-partition`, `make eco-final-top` | a metal-only change of each level on the release's final database, with the spares and connections that `eco/LEVEL.tcl` names: edit, equivalence, scratch route, final database, views, GDS with the release's fill |
