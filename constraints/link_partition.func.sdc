@@ -31,6 +31,11 @@ if {![info exists ::timing_view]} {
 }
 set_load 0.005 $outputs
 
+# Hold every transition to 0.75 ns
+# Liberty allows 2.5 ns, and at that limit single-strength gates drive the output merge's choice
+# wiring slowly enough to cost setup that no repair sees as a slew fault.
+set_max_transition 0.75 [current_design]
+
 set outside [at_mean_arrival clk_router]
 
 # Link port, beside the PHY
@@ -62,3 +67,11 @@ set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Scan enable in the implementation flow
+# With scan_en free, its tree to every scan flop and clock gate is timed at the functional period,
+# so that it is repaired for hold and kept well inside the shift mode's budget.
+if {[info exists ::scan_free]} {
+  set_input_delay {*}$outside -max 4.0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}

@@ -11,9 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_router]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Hold scan shift, with the reset bypass selected and every chain shifting
+# Hold test mode, with the reset bypass selected
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 # The timing views are written without driving cells, because write_timing_model would add
@@ -27,6 +26,9 @@ if {![info exists ::timing_view]} {
 }
 set_load 0.005 $outputs
 
+# Hold every transition to 0.75 ns, as in the functional mode
+set_max_transition 0.75 [current_design]
+
 set outside [at_mean_arrival clk_router]
 
 # Scan chains
@@ -35,6 +37,13 @@ set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Scan enable
+# The tester switches scan_en within 10 ns of a shift edge, and the top's tree takes up to 6 ns
+# more to the partition, so scan_en reaches every scan flop and clock gate within the rest of the
+# period, before the capture edge and after the last shift edge alike.
+set_input_delay {*}$outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # Link port, beside the PHY
 set_input_delay {*}$outside -max 3.5 [get_ports {link_rx_data* link_rx_valid link_tx_ready}]

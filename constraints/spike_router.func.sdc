@@ -78,6 +78,16 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 
+# Scan enable in the implementation flow
+# With scan_en free, its tree to every scan flop, clock gate and partition is timed at the
+# functional periods, so that it is repaired for hold and kept well inside the shift mode's budget.
+if {[info exists ::scan_free]} {
+  set_input_delay {*}$router -max 4.0 [get_ports scan_en]
+  set_input_delay {*}$router -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$fabric -max 4.0 [get_ports scan_en] -add_delay
+  set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
+}
+
 # Scan hops into the partitions, timed in shift alone
 # Each partition's scan inputs reach only the scan data pins (SCD) of its first scan flops, which
 # take them only while scan_en is 1 (scripts/check_scan_inputs.py proves this on the partition's

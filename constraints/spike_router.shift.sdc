@@ -16,9 +16,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Hold scan shift, with the reset bypasses selected and every chain shifting
+# Hold test mode, with the reset bypasses selected
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_router clk_fabric}]
@@ -65,6 +64,15 @@ set_output_delay {*}$router -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_o
   scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$router -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
   scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# Scan enable
+# The tester switches scan_en within 10 ns of a shift edge of either clock, so that it reaches
+# every scan flop and clock gate within the rest of the period, before the capture edge and after
+# the last shift edge alike. The partitions allow 6 ns more for the wire to their pins.
+set_input_delay {*}$router -max 10.0 [get_ports scan_en]
+set_input_delay {*}$router -min 0.0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
+
 set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[8]}]

@@ -204,4 +204,20 @@ module merge_slot #(
   assign arrival_first = arrival_valid && goes_before[0];
   assign occupied = arrival_valid || held_valid[0];
 
+  // Flag an overflow once reset has acted
+  // Credits hold a slot to DEPTH events, the arrival included, from the first reset on. Gate
+  // simulation starts from random state, so the check waits for that reset, and synthesis drops
+  // the flag with the assertion.
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end else begin
+      reset_done <= reset_done;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !(arrival_valid && held_valid[DEPTH-1]));
+
 endmodule

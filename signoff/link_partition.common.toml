@@ -62,3 +62,9 @@ input_ns = [0.0, 10.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Scan enable: the tester's 10 ns and the top's tree
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]

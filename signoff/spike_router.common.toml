@@ -89,6 +89,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # Functional ports in scan shift, at their functional budgets
 [[timing.port]]
 name = ["link*"]

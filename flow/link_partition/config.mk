@@ -141,11 +141,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Routed repair
 # The ECO stage works on extracted wires. It gives a stronger driver to each signal net over 90%
-# of Liberty's capacitance and slew limits (0.3 pF and 2.507 ns), upsizes cells a step at a time
+# of Liberty's capacitance limit and the constraints' slew limit (0.3 pF and 0.75 ns), upsizes cells a step at a time
 # until every endpoint has the setup margin, and delays the data into endpoints within the hold
 # margin.
 export ECO_CAP_LIMIT = 0.27
-export ECO_SLEW_LIMIT = 2.25
+export ECO_SLEW_LIMIT = 0.675
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.03
 export ECO_STEPS = 20
