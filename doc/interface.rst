@@ -78,8 +78,12 @@ Port                        Dir    Width  Clock         Function
 ``scan_out``                out    9      both          chain outputs
 ==========================  =====  =====  ============  ===========================================
 
+The wait states and minimum reset lengths given below hold at the rated
+frequencies, 118 MHz and 50 MHz.
+
 An input port accepts an event at a rising edge of ``clk_router`` at which
-both ``_rx_valid`` and ``_rx_ready`` are high, and an output port issues an
+both ``_rx_valid`` and ``_rx_ready`` are high. ``_rx_valid`` and ``_rx_data``
+may change before the event is taken, and only the handshake edge counts. An output port issues an
 event at an edge at which ``_tx_valid`` and ``_tx_ready`` are high. Once
 ``_tx_valid`` is high it stays high, with ``_tx_data`` unchanged, until the
 event is taken, unless the port is disabled or reset. ``_rx_ready`` and
@@ -356,7 +360,10 @@ Latency and throughput
 ----------------------
 
 Every port accepts one event per cycle and every output issues one per cycle
-when there is no contention. Latency is counted from the input handshake at
+when there is no contention: none of the port's own events waits for a
+credit, and no table access takes its SRAM. An event held back at a busy
+output holds back the port's later events, so ``_rx_ready`` falls now and
+then in mixed traffic although the port's other outputs are free. Latency is counted from the input handshake at
 edge E0 to the output handshake, when the output is free, every slot of its
 merge that SOURCE_MASK names is occupied or WAIT_BOUND is zero, and
 ``_tx_ready`` is high. The credit loop is counted from a launch to the launch
@@ -390,6 +397,12 @@ E2     SRAM data captured, both banks
 E3     bank selected, SEC-DED corrected
 E4     mask formed, timestamp plus delay, parity, credits checked; event launched
 =====  ===========================================================================
+
+Stages E1 to E3 never stall. An event launches from E3 when the launch queue
+is empty, or later from the queue of 4, in order. The receive skid buffer
+issues only while the lookups in E1 to E3, the queue's entries and the new
+lookup come to at most 4. A dropped event keeps its place in E1 to E3 and
+takes no queue entry.
 
 After the launch a link destination has one more stage than the local one.
 
@@ -447,7 +460,8 @@ others              none: ERROR
 ==================  =========================================  ============
 
 Inside a register window, an offset that names no register reads as zero
-and ignores writes.
+and ignores writes. Bits outside a register's fields read as zero and ignore
+writes.
 
 Table entries
 ~~~~~~~~~~~~~
@@ -468,7 +482,9 @@ upper (+4)    read    stored bits 63:32, as held, check bits included
 With CONTROL.raw set, a commit stores all 64 bits as written (stored bits
 63:32 equal the staged word) so that you can plant single and double errors.
 The staged word is cleared by a router reset, so after a router reset you
-write the upper word again before the lower one.
+write the upper word again before the lower one. Each table has its own
+staged word, and a commit leaves it as it is. CONTROL.raw of a port applies to
+commits to that port's table.
 
 A commit or a table read takes the SRAM for one cycle, and no lookup issues
 in that cycle. A write of the upper word only stages it and does not take
@@ -526,18 +542,18 @@ completes.
 
 The block status window holds one register on the fabric clock.
 
-======  ===============  ======  =======================================================
+======  ===============  ======  ==========================================================
 Offset  Register         Access  Bits
-======  ===============  ======  =======================================================
-0x00    BLOCK_STATUS     ro      [0] the router domain is out of reset
-======  ===============  ======  =======================================================
+======  ===============  ======  ==========================================================
+0x00    BLOCK_STATUS     ro      [0] the router domain is out of reset; a write is ignored
+======  ===============  ======  ==========================================================
 
 Transfers
 ~~~~~~~~~
 
 An IDLE or BUSY transfer gets a zero-wait OKAY. A NONSEQ or SEQ transfer
 with HSIZE other than 3'b010, with HADDR[1:0] not zero, or to an address
-outside the map gets the two-cycle ERROR response. A transfer to a router
+outside the map gets the two-cycle ERROR response at once. A transfer to a router
 target while the router domain is in reset also gets ERROR.
 
 Every other transfer is carried into the router domain by a four-phase
@@ -547,19 +563,22 @@ it never takes the acknowledge of an earlier access as its own. A transfer
 to a partition passes one spine register each way, which adds two
 ``clk_router`` cycles (17 ns) and so at most one wait state.
 
-===========================================================  ====================
-Transfer                                                     Wait states, at most
-===========================================================  ====================
-block status window                                          1
-PORT_ENABLE                                                  5
-local port register, or upper word of the local table        6
-local table read or commit                                   7
-link register or map entry, or upper word of a link table    7
-link table read or commit                                    8
-===========================================================  ====================
+======================================================================  ====================
+Transfer                                                                Wait states, at most
+======================================================================  ====================
+block status window                                                     1
+PORT_ENABLE                                                             5
+local port register, or write of the upper word of the local table      6
+local table read, either word, or commit                                7
+link register or map entry, or write of the upper word of a link table  7
+link table read, either word, or commit                                 8
+======================================================================  ====================
 
 Because the clocks are asynchronous, a router-domain transfer can take one
-wait state less at some phases of the two clocks. A transfer to a router
+wait state less at some phases of the two clocks. A transfer whose address
+phase comes in the cycle in which the previous router-domain transfer
+completes can take two wait states more, and one that comes a cycle later one
+more. A transfer to a router
 target gets ERROR if the slave sees the router domain in reset at its
 address phase or while it waits for the acknowledge.
 
@@ -569,8 +588,8 @@ Resets
 =================  ==========================================================================
 Reset              Effect
 =================  ==========================================================================
-``rst_router_n``   Every event in flight is dropped. Maps, registers, counters, credits,
-                   merge slots, buffers and PORT_ENABLE are cleared. Tables keep their
+``rst_router_n``   Every event in flight is dropped. Maps, registers, counters, wait counts,
+                   credits, merge slots, buffers and PORT_ENABLE are cleared. Tables keep their
                    contents. Every port holds ``_rx_ready`` and ``_tx_valid`` low. AHB
                    transfers to router targets get ERROR until the router domain is out of
                    reset and BLOCK_STATUS[0] reads 1.

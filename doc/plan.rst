@@ -127,13 +127,10 @@ and the merge order and wait bound behave as before.
 Launch queue
 ~~~~~~~~~~~~
 
-The lookup pipeline never stalls between E1 and E4, so the launch queue must
+The launch rule is given in the interface specification (Latency and
+throughput). Because the lookup pipeline never stalls, the launch queue must
 have room for every lookup already past the skid buffer when a launch is held
-back by credits. A lookup issued at edge ``e`` sits in the E1, E2 and E3
-registers until ``e + 2`` and launches at ``e + 3``, straight from the E3
-register when the queue is empty, or later from the queue. The skid buffer
-issues only when the lookups in E1 to E3, the entries in the queue and the new
-lookup come to at most 4. In a steady stream the three stage registers hold
+back by credits. In a steady stream the three stage registers hold
 the three previous lookups and the queue is empty, so 4 places are in use.
 Each lookup is counted in 4 consecutive issue decisions, so a limit of ``Q``
 allows ``Q / 4`` events per cycle. A queue of 4 gives one event per cycle and
