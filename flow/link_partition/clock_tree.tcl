@@ -59,7 +59,8 @@ estimate_parasitics -placement
 if {$::env(CLOCK_SIZES) ne ""} {
   source $::env(FLOW_COMMON)/clock_sizing.tcl
   size_clock_buffers $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {bank_clock*}
-  estimate_parasitics -placement
+  source $::env(FASTROUTE_TCL)
+  step_up_on_routed_wires $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {bank_clock*}
 }
 
 # Report the tree at each corner

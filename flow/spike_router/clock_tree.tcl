@@ -122,8 +122,8 @@ estimate_parasitics -placement
 if {$::env(CLOCK_SIZES) ne ""} {
   source $::env(FLOW_COMMON)/clock_sizing.tcl
   size_clock_buffers $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {*_clock_pin}
-  detailed_placement
-  estimate_parasitics -placement
+  set_top_routing_layers
+  step_up_on_routed_wires $::env(CLOCK_SIZES) $::env(CLOCK_SLEW_LIMIT) {*_clock_pin}
 }
 set pins [lmap memory $memories {[$memory findITerm A_CLK] getBBox}]
 set pin_x [expr {([[lindex $pins 0] xMin] + [[lindex $pins end] xMax]) / 2}]
