@@ -98,8 +98,8 @@ if {[info exists ::scan_free]} {
 set_false_path -setup -through [get_pins {u_link0/scan_in* u_link1/scan_in* u_link2/scan_in* u_link3/scan_in*}]
 
 # Asynchronous resets
-# Each reset is asserted asynchronously and released through its synchronizer, so the bound
-# only has to carry the assertion to every synchronizer flop within one period of its clock.
+# The router reset is asserted asynchronously and released through its synchronizer, so the bound
+# only has to carry the assertion to every synchronizer flop within one router period.
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_router_n]
 set_false_path -hold -from [get_ports rst_router_n]
 
@@ -113,6 +113,8 @@ if {[info exists ::scan_free]} {
   set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_router_n] \
     -to [get_pins -of_objects [get_cells u_router_reset_sync.*] -filter "name == RESET_B"]
 }
+
+# The fabric reset enters the AHB slave's synchronizer as data, within one fabric period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 

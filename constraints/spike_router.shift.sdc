@@ -79,8 +79,9 @@ set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-# With test_mode high each reset drives its flops' reset pins directly, and the tester holds it
-# high while the chains shift. The bound carries an assertion to every flop within one period.
+# With test_mode high the router reset drives its flops' reset pins directly, and the tester holds
+# it high while the chains shift. The bound carries an assertion to every flop within one period.
+# The fabric reset reaches only the AHB slave's synchronizer.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_router_n]
 set_false_path -hold -from [get_ports rst_router_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_fabric_n]

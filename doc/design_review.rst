@@ -4,7 +4,7 @@ Design review
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17) and of the
 metal-only change of release 1.3 (R18 to R22), and then the project's own
-findings (P1 to P30), with the fix and the test or run that covers it. The
+findings (P1 to P35), with the fix and the test or run that covers it. The
 spine stage was reviewed in the same way as the plan, cycle by cycle, and no
 serious fault was found in it. The release 1.3 review read a first draft of
 that change against release 1.2 and found five faults, and the draft's change
@@ -736,3 +736,56 @@ ECC_STATUS first-error change.
        layout gave PASS.
      - own check faults: the small package with a report whose verdict is
        FAIL (``tests/cases/handoff/failed_run.json``) fails for that reason
+   * - P31
+     - The AHB slave took an address phase only while its own HREADYOUT was
+       high, reset HREADYOUT to 0, and kept no record of a data phase across
+       its own reset. A read of 0xCC04 in the first cycle after HRESETn,
+       with HREADY from another slave, ended OKAY with HRDATA 0; a read cut
+       by a fabric reset ended OKAY with 0 after it; a write so cut ended
+       OKAY and was not done; and HREADYOUT was low throughout the reset.
+     - serious
+     - The slave takes every address phase that HSEL and HREADY offer. It
+       takes ``rst_fabric_n`` as data through a synchronizer and has no
+       asynchronous reset: in reset it drops its request, answers every
+       transfer and any data phase that it holds with ERROR, and keeps
+       HREADYOUT high otherwise. From the reset's third cycle the bus
+       outputs follow from the bus inputs alone, so nothing from power-up
+       survives a reset.
+     - bench runs fabric_reset and ahb (HREADY from a default slave); gate
+       equivalence of the slave's clock gates on release 1.3 with the mend
+       (``tests/gate_equivalence/ahb_reset.patch``)
+   * - P32
+     - The hand-off SDC files were copies of the implementation constraints:
+       they source the sign-off installation's helper, set every port delay
+       through its procedure and branch on the flow's variables, so an STA
+       session elsewhere stops at the first line.
+     - moderate
+     - Each mode's SDC is written by OpenSTA from the final database at the
+       slow corner, in plain SDC (``flow/spike_router/handoff_sdc.tcl``).
+     - ``make handoff``: a clean OpenSTA session reads each file, and its
+       port delays equal the budgets; own check faults for a changed delay
+       and for an SDC that sources the helper
+   * - P33
+     - The partitions set no transition limit, so their repair worked to
+       Liberty's 2.507 ns, while the top held 0.75 ns for the same output
+       merge.
+     - moderate
+     - Both partition modes set 0.75 ns, and the routed repair works to 90%
+       of it.
+     - signoff electrical check of the partition
+   * - P34
+     - ``scan_en`` was held by case analysis in every mode and left free in
+       the flow, so its net to every scan flop and clock gate was never
+       timed.
+     - moderate
+     - The shift mode times ``scan_en`` with the tester's 10 ns at the top
+       and 16 ns at the partition's pin, and the flow times it at the
+       functional period so that it gets hold repair.
+     - signoff timing of both levels in shift mode, flat timing in shift mode
+   * - P35
+     - The merge slot's overflow assertion had been removed after it fired
+       from random power-up state before the first reset, although the bound
+       that it guards depends on MERGE_DEPTH.
+     - minor
+     - The assertion is back, held off until the first reset has acted.
+     - every bench run on RTL and in gate simulation

@@ -368,9 +368,15 @@ flight across the crossing, and the router reset 96.9 ns (*Bhujang-ER
 interface*, Resets), so 320 ns covers both with margin. No timing relation to
 either clock is needed. The router domain leaves reset 4 ``clk_router`` cycles
 after ``rst_router_n`` rises (5 at most), and BLOCK_STATUS[0] tells the AHB
-side when it has. The fabric domain leaves reset 2 to 3 ``clk_fabric`` cycles
-after ``rst_fabric_n`` rises. You can drive ``rst_fabric_n`` from the fabric's
-HRESETn if that reset meets the same minimum.
+side when it has. The AHB slave takes ``rst_fabric_n`` through a synchronizer
+and keeps answering the bus in reset: every transfer gets ERROR from the third
+``clk_fabric`` edge after ``rst_fabric_n`` falls until the second edge after
+it rises (one edge later with synchronizer uncertainty), and ``ahb_hreadyout``
+is high except in the first cycle of each ERROR response. You can drive
+``rst_fabric_n`` from the fabric's HRESETn if that reset meets the same
+minimum. A master that leaves reset with the block gets ERROR for a transfer
+whose address phase comes in those first edges, so its first access should
+follow at least three ``clk_fabric`` edges after HRESETn rises.
 
 Port budgets
 ------------
@@ -444,8 +450,12 @@ by ``clk_fabric`` and the others by ``clk_router``, each at up to 25 MHz.
 During the test, hold ``test_mode`` high, and hold both resets high while the
 chains shift. ``test_mode`` bypasses the block's reset synchronizers, so each
 reset pin then drives its flops directly. The SRAMs are disabled while
-``scan_en`` is high. The shift-mode budgets are 10 ns at ``scan_in`` and
-``scan_out`` (``constraints/spike_router.shift.sdc``).
+``scan_en`` is high. The shift-mode budgets are 10 ns at ``scan_in``,
+``scan_out`` and ``scan_en`` (``constraints/spike_router.shift.sdc``), counted
+from a shift edge of either clock. The tester must switch ``scan_en`` at or
+after a shift edge and at most 10 ns after it, before the capture edge and
+after the last shift edge alike, and the block carries it to every scan flop
+and clock gate within the rest of the period.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +625,10 @@ carry the prefix ``ahb_``. Your decoder drives ``ahb_hsel`` for the block's
 
 Leave the unused signals unconnected at the block. A router-domain transfer
 holds ``ahb_hreadyout`` low for several fabric cycles, as the interface
-specification describes.
+specification describes. The block samples every address phase at which
+``ahb_hsel`` and ``ahb_hready`` are high, so drive ``ahb_hready`` from your
+bus multiplexor, not from the block's own ``ahb_hreadyout``, when other slaves
+share the bus.
 
 Unused ports
 ------------

@@ -553,8 +553,9 @@ Transfers
 
 An IDLE or BUSY transfer gets a zero-wait OKAY. A NONSEQ or SEQ transfer
 with HSIZE other than 3'b010, with HADDR[1:0] not zero, or to an address
-outside the map gets the two-cycle ERROR response at once. A transfer to a router
-target while the router domain is in reset also gets ERROR.
+outside the map gets the two-cycle ERROR response at once. A transfer to a
+router target while the router domain is in reset also gets ERROR, and so
+does every transfer during a fabric reset (Resets).
 
 Every other transfer is carried into the router domain by a four-phase
 request and acknowledge, and ``ahb_hreadyout`` is low until it is done. The
@@ -593,17 +594,24 @@ Reset              Effect
                    contents. Every port holds ``_rx_ready`` and ``_tx_valid`` low. AHB
                    transfers to router targets get ERROR until the router domain is out of
                    reset and BLOCK_STATUS[0] reads 1.
-``rst_fabric_n``   The AHB slave and its side of the crossing return to idle.
-                   ``ahb_hreadyout`` is low while the slave is in reset, so a transfer
-                   started then waits. Tables, registers and traffic are not touched.
+``rst_fabric_n``   The AHB slave drops its request and answers every transfer with ERROR.
+                   A data phase held when the reset comes ends with ERROR, or with OKAY
+                   if its access completes in that cycle. ``ahb_hreadyout`` is high except
+                   in the first cycle of each ERROR response. Tables, registers and traffic
+                   are not touched.
 =================  ==========================================================================
 
-Each reset is taken asynchronously by its synchronizer and released
+The router reset is taken asynchronously by its synchronizer and released
 synchronously. The router domain then passes the reset through retiming
 registers, so the partitions, the spine registers and the top's own router
 logic enter reset two ``clk_router`` edges after ``rst_router_n`` falls, all
-at the same edge. Both clocks must run while either reset is low. Each reset
-must be held low for at least 320 ns (16 fabric clock cycles).
+at the same edge. The AHB slave takes ``rst_fabric_n`` through a two-stage
+synchronizer as data, so that it can answer the bus throughout the reset. An
+address phase gets ERROR from the third ``clk_fabric`` edge after
+``rst_fabric_n`` falls until the second edge after it rises, each one edge
+later with synchronizer uncertainty. Both clocks must run while
+either reset is low. Each reset must be held low for at least 320 ns (16
+fabric clock cycles).
 
 The sums below give the length that each reset needs, with the router clock
 period of 8.474 ns and the fabric period of 20 ns. A synchronizer is counted
@@ -623,8 +631,8 @@ slave ends the transfer and drops its request                    1 fabric  20.0 
 total                                                                      96.9 ns
 ===============================================================  ========  =======
 
-A fabric reset drops the request at once, but the router domain may already
-have taken it. The reset must last until that access has finished and its
+A fabric reset drops the request, but the router domain may already have
+taken it. The reset must last until that access has finished and its
 acknowledge is low again at the slave, so that a transfer started in the
 first cycle after the reset never takes that acknowledge as its own. The
 longest such access is a table read in a partition. The request falls while
@@ -649,9 +657,8 @@ delays the first transfer instead of ending it.
 
 The router domain leaves reset 4 ``clk_router`` cycles after
 ``rst_router_n`` rises (5 with synchronizer uncertainty), every partition in
-the same cycle. The fabric domain leaves reset 2 to 3 ``clk_fabric`` cycles
-after ``rst_fabric_n`` rises, and BLOCK_STATUS[0] follows the router domain
-2 to 3 fabric cycles late.
+the same cycle. BLOCK_STATUS[0] follows the router domain 2 to 3 fabric
+cycles late.
 
 A transfer in flight when a reset asserts ends as follows.
 
@@ -662,8 +669,10 @@ router reset, acknowledge had    OKAY; read data is the value read before the re
 reached the fabric side
 router reset, acknowledge had    ERROR
 not reached the fabric side
-fabric reset                     the transfer is abandoned with the slave; the router side
-                                 completes or ignores it
+fabric reset, acknowledge had    OKAY; read data is the value read
+reached the fabric side
+fabric reset, acknowledge had    ERROR; the router side completes or ignores the access
+not reached the fabric side
 ===============================  ============================================================
 
 A write in flight is performed exactly as issued or not at all. It is never
@@ -687,6 +696,10 @@ Release  Change
 =======  ====================================================================
 1.3      ECC_STATUS holds the index of the first double error since a router
          reset or the last write. Release 1.2 held the index of the last one.
+1.4      The AHB slave answers every transfer during a fabric reset with
+         ERROR and keeps ``ahb_hreadyout`` high otherwise. Release 1.3 held
+         ``ahb_hreadyout`` low in reset and, out of it, ended a data phase
+         held across the reset, or taken in the reset, with OKAY and no access.
 =======  ====================================================================
 
 A failing row or bank gives a burst of double errors. If you read ECC_STATUS

@@ -33,6 +33,10 @@ module ahb_slave (
   } state_t;
 
   state_t state;
+  logic   running;
+  logic   [1:0] reset_age;
+  logic   settled;
+  logic   offered;
   logic   router_up;
   logic   acknowledged;
   logic   transfer;
@@ -46,6 +50,29 @@ module ahb_slave (
   logic   wdata_clk;
   logic   read_load;
   logic   read_clk;
+
+  // Synchronize the fabric reset
+  // The slave answers the bus through its own reset, so the reset pin is taken as data and acts
+  // at clock edges alone. While it is low, every address phase gets ERROR.
+  synchronizer #(
+    .RESET_VALUE(1'b0)
+  ) u_reset_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (rst_n),
+    .data_out(running)
+  );
+
+  // Count the first cycles of a reset
+  // By a reset's third cycle every data phase held when it came has been answered, so from then
+  // on the bus outputs follow from the bus inputs alone, and no state from before the reset or
+  // from power-up survives it.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[0], !running};
+    offered <= transfer;
+  end
+
+  assign settled = !running && (&reset_age);
 
   // Synchronize the router's state and acknowledge
   // Both are left out of the fabric reset, so that the slave sees the router's true state in
@@ -69,10 +96,11 @@ module ahb_slave (
   );
 
   // Decode the address phase
-  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
+  // Every address phase that the bus offers is taken, also when another slave drives HREADY.
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign router_target = (ahb_haddr[15:13] <= 3'd4) || (ahb_haddr[15:8] == 8'hA0) || (ahb_haddr[15:12] == 4'hC);
   assign status_target = (ahb_haddr[15:8] == 8'hA1);
-  assign refused = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || !(router_target || status_target) || (router_target && !router_up);
+  assign refused = !running || (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || !(router_target || status_target) || (router_target && !router_up);
 
   // Hold the address and write flag of a router access
   // No reset here, so a fabric reset never changes what the router side may be sampling.
@@ -102,8 +130,8 @@ module ahb_slave (
     wdata <= ahb_hwdata;
   end
 
-  // Load the read data from the status or the router side, and run the gate during reset
-  assign read_load = ((state == STATUS) && !status_write) || ((state == WAIT) && acknowledged && !write) || !rst_n;
+  // Load the read data from the status or the router side, and clear it in reset
+  assign read_load = ((state == STATUS) && !status_write) || ((state == WAIT) && acknowledged && !write) || settled;
 
   clock_gate u_read_gate (
     .clk      (clk),
@@ -112,8 +140,8 @@ module ahb_slave (
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge read_clk) begin
+    if (settled) begin
       ahb_hrdata <= 32'd0;
     end else begin
       ahb_hrdata <= (state == STATUS) ? {31'd0, status_offset_zero && router_up} : rdata;
@@ -121,14 +149,19 @@ module ahb_slave (
   end
 
   // Step the transfer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= IDLE;
+  // In reset the request falls, and a data phase held when the reset came ends with ERROR.
+  always_ff @(posedge clk) begin
+    if (settled) begin
       request <= 1'b0;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
-      status_offset_zero <= 1'b0;
-      status_write <= 1'b0;
+      ahb_hreadyout <= !transfer;
+      ahb_hresp <= transfer || offered;
+      if (transfer) begin
+        state <= ERROR_FIRST;
+      end else if (offered) begin
+        state <= ERROR_LAST;
+      end else begin
+        state <= IDLE;
+      end
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
@@ -159,7 +192,7 @@ module ahb_slave (
           state <= ERROR_LAST;
         end
         DATA, START: begin
-          if (!router_up) begin
+          if (!router_up || !running) begin
             ahb_hresp <= 1'b1;
             state <= ERROR_FIRST;
           end else if (!acknowledged) begin
@@ -174,7 +207,7 @@ module ahb_slave (
             request <= 1'b0;
             ahb_hreadyout <= 1'b1;
             state <= IDLE;
-          end else if (!router_up) begin
+          end else if (!router_up || !running) begin
             request <= 1'b0;
             ahb_hresp <= 1'b1;
             state <= ERROR_FIRST;

@@ -65,7 +65,6 @@ module spike_router (
   logic              rst_router_sync_n;
   logic              rst_partition_n;
   logic              rst_n;
-  logic              rst_fabric_sync_n;
   logic [3:0][31:0]  link_rx_data;
   logic [3:0]        link_rx_valid;
   logic [3:0]        link_rx_ready;
@@ -140,14 +139,6 @@ module spike_router (
     .rst_bypass_n(rst_router_n),
     .test_mode   (test_mode),
     .rst_out_n   (rst_n)
-  );
-
-  // Synchronize the fabric reset
-  reset_synchronizer u_fabric_reset_sync (
-    .clk      (clk_fabric),
-    .rst_in_n (rst_fabric_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_fabric_sync_n)
   );
 
   // Gather the link ports
@@ -472,7 +463,7 @@ module spike_router (
   // AHB-Lite slave on the fabric clock
   ahb_slave u_ahb (
     .clk          (clk_fabric),
-    .rst_n        (rst_fabric_sync_n),
+    .rst_n        (rst_fabric_n),
     .scan_en      (scan_en),
     .ahb_hsel     (ahb_hsel),
     .ahb_haddr    (ahb_haddr),

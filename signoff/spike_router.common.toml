@@ -33,9 +33,9 @@ reason = "the router reset pin is asserted asynchronously and released through a
 [[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
-to = ["u_fabric_reset_sync.u_sync.data_out", "u_fabric_reset_sync.u_sync.first_stage"]
+to = ["u_ahb.u_reset_sync.data_out", "u_ahb.u_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the fabric reset pin is asserted asynchronously and released through a two-stage reset synchronizer"
+reason = "the fabric reset pin enters the AHB slave's two-stage synchronizer as data, since the slave answers the bus in reset and resets at clock edges alone"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,6 +76,12 @@ load_ff = 5
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
+
+# Chain 8 ends in a fabric-clock flop, with the fabric side's 4 ns
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
 
 # The chains end in lockup latches that launch at the falling edge
 [[timing.port]]

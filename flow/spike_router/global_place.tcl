@@ -27,7 +27,7 @@ set spine_bottom [microns [[[lindex $partitions 0] getBBox] yMax]]
 set patterns {
   local  {u_local_merge.* u_local_lookup.u_skid.*}
   lookup {u_local_lookup.*}
-  config {u_ahb.* u_crossing.* u_config_bus.* u_fabric_reset_sync.*}
+  config {u_ahb.* u_crossing.* u_config_bus.*}
   spine0 {u_spine0.*}
   spine1 {u_spine1.*}
   spine2 {u_spine2.*}

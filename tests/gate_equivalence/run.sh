@@ -17,6 +17,12 @@ if ! git -C "$root" archive "$release" rtl | tar -x -C "$work/release"; then
   exit 1
 fi
 
+# Apply release 1.4's fabric reset mend to release 1.3's slave, so that its proof covers the gates alone
+if ! patch -s -d "$work/release" -p1 < "$here/ahb_reset.patch"; then
+  echo "gate equivalence: FAIL the fabric reset mend does not apply to release 1.3's slave"
+  exit 1
+fi
+
 if [[ ${1:-} == --self-test ]]; then
   # Open the spare entry's gate on every accepted event instead of its own load
   mkdir -p "$work/faulty"
