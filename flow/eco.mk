@@ -190,7 +190,11 @@ eco-own-checks:
 	$(ECO_CHECKS) check-gds-xor-top || status=1; \
 	exit $$status
 
-eco-handoff: eco-final-top $(ECO_LP_VIEWS)
+# Each mode's constraints as plain SDC, as in the top's own flow
+ECO_TOP_HANDOFF_SDC := $(foreach mode,$(TOP_MODES),$(ECO_TOP)/views/spike_router.$(mode).sdc)
+$(foreach mode,$(TOP_MODES),$(eval $(call eco_stage,$(ECO_TOP),7_sdc_$(mode),$(TOP_FLOW)/handoff_sdc.tcl,$(ECO_TOP)/final/final.odb,$(ECO_TOP)/views/spike_router.$(mode).sdc,$(ECO_TOP_STAGE),CORNERS=slow SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(FLOW_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(ECO_TOP)/final/final_,$(FLOW_ROOT)/constraints/spike_router.$(mode).sdc $(FLOW_ROOT)/flow/common/extracted_sdc.tcl $(ECO_TOP)/final/final_slow.spef)))
+
+eco-handoff: eco-final-top $(ECO_LP_VIEWS) $(ECO_TOP_HANDOFF_SDC)
 	$(call handoff_package,$(ECO_HANDOFF),$(ECO_TOP),$(ECO_LP),$(ECO_LP)/views)
 
 eco-worst-paths: $(ECO_TIMING)

@@ -5,7 +5,10 @@ import argparse
 import hashlib
 import json
 import re
+import shutil
+import subprocess
 import sys
+import tomllib
 from decimal import Decimal, InvalidOperation
 from fractions import Fraction
 from pathlib import Path
@@ -13,12 +16,31 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pin_order
 
+ROOT = Path(__file__).resolve().parent.parent
 NAME = "handoff"
 SHOWN = 8
 IDENTIFIER = re.compile(r"[A-Za-z_][\w$]*")
 ANTENNA_AREAS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff"}
 # The abstract states areas to 5 decimals, as the kit's cell LEFs do
 ANTENNA_TOLERANCE = Decimal("0.000005")
+# Commands of SDC 2.1, and the object queries and Tcl list that write_sdc puts inside them
+SDC_COMMANDS = {
+    "sdc_version", "set_units", "set_hierarchy_separator", "current_design", "current_instance",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+}
+SDC_QUERIES = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "current_instance",
+    "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list",
+}
 
 
 class Fault(Exception):
@@ -488,6 +510,164 @@ def read_spef(path):
     return {"design": design, "nets": [re.sub(r"\\(.)", r"\1", names.get(net, net)) for net in nets]}
 
 
+# Constraints
+# A hand-off SDC is read in an OpenSTA session of its own, on the kit's Liberty and the package's
+# netlists alone, and written back by write_sdc, whose output has one port and one delay a line.
+
+SDC_SESSION = r"""
+foreach library {@LIBRARIES@} {
+  read_liberty $library
+}
+foreach netlist {@NETLISTS@} {
+  read_verilog $netlist
+}
+link_design @TOP@
+puts "session read_sdc"
+read_sdc {@SDC@}
+puts "session write_sdc"
+write_sdc -no_timestamp {@WRITTEN@}
+puts "session done"
+"""
+
+
+def sdc_statements(path):
+    # Join continued lines, and keep each statement's first line number
+    statements = []
+    buffer = ""
+    start = 0
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        if not buffer:
+            start = number
+        if raw.endswith("\\"):
+            buffer += raw[:-1] + " "
+            continue
+        statement = (buffer + raw).strip()
+        buffer = ""
+        if statement and not statement.startswith("#"):
+            statements.append((start, statement))
+    if buffer.strip():
+        statements.append((start, buffer.strip()))
+    return statements
+
+
+def plain_sdc_faults(path):
+    differ = []
+    for number, statement in sdc_statements(path):
+        command = statement.split()[0]
+        if command not in SDC_COMMANDS:
+            differ.append(f"line {number}: {command} is no SDC command")
+            continue
+
+        # Drop braced names, whose brackets and dollar signs are literal
+        bare = statement
+        while (stripped := re.sub(r"\{[^{}]*\}", "", bare)) != bare:
+            bare = stripped
+        odd = [word for word in re.findall(r"\[\s*([^\s\]]*)", bare) if word not in SDC_QUERIES]
+        if odd:
+            differ.append(f"line {number}: [{odd[0]}] is no SDC object query or list")
+        for sign, what in (("$", "a Tcl variable"), ("::", "a Tcl namespace"), (";", "a second command")):
+            if sign in bare:
+                differ.append(f"line {number}: {what} ({sign}) in {command}")
+    return differ
+
+
+def query(kind, text):
+    # The names inside [get_KIND {NAMES}] or [get_KIND NAME], or None
+    found = re.search(r"\[get_" + kind + r" (?:\{([^}]*)\}|([^\s\]]+))\]", text)
+    return (found.group(1) or found.group(2)).split() if found else None
+
+
+def read_port_delays(path):
+    delays = []
+    clocks = set()
+    for number, statement in sdc_statements(path):
+        command = statement.split()[0]
+        if command == "create_clock":
+            clocks.update(query("ports", statement) or [])
+        if command not in ("set_input_delay", "set_output_delay") or "[get_ports" not in statement:
+            continue
+        found = re.fullmatch(r"set_(input|output)_delay\s+(-?[\d.]+)\s+(.*?)\s*(\[get_ports (?:\{[^}]*\}|[^\s\]]+)\])",
+                             statement)
+        if not found:
+            raise ValueError(f"line {number} not read: {statement[:80]}")
+        kind, value, options, ports = found.groups()
+        sides = [side for side in ("min", "max") if f"-{side}" in options.split()] or ["min", "max"]
+        clock = (query("clocks", options) or [None])[0]
+        reference = (query("pins", options) or [None])[0] if "-reference_pin" in options else None
+        for port in query("ports", ports):
+            for side in sides:
+                delays.append({"kind": kind, "port": port, "side": side, "value": Decimal(value), "clock": clock,
+                               "reference": reference})
+    return {"delays": delays, "clocks": clocks}
+
+
+def read_budgets(path):
+    # [[timing.port]] entries of a signoff configuration, those of its included files first; the
+    # included paths are relative to the project's root, the folder above signoff/
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    included = data.get("include", [])
+    entries = []
+    for name in [included] if isinstance(included, str) else included:
+        entries += read_budgets(Path(path).resolve().parent.parent / name)
+    return entries + data.get("timing", {}).get("port", [])
+
+
+def budget(entries, port, mode, key):
+    # For each key the first named entry that matches binds, and "*" where none does
+    def names(entry):
+        return [entry["name"]] if isinstance(entry["name"], str) else entry["name"]
+
+    def matches(entry):
+        patterns = [re.escape(name).replace(r"\*", ".*").replace(r"\?", ".") for name in names(entry)]
+        return key in entry and mode in entry.get("modes", [mode]) and \
+            any(re.fullmatch(pattern, port) for pattern in patterns)
+
+    named = [entry for entry in entries if names(entry) != ["*"]]
+    default = [entry for entry in entries if names(entry) == ["*"]]
+    for entry in named + default:
+        if matches(entry):
+            return [Decimal(repr(value)) for value in entry[key]]
+    return None
+
+
+def read_in_sta(arguments, sdc, netlists, label, strict):
+    # Read one SDC in a clean session, and return its port delays as write_sdc gives them back
+    if not shutil.which("sta"):
+        raise Fault("no OpenSTA binary sta on the PATH")
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    written = out / f"{label}.sdc"
+    written.unlink(missing_ok=True)
+    libraries = " ".join(f"{{{Path(path).resolve()}}}" for path in arguments.liberty)
+    session = out / f"{label}.tcl"
+    session.write_text(SDC_SESSION.replace("@LIBRARIES@", libraries)
+                       .replace("@NETLISTS@", " ".join(f"{{{path.resolve()}}}" for path in netlists))
+                       .replace("@TOP@", arguments.top).replace("@SDC@", str(Path(sdc).resolve()))
+                       .replace("@WRITTEN@", str(written.resolve())))
+    print(f"{NAME}: reading {sdc} in a clean sta session", flush=True)
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(session)], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise Fault(f"the sta session on {sdc} ran past {arguments.timeout} s") from None
+    log = result.stdout
+    (out / f"{label}.log").write_text(log)
+
+    # Fail on an error anywhere, and in the hand-off file's own session on a warning too
+    kinds = r"(Warning|Error)" if strict else r"Error"
+    before, marked, _ = log.partition("session read_sdc\n")
+    faults = [line for line in log.splitlines() if re.match(kinds, line)]
+    show(faults)
+    if faults or result.returncode != 0 or "session done" not in log.splitlines() or not written.is_file():
+        early = not marked or any(re.match(kinds, line) for line in before.splitlines())
+        what = ("warning or error" if len(faults) == 1 else "warnings or errors") if strict else \
+            ("error" if len(faults) == 1 else "errors")
+        raise Fault(f"sta on {sdc}: {len(faults)} {what} {'before' if early else 'in'} read_sdc, exit status "
+                    f"{result.returncode} (session and log in {out})")
+    return once(read_port_delays, written)
+
+
 # Checks
 
 def check_signoff(arguments, package):
@@ -627,6 +807,68 @@ def check_spef(arguments, package, path):
     return f"{path.name} names {design}, and its {len(spef['nets'])} nets are in netlist/{design}.v"
 
 
+def check_sdc(arguments, package, path):
+    if not path.is_file():
+        raise Fault(f"no {path}")
+    named = re.fullmatch(re.escape(arguments.top) + r"\.(\w+)", path.stem)
+    if not named:
+        raise Fault(f"{path.name} names no mode, as {arguments.top}.MODE.sdc does")
+    mode = named.group(1)
+    if not arguments.liberty or not arguments.budgets:
+        raise Fault("no --liberty or no --budgets, so the cells or the port budgets are unknown")
+    committed = Path(arguments.constraints) / path.name
+    netlists = sorted((package / "netlist").glob("*.v"))
+    needed = [*map(Path, arguments.liberty), Path(arguments.budgets), committed]
+    missing = [str(file) for file in needed + [package / "netlist" / f"{arguments.top}.v"] if not file.is_file()]
+    if missing:
+        raise Fault(f"missing {' '.join(missing)}")
+
+    # Hold the file to plain SDC, which needs no sign-off installation
+    differ = plain_sdc_faults(path)
+    show(differ)
+    if differ:
+        raise Fault(f"{path.name} is not plain SDC: {plural(len(differ), 'statement')} that a standard STA tool "
+                    f"can't read alone")
+
+    # Read it alone, and the committed constraints for the ports that they delay
+    # The committed constraints source the sign-off installation's helper, so this machine needs it.
+    entries = once(read_budgets, arguments.budgets)
+    written = read_in_sta(arguments, path, netlists, f"{path.stem}.handoff", strict=True)
+    given = read_in_sta(arguments, committed, netlists, f"{path.stem}.committed", strict=False)
+
+    # Compare each port delay with its budget: -min with the first value and -max with the second
+    differ = []
+    for delay in written["delays"]:
+        key = f"{delay['kind']}_ns"
+        limits = budget(entries, delay["port"], mode, key)
+        text = (f"{delay['port']}: set_{delay['kind']}_delay -{delay['side']} {delay['value'].normalize():f} "
+                f"-clock {delay['clock']}")
+        wanted = limits[0 if delay["side"] == "min" else 1] if limits else None
+        if wanted is None:
+            differ.append(f"{text}, and no {key} budget in {mode}")
+        elif delay["value"] != wanted:
+            differ.append(f"{text}, budget {wanted:f}")
+        if not delay["reference"]:
+            differ.append(f"{text} counts from the clock edge, without -reference_pin")
+
+    # Find the budgeted ports that the committed constraints delay and this file does not
+    ports = {(delay["port"], delay["kind"]) for delay in written["delays"]}
+    constrained = {(delay["port"], delay["kind"]) for delay in given["delays"] if delay["port"] not in given["clocks"]
+                   and budget(entries, delay["port"], mode, f"{delay['kind']}_ns") is not None}
+    differ += [f"{port}: {committed.parent.name}/{committed.name} sets an {kind} delay, the package's file none"
+               for port, kind in sorted(constrained - ports)]
+    differ = list(dict.fromkeys(differ))
+    show(differ)
+    if differ:
+        raise Fault(f"{plural(len(differ), 'difference')} between the port delays of {path.name} and the {mode} "
+                    f"budgets in {Path(arguments.budgets).name}")
+    pins = sorted({delay["reference"] for delay in written["delays"]})
+    return (f"reads alone in sta on the package's netlists; {len(written['delays'])} port delays on "
+            f"{len(ports)} ports equal the {mode} budgets and count from {', '.join(pins[:3])}"
+            f"{' and others' if len(pins) > 3 else ''}; none of the {len(constrained)} budgeted ports that "
+            f"{committed.parent.name}/{committed.name} delays is left out")
+
+
 def check_pin_order(arguments, package):
     path = package / f"{arguments.top}.pins"
     if not path.is_file():
@@ -697,14 +939,22 @@ def main():
     parser.add_argument("--cell-lef", action="append", help="LEF of cells or memories, for their antenna areas")
     parser.add_argument("--block", nargs=2, action="append", metavar=("DEF", "LEF"),
                         help="final DEF and abstract of a hardened block inside the top")
+    parser.add_argument("--modes", default="func shift", help="modes of the SDC files")
+    parser.add_argument("--liberty", action="append", help="slow Liberty of cells and memories, to read the SDC")
+    parser.add_argument("--budgets", help="signoff configuration whose [[timing.port]] entries give the port budgets")
+    parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the committed SDC files")
+    parser.add_argument("--out", default=str(ROOT / "build/checks/handoff"), help="folder of the sta sessions")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each sta session")
     arguments = parser.parse_args()
     package = Path(arguments.package)
     corners = arguments.corners.split()
     print(f"{NAME}: package {package}, final DEF {arguments.def_path}, top {arguments.top}")
 
-    # List the checks, one per corner and SPEF file
+    # List the checks, one per corner, SPEF file and SDC file
     spefs = sorted(set((package / "spef").glob("*.spef")) |
                    {package / "spef" / f"{arguments.top}_{corner}.spef" for corner in corners})
+    sdcs = sorted(set((package / "sdc").glob("*.sdc")) |
+                  {package / "sdc" / f"{arguments.top}.{mode}.sdc" for mode in arguments.modes.split()})
     checks = [("signoff", check_signoff, ()), ("outline", check_outline, ()), ("pins", check_pins, ())]
     checks += [("antenna", check_antenna, ())]
     checks += [(f"antenna {Path(lef).stem}", check_antenna, ((Path(path), Path(lef)),))
@@ -712,6 +962,7 @@ def main():
     checks += [(f"liberty {corner}", check_liberty, (corner,)) for corner in corners]
     checks += [("netlist", check_netlist, ())]
     checks += [(f"spef {path.stem}", check_spef, (path,)) for path in spefs]
+    checks += [(f"sdc {path.stem}", check_sdc, (path,)) for path in sdcs]
     checks += [("pin order", check_pin_order, ()), ("manifest", check_manifest, ())]
 
     passed = 0

@@ -362,9 +362,12 @@ FAULTS := $(CHECKS_BUILD)/faults
 KIT_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 WORST_PATHS_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/worst_paths.py --run "the test case" \
   --level small_top=$(CHECKS_CASES)/worst_paths/good.rpt --flat-report $(CHECKS_CASES)/worst_paths/good.rpt
+KIT_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 HANDOFF_CASE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_handoff.py --def $(CHECKS_CASES)/handoff/final.def \
   --report $(CHECKS_CASES)/handoff/report.json --top small_block --cell-lef $(KIT_CELL_LEF) \
-  --block $(CHECKS_CASES)/handoff/small_part.def $(CHECKS_CASES)/handoff/small_part.lef
+  --block $(CHECKS_CASES)/handoff/small_part.def $(CHECKS_CASES)/handoff/small_part.lef \
+  --modes func --liberty $(KIT_SLOW_LIB) --budgets $(CHECKS_CASES)/handoff/small_block.toml \
+  --constraints $(CHECKS_CASES)/handoff/constraints --out $(FAULTS)/handoff_sdc
 
 own-check-faults:
 	@echo "faults: wire fit, an extraction cut short, one without its fast corner, and no global route database"
@@ -439,7 +442,7 @@ own-check-faults:
 	@echo "faults: hand-off, a pin moved in the LEF, a GDS that the signoff run never saw, and a pin without"
 	@echo "faults: its gate area beside one whose gate area leaves out the block behind it"
 	rm -rf $(FAULTS)/handoff
-	$(foreach case,moved_pin stale_gds antenna_areas,mkdir -p $(FAULTS)/handoff/$(case) && \
+	$(foreach case,moved_pin stale_gds antenna_areas changed_delay helper_sdc,mkdir -p $(FAULTS)/handoff/$(case) && \
 	  cp -r $(CHECKS_CASES)/handoff/good/. $(FAULTS)/handoff/$(case) && cp -r $(CHECKS_CASES)/handoff/$(case)/. $(FAULTS)/handoff/$(case);)
 	$(EXPECT) 'FAIL pins: 1 difference between the LEF.s signal pins and the final DEF.s PINS' $(HANDOFF_CASE) \
 	  --package $(FAULTS)/handoff/moved_pin
@@ -447,6 +450,12 @@ own-check-faults:
 	  --package $(FAULTS)/handoff/stale_gds
 	$(EXPECT) 'FAIL antenna: 2 differences between the antenna areas of small_block.lef and the cells' $(HANDOFF_CASE) \
 	  --package $(FAULTS)/handoff/antenna_areas
+	@echo "faults: hand-off, an SDC with one output delay off its budget, and the committed SDC that sources"
+	@echo "faults: the sign-off installation's helper"
+	$(EXPECT) 'FAIL sdc small_block.func: 1 difference between the port delays' $(HANDOFF_CASE) \
+	  --package $(FAULTS)/handoff/changed_delay
+	$(EXPECT) 'FAIL sdc small_block.func: small_block.func.sdc is not plain SDC' $(HANDOFF_CASE) \
+	  --package $(FAULTS)/handoff/helper_sdc
 	@echo "faults: hand-off, the package of a layout whose signoff run failed"
 	$(EXPECT) 'FAIL signoff: the signoff run in .*failed_run.json read this layout and gave FAIL, not PASS' $(HANDOFF_CASE) \
 	  --package $(CHECKS_CASES)/handoff/good --report $(CHECKS_CASES)/handoff/failed_run.json

@@ -146,6 +146,16 @@ TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/spike_router
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,7_views_$(corner),views.tcl,$(TOP_FINAL)/final.v,$(TOP_BUILD)/views/spike_router_$(corner).lib,,CORNERS=$(corner) SCAN_FREE=0 PARTITION_FINAL=$(LP_FINAL),$(TOP_FINAL)/final_$(corner).spef $(LP_FINAL)/final.v $(LP_FINAL)/final_$(corner).spef,$(TOP_STA_STAGE))))
 $(eval $(call top_stage,7_abstract,abstract.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.lef,,CORNERS=slow SCAN_FREE=0,$(TOP_ROOT)/flow/common/abstract_pins.tcl $(TOP_ROOT)/flow/common/antenna_areas.py))
 
+# Each mode's constraints as plain SDC, written by OpenSTA from the final database at the slow
+# corner, where they are read on the extraction as the routed timing reads them. The port delays
+# count from the register that at_mean_arrival chose there, named by -reference_pin.
+TOP_HANDOFF_SDC := $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/views/spike_router.$(mode).sdc)
+$(foreach mode,$(TOP_MODES),$(eval $(call top_stage,7_sdc_$(mode),handoff_sdc.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/views/spike_router.$(mode).sdc,,CORNERS=slow SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_slow.spef)))
+# The hand-off check reads each SDC in an OpenSTA session of its own, on the package's netlists and
+# these cells and memories
+TOP_HANDOFF_LIBS := $(LP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LP_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
 # Gather the views into one folder with a list of their checksums: package folder, the top's and
 # the partition's build folders, and the views of the partition that the top reads
 # The block's GDS holds the partitions; its netlist and SPEF need the partition's own beside them.
@@ -159,7 +169,7 @@ define handoff_package
 	cp $(3)/final/final.v $(1)/netlist/link_partition.v
 	$(foreach corner,$(TOP_CORNERS),cp $(2)/final/final_$(corner).spef $(1)/spef/spike_router_$(corner).spef;)
 	$(foreach corner,$(TOP_CORNERS),cp $(3)/final/final_$(corner).spef $(1)/spef/link_partition_$(corner).spef;)
-	cp $(TOP_ROOT)/constraints/spike_router.func.sdc $(TOP_ROOT)/constraints/spike_router.shift.sdc $(1)/sdc/
+	cp $(foreach mode,$(TOP_MODES),$(2)/views/spike_router.$(mode).sdc) $(1)/sdc/
 	cp $(TOP_ROOT)/handoff/spike_router.pins $(1)/
 	cd $(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(1)/MANIFEST) files in $(1)"
@@ -167,10 +177,12 @@ define handoff_package
 	  --def $(2)/final/final.def --odb $(2)/final/final.odb --report $(2)/signoff_full/report.json \
 	  --gds-key $(patsubst $(TOP_ROOT)/%,%,$(2))/final/final.gds --odb-key $(patsubst $(TOP_ROOT)/%,%,$(2))/final/final.odb \
 	  $(foreach lef,$(filter-out %/sg13g2_tech.lef,$(LP_LEFS)),--cell-lef $(lef)) \
-	  --block $(3)/final/final.def $(4)/link_partition.lef
+	  --block $(3)/final/final.def $(4)/link_partition.lef \
+	  --modes "$(TOP_MODES)" $(foreach lib,$(TOP_HANDOFF_LIBS),--liberty $(lib)) --budgets $(TOP_ROOT)/signoff/spike_router.toml \
+	  --constraints $(TOP_ROOT)/constraints --out $(2)/logs/handoff_sdc
 endef
 
-handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(LP_VIEWS) $(TOP_FINAL)/final.def
+handoff: final-top $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/spike_router.lef $(TOP_HANDOFF_SDC) $(LP_VIEWS) $(TOP_FINAL)/final.def
 	$(call handoff_package,$(TOP_HANDOFF),$(TOP_BUILD),$(LP_BUILD),$(TOP_VIEWS))
 
 .PHONY: handoff floorplan-top place-top congestion-top picture-top cts-top groute-top route-top final-top \
