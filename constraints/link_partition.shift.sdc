@@ -17,8 +17,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Port drivers and loads
 # The timing views are written without driving cells, because write_timing_model would add
 # the clock port's driver to every arc.
-set inputs [get_ports {rst_router_n partition_index* port_enable* scan_in* link_rx_data* link_rx_valid link_tx_ready
-  bus_in_* credit_in* cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set inputs [get_ports {rst_router_n partition_index* port_enable* scan_en scan_in* link_rx_data* link_rx_valid
+  link_tx_ready bus_in_* credit_in* cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set outputs [all_outputs]
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_router]

@@ -21,7 +21,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_router clk_fabric}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_router_n rst_fabric_n scan_in* link*_rx_data*
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_router_n rst_fabric_n scan_en scan_in* link*_rx_data*
   link*_rx_valid link*_tx_ready local_rx_data* local_rx_valid local_tx_ready ahb_h*}]
 set_load 0.005 [all_outputs]
 
