@@ -178,7 +178,8 @@ ECC_STATUS first-error change.
        OKAY and is never performed.
      - minor
      - Both lengths are derived again with the spine registers (96.9 ns for
-       the router reset, 153.2 ns for the fabric reset, 320 ns kept), and
+       the router reset, 153.2 ns for the fabric reset, 213.2 ns once the
+       slave took the reset through a synchronizer (P31), 320 ns kept), and
        after a reset the slave raises a request only once its synchronized
        acknowledge is low.
      - bench runs router_reset, fabric_reset and both_resets at the minimum

@@ -105,7 +105,9 @@ database, and the pin order equals the final DEF's.
      - parasitics of the top and of ``link_partition``
      - slow with maximum RC, typical, fast with minimum RC
    * - SDC
-     - the block's constraints
+     - the block's constraints in plain SDC, written by OpenSTA from the
+       final database at the slow corner, with each port delay counted from
+       the register named by ``-reference_pin``
      - ``func``, ``shift``
    * - Pin order
      - every signal pin by edge, in placement order, with its position and
@@ -363,7 +365,7 @@ insertion delay as ``max_clock_tree_path``.
 
 Both resets are asynchronous and active low. Hold each one low for at least
 320 ns (16 ``clk_fabric`` cycles) with both clocks running, and drive it
-without glitches. The fabric reset needs 153.2 ns to clear a table read in
+without glitches. The fabric reset needs 213.2 ns to clear a table read in
 flight across the crossing, and the router reset 96.9 ns (*Bhujang-ER
 interface*, Resets), so 320 ns covers both with margin. No timing relation to
 either clock is needed. The router domain leaves reset 4 ``clk_router`` cycles
@@ -448,8 +450,9 @@ Scan
 Connect the nine chains to the reticle's test controller, with chain 8 shifted
 by ``clk_fabric`` and the others by ``clk_router``, each at up to 25 MHz.
 During the test, hold ``test_mode`` high, and hold both resets high while the
-chains shift. ``test_mode`` bypasses the block's reset synchronizers, so each
-reset pin then drives its flops directly. The SRAMs are disabled while
+chains shift. ``test_mode`` bypasses the router reset's synchronizer and
+retiming registers, so that pin then drives its flops directly, and the AHB
+slave takes ``rst_fabric_n`` through its synchronizer as in functional use. The SRAMs are disabled while
 ``scan_en`` is high. The shift-mode budgets are 10 ns at ``scan_in``,
 ``scan_out`` and ``scan_en`` (``constraints/spike_router.shift.sdc``), counted
 from a shift edge of either clock. The tester must switch ``scan_en`` at or

@@ -641,15 +641,16 @@ the access runs, so the acknowledge falls one cycle after it rises.
 ===============================================================  ========  ========
 Part                                                             Cycles    Time
 ===============================================================  ========  ========
+reset through the slave's synchronizer, request falls            3 fabric  60.0 ns
 request in the second stage of the router's synchronizer         1 router  8.5 ns
 access started on the configuration bus                          1 router  8.5 ns
 partition table read, with one spine register each way           8 router  67.8 ns
 acknowledge falls                                                1 router  8.5 ns
 acknowledge through the slave's synchronizer                     3 fabric  60.0 ns
-total                                                                      153.2 ns
+total                                                                      213.2 ns
 ===============================================================  ========  ========
 
-The 320 ns minimum covers the longer sum with 166.8 ns to spare, and the
+The 320 ns minimum covers the longer sum with 106.8 ns to spare, and the
 synchronizers that release each reset add to that margin. After a fabric
 reset the slave raises its first request only once its synchronized
 acknowledge is low, so an acknowledge that is still high when the reset ends
@@ -681,9 +682,10 @@ performed twice, and never with other data or at another address.
 Scan test
 ---------
 
-With ``test_mode`` high the reset synchronizers and retiming registers are
-bypassed, so each reset input drives its flops directly and you hold both
-resets high while shifting. With ``scan_en`` high both clocks shift the
+With ``test_mode`` high the router reset's synchronizer and retiming
+registers are bypassed, so ``rst_router_n`` drives its flops directly. The
+AHB slave takes ``rst_fabric_n`` through its synchronizer in every mode. You
+hold both resets high while shifting. With ``scan_en`` high both clocks shift the
 chains, each at up to 25 MHz, and the SRAMs are disabled. Chains 0 to 7 run
 on ``clk_router`` through the top and then ``u_link0`` to ``u_link3``, and
 chain 8 runs on ``clk_fabric``.

@@ -424,6 +424,10 @@ rises.
      -
      - 96.9
    * - fabric
+     - reset through the slave's synchronizer, request falls
+     - 3 fabric
+     - 60.0
+   * - fabric
      - request in the second stage of the router's synchronizer
      - 1 router
      - 8.5
@@ -446,11 +450,11 @@ rises.
    * - fabric
      - total
      -
-     - 153.2
+     - 213.2
 
 The specified minimum stays at 16 ``clk_fabric`` cycles (320 ns) for both
 resets, with both clocks running. It covers the longer sum, the fabric
-reset's 153.2 ns, with 166.8 ns to spare, and the synchronizers that release
+reset's 213.2 ns, with 106.8 ns to spare, and the synchronizers that release
 each reset add to that margin. The spine stage adds two router cycles to the
 fabric reset's sum. After a fabric reset the slave raises its first request
 only once its synchronized acknowledge is low, so an acknowledge that is
