@@ -79,12 +79,15 @@ set_output_delay {*}$fabric -max 4.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 
 # Scan enable in the implementation flow
-# With scan_en free, its tree to every scan flop, clock gate and partition is timed at the
+# With scan_en free, its tree to every scan flop, clock gate, memory and partition is timed at the
 # functional periods, so that it is repaired for hold and kept well inside the shift mode's budget.
+# It disables the memories, which are clocked about 0.9 ns ahead of the registers: in the
+# partition's flow a 4.0 ns delay left 2.3 ns for its tree into the banks' enables, which missed by
+# 0.37 ns once routed, so the top gives its 7 mm tree 1.0 ns.
 if {[info exists ::scan_free]} {
-  set_input_delay {*}$router -max 4.0 [get_ports scan_en]
+  set_input_delay {*}$router -max 1.0 [get_ports scan_en]
   set_input_delay {*}$router -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$fabric -max 4.0 [get_ports scan_en] -add_delay
+  set_input_delay {*}$fabric -max 1.0 [get_ports scan_en] -add_delay
   set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
 }
 
