@@ -149,7 +149,15 @@ foreach order $segments {
 }
 
 # Stitch chain 8 from scan_in[8] to scan_out[8], replacing the tie that held the output low
-set order [chain_end [loop_order $fabric_flops] *first_stage*]
+# The fabric flops have no reset pin, because the AHB slave resets at clock edges, so the chain
+# ends on the slave's count of reset cycles, which holds ones after any reset of two cycles.
+set order [loop_order $fabric_flops]
+set ends [lsearch -all [lmap inst $order {string match {u_ahb.reset_age*} [$inst getName]}] 1]
+if {[llength $ends] == 0} {
+  error "scan: no flop of the AHB slave's reset count in chain 8"
+}
+set moved [lindex $order [lindex $ends end]]
+set order [concat [lreplace $order [lindex $ends end] [lindex $ends end]] [list $moved]]
 set input [$block findBTerm "scan_in\[8\]"]
 set source [$input getNet]
 if {$source eq "NULL"} {
