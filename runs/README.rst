@@ -179,6 +179,16 @@ the router's violations after detailed routing.
      - 0
      - 0
      - 374,766, the trial's DEF
+   * - release 1.4 trial: clock buffers stepped up on a trial global route,
+       ``runs/link_partition/route_clock_detours.rst`` (flow's own timing,
+       not signoff)
+     - final database and views
+     - +0.148
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 24,194 placed cells
 
 Up to the second signoff the WNS is that of the eight scan outputs in the
 functional mode, launched by the lockup latches at the falling edge. With
