@@ -6,10 +6,11 @@ THREADS ?= 8
 export THREADS
 
 # Stage fragments
+# The metal-only change's fragments (eco/eco.mk, flow/eco.mk) build release 1.3 on release 1.2's
+# database and run at that release's record commit (README, Releases); release 1.4 is a new
+# layout, so they are not part of this build.
 -include flow/flow.mk
 -include flow/spike_router/top.mk
--include eco/eco.mk
--include flow/eco.mk
 -include model/model.mk
 -include scripts/checks.mk
 

@@ -37,8 +37,6 @@ step four-state-rtl make four-state-rtl
 step gate-equivalence-fault bash tests/gate_equivalence/run.sh --self-test
 step bench-partition signoff run signoff/link_partition.toml --only lock,design,bench -j "$THREADS_CI" --out build/ci/bench_link_partition
 step bench-top signoff run signoff/spike_router.toml --only lock,design,bench,coverage,mutants -j "$THREADS_CI" --out build/ci/bench_spike_router
-step eco-source make eco-source
-step eco-validate signoff validate signoff/eco/spike_router.toml
 step place-partition make ci-partition
 step floorplan-partition make check-floorplan
 step early-partition make early-partition
