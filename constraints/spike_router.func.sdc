@@ -83,12 +83,20 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 # functional periods, so that it is repaired for hold and kept well inside the shift mode's budget.
 # It disables the memories, which are clocked about 0.9 ns ahead of the registers: in the
 # partition's flow a 4.0 ns delay left 2.3 ns for its tree into the banks' enables, which missed by
-# 0.37 ns once routed, so the top gives its 7 mm tree 1.0 ns.
+# 0.37 ns once routed, so the top gives its 7 mm tree 1.0 ns. Sign-off never reads this block: its
+# functional mode holds scan_en at 0, and its shift mode times the same paths at the 40 ns shift
+# period with the tester's 10 ns.
 if {[info exists ::scan_free]} {
   set_input_delay {*}$router -max 1.0 [get_ports scan_en]
   set_input_delay {*}$router -min 0.0 [get_ports scan_en]
   set_input_delay {*}$fabric -max 1.0 [get_ports scan_en] -add_delay
   set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
+  # The delay against each clock times the registers of that clock's domain alone: the two
+  # clocks are asynchronous, and a fabric-launched scan_en caught by a router register would be
+  # timed in a 19 ps window at their common multiple (-4.5 ns at placement, which held the repair on
+  # the memories' enables while the local merge's paths stayed 1.3 ns short).
+  set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_router]
+  set_false_path -from [get_clocks clk_router] -through [get_ports scan_en] -to [get_clocks clk_fabric]
 }
 
 # Scan hops into the partitions, timed in shift alone
