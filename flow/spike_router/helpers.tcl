@@ -58,8 +58,11 @@ proc write_stage {} {
 
 # Clock the memories early by planned useful skew
 # Before the clock tree the clock is ideal, so the advance stands as a negative latency at the
-# memories' clock pins. The tree later builds it with delay on the register branches.
-set memory_clock_advance 1.0
+# memories' clock pins. The tree later builds it with delay on the register branches. At 1.0 ns the
+# tree met it (0.997 ns at slow), but the lead over the earliest flop round the banks came to
+# 0.287 ns at fast against its floor of 0.30 (BANK_LEAD_FAST): the fast corner keeps about 0.36 of
+# the slow advance, and that flop sat 0.07 ns ahead of the mean. 1.1 ns leaves about 0.32 ns.
+set memory_clock_advance 1.1
 proc advance_memory_clocks {} {
   foreach inst [instances_of $::memory_master] {
     set_clock_latency [expr {-$::memory_clock_advance}] [get_pins [$inst getName]/A_CLK]

@@ -319,10 +319,7 @@ and `signoff run --early` at both levels.
 | `make fill-timing` | each level's endpoint slack with and without the metal fill of its GDS, which signoff does not extract, and flat timing with both levels' fill (about 18 minutes, `runs/fill_timing.rst`) |
 | `tests/gate_equivalence/run.sh` | each module that took a release 1.4 clock gate proved equivalent to release 1.3's with Yosys, gated flops read as enables (about 20 minutes; `--self-test` plants a wrong enable) |
 | `tests/merge_slot_compare/run.sh` | the merge slot before and after its closure change, side by side on random traffic (`--self-test` plants two faults) |
-| `make eco-source`, `make eco-model-test`, `make eco-bench` | the next metal-only change's RTL, bench and model: a copy of the tree in `build/eco/source` with `eco/change.patch` applied, when there is one, its model tests and its bench |
-| `make eco-final-partition`, `make eco-final-top` | a metal-only change of each level on the release's final database, with the spares and connections that `eco/LEVEL.tcl` names: edit, equivalence, scratch route, final database, views, GDS with the release's fill |
-| `make eco-signoff-partition`, `make eco-signoff-top` | the change's whole signoff runs (`signoff/eco/`), with `frozen` against the release's database |
-| `make eco-own-checks`, `make eco-handoff`, `make eco-worst-paths`, `make eco-fill-timing`, `make eco-reports`, `make eco-pictures` | the own checks with the GDS XOR by layer, the hand-off package, the records and the reports on the patched layouts |
+| `make eco-final-partition`, `make eco-final-top`, `make eco-signoff-partition`, `make eco-signoff-top`, `make eco-own-checks`, `make eco-handoff` and the other `eco-` targets | release 1.3's metal-only change on release 1.2's database (`eco/eco.mk`, `flow/eco.mk`, `signoff/eco/`): these fragments are not part of release 1.4's build or CI, and run at release 1.3's record commit b200487 (`v1.3`), whose Makefile includes them |
 | `make signoff` | release 1.4 from a clean checkout: both levels through their whole signoff runs (`RECORD=1` renews their figures), the own checks, the hand-off package, the records, the reports and the pictures |
 
 A stage reruns when the content of one of its inputs or its settings changes,
@@ -343,7 +340,7 @@ with pytest, and rumur for `make model`.
 | `constraints/` | one SDC per mode and level |
 | `flow/` | technology set-up, synthesis settings and the Tcl stages of each level |
 | `signoff/` | signoff configurations (a metal-only change's in `signoff/eco/`), locked limits and the pending list |
-| `eco/` | the tape-out manifests of releases 1.2 and 1.3, and the make rules that patch a copy of the sources for a metal-only change |
+| `eco/` | the tape-out manifests of releases 1.2 and 1.3, and the make rules that patched a copy of the sources for release 1.3's metal-only change (run at b200487) |
 | `scripts/` | the project's own checks |
 | `tests/` | test inputs, and the bad inputs each own check is seen failing on |
 | `handoff/` | the committed pin order of each level |
