@@ -106,16 +106,20 @@ $(eval $(call partition_stage,5_2_detail_route,detail_route.tcl,$(LP_BUILD)/5_1_
 # prefix of the cells that the round adds
 # A second round repairs what the first round's own rerouting left. In the spare cells' first
 # layout the first round's estimate was +0.112 ns at slow, and its rerouted nets took one
-# endpoint to -0.002 ns.
+# endpoint to -0.002 ns. A third does the same for the second: on release 1.4's first layout the
+# second round stepped one buffer up for 0.70 ns of slew on 0.10 pF, and its reroute took that
+# net round the banks at 0.29 pF, where signoff read 0.97 ns against the 0.75 ns limit.
 LP_ECO_INPUTS := $(LP_FLOW)/extract.tcl $(LP_FLOW)/antennas.tcl $(LP_FLOW)/slack.tcl $(LP_FLOW)/split_nets.tcl
 lp_eco = $(eval $(call partition_stage,$(1),eco.tcl,$(2),$(LP_BUILD)/$(1).odb,NUM_CORES=$(LP_THREADS) ECO_NAME=$(1) ECO_SPEF=$(3) ECO_CELL_PREFIX=$(4) $(5),$(LP_ECO_INPUTS) $(FLOW_ROOT)/flow/common/size_down.tcl $(3)slow.spef $(3)fast.spef))
 $(call lp_eco,5_3_eco,$(LP_BUILD)/5_2_detail_route.odb,$(LP_BUILD)/reports/5_2_route_,eco,ECO_SIZE_DOWN=1)
 $(call lp_eco,5_4_eco,$(LP_BUILD)/5_3_eco.odb,$(LP_BUILD)/reports/5_3_eco_,eco_round2,ECO_SIZE_DOWN=0)
-$(eval $(call partition_stage,6_1_final,final.tcl,$(LP_BUILD)/5_4_eco.odb,$(LP_FINAL)/final.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/extract.tcl))
+$(call lp_eco,5_5_eco,$(LP_BUILD)/5_4_eco.odb,$(LP_BUILD)/reports/5_4_eco_,eco_round3,ECO_SIZE_DOWN=0)
+$(eval $(call partition_stage,6_1_final,final.tcl,$(LP_BUILD)/5_5_eco.odb,$(LP_FINAL)/final.odb,NUM_CORES=$(LP_THREADS),$(LP_FLOW)/extract.tcl))
 $(foreach mode,$(LP_MODES),$(foreach corner,$(LP_CORNERS),$(eval $(call partition_stage,6_3_timing_$(mode)_$(corner),final_timing.tcl,$(LP_FINAL)/final.odb,$(LP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,CORNERS=$(corner) SCAN_FREE=0 FLOW_SDC=$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc,$(FLOW_ROOT)/constraints/link_partition.$(mode).sdc $(LP_FINAL)/final_$(corner).spef))))
 
 $(LP_BUILD)/reports/5_2_route_slow.spef $(LP_BUILD)/reports/5_2_route_fast.spef: $(LP_BUILD)/5_2_detail_route.odb
 $(LP_BUILD)/reports/5_3_eco_slow.spef $(LP_BUILD)/reports/5_3_eco_fast.spef: $(LP_BUILD)/5_3_eco.odb
+$(LP_BUILD)/reports/5_4_eco_slow.spef $(LP_BUILD)/reports/5_4_eco_fast.spef: $(LP_BUILD)/5_4_eco.odb
 
 $(LP_FINAL)/final.def $(LP_FINAL)/final.v $(LP_FINAL)/final_slow.spef $(LP_FINAL)/final_typ.spef \
   $(LP_FINAL)/final_fast.spef: $(LP_FINAL)/final.odb

@@ -199,6 +199,13 @@ if {[llength $resized] + [llength $added] > 0} {
   source $::env(FLOW_DIR)/extract.tcl
   slack_summary eco "routed again and extracted"
   puts "eco: [llength [slack_misses]] endpoints still miss"
+} else {
+  # Nothing changed, so the wires are those that the stage before extracted, and the next round
+  # reads them under this round's name
+  foreach {corner factor} $::env(RC_FACTORS) {
+    file copy -force $::env(ECO_SPEF)$corner.spef $reports/${eco_name}_$corner.spef
+  }
+  puts "eco: no change, the extraction of the stage before stands"
 }
 
 file rename -force $::env(STAGE_OUTPUT).partial $::env(STAGE_OUTPUT)
