@@ -53,16 +53,18 @@ $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.od
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 # Clusters of 50 um with balanced levels left 0.544 ns of skew among the top's flops at slow,
 # against 0.620 ns with 100 um clusters, the same placement (runs/spike_router/clock_tree_spine.rst).
-# The memories' branch is planned from a tap MEMORY_CLOCK_LEAF_DELAY ahead of its target. With the
-# tree sized by level the tap is a small buffer that the branch slows: the branch took 0.47 ns
-# instead of 0.25, the memories came 0.20 ns late, and their lead over the flops around them fell
-# to 0.757 ns at slow against 0.87. The branch's delay cells make up for a tap that is too early.
+# The memories' branch is planned from a tap MEMORY_CLOCK_LEAF_DELAY ahead of its target.
+# The top's buffers keep the builder's cells (CLOCK_SIZES empty): sized by level to the smallest
+# cell that held 0.2 ns on the placement estimate, the tree's root took sg13g2_buf_4 on a net that
+# routed at 0.42 pF, its next level switched 0.87 ns late, and the routed top read setup -1.28 ns
+# and hold -0.70 ns at slow among its own registers, against -0.46 ns and +0.014 ns for the
+# builder's cells on release 1.3's route. The partitions keep their sizing, which closed.
 TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=200 CTS_EXTRA_ARGS=-balance_levels \
   CTS_BUF_LIST=sg13g2_buf_8 CTS_ROOT_BUF=sg13g2_buf_16 \
-  MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.5 MEMORY_TAP_RANGE=800 \
+  MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
   GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 PARTITION_CLOCK_CELL=sg13g2_buf_8 \
-  CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CLOCK_SLEW_LIMIT=0.2 PARTITION_BALANCE_CELL=sg13g2_buf_2 PARTITION_BALANCE_STEP=0.07 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08
+  CLOCK_SIZES="" CLOCK_SLEW_LIMIT=0.2 PARTITION_BALANCE_CELL=sg13g2_buf_2 PARTITION_BALANCE_STEP=0.07 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08
 # The tree builder balances the top's registers against the partitions' insertion delay, which
 # the view gives to the latest register inside. The clock tree stage reads a copy of the views
 # whose insertion is that of the partition's mean register (flow/spike_router/cts_views.py), so
