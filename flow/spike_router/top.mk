@@ -53,7 +53,9 @@ $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.od
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 # Clusters of 50 um with balanced levels left 0.544 ns of skew among the top's flops at slow,
 # against 0.620 ns with 100 um clusters, the same placement (runs/spike_router/clock_tree_spine.rst).
-# The memories' branch is planned from a tap MEMORY_CLOCK_LEAF_DELAY ahead of its target.
+# The memories' branch is planned from a tap MEMORY_CLOCK_LEAF_DELAY ahead of its target, and its
+# delay cells make up for a tap that is too early. Planned 0.25 ns ahead, the branch came 0.20 to
+# 0.26 ns late (with and without the sizing below) and the memories' lead fell under its floor.
 # The top's buffers keep the builder's cells (CLOCK_SIZES empty): sized by level to the smallest
 # cell that held 0.2 ns on the placement estimate, the tree's root took sg13g2_buf_4 on a net that
 # routed at 0.42 pF, its next level switched 0.87 ns late, and the routed top read setup -1.28 ns
@@ -61,7 +63,7 @@ $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.od
 # builder's cells on release 1.3's route. The partitions keep their sizing, which closed.
 TOP_CTS_SETTINGS := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=50 CTS_BUF_DISTANCE=200 CTS_EXTRA_ARGS=-balance_levels \
   CTS_BUF_LIST=sg13g2_buf_8 CTS_ROOT_BUF=sg13g2_buf_16 \
-  MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.25 MEMORY_TAP_RANGE=800 \
+  MEMORY_CLOCK_CELL=sg13g2_buf_16 MEMORY_CLOCK_SPACING=400 MEMORY_CLOCK_LEAF_DELAY=0.5 MEMORY_TAP_RANGE=800 \
   MEMORY_CLOCK_DELAY_CELL=sg13g2_dlygate4sd1_1 \
   GATE_BALANCE_CELL=sg13g2_buf_4 GATE_BALANCE_STEP=0.1 PARTITION_CLOCK_CELL=sg13g2_buf_8 \
   CLOCK_SIZES="" CLOCK_SLEW_LIMIT=0.2 PARTITION_BALANCE_CELL=sg13g2_buf_2 PARTITION_BALANCE_STEP=0.07 BANK_LEAD_SLOW=0.87 BANK_LEAD_FAST=0.30 TREE_SETUP_MARGIN=0.3 HOLD_SLACK_MARGIN=0.08
