@@ -169,7 +169,13 @@ repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MA
 global_connect
 check_placement
 route_line "all: [check_antennas -report_file $reports/5_1_antennas.rpt] nets break antenna rules after repair"
-estimate_parasitics -global_routing
+# On the top of 55a777a the antenna round left the session without its global route (EST-0005
+# at the estimate below), so the design is routed again when that happens
+if {[catch {estimate_parasitics -global_routing} message]} {
+  route_line "all: no global route after the antenna round ($message), routing again"
+  global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion {*}$::env(ROUTE_LAYER_ARGS)
+  estimate_parasitics -global_routing
+}
 route_summary "antennas repaired" ""
 
 # Report the area
