@@ -4,7 +4,7 @@ Design review
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17) and of the
 metal-only change of release 1.3 (R18 to R22), and then the project's own
-findings (P1 to P35), with the fix and the test or run that covers it. The
+findings (P1 to P38), with the fix and the test or run that covers it. The
 spine stage was reviewed in the same way as the plan, cycle by cycle, and no
 serious fault was found in it. The release 1.3 review read a first draft of
 that change against release 1.2 and found five faults, and the draft's change
@@ -772,8 +772,11 @@ ECC_STATUS first-error change.
        merge.
      - moderate
      - Both partition modes set 0.75 ns, and the routed repair works to 90%
-       of it.
+       of it. A third routed round repairs what the second round's reroute
+       leaves: on the first layout that reroute took one net round the banks
+       at 0.29 pF behind an ``sg13g2_buf_2``, 0.97 ns at signoff.
      - signoff electrical check of the partition
+       (``runs/release_1_4_layout.rst``)
    * - P34
      - ``scan_en`` was held by case analysis in every mode and left free in
        the flow, so its net to every scan flop and clock gate was never
@@ -790,3 +793,31 @@ ECC_STATUS first-error change.
      - minor
      - The assertion is back, held off until the first reset has acted.
      - every bench run on RTL and in gate simulation
+   * - P36
+     - The flow's constraints set ``scan_en``'s delay against both clocks,
+       which are asynchronous, so a fabric-launched ``scan_en`` into the
+       router-clocked memories was timed in a 19 ps window (-4.5 ns at
+       placement), and the placement repair spent itself there while the
+       local merge's paths stayed 1.3 ns short.
+     - moderate
+     - The flow's delay against each clock times only that clock's
+       registers (two false paths, flow only; signoff holds ``scan_en`` in
+       the functional mode and times both clocks together in shift).
+     - placed timing of the top (``runs/release_1_4_layout.rst``)
+   * - P37
+     - The top's clock buffers, sized by level to the smallest cell that held
+       0.2 ns on the placement estimate, put an ``sg13g2_buf_4`` at the root
+       of a net that routed at 0.42 pF; the routed top read setup -1.28 ns
+       and hold -0.70 ns at slow among its own registers.
+     - serious
+     - The top keeps the tree builder's cells; only the partitions are sized.
+     - routed and extracted timing of the top, signoff
+   * - P38
+     - The top's memories, clocked 1.0 ns ahead of the registers' mean, led
+       the earliest flop round them by 0.287 ns at fast against the floor of
+       0.30 ns, and a branch planned from a tap 0.25 ns ahead came up to
+       0.26 ns late.
+     - moderate
+     - The advance is 1.1 ns and the branch is planned from a tap 0.5 ns
+       ahead, with delay cells making up the rest.
+     - the tree stage's lead check at slow and fast

@@ -1,0 +1,119 @@
+Release 1.4 layout: trials and the signed-off run
+=================================================
+
+Release 1.4's layout holds the AHB slave's mend, the partitions' 0.75 ns
+transition limit, ``scan_en`` timed in the flow and in the shift mode, the
+merge slot's overflow assertion, the hand-off SDC in plain values, and the
+power work that came before them (clock gates, the partition's tree sized by
+level). Every run below started from an empty build folder at the commit
+named, at eight threads for routed stages. Figures are the flow's own
+(placement estimate, global route, or its extraction) unless the row says
+signoff.
+
+Partition
+---------
+
+The first trial (0fdd617) routed with the figures of
+``runs/link_partition/route_clock_detours.rst``. Its timing-only signoff run
+passed setup, hold and power (5.857 mW at typical), and failed
+``electrical`` on three pins of one net::
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst _27706_/A 0.972 ns (at most 0.75), place10152/A 0.9718 ns (at most 0.75)
+
+Cause: the routed repair's first round sized the net's driver ``place10153``
+down from ``sg13g2_buf_2`` to ``sg13g2_buf_1`` (0.103 pF); the second round
+read 0.70 ns on it against its 0.675 ns target and stepped it back to
+``sg13g2_buf_2``, and the reroute of the nets on the resized cell took this
+one round the banks: 0.2856 pF in the flow's extraction, 0.255 pF in
+signoff's, 0.935 ns at the driver. No stage checked slew after that
+reroute. A third routed round (a367081) repairs what the second round's
+reroute leaves: on the same netlist it stepped that driver to
+``sg13g2_buf_4`` among 21 drivers and routed 46 nets again.
+
+========================================  ==================  ==================
+Partition, slow corner unless named        first trial         third round
+                                           (0fdd617)           (a367081)
+========================================  ==================  ==================
+second round, extracted                   -0.024 (flow)       -0.024 (flow)
+third round, extracted                                         -0.357 (flow)
+final, functional mode, setup              +0.148              +0.137
+final, functional mode, hold slow/fast     +0.076 / +0.029     +0.084 / +0.037
+signoff electrical (timing-only run)       FAIL, 3 pins        PASS
+signoff power at typical                   5.857 mW            5.856 mW
+cells without fill                         24,194              24,204
+========================================  ==================  ==================
+
+The third round's layout then passed every check of a signoff run that left
+out only what needs the filled GDS or a whole run (``drc``, ``lvs``,
+``rebuilt``, ``levels``, ``record``), 27 checks in all::
+
+   figures: ... synth_cells=18584 die_area_um2=1.1988e+06 core_area_um2=1.1655e+06 cell_area_um2=3.5569e+05 wire_length_um=1.3137e+06 power_mw=5.856 period_ns=8.474 setup_slack_ns=0.13689 hold_slack_ns=0.037401 timed_endpoints=15022 exceptions=3 excepted_endpoints=0
+   SIGNOFF PARTIAL link_partition (not signed off): 27 passed; not applicable: frozen, faults; not run: drc, lvs, rebuilt, levels, record
+
+Bench 15 of 15, coverage, mutants at their bars, gate simulation 24 of 24, equivalence, crossings,
+electrical, and power 5.856 mW at typical against the release's 7.7 mW
+(release 1.3: 8.509 mW). The partition's fill, and with it its DRC, LVS and
+whole run, waits for the top's final database, whose straps the fill keeps
+clear of.
+
+The mutant run left three survivors. 24 and 109 are the partition's
+survivors argued equivalent in ``runs/mutants.rst``. Survivor 12 is new with
+release 1.4's gates: ``!rst_n`` stuck at 1 in an event counter's gate enable
+(``clear || (amount != 3'd0) || !rst_n``, ``rtl/event_counter.sv``) holds
+the gate open. It is equivalent by the counter's own code: with ``clear`` low
+and ``amount`` zero, the enable's other terms, the register loads
+``count + 0``, its own value, so a clock that the gate would have stopped
+changes nothing. This was read from the RTL, not proved by a tool.
+
+The flow's figures after the second and third rounds are the bank enables'
+``scan_en`` paths, which only the flow times in the functional mode (at
+4.0 ns into the period); the final rows hold ``scan_en`` at 0, as signoff
+does.
+
+Top
+---
+
+Three faults stopped or spoiled the top's first trials, each found by
+reading the paths:
+
+``scan_en`` against both clocks
+   The flow's constraints set ``scan_en``'s input delay against both clocks,
+   which are asynchronous, so a fabric-launched ``scan_en`` into the
+   router-clocked memories was timed in a 19 ps window at the clocks' common
+   multiple (-4.5 ns at placement; the fabric capture of ``u_ahb.ahb_hrdata``
+   read -3.4 ns the same way). The placement repair spent its passes on
+   those enables and left the local merge's insertion paths at -1.339 ns.
+   With the cross pairs false (32ed526), the placement repair ends at
+   +0.073 ns and the placed timing reads +0.024 ns.
+
+Memories' lead at fast
+   With the memories clocked 1.0 ns ahead of the registers' mean, the tree
+   met the target at slow (0.997 ns) but the lead over the earliest flop
+   round the banks came to 0.287 ns at fast against its floor of 0.30, and
+   the tree stage stopped. With 1.1 ns (e19d483) the sized tree passed at
+   1.024 and 0.435 ns.
+
+Tree sized by level
+   The power work had sized each of the top's clock buffers to the smallest
+   cell that held 0.2 ns on the placement estimate. Its tree stage passed
+   (setup +0.254 ns, hold +0.075 ns), but the routed top read::
+
+      route: slow: routed globally, setup WNS -3.247 ns TNS -1322.020 ns, hold WNS -0.273 ns TNS -3.932 ns
+      route: slow: antennas repaired, setup WNS -0.929 ns TNS -260.440 ns, hold WNS -0.603 ns TNS -13.785 ns
+      route: extracted, slow corner setup WNS -1.284 ns TNS -81.918 ns, hold WNS -0.696 ns TNS -24.095 ns
+      route: extracted, fast corner setup WNS 2.226 ns TNS 0.000 ns, hold WNS -0.430 ns TNS -76.630 ns
+      route: 1321 endpoints miss setup or hold
+
+   The worst hold path, ``credit_returned[2]`` to ``credits[8]`` in the
+   local lookup, had its capture clock through the tree's root
+   ``clkbuf_0_clk_router``, an ``sg13g2_buf_4`` driving 0.416 pF of routed
+   wire at a 0.637 ns edge, after which the next level took 0.871 ns. At
+   global route the memories' branch had also read late (its leaf net
+   2,772 um and 0.645 pF on the router's guides), but extracted it came to
+   0.241 pF, so the skew was the sized tree's. The top went back to the
+   builder's cells (55a777a); the partition keeps its sizing.
+
+The run that is signed off
+--------------------------
+
+(figures to be written from the run of 55a777a)

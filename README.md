@@ -11,37 +11,48 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
-**Release 1.4**, in work, is a new implementation of release 1.3's function
-that must draw at most 50.0 mW for the block and 7.7 mW for a partition on
-the sustained workload at typical, where release 1.3 draws 56.05 mW and
-8.509 mW (`doc/plan.rst`, Power recovery). Function, latency, throughput,
-outline, pins and every other limit stay as in release 1.3. The tree holds
-release 1.3's function (RTL, model, vectors and the bench, which is held for
-this release), and `make signoff` builds release 1.4 from it. **No release
-1.4 layout is signed off yet**, and the figures in the tables below are
-release 1.3's. What release 1.4 has so far:
+**Release 1.4**, in work, is a new layout of release 1.3's function with the
+AHB slave mended and the constraints and hand-off views corrected, on top of
+the power work begun for it. **No release 1.4 layout is signed off yet**; the
+tables further below give release 1.3's figures unless a row names release
+1.4. Release 1.4 changes, against release 1.3:
 
-- where release 1.3's power goes, by tree level, gate, register group and
-  unit (`runs/power_release_1_3.rst`, `make power-report`): the trees' upper
-  levels and balancing buffers are all `sg13g2_buf_16`, and 22 ungated
-  groups of eight or more flops hold in most cycles;
-- global route's wire tables fitted to release 1.2's extraction at both
-  levels, and the repair margins taken from the fitted error
-  (`runs/*/estimate_calibration.rst`, review P23 and R26);
-- a tree-stage power estimate calibrated on release 1.3's tree stages and
-  final figures (`scripts/power_estimate.py`, `runs/power_estimate.rst`);
-- both trees sized by level at the tree stage, the banks' lead checked
-  there (R23), the top's drive round stepping one size, and sizing down in
-  the routed repair above the fill keep-out threshold plus the fill loss
-  (R25); on release 1.3's netlist the partition's tree-stage estimate falls
-  from 8.67 to 6.56 mW (`runs/link_partition/clock_tree_power.rst`);
-- clock gates on every ungated group of eight or more flops that holds in
-  most cycles, 5 more a partition and 32 more at the top, proved equivalent
-  to release 1.3 module by module, with the held bench passing and its
-  coverage and mutants at release 1.3's bars (`runs/clock_gates_release_1_4.rst`);
-- the partition's global route reserving less of Metal4, since the new
-  netlist's placement left 26 nets round the banks that found no room
-  with release 1.3's settings.
+- the AHB slave: every address phase that HSEL and HREADY offer is performed
+  or answered with ERROR, also in and around a fabric reset; HREADYOUT is
+  high in reset except while the slave holds a data phase; the slave takes
+  `rst_fabric_n` through a synchronizer of its own and has no asynchronous
+  reset (`doc/interface.rst`, Resets and Transfers; review P31). The bench's
+  new tests fail on release 1.3's slave (41 and 26 failing lines) and pass
+  on the mended one (`runs/spike_router/ahb_fabric_reset.rst`);
+- constraints: the partitions hold every transition to 0.75 ns in both
+  modes, as the top does (P33); `scan_en` is timed in the shift mode at both
+  levels, 10 ns from the tester at the top and 16 ns at the partition's pin
+  (`doc/integration.rst`, Scan; P34); the merge slot's overflow assertion
+  is back, off until the first reset has acted (P35);
+- the hand-off SDC is plain SDC written by OpenSTA from the final database,
+  and `make handoff` reads it in a clean session and compares its port
+  delays with the budgets (P32);
+- the power work, from where release 1.3's power goes
+  (`runs/power_release_1_3.rst`, `make power-report`), global route's wire
+  tables fitted to release 1.2's extraction (`runs/*/estimate_calibration.rst`)
+  and a tree-stage power estimate (`runs/power_estimate.rst`): clock gates on every ungated group of eight or more flops
+  that holds in most cycles, 5 more a partition and 32 more at the top,
+  proved equivalent to release 1.3 module by module
+  (`runs/clock_gates_release_1_4.rst`); the partition's clock buffers sized
+  by level and stepped up where a trial global route slows them
+  (`runs/link_partition/route_clock_detours.rst`); the top's tree keeps the
+  builder's cells, since sized by level it missed setup and hold by 1.28 and
+  0.70 ns once routed (P37);
+- flow fixes found on the way, each in `runs/release_1_4_layout.rst`: a
+  third routed repair round in the partition, `scan_en`'s flow delays held to
+  their own clock's registers (P36), the memories clocked 1.1 ns ahead of the
+  top's registers (P38), and a global route that routes again when the
+  antenna round leaves none.
+
+Where release 1.4's layout stands (commit and figures in
+`runs/release_1_4_layout.rst`):
+
+RELEASE_1_4_STATUS
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
