@@ -52,7 +52,14 @@ tables further below give release 1.3's figures unless a row names release
 Where release 1.4's layout stands (commit and figures in
 `runs/release_1_4_layout.rst`):
 
-RELEASE_1_4_STATUS
+- partition, third routed round (a367081): routed and final, 24,204 cells;
+  a signoff run of every check but those that need the filled GDS or a whole
+  run passes 27 of 27 (setup +0.137 ns, hold +0.037 ns, power 5.856 mW
+  against 7.7 mW); its fill, DRC, LVS and whole run wait for the top;
+- top: the trials found and fixed three flow faults (P36 to P38); the run of
+  the builder's tree (08148b6, 34031f3 for global route) passed its tree
+  stage (setup +0.261 ns, hold +0.079 ns, the memories' lead 1.012 ns at
+  slow and 0.420 ns at fast) and was in global route when this landed.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -60,7 +67,7 @@ RELEASE_1_4_STATUS
 | 1.1 | views with the clock-pin buffer's edge | 42e8326 (`v1.1`) | 1c8e3e5 | none |
 | 1.2 | spare cells, metal fill, antenna areas | 378a750 (`v1.2`) | 81e808e | `eco/release_1_2.sha256` |
 | 1.3 | ECC_STATUS holds the first double error, in metal | b200487 (`v1.3`) | ef6dca9 | `eco/release_1_3.sha256` |
-| 1.4 | power recovery | not yet released | | |
+| 1.4 | AHB slave through a fabric reset, constraints, plain hand-off SDC, clock gates | not yet released | | |
 
 Each earlier release builds from its record commit with that commit's own
 `make signoff` in a clean checkout with an empty build folder (about three
@@ -213,9 +220,9 @@ Closed:
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table,
   reference model and both Murphi models, all with the spine stage: latency
   and credit loop for each pair, wait states, reset minimum lengths;
-- RTL of both levels, the partition's netlist unchanged since its signoff;
-  the top with the spine stage and the pop-last local merge (closure changes
-  listed in the plan under RTL freeze);
+- RTL of both levels: the top with the spine stage and the pop-last local
+  merge (closure changes listed in the plan under RTL freeze), release 1.4's
+  clock gates at both levels and the AHB slave's mend at the top;
 - the testbench with the spine stage: 16 runs pass at the top, per-pair
   latencies, wait-state maxima, resets at the minimum length with an access in
   the first cycle; coverage and mutants above their bars;
@@ -259,16 +266,20 @@ Closed:
   run).
 
 Open:
-- release 1.4: no layout is routed yet, so no routed power, timing,
-  density, fill timing, clock slew, bank lead after routing, spine hold into
-  `bus_in` or top balance against the new views exists; the first trial
-  stopped twice in the partition's global route (congestion round the
-  banks, then an estimator error in a repair after the antenna round) and
-  was running again when this landed; the top's tree changes (sizing, the
-  partitions' balance cells, the memories' lead check) have not yet run;
-  the clean-checkout release run, tag, pictures, worst paths, reports, the
-  LEF pin-shape comparison with release 1.3 and the release 1.3 against
-  1.4 table are not done;
+- release 1.4: neither level has a whole signoff run yet. The partition
+  passes 27 checks of a partial run; its fill, DRC, LVS and whole run, the
+  top's route, repair and signoff, flat timing, the own checks, the
+  hand-off package with its new SDC, the power of the block against 50.0 mW,
+  the clean-checkout release run, tag, pictures, worst paths, reports and
+  the release 1.3 against 1.4 table are not done (`runs/release_1_4_layout.rst`);
+- the partition's flow times `scan_en` at 4.0 ns into the functional period,
+  and its bank enables miss that flow-only bound by up to 0.36 ns after the
+  third routed round; signoff holds `scan_en` at 0 in the functional mode and
+  times it in shift, so this costs nothing there, but the flow's own final
+  figure reads negative;
+- the AHB mend's tests were compared on the old and new RTL under Verilator
+  with a behavioural clock gate (`runs/spike_router/ahb_fabric_reset.rst`),
+  not under signoff's own bench simulator;
 - the new gates' enables from link and bus ports are not yet timed, and the
   `crossings` check on the AHB registers behind their new gates has not run;
 - P23's fix, the fitted global-route tables, takes effect only with release
