@@ -4,7 +4,7 @@ Design review
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17) and of the
 metal-only change of release 1.3 (R18 to R22), and then the project's own
-findings (P1 to P38), with the fix and the test or run that covers it. The
+findings (P1 to P39), with the fix and the test or run that covers it. The
 spine stage was reviewed in the same way as the plan, cycle by cycle, and no
 serious fault was found in it. The release 1.3 review read a first draft of
 that change against release 1.2 and found five faults, and the draft's change
@@ -821,3 +821,15 @@ ECC_STATUS first-error change.
      - The advance is 1.1 ns and the branch is planned from a tap 0.5 ns
        ahead, with delay cells making up the rest.
      - the tree stage's lead check at slow and fast
+   * - P39
+     - The top's global route took 39 nets of the local lookup, the local
+       merge and the router clock's tree down a channel between partitions,
+       along the die's south edge and up another channel (``net4767``:
+       4.49 mm for a span of 0.63 mm, 2.48 ns at slow), and the routed top
+       read setup -2.94 ns and hold -1.03 ns at slow.
+     - serious
+     - The partitions' row gives north-south wires no routing capacity in
+       every stage that routes the top (``flow/spike_router/routing_layers.tcl``);
+       no top net has a pin inside it.
+     - routed and extracted timing of the top, signoff
+       (``runs/spike_router/route_row_detours.rst``)

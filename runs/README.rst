@@ -605,6 +605,33 @@ recorded with --record.
      - 0
      - 0
      - 30,923 placed cells, the trial's DEF
+   * - release 1.4 trial, tree sized by level (55a777a's parent),
+       ``runs/release_1_4_layout.rst``
+     - detailed route, extracted
+     - -1.284
+     - -81.9
+     - -0.696 (slow)
+     - 0
+     - 0
+     -
+   * - release 1.4 trial, the builder's tree (34031f3),
+       ``runs/spike_router/route_row_detours.rst``
+     - detailed route, extracted
+     - -2.937
+     - -1,188.1
+     - -1.034 (slow), -0.894 (fast)
+     - 0
+     - 0
+     - 30,633 instances at global route
+   * - same tree database, global route with the partitions' row closed to
+       north-south wires (probe, before repair)
+     - global route
+     - -2.684
+     - -1,290.6
+     - +0.141 (slow), -0.241 (fast)
+     - 0
+     -
+     -
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

@@ -46,7 +46,7 @@ $(eval $(call top_stage,3_1_spares,common/spares.tcl,$(TOP_BUILD)/3_1_global_pla
 $(eval $(call top_stage,3_2_scan_chains,scan_chains.tcl,$(TOP_BUILD)/3_1_spares.odb,$(TOP_BUILD)/3_2_scan_chains.odb,,,$(TOP_ROOT)/flow/common/scan_end.tcl))
 $(eval $(call top_stage,3_3_detail_place,detail_place.tcl,$(TOP_BUILD)/3_2_scan_chains.odb,$(TOP_BUILD)/3_3_detail_place.odb,,,$(TOP_FLOW)/fanout_tree.tcl))
 $(eval $(call top_stage,3_4_timing,timing.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_4_timing.rpt,,CORNERS=slow SCAN_FREE=0))
-$(eval $(call top_stage,3_5_congestion,congestion.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_5_congestion.rpt,,CORNERS=slow SCAN_FREE=0))
+$(eval $(call top_stage,3_5_congestion,congestion.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/reports/3_5_congestion.rpt,,CORNERS=slow SCAN_FREE=0,$(TOP_FLOW)/routing_layers.tcl))
 $(eval $(call top_stage,3_6_picture,picture.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/pictures/spike_router_placed.png,xvfb-run -a))
 
 # Clock tree
@@ -90,14 +90,14 @@ endif
 top-needs-routed-views:
 	@echo "top: FAIL, the partition's views come from its placed database; run make routed-partition, then make views-partition"
 	@exit 1
-$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES) $(TOP_ROOT)/flow/common/clock_sizing.tcl $(TOP_ROOT)/flow/common/bank_lead.tcl))
+$(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_place.odb,$(TOP_BUILD)/4_1_clock_tree.odb,,$(TOP_CTS_SETTINGS) PARTITION_VIEWS=$(TOP_CTS_VIEWS),$(TOP_CTS_VIEW_FILES) $(TOP_ROOT)/flow/common/clock_sizing.tcl $(TOP_ROOT)/flow/common/bank_lead.tcl $(TOP_FLOW)/routing_layers.tcl))
 
 # Global route
 # The trial route after placement found two nets of about 0.75 pF: the read data from u_link0
 # into the crossing, and a memory capture flop into the error correction.
 TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.05 HOLD_SLACK_MARGIN=0.08 ROUTE_LAYER_ARGS= \
   LONG_NET_DRIVERS="u_link0/cfg_rdata?25? u_local_lookup.u_table.captured?57?*/Q"
-$(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS),$(TOP_FLOW)/routing_layers.tcl))
 
 # Detailed route, routed repair and the final database
 # These are the partition's scripts with the top's settings, except the routed repair, which is
@@ -110,9 +110,9 @@ TOP_MODES := func shift
 TOP_CORNERS := slow typ fast
 $(eval $(call top_stage,5_2_detail_route,link_partition/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/5_2_detail_route.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/slack.tcl))
 # Ten worst setup endpoints at global route, timed again on the routed layout's extraction
-$(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef))
-TOP_ECO_INPUTS := $(TOP_ROOT)/flow/common/size_down.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
+$(eval $(call top_stage,5_1_estimate,estimate.tcl,$(TOP_BUILD)/5_1_global_route.odb,$(TOP_BUILD)/reports/5_1_worst_paths.txt,,CORNERS=slow ESTIMATE_SOURCE=groute $(TOP_ROUTE_SETTINGS),$(TOP_FLOW)/routing_layers.tcl))
+$(eval $(call top_stage,5_2_estimate,estimate.tcl,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_estimate.rpt,,CORNERS=slow ESTIMATE_SOURCE=extracted ESTIMATE_SPEF=$(TOP_BUILD)/reports/5_2_route_,$(TOP_BUILD)/reports/5_1_worst_paths.txt $(TOP_BUILD)/reports/5_2_route_slow.spef $(TOP_FLOW)/routing_layers.tcl))
+TOP_ECO_INPUTS := $(TOP_ROOT)/flow/common/size_down.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_PARTITION_FLOW)/extract.tcl $(TOP_PARTITION_FLOW)/antennas.tcl $(TOP_PARTITION_FLOW)/slack.tcl
 # Routed repair rounds that resize cells for setup and add hold buffers
 # A round that repaired drive, setup and hold together made the spine stage's first route worse
 # once its changed nets were routed and extracted (-0.523 to -0.830 ns at slow). A round that
@@ -123,7 +123,10 @@ TOP_ECO_INPUTS := $(TOP_ROOT)/flow/common/size_down.tcl $(TOP_PARTITION_FLOW)/ex
 TOP_EXTRACTED_SDC := FLOW_SDC=$(TOP_ROOT)/flow/common/extracted_sdc.tcl
 # One round: name, input database, prefix of that database's extraction, and the round's settings
 top_eco = $(eval $(call top_stage,$(1),eco.tcl,$(2),$(TOP_BUILD)/$(1).odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 $(4) ECO_NAME=$(1) ECO_SPEF=$(3) $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(3),$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(3)$(corner).spef)))
-$(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_route_,ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8 ECO_SIZE_DOWN=1)
+# The top's cells are not sized down (ECO_SIZE_DOWN stays 0): on the routed top of 34031f3 the
+# round took 3,897 of 4,147 candidates down, each judged on its nets before they were estimated
+# again, and its estimate then read -9.696 ns at slow (runs/spike_router/route_row_detours.rst).
+$(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_2_route_,ECO_REPAIR=size ECO_PIN_BUFFER_CELL=sg13g2_buf_8)
 # A drive round for what the sizing round leaves: clock buffers that drive a register clock pin
 # over 150 ps at typical (signoff's clocks check, here with 10 ps of margin), and nets over the
 # constraints' 0.75 ns transition at any corner, buffered beside their driver
