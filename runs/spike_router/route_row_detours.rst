@@ -63,8 +63,10 @@ Two more findings of the same reading:
   down, each kept where the slack that the round read after the swap stayed
   at 0.84 ns or more, and the round's estimate of its changed nets then read
   setup -9.696 ns at slow, -6.538 ns at typical and -4.863 ns at fast. Why
-  the check and the estimate disagree was not found; the top now leaves
-  sizes to repair (``ECO_SIZE_DOWN`` 0). The partition keeps the round,
+  the check and the estimate disagree was not found. The round's detailed
+  route of its 1,896 changed nets then stood at 8,268 violations after its
+  fourth pass and 7,086 well into its fifth, 75 minutes in, and was stopped.
+  The top now leaves sizes to repair (``ECO_SIZE_DOWN`` 0). The partition keeps the round,
   which its extraction after the reroute judges.
 
 Fix
