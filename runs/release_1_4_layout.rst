@@ -113,7 +113,59 @@ Tree sized by level
    0.241 pF, so the skew was the sized tree's. The top went back to the
    builder's cells (55a777a); the partition keeps its sizing.
 
-The run that is signed off
---------------------------
+The builder's tree, routed
+   The run of 34031f3 passed its tree stage (setup +0.261 ns, hold
+   +0.079 ns, the memories' lead 1.012 ns at slow and 0.420 ns at fast) and
+   extracted at setup -2.937 ns and hold -1.034 ns at slow, 1,420 endpoints
+   missing. Global route had sent 39 nets of the local lookup, the merge and
+   the clock tree through the channels between the partitions and along the
+   die's south edge, and its first routed round sized 3,897 cells down and
+   went on to 8,268 detailed-route violations
+   (``runs/spike_router/route_row_detours.rst``, P39). With the partitions'
+   row closed to north-south wires and the top's size-down off (dfcde8c),
+   the same tree database was routed again, below.
 
-(figures to be written from the run of 55a777a)
+The run of the row closed
+-------------------------
+
+The top of dfcde8c from its tree stage on (the tree stage ran again only
+because its stamp now names the routing layers' file, and rebuilt the same
+tree: lead 1.012 and 0.420 ns), eight threads for routed stages, on the
+partition of a367081. The flow's own figures at the slow corner, functional
+mode::
+
+   ============================================  ===================  ==========
+   Top stage                                     setup WNS (TNS)      hold WNS
+   ============================================  ===================  ==========
+   global route, after repair and antennas       -0.691 (-113.6)      -0.879
+   detailed route, extracted                     -2.077 (-40.3)       -0.477
+   first routed round, estimate (sizing, hold)   +0.079               +0.058
+   first routed round, routed and extracted      -0.383 (-10.0)       +0.059
+   drive round, estimate                         -0.496 (-8.6)        +0.059
+   drive round, routed and extracted             -0.862 (-13.6)       +0.064
+   final database (fast hold +0.001)             -0.862 (-13.6)       +0.064
+   ============================================  ===================  ==========
+
+The detailed route's worst setup path ran into the local lookup's queue
+count through two hold cells (``sg13g2_dlygate4sd3_1``, 0.91 and 0.75 ns)
+that global route's hold repair had added, and its capture clock came
+through ``clknet_3_6_3_clk_router_regs``, a branch net of 0.68 pF whose leaf
+took 1.07 ns. After the first round the round counted 92 endpoints
+missing; the worst 40 at slow are the local lookup's table results (``result_target``, ``result_delay``) and
+queue, and the local merge's slots, all under the memories.
+
+The drive round stepped ``clkbuf_3_6_3_clk_router_regs`` up to
+``sg13g2_buf_16`` (it drove 0.68 pF, and its leaves took up to 1.07 ns),
+which brought the registers on that branch about 0.6 ns earlier. Their
+paths had leant on the late clock: the final worst path, from
+``u_local_lookup.u_table.captured[76]`` into ``result_target[2]``
+(-0.862 ns), carries four of global route's hold cells
+(``sg13g2_dlygate4sd3_1``, 3.09 ns together), and the worst 60 setup endpoints
+of the final database at slow (as many as the report listed) are the
+table's results and bank inputs (14), the launch queue and its output (9)
+and the local merge's slots (37). Hold holds everywhere in the flow's
+timing. Not done: a round that takes the hold cells off these paths where
+the earlier clock no longer needs them, and a tree whose branch under the
+memories is sized for its routed wire before global route's hold repair.
+
+(signoff figures follow below when the run ends)

@@ -53,11 +53,13 @@ foreach line $lines {
   if {[llength $target] == 0} {
     set target [get_ports $end]
   }
-  set path [find_timing_paths -path_delay max -to $target -corner slow]
-  if {[llength $path] != 1} {
+  # One path comes back for each path group that ends there: on dfcde8c's layout the local
+  # lookup's queue count[2] ended one of -2.077 ns and one of +36.842 ns. The worst one counts.
+  set paths [find_timing_paths -path_delay max -to $target -corner slow]
+  if {[llength $paths] == 0} {
     utl::error FLW 81 "no setup path to $end on the routed layout"
   }
-  set extracted [get_property $path slack]
+  set extracted [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
   set gap [expr {$extracted - $estimate}]
   if {abs($gap) > 0.2} {
     incr gaps

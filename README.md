@@ -46,8 +46,12 @@ tables further below give release 1.3's figures unless a row names release
 - flow fixes found on the way, each in `runs/release_1_4_layout.rst`: a
   third routed repair round in the partition, `scan_en`'s flow delays held to
   their own clock's registers (P36), the memories clocked 1.1 ns ahead of the
-  top's registers (P38), and a global route that routes again when the
-  antenna round leaves none.
+  top's registers (P38), a global route that routes again when the
+  antenna round leaves none, and the partitions' row closed to the top's
+  north-south wires, down whose channels global route had sent 39 nets of
+  the local lookup, the merge and the clock tree, 1.6 mm along the die's
+  south edge each (P39, `runs/spike_router/route_row_detours.rst`); the
+  top's first routed round no longer sizes cells down.
 
 Where release 1.4's layout stands (commit and figures in
 `runs/release_1_4_layout.rst`):
@@ -56,10 +60,17 @@ Where release 1.4's layout stands (commit and figures in
   a signoff run of every check but those that need the filled GDS or a whole
   run passes 27 of 27 (setup +0.137 ns, hold +0.037 ns, power 5.856 mW
   against 7.7 mW); its fill, DRC, LVS and whole run wait for the top;
-- top: the trials found and fixed three flow faults (P36 to P38); the run of
-  the builder's tree (08148b6, 34031f3 for global route) passed its tree
-  stage (setup +0.261 ns, hold +0.079 ns, the memories' lead 1.012 ns at
-  slow and 0.420 ns at fast) and was in global route when this landed.
+- top: the trials found and fixed four flow faults (P36 to P39). The run of
+  dfcde8c, the partitions' row closed to north-south wires, routed with no
+  overflow and no violations and extracted at setup -2.077 ns, which its
+  first routed round took to -0.383 ns with hold met; the drive round then
+  stepped up one branch buffer of the tree whose leaf was 1.07 ns late, and
+  the final database reads setup -0.862 ns at slow in the flow's functional
+  mode (hold +0.064 ns at slow, +0.001 ns at fast). The misses are the
+  local lookup's table results and queue and the local merge's slots, whose
+  paths carry global route's hold cells (3.09 ns on the worst). **The top
+  does not meet setup**; its signoff run is recorded in
+  `runs/release_1_4_layout.rst` and its misses in `signoff/pending`.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
