@@ -146,6 +146,11 @@ mode::
    final database (fast hold +0.001)             -0.862 (-13.6)       +0.064
    ============================================  ===================  ==========
 
+The stage that times global route's ten worst endpoints again on the
+extraction (``reports/5_2_estimate.rpt``) found six within 0.2 ns and four
+worse: bank 1's ``A_WEN`` and ``A_REN`` by 0.58 and 0.54 ns, a queue entry's
+clock gate enable by 0.42 ns and the queue count by 1.29 ns.
+
 The detailed route's worst setup path ran into the local lookup's queue
 count through two hold cells (``sg13g2_dlygate4sd3_1``, 0.91 and 0.75 ns)
 that global route's hold repair had added, and its capture clock came
@@ -168,4 +173,54 @@ timing. Not done: a round that takes the hold cells off these paths where
 the earlier clock no longer needs them, and a tree whose branch under the
 memories is sized for its routed wire before global route's hold repair.
 
-(signoff figures follow below when the run ends)
+Signoff of the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition, whole run with the filled GDS (``make signoff-partition
+RECORD=1`` on a367081's partition inside dfcde8c's top)::
+
+   figures: ... cell_area_um2=3.5569e+05 wire_length_um=1.3137e+06 power_mw=5.856 period_ns=8.474 setup_slack_ns=0.13689 hold_slack_ns=0.037401 timed_endpoints=15022 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS link_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC (844 s), LVS, bench, coverage, mutants, gate simulation 24 of 24,
+equivalence, crossings, electrical, slack in every mode and corner, power
+5.856 mW at typical against the release's 7.7 mW; its figures are recorded
+in ``runs/signoff.csv``.
+
+The top (``make signoff-top RECORD=1``) fails, on these items::
+
+   FAIL  crossings    7 of 9 items passed
+         fail unlisted/shift: 664 crossings with no [[crossing]] entry
+         fail reset/rst_fabric_n: u_ahb.u_reset_sync.data_out: matches no crossing
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 16 pins over; worst u_local_lookup.request_wdata[28]$_DFF_P_/D 1.688 ns (at most 0.75)
+   FAIL  slack        35 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.86162 ns, u_local_lookup.u_table.captured[76]$_DFF_P_/Q to u_local_lookup.u_table.result_target[2]$_DFF_P_/D; 100 of 7554 endpoints miss
+         fail hold/shift/slow_1p08V_125C: -2.6704 ns, scan_en to u_local_merge.g_slot[3].u_slot.arrival_event[14]$_DFF_P_/SCE; 3166 of 10654 endpoints miss
+         fail hold/shift/typ_1p20V_25C: -1.7173 ns; 3172 of 10654 endpoints miss
+         fail hold/shift/fast_1p32V_m40C: -1.253 ns; 3179 of 10654 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 244.19 ps (at most 150), u_local_lookup.u_table.stage1_index[1]$_DFF_P_/CLK; 3 of 3255 pins over
+
+and passes lock, design, size, placement, structure, antenna, grid,
+parasitics, corners, constrained, exceptions, sdc, bench, equivalence,
+macros, coverage, routing, LVS, gate simulation, RTL and mutants as far as
+the log had reached when this was written (DRC, power and IR drop were
+still running).
+
+The configuration's crossings were release 1.3's: the fabric reset's entry
+named the synchronizer's second stage, which release 1.4's slave feeds from
+the first stage alone, and every entry held only the functional mode. After
+the run the entries name the first stage and hold the shift mode too, where
+the same structures stand, except the router reset's, since ``test_mode``
+takes that pin past its synchronizer. A run of the crossings check alone on
+the same layout then failed only on 448 shift-mode crossings from
+``rst_router_n``; an entry of scheme ``reset`` for them failed in turn,
+because in the shift mode the pin also reaches a clock gate's ``GATE`` and
+the partitions' reset pins, so it stays open.
+
+The top's misses stand in ``signoff/pending`` with their reasons. The
+shift-mode hold of ``scan_en`` is new with release 1.4's timing of
+``scan_en`` in the shift mode (P34): the flow's own timing of ``scan_en``
+did not show these misses, and why the two disagree was not found before
+this landed.

@@ -29,18 +29,18 @@ link_partition,bench_pair_latency_local_link0,8
 link_partition,bench_pair_latency_local_link1,8
 link_partition,bench_pair_latency_local_link2,8
 link_partition,bench_pair_latency_local_link3,8
-link_partition,cell_area_um2,374766
+link_partition,cell_area_um2,355688
 link_partition,core_area_um2,1.1655e+06
 link_partition,die_area_um2,1.19883e+06
 link_partition,excepted_endpoints,0
-link_partition,exceptions,4
-link_partition,hold_slack_ns,0.04789
+link_partition,exceptions,3
+link_partition,hold_slack_ns,0.037401
 link_partition,period_ns,8.474
-link_partition,power_mw,8.50874
-link_partition,setup_slack_ns,0.141401
-link_partition,synth_cells,18580
-link_partition,timed_endpoints,12344
-link_partition,wire_length_um,1.30357e+06
+link_partition,power_mw,5.85605
+link_partition,setup_slack_ns,0.136888
+link_partition,synth_cells,18584
+link_partition,timed_endpoints,15022
+link_partition,wire_length_um,1.31365e+06
 link_partition-eco,bench_ahb_waits_link_commit,8
 link_partition-eco,bench_ahb_waits_link_register,7
 link_partition-eco,bench_ahb_waits_link_table_read,8

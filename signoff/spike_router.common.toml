@@ -20,7 +20,7 @@ reason = "the AHB-Lite slave tells an active transfer by HTRANS[1] alone; SEQ an
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_crossing.acknowledge", "u_crossing.router_ready"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the four-phase request and acknowledge, and the router domain's out-of-reset level, each enter a two-stage synchronizer of the other domain"
 
 [[crossing]]
@@ -33,20 +33,20 @@ reason = "the router reset pin is asserted asynchronously and released through a
 [[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
-to = ["u_ahb.u_reset_sync.data_out", "u_ahb.u_reset_sync.first_stage"]
-modes = ["func"]
-reason = "the fabric reset pin enters the AHB slave's two-stage synchronizer as data, since the slave answers the bus in reset and resets at clock edges alone"
+to = ["u_ahb.u_reset_sync.first_stage"]
+modes = ["func", "shift"]
+reason = "the fabric reset pin enters only the first stage of the AHB slave's two-stage synchronizer, as data, since the slave answers the bus in reset and resets at clock edges alone"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.write", "u_ahb.wdata", "u_ahb.address"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held by the fabric side from the request until the acknowledge; the router side takes them only on the start that follows the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_crossing.rdata"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held by the router side from the acknowledge until the next start; the fabric side takes it only after the synchronized acknowledge"
 
 [[mode]]

@@ -13,7 +13,7 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 **Release 1.4**, in work, is a new layout of release 1.3's function with the
 AHB slave mended and the constraints and hand-off views corrected, on top of
-the power work begun for it. **No release 1.4 layout is signed off yet**; the
+the power work begun for it. **Release 1.4's top is not signed off** (its partition is); the
 tables further below give release 1.3's figures unless a row names release
 1.4. Release 1.4 changes, against release 1.3:
 
@@ -56,10 +56,10 @@ tables further below give release 1.3's figures unless a row names release
 Where release 1.4's layout stands (commit and figures in
 `runs/release_1_4_layout.rst`):
 
-- partition, third routed round (a367081): routed and final, 24,204 cells;
-  a signoff run of every check but those that need the filled GDS or a whole
-  run passes 27 of 27 (setup +0.137 ns, hold +0.037 ns, power 5.856 mW
-  against 7.7 mW); its fill, DRC, LVS and whole run wait for the top;
+- partition, third routed round (a367081), filled beside the top of
+  dfcde8c: **SIGNOFF PASS** in a whole run with DRC and LVS, recorded in
+  `runs/signoff.csv` (setup +0.137 ns, hold +0.037 ns, power 5.856 mW at
+  typical against 7.7 mW; 24,204 cells without fill);
 - top: the trials found and fixed four flow faults (P36 to P39). The run of
   dfcde8c, the partitions' row closed to north-south wires, routed with no
   overflow and no violations and extracted at setup -2.077 ns, which its
@@ -69,8 +69,12 @@ Where release 1.4's layout stands (commit and figures in
   mode (hold +0.064 ns at slow, +0.001 ns at fast). The misses are the
   local lookup's table results and queue and the local merge's slots, whose
   paths carry global route's hold cells (3.09 ns on the worst). **The top
-  does not meet setup**; its signoff run is recorded in
-  `runs/release_1_4_layout.rst` and its misses in `signoff/pending`.
+  is not signed off**: its signoff run fails setup (-0.862 ns), hold in the
+  shift mode (`scan_en`, -2.670 ns at slow), pin slew (16 pins, 1.688 ns),
+  clock pin slew (244 ps at typical) and crossings. Its misses are listed
+  in `signoff/pending` and the run in `runs/release_1_4_layout.rst`; the
+  crossings entries were brought to release 1.4's slave after the run,
+  leaving the shift mode's router reset open.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -277,12 +281,17 @@ Closed:
   run).
 
 Open:
-- release 1.4: neither level has a whole signoff run yet. The partition
-  passes 27 checks of a partial run; its fill, DRC, LVS and whole run, the
-  top's route, repair and signoff, flat timing, the own checks, the
-  hand-off package with its new SDC, the power of the block against 50.0 mW,
-  the clean-checkout release run, tag, pictures, worst paths, reports and
-  the release 1.3 against 1.4 table are not done (`runs/release_1_4_layout.rst`);
+- release 1.4: the top is not signed off; each failing item of its run
+  stands in `signoff/pending` (setup -0.862 ns under the memories, with
+  global route's hold cells on the paths and a branch of the tree stepped
+  up after them; `scan_en` hold in the shift mode, -2.670 ns at slow, whose
+  cause is not found; 16 pins over the slew limit; 3 clock pins over
+  150 ps at typical; the shift mode's router reset in crossings). Not yet
+  done: a routed round that takes those hold cells off, flat timing, the
+  hand-off package checked against a passing layout, the power of the block
+  against 50.0 mW, the clean-checkout release run, the tag, worst paths,
+  reports, pictures of release 1.4's layout and the release 1.3 against 1.4
+  table (`runs/release_1_4_layout.rst`);
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
   and its bank enables miss that flow-only bound by up to 0.36 ns after the
   third routed round; signoff holds `scan_en` at 0 in the functional mode and
@@ -293,8 +302,12 @@ Open:
   not under signoff's own bench simulator;
 - the new gates' enables from link and bus ports are not yet timed, and the
   `crossings` check on the AHB registers behind their new gates has not run;
-- P23's fix, the fitted global-route tables, takes effect only with release
-  1.4's layouts, which are not yet routed;
+- P23's fix, the fitted global-route tables, is in release 1.4's layouts;
+  on the top's ten worst endpoints at global route, extraction
+  read within 0.2 ns on six and 0.42 to 1.29 ns worse on four
+  (`runs/release_1_4_layout.rst`), and the placement estimate read the nets of the
+  worst path before repair 1.4 to 1.6 times lighter than global route
+  (`runs/spike_router/route_row_detours.rst`);
 - what `duplicates` still lists in `flow/` is left as it is: settings blocks
   of the two `config.mk` files, the six-line header of the top's placement
   stages, two calls of the global router in the top's route stage, and the
