@@ -224,3 +224,13 @@ shift-mode hold of ``scan_en`` is new with release 1.4's timing of
 ``scan_en`` in the shift mode (P34): the flow's own timing of ``scan_en``
 did not show these misses, and why the two disagree was not found before
 this landed.
+
+The routed pictures of this layout, from ``make pictures`` (the stage
+``6_4_picture`` at each level), are ``runs/spike_router/spike_router_release_1_4.png``
+and ``runs/link_partition/link_partition_release_1_4.png``: no top wire runs
+through the partitions' row. The own checks, worst paths and reports ran at
+the same time as the top's signoff run and read its emptied folder, so their
+results stand for nothing here, except one: the clock-edge check failed on
+its own figures (the top's partition clock-pin drivers' mean slew 0.088 ns
+at slow against the views' edge of 0.122 ns, 0.0335 ns off against its
+0.010 ns bound), a listed miss that this layout's views do not yet follow.
