@@ -290,8 +290,12 @@ Open:
   done: a routed round that takes those hold cells off, flat timing, the
   hand-off package checked against a passing layout, the power of the block
   against 50.0 mW, the clean-checkout release run, the tag, worst paths,
-  reports, pictures of release 1.4's layout and the release 1.3 against 1.4
-  table (`runs/release_1_4_layout.rst`);
+  reports and the release 1.3 against 1.4 table; and the own clock-edge
+  check fails on this layout (the partitions' clock-pin drivers at 0.088 ns
+  mean slew against the views' 0.122 ns edge). Routed pictures of both
+  levels are `runs/spike_router/spike_router_release_1_4.png` and
+  `runs/link_partition/link_partition_release_1_4.png`
+  (`runs/release_1_4_layout.rst`);
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
   and its bank enables miss that flow-only bound by up to 0.36 ns after the
   third routed round; signoff holds `scan_en` at 0 in the functional mode and
