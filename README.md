@@ -304,8 +304,10 @@ Open:
 - the AHB mend's tests were compared on the old and new RTL under Verilator
   with a behavioural clock gate (`runs/spike_router/ahb_fabric_reset.rst`),
   not under signoff's own bench simulator;
-- the new gates' enables from link and bus ports are not yet timed, and the
-  `crossings` check on the AHB registers behind their new gates has not run;
+- the new gates' enables from link and bus ports are not yet timed; the
+  `crossings` check has run on the AHB registers behind their new gates in
+  the top's run of release 1.4's layout, which found the entries of release
+  1.3 (`runs/release_1_4_layout.rst`);
 - P23's fix, the fitted global-route tables, is in release 1.4's layouts;
   on the top's ten worst endpoints at global route, extraction
   read within 0.2 ns on six and 0.42 to 1.29 ns worse on four
