@@ -65,13 +65,17 @@ set_output_delay {*}$router -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay {*}$router -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
   scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Scan enable
-# The tester switches scan_en within 10 ns of a shift edge of either clock, so that it reaches
-# every scan flop and clock gate within the rest of the period, before the capture edge and after
-# the last shift edge alike. The partitions allow 6 ns more for the wire to their pins.
+# The tester switches scan_en at or after the router clock's shift edge and within 10 ns of it,
+# so that it reaches every scan flop and clock gate within the rest of the period, before the
+# capture edge and after the last shift edge alike. The partitions allow 6 ns more for the wire to
+# their pins. The delay is set against the router clock alone: its registers take their edge about
+# 4 ns after the fabric clock's, whose registers sit at the end of a short tree, so a change timed
+# from the fabric clock's edge could pass a router register's last shift edge (-2.670 ns at slow
+# on the top of dfcde8c, with the delay set against both clocks). Counted from the router
+# clock's edge, the same window meets the fabric registers' hold at their earlier edge and their
+# setup 40 ns later, so the fabric clock's registers are timed from it too.
 set_input_delay {*}$router -max 10.0 [get_ports scan_en]
 set_input_delay {*}$router -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fabric -max 10.0 [get_ports scan_en] -add_delay
-set_input_delay {*}$fabric -min 0.0 [get_ports scan_en] -add_delay
 
 set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]

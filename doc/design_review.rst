@@ -833,3 +833,25 @@ ECC_STATUS first-error change.
        no top net has a pin inside it.
      - routed and extracted timing of the top, signoff
        (``runs/spike_router/route_row_detours.rst``)
+   * - P40
+     - The shift constraints set ``scan_en``'s delay against both clocks, so
+       a change timed from the fabric clock's edge reached the router
+       registers, whose edge comes about 4 ns later, before their last shift
+       edge: signoff's shift mode read hold -2.670 ns at slow on about 3,170
+       endpoints of the top of dfcde8c.
+     - serious
+     - ``scan_en`` is timed from the router clock's shift edge alone, and the
+       integration notes ask the tester to switch it at or after that edge;
+       the fabric registers meet that window at their earlier edge.
+     - signoff timing of the top in shift mode
+       (``runs/spike_router/signoff.rst``)
+   * - P41
+     - In test mode ``rst_router_n`` bypasses its synchronizer and reaches the
+       router registers' reset pins, the clock gates and the partitions' reset
+       pins directly, and the crossings check found 448 unlisted crossings in
+       the shift mode.
+     - moderate
+     - A crossing entry of scheme ``other`` for the shift mode names the
+       bypass, which the tester holds high while the chains shift.
+     - signoff crossings of the top in shift mode
+       (``runs/spike_router/signoff.rst``)

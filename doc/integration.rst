@@ -455,10 +455,13 @@ retiming registers, so that pin then drives its flops directly, and the AHB
 slave takes ``rst_fabric_n`` through its synchronizer as in functional use. The SRAMs are disabled while
 ``scan_en`` is high. The shift-mode budgets are 10 ns at ``scan_in``,
 ``scan_out`` and ``scan_en`` (``constraints/spike_router.shift.sdc``), counted
-from a shift edge of either clock. The tester must switch ``scan_en`` at or
-after a shift edge and at most 10 ns after it, before the capture edge and
-after the last shift edge alike, and the block carries it to every scan flop
-and clock gate within the rest of the period.
+from a shift edge of the chain's clock, and for ``scan_en`` from a shift edge
+of ``clk_router``. The tester must switch ``scan_en`` at or after a shift edge
+of ``clk_router`` and at most 10 ns after it, before the capture edge and after
+the last shift edge alike, and the block carries it to every scan flop and
+clock gate within the rest of the period. A change timed from ``clk_fabric``'s
+edge alone can come before the router registers' edge, which reaches them
+about 4 ns later.
 
 .. list-table::
    :header-rows: 1

@@ -1213,7 +1213,9 @@ Block ports
 
 In ``shift`` both clocks run at 40 ns. The scan ports get their own delays in
 the shift constraints, and the lockup latches give each hop between partitions
-half a shift cycle of hold margin.
+half a shift cycle of hold margin. ``scan_en`` is timed from the router clock's
+shift edge alone, since the router registers take their edge about 4 ns after
+the fabric registers (finding P40).
 
 The implementation flow leaves ``scan_en`` and ``test_mode`` free, so that the
 shift paths get hold repair. The functional constraints then also see the

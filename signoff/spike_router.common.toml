@@ -31,6 +31,12 @@ modes = ["func"]
 reason = "the router reset pin is asserted asynchronously and released through a two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_router_n"]
+modes = ["shift"]
+reason = "in test mode the router reset bypasses its synchronizer and drives the router registers' reset pins, the clock gates and the partitions' reset pins directly; the tester holds it high while the chains shift (Bhujang-ER interface, Scan test)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
 to = ["u_ahb.u_reset_sync.first_stage"]
