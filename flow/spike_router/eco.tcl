@@ -267,8 +267,11 @@ if {$::env(ECO_REPAIR) eq "all"} {
     }
   }
   slack_summary eco "$upsized clock buffers upsized, $buffered nets buffered, changed nets estimated"
+} elseif {$::env(ECO_REPAIR) eq "finish"} {
+  # Clock pin and slew buffers, hold cells off failing paths, and resizing
+  source [file join [file dirname [info script]] eco_finish.tcl]
 } elseif {$::env(ECO_REPAIR) ne "hold"} {
-  error "eco: ECO_REPAIR is all, size, drive or hold, not $::env(ECO_REPAIR)"
+  error "eco: ECO_REPAIR is all, size, drive, finish or hold, not $::env(ECO_REPAIR)"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 slack_summary eco "repaired, changed nets estimated"

@@ -121,8 +121,9 @@ TOP_ECO_INPUTS := $(TOP_ROOT)/flow/common/size_down.tcl $(TOP_FLOW)/routing_laye
 # The routed stages read their constraints through extracted_sdc.tcl, so that the port budgets
 # count from the register that is nearest the mean on the extracted wires, as in signoff (P26).
 TOP_EXTRACTED_SDC := FLOW_SDC=$(TOP_ROOT)/flow/common/extracted_sdc.tcl
-# One round: name, input database, prefix of that database's extraction, and the round's settings
-top_eco = $(eval $(call top_stage,$(1),eco.tcl,$(2),$(TOP_BUILD)/$(1).odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 $(4) ECO_NAME=$(1) ECO_SPEF=$(3) $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(3),$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(3)$(corner).spef)))
+# One round: name, input database, prefix of that database's extraction, the round's settings,
+# and any script of its own
+top_eco = $(eval $(call top_stage,$(1),eco.tcl,$(2),$(TOP_BUILD)/$(1).odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) MAX_FANOUT=8 $(4) ECO_NAME=$(1) ECO_SPEF=$(3) $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(3),$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(3)$(corner).spef) $(5)))
 # The top's cells are not sized down (ECO_SIZE_DOWN stays 0): on the routed top of 34031f3 the
 # round took 3,897 of 4,147 candidates down, each judged on its nets before they were estimated
 # again, and its estimate then read -9.696 ns at slow (runs/spike_router/route_row_detours.rst).
@@ -132,7 +133,14 @@ $(call top_eco,5_3_eco,$(TOP_BUILD)/5_2_detail_route.odb,$(TOP_BUILD)/reports/5_
 # constraints' 0.75 ns transition at any corner, buffered beside their driver
 $(call top_eco,5_4_eco,$(TOP_BUILD)/5_3_eco.odb,$(TOP_BUILD)/reports/5_3_eco_,ECO_REPAIR=drive ECO_CLOCK_SIZES="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" ECO_CLOCK_PIN_SLEW=0.14 ECO_MAX_SLEW=0.75 ECO_SLEW_BUFFER=sg13g2_buf_4)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(TOP_BUILD)/5_3_eco.odb
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_4_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+# A finishing round (flow/spike_router/eco_finish.tcl): a clock buffer beside each register
+# clock pin still over 140 ps at typical, a buffer halfway along each net still over the slew
+# limit, faster cells for global route's hold cells on paths that miss setup where hold allows, and a
+# sizing pass. On the top of dfcde8c the drive round left one register pin at 244 ps, 16 pins
+# over their slew limit and setup at -0.862 ns, whose worst path carried four hold cells.
+$(call top_eco,5_5_eco,$(TOP_BUILD)/5_4_eco.odb,$(TOP_BUILD)/reports/5_4_eco_,ECO_REPAIR=finish ECO_CLOCK_PIN_SLEW=0.14 ECO_CLOCK_PIN_BUFFER=sg13g2_buf_8 ECO_MAX_SLEW=0.70 ECO_MEMORY_PIN_SLEW=0.55 ECO_SLEW_BUFFER=sg13g2_buf_8 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_FLOW)/eco_finish.tcl)
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(TOP_BUILD)/5_4_eco.odb
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_5_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a,PICTURE_RESOLUTION=2.0))
 
