@@ -844,7 +844,7 @@ ECC_STATUS first-error change.
        integration notes ask the tester to switch it at or after that edge;
        the fabric registers meet that window at their earlier edge.
      - signoff timing of the top in shift mode
-       (``runs/spike_router/signoff.rst``)
+       (``runs/release_1_4_layout.rst``)
    * - P41
      - In test mode ``rst_router_n`` bypasses its synchronizer and reaches the
        router registers' reset pins, the clock gates and the partitions' reset
@@ -854,4 +854,21 @@ ECC_STATUS first-error change.
      - A crossing entry of scheme ``other`` for the shift mode names the
        bypass, which the tester holds high while the chains shift.
      - signoff crossings of the top in shift mode
-       (``runs/spike_router/signoff.rst``)
+       (``runs/release_1_4_layout.rst``)
+   * - P42
+     - After the sizing and drive rounds the top of dfcde8c still missed
+       setup by 0.862 ns: its worst path carried four of global route's hold
+       cells (3.09 ns) with up to 1.19 ns of hold slack through them, one
+       register sat on a 1.1 mm branch net of the tree (244 ps at typical),
+       the drive round's buffers beside their drivers left 640 to 900 um
+       nets at up to 1.69 ns, and the local merge's slot 3 clocked its store
+       registers 0.72 ns before its arrival registers.
+     - serious
+     - Two finishing rounds (``flow/spike_router/eco_finish.tcl``,
+       ``eco_skew.tcl``): a clock buffer beside each register pin over
+       140 ps, a buffer halfway along each net over its limit, faster cells
+       for hold cells on failing paths where 0.1 ns of hold stays, the clock
+       drivers of gates whose registers miss setup swapped for useful skew,
+       and resizing.
+     - routed and extracted timing of each round, signoff of the top
+       (``runs/spike_router/route_finish.rst``)

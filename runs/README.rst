@@ -632,6 +632,25 @@ recorded with --record.
      - 0
      -
      -
+   * - release 1.4 trial, dfcde8c: the partitions' row closed, sizing and
+       drive rounds, ``runs/spike_router/route_row_detours.rst``; signoff
+       run failed (``runs/release_1_4_layout.rst``)
+     - drive round (``5_4_eco``), extracted
+     - -0.862
+     - -13.6
+     - +0.064 (slow), +0.001 (fast)
+     - 0
+     - 0
+     -
+   * - release 1.4 trial, first finishing round (800e7b8),
+       ``runs/spike_router/route_finish.rst``
+     - ``5_5_eco``, extracted
+     - -0.285
+     - -13.6
+     - +0.065 (slow), +0.021 (fast)
+     - 0
+     - 0
+     -
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,

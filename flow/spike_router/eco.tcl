@@ -268,7 +268,11 @@ if {$::env(ECO_REPAIR) eq "all"} {
   }
   slack_summary eco "$upsized clock buffers upsized, $buffered nets buffered, changed nets estimated"
 } elseif {$::env(ECO_REPAIR) eq "finish"} {
-  # Clock pin and slew buffers, hold cells off failing paths, and resizing
+  # Useful skew at the clock gates where the round is given cells for it, then clock pin and
+  # slew buffers, faster hold cells on failing paths, and resizing
+  if {[info exists ::env(ECO_SKEW_CELLS)]} {
+    source [file join [file dirname [info script]] eco_skew.tcl]
+  }
   source [file join [file dirname [info script]] eco_finish.tcl]
 } elseif {$::env(ECO_REPAIR) ne "hold"} {
   error "eco: ECO_REPAIR is all, size, drive, finish or hold, not $::env(ECO_REPAIR)"

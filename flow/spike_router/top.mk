@@ -140,7 +140,13 @@ $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_3_eco_$(corner).spef): $(
 # over their slew limit and setup at -0.862 ns, whose worst path carried four hold cells.
 $(call top_eco,5_5_eco,$(TOP_BUILD)/5_4_eco.odb,$(TOP_BUILD)/reports/5_4_eco_,ECO_REPAIR=finish ECO_CLOCK_PIN_SLEW=0.14 ECO_CLOCK_PIN_BUFFER=sg13g2_buf_8 ECO_MAX_SLEW=0.70 ECO_MEMORY_PIN_SLEW=0.55 ECO_SLEW_BUFFER=sg13g2_buf_8 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_FLOW)/eco_finish.tcl)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(TOP_BUILD)/5_4_eco.odb
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_5_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+# A second finishing round that first swaps the clock drivers of gates whose registers miss setup
+# (flow/spike_router/eco_skew.tcl), and sizes to a 0.3 ns margin: the first round's sizing read
+# -0.008 ns on its estimate and -0.285 ns once its nets were routed and extracted, and the local
+# merge's slot 3 stood 0.72 ns early at its store registers against its arrival registers.
+$(call top_eco,5_6_eco,$(TOP_BUILD)/5_5_eco.odb,$(TOP_BUILD)/reports/5_5_eco_,ECO_REPAIR=finish ECO_SETUP_MARGIN=0.3 ECO_SKEW_GATE=sg13g2_slgcp_1 ECO_SKEW_CELLS="sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" ECO_CLOCK_PIN_SLEW=0.14 ECO_CLOCK_PIN_BUFFER=sg13g2_buf_8 ECO_MAX_SLEW=0.70 ECO_MEMORY_PIN_SLEW=0.55 ECO_SLEW_BUFFER=sg13g2_buf_8 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_skew.tcl)
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_5_eco_$(corner).spef): $(TOP_BUILD)/5_5_eco.odb
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_6_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a,PICTURE_RESOLUTION=2.0))
 
