@@ -217,13 +217,19 @@ takes that pin past its synchronizer. A run of the crossings check alone on
 the same layout then failed only on 448 shift-mode crossings from
 ``rst_router_n``; an entry of scheme ``reset`` for them failed in turn,
 because in the shift mode the pin also reaches a clock gate's ``GATE`` and
-the partitions' reset pins, so it stays open.
+the partitions' reset pins. The shift mode now names that bypass in an entry
+of scheme ``other`` (P41), and a crossings-only run on the same layout
+passes.
 
-The top's misses stand in ``signoff/pending`` with their reasons. The
-shift-mode hold of ``scan_en`` is new with release 1.4's timing of
-``scan_en`` in the shift mode (P34): the flow's own timing of ``scan_en``
-did not show these misses, and why the two disagree was not found before
-this landed.
+The shift-mode hold misses of ``scan_en`` came from its delay set against
+both clocks in the shift constraints: a change timed from the fabric
+clock's edge, whose registers sit at the end of a short tree (0.82 ns at
+slow), reached the router registers, clocked at up to 4.78 ns, before their
+last shift edge. The flow's constraints had already held each clock's delay
+to its own registers (P36), so its timing did not see them. ``scan_en`` is
+now timed from the router clock's edge alone (P40); an OpenSTA session on
+the signoff run's layout and parasitics with the new constraints read shift
+hold +0.064 ns at slow and +0.001 ns at fast.
 
 The routed pictures of this layout, from ``make pictures`` (the stage
 ``6_4_picture`` at each level), are ``runs/spike_router/spike_router_release_1_4.png``
@@ -234,3 +240,38 @@ results stand for nothing here, except one: the clock-edge check failed on
 its own figures (the top's partition clock-pin drivers' mean slew 0.088 ns
 at slow against the views' edge of 0.122 ns, 0.0335 ns off against its
 0.010 ns bound), a listed miss that this layout's views do not yet follow.
+
+Finishing rounds and the second signoff run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two finishing rounds followed the drive round on dfcde8c's top
+(``runs/spike_router/route_finish.rst``): the first (800e7b8) buffered three
+register clock pins, split 24 slow nets halfway and made 23 hold cells on
+failing paths ``sg13g2_buf_1``, and read -0.285 ns at slow once routed; the
+second (7d93a1a) swapped the clock drivers of five clock gates for useful
+skew and sized to a 0.3 ns margin, and read -0.446 ns (37 endpoints, TNS
+-3.13 ns), with hold +0.069 ns at slow and +0.032 ns at fast. The final
+stage's timing (``6_3_timing``) gives the same figures in the functional
+mode, and +6.149 ns setup in the shift mode.
+
+The top's signoff run on that database (``make signoff-top RECORD=1``, flow
+and configuration of 7d93a1a, with ``scan_en``'s shift-mode delay from the
+router clock and the router reset's shift-mode crossing entry)::
+
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.4457 ns (at least 0), u_local_lookup.u_table.result_delay[1]$_DFF_P_/Q to u_local_lookup.u_launch.bus_out_data[31]$_DFF_P_/D; 37 of 7554 endpoints miss, by 3.131 ns in all
+
+Crossings (10 of 10), electrical (pin slew, capacitance and fanout at every
+corner) and clocks (register clock pin slew, port skew) now pass, as do hold
+in both modes, lock, design, size, structure, antenna, placement, grid,
+parasitics, corners, equivalence, constrained, bench, exceptions, SDC,
+macros, power, gate simulation, coverage, routing, IR drop, RTL, LVS and
+mutants; DRC with the density rules passed in 3,495 s, and power at typical
+is 42.02 mW against the release's 50 mW. The electrical and clocks checks
+failed only on their pending rows, which nothing failed under any more, so
+the run's last line reads::
+
+   SIGNOFF FAIL spike_router (not signed off): 27 passed; failed: clocks, electrical; open: slack; not applicable: frozen, rebuilt, faults, record
+
+Those two rows are removed, and the setup row carries this run's figure; the
+run's figures are recorded in ``runs/signoff.csv``.

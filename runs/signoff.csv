@@ -113,20 +113,20 @@ spike_router,bench_pair_latency_local_link0,8
 spike_router,bench_pair_latency_local_link1,8
 spike_router,bench_pair_latency_local_link2,8
 spike_router,bench_pair_latency_local_link3,8
-spike_router,cell_area_um2,524441
+spike_router,cell_area_um2,540183
 spike_router,core_area_um2,8.07565e+06
 spike_router,die_area_um2,8.2134e+06
 spike_router,events_per_second_millions,590.04
-spike_router,excepted_endpoints,1418
-spike_router,exceptions,29
-spike_router,hold_slack_ns,0.029998
+spike_router,excepted_endpoints,1340
+spike_router,exceptions,28
+spike_router,hold_slack_ns,0.03229
 spike_router,max_delays_ns,68.474
 spike_router,period_ns,8.474
-spike_router,power_mw,56.0444
-spike_router,setup_slack_ns,0.225948
-spike_router,synth_cells,20234
-spike_router,timed_endpoints,16252
-spike_router,wire_length_um,3.05494e+06
+spike_router,power_mw,42.0213
+spike_router,setup_slack_ns,-0.445703
+spike_router,synth_cells,18757
+spike_router,timed_endpoints,19527
+spike_router,wire_length_um,3.33642e+06
 spike_router-eco,bench_ahb_waits_link_commit,8
 spike_router-eco,bench_ahb_waits_link_register,7
 spike_router-eco,bench_ahb_waits_link_table_read,8

@@ -26,8 +26,9 @@ tables further below give release 1.3's figures unless a row names release
   on the mended one (`runs/spike_router/ahb_fabric_reset.rst`);
 - constraints: the partitions hold every transition to 0.75 ns in both
   modes, as the top does (P33); `scan_en` is timed in the shift mode at both
-  levels, 10 ns from the tester at the top and 16 ns at the partition's pin
-  (`doc/integration.rst`, Scan; P34); the merge slot's overflow assertion
+  levels, 10 ns from the tester at the top, counted from the router clock's
+  shift edge (P40), and 16 ns at the partition's pin (`doc/integration.rst`,
+  Scan; P34); the merge slot's overflow assertion
   is back, off until the first reset has acted (P35);
 - the hand-off SDC is plain SDC written by OpenSTA from the final database,
   and `make handoff` reads it in a clean session and compares its port
@@ -51,7 +52,12 @@ tables further below give release 1.3's figures unless a row names release
   north-south wires, down whose channels global route had sent 39 nets of
   the local lookup, the merge and the clock tree, 1.6 mm along the die's
   south edge each (P39, `runs/spike_router/route_row_detours.rst`); the
-  top's first routed round no longer sizes cells down.
+  top's first routed round no longer sizes cells down; two finishing routed
+  rounds at the top: clock buffers beside register pins over 140 ps, nets
+  over the slew limit split halfway, faster cells for global route's hold
+  cells on failing paths, useful skew at clock gates, and sizing (P42,
+  `runs/spike_router/route_finish.rst`); the router reset's test-mode
+  bypass listed as a shift-mode crossing (P41).
 
 Where release 1.4's layout stands (commit and figures in
 `runs/release_1_4_layout.rst`):
@@ -60,21 +66,29 @@ Where release 1.4's layout stands (commit and figures in
   dfcde8c: **SIGNOFF PASS** in a whole run with DRC and LVS, recorded in
   `runs/signoff.csv` (setup +0.137 ns, hold +0.037 ns, power 5.856 mW at
   typical against 7.7 mW; 24,204 cells without fill);
-- top: the trials found and fixed four flow faults (P36 to P39). The run of
-  dfcde8c, the partitions' row closed to north-south wires, routed with no
-  overflow and no violations and extracted at setup -2.077 ns, which its
-  first routed round took to -0.383 ns with hold met; the drive round then
-  stepped up one branch buffer of the tree whose leaf was 1.07 ns late, and
-  the final database reads setup -0.862 ns at slow in the flow's functional
-  mode (hold +0.064 ns at slow, +0.001 ns at fast). The misses are the
-  local lookup's table results and queue and the local merge's slots, whose
-  paths carry global route's hold cells (3.09 ns on the worst). **The top
-  is not signed off**: its signoff run fails setup (-0.862 ns), hold in the
-  shift mode (`scan_en`, -2.670 ns at slow), pin slew (16 pins, 1.688 ns),
-  clock pin slew (244 ps at typical) and crossings. Its misses are listed
-  in `signoff/pending` and the run in `runs/release_1_4_layout.rst`; the
-  crossings entries were brought to release 1.4's slave after the run,
-  leaving the shift mode's router reset open.
+- top: the trials found and fixed flow faults P36 to P39 and P42 and the
+  constraint and configuration faults P40 and P41. The run of dfcde8c,
+  the partitions' row closed to north-south wires, routed with no overflow
+  and no violations and extracted at setup -2.077 ns; its sizing and drive
+  rounds left -0.862 ns, and the two finishing rounds of 800e7b8 and
+  7d93a1a took it to -0.446 ns at slow (37 endpoints, 3.13 ns in all), hold
+  +0.069 ns at slow and +0.032 ns at fast, register clock pins at most
+  0.131 ns at typical. Its signoff run (`make signoff-top`, flow of
+  7d93a1a) passes every check but one: **the top is not signed off**, on
+  setup -0.446 ns in the functional mode at slow, from the local lookup's
+  table results to its launch stage (`u_launch.bus_out_data[31]`), listed
+  in `signoff/pending`. Crossings, pin and clock pin slew, and hold in both
+  modes, which failed on the drive round's database, pass, as do DRC with
+  the density rules (3,495 s) and LVS; power at typical is 42.02 mW against
+  the release's 50 mW. The run's last line reads SIGNOFF FAIL, because
+  `signoff/pending` then still held rows for the clocks and electrical
+  checks, which nothing failed under; those rows are removed, which leaves
+  setup as its one open item. Its figures are recorded in
+  `runs/signoff.csv`. The rounds'
+  sizing read +0.260 ns on its estimate of the nets that it changed and
+  -0.446 ns once they were routed, so sizing on estimates does not
+  converge on this top; a repair on the routed nets' own parasitics, or
+  the launch stage's logic restructured, is not done.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
