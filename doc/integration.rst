@@ -25,6 +25,18 @@ before the spine stage), the second route of the spine stage (055b957), the
 third route (c5efd27) and the mean tree (3e74823, the same placement as
 release 1.0 without the clock-pin buffers).
 
+Release 1.4 (in work)
+---------------------
+
+Release 1.4 is a new layout at both levels and is not yet signed off at the
+top (README). At the boundary it changes, against release 1.3: the AHB
+slave's behaviour in and around a fabric reset (*Bhujang-ER interface*,
+Resets and Transfers); the tester's ``scan_en`` timing, counted from the
+router clock's shift edge (Scan, below); and the top's pins, of which the
+local port's 68 on the north edge (``local_rx_*`` and ``local_tx_*``) stand
+7.68 um further east in release 1.4's layout (``handoff/spike_router.pins``,
+written from the final DEF of the flow of 7d93a1a). The partition's pins are as in release 1.3.
+
 Release 1.3
 -----------
 
