@@ -275,3 +275,31 @@ the run's last line reads::
 
 Those two rows are removed, and the setup row carries this run's figure; the
 run's figures are recorded in ``runs/signoff.csv``.
+
+The own checks, worst paths, fill timing, reports, hand-off and pictures
+then ran on this layout, after the signoff run had ended (``make -k
+own-checks handoff worst-paths fill-timing reports pictures``). Own checks
+7 passed and 2 failed: pin order, against release 1.3's
+``handoff/spike_router.pins`` (the local port's 68 north pins stand 7.68 um
+further east), which passes on the file written again from this layout; and
+flat timing::
+
+   flat timing: FAIL func slow: setup worst slack -0.446 ns, total negative -3.1315 ns
+   flat timing: FAIL func fast: hold worst slack -0.016 ns, total negative -0.0161 ns
+   flat timing: FAIL shift fast: hold worst slack -0.016 ns, total negative -0.0161 ns
+
+The hold miss is ``scan_in[0]`` into the first scan flop of
+``u_local_merge.g_slot[0]``: flat timing counts the port's delay from a mean
+register arrival that takes in the partitions' registers (1.698 ns at fast,
+against the capture register's 1.915 ns), where the top's own run reads
++0.032 ns. Fill timing: the top's setup falls from -0.446 to -0.474 ns and
+hold from +0.069 to +0.066 ns at slow with its fill tied to ground; the
+partition's figures are as before. Reports: the timing model fails (the
+top's views more than 50 ps optimistic on 32 arcs at slow, worst
+``local_tx_data[1]`` at 183 ps, and on 377 and 370 arcs at typical and fast,
+worst ``rst_router_n``'s path-delay arc at 2.49 and 1.71 ns; cause not
+found), and the clock edge fails as on the drive round's layout (0.088 ns
+against 0.122 ns). ``make handoff`` passes 17 of 19 checks and fails on the
+signoff verdict and on the old pin file. The routed picture,
+``runs/spike_router/spike_router_release_1_4.png``, is this layout's. Each
+miss stands in ``signoff/pending``.

@@ -84,7 +84,17 @@ Where release 1.4's layout stands (commit and figures in
   `signoff/pending` then still held rows for the clocks and electrical
   checks, which nothing failed under; those rows are removed, which leaves
   setup as its one open item. Its figures are recorded in
-  `runs/signoff.csv`. The rounds'
+  `runs/signoff.csv`. On the same layout the own checks pass 7 of 9: pin
+  order failed on release 1.3's hand-off file (the local port's pins moved
+  7.68 um) and passes on the file written again from this layout, and flat
+  timing fails (setup -0.446 ns at slow, hold -0.016 ns at fast on
+  `scan_in[0]`'s first flop, where the top's own run reads +0.032 ns).
+  Of the reports, the timing model (up to 183 ps optimistic at slow and
+  2.49 ns on `rst_router_n` at typical) and the clock edge (drivers 0.088 ns
+  against the views' 0.122 ns) fail, fill costs 0.028 ns of setup and
+  0.003 ns of hold, and `make handoff` passes 17 of 19 checks, failing on
+  the signoff verdict and on the old pin file. Each miss is a row in
+  `signoff/pending`. The rounds'
   sizing read +0.260 ns on its estimate of the nets that it changed and
   -0.446 ns once they were routed, so sizing on estimates does not
   converge on this top; a repair on the routed nets' own parasitics, or
