@@ -651,6 +651,24 @@ recorded with --record.
      - 0
      - 0
      -
+   * - release 1.4 trial, second finishing round (7d93a1a),
+       ``runs/spike_router/route_finish.rst``
+     - ``5_6_eco``, extracted
+     - -0.446
+     - -3.1
+     - +0.069 (slow), +0.032 (fast)
+     - 0
+     - 0
+     -
+   * - the same layout, signoff run (``runs/release_1_4_layout.rst``); open
+       on setup alone
+     - signoff with DRC, own checks, reports, hand-off
+     - -0.446
+     - -3.1
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 540,183 um2 of cells
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -672,7 +690,8 @@ them the route ended but overflowed along the SRAMs' span, which set the
 frozen outline's 170 um bus band (``runs/spike_router/global_route.rst``).
 After detailed routing the extracted wires in the band read far slower than
 global routing's estimates (``runs/spike_router/route.rst``). The top's whole
-signoff run is in ``runs/spike_router/signoff.rst``.
+signoff run is in ``runs/spike_router/signoff.rst``. Release 1.4's
+finishing rounds are in ``runs/spike_router/route_finish.rst``.
 
 The metal fill and its density runs are in ``runs/fill.rst``, and timing with
 the fill of each level's GDS, which signoff's extraction does not read, is in
