@@ -157,7 +157,8 @@ $(2)/final/unfilled.gds: $(2)/stamps/6_2_gds.sha256
 	@echo "stage: wrote $$@"
 endef
 
-# Fill the streamed GDS: level, build folder, stage command, keep-out settings and their inputs
+# Fill the streamed GDS: level, build folder, stage command, keep-out settings and their inputs, and
+# fill.py's own further settings and their inputs
 # Fill keeps FILL_SIGNAL_PITCHES routing pitches from the wires of every setup path under
 # FILL_SLACK_LIMIT at slow (up to FILL_PATHS_PER_ENDPOINT paths an endpoint), on their layer and the
 # layers next to it, and from clock wires and bus nets on their own layer. It also keeps the rule's
@@ -176,15 +177,15 @@ $(2)/final/fill_keepout.txt: $(2)/stamps/6_5_fill_keepout.sha256
 	  STAGE_OUTPUT=$$@ STAGE_LOG=$(2)/logs/6_5_fill_keepout.log CORNERS=slow $(FILL_SETTINGS) $(4)
 	@grep '^fill keep-out:' $(2)/logs/6_5_fill_keepout.log
 
-$(2)/stamps/6_6_fill.sha256: $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt FORCE
-	@$$(STAMP) $$@ $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt $(FLOW_ROOT)/flow/common/fill.py
+$(2)/stamps/6_6_fill.sha256: $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt $(7) FORCE
+	@STAMP_TEXT='$(6)' $$(STAMP) $$@ $(2)/final/unfilled.gds $(2)/final/fill_keepout.txt $(FLOW_ROOT)/flow/common/fill.py $(7)
 
 $(2)/final/final.gds: $(2)/stamps/6_6_fill.sha256
 	@rm -f $$@
 	@echo "stage: fill $$@"
 	@set -o pipefail; klayout -b -r $(FLOW_ROOT)/flow/common/fill.py -rd input=$(2)/final/unfilled.gds -rd top=$(1) \
-	  -rd keepout=$(2)/final/fill_keepout.txt -rd output=$(2)/final/final.partial.gds \
-	  2>&1 | tee $(2)/logs/6_6_fill.log | grep --line-buffered -E '^fill: (read|wrote|FAIL)|^fill: [A-Za-z0-9]+: |ERROR'
+	  -rd keepout=$(2)/final/fill_keepout.txt -rd output=$(2)/final/final.partial.gds $(6) \
+	  2>&1 | tee $(2)/logs/6_6_fill.log | grep --line-buffered -E '^fill: (read|wrote|FAIL)|^fill: [A-Za-z0-9]+: |^fill: [0-9]+ instances|ERROR'
 	@mv $(2)/final/final.partial.gds $$@
 	@echo "stage: wrote $$@"
 endef
@@ -194,10 +195,21 @@ LP_GDS_INPUTS := $(LP_PLATFORM)/gds/sg13g2_stdcell.gds $(LP_PLATFORM)/gds/RM_IHP
 LP_LEFS := $(LP_PLATFORM)/lef/sg13g2_tech.lef $(LP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(LP_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 $(eval $(call stream_gds,link_partition,$(LP_BUILD),$(LP_GDS_INPUTS),$(LP_LEFS)))
-# The partition's fill keeps clear of the top's TopMetal1 and TopMetal2 straps over it, so it is
-# made once the top is routed.
+# The partition's fill is made once the top is routed. Its keep-out file holds the top's TopMetal1
+# and TopMetal2 straps over it, 5 um from TopMetal2 wider than 5 um (TM2.bR), and fill.py reads
+# the top's DEF as the top's stream draws it, so that the fill keeps each layer's rule spacing from
+# every wire and via of the top inside the partition's outline, such as those at its pins
+# (runs/spike_router/seam_drc.rst). The technology file names the LEF files from the top's
+# final folder, where KLayout looks for them.
 LP_FILL_PARENT := $(FLOW_BUILD)/spike_router/final/final.odb
-$(eval $(call fill_gds,link_partition,$(LP_BUILD),$(LP_STAGE),FILL_BUS_PORTS="bus_in_* bus_out_* credit_*" FILL_PARENT_ODB=$(LP_FILL_PARENT) FILL_PARENT_LAYERS="TopMetal1 TopMetal2",$(LP_FILL_PARENT)))
+LP_FILL_PARENT_DEF := $(FLOW_BUILD)/spike_router/final/final.def
+LP_FILL_PARENT_LEFS := $(LP_LEFS) $(LP_BUILD)/views/link_partition.lef
+$(LP_FINAL)/parent.lyt: $(GDS_PLATFORM)/sg13g2.lyt $(GDS_PLATFORM)/sg13g2.map $(LP_FILL_PARENT_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(GDS_PLATFORM)/sg13g2.lyt \
+	  --output $@.partial --lef-files $(LP_FILL_PARENT_LEFS) --reference-dir $(dir $(LP_FILL_PARENT_DEF)) \
+	  --map-files $(GDS_PLATFORM)/sg13g2.map
+	@mv $@.partial $@
+$(eval $(call fill_gds,link_partition,$(LP_BUILD),$(LP_STAGE),FILL_BUS_PORTS="bus_in_* bus_out_* credit_*" FILL_PARENT_ODB=$(LP_FILL_PARENT) FILL_PARENT_LAYERS="TopMetal1 TopMetal2",$(LP_FILL_PARENT),-rd parent_def=$(LP_FILL_PARENT_DEF) -rd parent_tech=$(LP_FINAL)/parent.lyt,$(LP_FILL_PARENT_DEF) $(LP_FINAL)/parent.lyt $(LP_FILL_PARENT_LEFS)))
 
 # Timing views and abstract for the top
 # Views come from the final database once it exists, and from the placed one until then. Each

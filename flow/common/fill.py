@@ -21,12 +21,16 @@ def setting(name, default=None):
 
 
 # Read the settings given as klayout -b -r fill.py -rd input=GDS -rd top=CELL -rd output=GDS
-# (keepout=FILE and layers=NAME,NAME are optional)
+# (keepout=FILE, layers=NAME,NAME and parent_def=DEF with parent_tech=LYT are optional)
 input_path = setting("input")
 top_name = setting("top")
 output_path = setting("output")
 keepout_path = setting("keepout", "")
 only_layers = setting("layers", "").split(",") if setting("layers", "") else []
+parent_def = setting("parent_def", "")
+parent_tech = setting("parent_tech", "")
+if bool(parent_def) != bool(parent_tech):
+    fail("parent_def and parent_tech go together")
 
 # Drawn layer of each LEF routing layer, for the keep-out file
 ROUTING_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
@@ -176,6 +180,54 @@ if unknown:
 WIDE_TOP_METAL2 = 5.0
 WIDE_TOP_METAL2_SPACE = 5.0
 
+# Metal of the level above over this cell
+# A block's fill is drawn before the level above holds it, so the block's own shapes cannot tell
+# where the level above's wires and vias reach inside its outline, as they do at its pins. The
+# level above's DEF is read here as the flow streams it (flow/flow.mk, stream_gds): the shapes of
+# its own cell and of its via cells (VIA_*), without the cells that it places. What lies over each
+# instance of this cell, in any orientation, is brought into this cell's coordinates, and the fill
+# keeps each layer's rule spacing from it (MFil.c, TM1Fil.c, TM2Fil.c). All instances share this
+# cell's fill, so it keeps clear of the union.
+parent_metal = {}
+if parent_def:
+    technology = pya.Technology()
+    technology.load(parent_tech)
+    parent = pya.Layout()
+    parent.read(parent_def, technology.load_layout_options)
+    holders = [cell for cell in parent.top_cells()
+               if any(instance.cell.name == top_name for instance in cell.each_inst())]
+    if len(holders) != 1:
+        fail(f"{parent_def} has {len(holders)} top cells that place {top_name}, not one")
+    holder = holders[0]
+    placed = [instance for instance in holder.each_inst() if instance.cell.name == top_name]
+    if any(instance.is_regular_array() for instance in placed):
+        fail(f"{parent_def} places {top_name} in an array")
+    others = [cell.cell_index() for cell in parent.each_cell()
+              if cell.cell_index() != holder.cell_index() and not cell.name.startswith("VIA_")]
+    # The block's outline from its boundary, or its extent, with the widest rule spacing around it
+    boundary = layout.find_layer(189, 4)
+    outline_box = (pya.Region(top.shapes(boundary)).bbox() if boundary is not None
+                   and not top.shapes(boundary).is_empty() else top.bbox()).to_dtype(dbu).enlarged(3.05, 3.05)
+    scale = pya.ICplxTrans(parent.dbu / dbu)
+    metal_numbers = [number for _, number, _, _, _, kind, *_ in LAYERS if kind == "metal"]
+    for instance in placed:
+        window = (instance.dcplx_trans * outline_box).to_itype(parent.dbu)
+        inward = scale * instance.cplx_trans.inverted()
+        for number in metal_numbers:
+            for datatype in (0, 2):
+                index = parent.find_layer(number, datatype)
+                if index is None:
+                    continue
+                iterator = pya.RecursiveShapeIterator(parent, holder, index, window, False)
+                iterator.unselect_cells(others)
+                shapes = pya.Region(iterator).transformed(inward)
+                parent_metal.setdefault(number, pya.Region())
+                parent_metal[number] += shapes
+    for number in parent_metal:
+        parent_metal[number].merge()
+    print(f"fill: {len(placed)} instances of {top_name} in {parent_def}; the level above's metal over them: "
+          + ", ".join(f"{number}: {region.count()}" for number, region in sorted(parent_metal.items())), flush=True)
+
 # Cells that the fill avoids
 # No device layer goes over a cell. A child cell that draws a layer itself (a macro or a
 # partition, whose GDS carries its own fill) gets no fill on that layer either; over standard
@@ -271,6 +323,8 @@ def free_area(number, exclusions, margin, kind):
             wide.merge()
             half = units(WIDE_TOP_METAL2 / 2)
             excluded += wide.sized(-half).sized(half).sized(units(WIDE_TOP_METAL2_SPACE))
+        if number in parent_metal:
+            excluded += parent_metal[number].sized(rule_space)
         for distance, x1, y1, x2, y2 in keepouts.get(number, []):
             kept = max(units(distance), rule_space)
             excluded.insert(pya.Box(units(x1), units(y1), units(x2), units(y2)).enlarged(kept, kept))
