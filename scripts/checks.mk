@@ -25,7 +25,7 @@ TOP_DESIGN ?= $(CHECKS_ROOT)/designs/spike_router.json
 SPEF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 
 OWN_CHECKS := check-four-state check-scan-chains check-scan-inputs check-ir-sum check-current-density \
-  check-tm2-spacing check-clock-slew check-pin-order check-flat-timing
+  check-tm2-spacing check-seam-drc check-clock-slew check-pin-order check-flat-timing
 
 .PHONY: own-checks own-check-faults pin-order check-scan-inputs $(OWN_CHECKS) four-state-rtl four-state-synth four-state-partition \
   four-state-final scan-chains-partition scan-chains-top current-density-partition current-density-top \
@@ -96,6 +96,13 @@ current-density-top:
 # Wide TopMetal2 spacing, at the top, the only level with TopMetal2
 check-tm2-spacing:
 	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_tm2_spacing.py $(TOP_FINAL_DIR)/final.gds --expect-shapes
+
+# The kit's main deck and extra rules where the top's shapes meet the partitions' (and their fill),
+# which the top's signoff DRC reads with each partition as a macro that its own run passed
+SEAM_DRC_THREADS ?= $(CHECKS_THREADS)
+check-seam-drc:
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_seam_drc.py $(TOP_FINAL_DIR)/final.gds --block link_partition \
+	  --count 4 --threads $(SEAM_DRC_THREADS) --out $(CHECKS_BUILD)/seam_drc
 
 # Clock path slew, where a constraint limits it
 CLOCK_SLEW = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py --constraints $(CHECKS_ROOT)/constraints
@@ -407,6 +414,14 @@ own-check-faults:
 	@echo "faults: TopMetal2, two wide straps 4 um apart over 100 um"
 	$(EXPECT) 'FAIL a line wider than 5.0 um is closer than 5.0 um .* at 1 places' $(KLAYOUT_PYTHON) \
 	  $(CHECKS_ROOT)/scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_spacing/close_straps.txt --expect-shapes
+	@echo "faults: seam DRC, a partition's fill 0.22 um from a top wire that reaches inside its outline"
+	$(EXPECT) 'FAIL markers within 5.0 um of a link_partition outline: M2Fil.c 1$$' $(KLAYOUT_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_seam_drc.py $(CHECKS_CASES)/seam_drc/fill_at_pin.txt --block link_partition \
+	  --count 1 --threads 1 --out $(FAULTS)/seam_drc
+	@echo "faults: seam DRC, a block's fill 0.22 um from its own wire by its north edge, the block placed away from the origin"
+	$(EXPECT) 'FAIL markers within 5.0 um of a link_partition outline: M2Fil.c 1$$' $(KLAYOUT_PYTHON) \
+	  $(CHECKS_ROOT)/scripts/check_seam_drc.py $(CHECKS_CASES)/seam_drc/fill_in_block.txt --block link_partition \
+	  --count 1 --threads 1 --out $(FAULTS)/seam_drc_block
 	@echo "faults: clock path slew, a slow clock edge against a tight limit"
 	$(EXPECT) 'FAIL func slow: clock pin slew within the limit, 2 pins over' $(CHECKS_PYTHON) \
 	  $(CHECKS_ROOT)/scripts/check_clock_slew.py --constraints $(CHECKS_CASES)/clock_slew \
