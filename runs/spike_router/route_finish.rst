@@ -139,3 +139,53 @@ crowded spine their new routes come out longer. Both rounds lost 0.28 to
 0.7 ns that way, so sizing on estimates does not converge here; what is
 left needs the routed nets' own parasitics in the repair, or logic
 restructured on that path, and neither was done.
+
+Round on the route's own extraction (``5_7_eco``)
+-------------------------------------------------
+
+``flow/spike_router/eco_routed.tcl`` changes only the masters of cells, so
+every net keeps the parasitics that the last round extracted while the round
+times its changes: on each path under the margin, a hold cell takes a faster
+delay cell or ``sg13g2_buf_1`` while 0.1 ns of hold stays through it, and any
+other logic cell off the clock nets takes a larger drive of its own function,
+where the endpoints' shortfall against the margin falls by 5 ps or more, the
+worst setup slack does not fall, hold stays at least at the smaller of its
+value and 0.05 ns at every corner, no slew or capacitance limit is newly
+missed, and the cell's row has free sites for it within 20 um. The cells
+between slide aside by what it takes; the nets of every changed or moved
+cell are routed again and extracted.
+
+Trials, each outside the build with five threads, on the flow of 629776e:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Trial
+     - Result
+   * - first routed round's database (``5_3_eco``, -0.410 ns, TNS
+       -10.82 ns), margin -0.20 ns (12 endpoints), cells placed by the
+       legalizer
+     - 9 cells changed, -0.309 ns (TNS -8.002 ns) on the extraction; 8
+       cells moved, one 94.50 um; routed and extracted -0.317 ns (TNS
+       -7.741 ns)
+   * - the same, a cell that the legalizer moves more than 5 um given its
+       old master back
+     - 6 of the 9 went back (7.56 to 94.50 um); -0.379 ns on the
+       extraction: the rows round the lookup's cells are full
+   * - the same, a larger cell given free sites of its own row within
+       10 um, the cells between sliding aside
+     - 9 cells changed, -0.376 ns (TNS -9.249 ns) on the extraction, 10
+       cells moved at most 2.40 um, 35 nets routed again with no
+       violation; routed and extracted -0.372 ns (TNS -9.204 ns)
+   * - drive round's database (``5_4_eco``, -0.801 ns), ``eco_skew.tcl``'s
+       swaps of clock gates' drivers first, then a leaf clock buffer swap
+       for each failing register
+     - right after the five gate swaps the session read -9.266 ns (TNS
+       -1,553.6 ns), as the finishing rounds' summaries had after theirs;
+       after a clock cell changes, the session's timing is not the
+       layout's, so the round swaps no cell on a clock net
+
+The routed and extracted result came within 8 ps and 4 ps of the round's own
+timing in the first and third trials, where the sizing rounds on estimates
+had lost 0.28 to 0.70 ns.
