@@ -872,3 +872,18 @@ ECC_STATUS first-error change.
        and resizing.
      - routed and extracted timing of each round, signoff of the top
        (``runs/spike_router/route_finish.rst``)
+   * - P43
+     - The partition's abstract leaves Metal1 to Metal5 open in strips inside
+       its outline (4.98 um at its east edge, 1.295 um at its west edge), and
+       the top routes there by the bus pins. The partition's fill, drawn
+       before the top holds it, filled those strips without the top's wires,
+       and the top's GDS of 629776e broke M2Fil.c, M3Fil.c and M4Fil.c at the
+       ``u_link1`` and ``u_link2`` corner; the top's signoff DRC takes each
+       partition as a macro, so no run checked it.
+     - serious
+     - The partition's fill reads the top's final DEF and keeps each layer's
+       rule spacing from every top wire and via inside its outline. The
+       abstract keeps its strips.
+     - own check ``check-seam-drc``, the kit's two decks on windows round
+       every partition outline, with two fault cases
+       (``runs/spike_router/seam_drc.rst``)

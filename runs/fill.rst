@@ -38,7 +38,11 @@ TM2Fil.c), and TopMetal2 fill keeps 5 um from every TopMetal2 line wider than
 A partition's fill also keeps clear of the top's TopMetal1 straps (6.8 um
 wide) and TopMetal2 straps (18.5 um wide) that cross it, which the keep-out
 stage reads from the top's final database (613 TopMetal1 and 589 TopMetal2
-rectangles, over the four instances). The top fills nothing over a partition.
+rectangles, over the four instances), and keeps each layer's rule spacing
+from every wire and via of the top inside its outline, which ``fill.py``
+reads from the top's final DEF: the top routes in the strips along the
+partition's east and west edges that its abstract leaves open
+(``runs/spike_router/seam_drc.rst``). The top fills nothing over a partition.
 
 Keep-out
 --------
@@ -197,6 +201,13 @@ byte at both levels.
 
 Not checked
 -----------
+
+The top's signoff DRC takes each partition as a macro that the partition's
+own run passed, so neither run checks one level's fill against the other
+level's metal. The own check ``check-seam-drc`` runs the kit's decks on
+windows around the partitions' outlines in the top's filled GDS
+(``runs/spike_router/seam_drc.rst``); the runs in the table above predate
+it.
 
 Timing with fill was not run in these runs, because extraction reads the
 database, which has no fill. ``make fill-timing`` measured it afterwards
