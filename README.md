@@ -99,6 +99,25 @@ Where release 1.4's layout stands (commit and figures in
   -0.446 ns once they were routed, so sizing on estimates does not
   converge on this top; a repair on the routed nets' own parasitics, or
   the launch stage's logic restructured, is not done.
+- fill at the seams (P43, `runs/spike_router/seam_drc.rst`): the top's GDS
+  of 629776e breaks the kit's M2Fil.c, M3Fil.c and M4Fil.c rules at the
+  `u_link1` and `u_link2` corner, where the top routes inside the strips
+  that the partition's abstract leaves open and the partition's fill, drawn
+  before the top held it, lay under the top's wires; the top's signoff DRC
+  takes each partition as a macro and did not see it. The partition's fill
+  now reads the top's final DEF and keeps each layer's rule spacing from the
+  top's metal inside its outline (3095050), and the own check `seam-drc`
+  (10 own checks now) runs the kit's `ihp-sg13g2.drc` and
+  `sg13g2_maximal.drc` on windows round every partition outline of the
+  top's filled GDS (9f9fb49). On a trial top whose final read the detailed
+  route, it found 14 fill-spacing markers with the old fill and none with
+  the new. **The release layout has not been rebuilt with the new fill**:
+  the GDS of 629776e's layout still holds these faults;
+- a routed round judged on the route's own extraction, `5_7_eco`
+  (24147d4, `runs/spike_router/route_finish.rst`), follows the second
+  finishing round: it swaps only masters, so its timing is the last
+  extraction's, and in trials its routed result came within 8 ps of it.
+  It has not yet run on the release layout.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -305,19 +324,16 @@ Closed:
   run).
 
 Open:
-- release 1.4: the top is not signed off; each failing item of its run
-  stands in `signoff/pending` (setup -0.862 ns under the memories, with
-  global route's hold cells on the paths and a branch of the tree stepped
-  up after them; `scan_en` hold in the shift mode, -2.670 ns at slow, whose
-  cause is not found; 16 pins over the slew limit; 3 clock pins over
-  150 ps at typical; the shift mode's router reset in crossings). Not yet
-  done: a routed round that takes those hold cells off, flat timing, the
-  hand-off package checked against a passing layout, the power of the block
-  against 50.0 mW, the clean-checkout release run, the tag, worst paths,
-  reports and the release 1.3 against 1.4 table; and the own clock-edge
-  check fails on this layout (the partitions' clock-pin drivers at 0.088 ns
-  mean slew against the views' 0.122 ns edge). Routed pictures of both
-  levels are `runs/spike_router/spike_router_release_1_4.png` and
+- release 1.4: the top is not signed off (setup -0.446 ns at slow on the
+  layout of 7d93a1a), and the GDS of that layout breaks the kit's fill
+  spacing rules at the seams (P43); each miss stands in `signoff/pending`:
+  setup, flat timing, the timing model, the clock edge, fill timing and the
+  hand-off package (17 of 19). Not yet done: the layout rebuilt with the
+  partition fill that keeps clear of the top's metal and with the routed
+  round `5_7_eco`, both levels signed off again on it, the hand-off package
+  checked against a passing layout, the clean-checkout release run and the
+  tag. Routed pictures of both levels are
+  `runs/spike_router/spike_router_release_1_4.png` and
   `runs/link_partition/link_partition_release_1_4.png`
   (`runs/release_1_4_layout.rst`);
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
