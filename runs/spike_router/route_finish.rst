@@ -143,6 +143,14 @@ restructured on that path, and neither was done.
 Round on the route's own extraction (``5_7_eco``)
 -------------------------------------------------
 
+This round takes the place of the second finishing round, on the first
+finishing round's database (``5_5_eco``). The second round's summary right
+after its swaps of clock drivers read -9.088 ns, so its sizing was judged on
+a session whose timing was not the layout's (the fourth trial below shows the
+same after ``eco_skew.tcl``'s swaps), and it took the routed top from
+-0.285 to -0.446 ns. Its stage stays in ``flow/spike_router/top.mk``, outside
+the build.
+
 ``flow/spike_router/eco_routed.tcl`` changes only the masters of cells, so
 every net keeps the parasitics that the last round extracted while the round
 times its changes: on each path under the margin, a hold cell takes a faster

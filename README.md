@@ -114,10 +114,15 @@ Where release 1.4's layout stands (commit and figures in
   the new. **The release layout has not been rebuilt with the new fill**:
   the GDS of 629776e's layout still holds these faults;
 - a routed round judged on the route's own extraction, `5_7_eco`
-  (24147d4, `runs/spike_router/route_finish.rst`), follows the second
-  finishing round: it swaps only masters, so its timing is the last
-  extraction's, and in trials its routed result came within 8 ps of it.
-  It has not yet run on the release layout.
+  (`runs/spike_router/route_finish.rst`), takes the place of the second
+  finishing round, on the first finishing round's database: it swaps only
+  masters, off the clock nets, so its timing is the last extraction's, and
+  in trials its routed result came within 8 ps of it. The second finishing
+  round had judged its sizing in a session whose timing, after its swaps of
+  clock drivers, was not the layout's, and took the routed top from
+  -0.285 to -0.446 ns; its stage stays in `flow/spike_router/top.mk`,
+  outside the build, and ran at 629776e. The new round has not yet run on
+  the release layout.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
