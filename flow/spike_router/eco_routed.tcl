@@ -22,9 +22,9 @@
 #
 # A larger cell takes free sites of its own row within ECO_ROOM, and the cells between slide
 # aside. The legalizer then checks the changed cells with every other cell held (one that it
-# would move more than ECO_MAX_MOVE keeps its old master), the nets on every changed or moved
-# cell are routed again by the detailed router, and the layout is extracted, as in eco.tcl.
-# eco.tcl keeps its own copy of those steps, since it is the script of the four rounds whose
+# would move more than ECO_MAX_MOVE from there keeps its old master), the nets on every changed
+# or moved cell are routed again by the detailed router, and the layout is extracted, as in
+# eco.tcl. eco.tcl keeps its own copy of those steps, since it is the script of the rounds whose
 # database this round starts from.
 
 set clock_tree_built 1
@@ -347,13 +347,17 @@ global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
   -congestion_report_file $reports/${eco_name}_congestion.rpt
 global_route -start_incremental
 
-# Legalize the changed cells; a cell that its larger master takes more than ECO_MAX_MOVE from its
-# place goes back to its old master, and the others are legalized again from their old places
-# On the top's first routed round a trial of this round moved one resized cell 94.5 um, where
-# the rows round it were full.
+# Legalize the changed cells from the places that their rows' room gave them; a cell that the
+# legalizer moves more than ECO_MAX_MOVE from there goes back to its old master and that place,
+# and the others are legalized again. On the top's first routed round a trial without the rows'
+# room moved one resized cell 94.5 um, where the rows round it were full.
+set room_places [dict create]
+foreach name $changed {
+  dict set room_places $name [[$block findInst $name] getLocation]
+}
 proc routed_shift {name} {
   set inst [$::block findInst $name]
-  lassign [dict get $::places_before $name] x y
+  lassign [dict get $::room_places $name] x y
   lassign [$inst getLocation] new_x new_y
   return [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($::dbu)}]
 }
@@ -374,7 +378,7 @@ while 1 {
     replace_cell $name [dict get $masters_before $name]
   }
   foreach name $changed {
-    [$block findInst $name] setLocation {*}[dict get $places_before $name]
+    [$block findInst $name] setLocation {*}[dict get $room_places $name]
   }
   set changed [lmap name $changed {if {$name in $far} {continue} else {set name}}]
 }

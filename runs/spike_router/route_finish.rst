@@ -143,13 +143,16 @@ restructured on that path, and neither was done.
 Round on the route's own extraction (``5_7_eco``)
 -------------------------------------------------
 
-This round takes the place of the second finishing round, on the first
-finishing round's database (``5_5_eco``). The second round's summary right
-after its swaps of clock drivers read -9.088 ns, so its sizing was judged on
-a session whose timing was not the layout's (the fourth trial below shows the
-same after ``eco_skew.tcl``'s swaps), and it took the routed top from
--0.285 to -0.446 ns. Its stage stays in ``flow/spike_router/top.mk``, outside
-the build.
+This round is meant to take the place of the second finishing round, on the
+first finishing round's database (``5_5_eco``). The second round's summary
+right after its swaps of clock drivers read -9.088 ns, so its sizing was
+judged on a session whose timing was not the layout's (the fourth trial below
+shows the same after ``eco_skew.tcl``'s swaps), and it took the routed top
+from -0.285 to -0.446 ns. The round is defined in
+``flow/spike_router/top.mk`` but is not yet part of the build: it has not run
+on the release layout, whose rounds were being built again from 629776e's
+flow when this was written (the first finishing round's detailed route took
+over three hours, mostly one router worker in a single net's search).
 
 ``flow/spike_router/eco_routed.tcl`` changes only the masters of cells, so
 every net keeps the parasitics that the last round extracted while the round
@@ -193,6 +196,19 @@ Trials, each outside the build with five threads, on the flow of 629776e:
        -1,553.6 ns), as the finishing rounds' summaries had after theirs;
        after a clock cell changes, the session's timing is not the
        layout's, so the round swaps no cell on a clock net
+
+   * - drive round's database, the round as it now stands (no clock cell
+       swapped), margin 0.15 ns, four passes
+     - pass 1: 88 cells changed, -0.801 to -0.572 ns (TNS -13.247 to
+       -0.572 ns, one endpoint left); pass 2 one more cell, pass 3 none.
+       The stage then stopped in its legalization (``DPL-0033``, one
+       overlap): the legalizer had moved no cell (0.0 um displacement), but
+       the check measured each cell's move from its place before the round
+       rather than from the place that its row's room gave it, took two
+       cells slid 5.76 and 8.16 um for legalizer moves, and set every changed
+       cell back to its old place, where the larger ones overlapped. The
+       check now measures from the room's place and sets a cell given its
+       old master back there.
 
 The routed and extracted result came within 8 ps and 4 ps of the round's own
 timing in the first and third trials, where the sizing rounds on estimates

@@ -97,8 +97,9 @@ Where release 1.4's layout stands (commit and figures in
   `signoff/pending`. The rounds'
   sizing read +0.260 ns on its estimate of the nets that it changed and
   -0.446 ns once they were routed, so sizing on estimates does not
-  converge on this top; a repair on the routed nets' own parasitics, or
-  the launch stage's logic restructured, is not done.
+  converge on this top; the launch stage's logic restructured is not
+  done, and a repair on the routed nets' own parasitics is the round
+  below, not yet run on this layout.
 - fill at the seams (P43, `runs/spike_router/seam_drc.rst`): the top's GDS
   of 629776e breaks the kit's M2Fil.c, M3Fil.c and M4Fil.c rules at the
   `u_link1` and `u_link2` corner, where the top routes inside the strips
@@ -114,15 +115,16 @@ Where release 1.4's layout stands (commit and figures in
   the new. **The release layout has not been rebuilt with the new fill**:
   the GDS of 629776e's layout still holds these faults;
 - a routed round judged on the route's own extraction, `5_7_eco`
-  (`runs/spike_router/route_finish.rst`), takes the place of the second
-  finishing round, on the first finishing round's database: it swaps only
-  masters, off the clock nets, so its timing is the last extraction's, and
-  in trials its routed result came within 8 ps of it. The second finishing
+  (`flow/spike_router/eco_routed.tcl`, `runs/spike_router/route_finish.rst`),
+  is meant to take the place of the second finishing round, on the first
+  finishing round's database: it swaps only masters, off the clock nets, so
+  its timing is the last extraction's, and in trials its routed result came
+  within 8 ps of it; on the drive round's database it took the extraction
+  from -0.801 to -0.572 ns (TNS -13.25 to -0.57 ns). The second finishing
   round had judged its sizing in a session whose timing, after its swaps of
-  clock drivers, was not the layout's, and took the routed top from
-  -0.285 to -0.446 ns; its stage stays in `flow/spike_router/top.mk`,
-  outside the build, and ran at 629776e. The new round has not yet run on
-  the release layout.
+  clock drivers, was not the layout's, and took the routed top from -0.285
+  to -0.446 ns. **The round is not part of the build yet** and has not run
+  on the release layout.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
