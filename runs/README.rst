@@ -669,6 +669,43 @@ recorded with --record.
      - 0
      - 0
      - 540,183 um2 of cells
+   * - release 1.4 trial of the round on the extraction (``5_7_eco``) on
+       ``5_3_eco`` of 629776e's flow, margin -0.20 ns, cells placed by the
+       legalizer (``runs/spike_router/route_finish.rst``)
+     - routed again and extracted
+     - -0.317
+     - -7.7
+     - +0.080 (slow), +0.028 (fast)
+     - 0
+     - 0
+     - one cell moved 94.5 um
+   * - the same, larger cells given their rows' room
+     - routed again and extracted
+     - -0.372
+     - -9.2
+     - +0.078 (slow)
+     - 0
+     - 0
+     - 35 nets routed again
+   * - the same round on ``5_4_eco``, margin 0.15 ns
+     - the round's own timing on the extraction; stopped in its
+       legalization check (DPL-0033)
+     - -0.572
+     - -0.6
+     - +0.075 (slow)
+     -
+     -
+     - 89 cells changed
+   * - seam check on a top whose final read ``5_2_detail_route``, the
+       partition's old fill and the fill with the top's DEF
+       (``runs/spike_router/seam_drc.rst``)
+     - the kit's two decks on windows round the partitions
+     -
+     -
+     -
+     -
+     - 14 markers; none
+     -
 
 With the spine stage the top has been placed, routed and signed off once
 (``runs/spike_router/placement_regions.rst``,
@@ -691,7 +728,9 @@ frozen outline's 170 um bus band (``runs/spike_router/global_route.rst``).
 After detailed routing the extracted wires in the band read far slower than
 global routing's estimates (``runs/spike_router/route.rst``). The top's whole
 signoff run is in ``runs/spike_router/signoff.rst``. Release 1.4's
-finishing rounds are in ``runs/spike_router/route_finish.rst``.
+finishing rounds and the round on the extraction are in
+``runs/spike_router/route_finish.rst``, and the fill at the seams between
+the top and its partitions in ``runs/spike_router/seam_drc.rst``.
 
 The metal fill and its density runs are in ``runs/fill.rst``, and timing with
 the fill of each level's GDS, which signoff's extraction does not read, is in
