@@ -140,6 +140,28 @@ crowded spine their new routes come out longer. Both rounds lost 0.28 to
 left needs the routed nets' own parasitics in the repair, or logic
 restructured on that path, and neither was done.
 
+The rounds built again
+----------------------
+
+The top's routed rounds were built again from the flow of 629776e, at eight
+threads, on the detailed route of the same flow (extracted at -2.077 ns, TNS
+-40.29 ns, as recorded). The rounds did not repeat the recorded figures; the
+cause was not looked into. The flow's own lines at slow, routed again and
+extracted:
+
+========================  ============================  ============================
+Round                     recorded                      built again
+========================  ============================  ============================
+first routed round        -0.383 (TNS -10.0), +0.059    -0.410 (TNS -10.82), +0.079
+drive round               -0.862 (TNS -13.6), +0.064    -0.801 (TNS -13.25), +0.075
+first finishing round     -0.285 (TNS -13.56), +0.065   -0.343 (TNS -11.66), +0.061
+========================  ============================  ============================
+
+The first finishing round's detailed route took over three hours, most of it
+one router worker in the maze search of a single net; the whole round ran
+from about 05:00 to 08:38 of the build. The second finishing round had not
+ended when this was written.
+
 Round on the route's own extraction (``5_7_eco``)
 -------------------------------------------------
 

@@ -125,6 +125,10 @@ Where release 1.4's layout stands (commit and figures in
   clock drivers, was not the layout's, and took the routed top from -0.285
   to -0.446 ns. **The round is not part of the build yet** and has not run
   on the release layout.
+- the top's routed rounds, built again from 629776e's flow, did not repeat
+  the recorded figures (first finishing round -0.343 ns against the
+  recorded -0.285 ns; `runs/spike_router/route_finish.rst`), and its first
+  finishing round took over three hours; the cause was not looked into.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
