@@ -119,8 +119,9 @@ Where release 1.4's layout stands (commit and figures in
   is meant to take the place of the second finishing round, on the first
   finishing round's database: it swaps only masters, off the clock nets, so
   its timing is the last extraction's, and in trials its routed result came
-  within 8 ps of it; on the drive round's database it took the extraction
-  from -0.801 to -0.572 ns (TNS -13.25 to -0.57 ns). The second finishing
+  within 20 ps of it; on the drive round's database it took the top from
+  -0.801 to -0.592 ns routed and extracted (TNS -13.25 to -0.59 ns, one
+  endpoint left). The second finishing
   round had judged its sizing in a session whose timing, after its swaps of
   clock drivers, was not the layout's, and took the routed top from -0.285
   to -0.446 ns. **The round is not part of the build yet** and has not run
