@@ -696,6 +696,14 @@ recorded with --record.
      -
      -
      - 89 cells changed
+   * - the same, the legalization check mended, one pass
+     - routed again and extracted
+     - -0.592
+     - -0.6
+     - +0.079 (slow), -0.022 (fast, as before the round)
+     - 0
+     - 0
+     - 88 cells changed, 538 nets routed again
    * - seam check on a top whose final read ``5_2_detail_route``, the
        partition's old fill and the fill with the top's DEF
        (``runs/spike_router/seam_drc.rst``)

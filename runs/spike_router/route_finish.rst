@@ -231,7 +231,16 @@ Trials, each outside the build with five threads, on the flow of 629776e:
        cell back to its old place, where the larger ones overlapped. The
        check now measures from the room's place and sets a cell given its
        old master back there.
+   * - the same, with that check, one pass
+     - 88 cells changed in the pass, -0.572 ns (TNS -0.572 ns) on the
+       extraction; the legalizer moved none; 173 cells moved by the rows'
+       room, at most 8.16 um; 538 nets routed again with no violation and
+       no antenna; routed and extracted -0.592 ns (TNS -0.592 ns, one
+       endpoint), hold +0.079 ns at slow and -0.022 ns at fast, as the
+       drive round's database had before the round
 
-The routed and extracted result came within 8 ps and 4 ps of the round's own
-timing in the first and third trials, where the sizing rounds on estimates
-had lost 0.28 to 0.70 ns.
+The routed and extracted result came within 8, 4 and 20 ps of the round's own
+timing in the first, third and last trials, where the sizing rounds on estimates
+had lost 0.28 to 0.70 ns. Each trial's ``global_route -start_incremental``
+also wrote a copy of the congestion report into the working folder under a
+name of stray bytes (39,701 bytes, as the stage's own report).
