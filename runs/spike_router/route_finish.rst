@@ -241,6 +241,7 @@ Trials, each outside the build with five threads, on the flow of 629776e:
 
 The routed and extracted result came within 8, 4 and 20 ps of the round's own
 timing in the first, third and last trials, where the sizing rounds on estimates
-had lost 0.28 to 0.70 ns. Each trial's ``global_route -start_incremental``
-also wrote a copy of the congestion report into the working folder under a
-name of stray bytes (39,701 bytes, as the stage's own report).
+had lost 0.28 to 0.70 ns. In two of the trials ``global_route
+-start_incremental`` also wrote a copy of the congestion report (39,701
+bytes, as the stage's own report) into the working folder, under a name of
+stray bytes and once under the name ``global_route -start_incremental``.
