@@ -144,12 +144,13 @@ $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(
 # (flow/spike_router/eco_skew.tcl), and sizes to a 0.3 ns margin: the first round's sizing read
 # -0.008 ns on its estimate and -0.285 ns once its nets were routed and extracted, and the local
 # merge's slot 3 stood 0.72 ns early at its store registers against its arrival registers.
-# It judged its sizing in a session whose timing, after its swaps of clock drivers, was not the
-# layout's (-9.088 ns in its own summary), and it took the routed layout from -0.285 to -0.446 ns.
+# It judges its sizing in a session whose timing, after its swaps of clock drivers, is not the
+# layout's (-9.088 ns in its own summary at 7d93a1a). Its routed result has varied: -0.285 to
+# -0.446 ns in the run recorded at 7d93a1a, -0.343 to -0.107 ns when built again from 629776e.
 $(call top_eco,5_6_eco,$(TOP_BUILD)/5_5_eco.odb,$(TOP_BUILD)/reports/5_5_eco_,ECO_REPAIR=finish ECO_SETUP_MARGIN=0.3 ECO_SKEW_GATE=sg13g2_slgcp_1 ECO_SKEW_CELLS="sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" ECO_CLOCK_PIN_SLEW=0.14 ECO_CLOCK_PIN_BUFFER=sg13g2_buf_8 ECO_MAX_SLEW=0.70 ECO_MEMORY_PIN_SLEW=0.55 ECO_SLEW_BUFFER=sg13g2_buf_8 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_skew.tcl)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_5_eco_$(corner).spef): $(TOP_BUILD)/5_5_eco.odb
-# A round judged on the route's own extraction (flow/spike_router/eco_routed.tcl), meant to take
-# the second finishing round's place on the first one's database: it only swaps masters, off the
+# A round judged on the route's own extraction (flow/spike_router/eco_routed.tcl), on the first
+# finishing round's database in place of the second one: it only swaps masters, off the
 # clock nets, so every net keeps its extracted parasitics while the round times its changes. It is
 # not part of the build: its last trial stopped in its legalization (DPL-0033), and it has not run
 # on the release layout (runs/spike_router/route_finish.rst).

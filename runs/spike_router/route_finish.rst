@@ -155,26 +155,29 @@ Round                     recorded                      built again
 first routed round        -0.383 (TNS -10.0), +0.059    -0.410 (TNS -10.82), +0.079
 drive round               -0.862 (TNS -13.6), +0.064    -0.801 (TNS -13.25), +0.075
 first finishing round     -0.285 (TNS -13.56), +0.065   -0.343 (TNS -11.66), +0.061
+second finishing round    -0.446 (TNS -3.13), +0.069    -0.107 (TNS -1.89), +0.097
 ========================  ============================  ============================
 
 The first finishing round's detailed route took over three hours, most of it
 one router worker in the maze search of a single net; the whole round ran
-from about 05:00 to 08:38 of the build. The second finishing round had not
-ended when this was written.
+from about 05:00 to 08:38 of the build. The second finishing round then took
+29 minutes and ended at -0.107 ns (TNS -1.887 ns), hold +0.097 ns at slow
+and +0.039 ns at fast, against the recorded -0.446 ns.
 
 Round on the route's own extraction (``5_7_eco``)
 -------------------------------------------------
 
-This round is meant to take the place of the second finishing round, on the
-first finishing round's database (``5_5_eco``). The second round's summary
-right after its swaps of clock drivers read -9.088 ns, so its sizing was
-judged on a session whose timing was not the layout's (the fourth trial below
-shows the same after ``eco_skew.tcl``'s swaps), and it took the routed top
-from -0.285 to -0.446 ns. The round is defined in
-``flow/spike_router/top.mk`` but is not yet part of the build: it has not run
-on the release layout, whose rounds were being built again from 629776e's
-flow when this was written (the first finishing round's detailed route took
-over three hours, mostly one router worker in a single net's search).
+This round was written to take the place of the second finishing round, on
+the first finishing round's database (``5_5_eco``). The second round's
+summary right after its swaps of clock drivers read -9.088 ns, so its sizing
+is judged on a session whose timing is not the layout's (the fourth trial
+below shows the same after ``eco_skew.tcl``'s swaps); in the recorded run it
+took the routed top from -0.285 to -0.446 ns, but built again from
+629776e's flow it took it from -0.343 to -0.107 ns (below). The round is
+defined in ``flow/spike_router/top.mk`` but is not part of the build, and it
+has not run to its end on the release layout: its run on the rebuilt first
+finishing round's database was stopped in its first pass to give the cores
+to the final stages
 
 ``flow/spike_router/eco_routed.tcl`` changes only the masters of cells, so
 every net keeps the parasitics that the last round extracted while the round

@@ -116,20 +116,19 @@ Where release 1.4's layout stands (commit and figures in
   the GDS of 629776e's layout still holds these faults;
 - a routed round judged on the route's own extraction, `5_7_eco`
   (`flow/spike_router/eco_routed.tcl`, `runs/spike_router/route_finish.rst`),
-  is meant to take the place of the second finishing round, on the first
+  was written to take the place of the second finishing round, on the first
   finishing round's database: it swaps only masters, off the clock nets, so
   its timing is the last extraction's, and in trials its routed result came
   within 20 ps of it; on the drive round's database it took the top from
   -0.801 to -0.592 ns routed and extracted (TNS -13.25 to -0.59 ns, one
-  endpoint left). The second finishing
-  round had judged its sizing in a session whose timing, after its swaps of
-  clock drivers, was not the layout's, and took the routed top from -0.285
-  to -0.446 ns. **The round is not part of the build yet** and has not run
-  on the release layout.
+  endpoint left). **The round is not part of the build** and has not run to
+  its end on the release layout.
 - the top's routed rounds, built again from 629776e's flow, did not repeat
-  the recorded figures (first finishing round -0.343 ns against the
-  recorded -0.285 ns; `runs/spike_router/route_finish.rst`), and its first
-  finishing round took over three hours; the cause was not looked into.
+  the recorded figures (`runs/spike_router/route_finish.rst`; the cause was
+  not looked into): the first finishing round read -0.343 ns against the
+  recorded -0.285 ns, and the second -0.107 ns (TNS -1.89 ns, hold +0.097
+  and +0.039 ns) against the recorded -0.446 ns. That rebuilt layout is the
+  one whose final stages, fill and signoff runs were started last.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
