@@ -303,3 +303,39 @@ against 0.122 ns). ``make handoff`` passes 17 of 19 checks and fails on the
 signoff verdict and on the old pin file. The routed picture,
 ``runs/spike_router/spike_router_release_1_4.png``, is this layout's. Each
 miss stands in ``signoff/pending``.
+
+The layout built again, with the fill that keeps clear of the top's metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's routed rounds were built again from the flow of 629776e, at eight
+threads, from the detailed route of the same flow (``5_2``, extracted at
+-2.077 ns as recorded), and the rounds did not repeat the recorded figures
+(``runs/spike_router/route_finish.rst``, The rounds built again; cause not
+looked into). The second finishing round ended at -0.107 ns at slow (TNS
+-1.887 ns, 35 endpoints), hold +0.097 ns at slow and +0.039 ns at fast, and
+the final stage's timing (``6_3_timing``) read the same. The partition, as
+before (a367081's rounds), was filled with the top's final DEF (the fill of
+3095050: 279 Metal2, 48 Metal3, 538 Metal4, 2 Metal5, 247 TopMetal1 and
+12 TopMetal2 shapes of the top over the four instances), and the top's GDS
+streamed with it.
+
+The own check ``check-seam-drc`` on the top's GDS passes: no marker of
+``ihp-sg13g2.drc`` or ``sg13g2_maximal.drc`` (862 rules, 2,129 s) within
+5 um of the four partition outlines (``runs/spike_router/seam_drc.rst``).
+
+The partition's whole signoff run on that fill (``make signoff-partition
+RECORD=1``)::
+
+   SIGNOFF PASS link_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC in 779 s, LVS, bench 15 of 15, mutants, gate simulation 24 of 24,
+equivalence, slack 42 of 42; its figures in ``runs/signoff.csv`` did not
+change.
+
+The top's signoff run (``make signoff-top RECORD=1``) reads setup -0.107 ns
+in the functional mode at slow, from the local merge's slot 3
+(``arrival_event[18]`` to ``held_event[7][7]``), 35 of 7,554 endpoints,
+1.883 ns in all, which stands open in ``signoff/pending``; crossings,
+electrical, clocks, hold, equivalence, bench 16 of 16, gate simulation,
+coverage, routing, RTL and mutants passed as far as the run had reached when
+this was written.

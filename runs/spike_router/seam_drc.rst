@@ -95,3 +95,9 @@ GDS.
        check's first version, which read the markers in their cells'
        coordinates, failed on cut-edge markers of the partition's clip
        cells)
+   * - release 1.4's layout built again from 629776e's flow (final from the
+       second finishing round), the partition's fill with the top's DEF,
+       ``make -f scripts/checks.mk check-seam-drc`` (main deck 189 s,
+       maximal deck 2,126 s, two threads each; 862 rules)
+     - PASS, no marker within 5 um of the four outlines; the markers
+       outside the band are the windows' cut edges
