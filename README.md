@@ -341,17 +341,19 @@ Closed:
   run).
 
 Open:
-- release 1.4: the top is not signed off (setup -0.446 ns at slow on the
-  layout of 7d93a1a), and the GDS of that layout breaks the kit's fill
-  spacing rules at the seams (P43); each miss stands in `signoff/pending`:
-  setup, flat timing, the timing model, the clock edge, fill timing and the
-  hand-off package (17 of 19). Not yet done: the layout rebuilt with the
-  partition fill that keeps clear of the top's metal and with the routed
-  round `5_7_eco`, both levels signed off again on it, the hand-off package
-  checked against a passing layout, the clean-checkout release run and the
-  tag. Routed pictures of both levels are
-  `runs/spike_router/spike_router_release_1_4.png` and
-  `runs/link_partition/link_partition_release_1_4.png`
+- release 1.4: the top is not signed off: setup -0.107 ns at slow on the
+  layout built again from 629776e's flow (-0.446 ns on the layout recorded
+  at 7d93a1a), whose GDS broke the kit's fill spacing rules at the seams
+  (P43); the rebuilt layout's GDS passes the seam check and its partition
+  is SIGNOFF PASS. Each miss stands in `signoff/pending`: setup, the seam
+  DRC row until the top's signoff DRC on the rebuilt layout is read, flat
+  timing, the timing model, the clock edge, fill timing and the hand-off
+  package (17 of 19 on 7d93a1a's layout). Not yet done: setup closed (the
+  round on the extraction, outside the build, has not run to its end on
+  this layout), the own checks, reports and hand-off package on the rebuilt
+  layout, the clean-checkout release run and the tag. Routed pictures of
+  both levels are `runs/spike_router/spike_router_release_1_4.png` and
+  `runs/link_partition/link_partition_release_1_4.png`, of 7d93a1a's layout
   (`runs/release_1_4_layout.rst`);
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
   and its bank enables miss that flow-only bound by up to 0.36 ns after the
