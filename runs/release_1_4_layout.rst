@@ -337,5 +337,15 @@ in the functional mode at slow, from the local merge's slot 3
 (``arrival_event[18]`` to ``held_event[7][7]``), 35 of 7,554 endpoints,
 1.883 ns in all, which stands open in ``signoff/pending``; crossings,
 electrical, clocks, hold, equivalence, bench 16 of 16, gate simulation,
-coverage, routing, RTL and mutants passed as far as the run had reached when
-this was written.
+coverage, routing, RTL and mutants passed. DRC, LVS, power, IR drop and
+levels ended in errors, because the run was started beside the partition's,
+which empties its folder when it starts, and the top's run found no
+partition report::
+
+   error run: macro.report: there is no file build/link_partition/signoff_full/report.json
+   SIGNOFF FAIL spike_router (not signed off): 23 passed; failed: power, ir, drc, lvs, levels, goals; open: slack; not applicable: frozen, rebuilt, faults, record
+
+So the top's signoff DRC and LVS have not been read on this GDS; the run's
+figures, incomplete without power, were not kept in ``runs/signoff.csv``.
+The top's runs must start after the partition's run has ended, as
+``make signoff`` orders them.

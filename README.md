@@ -131,8 +131,10 @@ Where release 1.4's layout stands (commit and figures in
   recorded -0.285 ns, and the second -0.107 ns (TNS -1.89 ns, hold +0.097
   and +0.039 ns) against the recorded -0.446 ns. On that layout the top's
   signoff run reads setup -0.107 ns at slow (35 of 7,554 endpoints, the
-  local merge's slot 3; open in `signoff/pending`); its DRC, LVS, power
-  and IR drop had not ended when this was written. The own checks,
+  local merge's slot 3; open in `signoff/pending`), and its DRC, LVS,
+  power and IR drop ended in errors: the run was started beside the
+  partition's, which had emptied its folder, so the top's signoff DRC and
+  LVS have **not** been read on the mended GDS. The own checks,
   reports and `make handoff` were not run on it
   (`runs/release_1_4_layout.rst`).
 
@@ -345,8 +347,9 @@ Open:
   layout built again from 629776e's flow (-0.446 ns on the layout recorded
   at 7d93a1a), whose GDS broke the kit's fill spacing rules at the seams
   (P43); the rebuilt layout's GDS passes the seam check and its partition
-  is SIGNOFF PASS. Each miss stands in `signoff/pending`: setup, the seam
-  DRC row until the top's signoff DRC on the rebuilt layout is read, flat
+  is SIGNOFF PASS, but the top's signoff DRC and LVS on it are not read.
+  Each miss stands in `signoff/pending`: setup, the seam DRC row until the
+  top's signoff DRC on the rebuilt layout is read, flat
   timing, the timing model, the clock edge, fill timing and the hand-off
   package (17 of 19 on 7d93a1a's layout). Not yet done: setup closed (the
   round on the extraction, outside the build, has not run to its end on
