@@ -345,7 +345,13 @@ partition report::
    error run: macro.report: there is no file build/link_partition/signoff_full/report.json
    SIGNOFF FAIL spike_router (not signed off): 23 passed; failed: power, ir, drc, lvs, levels, goals; open: slack; not applicable: frozen, rebuilt, faults, record
 
-So the top's signoff DRC and LVS have not been read on this GDS; the run's
-figures, incomplete without power, were not kept in ``runs/signoff.csv``.
+A run of the LVS check alone afterwards (``signoff run
+signoff/spike_router.toml --only lvs``, own output folder) passes::
+
+   PASS  lvs          11 of 11 items passed, 504 s
+   SIGNOFF PARTIAL spike_router (not signed off): 1 passed; not run: ...
+
+So the top's signoff DRC has not been read on this GDS; the run's figures,
+incomplete without power, were not kept in ``runs/signoff.csv``.
 The top's runs must start after the partition's run has ended, as
 ``make signoff`` orders them.

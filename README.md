@@ -133,8 +133,9 @@ Where release 1.4's layout stands (commit and figures in
   signoff run reads setup -0.107 ns at slow (35 of 7,554 endpoints, the
   local merge's slot 3; open in `signoff/pending`), and its DRC, LVS,
   power and IR drop ended in errors: the run was started beside the
-  partition's, which had emptied its folder, so the top's signoff DRC and
-  LVS have **not** been read on the mended GDS. The own checks,
+  partition's, which had emptied its folder; a run of LVS alone then
+  passed, but the top's signoff DRC has **not** been read on the mended
+  GDS. The own checks,
   reports and `make handoff` were not run on it
   (`runs/release_1_4_layout.rst`).
 
@@ -347,7 +348,8 @@ Open:
   layout built again from 629776e's flow (-0.446 ns on the layout recorded
   at 7d93a1a), whose GDS broke the kit's fill spacing rules at the seams
   (P43); the rebuilt layout's GDS passes the seam check and its partition
-  is SIGNOFF PASS, but the top's signoff DRC and LVS on it are not read.
+  is SIGNOFF PASS and the top's LVS passes, but the top's signoff DRC on
+  it is not read.
   Each miss stands in `signoff/pending`: setup, the seam DRC row until the
   top's signoff DRC on the rebuilt layout is read, flat
   timing, the timing model, the clock edge, fill timing and the hand-off
