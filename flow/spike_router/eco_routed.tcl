@@ -297,15 +297,15 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
           break
         }
       }
+      # The trials leave the cell on the last candidate; the drive misses are counted on the old
+      # master and then on the chosen one
+      replace_cell $name $master
       if {$best eq ""} {
-        replace_cell $name $master
         continue
       }
-      set misses [routed_drive_misses]
-      replace_cell $name $master
       set misses_before [routed_drive_misses]
       replace_cell $name $best
-      if {$misses > $misses_before} {
+      if {[routed_drive_misses] > $misses_before} {
         replace_cell $name $master
         continue
       }
