@@ -358,7 +358,8 @@ Open:
   this layout), the own checks, reports and hand-off package on the rebuilt
   layout, the clean-checkout release run and the tag. Routed pictures of
   both levels are `runs/spike_router/spike_router_release_1_4.png` and
-  `runs/link_partition/link_partition_release_1_4.png`, of 7d93a1a's layout
+  `runs/link_partition/link_partition_release_1_4.png`, of 7d93a1a's layout;
+  no picture of the rebuilt layout was made
   (`runs/release_1_4_layout.rst`);
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
   and its bank enables miss that flow-only bound by up to 0.36 ns after the
