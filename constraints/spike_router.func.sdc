@@ -99,6 +99,22 @@ if {[info exists ::scan_free]} {
   set_false_path -from [get_clocks clk_router] -through [get_ports scan_en] -to [get_clocks clk_fabric]
 }
 
+# Input hold margin in the implementation flow
+# Flat timing (scripts/check_flat_timing.py) counts the ports' delays from the register whose
+# clock comes nearest the mean of all registers, the partitions' with the top's; the top's own
+# timing counts them from the nearest to the mean of the top's registers. On release 1.4's layout
+# of 7d93a1a the two read 0.048 ns apart in hold at fast, and scan_in[0] into the local merge's
+# first scan flop missed by 0.016 ns flat where the top's run read +0.032 ns. The flow therefore
+# repairs every data input's hold 0.1 ns beyond its budget. Sign-off and the views never read this
+# block.
+if {[info exists ::scan_free]} {
+  set_input_delay {*}$router -min -0.1 [get_ports {link*_rx_data* link*_rx_valid link*_tx_ready
+    local_rx_data* local_rx_valid local_tx_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$fabric -min -0.1 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite
+    ahb_hsize* ahb_hwdata* ahb_hready scan_in[8]}]
+}
+
 # Scan hops into the partitions, timed in shift alone
 # Each partition's scan inputs reach only the scan data pins (SCD) of its first scan flops, which
 # take them only while scan_en is 1 (scripts/check_scan_inputs.py proves this on the partition's
