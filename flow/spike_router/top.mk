@@ -149,13 +149,13 @@ $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_4_eco_$(corner).spef): $(
 # -0.446 ns in the run recorded at 7d93a1a, -0.343 to -0.107 ns when built again from 629776e.
 $(call top_eco,5_6_eco,$(TOP_BUILD)/5_5_eco.odb,$(TOP_BUILD)/reports/5_5_eco_,ECO_REPAIR=finish ECO_SETUP_MARGIN=0.3 ECO_SKEW_GATE=sg13g2_slgcp_1 ECO_SKEW_CELLS="sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1" ECO_CLOCK_PIN_SLEW=0.14 ECO_CLOCK_PIN_BUFFER=sg13g2_buf_8 ECO_MAX_SLEW=0.70 ECO_MEMORY_PIN_SLEW=0.55 ECO_SLEW_BUFFER=sg13g2_buf_8 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_FLOW)/eco_finish.tcl $(TOP_FLOW)/eco_skew.tcl)
 $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_5_eco_$(corner).spef): $(TOP_BUILD)/5_5_eco.odb
-# A round judged on the route's own extraction (flow/spike_router/eco_routed.tcl), on the first
-# finishing round's database in place of the second one: it only swaps masters, off the
-# clock nets, so every net keeps its extracted parasitics while the round times its changes. It is
-# not part of the build: its trials ran outside it, and its run on the release layout was stopped
-# in its first pass (runs/spike_router/route_finish.rst).
-$(eval $(call top_stage,5_7_eco,eco_routed.tcl,$(TOP_BUILD)/5_5_eco.odb,$(TOP_BUILD)/5_7_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_7_eco ECO_SPEF=$(TOP_BUILD)/reports/5_5_eco_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_5_eco_ ECO_SETUP_MARGIN=0.15 ECO_PASSES=4 ECO_ROOM=20 ECO_MAX_MOVE=5 ECO_HOLD_FLOOR=0.05 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_5_eco_$(corner).spef)))
-$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_6_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
+$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_6_eco_$(corner).spef): $(TOP_BUILD)/5_6_eco.odb
+# A round judged on the route's own extraction (flow/spike_router/eco_routed.tcl), after the second
+# finishing round: it only swaps masters, off the clock nets, so every net keeps its extracted
+# parasitics while the round times its changes, and the routed and extracted result came within
+# 4 to 20 ps of its own timing in its trials (runs/spike_router/route_finish.rst).
+$(eval $(call top_stage,5_7_eco,eco_routed.tcl,$(TOP_BUILD)/5_6_eco.odb,$(TOP_BUILD)/5_7_eco.odb,,$(TOP_ROUTE_THREADS) $(TOP_ROUTE_SETTINGS) ECO_NAME=5_7_eco ECO_SPEF=$(TOP_BUILD)/reports/5_6_eco_ $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_SDC) SDC_SPEF=$(TOP_BUILD)/reports/5_6_eco_ ECO_SETUP_MARGIN=0.15 ECO_PASSES=4 ECO_ROOM=20 ECO_MAX_MOVE=5 ECO_HOLD_FLOOR=0.05 ECO_UNHOLD_MARGIN=0.1 ECO_HOLD_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1",$(TOP_ECO_INPUTS) $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/5_6_eco_$(corner).spef)))
+$(eval $(call top_stage,6_1_final,link_partition/final.tcl,$(TOP_BUILD)/5_7_eco.odb,$(TOP_FINAL)/final.odb,,$(TOP_ROUTE_THREADS),$(TOP_PARTITION_FLOW)/extract.tcl))
 $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stage,6_3_timing_$(mode)_$(corner),link_partition/final_timing.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/reports/6_3_timing_$(mode)_$(corner).rpt,,CORNERS=$(corner) SCAN_FREE=0 $(TOP_EXTRACTED_SDC) MODE_SDC=$(TOP_ROOT)/constraints/spike_router.$(mode).sdc SDC_SPEF=$(TOP_FINAL)/final_,$(TOP_ROOT)/constraints/spike_router.$(mode).sdc $(TOP_ROOT)/flow/common/extracted_sdc.tcl $(TOP_FINAL)/final_$(corner).spef))))
 $(eval $(call top_stage,6_4_picture,link_partition/picture.tcl,$(TOP_FINAL)/final.odb,$(TOP_BUILD)/pictures/spike_router.png,xvfb-run -a,PICTURE_RESOLUTION=2.0))
 
