@@ -55,7 +55,9 @@ signoff:
 	exit $$status
 
 # Reports with no limit, each run even when an earlier one fails
-reports:
+# The timing model reads the top's views, so they are brought up to date first: run beside the
+# hand-off in one make, the report once read views that their stages were still writing.
+reports: $(TOP_VIEW_LIBS)
 	@status=0; \
 	for target in timing-model clock-edge power-split power-report antenna-strict; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "reports: $$target FAILED"; }; \

@@ -29,7 +29,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(STAGE_OUTPUT)
+# The model goes to a partial file, renamed only once its figures below are written in, so that no
+# reader and no later make takes the unfinished model for the view.
+set partial $::env(STAGE_OUTPUT).partial
+write_timing_model -library_name ${name}_$corner -cell_name $name $partial
 
 # Find each input's worst setup and hold figure for every clock and data edge
 # write_timing_model drops the constraints' derates, and it counts the clock latency that
@@ -70,7 +73,7 @@ foreach port [get_ports -filter "direction == input" *] {
 }
 
 # Write the figures into the setup and hold arcs
-set handle [open $::env(STAGE_OUTPUT)]
+set handle [open $partial]
 set lines {}
 set rewritten 0
 set kind ""
@@ -111,7 +114,8 @@ set text "[string range $text 0 [expr {$first - 1}]]$supplies[string range $text
 set header "  nom_voltage"
 set first [string first $header $text]
 set text "[string range $text 0 [expr {$first - 1}]]  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n[string range $text $first end]"
-set handle [open $::env(STAGE_OUTPUT) w]
+set handle [open $partial w]
 puts -nonewline $handle $text
 close $handle
+file rename -force $partial $::env(STAGE_OUTPUT)
 puts "views: wrote $::env(STAGE_OUTPUT)"
