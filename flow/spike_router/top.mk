@@ -7,7 +7,7 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_NETLIST := $(TOP_BUILD)/synth/1_synth.v
 TOP_VIEWS := $(TOP_ROOT)/build/link_partition/views
 TOP_SDC := $(TOP_ROOT)/constraints/spike_router.func.sdc
-TOP_THREADS := 4
+TOP_THREADS := 12
 
 # Inputs that every stage reads, built first where flow.mk has a rule for them
 TOP_BUILT_INPUTS := $(TOP_ROOT)/build/platform/ihp-sg13g2.stamp $(TOP_VIEWS)/link_partition.lef \
@@ -102,8 +102,11 @@ $(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock
 # Detailed route, routed repair and the final database
 # These are the partition's scripts with the top's settings, except the routed repair, which is
 # the top's own (flow/spike_router/eco.tcl), which times the extracted wires of the route. They keep
-# eight threads whatever THREADS says, so that a rerun routes alike.
-TOP_ROUTE_THREADS := NUM_CORES=8
+# twelve threads whatever THREADS says, as the top's other stages do: the top runs alone once the
+# partition is routed. A rerun at the same thread count has not always routed alike: the rounds
+# built again from 629776e's flow at eight threads read other figures than the recorded run
+# (runs/spike_router/route_finish.rst).
+TOP_ROUTE_THREADS := NUM_CORES=12
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_PARTITION_FLOW := $(TOP_ROOT)/flow/link_partition
 TOP_MODES := func shift
