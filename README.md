@@ -440,8 +440,11 @@ and `signoff run --early` at both levels.
 | `make signoff` | release 1.4 from a clean checkout: both levels through their whole signoff runs (`RECORD=1` renews their figures), the own checks, the hand-off package, the records, the reports and the pictures |
 
 A stage reruns when the content of one of its inputs or its settings changes,
-not for a newer date. Routed stages keep eight threads, so that a rerun routes
-alike.
+not for a newer date. The partition's routed stages keep eight threads and
+the top's stages twelve, whatever `THREADS` says. A rerun of the partition at
+its thread count has routed alike; the top's routed rounds, built again at one
+thread count, have not always repeated their figures
+(`runs/spike_router/route_finish.rst`).
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang,
