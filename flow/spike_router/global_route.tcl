@@ -148,8 +148,10 @@ end_incremental
 estimate_parasitics -global_routing
 
 # Repair setup, then hold
+# The setup repair removes no buffer: on the top of c95031a its buffer removal stopped the session
+# on a wrapped edge usage (GRT-0229, usage 65535 at one Metal edge), at four threads and at twelve.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 puts "route: setup repaired"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 puts "route: hold repaired"

@@ -97,7 +97,8 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree.tcl,$(TOP_BUILD)/3_3_detail_pl
 # into the crossing, and a memory capture flop into the error correction.
 TOP_ROUTE_SETTINGS := ROUTE_ITERATIONS=30 ROUTE_CAP_MARGIN=20 ROUTE_SLEW_MARGIN=20 ROUTE_SETUP_MARGIN=0.05 HOLD_SLACK_MARGIN=0.08 ROUTE_LAYER_ARGS= \
   LONG_NET_DRIVERS="u_link0/cfg_rdata?25? u_local_lookup.u_table.captured?57?*/Q"
-$(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS),$(TOP_FLOW)/routing_layers.tcl))
+# Global route runs at eight threads, as its run with the setup repair that removes no buffer did
+$(eval $(call top_stage,5_1_global_route,global_route.tcl,$(TOP_BUILD)/4_1_clock_tree.odb,$(TOP_BUILD)/5_1_global_route.odb,,$(TOP_ROUTE_SETTINGS) NUM_CORES=8,$(TOP_FLOW)/routing_layers.tcl))
 
 # Detailed route, routed repair and the final database
 # These are the partition's scripts with the top's settings, except the routed repair, which is
