@@ -11,9 +11,18 @@ partition, `link_partition`, inside the top level `spike_router`, with ten
 
 ![Placed spike_router with the spine stage: the partitions along the south edge, the local merge (west of the SRAMs), lookup (under them), AHB and crossing (east) and the four spine stages, each in its region (placement of release 1.2)](runs/spike_router/spike_router_placed.png)
 
+**The last finished layout is release 1.3** (record commit b200487, tag
+`v1.3`, built from ef6dca9), and **it holds the AHB slave's fault** that
+release 1.4 mends: around a fabric reset its slave ends transfers OKAY
+without doing them. An access in the first cycle after a fabric reset, or
+one that a fabric reset cuts, ends OKAY with read data 0 or with the write
+not done, and HREADYOUT is low throughout the reset
+(`runs/spike_router/ahb_fabric_reset.rst`). No signed-off layout holds the
+mended slave yet.
+
 **Release 1.4**, in work, is a new layout of release 1.3's function with the
 AHB slave mended and the constraints and hand-off views corrected, on top of
-the power work begun for it. **Release 1.4's top is not signed off** (its partition is); the
+the power work begun for it. **Release 1.4's top is not signed off**; the
 tables further below give release 1.3's figures unless a row names release
 1.4. Release 1.4 changes, against release 1.3:
 
