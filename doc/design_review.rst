@@ -4,7 +4,7 @@ Design review
 Each row is a fault found in the plan, first those of the design review (R1
 to R13), then those of the review of the spine stage (R14 to R17) and of the
 metal-only change of release 1.3 (R18 to R22), and then the project's own
-findings (P1 to P39), with the fix and the test or run that covers it. The
+findings (P1 to P46), with the fix and the test or run that covers it. The
 spine stage was reviewed in the same way as the plan, cycle by cycle, and no
 serious fault was found in it. The release 1.3 review read a first draft of
 that change against release 1.2 and found five faults, and the draft's change
@@ -887,3 +887,45 @@ ECC_STATUS first-error change.
      - own check ``check-seam-drc``, the kit's two decks on windows round
        every partition outline, with two fault cases
        (``runs/spike_router/seam_drc.rst``)
+   * - P44
+     - Release 1.4's partition loads its clock pin with 0.087 pF at slow
+       (its bank clock buffer and two leaf drivers, on its routed
+       extraction), and the top's ``sg13g2_buf_8`` beside each pin switched
+       at 0.088 ns mean at slow on the top of 7d93a1a, while the views still
+       took the 0.122 ns that the buffers gave on release 1.0's layout:
+       ``make clock-edge`` failed by 0.034 ns against its 0.010 ns bound.
+     - minor
+     - The views take the buffer's edge into that load from its Liberty
+       tables, 0.088, 0.058 and 0.039 ns at slow, typical and fast
+       (``flow/link_partition/clock_pin.tcl``).
+     - ``make clock-edge`` (``runs/spike_router/clock_edge.rst``); not yet
+       run on a layout built on these views
+   * - P45
+     - The top's views stage wrote ``write_timing_model``'s model in place
+       and wrote the derated setup and hold figures into it only after a
+       search over every input, and the reports had no prerequisite, so
+       ``make signoff``'s parallel run of the hand-off and the reports let
+       the timing model read views still being written. Such a model has no
+       derates and counts ``rst_router_n``'s bound with the clock latency:
+       on 7d93a1a's layout the report failed on 377 and 370 arcs at typical
+       and fast, ``rst_router_n`` worst at 2.49 and 1.71 ns; a small OpenSTA
+       case with the kit's cells read the unfinished model optimistic on the
+       reset by 1.43, 0.89 and 0.58 ns and the finished one within 0 ps.
+     - serious
+     - The views stage writes a partial file and renames it once whole, and
+       the reports wait for the views.
+     - ``make timing-model`` (``runs/release_1_4_layout.rst``); not yet run
+       on a layout since the change
+   * - P46
+     - Flat timing counts the ports' delays from the register nearest the
+       mean clock arrival of all registers, the partitions' with the top's,
+       and the top's own timing from the nearest to the mean of the top's
+       registers. At fast the two stood apart: on 7d93a1a's layout flat
+       timing read ``scan_in[0]``'s hold into the local merge's first scan
+       flop at -0.016 ns where the top's signoff run read +0.032 ns.
+     - serious
+     - The implementation flow repairs every data input's hold 0.1 ns
+       beyond its budget (``constraints/spike_router.func.sdc``, in the
+       block that only the flow reads).
+     - own check ``check-flat-timing``; not yet run on a layout built with
+       the margin
