@@ -159,3 +159,38 @@ another cell named as the driver::
 
 Both bad inputs need the routed layouts, so they are not among the cases that
 CI runs.
+
+Release 1.4's pin load (commit bfd6dde)
+---------------------------------------
+
+On the top of 7d93a1a the report failed at slow: the four buffers switched at
+0.088 ns mean against the views' 0.122 ns, 0.034 ns off. Release 1.4's
+partition (third routed round, as built from 6a2cd1b's flow)
+loads ``clk_router`` with 0.087 pF at slow on its routed extraction (OpenSTA
+``report_net`` on the partition alone)::
+
+   Net clk_router
+    Pin capacitance: 0.0204-0.0212
+    Wire capacitance: 0.0659-0.0659
+    Total capacitance: 0.0863-0.0871
+   Load pins
+    bank_clock_0/A input (sg13g2_buf_16) 0.0156-0.0162
+    clkbuf_0_clk_router/A input (sg13g2_buf_2) 0.0024-0.0025
+    delaybuf_48_clk_router/A input (sg13g2_buf_2) 0.0024-0.0025
+
+``sg13g2_buf_8``'s tables into 0.087 pF, lumped, give these output slews
+(ns) for an input edge of 0.05 to 0.3 ns:
+
+=======  =======  =======  =======  =======  =======
+corner   0.05     0.10     0.15     0.20     0.30
+=======  =======  =======  =======  =======  =======
+slow     0.087    0.088    0.090    0.092    0.096
+typical  0.057    0.059    0.060    0.062    0.065
+fast     0.038    0.040    0.041    0.043    0.046
+=======  =======  =======  =======  =======  =======
+
+The slow figure at a 0.1 ns input edge is the 0.088 ns that the top of
+7d93a1a measured. The views now take 0.088, 0.058 and 0.039 ns at slow,
+typical and fast (``flow/link_partition/clock_pin.tcl``). These figures come
+from the cell's tables and a lumped load, not from a layout: the report on
+the first top built on the new views is what checks them.
