@@ -355,3 +355,45 @@ So the top's signoff DRC has not been read on this GDS; the run's figures,
 incomplete without power, were not kept in ``runs/signoff.csv``.
 The top's runs must start after the partition's run has ended, as
 ``make signoff`` orders them.
+
+The layout built on the corrected views and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A build from an empty build folder, on the flow of c95031a and the commits
+after it, which change, against 6a2cd1b:
+
+- the partition's views take the clock pin's edge of release 1.4's pin load,
+  0.088, 0.058 and 0.039 ns at slow, typical and fast, in place of 0.122,
+  0.077 and 0.048 ns (P44, ``runs/spike_router/clock_edge.rst``);
+- the top's flow repairs every data input's hold 0.1 ns beyond its budget
+  (P46), in the constraints' block that only the flow reads;
+- the top's views are written to a partial file and renamed when whole, and
+  the reports wait for them (P45);
+- the round on the route's own extraction (``5_7_eco``) runs after the
+  second finishing round, and the final stage reads its database;
+- the top's stages run at twelve threads, its global route at eight;
+- global route's setup repair removes no buffer (below).
+
+The partition, built from synthesis, repeated the recorded figures of its
+third routed round: setup +0.137 ns and hold +0.084 ns at slow, hold
++0.037 ns at fast (``6_3_timing``). Its views were then written with the new
+edge, and the top was built on them: placement repaired to +0.073 ns; the
+tree stage, bank lead 1.012 ns at slow and 0.420 ns at fast, read +0.282 ns
+setup and +0.088, +0.081 and +0.080 ns hold at slow, typical and fast after
+its repair, which inserted 679 hold buffers.
+
+Global route stopped in its setup repair, which started from -2.252 ns
+after ``repair_design``::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (256, 136) usage=65535 limit=3000
+
+at twelve threads, and again at four threads from the same tree database:
+the edge's usage wraps below zero in the incremental route, as it had when
+both repairs shared one session (P22). With ``-skip_buffer_removal`` on the
+setup repair, the stage ran to its end at eight threads from the same
+database, outside the build, and its database and reports were placed in the
+build under the stamp of the committed stage (whose script differs from the
+one run only by the comment that gives the reason): after the antenna round,
+setup -0.760 ns (TNS -192.2 ns) and hold +0.089 ns at slow, hold -0.032 ns
+at typical and -0.267 ns at fast, where the layout of 7d93a1a read -0.691 ns
+and hold -0.879 ns at the same point.
