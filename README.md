@@ -66,87 +66,52 @@ tables further below give release 1.3's figures unless a row names release
   over the slew limit split halfway, faster cells for global route's hold
   cells on failing paths, useful skew at clock gates, and sizing (P42,
   `runs/spike_router/route_finish.rst`); the router reset's test-mode
-  bypass listed as a shift-mode crossing (P41).
+  bypass listed as a shift-mode crossing (P41); the partition's views with
+  the clock pin's edge of release 1.4's pin load (P44), the top's views
+  written whole before the reports read them (P45), the flow's hold margin
+  on the top's inputs (P46), and a last routed round judged on the route's
+  own extraction.
 
-Where release 1.4's layout stands (commit and figures in
+Where release 1.4's layout stands (commits and figures in
 `runs/release_1_4_layout.rst`):
 
-- partition, third routed round (a367081), filled beside the top of
-  dfcde8c: **SIGNOFF PASS** in a whole run with DRC and LVS, recorded in
-  `runs/signoff.csv` (setup +0.137 ns, hold +0.037 ns, power 5.856 mW at
-  typical against 7.7 mW; 24,204 cells without fill);
-- top: the trials found and fixed flow faults P36 to P39 and P42 and the
-  constraint and configuration faults P40 and P41. The run of dfcde8c,
-  the partitions' row closed to north-south wires, routed with no overflow
-  and no violations and extracted at setup -2.077 ns; its sizing and drive
-  rounds left -0.862 ns, and the two finishing rounds of 800e7b8 and
-  7d93a1a took it to -0.446 ns at slow (37 endpoints, 3.13 ns in all), hold
-  +0.069 ns at slow and +0.032 ns at fast, register clock pins at most
-  0.131 ns at typical. Its signoff run (`make signoff-top`, flow of
-  7d93a1a) passes every check but one: **the top is not signed off**, on
-  setup -0.446 ns in the functional mode at slow, from the local lookup's
-  table results to its launch stage (`u_launch.bus_out_data[31]`), listed
-  in `signoff/pending`. Crossings, pin and clock pin slew, and hold in both
-  modes, which failed on the drive round's database, pass, as do DRC with
-  the density rules (3,495 s) and LVS; power at typical is 42.02 mW against
-  the release's 50 mW. The run's last line reads SIGNOFF FAIL, because
-  `signoff/pending` then still held rows for the clocks and electrical
-  checks, which nothing failed under; those rows are removed, which leaves
-  setup as its one open item. Its figures are recorded in
-  `runs/signoff.csv`. On the same layout the own checks pass 7 of 9: pin
-  order failed on release 1.3's hand-off file (the local port's pins moved
-  7.68 um) and passes on the file written again from this layout, and flat
-  timing fails (setup -0.446 ns at slow, hold -0.016 ns at fast on
-  `scan_in[0]`'s first flop, where the top's own run reads +0.032 ns).
-  Of the reports, the timing model (up to 183 ps optimistic at slow and
-  2.49 ns on `rst_router_n` at typical) and the clock edge (drivers 0.088 ns
-  against the views' 0.122 ns) fail, fill costs 0.028 ns of setup and
-  0.003 ns of hold, and `make handoff` passes 17 of 19 checks, failing on
-  the signoff verdict and on the old pin file. Each miss is a row in
-  `signoff/pending`. The rounds'
-  sizing read +0.260 ns on its estimate of the nets that it changed and
-  -0.446 ns once they were routed, so sizing on estimates does not
-  converge on this top; the launch stage's logic restructured is not
-  done, and a repair on the routed nets' own parasitics is the round
-  below, not yet run on this layout.
+- **the layout is being built again** from an empty build folder, on the
+  flow of c95031a and the commits after it. Against the earlier release 1.4
+  layouts it changes: the partition's views take the clock pin's edge of
+  release 1.4's pin load (P44), the top's flow repairs every data input's
+  hold 0.1 ns beyond its budget (P46), the top's views are written whole
+  before the reports read them (P45), the round on the route's own
+  extraction (`5_7_eco`, `flow/spike_router/eco_routed.tcl`) runs after the
+  two finishing rounds and the final stage reads its database, and global
+  route's setup repair removes no buffer, since its buffer removal stopped
+  the stage on a wrapped edge usage (GRT-0229). The partition repeated the
+  recorded figures of its third routed round (setup +0.137 ns, hold
+  +0.037 ns at fast); the top has been routed globally (setup -0.760 ns at
+  slow) and is in its detailed route and routed rounds. **No signoff run,
+  own check, report or hand-off has run on this layout yet.**
+- the earlier layouts of release 1.4, whose build folders are gone: 7d93a1a's
+  (top setup -0.446 ns, its signoff DRC and LVS passed; the seam fill faults
+  of P43 in its GDS), and the one built again from 629776e's flow with the
+  seam fill (top setup -0.107 ns, 35 endpoints in the local merge's slot 3;
+  the seam check passed; the partition's whole signoff run SIGNOFF PASS; the
+  top's LVS alone passed; the top's signoff DRC never read);
 - fill at the seams (P43, `runs/spike_router/seam_drc.rst`): the top's GDS
   of 629776e breaks the kit's M2Fil.c, M3Fil.c and M4Fil.c rules at the
   `u_link1` and `u_link2` corner, where the top routes inside the strips
   that the partition's abstract leaves open and the partition's fill, drawn
   before the top held it, lay under the top's wires; the top's signoff DRC
   takes each partition as a macro and did not see it. The partition's fill
-  now reads the top's final DEF and keeps each layer's rule spacing from the
+  reads the top's final DEF and keeps each layer's rule spacing from the
   top's metal inside its outline (3095050), and the own check `seam-drc`
   (10 own checks now) runs the kit's `ihp-sg13g2.drc` and
   `sg13g2_maximal.drc` on windows round every partition outline of the
-  top's filled GDS (9f9fb49). On a trial top whose final read the detailed
-  route, it found 14 fill-spacing markers with the old fill and none with
-  the new. The layout built again from 629776e's flow with the new fill
-  (below): the partition's whole signoff run on it is **SIGNOFF PASS**
-  (DRC 779 s, LVS), and the own check `seam-drc` on the top's GDS passes,
-  no marker within 5 um of the four outlines (both decks, 862 rules);
-- a routed round judged on the route's own extraction, `5_7_eco`
-  (`flow/spike_router/eco_routed.tcl`, `runs/spike_router/route_finish.rst`),
-  was written to take the place of the second finishing round, on the first
-  finishing round's database: it swaps only masters, off the clock nets, so
-  its timing is the last extraction's, and in trials its routed result came
-  within 20 ps of it; on the drive round's database it took the top from
-  -0.801 to -0.592 ns routed and extracted (TNS -13.25 to -0.59 ns, one
-  endpoint left). **The round is not part of the build** and has not run to
-  its end on the release layout.
-- the top's routed rounds, built again from 629776e's flow, did not repeat
-  the recorded figures (`runs/spike_router/route_finish.rst`; the cause was
-  not looked into): the first finishing round read -0.343 ns against the
-  recorded -0.285 ns, and the second -0.107 ns (TNS -1.89 ns, hold +0.097
-  and +0.039 ns) against the recorded -0.446 ns. On that layout the top's
-  signoff run reads setup -0.107 ns at slow (35 of 7,554 endpoints, the
-  local merge's slot 3; open in `signoff/pending`), and its DRC, LVS,
-  power and IR drop ended in errors: the run was started beside the
-  partition's, which had emptied its folder; a run of LVS alone then
-  passed, but the top's signoff DRC has **not** been read on the mended
-  GDS. The own checks,
-  reports and `make handoff` were not run on it
-  (`runs/release_1_4_layout.rst`).
+  top's filled GDS (9f9fb49);
+- the top's routed rounds have not repeated their figures from build to
+  build (`runs/spike_router/route_finish.rst`): built again from 629776e's
+  flow, the first finishing round read -0.343 ns against the recorded
+  -0.285 ns, and the second -0.107 ns against -0.446 ns; the second
+  finishing round judges its sizing in a session whose timing, after its
+  swaps of clock drivers, is not the layout's.
 
 | Release | Change | Record commit (tag) | Built from | Manifest |
 |---|---|---|---|---|
@@ -353,23 +318,18 @@ Closed:
   run).
 
 Open:
-- release 1.4: the top is not signed off: setup -0.107 ns at slow on the
-  layout built again from 629776e's flow (-0.446 ns on the layout recorded
-  at 7d93a1a), whose GDS broke the kit's fill spacing rules at the seams
-  (P43); the rebuilt layout's GDS passes the seam check and its partition
-  is SIGNOFF PASS and the top's LVS passes, but the top's signoff DRC on
-  it is not read.
-  Each miss stands in `signoff/pending`: setup, the seam DRC row until the
-  top's signoff DRC on the rebuilt layout is read, flat
-  timing, the timing model, the clock edge, fill timing and the hand-off
-  package (17 of 19 on 7d93a1a's layout). Not yet done: setup closed (the
-  round on the extraction, outside the build, has not run to its end on
-  this layout), the own checks, reports and hand-off package on the rebuilt
-  layout, the clean-checkout release run and the tag. Routed pictures of
-  both levels are `runs/spike_router/spike_router_release_1_4.png` and
-  `runs/link_partition/link_partition_release_1_4.png`, of 7d93a1a's layout;
-  no picture of the rebuilt layout was made
-  (`runs/release_1_4_layout.rst`);
+- release 1.4 is not signed off at the top, so no signed-off layout holds
+  the AHB slave's mend, and release 1.3, the last finished layout, holds
+  the fault. Its layout is being built again (above) and has not reached
+  its final stage; on it nothing has yet been run of: the top's setup at
+  118 MHz (-0.107 ns on the last layout read), both levels' whole signoff
+  runs with the top's DRC on the seam fill, the own checks (seam-drc and
+  flat timing among them), the reports (timing model, clock edge), fill
+  timing, `make handoff`, the pictures, the clean-checkout release run and
+  the tag. Each miss stands in `signoff/pending`. Routed pictures of both
+  levels are `runs/spike_router/spike_router_release_1_4.png` and
+  `runs/link_partition/link_partition_release_1_4.png`, of 7d93a1a's
+  layout;
 - the partition's flow times `scan_en` at 4.0 ns into the functional period,
   and its bank enables miss that flow-only bound by up to 0.36 ns after the
   third routed round; signoff holds `scan_en` at 0 in the functional mode and
