@@ -397,3 +397,10 @@ one run only by the comment that gives the reason): after the antenna round,
 setup -0.760 ns (TNS -192.2 ns) and hold +0.089 ns at slow, hold -0.032 ns
 at typical and -0.267 ns at fast, where the layout of 7d93a1a read -0.691 ns
 and hold -0.879 ns at the same point.
+
+The detailed route (twelve threads) left one Metal4 short in its last
+iterations, which its report at the end did not list (0 violations), and
+two antenna rounds (107 and 12 nets) routed again with none. Extracted, at
+slow: setup -1.643 ns (TNS -209.7 ns), hold -0.080 ns; hold -0.071 ns at
+typical and -0.090 ns at fast; 820 endpoints miss setup or hold. The layout
+of 7d93a1a read -2.077 ns (TNS -40.3 ns) and hold -0.477 ns at this point.
