@@ -404,3 +404,14 @@ two antenna rounds (107 and 12 nets) routed again with none. Extracted, at
 slow: setup -1.643 ns (TNS -209.7 ns), hold -0.080 ns; hold -0.071 ns at
 typical and -0.090 ns at fast; 820 endpoints miss setup or hold. The layout
 of 7d93a1a read -2.077 ns (TNS -40.3 ns) and hold -0.477 ns at this point.
+
+The first routed round (sizing and hold) read -0.018 ns at slow on its
+estimate, with 359 cells added or resized, and once its 787 nets were routed
+again (no violation in its report) and extracted: setup -0.432 ns (TNS
+-51.2 ns) and hold +0.062 ns at slow, hold +0.049 ns at typical and
++0.031 ns at fast; 82 slew, capacitance or fanout misses and 405 endpoints
+miss setup or hold. The layout of 7d93a1a read -0.383 ns (TNS -10.0 ns) here,
+and the one built again from 629776e's flow -0.410 ns (TNS -10.82 ns). The
+build had reached the drive round (``5_4_eco``) when this record was
+written; the rounds after it, the final stage, the GDS, both signoff runs,
+the own checks, the reports and the hand-off have not run on this layout.

@@ -86,8 +86,10 @@ Where release 1.4's layout stands (commits and figures in
   route's setup repair removes no buffer, since its buffer removal stopped
   the stage on a wrapped edge usage (GRT-0229). The partition repeated the
   recorded figures of its third routed round (setup +0.137 ns, hold
-  +0.037 ns at fast); the top has been routed globally (setup -0.760 ns at
-  slow) and is in its detailed route and routed rounds. **No signoff run,
+  +0.037 ns at fast); the top, routed and extracted at -1.643 ns,
+  read -0.432 ns at slow (TNS -51.2 ns) and hold +0.031 ns at fast after its
+  first routed round, and its build had reached the drive round, the second
+  of the five routed rounds. **No signoff run,
   own check, report or hand-off has run on this layout yet.**
 - the earlier layouts of release 1.4, whose build folders are gone: 7d93a1a's
   (top setup -0.446 ns, its signoff DRC and LVS passed; the seam fill faults
