@@ -904,13 +904,17 @@ ECC_STATUS first-error change.
      - The top's views stage wrote ``write_timing_model``'s model in place
        and wrote the derated setup and hold figures into it only after a
        search over every input, and the reports had no prerequisite, so
-       ``make signoff``'s parallel run of the hand-off and the reports let
-       the timing model read views still being written. Such a model has no
-       derates and counts ``rst_router_n``'s bound with the clock latency:
-       on 7d93a1a's layout the report failed on 377 and 370 arcs at typical
-       and fast, ``rst_router_n`` worst at 2.49 and 1.71 ns; a small OpenSTA
-       case with the kit's cells read the unfinished model optimistic on the
-       reset by 1.43, 0.89 and 0.58 ns and the finished one within 0 ps.
+       ``make signoff``'s parallel run of the hand-off and the reports could
+       let the timing model read views still being written. Such a model has
+       no derates and counts ``rst_router_n``'s bound with the clock
+       latency. On 7d93a1a's layout the report failed on 377 and 370 arcs at
+       typical and fast, ``rst_router_n`` worst at 2.49 and 1.71 ns, the
+       pattern of an unfinished model: a small OpenSTA case with the kit's
+       cells, run outside the tree and not kept, read the unfinished model
+       optimistic on the reset by 1.43, 0.89 and 0.58 ns and the finished one
+       within 0 ps. That run's logs were gone, so whether it read unfinished
+       views was not shown; the slow corner's 32 arcs (183 ps) are not
+       explained by it.
      - serious
      - The views stage writes a partial file and renames it once whole, and
        the reports wait for the views.

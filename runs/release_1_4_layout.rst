@@ -359,8 +359,10 @@ The top's runs must start after the partition's run has ended, as
 The layout built on the corrected views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A build from an empty build folder, on the flow of c95031a and the commits
-after it, which change, against 6a2cd1b:
+A build from an empty build folder, on the flow of 861d505 (its stages up to
+the tree stage ran at bfd6dde, whose flow differs only in global route's
+script and settings; the commits after 861d505 change records only). Against
+6a2cd1b the flow changes:
 
 - the partition's views take the clock pin's edge of release 1.4's pin load,
   0.088, 0.058 and 0.039 ns at slow, typical and fast, in place of 0.122,

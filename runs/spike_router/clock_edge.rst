@@ -191,6 +191,9 @@ fast     0.038    0.040    0.041    0.043    0.046
 
 The slow figure at a 0.1 ns input edge is the 0.088 ns that the top of
 7d93a1a measured. The views now take 0.088, 0.058 and 0.039 ns at slow,
-typical and fast (``flow/link_partition/clock_pin.tcl``). These figures come
+typical and fast (``flow/link_partition/clock_pin.tcl``): the 0.1 ns column
+(0.0883, 0.0585 and 0.0397 ns) cut to the picosecond, not rounded, so the
+typical and fast figures stand 0.5 and 0.7 ps below it; the file's comment
+calls them the slews at a 0.1 ns edge. These figures come
 from the cell's tables and a lumped load, not from a layout: the report on
 the first top built on the new views is what checks them.

@@ -76,7 +76,7 @@ Where release 1.4's layout stands (commits and figures in
 `runs/release_1_4_layout.rst`):
 
 - **the layout is being built again** from an empty build folder, on the
-  flow of c95031a and the commits after it. Against the earlier release 1.4
+  flow of 861d505 (the commits after it change records only). Against the earlier release 1.4
   layouts it changes: the partition's views take the clock pin's edge of
   release 1.4's pin load (P44), the top's flow repairs every data input's
   hold 0.1 ns beyond its budget (P46), the top's views are written whole
